@@ -1,0 +1,953 @@
+=======================
+Zouerat-PSS interface
+=======================
+
+Zouerat-PSS sits between the sixteen fixed-function stages of one graphics
+pipeline (north edge), its tile buffer (west edge), the memory system over AXI
+(east edge) and the APB register bus (south edge). This document gives every
+port and register and the rules a testbench needs to check the block from
+outside. How the block works inside is in *Zouerat-PSS specification*.
+
+All functional ports except ``apb_*`` are on ``core_clk``. A budget is the
+delay allowed outside the block, as input and as output delay, counted from the
+mean clock arrival at the port registers. Budgets bind in the func mode.
+
+
+Handshakes
+==========
+
+Every valid/ready pair follows the AXI rules. The sender must not make valid
+depend on ready, and once valid is high it stays high, with its data stable,
+until the cycle in which valid and ready are both high (a transfer). The block
+never makes its own ready depend on the valid it receives. Ready may rise and
+fall at any time.
+
+A request pulse (``stage_save_req``, ``stage_restore_req``) has no handshake.
+Every cycle in which it is high counts as one request.
+
+
+Ports
+=====
+
+Clock, reset and test ports
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 14 36
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 0.943 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Core reset, active low, asynchronous assertion
+   * - ``pclk``
+     - in
+     - 1
+     -
+     -
+     - APB clock, 5.0 ns, asynchronous to ``core_clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     -
+     - APB reset, active low, asynchronous assertion
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     -
+     - Scan clock, 4.0 ns, used only in the test modes
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - 1 in both test modes
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     -
+     - 1 in shift (see `Test modes`_)
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - 1.6 ns (shift)
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - 1.6 ns (shift)
+     - Chain outputs, stitched by the flow (0 in the RTL)
+
+Stage control ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 12 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``stage_idle``
+     - in
+     - 16
+     - core
+     - 510 ps
+     - Stage k is idle (level)
+   * - ``stage_token``
+     - in
+     - 16
+     - core
+     - 510 ps
+     - The boundary token has passed stage k (level)
+   * - ``stage_save_req``
+     - in
+     - 1
+     - core
+     - 510 ps
+     - Save request, one-cycle pulse
+   * - ``stage_restore_req``
+     - in
+     - 1
+     - core
+     - 510 ps
+     - Restore request, one-cycle pulse
+   * - ``stage_freeze``
+     - out
+     - 16
+     - core
+     - 510 ps
+     - Freeze, all 16 bits always equal
+   * - ``stage_done``
+     - out
+     - 1
+     - core
+     - 510 ps
+     - One-cycle pulse at the end of every accepted operation, pass or fail
+   * - ``stage_error``
+     - out
+     - 1
+     - core
+     - 510 ps
+     - Level, set by a failed operation (see `Stage control rules`_)
+
+State and binning bus ports
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 12 36
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``state_in_valid``, ``state_in_last``
+     - in
+     - 1, 1
+     - core
+     - 380 ps
+     - Save: state words into the block
+   * - ``state_in_data``
+     - in
+     - 64
+     - core
+     - 380 ps
+     - State word
+   * - ``state_in_ready``
+     - out
+     - 1
+     - core
+     - 380 ps
+     -
+   * - ``state_out_valid``, ``state_out_last``
+     - out
+     - 1, 1
+     - core
+     - 380 ps
+     - Restore: state words out of the block
+   * - ``state_out_data``
+     - out
+     - 64
+     - core
+     - 380 ps
+     - State word
+   * - ``state_out_ready``
+     - in
+     - 1
+     - core
+     - 380 ps
+     -
+   * - ``bin_in_valid``, ``bin_in_last``
+     - in
+     - 1, 1
+     - core
+     - 380 ps
+     - Save: binning entries into the block
+   * - ``bin_in_data``
+     - in
+     - 128
+     - core
+     - 380 ps
+     - Binning entry
+   * - ``bin_in_ready``
+     - out
+     - 1
+     - core
+     - 380 ps
+     -
+   * - ``bin_out_valid``, ``bin_out_last``
+     - out
+     - 1, 1
+     - core
+     - 380 ps
+     - Restore: binning entries out of the block
+   * - ``bin_out_data``
+     - out
+     - 128
+     - core
+     - 380 ps
+     - Binning entry
+   * - ``bin_out_ready``
+     - in
+     - 1
+     - core
+     - 380 ps
+     -
+
+Tile-buffer ports
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 12 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``tbuf_rd_req``
+     - out
+     - 1
+     - core
+     - 330 ps
+     - Read one line
+   * - ``tbuf_rd_addr``
+     - out
+     - 12
+     - core
+     - 330 ps
+     - {slot[3:0], line[7:0]}
+   * - ``tbuf_rd_valid``
+     - in
+     - 1
+     - core
+     - 330 ps
+     - Read data valid, exactly two cycles after the request
+   * - ``tbuf_rd_data``
+     - in
+     - 512
+     - core
+     - 330 ps
+     - Read data
+   * - ``tbuf_wr_valid``
+     - out
+     - 1
+     - core
+     - 330 ps
+     - Write one line
+   * - ``tbuf_wr_ready``
+     - in
+     - 1
+     - core
+     - 330 ps
+     -
+   * - ``tbuf_wr_addr``
+     - out
+     - 12
+     - core
+     - 330 ps
+     - {slot[3:0], line[7:0]}
+   * - ``tbuf_wr_data``
+     - out
+     - 512
+     - core
+     - 330 ps
+     - Write data
+
+AXI ports
+---------
+
+IDW is clog2(N), where N is ``WRITE_TRACKER_ENTRIES`` (5 at the planned N = 32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 12 36
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - 1, 1
+     - core
+     - 470 ps
+     - AW handshake
+   * - ``axi_awid``
+     - out
+     - IDW
+     - core
+     - 470 ps
+     - Write tracker entry
+   * - ``axi_awaddr``
+     - out
+     - 40
+     - core
+     - 470 ps
+     - Burst address, 256-byte aligned
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - 1, 1
+     - core
+     - 470 ps
+     - W handshake
+   * - ``axi_wdata``
+     - out
+     - 512
+     - core
+     - 470 ps
+     - All 64 bytes valid (no strobes)
+   * - ``axi_wlast``
+     - out
+     - 1
+     - core
+     - 470 ps
+     - Fourth beat of a burst
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - 1, 1
+     - core
+     - 470 ps
+     - B handshake
+   * - ``axi_bid``
+     - in
+     - IDW
+     - core
+     - 470 ps
+     -
+   * - ``axi_bresp``
+     - in
+     - 2
+     - core
+     - 470 ps
+     - 0 OKAY, 1 EXOKAY (taken as OKAY), 2 SLVERR, 3 DECERR
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - core
+     - 470 ps
+     - AR handshake
+   * - ``axi_arid``
+     - out
+     - IDW
+     - core
+     - 470 ps
+     - Write tracker entry
+   * - ``axi_araddr``
+     - out
+     - 40
+     - core
+     - 470 ps
+     - Burst address, 256-byte aligned
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - core
+     - 470 ps
+     - R handshake
+   * - ``axi_rid``
+     - in
+     - IDW
+     - core
+     - 470 ps
+     -
+   * - ``axi_rdata``
+     - in
+     - 512
+     - core
+     - 470 ps
+     -
+   * - ``axi_rresp``
+     - in
+     - 2
+     - core
+     - 470 ps
+     - As ``axi_bresp``, for each beat
+   * - ``axi_rlast``
+     - in
+     - 1
+     - core
+     - 470 ps
+     - Last beat of a burst
+
+APB ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 12 12 30
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - 2.0 ns
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - 2.0 ns
+     - Byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - 2.0 ns
+     -
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - 2.0 ns
+     -
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - 2.0 ns
+     - 1, except 0 while the register file is in reset
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - 2.0 ns
+     - 1 for an unmapped address
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``pclk``
+     - 2.0 ns
+     - Level, OR of (``IRQ_STATUS`` AND ``IRQ_ENABLE``)
+
+
+Stage control rules
+===================
+
+A request is accepted when the block is idle, out of reset, and exactly one of
+the two request inputs is high. The configuration is then loaded from the
+register file, which takes about 20 core cycles.
+
+Save
+  The drain point is the first cycle, after the configuration has been loaded,
+  in which all 16 ``stage_token`` bits and all 16 ``stage_idle`` bits are 1. If
+  it is at the pins in cycle t, ``stage_freeze`` is high from cycle t+2. While
+  the block waits, ``stage_token[k]`` = 1 with ``stage_token[k-1]`` = 0 in any
+  cycle ends the save with TOKEN_ORDER. If the drain point has not been seen
+  when ``DRAIN_TIMEOUT`` core cycles have passed since the request cycle, the
+  save ends with DRAIN_TIMEOUT. A drain point in the cycle the count is reached
+  wins. A save that ends before the drain point sends nothing on the buses, the
+  tile buffer or AXI.
+
+Restore
+  With the request at the pins in cycle r, ``stage_freeze`` is high from cycle
+  r+2 if it was not already. The freeze then stays high unless the restore
+  passes.
+
+End
+  ``stage_done`` is high for exactly one cycle at the end of every accepted
+  operation, after every response the block is owed has been accepted. In that
+  cycle ``stage_error`` and ``stage_freeze`` already show their values after the
+  operation. A passing restore therefore drops the freeze in the ``stage_done``
+  cycle, and never before its last ``tbuf_wr`` line and both closing transfers
+  (``state_out`` and ``bin_out``) have been accepted.
+
+``stage_error``
+  Set by an operation that ends with any result other than OK, and by a core
+  reset that cuts an operation off. Cleared by an operation that ends with OK,
+  and by ``COMMAND.RELEASE`` while idle. ``STATUS.ERROR`` shows it.
+
+A save never changes the freeze once it is high, so after a save the stages
+stay frozen until ``COMMAND.RELEASE`` or a passing restore.
+
+
+State and binning buses
+=======================
+
+A section is a sequence of data transfers with ``last`` = 0, closed by one
+transfer with ``last`` = 1 that carries no word. On inputs the data of the
+closing transfer is ignored, and on outputs it is zero. A section with no words
+is the closing transfer alone. For example, three state words go as (w0, 0),
+(w1, 0), (w2, 0) and then (any, 1), and an empty section is just (any, 1).
+
+A state section holds 0 to 128 words of 64 bits, a binning section 0 to 256
+entries of 128 bits. Word i of the state section and entry j of the binning
+section are numbered in transfer order.
+
+Save
+  ``state_in_ready`` and ``bin_in_ready`` are low until the freeze. They may
+  rise from the first cycle in which ``stage_freeze`` is high, and after each
+  section's closing transfer they stay low until the next save. Words past the
+  128th and entries past the 256th are accepted and dropped, and the save then
+  ends with OVERFLOW. The save waits for both closing transfers without a time
+  limit.
+
+Restore
+  ``state_out`` sends words 0 to count-1 of the image and then the closing
+  transfer, once the whole state section has been read. ``bin_out`` does the
+  same with the binning entries once the binning section has been read. Both
+  are sent even when a CRC later fails to match.
+
+
+Tile buffer
+===========
+
+Lines are 512 bits, and bits 8b+7 to 8b are byte b of the line in the image.
+Slots are numbered 0 to SLOTS-1 and lines 0 to 255.
+
+Save reads
+  The block raises ``tbuf_rd_req`` for one cycle per line, with the address in
+  the same cycle, and at most one request a cycle. The tile buffer must return
+  ``tbuf_rd_valid`` = 1 with the data exactly two cycles later (request in cycle
+  c, data in cycle c+2), and ``tbuf_rd_valid`` = 0 in every other cycle. There
+  is no ready on either side, and the block always takes the data. Each save
+  reads every line of every slot exactly once, slot 0 lines 0 to 255 first,
+  then slot 1, and so on.
+
+Restore writes
+  ``tbuf_wr_valid``, ``tbuf_wr_addr`` and ``tbuf_wr_data`` follow the handshake
+  rules, and ``tbuf_wr_ready`` may stay low for any number of cycles. Each
+  restore writes every line of every slot exactly once, in the same order as a
+  save reads them. With ``tbuf_wr_ready`` high the block can write one line a
+  cycle.
+
+
+AXI
+===
+
+Every burst is INCR, four beats of 64 bytes (AxLEN = 3, AxSIZE = 6, AxBURST =
+INCR), to a 256-byte aligned address, so no burst crosses a 4 KB boundary.
+These fields are not ports. A save only writes and a restore only reads.
+
+* The ID of a burst is its write tracker entry. IDs are used in ascending order
+  modulo N, starting from 0 at every operation, and an ID is used again only
+  after its previous burst has been answered. At most N bursts are outstanding.
+* Every W beat has all 64 bytes valid, and ``axi_wlast`` is high on the fourth
+  beat of each burst. W bursts follow the AW order, and no W beat of a burst is
+  presented before that burst's AW.
+* ``axi_bready`` is always 1. ``axi_rready`` is 1 except while the state
+  section is being read on a restore, when it may be low.
+* Responses may come in any order across IDs, and R beats of different IDs may
+  interleave. Beats of one burst come in order, with ``axi_rlast`` on the
+  fourth.
+* A save sends the cleared header first and sends nothing more until its
+  response. It then writes the state section, the binning section and the tile
+  slots in address order, and the full header only after every other burst has
+  been answered without error.
+* A restore reads the header, then the state, binning and tile sections in
+  address order. It sends no AR past the header until the header has been
+  checked, and during the state section it has only state bursts outstanding.
+* An error response (SLVERR or DECERR, in B or in any R beat) is never retried.
+  The operation goes on and ends with AXI_ERROR. The one exception is an error
+  on the header read, which ends the restore at once with nothing sent to the
+  stages or the tile buffer.
+* A B for an ID with no outstanding write, an R beat for an ID with no
+  outstanding read, and an ``axi_rlast`` on any beat but the fourth are
+  protocol errors. The response is accepted and dropped, and a running
+  operation ends with AXI_ERROR.
+
+The AXI port keeps to the protocol through a core reset. See `Resets`_.
+
+
+Registers
+=========
+
+The register file is an APB slave on ``pclk`` with no wait states. It has no
+``PSTRB`` or ``PPROT``, so every write is a full word. Offsets are byte
+addresses and bits 1 and 0 of ``apb_paddr`` are ignored. Offsets 0x01C and
+0x03C to 0xFFC are unmapped. They read 0 with ``apb_pslverr`` = 1, and a write
+to them is ignored. A write to a read-only register is ignored without an
+error. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 11 13 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5A500100
+     -
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ENABLE
+   * - 0x008
+     - ``IMAGE_BASE_LO``
+     - RW
+     - 0
+     - [31:12] image base bits 31 to 12. Bits 11 to 0 read 0.
+   * - 0x00C
+     - ``IMAGE_BASE_HI``
+     - RW
+     - 0
+     - [7:0] image base bits 39 to 32
+   * - 0x010
+     - ``SLOT_COUNT``
+     - RW
+     - 1
+     - [4:0] slots to save, 1 to 16
+   * - 0x014
+     - ``DRAIN_TIMEOUT``
+     - RW
+     - 0x00010000
+     - [23:0] core cycles
+   * - 0x018
+     - ``COMMAND``
+     - WO, reads 0
+     -
+     - [0] RELEASE, write 1 to release the freeze
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] BUSY, [1] FROZEN, [2] ERROR, [3] COMMAND_PENDING, [5:4] LAST_OP,
+       [11:8] RESULT
+   * - 0x024
+     - ``ERROR_ADDR_LO``
+     - RO
+     - 0
+     - Failing address bits 31 to 0
+   * - 0x028
+     - ``ERROR_ADDR_HI``
+     - RO
+     - 0
+     - [7:0] failing address bits 39 to 32
+   * - 0x02C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] DONE, [1] ERROR, [2] REJECTED
+   * - 0x030
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [2:0], one enable for each ``IRQ_STATUS`` bit
+   * - 0x034
+     - ``SAVE_COUNT``
+     - RO
+     - 0
+     - [15:0] saves ended with OK, wrapping
+   * - 0x038
+     - ``RESTORE_COUNT``
+     - RO
+     - 0
+     - [15:0] restores ended with OK, wrapping
+
+Configuration
+  ``CONTROL``, ``IMAGE_BASE_*``, ``SLOT_COUNT`` and ``DRAIN_TIMEOUT`` are copied
+  to the core at the start of every operation and are not looked at again until
+  the next one. A restore uses ``IMAGE_BASE`` and ignores ``SLOT_COUNT`` (the
+  header gives it). ``SLOT_COUNT`` takes any 5-bit value, and a save with 0 or
+  more than 16 ends with BAD_SLOT_COUNT.
+
+Status
+  ``STATUS``, ``ERROR_ADDR_*``, ``SAVE_COUNT`` and ``RESTORE_COUNT`` are copies
+  of the core's status. A change in the core is visible within 16 ``pclk``
+  cycles, and all of them change together on one ``pclk`` edge, so a read never
+  mixes two copies. BUSY is 1 from the acceptance of a request to its
+  ``stage_done``. FROZEN and ERROR show ``stage_freeze`` and ``stage_error``.
+  LAST_OP is 0 before any operation, 1 for a save, 2 for a restore and 3 when a
+  save and a restore were requested in one cycle. COMMAND_PENDING is not a copy.
+  It is 1 from a RELEASE write until the core has taken the command.
+
+``ERROR_ADDR``
+  Written at the end of every operation. After AXI_ERROR it holds the address of
+  the first burst, in the order sent, that had an error response (0 when the
+  only fault was a protocol error). After CRC_MISMATCH it holds the address of
+  the first section, in address order, whose CRC did not match, and after
+  BAD_HEADER it holds ``IMAGE_BASE``. After any other result it is 0.
+
+Interrupts
+  DONE is set when an operation ends (including the same-cycle double request
+  and an operation cut off by a core reset). ERROR is set when that end has a
+  result other than OK. REJECTED is set when a request is ignored or rejected
+  (see `Requests that meet`_). When several operations end between two status
+  copies, ERROR follows the last result. Writing 1 clears a bit, and a bit set
+  in the same ``pclk`` cycle as its clear stays set. ``apb_irq`` is the OR of
+  ``IRQ_STATUS`` AND ``IRQ_ENABLE``.
+
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 11 40 25
+
+   * - Code
+     - Name
+     - Operation
+     - Cause
+     - Freeze and image afterwards
+   * - 0
+     - OK
+     - save
+     - Every burst and the full header answered without error
+     - Freeze high, valid image
+   * - 0
+     - OK
+     - restore
+     - Header valid, every CRC matched, no error response, every output
+       accepted
+     - Freeze low
+   * - 1
+     - REJECTED
+     - none
+     - Save and restore requested in the same cycle while idle
+     - No change, no traffic
+   * - 2
+     - NO_CONFIG
+     - both
+     - ``ENABLE`` is 0, or no configuration within 256 core cycles (the
+       register file is in reset)
+     - Save: no change. Restore: freeze high.
+   * - 3
+     - BAD_SLOT_COUNT
+     - save
+     - ``SLOT_COUNT`` is 0 or above 16
+     - No change, no traffic
+   * - 4
+     - TOKEN_ORDER
+     - save
+     - A token seen out of stage order before the drain point
+     - No change, no traffic
+   * - 5
+     - DRAIN_TIMEOUT
+     - save
+     - No drain point within ``DRAIN_TIMEOUT`` cycles
+     - No change, no traffic
+   * - 6
+     - OVERFLOW
+     - save
+     - More than 128 state words or 256 binning entries
+     - Freeze high, no valid header
+   * - 7
+     - AXI_ERROR
+     - both
+     - An error response or a protocol error
+     - Freeze high. Save: no valid header.
+   * - 8
+     - BAD_HEADER
+     - restore
+     - Header check failed (see *Zouerat-PSS specification*, section Save
+       image). Nothing is sent to the stages or the tile buffer.
+     - Freeze high
+   * - 9
+     - CRC_MISMATCH
+     - restore
+     - A section CRC differs from the header
+     - Freeze high
+   * - 10
+     - RESET_ABORT
+     - both
+     - A core reset cut the operation off
+     - Freeze held. Save: see `Resets`_.
+
+A save with both an error response and an overflow reports AXI_ERROR, and so
+does a restore with both an error response and a mismatch. Every result but OK
+sets ``stage_error``.
+
+
+Requests that meet
+==================
+
+Save or restore request while an operation runs
+  Ignored, and ``IRQ_STATUS.REJECTED`` is set. The running operation is not
+  affected and there is no ``stage_done`` for the ignored request. A request
+  held high for two cycles is one accepted request and one ignored one.
+
+Save and restore request in the same cycle while idle
+  Neither starts. ``stage_done`` pulses with ``stage_error`` set, RESULT is
+  REJECTED, LAST_OP is 3, and DONE, ERROR and REJECTED are all set in
+  ``IRQ_STATUS``. The freeze does not change.
+
+Request while the core is in reset
+  Ignored, including while the AXI port is still finishing after the reset.
+  ``IRQ_STATUS.REJECTED`` is set unless the register file is in reset too.
+
+RELEASE while an operation runs
+  No effect. The command is taken (COMMAND_PENDING clears) and dropped, and
+  BUSY shows why.
+
+RELEASE while idle
+  ``stage_freeze`` and ``stage_error`` fall. There is no ``stage_done`` and no
+  interrupt. A RELEASE written while another one is pending is ignored.
+
+RELEASE and a stage request at about the same time
+  The command reaches the core through a synchronizer, so from outside the
+  order is free when the request comes within a few cycles of the write. If
+  the command reaches the core first, the freeze falls and the operation then
+  starts as usual (a restore raises the freeze again). If the request comes
+  first, or in the same core cycle, the operation starts and the command is
+  dropped as if written while busy.
+
+Configuration write while an operation runs
+  Takes effect at the next operation. A write that completes before the cycle
+  of the stage request is used by that operation. A write that completes within
+  four ``pclk`` cycles after the request may or may not be used by it (the order
+  is free), and any later write is used from the next operation on.
+
+Two responses for one entry
+  A second B for an ID, or R beats for an ID with no outstanding read, are
+  protocol errors, handled as in `AXI`_.
+
+Register write and status copy in the same cycle
+  A write-1-to-clear of an ``IRQ_STATUS`` bit in the cycle that bit is set
+  leaves it set. A read in the cycle a status copy lands returns either the old
+  or the new copy, never a mix.
+
+
+Resets
+======
+
+Each clock domain has its own reset, asserted asynchronously and released two
+clock edges after the reset input rises. Every valid and ready output except
+the AXI ones is forced low as soon as the reset is asserted, so no transfer
+completes on the edge where a reset arrives, and no port accepts a transfer
+while the logic behind it is in reset. Any low pulse is stretched to at least
+two clock edges, and the clock must run during a reset.
+
+Core reset alone
+  While ``core_rst_n`` is low, and afterwards until the AXI port has finished,
+  the core is held in reset:
+
+  * ``stage_freeze`` and ``stage_error`` keep their values, and ``stage_done``
+    is 0.
+  * ``state_in_ready``, ``bin_in_ready``, ``state_out_valid``,
+    ``bin_out_valid``, ``tbuf_rd_req`` and ``tbuf_wr_valid`` are 0, and
+    ``tbuf_rd_valid`` and its data are ignored.
+  * Stage requests are ignored (see `Requests that meet`_).
+  * The AXI port keeps an AW or AR that it presented but that was not accepted,
+    with its payload, until it is accepted. It sends a zero W beat for every
+    beat it owes (``axi_wlast`` on each burst's fourth), keeps ``axi_bready``
+    and ``axi_rready`` at 1, and drops every B and R. The core leaves reset two
+    edges after ``core_rst_n`` rises or when the last owed beat and response
+    have passed, whichever is later.
+
+  A save cut off after its freeze, before all four beats of its full header
+  have been sent, leaves no valid header at the image base, because the
+  cleared header went first and owed beats are sent as zeros. A save cut off
+  before its freeze has written nothing. If an operation was running,
+  ``stage_error`` is 1, the freeze is held,
+  RESULT becomes RESET_ABORT and ``stage_done`` pulses once in the first cycle
+  after the core leaves reset. ``SAVE_COUNT``, ``RESTORE_COUNT``, LAST_OP and
+  the other status values are kept, and BUSY is 0. The register file is not
+  affected, and a RELEASE still pending when the core leaves reset is carried
+  out then.
+
+  The AXI port is exempt from the reset gating because AXI does not allow a
+  valid to be withdrawn before its handshake, and the interconnect will deliver
+  every response it owes whatever the core does. Finishing the bursts keeps
+  the interconnect consistent and makes sure that a new operation never shares
+  an ID or a W burst with an old one.
+
+APB reset alone
+  While ``presetn`` is low, ``apb_pready`` is 0, ``apb_prdata``,
+  ``apb_pslverr`` and ``apb_irq`` are 0, and no APB transfer completes. Every
+  register returns to its reset value, and ``IRQ_STATUS`` and ``IRQ_ENABLE``
+  are cleared. The status registers read their reset values until the first
+  status copy after the reset, which arrives within 16 ``pclk`` cycles and
+  raises no interrupt. A running operation finishes with the configuration it
+  loaded at its start. An operation that is loading its configuration during
+  the reset gets either the configuration from before the reset or, after 256
+  core cycles without one, NO_CONFIG. A pending RELEASE is either carried out
+  once or lost.
+
+Both resets (power-on)
+  With ``core_rst_n`` and ``presetn`` both low, everything is reset, the AXI
+  port included. ``stage_freeze``, ``stage_error`` and every count are 0 and
+  the AXI port drops any burst in progress, so the interconnect must be reset
+  at the same time. Hold both resets low together for at least four cycles of
+  each clock.
+
+First access after a reset
+  After ``presetn`` rises, ``apb_pready`` rises on the second ``pclk`` rising
+  edge. An access started earlier waits, and the first access to complete sees
+  the reset values. After the core leaves reset, a stage request in the very
+  first cycle is accepted, and ``state_in_ready`` and the other stream signals
+  follow the normal rules from that cycle on.
+
+
+Test modes
+==========
+
+Both test modes have ``test_mode`` = 1 and run every flop from ``scan_clk``,
+the APB flops included. ``scan_en`` = 1 selects shift and ``scan_en`` = 0
+selects capture, both at 250 MHz. There are 16 chains, from ``scan_in[k]`` to
+``scan_out[k]``, balanced within 5%, and every register on a scan port is in
+shift group 0. In shift the four shift groups are clocked at least 200 ps
+apart, group 3 last. Clock gates are open and the SRAMs are disabled during
+shift. In the test modes the reset synchronizers pass ``core_rst_n`` and
+``presetn`` straight through, so both must be held high during shift. The
+functional ports carry no data in the test modes and are not timed there.
+After the test modes, both resets must be applied before functional use.
+
+``scan_en`` may change only while ``scan_clk`` is held low for at least one
+full period (4.0 ns) before and after the change. For example, after the last
+shift edge ``scan_clk`` stays low for 4.0 ns, ``scan_en`` falls, ``scan_clk``
+stays low for another 4.0 ns, and then the capture pulse follows. The return
+to shift is the same in reverse. This rule is needed because each group root
+switches its clock source with ``scan_en``, and a change while any delayed
+copy of ``scan_clk`` is high gives an extra edge to that group.

@@ -1,0 +1,1023 @@
+==========================
+Zouerat-PSS specification
+==========================
+
+Zouerat-PSS is the draw-boundary preemption state streamer of one graphics
+pipeline. On a save it lets the sixteen fixed-function stages drain to the next
+batch boundary, freezes them, and streams their state, the binning lists and the
+partial tile's color and depth into a save image in memory. A restore reads the
+image back along the same path, checks a CRC-32 for every section, and releases
+the freeze only when everything has been written back and every CRC matched.
+
+The block is one flat level, ``zouerat_pss``, in ASAP7. The core clock runs at
+1.06 GHz (0.943 ns), the APB register file has its own 200 MHz clock, and scan
+runs at 250 MHz. The chip has four pipelines, so four copies of the block sit on
+the die, each beside its tile buffer. Ports, registers and the rules seen from
+outside are in *Zouerat-PSS interface*. This document explains how the block
+works and derives its sizes.
+
+
+Operation
+=========
+
+Save
+----
+
+A save starts with a one-cycle pulse on ``stage_save_req`` while the block is
+idle. The block first loads its configuration from the register file (image
+base, slot count, drain timeout). It then waits for the drain point, which is
+the first cycle in which every stage reports that the boundary token has passed
+it and every stage is idle. The freeze follows one cycle after the registered
+flags show the drain point.
+
+After the freeze, three things run at the same time:
+
+* The stages send their state words on ``state_in`` and their binning entries
+  on ``bin_in``. State capture and the binning packer hold them in their SRAMs.
+* The tile stager reads the tile slots from the tile buffer, slot s into staging
+  buffer s mod 2.
+* The stream engine writes the image over AXI. It writes the header first with
+  every byte zero and waits for that write response. It then writes the state
+  section (once it has been received), the binning section (once received) and
+  the tile slots 0 to SLOTS-1, every burst in address order.
+
+When every data burst has an OKAY response, the engine writes the full header
+with its valid word. The save ends with ``stage_done`` when that write is
+answered. The freeze stays high after a save. Software releases it, or a later
+restore releases it when that restore passes.
+
+The cleared header is there for one reason. A save to an address that already
+holds a valid image must never leave that old valid header in front of new,
+partial data, so the old header is overwritten before any data burst is sent.
+
+Restore
+-------
+
+A restore starts with a pulse on ``stage_restore_req`` while idle. The freeze
+rises at once (if it is not already high), and the configuration is loaded for
+the image base. The engine reads the header and checks it. It then reads the
+state section, the binning section and the tile slots in address order. State
+words go out on ``state_out``, binning entries on ``bin_out`` and tile lines on
+``tbuf_wr``, each in its original order. Every section's CRC is compared with
+the header.
+
+The freeze falls only when every CRC matched, no response was an error, and the
+last ``tbuf_wr`` line and the closing transfers of ``state_out`` and ``bin_out``
+have been accepted. Otherwise the freeze stays high and ``stage_error`` is set.
+Once the header has passed its checks, a restore reads and delivers every
+section even after an error response or a CRC mismatch, so the stages always see
+complete sections, and the result is decided at the end.
+
+Throughput
+----------
+
+At full rate the block moves one 512-bit beat a cycle at the AXI port in either
+direction. A tile slot is 16 KB, or 256 beats, so a slot takes 256 cycles. The
+testbench measures this in steady state as ``save_tile_cycles`` and
+``restore_tile_cycles``, each at most 256 with every memory round trip at the
+largest value the write tracker covers (4N - 1 cycles, see `Write tracker`_).
+
+A save of the largest image (16 slots, 128 state words, 200 binning entries)
+writes 1 cleared header burst, 4 state bursts, 13 binning bursts, 1024 tile
+bursts and the final header, 1043 bursts in all.
+
+
+Units and pipelines
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit (module)
+     - Job
+     - Memories
+   * - Drain monitor (``pss_drain_monitor``)
+     - Follows the token through the 16 stage ports, declares the drain point,
+       drives the freeze, sequences every operation, owns the three clock
+       domain crossings on the core side
+     - none
+   * - State capture (``pss_state_capture``)
+     - Takes up to 128 words of 64 bits, offers them as 16 beats, and on a
+       restore scatters beats back into words
+     - one ``fakeram7_128x64``
+   * - Binning packer (``pss_bin_packer``)
+     - Packs 128-bit entries four to a 512-bit line, and unpacks them on a
+       restore
+     - two ``fakeram7_64x256`` side by side
+   * - Tile stager (``pss_tile_stager``)
+     - Ping-pong staging between the tile buffer and the stream engine, with a
+       bank mux after every staging read
+     - eight ``fakeram_256x128``
+   * - Stream engine (``pss_stream_engine``)
+     - Image addresses, AXI master, W FIFO, CRC network, header build and check
+     - none
+   * - Write tracker (``pss_write_tracker``)
+     - One entry for each outstanding 256-byte burst, both directions
+     - none (flops)
+   * - Register file (``pss_apb_regs``)
+     - APB slave on ``pclk``, configuration, status and interrupt
+     - none
+
+Each staging buffer is four 256x128 macros side by side. Slice k of a line is
+bits 128k+127 to 128k, held in macros A_k (buffer A, even slots) and B_k
+(buffer B, odd slots). One line is one address in all four macros, and a buffer
+holds one slot of 256 lines.
+
+Every SRAM sits behind a wrapper that registers its inputs. We count a macro
+access in the cycle whose closing edge the macro latches it on, so a request
+that loads a wrapper register at the end of cycle i is a macro access in cycle
+i+1, and its read data is in the bank mux register at the end of cycle i+2.
+
+Save tile path
+--------------
+
+A tile-buffer read decided in cycle c-1 is at the ``tbuf_rd`` pins in cycle c.
+Its data returns in cycle c+2 into the port register, reaches the wrapper
+register at the end of c+3, and is written into the macro in cycle c+4.
+
+A drain read decided in cycle i is a macro access in cycle i+1. The line goes
+through the bank mux register (end of i+2) into the W FIFO at the east edge
+(end of i+3) and into the W port register (end of i+4), so it is at the
+``axi_wdata`` pins in cycle i+5 at the earliest. Header, state and binning beats
+enter the W port register from their own sources, and tile beats follow from
+the W FIFO once the binning section has been sent.
+
+Restore tile path
+-----------------
+
+An R beat at the pins in cycle r is held in the R port register (end of r),
+where the tracker lookup gives its destination. It loads the wrapper register at
+the end of r+1 and is written into the macro in cycle r+2. R beats always win
+the macro port, so no R beat ever waits.
+
+A drain read toward the tile buffer decided in cycle i passes the wrapper
+register (end of i, called cycle 0 of this path), the macro (1), the bank mux
+register (2), a transport register halfway to the west edge (3) and the port
+register (4). Without contention the line is at the ``tbuf_wr`` pins in cycle
+i+5, which is the five-cycle bound the tile buffer relies on.
+
+State and binning paths
+-----------------------
+
+State capture writes one 64-bit word a cycle into its SRAM (word i at address
+i). On a save it gathers eight words into a 512-bit register and offers the 16
+beats of the 1 KB section, word i at bits 64(i mod 8)+63 to 64(i mod 8) of beat
+i/8, with zeros past the word count. On a restore every state beat is scattered
+into eight SRAM words through the same register. The AXI port waits for this
+register while it fills or empties (the engine drops ``axi_rready`` then), about
+112 cycles once per operation.
+
+The binning packer places entry j in line j/4, lane j mod 4, lane 0 at bits 127
+to 0. On a save it pads the last line with zero entries and adds whole zero
+lines up to BB times 4 lines, where BB is the number of binning bursts. On a
+restore it writes each beat to its line and, once all BB times 4 lines are in,
+sends as many entries as the header counts and then the closing transfer on
+``bin_out``.
+
+
+Save image
+==========
+
+The image starts at ``IMAGE_BASE``, a 40-bit address aligned to 4 KB. Every
+section starts on a 256-byte boundary, so no burst crosses a 4 KB boundary.
+Everything is little-endian and byte 0 of a beat is bits 7 to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Offset
+     - Size
+     - Section
+   * - 0x000
+     - 256 B (1 burst)
+     - Header
+   * - 0x100
+     - 1024 B (4 bursts)
+     - State section. Word i (8 bytes) at 0x100 + 8i. Words from the count up
+       to 127 are zero.
+   * - 0x500
+     - BB x 256 B
+     - Binning section. Entry j (16 bytes) at 0x500 + 16j. BB = ceil(entries /
+       16), and BB = 0 when there are no entries. Padding entries are zero.
+   * - 0x500 + 256 BB + 16384 s
+     - 16 KB (64 bursts)
+     - Tile slot s, for s = 0 to SLOTS-1. Line l of the slot (64 bytes, line l
+       of that slot in the tile buffer) at 64l from the slot's start.
+
+The header is 64 words of 32 bits, word w at byte 4w.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Word
+     - Content
+   * - 0
+     - Magic 0x5353505A ("ZPSS" in byte order)
+   * - 1
+     - Version 0x00000001
+   * - 2
+     - Slot count, 1 to 16
+   * - 3
+     - State word count, 0 to 128
+   * - 4
+     - Binning entry count, 0 to 256
+   * - 5
+     - Binning section length in bursts (BB)
+   * - 6
+     - CRC-32 of the state section
+   * - 7
+     - CRC-32 of the binning section (0x00000000, the CRC of no bytes, when
+       BB = 0)
+   * - 8 to 23
+     - CRC-32 of tile slots 0 to 15 (0 for slots at or above the slot count)
+   * - 24 to 62
+     - Zero
+   * - 63
+     - Valid word 0x56414C44 in the full header, 0 in the cleared header
+
+A restore accepts a header only if the magic, version and valid word match, the
+slot count is 1 to 16, the state count is at most 128, the entry count is at
+most 256 and BB equals ceil(entries / 16). Words 8 to 62 are not checked beyond
+the CRCs that are in use.
+
+For example, a context with 2 slots, 100 state words and 17 binning entries at
+``IMAGE_BASE`` = 0x12_3456_7000 has BB = 2. The binning section covers 0x500 to
+0x6FF, slot 0 starts at offset 0x700 and slot 1 at 0x4700, and the image ends at
+offset 0x8700 (34,560 bytes). The largest image (BB = 16, 16 slots) is 0x1500 +
+16 x 0x4000 = 0x41500 bytes.
+
+
+CRC-32
+======
+
+Every section has the IEEE 802.3 CRC-32 exactly as ``zlib.crc32`` computes it:
+reflected, polynomial 0xEDB88320, initial value 0xFFFFFFFF and final XOR
+0xFFFFFFFF, over the section's bytes in address order, padding included. The
+usual check value is 0xCBF43926 for the ASCII string "123456789". A state
+section with no words is 1024 zero bytes and has the CRC 0xEFB5AF2E.
+
+In the reflected form, byte 0 of a beat is shifted in first and its bit 0 first,
+so a 512-bit beat enters in ascending bit order. The hardware uses the linear
+form of the CRC register. Let s be the 32-bit register, M_n the matrix that
+advances it over n zero bits, and L_n(d) the register after n bits of data d
+from a zero start. Then for one beat
+
+    s' = M512 s XOR L512(beat), starting from s = 0xFFFFFFFF, and CRC = NOT s.
+
+Because responses of different bursts interleave on a restore, the engine keeps
+a partial value for each burst. For a burst of four beats it computes p =
+L2048(burst) beat by beat with p' = M512 p XOR L512(beat) from p = 0. It then
+folds the bursts of a section in address order with
+
+    s' = M2048 s XOR p.
+
+This gives the same CRC as the byte-serial definition. For example, the first
+column of M512 is 0x8F352D95 and that of M2048 is 0xCE3371CB.
+
+L512 is an XOR tree over about half of the 512 bits for each of the 32 outputs,
+which takes most of a cycle, so the network is two stages deep: a registered
+L512 of the beat, then the update of p. On a save the same network runs on the
+W beats in order, and the section value s is updated directly with M512.
+
+
+Write tracker
+=============
+
+The write tracker bounds the bursts in flight. It is a circular buffer of N
+entries (``WRITE_TRACKER_ENTRIES``, accepted 16 to 64, 32 planned and fixed
+after the first synthesis), allocated and retired in order. Entry i is AXI ID i,
+so the ID width is clog2(N) and no search is needed. IDs are used in ascending
+order modulo N, starting from 0 at every operation.
+
+An entry holds the burst address bits 39 to 8, the section (header, state,
+binning, tile), the destination (state beat, binning line, or tile slot and
+line), a beat count, an error flag, a done flag and, on a restore, the partial
+CRC p of its burst. That is about 82 bits an entry.
+
+Ordering rules
+--------------
+
+* Responses may come in any order across IDs, and R beats of different IDs may
+  interleave. Beats of one burst arrive in order.
+* The response handshake at the pins (``axi_bvalid`` and ``axi_bready``, or
+  ``axi_rvalid``, ``axi_rready`` and ``axi_rlast``) marks its entry done.
+* The head entry retires in the cycle it is done, or is being marked done. At
+  most one entry retires a cycle.
+* The freed entry can be allocated in the same cycle, so the next AW or AR is at
+  the port one cycle after the response.
+* Each R beat is written straight to its destination line. There is no reorder
+  buffer.
+* A response for an ID whose entry is not outstanding is a protocol error (see
+  *Zouerat-PSS interface*, section Requests that meet).
+
+The 4N rule
+-----------
+
+A 256-byte burst is four beats, so full rate needs a new burst every four
+cycles. With N entries in steady state, entry i is handed out at cycle a and
+again at a + 4N. If its response comes at a + R (R is the round trip, from the
+address handshake to the B response or the last R beat), the entry is free in
+that same cycle and its next address is at the port at a + R + 1. Full rate
+therefore holds when
+
+    R + 1 <= 4N, that is R <= 4N - 1.
+
+At N = 32 that is 127 cycles, at N = 16 it is 63 and at N = 64 it is 255. Any
+register added between the response pins and the retire logic adds a cycle to
+every round trip of the loop and costs throughput directly (two extra registers
+at R = 127 give about 258 cycles a slot).
+
+Routing fields
+--------------
+
+An entry is re-allocated in the cycle of its last response, but the last R beat
+is only looked up one cycle later, from the R port register. The routing fields
+(section and destination) of a newly allocated entry are therefore written one
+cycle after the allocation, from the AR address output register. The registered
+last beat still reads the old burst's fields, and the new burst cannot answer
+before its AR has been sent.
+
+CRC pipeline and fold queue
+---------------------------
+
+On a restore each R beat updates the partial CRC p of its entry two cycles
+after it arrives (L512 register, then the update). Back-to-back beats of one ID
+need a bypass of the update result. A burst's final p stays in its entry until
+the entry retires, and the fold into the section value is done in retirement
+order, which is address order.
+
+A burst can retire while its last beat's CRC is still in the pipeline (it was
+the head when its last beat arrived). Its final p then goes into a short fold
+queue that keeps retirement order, instead of into the re-allocated entry. Only
+such bursts enter the queue, so its depth is the pipeline depth, two entries,
+however the responses are ordered.
+
+
+Staging buffers
+===============
+
+The eight single-port staging macros give 1024 bits of access a cycle, which is
+exactly the 512 bits in plus 512 bits out that full rate needs. In steady state
+every macro is busy every cycle, one buffer filling while the other drains, and
+a buffer turnaround has no spare cycle. A slot is read out of a buffer only once
+all 256 of its lines have been written. The first read may use the macro in the
+cycle right after the last write, so it is decided while that write is still in
+the wrapper register.
+
+Restore timeline
+----------------
+
+Let the AR for burst b of slot s be sent at A + 4b and let R = 127. Its beats
+are at the pins at A + 4b + 124 to A + 4b + 127 and are written two cycles
+later. Writing F = A + 126 for the first write of the slot, the macro cycles
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Activity
+     - Buffer
+     - Macro cycles
+   * - Slot s written from R
+     - s mod 2
+     - F to F+255
+   * - Slot s read toward ``tbuf_wr``
+     - s mod 2
+     - F+256 to F+511
+   * - Slot s+1 written from R
+     - (s+1) mod 2
+     - F+256 to F+511
+   * - Slot s+2 written from R
+     - s mod 2
+     - F+512 to F+767
+
+Each buffer alternates 256 cycles of writes with 256 cycles of reads, and a
+slot leaves every 256 cycles. The AR for burst b of slot s+2 may be sent only
+once lines 4b to 4b+3 of slot s have been read (slot s lives in the same
+buffer). Line 4b+3 is read at F + 259 + 4b, well before the AR wants to go at
+A + 512 + 4b = F + 386 + 4b, so this gate never stalls at full rate. It does
+hold the AR stream back whenever ``tbuf_wr_ready`` stalls the drain, so a stall
+can never let a line be overwritten.
+
+The exported gate is: the AR for slot s, burst b, may be sent if s < D + 2, or
+s = D + 2 and at least 4b + 4 lines of slot D have been read, where D is the
+number of slots fully drained. A drain read that meets an R beat on a macro
+port waits until the port is free.
+
+Save turnaround
+---------------
+
+On a save the stager fills buffer A with slot 0 and buffer B with slot 1 at
+once. The first write of slot s+2 into a buffer must land in the cycle after
+the last drain read of slot s, so its tile-buffer read is decided five cycles
+before that write, while four drain reads of slot s are still to come.
+
+The tile buffer has no ready, so once the refill reads have been sent, their
+data will land. If ``axi_wready`` then stalled the drain, refill writes would
+collide with the undrained lines. The stager therefore decides the first refill
+read only when it holds at least as many W credits as there are drain reads
+left (four at full rate), so every remaining drain read is certain to go before
+the first refill write. Refill writes win the macro port.
+
+W FIFO depth
+------------
+
+Tile beats go into the engine's W FIFO under credits. The stager starts with
+``TILE_CREDITS`` equal to the FIFO depth and gets one credit back, as a pulse,
+when a beat leaves the FIFO for the W port register. A credit used by a drain
+read in cycle i is back in the stager's decision in cycle i+5 (macro i+1, bank
+mux register i+2, FIFO i+3, leaves the FIFO i+4). At full rate, four credits are
+therefore always on their way. The turnaround needs four more in hand:
+
+    depth = 4 on the way + 4 for the turnaround = 8 beats (4096 flops).
+
+With fewer, every turnaround costs a cycle for each missing credit.
+
+West skid FIFO depth
+--------------------
+
+The ``tbuf_wr`` port register is the head of a skid FIFO at the west edge.
+The restore drain takes a credit for each line it reads and gets it back in the
+cycle after that line's handshake at the pins. A line whose read is decided
+in cycle i is at the pins in cycle i+5 and its credit is back in cycle i+6, so
+five credits are on their way at full rate and one more is needed to send the
+next line:
+
+    depth = 5 + 1 = 6 lines, port register included (6 x 525 flops).
+
+A stall of any length then fills the FIFO and stops the drain, and no line is
+lost. A line that finds the FIFO empty goes straight into the port register, so
+the five-cycle bound holds.
+
+
+Drain monitor and freeze
+========================
+
+Each stage reports ``stage_idle[k]`` and ``stage_token[k]`` as levels, and both
+are registered at the pins. The drain point is the first registered sample,
+after the configuration has been loaded, in which all 32 flags are 1. The freeze
+register is set at the end of the cycle in which that registered sample is
+seen, so a drain point at the pins in cycle t gives ``stage_freeze`` high in
+cycle t+2. One drain decision fans out to 16 identical freeze flops. The decision
+logic sits next to the stage pins at the north center to keep this one-cycle
+path short.
+
+The token must pass the stages in order. In every registered sample during the
+drain wait, ``stage_token[k]`` = 1 with ``stage_token[k-1]`` = 0 (k from 1 to 15)
+ends the save with TOKEN_ORDER. Two neighbours rising in the same sample are in
+order. The drain timeout counts core cycles from the request. If the count
+reaches ``DRAIN_TIMEOUT`` before the drain point is seen, the save ends with
+DRAIN_TIMEOUT. A drain point seen in the cycle the count is reached wins. The
+configuration load takes about 20 core cycles, so a value below that makes
+every save end with DRAIN_TIMEOUT.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 28 16 20
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+     - Setup / hold uncertainty
+   * - core clock
+     - ``core_clk``
+     - 0.943 ns
+     - func
+     - 28 / 8 ps
+   * - APB clock
+     - ``pclk``
+     - 5.0 ns, asynchronous to the core clock
+     - func
+     - 150 / 8 ps
+   * - scan clock
+     - ``scan_clk``
+     - 4.0 ns
+     - shift, capture
+     - 150 / 8 ps
+
+There are three modes. In ``func`` (``test_mode`` = 0) the core and APB clocks
+run. In ``capture`` (``test_mode`` = 1, ``scan_en`` = 0) and ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1), ``scan_clk`` replaces both, so every flop
+is on one clock and a chain may mix the two functional domains. The APB clock
+goes through ``pss_clock_mux`` and hangs from group 0 in the test modes.
+
+Shift-group roots
+-----------------
+
+The core clock reaches its sinks through four roots, ``u_clk_group0`` to
+``u_clk_group3`` (module ``pss_clock_root``). A root passes ``core_clk`` in
+func, ``scan_clk`` in capture, and ``scan_clk`` through its own delay line of
+``DELAY_STAGES`` cells in shift. The chip shifts all four pipelines at once and
+the package cannot take coincident edges, so in shift the earliest arrival of
+group k+1 must be at least 200 ps after the latest arrival of group k, at SS and
+at FF.
+
+The delay cells are sized at FF, where they are fastest. From the RVT tables a
+``HB4xp67`` cell is about 40 ps at FF and about 1.9 times that at SS. The spread
+inside a group is at most 80 ps at SS, about 42 ps at FF. One step between
+groups therefore needs at least 200 + 42 = 242 ps at FF, and we take seven
+cells (about 280 ps at FF, about 530 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - Group
+     - ``DELAY_STAGES``
+     - Delay at FF
+     - Delay at SS
+     - Spacing to previous group (FF / SS)
+   * - 0
+     - 0
+     - 0
+     - 0
+     -
+   * - 1
+     - 7
+     - about 280 ps
+     - about 530 ps
+     - 238 / 450 ps
+   * - 2
+     - 14
+     - about 560 ps
+     - about 1060 ps
+     - 238 / 450 ps
+   * - 3
+     - 21
+     - about 840 ps
+     - about 1600 ps
+     - 238 / 450 ps
+
+These figures are planned, and the group spacing report on the routed design
+will confirm them. A root can make an extra edge if ``scan_en`` changes while any
+version of the clock is high, which is why ``scan_en`` may change only while
+``scan_clk`` is held low for a full period on each side.
+
+Each chain starts with a short group 0 segment at ``scan_in``, crosses into
+group 3 through one lockup latch, and runs through groups 3, 2, 1 and back to 0
+at ``scan_out``. At the 3-to-2, 2-to-1 and 1-to-0 crossings the launching flop
+is clocked later than the capturing one, which adds to hold margin. The single
+early-to-late crossing is held for half a shift period (2.0 ns) by the lockup
+latch, against a lag of about 1.6 ns at SS. In shift, functional paths between
+groups are not sampled (every scan flop takes its scan input, clock gates are
+open, SRAMs are disabled), so the shift constraints exclude scan flop data pins,
+clock-gate enables and SRAM inputs, each with its reason.
+
+Group assignment
+----------------
+
+Groups are assigned by register group, not by unit, because the tile path alone
+holds more than half of the flops. A unit with registers in several groups has
+one clock input for each (the stager has ``clk_slice[3:0]`` and ``clk_ctrl``,
+the stream engine ``clk_ctrl`` and ``clk_data[1:0]``). Each group must hold at
+most 30% of the flops, and we aim at 25%. With the estimate of `Cell and area
+estimate`_ at N = 32:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 14 14
+
+   * - Group
+     - Register groups
+     - Flops (est.)
+     - Share
+   * - 0
+     - Register file, drain monitor, state capture, binning packer, reset and
+       crossing logic, scan-port registers, staging slice 0 (``clk_slice[0]``)
+     - 4,120
+     - 23%
+   * - 1
+     - Stream engine control, write tracker, CRC network, AXI address and R
+       port registers, stager control
+     - 4,750
+     - 27%
+   * - 2
+     - Staging slices 1 to 3 (``clk_slice[3:1]``)
+     - 4,350
+     - 24%
+   * - 3
+     - W FIFO and W port register (``clk_data[1:0]``)
+     - 4,610
+     - 26%
+
+A staging slice here is everything of that slice's 128 bits on the tile path:
+both wrappers, the tile-buffer port register bits, the bank mux register, the
+west transport register and the west skid FIFO bits. Putting slices 0 and 1 in
+group 2 and slices 2 and 3 with the W FIFO halves in group 3 would give about
+29% for both, too close to the limit. The split is fixed from the scan netlist
+counts after the first synthesis.
+
+Insertion delay
+---------------
+
+In func the insertion delay from ``core_clk`` to every flop and macro clock pin
+is at most 350 ps at SS, with at most 80 ps of skew, to match the port flops of
+the neighbours. Estimated from the kit's RVT tables at SS with typical loads,
+the budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Delay at SS
+   * - Input buffer and wire from the north-center pin to the four roots
+     - about 35 ps
+   * - Root mux in ``pss_clock_root`` (one level on the func path, the scan
+       select sits before it)
+     - about 45 ps
+   * - Three buffer levels on upper metal (fanout about 8 each, so about 4,600
+       sinks a group)
+     - about 150 ps
+   * - Clock gate (``ICGx1``) or a leaf buffer, about 8 sinks
+     - about 60 ps
+   * - Leaf wire
+     - about 10 ps
+   * - Total
+     - about 300 ps
+
+That leaves about 50 ps for latency balancing between the four group trees and
+for the wires across the 250 um die. Each group's tree is built from its root,
+and the group latencies are then balanced, because registers on port paths on
+all four edges must sit within the port-register window of the sign-off timing
+check around the mean clock arrival.
+
+
+Resets
+======
+
+Each clock domain has its own reset, asserted asynchronously and released
+through ``pss_reset_sync`` (two flops). In the test modes the synchronizer
+passes the raw reset input. Flops use synchronous reset from the synchronized
+reset, since the ASAP7 scan flops have no reset pin. Every valid and ready
+output except the AXI ones is also ANDed with the synchronized, asynchronously
+asserted reset, so no transfer completes on the edge where a reset arrives.
+
+A core reset alone aborts any operation. The freeze register, the
+running-operation flag, ``stage_error`` and the status snapshot are reset only at
+power-on (core reset and APB reset both asserted, with ``presetn`` synchronized
+into the core domain for this), so an operation cut off by a core reset leaves
+the stages frozen with ``stage_error`` set and reports RESET_ABORT. The AXI port
+is exempt from the reset gating. Its counts of owed W beats, outstanding B
+responses, outstanding R bursts and any address presented but not yet accepted
+are also reset only at power-on. Through a core reset it keeps a pending AW or
+AR valid with its payload until it is accepted, sends a zero beat for every
+owed W beat, holds both response readies high and drops every response. The
+rest of the core stays in reset until all those counts are zero, so a new
+operation never shares an ID or a W burst with an old one.
+
+An APB reset alone returns the registers to their defaults. A running
+operation finishes with the configuration it loaded at its start. The held
+configuration snapshot in the APB domain has no reset, so it never changes
+while the core may be sampling it.
+
+The behaviour seen at the ports, and the first access after each reset, are
+given in *Zouerat-PSS interface*, section Resets.
+
+
+Floorplan
+=========
+
+Tile data moves west to east on a save and east to west on a restore, so the
+tile-buffer ports are on the west edge and the AXI port on the east edge. The
+staging macros form one row along the south edge, so each 128-bit slice has its
+own short stop between the two sides.
+
+Cell and area estimate
+----------------------
+
+The flop count is set by the line-wide registers. At N = 32 we estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Registers
+     - Flops (est.)
+   * - Staging SRAM wrappers, 8 x (128 data, 8 address, 2 control)
+     - 1,104
+   * - Tile-buffer read port register
+     - 513
+   * - Bank mux registers, 4 x 128
+     - 512
+   * - West transport register (line and address)
+     - 525
+   * - West skid FIFO, 6 x 525, port register included
+     - 3,150
+   * - W FIFO, 8 x 512, and the W port register
+     - 4,610
+   * - R port register with its routing fields
+     - 530
+   * - Write tracker, N x 82
+     - 2,624
+   * - CRC network, section values, the 18 header CRC words, fold queue
+     - 900
+   * - State capture (wrapper, gather register, bus ports)
+     - 740
+   * - Binning packer (wrappers, line register, bus ports)
+     - 1,330
+   * - Drain monitor, register file, synchronizers
+     - 600
+   * - Address generation, AXI address ports, counters
+     - 700
+   * - Total
+     - about 17,800
+
+With 1312 tracker flops at N = 16 and 5248 at N = 64 the range is about 16,500
+to 20,500 flops. The other logic is dominated by the FIFO read muxes, the CRC
+XOR trees and the tracker lookup, about 28,000 to 34,000 cells. With an
+``SDFHx1`` scan flop at 0.3645 um2 and about 0.085 um2 for an average other
+cell, the cell area is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - N
+     - Flops
+     - Flop area
+     - Other cells
+     - Cell area
+   * - 16
+     - 16,500
+     - 6,010 um2
+     - 2,380 um2
+     - 8,390 um2
+   * - 32
+     - 17,800
+     - 6,490 um2
+     - 2,550 um2
+     - 9,040 um2
+   * - 64
+     - 20,500
+     - 7,470 um2
+     - 2,890 um2
+     - 10,360 um2
+
+The macros add 8 x 16.72 x 84.0 + 2 x 33.25 x 46.8 + 16.72 x 21.6 = 11,235.8 +
+3,112.2 + 361.2 = 14,709 um2. These counts are planned. The real counts are
+recorded after the first synthesis, and N is then chosen to bring the placed
+count nearest 50,000 instances.
+
+Outline
+-------
+
+Starting utilization counts cells and macros over the core area. At 54% and
+1.4:1 (wider east to west), the core is
+
+    area = (cells + 14,709) / 0.54, width = sqrt(1.4 x area), height = width / 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - N
+     - Core area
+     - Width x height
+     - North band height
+   * - 16
+     - 42,780 um2
+     - 244.7 x 174.8 um
+     - 91 um
+   * - 32
+     - 43,980 um2
+     - 248.1 x 177.2 um
+     - 93 um
+   * - 64
+     - 46,430 um2
+     - 255.0 x 182.1 um
+     - 98 um
+
+The height moves with the cell area, so nothing in the floorplan depends on it.
+The floorplan script derives the outline from the scan-replaced netlist's area
+and finds every object by query.
+
+Regions
+-------
+
+* West strip (about 15 um, full height): the tile-buffer port registers, the
+  west skid FIFO and the tile-buffer request logic.
+* Staging row along the south edge, from x = 15 um: four pin-facing pairs. Pair k
+  is A_k (orientation MY) and B_k (R0) facing a channel of 15 um, so the channel
+  rows get tap cells. The kit's macros have all pins on the west edge on M4, so
+  MY turns A_k's pins east and both ``rd_out`` ranges stay at the south end of
+  the channel, where the bank mux register of slice k sits. The wrapper input
+  registers sit beside the ``wd_in`` and address pins further north.
+  Back-to-back macro edges carry no pins and abut. The row is
+  4 x (2 x 16.72 + 15) = 193.8 um wide and 84 um tall, and the macros sit
+  flush with the south edge of the core. This leaves 36 to 46 um east of the
+  row.
+* North band (the rest of the height, 91 to 98 um, full width): the two binning
+  macros side by side (66.5 x 46.8 um) and the state macro against the north edge
+  under their bus pins, the drain monitor at the north center beside the stage
+  pins, and the stream engine, write tracker, CRC network and W FIFO toward the
+  AXI port registers on the east edge.
+* South-east corner, east of the staging row: the register file, with the APB,
+  test, ``pclk``, ``presetn`` and ``scan_clk`` pins on the south edge there.
+  ``core_clk`` and ``core_rst_n`` enter at the north center, near the middle of
+  the four roots.
+
+Only ``R0``, ``MY``, ``MX`` and ``R180`` are legal for the macros, and M1 to M4
+are blocked over them. Each wrapper leaves room for about five hold buffers a
+pin. Signals route on M1 to M7, traffic over the staging row on M5 to M7, and M8
+and M9 carry only power.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Average pitch
+   * - West
+     - ``tbuf_*``
+     - 1052
+     - 0.17 um over 177 um
+   * - East
+     - ``axi_*`` (ID width 5)
+     - 1140
+     - 0.16 um over 177 um
+   * - North
+     - ``stage_*``, ``state_*``, ``bin_*``, ``core_clk``, ``core_rst_n``
+     - 450
+     - 0.55 um over 248 um
+   * - South
+     - ``apb_*``, ``pclk``, ``presetn``, ``scan_clk``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 119
+     - 0.30 um over 39 um
+
+The west and east pins use the horizontal layers M4 (0.048 um track pitch) and
+M6 (0.064 um), so the densest edge uses about one track in three on M4 alone.
+Each slice's bits are placed opposite their channel.
+
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps over the logic, an
+M7 layer, and an M8 and M9 mesh fed from bumps. M5 also runs over the macros,
+which bring their rails on M4. The bumps lie on a 50 um pitch over the block,
+VDD and VSS alternating, and each bump is modelled as feed points on the M9
+straps under its pad. At the N = 32 outline that is 5 x 4 = 20 bumps, ten of
+each net. The M8 and M9 straps alternate VDD and VSS at a pitch well below
+the pad size, so every pad has straps of its own net under it.
+
+IR budget
+---------
+
+Static IR drop is at most 3% per rail. The kit supply is 0.7 V at the typical
+corner, where the SRAM views exist, which gives 21 mV for VDD and 21 mV for
+VSS. It must hold at 1.25 times the peak power and in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Power (estimate)
+     - Peak save
+     - Shift
+   * - Staging macros, 8 x 2.5 mW
+     - 20.0 mW
+     - 0
+   * - Binning macros, 2 x 2.0 mW
+     - 4.0 mW
+     - 0
+   * - State macro, 0.8 mW
+     - 0.8 mW
+     - 0
+   * - Clock, flops, line-wide buses and CRC
+     - about 35 mW
+     - about 15 mW
+   * - Total
+     - about 60 mW
+     - about 15 mW
+   * - Analysed (1.25 x peak, shift as is)
+     - about 75 mW
+     - about 15 mW
+   * - Current per rail at 0.7 V
+     - about 107 mA
+     - about 21 mA
+
+The SRAM figures are the stated per-macro powers, not measured ones, and every
+IR figure that rests on them is marked as an estimate. The logic figure is our
+reading of the kit's tables for the peak workload (one buffer filling and one
+draining, a 512-bit beat a cycle on two line-wide buses) and for shift (half the
+flops toggling each 250 MHz cycle, the macros disabled). The IR maps use the
+power measured on the workload run, not these numbers.
+
+At peak, each of the ten VDD bumps carries about 11 mA on average, more over the
+staging row, which draws about 20 mW of macro power under about eight bumps. We
+share the 21 mV as follows, and the straps are sized to these shares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the grid
+     - Share of 21 mV
+   * - M9 and M8 mesh from the bump feed points to the M7 vias
+     - 5 mV
+   * - M7, M6 and M5 straps down to the M5 vias
+     - 8 mV
+   * - Via stacks from M5 to M2 and the M1 and M2 rails
+     - 8 mV
+
+The drop above the bump feed points (package, bumps, chip grid) belongs to the
+level above, and it adds to ours (see *Zouerat-PSS integration notes*).
+
+
+Port budgets
+============
+
+Port budgets bind in func and count from the mean clock arrival at the port
+registers. What is left inside the block is the period less the outside budget
+and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 22 24
+
+   * - Ports
+     - Outside budget
+     - Clock period
+     - Left inside the block
+   * - ``tbuf_*``
+     - 330 ps
+     - 943 ps
+     - 585 ps
+   * - ``state_*``, ``bin_*``
+     - 380 ps
+     - 943 ps
+     - 535 ps
+   * - ``axi_*``
+     - 470 ps
+     - 943 ps
+     - 445 ps
+   * - ``stage_*``
+     - 510 ps
+     - 943 ps
+     - 405 ps
+   * - ``apb_*``
+     - 2.0 ns
+     - 5.0 ns
+     - 2.85 ns
+
+Every port is registered next to its pin, except that some inputs act in the
+cycle they arrive. Each ready input moves its own output register (or the skid
+FIFO head, for ``tbuf_wr_ready``), and ``axi_bvalid``, ``axi_bid``,
+``axi_rvalid``, ``axi_rid`` and ``axi_rlast`` go straight into the retire
+logic. On the AXI and tile-buffer ports these paths have 445 ps and 585 ps,
+enough for the retire decision or a buffer tree to 512 register enables. The
+tightest registered case is ``stage_freeze``, where 405 ps covers clock to
+output and the drive from the monitor at the north center to 16 pins.
+
+
+First synthesis
+===============
+
+N, the group split and every count above are planned figures. The table below
+is filled from the run record of the first synthesis. Until then it is empty on
+purpose.
+
+.. list-table:: First-synthesis counts (filled from the run record)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Estimate above
+     - First synthesis
+   * - ``WRITE_TRACKER_ENTRIES`` (N)
+     - 32
+     -
+   * - Flops, total
+     - 17,800
+     -
+   * - Flops in groups 0 / 1 / 2 / 3
+     - 4,120 / 4,750 / 4,350 / 4,610
+     -
+   * - Synthesized cells
+     - about 48,000
+     -
+   * - Cell area, scan flops included
+     - 9,040 um2
+     -
+   * - Core outline at 54%
+     - 248.1 x 177.2 um
+     -
+   * - Placed instances
+     - about 50,000
+     -
