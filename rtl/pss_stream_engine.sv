@@ -7,7 +7,7 @@ module pss_stream_engine
   import pss_pkg::*;
 #(
   parameter int WRITE_TRACKER_ENTRIES = 32,
-  parameter int W_FIFO_DEPTH = 8
+  parameter int W_FIFO_DEPTH = 10
 ) (
   input  logic clk,
   input  logic [1:0] clk_data,

@@ -8,7 +8,7 @@
 module pss_tile_stager
   import pss_pkg::*;
 #(
-  parameter int TILE_CREDITS = 8
+  parameter int TILE_CREDITS = 10
 ) (
   input  logic         clk_ctrl,
   input  logic [3:0]   clk_slice,

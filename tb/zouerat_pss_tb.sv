@@ -1,0 +1,1636 @@
+// Top-level testbench of zouerat_pss
+`timescale 1ns/1ps
+module zouerat_pss_tb;
+
+  import pss_tb_pkg::*;
+
+  localparam int IDW = 5;
+
+  // clocks and resets
+  real period_ns = 0.943;
+  real core_high_ns = 0.471;
+  logic core_clk = 0;
+  logic pclk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic presetn = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire power_on = !core_rst_n && !presetn;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_high_ns = period_ns / 2.0;
+    end
+    core_high_ns = $floor(core_high_ns * 1000.0) / 1000.0;
+    forever begin
+      #(core_high_ns) core_clk = 1;
+      #(period_ns - core_high_ns) core_clk = 0;
+    end
+  end
+
+  initial forever #2.5 pclk = ~pclk;
+
+  // stage side
+  logic [15:0] stage_idle = '0;
+  logic [15:0] stage_token = '0;
+  logic stage_save_req = 0;
+  logic stage_restore_req = 0;
+  wire [15:0] stage_freeze;
+  wire stage_done;
+  wire stage_error;
+
+  wire state_in_valid;
+  wire state_in_ready;
+  wire [63:0] state_in_data;
+  wire state_in_last;
+  wire state_out_valid;
+  wire state_out_ready;
+  wire [63:0] state_out_data;
+  wire state_out_last;
+  wire bin_in_valid;
+  wire bin_in_ready;
+  wire [127:0] bin_in_data;
+  wire bin_in_last;
+  wire bin_out_valid;
+  wire bin_out_ready;
+  wire [127:0] bin_out_data;
+  wire bin_out_last;
+
+  // tile buffer
+  wire tbuf_rd_req;
+  wire [11:0] tbuf_rd_addr;
+  wire tbuf_rd_valid;
+  wire [511:0] tbuf_rd_data;
+  wire tbuf_wr_valid;
+  wire tbuf_wr_ready;
+  wire [11:0] tbuf_wr_addr;
+  wire [511:0] tbuf_wr_data;
+
+  // AXI
+  wire axi_awvalid;
+  wire axi_awready;
+  wire [IDW-1:0] axi_awid;
+  wire [39:0] axi_awaddr;
+  wire axi_wvalid;
+  wire axi_wready;
+  wire [511:0] axi_wdata;
+  wire axi_wlast;
+  wire axi_bvalid;
+  wire axi_bready;
+  wire [IDW-1:0] axi_bid;
+  wire [1:0] axi_bresp;
+  wire axi_arvalid;
+  wire axi_arready;
+  wire [IDW-1:0] axi_arid;
+  wire [39:0] axi_araddr;
+  wire axi_rvalid;
+  wire axi_rready;
+  wire [IDW-1:0] axi_rid;
+  wire [511:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire axi_rlast;
+
+  // APB
+  wire apb_psel;
+  wire apb_penable;
+  wire apb_pwrite;
+  wire [11:0] apb_paddr;
+  wire [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+  wire [15:0] scan_out;
+
+  zouerat_pss dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .tbuf_rd_req(tbuf_rd_req),
+    .tbuf_rd_addr(tbuf_rd_addr),
+    .tbuf_rd_valid(tbuf_rd_valid),
+    .tbuf_rd_data(tbuf_rd_data),
+    .tbuf_wr_valid(tbuf_wr_valid),
+    .tbuf_wr_ready(tbuf_wr_ready),
+    .tbuf_wr_addr(tbuf_wr_addr),
+    .tbuf_wr_data(tbuf_wr_data),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .stage_idle(stage_idle),
+    .stage_token(stage_token),
+    .stage_freeze(stage_freeze),
+    .stage_save_req(stage_save_req),
+    .stage_restore_req(stage_restore_req),
+    .stage_done(stage_done),
+    .stage_error(stage_error),
+    .state_in_valid(state_in_valid),
+    .state_in_ready(state_in_ready),
+    .state_in_data(state_in_data),
+    .state_in_last(state_in_last),
+    .state_out_valid(state_out_valid),
+    .state_out_ready(state_out_ready),
+    .state_out_data(state_out_data),
+    .state_out_last(state_out_last),
+    .bin_in_valid(bin_in_valid),
+    .bin_in_ready(bin_in_ready),
+    .bin_in_data(bin_in_data),
+    .bin_in_last(bin_in_last),
+    .bin_out_valid(bin_out_valid),
+    .bin_out_ready(bin_out_ready),
+    .bin_out_data(bin_out_data),
+    .bin_out_last(bin_out_last),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq)
+  );
+
+  // models
+  pss_tb_axi_memory #(.IDW(IDW)) u_memory (
+    .clk(core_clk),
+    .power_on(power_on),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .awid(axi_awid),
+    .awaddr(axi_awaddr),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .wdata(axi_wdata),
+    .wlast(axi_wlast),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .bid(axi_bid),
+    .bresp(axi_bresp),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .arid(axi_arid),
+    .araddr(axi_araddr),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready),
+    .rid(axi_rid),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast)
+  );
+
+  pss_tb_tile_buffer u_tile_buffer (
+    .clk(core_clk),
+    .power_on(power_on),
+    .core_reset(!core_rst_n),
+    .rd_req(tbuf_rd_req),
+    .rd_addr(tbuf_rd_addr),
+    .rd_valid(tbuf_rd_valid),
+    .rd_data(tbuf_rd_data),
+    .wr_valid(tbuf_wr_valid),
+    .wr_ready(tbuf_wr_ready),
+    .wr_addr(tbuf_wr_addr),
+    .wr_data(tbuf_wr_data)
+  );
+
+  pss_tb_stream_source #(.WIDTH(64), .KIND(0)) u_state_source (
+    .clk(core_clk),
+    .power_on(power_on),
+    .valid(state_in_valid),
+    .ready(state_in_ready),
+    .data(state_in_data),
+    .last(state_in_last)
+  );
+
+  pss_tb_stream_source #(.WIDTH(128), .KIND(1)) u_bin_source (
+    .clk(core_clk),
+    .power_on(power_on),
+    .valid(bin_in_valid),
+    .ready(bin_in_ready),
+    .data(bin_in_data),
+    .last(bin_in_last)
+  );
+
+  pss_tb_stream_sink #(.WIDTH(64), .KIND(0)) u_state_sink (
+    .clk(core_clk),
+    .power_on(power_on),
+    .core_reset(!core_rst_n),
+    .valid(state_out_valid),
+    .ready(state_out_ready),
+    .data(state_out_data),
+    .last(state_out_last)
+  );
+
+  pss_tb_stream_sink #(.WIDTH(128), .KIND(1)) u_bin_sink (
+    .clk(core_clk),
+    .power_on(power_on),
+    .core_reset(!core_rst_n),
+    .valid(bin_out_valid),
+    .ready(bin_out_ready),
+    .data(bin_out_data),
+    .last(bin_out_last)
+  );
+
+  pss_tb_apb_master u_apb (
+    .pclk(pclk),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  // bookkeeping
+  string test_name = "workload";
+  int errors = 0;
+  int checks = 0;
+  longint cycle = 0;
+  bit started = 0;
+  int done_count = 0;
+  longint done_cycle = -1;
+  bit previous_done = 0;
+  logic previous_freeze = 0;
+  bit allow_freeze_rise = 0;
+  bit allow_release = 0;
+  bit restore_active = 0;
+  bit restore_expect_ok = 0;
+  int freeze_falls = 0;
+  int expected_saves = 0;
+  int expected_restores = 0;
+  bit stop_requests = 0;
+  bit skip_irq_error = 0;
+
+  logic [31:0] expected_header [64];
+  logic [31:0] case_header [64];
+  logic [39:0] expected_writes[$];
+  logic [39:0] expected_reads[$];
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 30) $display("BENCH FAIL: %0t cycle %0d %s: %s", $time, cycle, test_name, text);
+  endtask
+
+  task automatic check(bit condition, string text);
+    checks++;
+    if (!condition) fail(text);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    repeat (20) @(negedge core_clk);
+    total = errors + u_memory.errors + u_tile_buffer.errors + u_state_sink.errors + u_bin_sink.errors;
+    checks = checks + u_memory.checks + u_tile_buffer.checks + u_state_sink.checks + u_bin_sink.checks;
+    $display("%s: %0d checks, %0d errors, %0d cycles", test_name, checks, total, cycle);
+    if (total == 0 && checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s with %0d errors and %0d checks", test_name, total, checks);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #400000;
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // port monitors
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    previous_done <= stage_done;
+    previous_freeze <= stage_freeze[0];
+    if (started && !power_on) begin
+      if (stage_freeze != {16{stage_freeze[0]}}) fail($sformatf("stage_freeze bits differ (%h)", stage_freeze));
+      if (scan_out != '0) fail($sformatf("scan_out %h in functional mode", scan_out));
+      if (stage_done) begin
+        done_count <= done_count + 1;
+        done_cycle <= cycle;
+        if (previous_done) fail("stage_done high for more than one cycle");
+      end
+
+      // outputs gated by the asynchronously asserted core reset
+      if (!core_rst_n) begin
+        checks++;
+        if (state_in_ready || bin_in_ready || state_out_valid || bin_out_valid || tbuf_wr_valid || tbuf_rd_req) begin
+          fail("a stage or tile-buffer valid or ready output is high during core reset");
+        end
+        if (!axi_bready || !axi_rready) fail("bready or rready low during core reset");
+      end
+
+      // stage and tile-buffer traffic only while frozen
+      if (!stage_freeze[0]) begin
+        if (state_in_ready || bin_in_ready) fail("state_in_ready or bin_in_ready high while not frozen");
+        if (state_out_valid || bin_out_valid) fail("state_out_valid or bin_out_valid high while not frozen");
+        if (tbuf_rd_req || tbuf_wr_valid) fail("tile-buffer traffic while not frozen");
+        if (axi_awvalid || axi_wvalid || axi_arvalid) fail("AXI request while not frozen");
+      end
+
+      if (stage_freeze[0] && !previous_freeze && !allow_freeze_rise) fail("stage_freeze rose without an operation that may freeze");
+
+      // the freeze falls only after the last tile line, state and binning transfers of a passing restore
+      if (!stage_freeze[0] && previous_freeze) begin
+        freeze_falls <= freeze_falls + 1;
+        if (!allow_release) begin
+          checks++;
+          assert (restore_active && restore_expect_ok && u_tile_buffer.writes == 256 * u_tile_buffer.write_slots
+                  && u_state_sink.closed && u_bin_sink.closed)
+          else fail($sformatf("stage_freeze fell early: restore %0d, tbuf lines %0d of %0d, state closed %0d, binning closed %0d",
+                              restore_active, u_tile_buffer.writes, 256 * u_tile_buffer.write_slots,
+                              u_state_sink.closed, u_bin_sink.closed));
+        end
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (started && !presetn && apb_pready) fail("apb_pready high during APB reset");
+  end
+
+  // basic steps
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // one process runs every APB access and one runs the long steps, so each body is compiled once
+  int apb_request = 0;
+  int apb_ack = 0;
+  bit apb_arg_write = 0;
+  logic [11:0] apb_arg_addr = '0;
+  logic [31:0] apb_arg_data = '0;
+  logic [31:0] apb_result_data = '0;
+  logic apb_result_error = 0;
+
+  initial forever begin
+    wait (apb_request != apb_ack);
+    u_apb.access(apb_arg_write, apb_arg_addr, apb_arg_data, apb_result_data, apb_result_error);
+    apb_ack = apb_request;
+  end
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata, output logic error);
+    apb_arg_write = write;
+    apb_arg_addr = addr;
+    apb_arg_data = wdata;
+    apb_request++;
+    wait (apb_ack == apb_request);
+    rdata = apb_result_data;
+    error = apb_result_error;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused_data;
+    logic unused_error;
+    apb_access(1, addr, data, unused_data, unused_error);
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+    logic unused_error;
+    apb_access(0, addr, 32'd0, data, unused_error);
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic error;
+    apb_access(0, addr, 32'd0, data, error);
+    check(data == expected && !error, $sformatf("%s read %h (pslverr %0d), expected %h", what, data, error, expected));
+  endtask
+
+  task automatic configure_body(logic [39:0] base, int slots, int timeout = 32'h10000, bit enable = 1);
+    apb_write(REG_BASE_LO, base[31:0]);
+    apb_write(REG_BASE_HI, {24'd0, base[39:32]});
+    apb_write(REG_SLOT_COUNT, 32'(slots));
+    apb_write(REG_DRAIN_TIMEOUT, 32'(timeout));
+    apb_write(REG_CONTROL, {31'd0, enable});
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 0;
+    presetn = 0;
+    allow_release = 1;
+    #40;
+    started = 1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    @(negedge pclk);
+    presetn = 1;
+
+    // first access right after the APB reset ends
+    apb_expect(REG_ID, ID_VALUE, "ID right after the APB reset");
+    cycles(8);
+    allow_release = 0;
+    expected_saves = 0;
+    expected_restores = 0;
+    check(stage_freeze == '0 && !stage_error, "freeze or stage_error set after power-on reset");
+  endtask
+
+  task automatic pulse(bit save, bit restore);
+    @(negedge core_clk);
+    stage_save_req = save;
+    stage_restore_req = restore;
+    @(negedge core_clk);
+    stage_save_req = 0;
+    stage_restore_req = 0;
+  endtask
+
+  task automatic stages_running();
+    @(negedge core_clk);
+    stage_token = '0;
+    stage_idle = 16'h00F0;
+  endtask
+
+  // the boundary token passes the stages in order, then every stage goes idle
+  task automatic drain(int delay, bit out_of_order);
+    cycles(delay);
+    for (int k = 0; k < 16; k++) begin
+      if (out_of_order && k == 6) begin
+        stage_token[7] = 1;
+        cycles(3);
+      end
+      stage_token[k] = 1;
+      cycles($urandom_range(2, 0));
+    end
+    for (int k = 15; k >= 0; k--) begin
+      stage_idle[k] = 1;
+      if ($urandom_range(3, 0) == 0) cycles(1);
+    end
+  endtask
+
+  task automatic wait_done(int count_before, int limit, string what);
+    longint start;
+    start = cycle;
+    while (done_count == count_before && cycle - start < limit) @(negedge core_clk);
+    if (done_count == count_before) begin
+      fail($sformatf("%s: no stage_done within %0d cycles", what, limit));
+      finish_run();
+    end
+    cycles(4);
+    check(done_count == count_before + 1, $sformatf("%s: %0d stage_done pulses", what, done_count - count_before));
+  endtask
+
+  task automatic wait_quiet(string what);
+    longint start;
+    start = cycle;
+    while (!(u_memory.quiet() && !axi_awvalid && !axi_arvalid) && cycle - start < 2000) @(negedge core_clk);
+    check(u_memory.quiet(), $sformatf("%s: responses still outstanding", what));
+  endtask
+
+  // status through the register file
+  task automatic expect_status_body(int result, int operation, string what);
+    logic [31:0] data;
+    int polls;
+    logic [31:0] irq;
+    polls = 0;
+    irq = 0;
+    data = 0;
+    while (!(irq[0] && !data[0] && data[11:8] == 4'(result) && data[5:4] == 2'(operation)) && polls < 40) begin
+      apb_read(REG_IRQ_STATUS, irq);
+      apb_read(REG_STATUS, data);
+      polls++;
+    end
+    check(irq[0] == 1, $sformatf("%s: IRQ_STATUS.DONE not set", what));
+    if (!skip_irq_error) begin
+      check(irq[1] == (result != RESULT_OK), $sformatf("%s: IRQ_STATUS.ERROR is %0d for result %0d", what, irq[1], result));
+    end
+    skip_irq_error = 0;
+    check(data[11:8] == 4'(result), $sformatf("%s: STATUS.RESULT %0d, expected %0d", what, data[11:8], result));
+    check(data[5:4] == 2'(operation), $sformatf("%s: STATUS.LAST_OP %0d, expected %0d", what, data[5:4], operation));
+    check(data[0] == 0, $sformatf("%s: STATUS.BUSY set after the end", what));
+    check(data[1] == stage_freeze[0], $sformatf("%s: STATUS.FROZEN %0d, stage_freeze %0d", what, data[1], stage_freeze[0]));
+    check(data[2] == stage_error, $sformatf("%s: STATUS.ERROR %0d, stage_error %0d", what, data[2], stage_error));
+    apb_read(REG_IRQ_ENABLE, data);
+    check(apb_irq == |(irq[2:0] & data[2:0]), $sformatf("%s: apb_irq %0d with IRQ_STATUS %h and IRQ_ENABLE %h", what, apb_irq, irq, data));
+    apb_expect(REG_SAVE_COUNT, 32'(expected_saves), {what, ": SAVE_COUNT"});
+    apb_expect(REG_RESTORE_COUNT, 32'(expected_restores), {what, ": RESTORE_COUNT"});
+    apb_write(REG_IRQ_STATUS, 32'h3);
+  endtask
+
+  task automatic expect_error_address(logic [39:0] addr, string what);
+    apb_expect(REG_ERROR_ADDR_LO, addr[31:0], {what, ": ERROR_ADDR_LO"});
+    apb_expect(REG_ERROR_ADDR_HI, {24'd0, addr[39:32]}, {what, ": ERROR_ADDR_HI"});
+  endtask
+
+  task automatic release_freeze_body();
+    longint start;
+    allow_release = 1;
+    apb_write(REG_COMMAND, 32'h1);
+    start = cycle;
+    while ((stage_freeze[0] || stage_error) && cycle - start < 400) @(negedge core_clk);
+    check(!stage_freeze[0] && !stage_error, "RELEASE while idle left the freeze or stage_error set");
+    cycles(2);
+    allow_release = 0;
+    stages_running();
+  endtask
+
+  // expected image
+  task automatic build_header(int case_index, int context_id, int slots, int words, int entries);
+    string path;
+    for (int w = 0; w < 64; w++) expected_header[w] = '0;
+    expected_header[0] = MAGIC;
+    expected_header[1] = VERSION;
+    expected_header[2] = 32'(slots);
+    expected_header[3] = 32'(words);
+    expected_header[4] = 32'(entries);
+    expected_header[5] = 32'(bin_bursts(entries));
+    expected_header[6] = crc_state(context_id, words);
+    expected_header[7] = (entries == 0) ? 32'd0 : crc_bin(context_id, entries);
+    for (int s = 0; s < slots; s++) expected_header[8 + s] = crc_slot(context_id, s);
+    expected_header[63] = VALID_WORD;
+    if (case_index < 0) return;
+
+    // the reference model's header must agree with our own
+    for (int w = 0; w < 64; w++) case_header[w] = 32'hDEAD_BEEF;
+    path = {"tests/cases/", case_name(case_index), ".hex"};
+    $readmemh(path, case_header);
+    checks++;
+    if (case_header[0] == 32'hDEAD_BEEF) begin
+      fail({"case file ", path, " missing"});
+    end else begin
+      for (int w = 0; w < 64; w++) begin
+        if (case_header[w] != expected_header[w]) begin
+          fail($sformatf("%s word %0d is %h, the testbench computes %h", path, w, case_header[w], expected_header[w]));
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [511:0] header_line(int line);
+    logic [511:0] data;
+    for (int k = 0; k < 16; k++) data[32*k +: 32] = expected_header[16 * line + k];
+    return data;
+  endfunction
+
+  function automatic void expected_traffic(logic [39:0] base, int slots, int entries);
+    expected_writes.delete();
+    expected_reads.delete();
+    expected_writes.push_back(base);
+    expected_reads.push_back(base);
+    for (int b = 0; b < 4; b++) begin
+      expected_writes.push_back(base + 40'h100 + 40'(256 * b));
+      expected_reads.push_back(base + 40'h100 + 40'(256 * b));
+    end
+    for (int b = 0; b < bin_bursts(entries); b++) begin
+      expected_writes.push_back(base + 40'h500 + 40'(256 * b));
+      expected_reads.push_back(base + 40'h500 + 40'(256 * b));
+    end
+    for (int s = 0; s < slots; s++) begin
+      for (int b = 0; b < 64; b++) begin
+        expected_writes.push_back(base + slot_offset(entries, s) + 40'(256 * b));
+        expected_reads.push_back(base + slot_offset(entries, s) + 40'(256 * b));
+      end
+    end
+    expected_writes.push_back(base);
+  endfunction
+
+  task automatic preload_image(logic [39:0] base, int context_id, int slots, int words, int entries);
+    for (int l = 0; l < 4; l++) u_memory.write_line(base + 40'(64 * l), header_line(l));
+    for (int b = 0; b < 16; b++) u_memory.write_line(base + 40'h100 + 40'(64 * b), state_beat(context_id, words, b));
+    for (int l = 0; l < 4 * bin_bursts(entries); l++) u_memory.write_line(base + 40'h500 + 40'(64 * l), bin_line(context_id, entries, l));
+    for (int s = 0; s < slots; s++) begin
+      for (int l = 0; l < 256; l++) begin
+        u_memory.write_line(base + slot_offset(entries, s) + 40'(64 * l), tile_line(context_id, s, l));
+      end
+    end
+  endtask
+
+  // every byte of a saved image, and its CRCs recomputed from memory
+  task automatic check_image(logic [39:0] base, int context_id, int slots, int words, int entries, string what);
+    int bad;
+    logic [31:0] crc;
+    logic [31:0] stored [64];
+    logic [511:0] data;
+    bad = 0;
+    for (int l = 0; l < 4; l++) begin
+      data = u_memory.read_line(base + 40'(64 * l));
+      for (int k = 0; k < 16; k++) stored[16 * l + k] = data[32*k +: 32];
+    end
+    for (int w = 0; w < 64; w++) begin
+      checks++;
+      if (stored[w] != expected_header[w]) begin
+        bad++;
+        if (bad <= 4) fail($sformatf("%s: header word %0d is %h, expected %h", what, w, stored[w], expected_header[w]));
+      end
+    end
+    crc = 32'hFFFF_FFFF;
+    for (int b = 0; b < 16; b++) begin
+      data = u_memory.read_line(base + 40'h100 + 40'(64 * b));
+      crc = crc_line(crc, data);
+      checks++;
+      if (data != state_beat(context_id, words, b)) begin
+        bad++;
+        if (bad <= 8) fail($sformatf("%s: state section beat %0d differs", what, b));
+      end
+    end
+    check(~crc == stored[6], $sformatf("%s: state CRC from memory %h, header %h", what, ~crc, stored[6]));
+    crc = 32'hFFFF_FFFF;
+    for (int l = 0; l < 4 * bin_bursts(entries); l++) begin
+      data = u_memory.read_line(base + 40'h500 + 40'(64 * l));
+      crc = crc_line(crc, data);
+      checks++;
+      if (data != bin_line(context_id, entries, l)) begin
+        bad++;
+        if (bad <= 8) fail($sformatf("%s: binning section line %0d differs", what, l));
+      end
+    end
+    check(((entries == 0) ? 32'd0 : ~crc) == stored[7], $sformatf("%s: binning CRC from memory %h, header %h", what, ~crc, stored[7]));
+    for (int s = 0; s < slots; s++) begin
+      crc = 32'hFFFF_FFFF;
+      for (int l = 0; l < 256; l++) begin
+        data = u_memory.read_line(base + slot_offset(entries, s) + 40'(64 * l));
+        crc = crc_line(crc, data);
+        checks++;
+        if (data != tile_line(context_id, s, l)) begin
+          bad++;
+          if (bad <= 8) fail($sformatf("%s: slot %0d line %0d differs", what, s, l));
+        end
+      end
+      check(~crc == stored[8 + s], $sformatf("%s: slot %0d CRC from memory %h, header %h", what, s, ~crc, stored[8 + s]));
+    end
+  endtask
+
+  // header left cleared by a save that did not pass
+  task automatic check_no_valid_header(logic [39:0] base, string what);
+    logic [511:0] first;
+    logic [511:0] last;
+    first = u_memory.read_line(base);
+    last = u_memory.read_line(base + 40'hC0);
+    check(first[31:0] == 32'd0 && last[511:480] == 32'd0,
+          $sformatf("%s: header at %h holds magic %h and valid word %h, expected the cleared header", what, base, first[31:0], last[511:480]));
+  endtask
+
+  // save
+  int op_case = 0;
+  int op_context = 0;
+  int op_slots = 0;
+  int op_words = 0;
+  int op_entries = 0;
+  logic [39:0] op_base = '0;
+  int op_done_before = 0;
+  bit op_error_before = 0;
+
+  task automatic save_prepare_body(int case_index, logic [39:0] base, int words_sent = -1, int entries_sent = -1, bit clear = 1);
+    op_case = case_index;
+    op_context = case_context(case_index);
+    op_slots = case_slots(case_index);
+    op_words = case_words(case_index);
+    op_entries = case_entries(case_index);
+    op_base = base;
+    if (words_sent < 0) words_sent = op_words;
+    if (entries_sent < 0) entries_sent = op_entries;
+    op_words = (words_sent > 128) ? 128 : words_sent;
+    op_entries = (entries_sent > 256) ? 256 : entries_sent;
+    build_header((words_sent == case_words(case_index) && entries_sent == case_entries(case_index)) ? case_index : -1,
+                 op_context, op_slots, op_words, op_entries);
+    expected_traffic(base, op_slots, op_entries);
+    if (clear) begin
+      u_memory.clear_logs();
+      u_tile_buffer.clear();
+    end
+    u_memory.tile_base = base + slot_offset(op_entries, 0);
+    u_memory.tile_slots = op_slots;
+    u_tile_buffer.read_context = op_context;
+    u_tile_buffer.read_slots = op_slots;
+    u_tile_buffer.write_slots = 0;
+    u_state_sink.disarm();
+    u_bin_sink.disarm();
+    u_state_source.start(op_context, words_sent);
+    u_bin_source.start(op_context, entries_sent);
+    op_done_before = done_count;
+    op_error_before = stage_error;
+    allow_freeze_rise = 1;
+  endtask
+
+  task automatic save_request(int drain_delay = 4);
+    pulse(1, 0);
+    fork
+      drain(drain_delay, 0);
+    join_none
+  endtask
+
+  task automatic save_finish_body(int expected, string what);
+    int n;
+    wait_done(op_done_before, 20000, what);
+    wait_quiet(what);
+    allow_freeze_rise = 0;
+    check(stage_freeze[0], $sformatf("%s: freeze low after the save", what));
+    if (expected == RESULT_OK) begin
+      check(u_tile_buffer.read_coverage_errors(op_slots) == 0,
+            $sformatf("%s: %0d tile lines not read exactly once", what, u_tile_buffer.read_coverage_errors(op_slots)));
+    end
+    n = u_memory.aw_log.size();
+    if (expected == RESULT_OK) begin
+      expected_saves++;
+      check(u_state_source.done && u_bin_source.done, $sformatf("%s: state or binning section not fully accepted", what));
+      check(n == expected_writes.size(), $sformatf("%s: %0d write bursts, expected %0d", what, n, expected_writes.size()));
+      for (int i = 0; i < n && i < expected_writes.size(); i++) begin
+        if (u_memory.aw_log[i] != expected_writes[i]) begin
+          fail($sformatf("%s: write burst %0d at %h, expected %h", what, i, u_memory.aw_log[i], expected_writes[i]));
+          break;
+        end
+      end
+      if (n >= 2) begin
+        check(u_memory.aw_zero_log[0], $sformatf("%s: first header write is not all zero", what));
+        check(u_memory.aw_cycle_log[1] > u_memory.b_cycle_log[0], $sformatf("%s: data burst issued before the cleared header's response", what));
+        for (int i = 0; i < n - 1; i++) begin
+          if (u_memory.b_cycle_log[i] >= u_memory.aw_cycle_log[n - 1]) begin
+            fail($sformatf("%s: final header issued in cycle %0d before the response of burst %0d in cycle %0d",
+                           what, u_memory.aw_cycle_log[n - 1], i, u_memory.b_cycle_log[i]));
+            break;
+          end
+        end
+        check(done_cycle >= u_memory.b_cycle_log[n - 1], $sformatf("%s: stage_done before the final header's response", what));
+      end
+      check_image(op_base, op_context, op_slots, op_words, op_entries, what);
+      if (!op_error_before) check(!stage_error, $sformatf("%s: stage_error set by a passing save", what));
+    end else begin
+      check(stage_error, $sformatf("%s: stage_error low after result %0d", what, expected));
+      check(n < expected_writes.size(), $sformatf("%s: final header written after a failure", what));
+      for (int i = 0; i < n && i < expected_writes.size(); i++) begin
+        if (u_memory.aw_log[i] != expected_writes[i]) begin
+          fail($sformatf("%s: write burst %0d at %h, expected %h", what, i, u_memory.aw_log[i], expected_writes[i]));
+          break;
+        end
+      end
+      check_no_valid_header(op_base, what);
+    end
+    expect_status_body(expected, OP_SAVE, what);
+  endtask
+
+  task automatic do_save(int case_index, logic [39:0] base, int expected = RESULT_OK, string what = "save");
+    save_prepare(case_index, base);
+    save_request();
+    save_finish(expected, what);
+  endtask
+
+  // restore
+  task automatic restore_prepare_body(int case_index, logic [39:0] base, bit preload, int expected, bit clear = 1);
+    op_case = case_index;
+    op_context = case_context(case_index);
+    op_slots = case_slots(case_index);
+    op_words = case_words(case_index);
+    op_entries = case_entries(case_index);
+    op_base = base;
+    build_header(case_index, op_context, op_slots, op_words, op_entries);
+    expected_traffic(base, op_slots, op_entries);
+    if (preload) preload_image(base, op_context, op_slots, op_words, op_entries);
+    if (clear) begin
+      u_memory.clear_logs();
+      u_tile_buffer.clear();
+    end
+    u_memory.tile_base = base + slot_offset(op_entries, 0);
+    u_memory.tile_slots = op_slots;
+    u_tile_buffer.read_slots = 0;
+    u_tile_buffer.write_context = op_context;
+    if (expected == RESULT_BAD_HEADER) begin
+      u_tile_buffer.write_slots = 0;
+      u_state_sink.expect_section(op_context, 0, 1);
+      u_bin_sink.expect_section(op_context, 0, 1);
+    end else begin
+      u_tile_buffer.write_slots = op_slots;
+      u_state_sink.expect_section(op_context, op_words, expected == RESULT_OK);
+      u_bin_sink.expect_section(op_context, op_entries, expected == RESULT_OK);
+    end
+    op_done_before = done_count;
+    restore_active = 1;
+    restore_expect_ok = (expected == RESULT_OK);
+    allow_freeze_rise = 1;
+  endtask
+
+  task automatic restore_finish_body(int expected, string what);
+    int n;
+    wait_done(op_done_before, 20000, what);
+    wait_quiet(what);
+    cycles(4);
+    allow_freeze_rise = 0;
+    n = u_memory.ar_log.size();
+    if (expected == RESULT_OK) begin
+      expected_restores++;
+      check(!stage_freeze[0] && !stage_error, $sformatf("%s: freeze %0d, stage_error %0d after a passing restore", what, stage_freeze[0], stage_error));
+      check(u_tile_buffer.writes == 256 * op_slots, $sformatf("%s: %0d tile lines written, expected %0d", what, u_tile_buffer.writes, 256 * op_slots));
+      check(u_state_sink.closed && u_bin_sink.closed, $sformatf("%s: state or binning section not closed", what));
+      check(n == expected_reads.size(), $sformatf("%s: %0d read bursts, expected %0d", what, n, expected_reads.size()));
+    end else begin
+      check(stage_freeze[0] && stage_error, $sformatf("%s: freeze %0d, stage_error %0d after a failed restore", what, stage_freeze[0], stage_error));
+    end
+    for (int i = 0; i < n && i < expected_reads.size(); i++) begin
+      if (u_memory.ar_log[i] != expected_reads[i]) begin
+        fail($sformatf("%s: read burst %0d at %h, expected %h", what, i, u_memory.ar_log[i], expected_reads[i]));
+        break;
+      end
+    end
+    restore_active = 0;
+    u_state_sink.disarm();
+    u_bin_sink.disarm();
+    u_tile_buffer.write_slots = 0;
+    expect_status_body(expected, OP_RESTORE, what);
+    if (expected == RESULT_OK) stages_running();
+  endtask
+
+  task automatic do_restore(int case_index, logic [39:0] base, bit preload, int expected = RESULT_OK, string what = "restore");
+    restore_prepare(case_index, base, preload, expected);
+    pulse(0, 1);
+    restore_finish(expected, what);
+  endtask
+
+  // a request that ends before any freeze
+  task automatic expect_refused_body(int expected, int operation, string what, int limit = 2000);
+    bit freeze_before;
+    freeze_before = stage_freeze[0];
+    wait_done(op_done_before, limit, what);
+    check(stage_freeze[0] == freeze_before, $sformatf("%s: freeze changed", what));
+    check(stage_error, $sformatf("%s: stage_error low", what));
+    check(u_memory.aw_log.size() == 0 && u_memory.ar_log.size() == 0, $sformatf("%s: AXI traffic", what));
+    expect_status_body(expected, operation, what);
+  endtask
+
+  // core reset alone, then a new operation requested from the first cycle after it
+  task automatic core_reset_and_restart_body(int hold, bit restart, bit restore_next, int case_index, logic [39:0] base,
+                                        int expected_next = RESULT_OK);
+    bit saw_traffic;
+    core_rst_n = 0;
+    restore_active = 0;
+    u_state_source.stop();
+    u_bin_source.stop();
+    u_state_sink.disarm();
+    u_bin_sink.disarm();
+    u_tile_buffer.write_slots = 0;
+    skip_irq_error = 1;
+    cycles(hold);
+    check(stage_freeze[0], "freeze fell during a core reset");
+    if (restart) begin
+      if (restore_next) restore_prepare_body(case_index, base, 0, expected_next, 0);
+      else save_prepare_body(case_index, base, -1, -1, 0);
+    end
+    core_rst_n = 1;
+    stop_requests = 0;
+    if (restart) begin
+      fork
+        begin
+          while (!stop_requests) begin
+            if (restore_next) stage_restore_req = 1;
+            else stage_save_req = 1;
+            @(negedge core_clk);
+          end
+          stage_restore_req = 0;
+          stage_save_req = 0;
+        end
+      join_none
+    end
+    wait_quiet("core reset");
+    u_memory.clear_logs();
+    u_tile_buffer.clear();
+    cycles(8);
+    check(stage_freeze[0] && stage_error, $sformatf("after a core reset: freeze %0d, stage_error %0d", stage_freeze[0], stage_error));
+    if (restart) begin
+      saw_traffic = 0;
+      for (int i = 0; i < 3000 && !saw_traffic; i++) begin
+        @(negedge core_clk);
+        saw_traffic = u_memory.aw_log.size() > 0 || u_memory.ar_log.size() > 0;
+      end
+      stop_requests = 1;
+      check(saw_traffic, "no operation started after the core reset");
+      op_done_before = done_count;
+    end
+  endtask
+
+  int service_request = 0;
+  int service_ack = 0;
+  int service_code = 0;
+  int arg_case = 0;
+  int arg_expected = 0;
+  int arg_words = 0;
+  int arg_entries = 0;
+  int arg_count = 0;
+  bit arg_flag = 0;
+  bit arg_other_flag = 0;
+  logic [39:0] arg_base = '0;
+  string arg_what = "";
+
+  localparam int SERVICE_CONFIGURE = 1;
+  localparam int SERVICE_RELEASE = 2;
+  localparam int SERVICE_STATUS = 3;
+  localparam int SERVICE_SAVE_PREPARE = 4;
+  localparam int SERVICE_SAVE_FINISH = 5;
+  localparam int SERVICE_RESTORE_PREPARE = 6;
+  localparam int SERVICE_RESTORE_FINISH = 7;
+  localparam int SERVICE_REFUSED = 8;
+  localparam int SERVICE_CORE_RESET = 9;
+
+  initial forever begin
+    wait (service_request != service_ack);
+    case (service_code)
+      SERVICE_CONFIGURE: configure_body(arg_base, arg_count, arg_words, arg_flag);
+      SERVICE_RELEASE: release_freeze_body();
+      SERVICE_STATUS: expect_status_body(arg_expected, arg_count, arg_what);
+      SERVICE_SAVE_PREPARE: save_prepare_body(arg_case, arg_base, arg_words, arg_entries, arg_flag);
+      SERVICE_SAVE_FINISH: save_finish_body(arg_expected, arg_what);
+      SERVICE_RESTORE_PREPARE: restore_prepare_body(arg_case, arg_base, arg_flag, arg_expected, arg_other_flag);
+      SERVICE_RESTORE_FINISH: restore_finish_body(arg_expected, arg_what);
+      SERVICE_REFUSED: expect_refused_body(arg_expected, arg_count, arg_what, arg_words);
+      SERVICE_CORE_RESET: core_reset_and_restart_body(arg_count, arg_flag, arg_other_flag, arg_case, arg_base, arg_expected);
+      default: fail("unknown service");
+    endcase
+    service_ack = service_request;
+  end
+
+  task automatic service(int code);
+    service_code = code;
+    service_request++;
+    wait (service_ack == service_request);
+  endtask
+
+  task automatic configure(logic [39:0] base, int slots, int timeout = 32'h10000, bit enable = 1);
+    arg_base = base;
+    arg_count = slots;
+    arg_words = timeout;
+    arg_flag = enable;
+    service(SERVICE_CONFIGURE);
+  endtask
+
+  task automatic release_freeze();
+    service(SERVICE_RELEASE);
+  endtask
+
+  task automatic expect_status(int result, int operation, string what);
+    arg_expected = result;
+    arg_count = operation;
+    arg_what = what;
+    service(SERVICE_STATUS);
+  endtask
+
+  task automatic save_prepare(int case_index, logic [39:0] base, int words_sent = -1, int entries_sent = -1, bit clear = 1);
+    arg_case = case_index;
+    arg_base = base;
+    arg_words = words_sent;
+    arg_entries = entries_sent;
+    arg_flag = clear;
+    service(SERVICE_SAVE_PREPARE);
+  endtask
+
+  task automatic save_finish(int expected, string what);
+    arg_expected = expected;
+    arg_what = what;
+    service(SERVICE_SAVE_FINISH);
+  endtask
+
+  task automatic restore_prepare(int case_index, logic [39:0] base, bit preload, int expected, bit clear = 1);
+    arg_case = case_index;
+    arg_base = base;
+    arg_flag = preload;
+    arg_expected = expected;
+    arg_other_flag = clear;
+    service(SERVICE_RESTORE_PREPARE);
+  endtask
+
+  task automatic restore_finish(int expected, string what);
+    arg_expected = expected;
+    arg_what = what;
+    service(SERVICE_RESTORE_FINISH);
+  endtask
+
+  task automatic expect_refused(int expected, int operation, string what, int limit = 2000);
+    arg_expected = expected;
+    arg_count = operation;
+    arg_what = what;
+    arg_words = limit;
+    service(SERVICE_REFUSED);
+  endtask
+
+  task automatic core_reset_and_restart(int hold, bit restart, bit restore_next, int case_index, logic [39:0] base,
+                                        int expected_next = RESULT_OK);
+    arg_count = hold;
+    arg_flag = restart;
+    arg_other_flag = restore_next;
+    arg_case = case_index;
+    arg_base = base;
+    arg_expected = expected_next;
+    service(SERVICE_CORE_RESET);
+  endtask
+
+  // runs
+  localparam logic [39:0] BASE_A = 40'h12_3450_0000;
+  localparam logic [39:0] BASE_B = 40'h00_8000_0000;
+  localparam logic [39:0] BASE_C = 40'hFF_FFF0_0000;
+  localparam logic [39:0] BASE_D = 40'h01_0000_1000;
+  localparam logic [39:0] BASE_E = 40'h00_0004_0000;
+  localparam logic [39:0] BASE_F = 40'h7A_BCDE_F000;
+
+  task automatic run_workload();
+    real tile_cycles;
+    power_on_reset();
+    configure(BASE_A, 16);
+    stages_running();
+    do_save(CASE_WORKLOAD, BASE_A, RESULT_OK, "workload save");
+    for (int s = 1; s < 16; s++) $display("save slot %0d starts %0d cycles after slot %0d", s, u_memory.slot_first_w[s] - u_memory.slot_first_w[s - 1], s - 1);
+    tile_cycles = real'(u_memory.slot_first_w[15] - u_memory.slot_first_w[2]) / 13.0;
+    check(u_memory.slot_first_w[2] > 0 && u_memory.slot_first_w[15] > 0, "slot start cycles not seen");
+    $display("FIGURE save_tile_cycles %0.2f", tile_cycles);
+    check(tile_cycles <= 256.0, $sformatf("save takes %0.2f cycles a tile slot, more than 256", tile_cycles));
+  endtask
+
+  task automatic run_restore();
+    real tile_cycles;
+    power_on_reset();
+    configure(BASE_B, 1);
+    stages_running();
+    do_restore(CASE_WORKLOAD, BASE_B, 1, RESULT_OK, "workload restore");
+    for (int s = 1; s < 16; s++) $display("restore slot %0d starts %0d cycles after slot %0d", s, u_tile_buffer.slot_first_write[s] - u_tile_buffer.slot_first_write[s - 1], s - 1);
+    tile_cycles = real'(u_tile_buffer.slot_first_write[15] - u_tile_buffer.slot_first_write[2]) / 13.0;
+    check(u_tile_buffer.slot_first_write[2] > 0 && u_tile_buffer.slot_first_write[15] > 0, "slot write cycles not seen");
+    $display("FIGURE restore_tile_cycles %0.2f", tile_cycles);
+    check(tile_cycles <= 256.0, $sformatf("restore takes %0.2f cycles a tile slot, more than 256", tile_cycles));
+  endtask
+
+  task automatic run_save_stress();
+    power_on_reset();
+    stages_running();
+
+    // random W and AW throttling, responses out of order
+    u_memory.random_order = 1;
+    u_memory.jitter = 40;
+    u_memory.write_round_trip = 60;
+    u_memory.awready_low_pct = 30;
+    u_memory.wready_low_pct = 30;
+    u_state_source.gap_pct = 30;
+    u_bin_source.gap_pct = 30;
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    configure(BASE_A, 2);
+    do_save(CASE_SMALL, BASE_A, RESULT_OK, "save with wready throttling");
+    check(u_memory.reordered_responses > 0, "no write response was reordered");
+
+    u_memory.wready_low_pct = 60;
+    u_memory.jitter = 100;
+    u_memory.write_round_trip = 127;
+    configure(BASE_B, 3);
+    do_save(CASE_BINS_FULL, BASE_B, RESULT_OK, "save of 256 binning entries under back-pressure");
+
+    // W stall in the last cycles of every slot's drain
+    release_freeze();
+    u_memory.random_order = 0;
+    u_memory.jitter = 0;
+    u_memory.awready_low_pct = 0;
+    u_memory.wready_low_pct = 0;
+    u_memory.turnaround_stall = 1;
+    u_state_source.gap_pct = 0;
+    u_bin_source.gap_pct = 0;
+    configure(BASE_C, 4);
+    do_save(CASE_BINS_SIXTEEN, BASE_C, RESULT_OK, "save with a W stall at each buffer turnaround");
+    check(u_memory.stall_cycles >= 12, $sformatf("only %0d turnaround stall cycles", u_memory.stall_cycles));
+    u_memory.turnaround_stall = 0;
+
+    u_memory.random_order = 1;
+    u_memory.jitter = 30;
+    u_memory.write_round_trip = 20;
+    u_memory.awready_low_pct = 50;
+    u_memory.wready_low_pct = 20;
+    u_state_source.gap_pct = 60;
+    configure(BASE_D, 1);
+    do_save(CASE_SINGLE, BASE_D, RESULT_OK, "save of one slot and empty sections");
+  endtask
+
+  task automatic run_restore_stress();
+    power_on_reset();
+    stages_running();
+    configure(BASE_A, 7);
+
+    // tbuf_wr_ready held low for 150 cycles in the middle of slot 1
+    u_tile_buffer.hold_at_line = 256 + 100;
+    u_tile_buffer.hold_cycles = 150;
+    do_restore(CASE_BINS_ONE, BASE_A, 1, RESULT_OK, "restore with tbuf_wr_ready low for 150 cycles");
+    check(u_tile_buffer.hold_done_cycles >= 150, "tbuf_wr_ready hold did not happen");
+    u_tile_buffer.hold_at_line = -1;
+
+    // reordered and interleaved read data, back-pressure on every output
+    u_memory.random_order = 1;
+    u_memory.jitter = 60;
+    u_memory.read_round_trip = 80;
+    u_memory.arready_low_pct = 30;
+    u_tile_buffer.ready_low_pct = 30;
+    u_state_sink.ready_low_pct = 40;
+    u_bin_sink.ready_low_pct = 40;
+    configure(BASE_B, 0);
+    do_restore(CASE_SMALL, BASE_B, 1, RESULT_OK, "restore with interleaved read data");
+    check(u_memory.interleaved_beats > 0, "no interleaved read beats");
+
+    // ID 0 completes last of 32 outstanding
+    u_memory.random_order = 0;
+    u_memory.jitter = 0;
+    u_memory.read_round_trip = 127;
+    u_memory.arready_low_pct = 0;
+    u_tile_buffer.ready_low_pct = 0;
+    u_state_sink.ready_low_pct = 0;
+    u_bin_sink.ready_low_pct = 0;
+    u_memory.hold_tile_id0 = 1;
+    configure(BASE_C, 16);
+    do_restore(CASE_BINS_SIXTEEN, BASE_C, 1, RESULT_OK, "restore with ID 0 last of 32");
+    check(u_memory.held_id0_count == 1 && u_memory.held_id0_max_outstanding == 32 && u_memory.held_id0_others >= 31,
+          $sformatf("ID 0 hold: %0d holds, %0d outstanding, %0d others completed first",
+                    u_memory.held_id0_count, u_memory.held_id0_max_outstanding, u_memory.held_id0_others));
+
+    u_memory.random_order = 1;
+    u_memory.jitter = 150;
+    u_memory.read_round_trip = 30;
+    u_memory.arready_low_pct = 50;
+    u_tile_buffer.ready_low_pct = 50;
+    u_state_sink.ready_low_pct = 70;
+    u_bin_sink.ready_low_pct = 70;
+    configure(BASE_D, 1);
+    do_restore(CASE_BINS_FULL, BASE_D, 1, RESULT_OK, "restore of 256 binning entries under back-pressure");
+  endtask
+
+  task automatic run_core_reset_save();
+    int i;
+    power_on_reset();
+    stages_running();
+    configure(BASE_A, 4);
+    do_save(CASE_BINS_SIXTEEN, BASE_A, RESULT_OK, "save before the aborted save");
+
+    // reset half-way through a W burst with many bursts outstanding, then a restore of the cut-off image
+    release_freeze();
+    save_prepare(CASE_BINS_SIXTEEN, BASE_A);
+    save_request();
+    i = 0;
+    while (!(u_memory.write_outstanding >= 16 && u_memory.w_queue.size() > 0 && u_memory.w_queue[0].beats == 2
+             && !axi_wvalid) && i < 5000) begin
+      @(negedge core_clk);
+      i++;
+    end
+    check(i < 5000, "no point with 16 bursts outstanding and a half-sent burst");
+    core_reset_and_restart(3, 1, 1, CASE_BINS_SIXTEEN, BASE_A, RESULT_BAD_HEADER);
+    restore_finish(RESULT_BAD_HEADER, "restore of the image cut off by a core reset");
+    check(u_tile_buffer.writes == 0, "tile lines written from an image with a cleared header");
+
+    // reset in the cycle of an accepted state word, then a save requested at once
+    configure(BASE_F, 4);
+    save_prepare(CASE_BINS_SIXTEEN, BASE_F);
+    save_request();
+    i = 0;
+    while (!(state_in_valid && state_in_ready && u_state_source.accepted >= 10) && i < 5000) begin
+      @(negedge core_clk);
+      i++;
+    end
+    check(i < 5000, "no accepted state word to reset on");
+    core_reset_and_restart(2, 1, 0, CASE_BINS_SIXTEEN, BASE_F);
+    save_finish(RESULT_OK, "save right after a core reset during state capture");
+
+    // reset with tile bursts outstanding, then a save right after
+    save_prepare(CASE_BINS_SIXTEEN, BASE_F);
+    save_request();
+    i = 0;
+    while (!(u_memory.write_outstanding >= 24 && axi_wvalid && axi_wready && !axi_wlast) && i < 5000) begin
+      @(negedge core_clk);
+      i++;
+    end
+    check(i < 5000, "no point with 24 bursts outstanding");
+    core_reset_and_restart(5, 1, 0, CASE_BINS_SIXTEEN, BASE_F);
+    save_finish(RESULT_OK, "save right after a core reset during tile streaming");
+
+    do_restore(CASE_BINS_SIXTEEN, BASE_F, 0, RESULT_OK, "restore of the image saved after the core reset");
+  endtask
+
+  task automatic run_core_reset_restore();
+    int i;
+    logic [31:0] data;
+    power_on_reset();
+    stages_running();
+    configure(BASE_A, 1);
+
+    // reset while a tile line is accepted and reads are outstanding, no new request
+    restore_prepare(CASE_BINS_SIXTEEN, BASE_A, 1, RESULT_OK);
+    pulse(0, 1);
+    i = 0;
+    while (!(tbuf_wr_valid && tbuf_wr_ready && u_memory.read_outstanding >= 16) && i < 5000) begin
+      @(negedge core_clk);
+      i++;
+    end
+    check(i < 5000, "no accepted tile line with 16 reads outstanding");
+    core_reset_and_restart(3, 0, 1, CASE_BINS_SIXTEEN, BASE_A);
+    cycles(50);
+    check(stage_freeze[0] && stage_error, "freeze or stage_error low after a core reset cut off a restore");
+    data = 0;
+    for (int p = 0; p < 50 && data[11:8] != 4'(RESULT_RESET_ABORT); p++) apb_read(REG_STATUS, data);
+    check(data[11:8] == 4'(RESULT_RESET_ABORT) && data[2] && data[1], $sformatf("STATUS %h after a core reset cut off a restore", data));
+    apb_write(REG_IRQ_STATUS, 32'h7);
+
+    // reset while a state word is accepted, then a restore requested at once
+    restore_prepare(CASE_BINS_SIXTEEN, BASE_A, 0, RESULT_OK);
+    pulse(0, 1);
+    i = 0;
+    while (!(state_out_valid && state_out_ready && u_state_sink.received >= 5) && i < 5000) begin
+      @(negedge core_clk);
+      i++;
+    end
+    check(i < 5000, "no accepted state word to reset on");
+    core_reset_and_restart(2, 1, 1, CASE_BINS_SIXTEEN, BASE_A);
+    restore_finish(RESULT_OK, "restore right after a core reset during the state section");
+
+    // reset in the middle of a read burst with 24 outstanding, then a restore at once
+    restore_prepare(CASE_BINS_SIXTEEN, BASE_A, 0, RESULT_OK);
+    pulse(0, 1);
+    i = 0;
+    while (!(axi_rvalid && axi_rready && !axi_rlast && u_memory.read_outstanding >= 24) && i < 5000) begin
+      @(negedge core_clk);
+      i++;
+    end
+    check(i < 5000, "no read burst in progress with 24 outstanding");
+    core_reset_and_restart(4, 1, 1, CASE_BINS_SIXTEEN, BASE_A);
+    restore_finish(RESULT_OK, "restore right after a core reset during tile streaming");
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic error;
+    longint start;
+    power_on_reset();
+    stages_running();
+    configure(BASE_A, 2);
+
+    // APB reset during an access, in the middle of a save
+    save_prepare(CASE_SMALL, BASE_A);
+    save_request();
+    while (u_memory.aw_log.size() < 12) @(negedge core_clk);
+    fork
+      u_apb.access(0, REG_CONTROL, 32'd0, data, error);
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        presetn = 0;
+        repeat (4) @(negedge pclk);
+        presetn = 1;
+      end
+    join
+    check(data == 32'd0 && !error, $sformatf("CONTROL read %h across the APB reset, expected the default 0", data));
+    apb_expect(REG_SLOT_COUNT, 32'd1, "SLOT_COUNT after APB reset");
+    apb_expect(REG_DRAIN_TIMEOUT, 32'h10000, "DRAIN_TIMEOUT after APB reset");
+    apb_expect(REG_BASE_LO, 32'd0, "IMAGE_BASE_LO after APB reset");
+    apb_expect(REG_BASE_HI, 32'd0, "IMAGE_BASE_HI after APB reset");
+    apb_expect(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after APB reset");
+    save_finish(RESULT_OK, "save across an APB reset");
+
+    // the register defaults leave the block disabled
+    op_done_before = done_count;
+    u_memory.clear_logs();
+    pulse(1, 0);
+    expect_refused(RESULT_NO_CONFIG, OP_SAVE, "save after APB reset with ENABLE at its default");
+    release_freeze();
+
+    // a request while the APB domain is held in reset times out
+    configure(BASE_B, 2);
+    u_memory.clear_logs();
+    op_done_before = done_count;
+    @(negedge pclk);
+    presetn = 0;
+    pulse(1, 0);
+    start = cycle;
+    wait_done(op_done_before, 2000, "save with the APB domain in reset");
+    check(done_cycle - start >= 250 && done_cycle - start <= 450, $sformatf("configuration time-out after %0d cycles", done_cycle - start));
+    check(!stage_freeze[0] && stage_error, "freeze or stage_error wrong after the configuration time-out");
+    @(negedge pclk);
+    presetn = 1;
+    apb_expect(REG_ID, ID_VALUE, "ID right after the second APB reset");
+    expect_status(RESULT_NO_CONFIG, OP_SAVE, "save with the APB domain in reset");
+    release_freeze();
+
+    // APB reset in the middle of a restore
+    configure(BASE_A, 1);
+    restore_prepare(CASE_SMALL, BASE_A, 0, RESULT_OK);
+    pulse(0, 1);
+    while (u_tile_buffer.writes < 100) @(negedge core_clk);
+    @(negedge pclk);
+    presetn = 0;
+    repeat (3) @(negedge pclk);
+    presetn = 1;
+    restore_finish(RESULT_OK, "restore across an APB reset");
+
+    // power-on reset in the middle of a save
+    configure(BASE_C, 2);
+    save_prepare(CASE_SMALL, BASE_C);
+    save_request();
+    while (u_memory.aw_log.size() < 20) @(negedge core_clk);
+    allow_release = 1;
+    core_rst_n = 0;
+    presetn = 0;
+    u_state_source.stop();
+    u_bin_source.stop();
+    cycles(10);
+    check(!stage_freeze[0] && !stage_error, "freeze or stage_error set during power-on reset");
+    @(negedge core_clk);
+    core_rst_n = 1;
+    @(negedge pclk);
+    presetn = 1;
+    cycles(4);
+    allow_release = 0;
+    expected_saves = 0;
+    expected_restores = 0;
+    configure(BASE_C, 2);
+    do_save(CASE_SMALL, BASE_C, RESULT_OK, "save after a power-on reset mid-save");
+  endtask
+
+  task automatic run_errors();
+    int index;
+    power_on_reset();
+    stages_running();
+    apb_write(REG_IRQ_ENABLE, 32'h2);
+
+    // write error on a tile burst
+    configure(BASE_A, 2);
+    save_prepare(CASE_SMALL, BASE_A);
+    index = 1 + 4 + bin_bursts(op_entries) + 5;
+    u_memory.error_write_index = index;
+    u_memory.error_resp = 2'd2;
+    save_request();
+    save_finish(RESULT_AXI_ERROR, "save with SLVERR on a tile burst");
+    expect_error_address(expected_writes[index], "save with SLVERR");
+    u_memory.error_write_index = -1;
+    release_freeze();
+
+    // a write response for an ID with nothing outstanding
+    configure(BASE_B, 2);
+    save_prepare(CASE_SMALL, BASE_B);
+    save_request();
+    while (u_memory.aw_log.size() < 1) @(negedge core_clk);
+    u_memory.spurious_b_id = IDW'(u_memory.aw_id_log[0] + 16);
+    u_memory.spurious_b_request = 1;
+    save_finish(RESULT_AXI_ERROR, "save with a stray write response");
+    check(u_memory.spurious_b_sent, "stray write response not taken");
+    release_freeze();
+
+    // too many state words, too many binning entries
+    configure(BASE_C, 2);
+    save_prepare(CASE_SMALL, BASE_C, 129, -1);
+    save_request();
+    save_finish(RESULT_OVERFLOW, "save of 129 state words");
+    release_freeze();
+    configure(BASE_E, 2);
+    save_prepare(CASE_SMALL, BASE_E, -1, 257);
+    save_request();
+    save_finish(RESULT_OVERFLOW, "save of 257 binning entries");
+    release_freeze();
+
+    // read error on a state burst, then a decode error on a tile burst
+    configure(BASE_D, 1);
+    restore_prepare(CASE_SMALL, BASE_D, 1, RESULT_AXI_ERROR);
+    u_memory.error_read_index = 2;
+    u_memory.error_resp = 2'd2;
+    pulse(0, 1);
+    restore_finish(RESULT_AXI_ERROR, "restore with SLVERR on a state burst");
+    expect_error_address(BASE_D + 40'h200, "restore with SLVERR");
+    restore_prepare(CASE_SMALL, BASE_D, 0, RESULT_AXI_ERROR);
+    index = 1 + 4 + bin_bursts(op_entries) + 70;
+    u_memory.error_read_index = index;
+    u_memory.error_resp = 2'd3;
+    pulse(0, 1);
+    restore_finish(RESULT_AXI_ERROR, "restore with DECERR on a tile burst");
+    expect_error_address(expected_reads[index], "restore with DECERR");
+    u_memory.error_read_index = -1;
+
+    // one flipped bit in a tile line
+    configure(BASE_E, 1);
+    restore_prepare(CASE_SMALL, BASE_E, 1, RESULT_CRC_MISMATCH);
+    u_memory.write_line(BASE_E + slot_offset(op_entries, 1) + 40'(64 * 77), tile_line(op_context, 1, 77) ^ (512'd1 << 300));
+    u_tile_buffer.corrupt_slot = 1;
+    u_tile_buffer.corrupt_line = 77;
+    u_tile_buffer.corrupt_mask = 512'd1 << 300;
+    pulse(0, 1);
+    restore_finish(RESULT_CRC_MISMATCH, "restore of an image with a flipped tile bit");
+    u_tile_buffer.corrupt_slot = -1;
+
+    // header with 17 slots
+    configure(BASE_F, 1);
+    restore_prepare(CASE_SMALL, BASE_F, 1, RESULT_BAD_HEADER);
+    expected_header[2] = 32'd17;
+    u_memory.write_line(BASE_F, header_line(0));
+    pulse(0, 1);
+    restore_finish(RESULT_BAD_HEADER, "restore of a header with 17 slots");
+
+    // a good image restores after the failures
+    configure(BASE_D, 1);
+    do_restore(CASE_SMALL, BASE_D, 0, RESULT_OK, "restore after failed restores");
+  endtask
+
+  task automatic run_control();
+    logic [31:0] data;
+    logic error;
+    longint start;
+    power_on_reset();
+
+    // registers
+    apb_expect(REG_CONTROL, 32'd0, "CONTROL default");
+    apb_expect(REG_BASE_LO, 32'd0, "IMAGE_BASE_LO default");
+    apb_expect(REG_BASE_HI, 32'd0, "IMAGE_BASE_HI default");
+    apb_expect(REG_SLOT_COUNT, 32'd1, "SLOT_COUNT default");
+    apb_expect(REG_DRAIN_TIMEOUT, 32'h10000, "DRAIN_TIMEOUT default");
+    apb_expect(REG_COMMAND, 32'd0, "COMMAND read");
+    apb_expect(REG_STATUS, 32'd0, "STATUS default");
+    apb_expect(REG_ERROR_ADDR_LO, 32'd0, "ERROR_ADDR_LO default");
+    apb_expect(REG_ERROR_ADDR_HI, 32'd0, "ERROR_ADDR_HI default");
+    apb_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS default");
+    apb_expect(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE default");
+    apb_expect(REG_SAVE_COUNT, 32'd0, "SAVE_COUNT default");
+    apb_expect(REG_RESTORE_COUNT, 32'd0, "RESTORE_COUNT default");
+    apb_write(REG_BASE_LO, 32'hFFFF_FFFF);
+    apb_write(REG_BASE_HI, 32'hFFFF_FFFF);
+    apb_write(REG_SLOT_COUNT, 32'hFFFF_FFFF);
+    apb_write(REG_DRAIN_TIMEOUT, 32'hFFFF_FFFF);
+    apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_write(REG_ID, 32'h0);
+    apb_expect(REG_BASE_LO, 32'hFFFF_F000, "IMAGE_BASE_LO write");
+    apb_expect(REG_BASE_HI, 32'h0000_00FF, "IMAGE_BASE_HI write");
+    apb_expect(REG_SLOT_COUNT, 32'h0000_001F, "SLOT_COUNT write");
+    apb_expect(REG_DRAIN_TIMEOUT, 32'h00FF_FFFF, "DRAIN_TIMEOUT write");
+    apb_expect(REG_IRQ_ENABLE, 32'h0000_0007, "IRQ_ENABLE write");
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+    for (int k = 0; k < 4; k++) begin
+      logic [11:0] addr;
+      addr = (k == 0) ? 12'h01C : (k == 1) ? 12'h03C : (k == 2) ? 12'h040 : 12'hFFC;
+      apb_access(1, addr, 32'hFFFF_FFFF, data, error);
+      check(error, $sformatf("write to unmapped %h without pslverr", addr));
+      apb_access(0, addr, 32'd0, data, error);
+      check(error && data == 32'd0, $sformatf("read of unmapped %h gave %h, pslverr %0d", addr, data, error));
+    end
+    apb_write(REG_IRQ_ENABLE, 32'h1);
+    stages_running();
+
+    // disabled block
+    configure(BASE_A, 1, 32'h10000, 0);
+    op_done_before = done_count;
+    u_memory.clear_logs();
+    pulse(1, 0);
+    wait_done(op_done_before, 2000, "save while disabled");
+    repeat (40) @(negedge pclk);
+    check(apb_irq, "apb_irq low with DONE enabled and set");
+    check(!stage_freeze[0] && stage_error, "save while disabled changed the freeze or left stage_error low");
+    apb_expect(REG_STATUS, {20'd0, 4'(RESULT_NO_CONFIG), 2'b00, 2'(OP_SAVE), 4'b0100}, "STATUS after a save while disabled");
+    apb_write(REG_IRQ_STATUS, 32'h7);
+    repeat (2) @(negedge pclk);
+    check(!apb_irq, "apb_irq high after IRQ_STATUS was cleared");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    release_freeze();
+
+    // slot counts out of range
+    configure(BASE_A, 0);
+    op_done_before = done_count;
+    pulse(1, 0);
+    expect_refused(RESULT_BAD_SLOT_COUNT, OP_SAVE, "save of 0 slots");
+    configure(BASE_A, 17);
+    op_done_before = done_count;
+    pulse(1, 0);
+    expect_refused(RESULT_BAD_SLOT_COUNT, OP_SAVE, "save of 17 slots");
+    release_freeze();
+
+    // save and restore requested in the same cycle
+    configure(BASE_A, 1);
+    op_done_before = done_count;
+    pulse(1, 1);
+    wait_done(op_done_before, 500, "save and restore in one cycle");
+    check(!stage_freeze[0] && stage_error, "collision changed the freeze or left stage_error low");
+    check(u_memory.aw_log.size() == 0 && u_memory.ar_log.size() == 0, "collision started AXI traffic");
+    begin
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      status = 0;
+      while (status[0] == 0 && polls < 60) begin
+        apb_read(REG_IRQ_STATUS, status);
+        polls++;
+      end
+      apb_read(REG_STATUS, status);
+      check(status[11:8] == 4'(RESULT_REJECTED) && status[2], $sformatf("STATUS %h after a collision", status));
+      apb_write(REG_IRQ_STATUS, 32'h7);
+    end
+    release_freeze();
+
+    // token out of order
+    save_prepare(CASE_SINGLE, BASE_A);
+    allow_freeze_rise = 0;
+    pulse(1, 0);
+    fork
+      drain(40, 1);
+    join_none
+    expect_refused(RESULT_TOKEN_ORDER, OP_SAVE, "token out of order");
+    u_state_source.stop();
+    u_bin_source.stop();
+    cycles(40);
+    release_freeze();
+
+    // drain time-out
+    configure(BASE_A, 1, 300);
+    save_prepare(CASE_SINGLE, BASE_A);
+    allow_freeze_rise = 0;
+    pulse(1, 0);
+    start = cycle;
+    stage_token = 16'h00FF;
+    expect_refused(RESULT_DRAIN_TIMEOUT, OP_SAVE, "drain time-out");
+    check(done_cycle - start >= 299 && done_cycle - start <= 400, $sformatf("drain time-out after %0d cycles, limit 300", done_cycle - start));
+    u_state_source.stop();
+    u_bin_source.stop();
+    release_freeze();
+
+    // freeze exactly one cycle after the registered drain point, then requests that meet a running save
+    configure(BASE_A, 1);
+    save_prepare(CASE_SINGLE, BASE_A);
+    pulse(1, 0);
+    cycles(200);
+    for (int k = 0; k < 16; k++) begin
+      stage_token[k] = 1;
+      cycles(1);
+    end
+    stage_idle = 16'hFDFF;
+    cycles(20);
+    check(!stage_freeze[0], "freeze before the last stage went idle");
+    stage_idle = 16'hFFFF;
+    cycles(1);
+    check(!stage_freeze[0], "freeze in the cycle the drain point is registered");
+    cycles(1);
+    check(stage_freeze[0], "freeze not set one cycle after the registered drain point");
+    pulse(0, 1);
+    pulse(1, 0);
+    repeat (20) @(negedge pclk);
+    apb_read(REG_STATUS, data);
+    check(data[0] && data[1] && data[5:4] == 2'(OP_SAVE), $sformatf("STATUS %h during a save", data));
+    apb_write(REG_BASE_LO, BASE_B[31:0]);
+    apb_write(REG_BASE_HI, {24'd0, BASE_B[39:32]});
+    apb_write(REG_SLOT_COUNT, 32'd2);
+    apb_write(REG_COMMAND, 32'h1);
+    save_finish(RESULT_OK, "save with requests, a RELEASE and a new configuration while busy");
+    cycles(300);
+    check(stage_freeze[0], "RELEASE written during a save took effect later");
+    apb_read(REG_IRQ_STATUS, data);
+    check(data[2], "IRQ_STATUS.REJECTED not set by requests while busy");
+    apb_read(REG_STATUS, data);
+    check(!data[3], "STATUS.COMMAND_PENDING still set");
+    apb_write(REG_IRQ_STATUS, 32'h7);
+
+    // the next save takes the configuration written while busy
+    do_save(CASE_SMALL, BASE_B, RESULT_OK, "save with the configuration written while busy");
+    do_restore(CASE_SMALL, BASE_B, 0, RESULT_OK, "restore of the saved image");
+  endtask
+
+  task automatic run_sizes();
+    power_on_reset();
+    stages_running();
+    configure(BASE_A, 1);
+    do_save(CASE_SINGLE, BASE_A, RESULT_OK, "save of one slot and no words or entries");
+    do_restore(CASE_SINGLE, BASE_A, 0, RESULT_OK, "restore of one slot and no words or entries");
+    configure(BASE_B, 2);
+    do_save(CASE_BINS_ONE, BASE_B, RESULT_OK, "save of 128 words and one entry");
+    do_restore(CASE_BINS_ONE, BASE_B, 0, RESULT_OK, "restore of 128 words and one entry");
+    configure(BASE_C, 3);
+    do_save(CASE_BINS_FULL, BASE_C, RESULT_OK, "save of one word and 256 entries");
+    do_restore(CASE_BINS_FULL, BASE_C, 0, RESULT_OK, "restore of one word and 256 entries");
+    configure(BASE_D, 2);
+    do_save(CASE_SMALL, BASE_D, RESULT_OK, "save of 100 words and 17 entries");
+    do_restore(CASE_SMALL, BASE_D, 0, RESULT_OK, "restore of 100 words and 17 entries");
+  endtask
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": run_workload();
+      "restore": run_restore();
+      "save_stress": run_save_stress();
+      "restore_stress": run_restore_stress();
+      "core_reset_save": run_core_reset_save();
+      "core_reset_restore": run_core_reset_restore();
+      "apb_reset": run_apb_reset();
+      "errors": run_errors();
+      "control": run_control();
+      "sizes": run_sizes();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
