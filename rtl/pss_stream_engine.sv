@@ -6,11 +6,11 @@
 module pss_stream_engine
   import pss_pkg::*;
 #(
-  parameter int WRITE_TRACKER_ENTRIES = 32,
+  parameter int WRITE_TRACKER_ENTRIES = 16,
   parameter int W_FIFO_DEPTH = 10
 ) (
   input  logic clk,
-  input  logic [1:0] clk_data,
+  input  logic [3:0] clk_data,
   input  logic rst,
   input  logic core_rst,
   input  logic por_rst,
@@ -406,29 +406,29 @@ module pss_stream_engine
     end
   end
 
-  // One clock gate per entry and half line, as an entry is written only once per line.
-  for (genvar half = 0; half < 2; half++) begin : g_fifo_half
-    logic [255:0] fifo_data [W_FIFO_DEPTH];
+  // One clock gate per entry and lane, as an entry is written only once per line.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_fifo_lane
+    logic [127:0] fifo_data [W_FIFO_DEPTH];
 
     for (genvar entry = 0; entry < W_FIFO_DEPTH; entry++) begin : g_entry
       logic entry_clk;
-      logic [255:0] data_q;
+      logic [127:0] data_q;
 
       pss_clock_gate u_entry_gate (
-        .clk(clk_data[half]),
+        .clk(clk_data[lane]),
         .enable(sv_tile_valid & (fifo_write_q == FIFO_PW'(entry))),
         .scan_en(scan_en),
         .gated_clk(entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        data_q <= sv_tile_data[256*half+:256];
+        data_q <= sv_tile_data[128*lane+:128];
       end
 
       assign fifo_data[entry] = data_q;
     end
 
-    assign fifo_head[256*half+:256] = fifo_data[fifo_read_q];
+    assign fifo_head[128*lane+:128] = fifo_data[fifo_read_q];
   end
 
   // full header
@@ -565,34 +565,34 @@ module pss_stream_engine
   assign axi_rready = drain_mode | ~state_read | (rs_state_ready & ~r_beat_q & ~route_state_valid);
 
   // W data registers
-  for (genvar half = 0; half < 2; half++) begin : g_w_half
+  for (genvar lane = 0; lane < 4; lane++) begin : g_w_lane
     logic main_clk;
     logic skid_clk;
-    logic [255:0] main_data_q;
-    logic [255:0] skid_data_q;
+    logic [127:0] main_data_q;
+    logic [127:0] skid_data_q;
 
     pss_clock_gate u_main_gate (
-      .clk(clk_data[half]),
+      .clk(clk_data[lane]),
       .enable(main_free & (skid_valid_q | w_in_valid)),
       .scan_en(scan_en),
       .gated_clk(main_clk)
     );
 
     pss_clock_gate u_skid_gate (
-      .clk(clk_data[half]),
+      .clk(clk_data[lane]),
       .enable(~main_free & w_in_valid),
       .scan_en(scan_en),
       .gated_clk(skid_clk)
     );
 
     always_ff @(posedge main_clk) begin
-      main_data_q <= skid_valid_q ? skid_data_q : w_in_data[256*half+:256];
+      main_data_q <= skid_valid_q ? skid_data_q : w_in_data[128*lane+:128];
     end
 
-    assign axi_wdata[256*half+:256] = main_data_q;
+    assign axi_wdata[128*lane+:128] = main_data_q;
 
     always_ff @(posedge skid_clk) begin
-      skid_data_q <= w_in_data[256*half+:256];
+      skid_data_q <= w_in_data[128*lane+:128];
     end
   end
 
@@ -665,36 +665,36 @@ module pss_stream_engine
 
   assign beat_load = (restore_q & r_handshake) | write_take;
 
-  for (genvar half = 0; half < 2; half++) begin : g_beat_half
+  for (genvar lane = 0; lane < 4; lane++) begin : g_beat_lane
     logic beat_clk;
     logic routed_clk;
-    logic [255:0] beat_half_q;
-    logic [255:0] routed_half_q;
+    logic [127:0] beat_lane_q;
+    logic [127:0] routed_lane_q;
 
     pss_clock_gate u_beat_gate (
-      .clk(clk_data[half]),
+      .clk(clk_data[lane]),
       .enable(beat_load),
       .scan_en(scan_en),
       .gated_clk(beat_clk)
     );
 
     pss_clock_gate u_routed_gate (
-      .clk(clk_data[half]),
+      .clk(clk_data[lane]),
       .enable(r_beat_q),
       .scan_en(scan_en),
       .gated_clk(routed_clk)
     );
 
     always_ff @(posedge beat_clk) begin
-      beat_half_q <= restore_q ? axi_rdata[256*half+:256] : write_source_data[256*half+:256];
+      beat_lane_q <= restore_q ? axi_rdata[128*lane+:128] : write_source_data[128*lane+:128];
     end
 
     always_ff @(posedge routed_clk) begin
-      routed_half_q <= beat_half_q;
+      routed_lane_q <= beat_lane_q;
     end
 
-    assign beat_q[256*half+:256] = beat_half_q;
-    assign routed_q[256*half+:256] = routed_half_q;
+    assign beat_q[128*lane+:128] = beat_lane_q;
+    assign routed_q[128*lane+:128] = routed_lane_q;
   end
 
   always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@
 module pss_write_tracker
   import pss_pkg::*;
 #(
-  parameter int WRITE_TRACKER_ENTRIES = 32
+  parameter int WRITE_TRACKER_ENTRIES = 16
 ) (
   input  logic clk,
   input  logic rst,

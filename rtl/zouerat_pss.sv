@@ -1,6 +1,6 @@
 // Zouerat-PSS preemption state streamer, top level
 module zouerat_pss #(
-  parameter int WRITE_TRACKER_ENTRIES = 32
+  parameter int WRITE_TRACKER_ENTRIES = 16
 ) (
   // clocks, resets and test
   input  logic         core_clk,
@@ -337,12 +337,12 @@ module zouerat_pss #(
   logic [4:0] rs_drained_slots;
   logic [8:0] rs_drain_line;
 
-  // stream engine
+  // stream engine, control and W lane 0 on group 1, lane 1 on group 2, lanes 2 and 3 on group 3
   pss_stream_engine #(
     .WRITE_TRACKER_ENTRIES(WRITE_TRACKER_ENTRIES)
   ) u_stream_engine (
     .clk(group_clk[1]),
-    .clk_data(group_clk[3:2]),
+    .clk_data({group_clk[3], group_clk[3], group_clk[2], group_clk[1]}),
     .rst(rst),
     .core_rst(core_rst),
     .por_rst(power_on_rst),
@@ -480,13 +480,13 @@ module zouerat_pss #(
     .rs_bin_done(rs_bin_done)
   );
 
-  // tile stager, control on group 0, slices 0 and 1 on group 2, slices 2 and 3 on group 3
+  // tile stager, control and slice 0 on group 0, slices 1 and 2 on group 2, slice 3 on group 3
   logic tbuf_rd_req_raw;
   logic tbuf_wr_valid_raw;
 
   pss_tile_stager u_tile_stager (
     .clk_ctrl(group_clk[0]),
-    .clk_slice({group_clk[3], group_clk[3], group_clk[2], group_clk[2]}),
+    .clk_slice({group_clk[3], group_clk[2], group_clk[2], group_clk[0]}),
     .rst(rst),
     .scan_en(scan_en),
     .capture_start(sv_tile_start),
