@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     }
   ],
@@ -78,7 +78,8 @@
       "+test=apb_reset",
       "+test=errors",
       "+test=control",
-      "+test=sizes"
+      "+test=sizes",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

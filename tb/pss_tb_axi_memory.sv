@@ -45,8 +45,8 @@ module pss_tb_axi_memory #(
   } burst_t;
 
   // knobs, set by the test
-  int write_round_trip = 127;
-  int read_round_trip = 127;
+  int write_round_trip = 63;
+  int read_round_trip = 63;
   int jitter = 0;
   bit random_order = 0;
   int awready_low_pct = 0;
@@ -61,6 +61,8 @@ module pss_tb_axi_memory #(
   logic [1:0] error_resp = 2'd2;
   bit spurious_b_request = 0;
   logic [IDW-1:0] spurious_b_id = '0;
+  bit spurious_r_request = 0;
+  logic [IDW-1:0] spurious_r_id = '0;
   bit check_id_order = 1;
 
   // results
@@ -84,10 +86,12 @@ module pss_tb_axi_memory #(
   int reordered_responses = 0;
   int stall_cycles = 0;
   longint slot_first_w[16];
+  realtime slot_first_w_ns[16];
   int held_id0_count = 0;
   int held_id0_others = 0;
   int held_id0_max_outstanding = 0;
   bit spurious_b_sent = 0;
+  bit spurious_r_sent = 0;
 
   // state
   logic [511:0] memory [logic [33:0]];
@@ -102,6 +106,7 @@ module pss_tb_axi_memory #(
   int stall_left = 0;
   longint last_ar_cycle = 0;
   bit b_is_spurious = 0;
+  bit r_is_spurious = 0;
   int r_current = -1;
   int r_previous_id = -1;
   int r_previous_beat = 0;
@@ -133,7 +138,10 @@ module pss_tb_axi_memory #(
     rresp = '0;
     rlast = 0;
     for (int i = 0; i < ENTRIES; i++) id_busy[i] = 0;
-    for (int s = 0; s < 16; s++) slot_first_w[s] = -1;
+    for (int s = 0; s < 16; s++) begin
+      slot_first_w[s] = -1;
+      slot_first_w_ns[s] = 0.0;
+    end
   end
 
   task automatic fail(string text);
@@ -174,6 +182,7 @@ module pss_tb_axi_memory #(
     max_write_outstanding = 0;
     for (int s = 0; s < 16; s++) slot_first_w[s] = -1;
     spurious_b_sent = 0;
+    spurious_r_sent = 0;
   endfunction
 
   function automatic int tile_beat_index(logic [39:0] addr);
@@ -206,10 +215,13 @@ module pss_tb_axi_memory #(
         if (errors <= 20) $display("BENCH FAIL: %0t axi memory: wlast %0d on beat %0d of burst %h id %0d",
                                    $time, early_last[0], burst.beats, burst.addr, burst.id);
       end
-      if (!burst.err) memory[beat_addr[39:6]] = early_data[0];
+      if (!(burst.err && error_resp[1])) memory[beat_addr[39:6]] = early_data[0];
       if (early_data[0] != '0 && burst.log_index < aw_zero_log.size()) aw_zero_log[burst.log_index] = 0;
       slot = tile_slot_index(beat_addr);
-      if (slot >= 0 && tile_beat_index(beat_addr) == 0 && slot_first_w[slot] < 0) slot_first_w[slot] = early_cycle[0];
+      if (slot >= 0 && tile_beat_index(beat_addr) == 0 && slot_first_w[slot] < 0) begin
+        slot_first_w[slot] = early_cycle[0];
+        slot_first_w_ns[slot] = $realtime;
+      end
       burst.beats++;
       void'(early_data.pop_front());
       void'(early_last.pop_front());
@@ -300,6 +312,7 @@ module pss_tb_axi_memory #(
       r_current = -1;
       stall_left = 0;
       b_is_spurious = 0;
+      r_is_spurious = 0;
       awready <= 0;
       wready <= 0;
       arready <= 0;
@@ -405,7 +418,11 @@ module pss_tb_axi_memory #(
 
       // read data
       r_free = !rvalid;
-      if (rvalid && rready) begin
+      if (rvalid && rready && r_is_spurious) begin
+        r_free = 1;
+        r_is_spurious = 0;
+        spurious_r_sent = 1;
+      end else if (rvalid && rready) begin
         r_free = 1;
         r_beats_total++;
         if (rlast) begin
@@ -430,7 +447,15 @@ module pss_tb_axi_memory #(
             eligible.push_back(i);
           end
         end
-        if (eligible.size() > 0) begin
+        if (spurious_r_request) begin
+          spurious_r_request = 0;
+          r_is_spurious = 1;
+          rvalid <= 1;
+          rid <= spurious_r_id;
+          rdata <= '0;
+          rresp <= 2'd0;
+          rlast <= 1;
+        end else if (eligible.size() > 0) begin
           if (random_order) begin
             pick = eligible[$urandom_range(eligible.size() - 1, 0)];
           end else begin

@@ -97,6 +97,7 @@ package pss_tb_pkg;
   endfunction
 
   // patterns
+  // The functions below are compiled out of line because the testbench calls them from many places.
   function automatic logic [63:0] splitmix64(logic [63:0] x);
     /*verilator no_inline_task*/
     logic [63:0] z;
@@ -155,10 +156,6 @@ package pss_tb_pkg;
       end
     end
     return data;
-  endfunction
-
-  function automatic logic [39:0] bin_offset();
-    return 40'h500;
   endfunction
 
   function automatic logic [39:0] slot_offset(int entries, int slot);

@@ -4,7 +4,10 @@ module zouerat_pss_tb;
 
   import pss_tb_pkg::*;
 
-  localparam int IDW = 5;
+  // must follow the design's default WRITE_TRACKER_ENTRIES, since the bench sets no parameter
+  localparam int ENTRIES = 16;
+  localparam int IDW = $clog2(ENTRIES);
+  localparam int ROUND_TRIP = 4 * ENTRIES - 1;
 
   // clocks and resets
   real period_ns = 0.943;
@@ -19,18 +22,42 @@ module zouerat_pss_tb;
   logic [15:0] scan_in = '0;
   wire power_on = !core_rst_n && !presetn;
 
+  // in the capture run scan_clk clocks everything, so all three clocks share one waveform
+  function automatic bit capture_run();
+    string name;
+    if (!$value$plusargs("test=%s", name)) return 0;
+    return name == "capture";
+  endfunction
+
   initial begin
+    test_mode = capture_run();
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       core_high_ns = period_ns / 2.0;
     end
+    if (capture_run()) begin
+      period_ns = 4.0;
+      core_high_ns = 2.0;
+    end
     core_high_ns = $floor(core_high_ns * 1000.0) / 1000.0;
     forever begin
-      #(core_high_ns) core_clk = 1;
-      #(period_ns - core_high_ns) core_clk = 0;
+      #(core_high_ns);
+      core_clk = 1;
+      if (test_mode) begin
+        pclk = 1;
+        scan_clk = 1;
+      end
+      #(period_ns - core_high_ns);
+      core_clk = 0;
+      if (test_mode) begin
+        pclk = 0;
+        scan_clk = 0;
+      end
     end
   end
 
-  initial forever #2.5 pclk = ~pclk;
+  initial begin
+    if (!capture_run()) forever #2.5 pclk = ~pclk;
+  end
 
   // stage side
   logic [15:0] stage_idle = '0;
@@ -284,7 +311,6 @@ module zouerat_pss_tb;
   bit allow_release = 0;
   bit restore_active = 0;
   bit restore_expect_ok = 0;
-  int freeze_falls = 0;
   int expected_saves = 0;
   int expected_restores = 0;
   bit stop_requests = 0;
@@ -361,7 +387,6 @@ module zouerat_pss_tb;
 
       // the freeze falls only after the last tile line, state and binning transfers of a passing restore
       if (!stage_freeze[0] && previous_freeze) begin
-        freeze_falls <= freeze_falls + 1;
         if (!allow_release) begin
           checks++;
           assert (restore_active && restore_expect_ok && u_tile_buffer.writes == 256 * u_tile_buffer.write_slots
@@ -374,8 +399,17 @@ module zouerat_pss_tb;
     end
   end
 
+  // the APB logic stays in reset for two pclk edges after presetn rises
+  int apb_release_edges = 0;
   always @(posedge pclk) begin
-    if (started && !presetn && apb_pready) fail("apb_pready high during APB reset");
+    if (!presetn) begin
+      apb_release_edges <= 0;
+    end else if (apb_release_edges < 3) begin
+      apb_release_edges <= apb_release_edges + 1;
+    end
+    if (started && (!presetn || (apb_release_edges < 2 && !test_mode)) && apb_pready) begin
+      fail($sformatf("apb_pready high during APB reset or %0d pclk edges after its release", apb_release_edges));
+    end
   end
 
   // basic steps
@@ -1055,6 +1089,8 @@ module zouerat_pss_tb;
     tile_cycles = real'(u_memory.slot_first_w[15] - u_memory.slot_first_w[2]) / 13.0;
     check(u_memory.slot_first_w[2] > 0 && u_memory.slot_first_w[15] > 0, "slot start cycles not seen");
     $display("FIGURE save_tile_cycles %0.2f", tile_cycles);
+    $display("FIGURE save_steady_start_ns %0.1f", u_memory.slot_first_w_ns[2]);
+    $display("FIGURE save_steady_end_ns %0.1f", u_memory.slot_first_w_ns[15]);
     check(tile_cycles <= 256.0, $sformatf("save takes %0.2f cycles a tile slot, more than 256", tile_cycles));
   endtask
 
@@ -1090,7 +1126,7 @@ module zouerat_pss_tb;
 
     u_memory.wready_low_pct = 60;
     u_memory.jitter = 100;
-    u_memory.write_round_trip = 127;
+    u_memory.write_round_trip = ROUND_TRIP;
     configure(BASE_B, 3);
     do_save(CASE_BINS_FULL, BASE_B, RESULT_OK, "save of 256 binning entries under back-pressure");
 
@@ -1142,18 +1178,21 @@ module zouerat_pss_tb;
     do_restore(CASE_SMALL, BASE_B, 1, RESULT_OK, "restore with interleaved read data");
     check(u_memory.interleaved_beats > 0, "no interleaved read beats");
 
-    // ID 0 completes last of 32 outstanding
+    // ID 0 completes last with every tracker entry outstanding
     u_memory.random_order = 0;
     u_memory.jitter = 0;
-    u_memory.read_round_trip = 127;
+    u_memory.read_round_trip = ROUND_TRIP;
     u_memory.arready_low_pct = 0;
     u_tile_buffer.ready_low_pct = 0;
     u_state_sink.ready_low_pct = 0;
     u_bin_sink.ready_low_pct = 0;
     u_memory.hold_tile_id0 = 1;
+    u_tile_buffer.hold_at_line = 2 * 256;
+    u_tile_buffer.hold_cycles = 300;
     configure(BASE_C, 16);
-    do_restore(CASE_BINS_SIXTEEN, BASE_C, 1, RESULT_OK, "restore with ID 0 last of 32");
-    check(u_memory.held_id0_count == 1 && u_memory.held_id0_max_outstanding == 32 && u_memory.held_id0_others >= 31,
+    do_restore(CASE_BINS_SIXTEEN, BASE_C, 1, RESULT_OK, "restore with ID 0 completing last and a 300-cycle tbuf_wr stall");
+    u_tile_buffer.hold_at_line = -1;
+    check(u_memory.held_id0_count == 1 && u_memory.held_id0_max_outstanding == ENTRIES && u_memory.held_id0_others >= ENTRIES - 1,
           $sformatf("ID 0 hold: %0d holds, %0d outstanding, %0d others completed first",
                     u_memory.held_id0_count, u_memory.held_id0_max_outstanding, u_memory.held_id0_others));
 
@@ -1180,12 +1219,12 @@ module zouerat_pss_tb;
     save_prepare(CASE_BINS_SIXTEEN, BASE_A);
     save_request();
     i = 0;
-    while (!(u_memory.write_outstanding >= 16 && u_memory.w_queue.size() > 0 && u_memory.w_queue[0].beats == 2
+    while (!(u_memory.write_outstanding >= ENTRIES / 2 && u_memory.w_queue.size() > 0 && u_memory.w_queue[0].beats == 2
              && !axi_wvalid) && i < 5000) begin
       @(negedge core_clk);
       i++;
     end
-    check(i < 5000, "no point with 16 bursts outstanding and a half-sent burst");
+    check(i < 5000, "no point with half the entries outstanding and a half-sent burst");
     core_reset_and_restart(3, 1, 1, CASE_BINS_SIXTEEN, BASE_A, RESULT_BAD_HEADER);
     restore_finish(RESULT_BAD_HEADER, "restore of the image cut off by a core reset");
     check(u_tile_buffer.writes == 0, "tile lines written from an image with a cleared header");
@@ -1207,11 +1246,11 @@ module zouerat_pss_tb;
     save_prepare(CASE_BINS_SIXTEEN, BASE_F);
     save_request();
     i = 0;
-    while (!(u_memory.write_outstanding >= 24 && axi_wvalid && axi_wready && !axi_wlast) && i < 5000) begin
+    while (!(u_memory.write_outstanding >= 3 * ENTRIES / 4 && axi_wvalid && axi_wready && !axi_wlast) && i < 5000) begin
       @(negedge core_clk);
       i++;
     end
-    check(i < 5000, "no point with 24 bursts outstanding");
+    check(i < 5000, "no point with three quarters of the entries outstanding");
     core_reset_and_restart(5, 1, 0, CASE_BINS_SIXTEEN, BASE_F);
     save_finish(RESULT_OK, "save right after a core reset during tile streaming");
 
@@ -1229,11 +1268,11 @@ module zouerat_pss_tb;
     restore_prepare(CASE_BINS_SIXTEEN, BASE_A, 1, RESULT_OK);
     pulse(0, 1);
     i = 0;
-    while (!(tbuf_wr_valid && tbuf_wr_ready && u_memory.read_outstanding >= 16) && i < 5000) begin
+    while (!(tbuf_wr_valid && tbuf_wr_ready && u_memory.read_outstanding >= ENTRIES / 2) && i < 5000) begin
       @(negedge core_clk);
       i++;
     end
-    check(i < 5000, "no accepted tile line with 16 reads outstanding");
+    check(i < 5000, "no accepted tile line with half the entries outstanding");
     core_reset_and_restart(3, 0, 1, CASE_BINS_SIXTEEN, BASE_A);
     cycles(50);
     check(stage_freeze[0] && stage_error, "freeze or stage_error low after a core reset cut off a restore");
@@ -1254,15 +1293,15 @@ module zouerat_pss_tb;
     core_reset_and_restart(2, 1, 1, CASE_BINS_SIXTEEN, BASE_A);
     restore_finish(RESULT_OK, "restore right after a core reset during the state section");
 
-    // reset in the middle of a read burst with 24 outstanding, then a restore at once
+    // reset in the middle of a read burst with most entries outstanding, then a restore at once
     restore_prepare(CASE_BINS_SIXTEEN, BASE_A, 0, RESULT_OK);
     pulse(0, 1);
     i = 0;
-    while (!(axi_rvalid && axi_rready && !axi_rlast && u_memory.read_outstanding >= 24) && i < 5000) begin
+    while (!(axi_rvalid && axi_rready && !axi_rlast && u_memory.read_outstanding >= 3 * ENTRIES / 4) && i < 5000) begin
       @(negedge core_clk);
       i++;
     end
-    check(i < 5000, "no read burst in progress with 24 outstanding");
+    check(i < 5000, "no read burst in progress with three quarters of the entries outstanding");
     core_reset_and_restart(4, 1, 1, CASE_BINS_SIXTEEN, BASE_A);
     restore_finish(RESULT_OK, "restore right after a core reset during tile streaming");
   endtask
@@ -1379,7 +1418,7 @@ module zouerat_pss_tb;
     save_prepare(CASE_SMALL, BASE_B);
     save_request();
     while (u_memory.aw_log.size() < 1) @(negedge core_clk);
-    u_memory.spurious_b_id = IDW'(u_memory.aw_id_log[0] + 16);
+    u_memory.spurious_b_id = IDW'(u_memory.aw_id_log[0] + ENTRIES / 2);
     u_memory.spurious_b_request = 1;
     save_finish(RESULT_AXI_ERROR, "save with a stray write response");
     check(u_memory.spurious_b_sent, "stray write response not taken");
@@ -1425,16 +1464,50 @@ module zouerat_pss_tb;
     restore_finish(RESULT_CRC_MISMATCH, "restore of an image with a flipped tile bit");
     u_tile_buffer.corrupt_slot = -1;
 
-    // header with 17 slots
-    configure(BASE_F, 1);
-    restore_prepare(CASE_SMALL, BASE_F, 1, RESULT_BAD_HEADER);
-    expected_header[2] = 32'd17;
-    u_memory.write_line(BASE_F, header_line(0));
-    pulse(0, 1);
-    restore_finish(RESULT_BAD_HEADER, "restore of a header with 17 slots");
-
-    // a good image restores after the failures
+    // a read beat for an ID with nothing outstanding
     configure(BASE_D, 1);
+    restore_prepare(CASE_SMALL, BASE_D, 0, RESULT_AXI_ERROR);
+    pulse(0, 1);
+    while (u_memory.ar_log.size() < 1) @(negedge core_clk);
+    u_memory.spurious_r_id = IDW'(u_memory.ar_id_log[0] + ENTRIES / 2);
+    u_memory.spurious_r_request = 1;
+    restore_finish(RESULT_AXI_ERROR, "restore with a stray read beat");
+    check(u_memory.spurious_r_sent, "stray read beat not taken");
+
+    // headers that fail each field check
+    configure(BASE_F, 1);
+    for (int variant = 0; variant < 8; variant++) begin
+      restore_prepare(CASE_SMALL, BASE_F, 1, RESULT_BAD_HEADER);
+      case (variant)
+        0: expected_header[2] = 32'd17;
+        1: expected_header[2] = 32'd0;
+        2: expected_header[0] = MAGIC ^ 32'h100;
+        3: expected_header[1] = 32'd2;
+        4: expected_header[63] = 32'd0;
+        5: expected_header[3] = 32'd129;
+        6: expected_header[4] = 32'd257;
+        default: expected_header[5] = 32'd1;
+      endcase
+      for (int l = 0; l < 4; l++) u_memory.write_line(BASE_F + 40'(64 * l), header_line(l));
+      pulse(0, 1);
+      restore_finish(RESULT_BAD_HEADER, $sformatf("restore of a header with bad field %0d", variant));
+    end
+
+    // EXOKAY counts as OKAY, and a good image restores after the failures
+    configure(BASE_D, 1);
+    restore_prepare(CASE_SMALL, BASE_D, 0, RESULT_OK);
+    u_memory.error_read_index = 3;
+    u_memory.error_resp = 2'd1;
+    pulse(0, 1);
+    restore_finish(RESULT_OK, "restore with EXOKAY on a state burst");
+    configure(BASE_D, 2);
+    save_prepare(CASE_SMALL, BASE_D);
+    u_memory.error_write_index = 9;
+    u_memory.error_resp = 2'd1;
+    save_request();
+    save_finish(RESULT_OK, "save with EXOKAY on a tile burst");
+    u_memory.error_write_index = -1;
+    u_memory.error_read_index = -1;
     do_restore(CASE_SMALL, BASE_D, 0, RESULT_OK, "restore after failed restores");
   endtask
 
@@ -1596,6 +1669,15 @@ module zouerat_pss_tb;
     do_restore(CASE_SMALL, BASE_B, 0, RESULT_OK, "restore of the saved image");
   endtask
 
+  // capture mode, where the reset synchronizers are bypassed and scan_clk runs both domains
+  task automatic run_capture();
+    power_on_reset();
+    stages_running();
+    configure(BASE_E, 2);
+    do_save(CASE_SMALL, BASE_E, RESULT_OK, "save in capture mode");
+    do_restore(CASE_SMALL, BASE_E, 0, RESULT_OK, "restore in capture mode");
+  endtask
+
   task automatic run_sizes();
     power_on_reset();
     stages_running();
@@ -1615,6 +1697,8 @@ module zouerat_pss_tb;
 
   initial begin
     int seed;
+    u_memory.write_round_trip = ROUND_TRIP;
+    u_memory.read_round_trip = ROUND_TRIP;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -1628,6 +1712,7 @@ module zouerat_pss_tb;
       "errors": run_errors();
       "control": run_control();
       "sizes": run_sizes();
+      "capture": run_capture();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
