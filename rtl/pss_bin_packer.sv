@@ -3,8 +3,8 @@
 // On a save, entries are paired into 256-bit half lines and written to the low (lanes 0 and 1)
 // or high (lanes 2 and 3) macro, then the section is read back as whole lines with every entry
 // past the count forced to zero. On a restore, lines are written as they arrive and the entries
-// are read back one per cycle once the section is complete. The output register is reloaded from
-// the SRAM, so a read whose data finds the register still occupied is simply issued again.
+// are read back one per cycle once the section is complete. The output stage is reloaded from
+// the SRAM, so a read whose data finds the stage still occupied is simply issued again.
 module pss_bin_packer
   import pss_pkg::*;
 (
@@ -157,20 +157,23 @@ module pss_bin_packer
   logic            read_go;
   logic [1:0]      read_stage;
   logic [1:0][8:0] stage_tag;
-  logic            out_valid;
-  logic            out_ready;
   logic            out_free;
   logic            out_load;
   logic            read_miss;
   logic            closing_pending;
   logic            closing_load;
 
+  // On a restore the stage is free while the spare entry in front of the bin_out port register
+  // is empty, so bin_out_ready only loads the port register and empties the spare.
+  logic            save_free;
+  logic            spare_valid;
+  logic            closing_sent;
+
   assign read_enable = (save_mode & sv_bin_received)
                      | (restore_mode & restore_armed & (lines_written >= line_total));
   assign read_limit = save_mode ? {2'b00, line_total} : entry_count;
-  assign out_valid = sv_bin_valid | bin_out_valid;
-  assign out_ready = save_mode ? sv_bin_ready : bin_out_ready;
-  assign out_free = ~out_valid | out_ready;
+  assign save_free = ~sv_bin_valid | sv_bin_ready;
+  assign out_free = save_mode ? save_free : ~spare_valid;
   assign out_load = read_stage[1] & (stage_tag[1] == next_needed) & out_free;
   assign read_miss = read_stage[1] & ~out_load;
   assign read_go = read_enable & (read_ptr < read_limit) & ~read_miss;
@@ -199,27 +202,67 @@ module pss_bin_packer
   end
 
   // closing transfer of a restore
-  assign closing_pending = restore_mode & restore_armed & (next_needed == entry_count) & ~bin_out_last;
+  // The accepted closing transfer is seen one cycle late, so the port ready stays out of the
+  // done flag and the line count.
+  logic closing_taken;
+
+  assign closing_pending = restore_mode & restore_armed & (next_needed == entry_count) & ~closing_sent;
   assign closing_load = closing_pending & out_free & ~read_stage[1];
-  assign closing_accept = bin_out_valid & bin_out_ready & bin_out_last;
+  assign closing_taken = bin_out_valid & bin_out_ready & bin_out_last;
 
   always_ff @(posedge clk) begin
     if (rst || capture_start || rs_start) begin
-      sv_bin_valid <= 1'b0;
-      bin_out_valid <= 1'b0;
-      bin_out_last <= 1'b0;
-    end else if (out_free) begin
-      sv_bin_valid <= out_load & save_mode;
-      bin_out_valid <= (out_load | closing_load) & restore_mode;
-      bin_out_last <= closing_load;
+      closing_sent <= 1'b0;
+      closing_accept <= 1'b0;
+      rs_bin_done <= 1'b0;
+    end else begin
+      if (closing_load) begin
+        closing_sent <= 1'b1;
+      end
+      closing_accept <= closing_taken;
+      if (closing_accept) begin
+        rs_bin_done <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || capture_start || rs_start) begin
-      rs_bin_done <= 1'b0;
-    end else if (closing_accept) begin
-      rs_bin_done <= 1'b1;
+      sv_bin_valid <= 1'b0;
+    end else if (save_free) begin
+      sv_bin_valid <= out_load & save_mode;
+    end
+  end
+
+  // restore port register and spare entry
+  logic         spare_push;
+  logic         spare_last;
+  logic [127:0] spare_entry;
+  logic         spare_clk;
+  logic         port_free;
+  logic         port_load;
+
+  assign spare_push = (out_load | closing_load) & restore_mode;
+  assign port_free = ~bin_out_valid | bin_out_ready;
+  assign port_load = port_free & (spare_valid | spare_push);
+
+  always_ff @(posedge clk) begin
+    if (rst || capture_start || rs_start) begin
+      spare_valid <= 1'b0;
+      bin_out_valid <= 1'b0;
+      bin_out_last <= 1'b0;
+    end else begin
+      spare_valid <= (spare_valid | spare_push) & ~port_free;
+      if (port_free) begin
+        bin_out_valid <= port_load;
+        bin_out_last <= spare_valid ? spare_last : (spare_push & closing_load);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_push) begin
+      spare_last <= closing_load;
     end
   end
 
@@ -321,8 +364,22 @@ module pss_bin_packer
 
   wire  [3:0][127:0] out_entry;
   logic [3:0]        out_lane_load;
+  logic              spare_select;
 
-  assign out_lane_load = {{3{out_load & save_mode}}, out_load | closing_load};
+  assign out_lane_load = {{3{out_load & save_mode}}, (out_load & save_mode) | port_load};
+  assign spare_select = restore_mode & spare_valid;
+
+  // spare entry, written by every restore entry and used only while the port is held
+  pss_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_push),
+    .scan_en(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_entry <= out_word[127:0];
+  end
 
   for (genvar part = 0; part < 4; part++) begin : g_out_lane
     logic [127:0] lane_entry;
@@ -335,8 +392,18 @@ module pss_bin_packer
       .gated_clk(out_clk)
     );
 
-    always_ff @(posedge out_clk) begin
-      lane_entry <= out_word[128*part +: 128];
+    if (part == 0) begin : g_port
+      always_ff @(posedge out_clk) begin
+        if (spare_select) begin
+          lane_entry <= spare_entry;
+        end else begin
+          lane_entry <= out_word[128*part +: 128];
+        end
+      end
+    end else begin : g_line
+      always_ff @(posedge out_clk) begin
+        lane_entry <= out_word[128*part +: 128];
+      end
     end
 
     assign out_entry[part] = lane_entry;

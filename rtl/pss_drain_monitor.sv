@@ -187,13 +187,14 @@ module pss_drain_monitor
   logic expired_q;
 
   // elapsed_q starts at 2 so that expired_q, which is registered, is already set in the
-  // decision cycle that lies DRAIN_TIMEOUT cycles after acceptance.
+  // decision cycle that lies DRAIN_TIMEOUT cycles after acceptance. It is preset in every idle
+  // cycle rather than on acceptance, which keeps the request logic out of the counter.
   always_ff @(posedge clk) begin
     if (rst) begin
       elapsed_q <= '0;
       expired_q <= 1'b0;
     end else begin
-      if (accept) begin
+      if (phase_q == PHASE_IDLE) begin
         elapsed_q <= 25'd2;
       end else if ((phase_q == PHASE_CONFIG) | (phase_q == PHASE_CHECK) | (phase_q == PHASE_DRAIN)) begin
         elapsed_q <= elapsed_q + 25'd1;
@@ -352,6 +353,9 @@ module pss_drain_monitor
   logic [15:0] restore_count_q;
   logic [7:0] event_seq_q;
   logic [7:0] reject_seq_q;
+  logic count_save_q;
+  logic count_restore_q;
+  logic count_event_q;
 
   assign freeze_clear = release_now | restore_pass;
   assign abort = rst & running_q;
@@ -377,6 +381,9 @@ module pss_drain_monitor
       restore_count_q <= '0;
       event_seq_q <= '0;
       reject_seq_q <= '0;
+      count_save_q <= 1'b0;
+      count_restore_q <= 1'b0;
+      count_event_q <= 1'b0;
     end else begin
       if (abort) begin
         error_q <= 1'b1;
@@ -411,15 +418,21 @@ module pss_drain_monitor
         error_addr_q <= op_error_addr;
       end
 
-      if (finish & (finish_result == RESULT_OK) & ~restore_op_q) begin
+      // The counters step one cycle after the result is recorded, all three together, so a
+      // status snapshot never shows a new event number with an old count.
+      count_save_q <= finish & (finish_result == RESULT_OK) & ~restore_op_q;
+      count_restore_q <= finish & (finish_result == RESULT_OK) & restore_op_q;
+      count_event_q <= abort | finish;
+
+      if (count_save_q) begin
         save_count_q <= save_count_q + 16'd1;
       end
 
-      if (finish & (finish_result == RESULT_OK) & restore_op_q) begin
+      if (count_restore_q) begin
         restore_count_q <= restore_count_q + 16'd1;
       end
 
-      if (abort | finish) begin
+      if (count_event_q) begin
         event_seq_q <= event_seq_q + 8'd1;
       end
 

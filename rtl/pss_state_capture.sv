@@ -316,7 +316,9 @@ module pss_state_capture
   logic [63:0] landed_word;
   logic        landed_keep;
 
-  assign landed_keep = gather_stage[1] ? (stage_tag[1] < word_count) : ~closing_load;
+  // A restore word is kept only when a read lands, so the closing transfer carries zero without
+  // the port ready reaching the data.
+  assign landed_keep = gather_stage[1] ? (stage_tag[1] < word_count) : read_stage[1];
   assign landed_word = sram_rd & {64{landed_keep}};
 
   for (genvar word = 0; word < 8; word++) begin : g_lane

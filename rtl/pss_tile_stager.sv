@@ -56,8 +56,9 @@ module pss_tile_stager
   localparam int REFILL_LEAD = 4;
 
   // A drain read decided in cycle t is at the write port in cycle t+5 and can be accepted at the
-  // end of that cycle. The count of lines in flight is registered, so six lines keep the port busy
-  // every cycle, and the skid FIFO takes the five that are not in the port register.
+  // end of that cycle. The drain decision sees acceptances up to the previous cycle, so six lines
+  // keep the port busy every cycle, and the skid FIFO takes the five that are not in the port
+  // register.
   localparam int DRAIN_LIMIT = 6;
   localparam int SKID_DEPTH = DRAIN_LIMIT - 1;
 
@@ -88,25 +89,37 @@ module pss_tile_stager
   end
 
   // drain and fill pointers, {slot, line}
+  // The fill and drain counts, the save credits and the slot gap follow the registered read
+  // decisions. Each live value is its count corrected by the decision of the previous cycle, so
+  // a read decision never sits in front of a counter.
+  logic [3:0]  read_stage;
+  logic        fill_step;
+  logic        drain_step;
   logic [12:0] drain_ptr;
+  logic [12:0] drain_count;
   logic [12:0] fill_ptr;
+  logic [12:0] fill_count;
   logic [12:0] landing_ptr;
   logic [4:0]  drain_slot;
   logic [7:0]  drain_line;
   logic [4:0]  fill_slot;
-  logic [4:0]  fill_old_slot;
   logic        drain_bank;
 
+  assign fill_step = tbuf_rd_req;
+  assign drain_step = read_stage[0];
+  assign drain_ptr = drain_count + 13'(drain_step);
   assign drain_slot = drain_ptr[12:8];
   assign drain_line = drain_ptr[7:0];
+  assign fill_ptr = fill_count + 13'(fill_step);
   assign fill_slot = fill_ptr[12:8];
-  assign fill_old_slot = fill_slot - 5'd2;
   assign drain_bank = drain_slot[0];
 
   logic [CREDIT_WIDTH-1:0] credits;
+  logic [CREDIT_WIDTH-1:0] credit_count;
   logic [1:0][8:0]         lines_landed;
   logic [1:0]              bank_full;
   logic [2:0]              in_flight;
+  logic                    accept_q;
 
   // staging write, one source per mode
   logic         fill_valid;
@@ -126,7 +139,7 @@ module pss_tile_stager
   logic drain_go;
 
   assign bank_full = {lines_landed[1][8], lines_landed[0][8]};
-  assign drain_room = save_mode ? (credits != '0) : (in_flight < 3'(DRAIN_LIMIT));
+  assign drain_room = save_mode ? (credits != '0) : (3'(in_flight - 3'(accept_q)) < 3'(DRAIN_LIMIT));
   assign drain_go = (save_mode | restore_mode)
                   & (drain_slot < slots)
                   & bank_full[drain_bank]
@@ -135,20 +148,46 @@ module pss_tile_stager
 
   // Buffer s%2 may take slot s once the drain reads of slot s-2 left in it are sure to be issued
   // before the first refill write lands, which needs credits in hand for all of them. A credit
-  // returned in this cycle counts, because it can serve a drain read from the next cycle.
-  logic [8:0] drain_left;
-  logic [8:0] credits_in_hand;
-  logic       refill_free;
-  logic       fill_go;
+  // returned in this cycle counts, because it can serve a drain read from the next cycle. Both
+  // credit cases are compared ahead, so the returned credit only selects between them.
+  logic [2:0]              slot_gap;
+  logic [2:0]              slot_gap_count;
+  logic                    fill_roll;
+  logic                    drain_roll;
+  logic                    fill_rolled;
+  logic                    drain_rolled;
+  logic                    drain_near_end;
+  logic [2:0]              drain_left;
+  logic                    credits_cover;
+  logic                    credits_cover_next;
+  logic                    refill_free;
+  logic                    fill_go;
 
-  assign drain_left = 9'd256 - {1'b0, drain_line};
-  assign credits_in_hand = 9'(credits) + 9'(sv_tile_credit);
+  assign drain_near_end = (drain_line >= 8'(LINES_PER_SLOT - REFILL_LEAD));
+  assign drain_left = 3'(LINES_PER_SLOT - drain_line);
+  assign credits_cover = ({6'd0, drain_left} <= 9'(credits));
+  assign credits_cover_next = ({6'd0, drain_left} <= 9'(credits) + 9'd1);
   assign refill_free = (fill_slot < 5'd2)
-                     | (drain_slot > fill_old_slot)
-                     | ((drain_slot == fill_old_slot)
-                        & (drain_left <= 9'(REFILL_LEAD))
-                        & (credits_in_hand >= drain_left));
+                     | (slot_gap < 3'd2)
+                     | ((slot_gap == 3'd2)
+                        & drain_near_end
+                        & (sv_tile_credit ? credits_cover_next : credits_cover));
   assign fill_go = save_mode & (fill_slot < slots) & refill_free;
+
+  // slots filled ahead of the drain, at most three
+  assign fill_roll = fill_go & (fill_ptr[7:0] == 8'd255);
+  assign drain_roll = drain_go & (drain_line == 8'd255);
+  assign fill_rolled = fill_step & (fill_count[7:0] == 8'd255);
+  assign drain_rolled = drain_step & (drain_count[7:0] == 8'd255);
+  assign slot_gap = slot_gap_count + 3'(fill_rolled) - 3'(drain_rolled);
+
+  always_ff @(posedge clk_ctrl) begin
+    if (rst || op_start) begin
+      slot_gap_count <= '0;
+    end else begin
+      slot_gap_count <= slot_gap;
+    end
+  end
 
   // tile-buffer read requests
   always_ff @(posedge clk_ctrl) begin
@@ -165,12 +204,10 @@ module pss_tile_stager
 
   always_ff @(posedge clk_ctrl) begin
     if (rst || op_start) begin
-      fill_ptr <= '0;
+      fill_count <= '0;
       landing_ptr <= '0;
     end else begin
-      if (fill_go) begin
-        fill_ptr <= fill_ptr + 13'd1;
-      end
+      fill_count <= fill_ptr;
       if (fill_valid) begin
         landing_ptr <= landing_ptr + 13'd1;
       end
@@ -190,7 +227,7 @@ module pss_tile_stager
   logic [1:0] bank_read;
   logic       drain_slot_end;
 
-  assign drain_slot_end = drain_go & (drain_line == 8'd255);
+  assign drain_slot_end = drain_roll;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -215,20 +252,20 @@ module pss_tile_stager
 
   always_ff @(posedge clk_ctrl) begin
     if (rst || op_start) begin
-      drain_ptr <= '0;
-    end else if (drain_go) begin
-      drain_ptr <= drain_ptr + 13'd1;
+      drain_count <= '0;
+    end else begin
+      drain_count <= drain_ptr;
     end
   end
 
   // save credits
+  assign credits = credit_count - CREDIT_WIDTH'(drain_step & save_mode);
+
   always_ff @(posedge clk_ctrl) begin
     if (rst || capture_start) begin
-      credits <= CREDIT_WIDTH'(TILE_CREDITS);
+      credit_count <= CREDIT_WIDTH'(TILE_CREDITS);
     end else begin
-      credits <= credits
-               - CREDIT_WIDTH'(drain_go & save_mode)
-               + CREDIT_WIDTH'(sv_tile_credit);
+      credit_count <= credits + CREDIT_WIDTH'(sv_tile_credit);
     end
   end
 
@@ -249,8 +286,6 @@ module pss_tile_stager
   assign slice_b_addr = bank_write[1] ? write_line : drain_line;
 
   // read pipeline: wrapper, macro, bank mux register, transport register
-  logic [3:0] read_stage;
-
   always_ff @(posedge clk_ctrl) begin
     if (rst) begin
       read_stage <= '0;
@@ -268,30 +303,35 @@ module pss_tile_stager
   end
 
   // west port with skid FIFO
-  logic                          transport_valid;
-  logic                          port_free;
-  logic                          port_accept;
-  logic                          port_from_skid;
-  logic                          port_from_transport;
-  logic                          port_load;
-  logic                          skid_push;
-  logic [$clog2(SKID_DEPTH+1)-1:0] skid_count;
-  logic [$clog2(SKID_DEPTH)-1:0]   skid_head;
-  logic [$clog2(SKID_DEPTH)-1:0]   skid_tail;
-  logic [SKID_DEPTH-1:0]           skid_write;
-  logic [11:0]                     port_ptr;
+  // Every transport line is written into the FIFO and the port takes the head, or the transport
+  // line itself when the FIFO is empty, so tbuf_wr_ready only enables the port register and pops
+  // the FIFO. The port address is the line count at the transport register less the lines waiting
+  // in the FIFO, which keeps the ready pin out of any counter.
+  localparam int SKID_COUNT_WIDTH = $clog2(SKID_DEPTH + 1);
+  localparam int SKID_INDEX_WIDTH = $clog2(SKID_DEPTH);
+
+  logic                        transport_valid;
+  logic                        port_free;
+  logic                        port_accept;
+  logic                        port_load;
+  logic                        skid_filled;
+  logic [SKID_COUNT_WIDTH-1:0] skid_count;
+  logic [SKID_INDEX_WIDTH-1:0] skid_head;
+  logic [SKID_INDEX_WIDTH-1:0] skid_tail;
+  logic [SKID_DEPTH-1:0]       skid_write;
+  logic [11:0]                 transport_line;
+  logic [11:0]                 port_line;
 
   assign transport_valid = read_stage[3] & restore_mode;
+  assign skid_filled = (skid_count != '0);
   assign port_accept = tbuf_wr_valid & tbuf_wr_ready;
   assign port_free = ~tbuf_wr_valid | tbuf_wr_ready;
-  assign port_from_skid = port_free & (skid_count != '0);
-  assign port_from_transport = port_free & (skid_count == '0) & transport_valid;
-  assign port_load = port_from_skid | port_from_transport;
-  assign skid_push = transport_valid & ~port_from_transport;
+  assign port_load = port_free & (skid_filled | transport_valid);
+  assign port_line = transport_line - 12'(skid_count);
 
   always_comb begin
     for (int entry = 0; entry < SKID_DEPTH; entry++) begin
-      skid_write[entry] = skid_push & (skid_tail == ($clog2(SKID_DEPTH))'(entry));
+      skid_write[entry] = transport_valid & (skid_tail == SKID_INDEX_WIDTH'(entry));
     end
   end
 
@@ -300,14 +340,15 @@ module pss_tile_stager
       skid_count <= '0;
       skid_head <= '0;
       skid_tail <= '0;
+      transport_line <= '0;
     end else begin
-      skid_count <= skid_count + ($clog2(SKID_DEPTH+1))'(skid_push)
-                                - ($clog2(SKID_DEPTH+1))'(port_from_skid);
-      if (skid_push) begin
-        skid_tail <= (skid_tail == ($clog2(SKID_DEPTH))'(SKID_DEPTH - 1)) ? '0 : skid_tail + 1'b1;
+      skid_count <= skid_count + SKID_COUNT_WIDTH'(transport_valid) - SKID_COUNT_WIDTH'(port_load);
+      if (transport_valid) begin
+        skid_tail <= (skid_tail == SKID_INDEX_WIDTH'(SKID_DEPTH - 1)) ? '0 : skid_tail + 1'b1;
+        transport_line <= transport_line + 12'd1;
       end
-      if (port_from_skid) begin
-        skid_head <= (skid_head == ($clog2(SKID_DEPTH))'(SKID_DEPTH - 1)) ? '0 : skid_head + 1'b1;
+      if (port_load) begin
+        skid_head <= (skid_head == SKID_INDEX_WIDTH'(SKID_DEPTH - 1)) ? '0 : skid_head + 1'b1;
       end
     end
   end
@@ -316,32 +357,34 @@ module pss_tile_stager
     if (rst || op_start) begin
       tbuf_wr_valid <= 1'b0;
       tbuf_wr_addr <= '0;
-      port_ptr <= '0;
     end else if (port_free) begin
       tbuf_wr_valid <= port_load;
       if (port_load) begin
-        tbuf_wr_addr <= port_ptr;
-        port_ptr <= port_ptr + 12'd1;
+        tbuf_wr_addr <= port_line;
       end
     end
   end
 
-  // lines issued and not yet accepted at the port
+  // Acceptances reach the counters one cycle late. The drain decision takes the registered
+  // acceptance off the count, so it still sees every line accepted up to the previous cycle.
   always_ff @(posedge clk_ctrl) begin
     if (rst || op_start) begin
+      accept_q <= 1'b0;
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + 3'(drain_go & restore_mode) - 3'(port_accept);
+      accept_q <= port_accept;
+      in_flight <= in_flight + 3'(drain_go & restore_mode) - 3'(accept_q);
     end
   end
 
   // restore progress
+  // The drained slot count and the line count of that slot are taken from the same registered
+  // state, and the drain pointer is one cycle old, so the engine never sees more lines read out
+  // of a buffer than have been.
   logic [12:0] lines_accepted;
   logic [12:0] lines_accepted_next;
-  logic [12:0] drain_ptr_next;
 
-  assign lines_accepted_next = lines_accepted + 13'(port_accept);
-  assign drain_ptr_next = drain_ptr + 13'(drain_go);
+  assign lines_accepted_next = lines_accepted + 13'(accept_q);
 
   always_ff @(posedge clk_ctrl) begin
     if (rst || op_start) begin
@@ -350,10 +393,10 @@ module pss_tile_stager
       rs_tiles_done <= 1'b0;
     end else begin
       lines_accepted <= lines_accepted_next;
-      if (drain_ptr_next[12:8] > lines_accepted_next[12:8]) begin
+      if (drain_slot > lines_accepted_next[12:8]) begin
         rs_drain_line <= 9'd256;
       end else begin
-        rs_drain_line <= {1'b0, drain_ptr_next[7:0]};
+        rs_drain_line <= {1'b0, drain_line};
       end
       rs_tiles_done <= restore_mode & (lines_accepted_next == {slots, 8'd0});
     end
@@ -441,7 +484,7 @@ module pss_tile_stager
     );
 
     always_ff @(posedge port_clk) begin
-      if (port_from_skid) begin
+      if (skid_filled) begin
         port_word <= skid_word[skid_head];
       end else begin
         port_word <= transport_word;
