@@ -211,42 +211,92 @@ module pss_stream_engine
 
   // burst descriptors
 
+  // The descriptor registers take a grant a cycle late, from a registered copy, and the
+  // descriptor of the next burst is read through the corrected values below. So a grant that
+  // follows a response at the pins only has to reach the port valid and the grant register.
+  logic grant_q;
   logic [5:0] burst_q;
   logic [3:0] slot_q;
   logic [39:8] data_addr_q;
+  logic [39:8] data_addr_next_q;
   logic [10:0] tile_limit_q;
+  logic granted_header;
+  logic granted_last;
+  addr_phase_t granted_phase;
+  addr_phase_t phase;
+  logic [5:0] burst;
+  logic [3:0] slot;
+  logic [39:8] data_addr;
   logic header_phase;
   logic [1:0] desc_section;
   logic desc_last;
   logic [39:8] desc_addr;
   logic tile_allowed;
-  logic slot_final;
 
-  assign header_phase = (addr_phase_q == ADDR_HEADER_CLEAR) | (addr_phase_q == ADDR_HEADER_FULL) | (addr_phase_q == ADDR_HEADER_READ);
-  assign slot_final = ({1'b0, slot_q} == slot_count_q - 1'b1);
+  function automatic logic is_header(input addr_phase_t value);
+    is_header = (value == ADDR_HEADER_CLEAR) | (value == ADDR_HEADER_FULL) | (value == ADDR_HEADER_READ);
+  endfunction
+
+  function automatic logic is_last(input addr_phase_t value, input logic [5:0] count, input logic [4:0] bin_bursts);
+    case (value)
+      ADDR_STATE: is_last = (count[1:0] == 2'd3);
+      ADDR_BIN: is_last = ({1'b0, count[3:0]} == bin_bursts - 1'b1);
+      ADDR_TILE: is_last = (count == 6'd63);
+      default: is_last = 1'b1;
+    endcase
+  endfunction
+
+  // The grant is never set in reset, so its copies need no reset of their own, which keeps the
+  // path from the response pins short.
+  always_ff @(posedge clk) begin
+    grant_q <= tracker_alloc;
+  end
+
+  // values after the burst granted in the previous cycle
+  assign granted_header = is_header(addr_phase_q);
+  assign granted_last = is_last(addr_phase_q, burst_q, bin_bursts_q);
 
   always_comb begin
-    desc_section = SECTION_HEADER;
-    desc_last = 1'b1;
     case (addr_phase_q)
-      ADDR_STATE: begin
-        desc_section = SECTION_STATE;
-        desc_last = (burst_q[1:0] == 2'd3);
-      end
-      ADDR_BIN: begin
-        desc_section = SECTION_BIN;
-        desc_last = ({1'b0, burst_q[3:0]} == bin_bursts_q - 1'b1);
-      end
-      ADDR_TILE: begin
-        desc_section = SECTION_TILE;
-        desc_last = (burst_q == 6'd63);
-      end
-      default: begin
-      end
+      ADDR_HEADER_CLEAR: granted_phase = ADDR_HEADER_CLEAR_WAIT;
+      ADDR_HEADER_READ: granted_phase = ADDR_HEADER_READ_WAIT;
+      ADDR_HEADER_FULL: granted_phase = ADDR_HEADER_FULL_WAIT;
+      ADDR_STATE: granted_phase = ~granted_last ? ADDR_STATE : restore_q ? ADDR_STATE_WAIT : ADDR_BIN;
+      ADDR_BIN: granted_phase = granted_last ? ADDR_TILE : ADDR_BIN;
+      ADDR_TILE: granted_phase = (granted_last & ({1'b0, slot_q} == slot_count_q - 1'b1)) ? ADDR_DATA_WAIT : ADDR_TILE;
+      default: granted_phase = addr_phase_q;
     endcase
   end
 
-  assign desc_addr = header_phase ? {base_q, 4'h0} : data_addr_q;
+  always_comb begin
+    phase = addr_phase_q;
+    burst = burst_q;
+    slot = slot_q;
+    data_addr = data_addr_q;
+    if (grant_q) begin
+      phase = granted_phase;
+      if (~granted_header) begin
+        burst = granted_last ? '0 : burst_q + 1'b1;
+        slot = ((addr_phase_q == ADDR_TILE) & granted_last) ? slot_q + 1'b1 : slot_q;
+        data_addr = data_addr_next_q;
+      end
+    end
+  end
+
+  // descriptor of the next burst, no header phase follows a grant
+  assign header_phase = ~grant_q & granted_header;
+  assign desc_last = is_last(phase, burst, bin_bursts_q);
+
+  always_comb begin
+    case (phase)
+      ADDR_STATE: desc_section = SECTION_STATE;
+      ADDR_BIN: desc_section = SECTION_BIN;
+      ADDR_TILE: desc_section = SECTION_TILE;
+      default: desc_section = SECTION_HEADER;
+    endcase
+  end
+
+  assign desc_addr = header_phase ? {base_q, 4'h0} : data_addr;
 
   // Tile bursts may refill a staging buffer only over lines the stager has already drained:
   // slot s burst b is allowed below 64 * (drained + 2) + drain_line / 4 bursts. The bound only grows
@@ -255,11 +305,11 @@ module pss_stream_engine
     tile_limit_q <= {rs_drained_slots + 5'd2, 6'd0} + {4'd0, rs_drain_line[8:2]};
   end
 
-  assign tile_allowed = ({1'b0, slot_q, burst_q} < tile_limit_q);
+  assign tile_allowed = ({1'b0, slot, burst} < tile_limit_q);
 
   always_comb begin
     alloc_request = 1'b0;
-    case (addr_phase_q)
+    case (phase)
       ADDR_HEADER_CLEAR,
       ADDR_HEADER_FULL,
       ADDR_HEADER_READ: alloc_request = 1'b1;
@@ -283,13 +333,17 @@ module pss_stream_engine
   logic write_crc_last;
   logic write_last_beat;
   logic [9:0] w_unloaded_q;
+  logic [9:0] w_owed;
+  logic w_grant_q;
   logic skid_valid_q;
 
   logic fifo_valid;
   logic [511:0] fifo_head;
   logic [511:0] header_beat;
 
-  assign write_ready = ~rst & ~skid_valid_q & (w_unloaded_q != '0);
+  // The beats of a write burst are owed from the cycle after its grant, from a registered copy.
+  assign w_owed = w_unloaded_q + (w_grant_q ? 10'd4 : 10'd0);
+  assign write_ready = ~rst & ~skid_valid_q & (w_owed != '0);
 
   always_comb begin
     write_source_valid = 1'b0;
@@ -332,16 +386,24 @@ module pss_stream_engine
   assign sv_state_ready = write_ready & (write_phase_q == WRITE_STATE);
   assign sv_bin_ready = write_ready & (write_phase_q == WRITE_BIN) & bin_known_q & (bin_bursts_q != '0);
 
-  // source select
-  always_comb begin
-    case (write_phase_q)
-      WRITE_STATE: write_source_data = sv_state_data;
-      WRITE_BIN: write_source_data = sv_bin_data;
-      WRITE_TILE: write_source_data = fifo_head;
-      WRITE_HEADER_FULL: write_source_data = header_beat;
-      default: write_source_data = '0;
-    endcase
-  end
+  // Source select. The tile FIFO has its own head register, so this is a flat AND-OR of four
+  // sources with selects decoded from registers. Every select is off in reset, which covers
+  // the zero beats of a draining port (rst is asserted whenever the port drains) and keeps
+  // the core reset input off the select trees.
+  logic select_state;
+  logic select_bin;
+  logic select_tile;
+  logic select_header;
+
+  assign select_state = (write_phase_q == WRITE_STATE) & ~rst;
+  assign select_bin = (write_phase_q == WRITE_BIN) & ~rst;
+  assign select_tile = (write_phase_q == WRITE_TILE) & ~rst;
+  assign select_header = (write_phase_q == WRITE_HEADER_FULL) & ~rst;
+
+  assign write_source_data = ({512{select_state}} & sv_state_data)
+                           | ({512{select_bin}} & sv_bin_data)
+                           | ({512{select_tile}} & fifo_head)
+                           | ({512{select_header}} & header_beat);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -376,33 +438,41 @@ module pss_stream_engine
 
   // tile W FIFO
 
+  // The oldest line is moved from the entries into a head register ahead of its use, so the
+  // 10:1 entry select and the section select are in different cycles. A credit goes back to
+  // the stager when a line leaves the entries, as the head register is not counted in them.
   logic [FIFO_PW-1:0] fifo_write_q;
   logic [FIFO_PW-1:0] fifo_read_q;
   logic [FIFO_PW:0] fifo_count_q;
   logic fifo_pop;
+  logic head_valid_q;
+  logic head_load;
 
-  assign fifo_valid = (fifo_count_q != '0);
+  assign fifo_valid = head_valid_q;
   assign fifo_pop = write_take & (write_phase_q == WRITE_TILE);
+  assign head_load = (fifo_count_q != '0) & (~head_valid_q | fifo_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_write_q <= '0;
       fifo_read_q <= '0;
       fifo_count_q <= '0;
+      head_valid_q <= 1'b0;
       sv_tile_credit <= 1'b0;
     end else begin
       if (sv_tile_valid) begin
         fifo_write_q <= (fifo_write_q == FIFO_PW'(W_FIFO_DEPTH - 1)) ? '0 : fifo_write_q + 1'b1;
       end
-      if (fifo_pop) begin
+      if (head_load) begin
         fifo_read_q <= (fifo_read_q == FIFO_PW'(W_FIFO_DEPTH - 1)) ? '0 : fifo_read_q + 1'b1;
       end
-      if (sv_tile_valid & ~fifo_pop) begin
+      if (sv_tile_valid & ~head_load) begin
         fifo_count_q <= fifo_count_q + 1'b1;
-      end else if (fifo_pop & ~sv_tile_valid) begin
+      end else if (head_load & ~sv_tile_valid) begin
         fifo_count_q <= fifo_count_q - 1'b1;
       end
-      sv_tile_credit <= fifo_pop;
+      head_valid_q <= head_load | (head_valid_q & ~fifo_pop);
+      sv_tile_credit <= head_load;
     end
   end
 
@@ -428,7 +498,21 @@ module pss_stream_engine
       assign fifo_data[entry] = data_q;
     end
 
-    assign fifo_head[128*lane+:128] = fifo_data[fifo_read_q];
+    logic head_clk;
+    logic [127:0] head_q;
+
+    pss_clock_gate u_head_gate (
+      .clk(clk_data[lane]),
+      .enable(head_load),
+      .scan_en(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= fifo_data[fifo_read_q];
+    end
+
+    assign fifo_head[128*lane+:128] = head_q;
   end
 
   // full header
@@ -477,34 +561,40 @@ module pss_stream_engine
   logic main_free;
   logic skid_last_q;
   logic quiet;
+  logic aw_handshake_q;
+  logic ar_handshake_q;
+  logic b_handshake_q;
+  logic r_close_q;
+  logic [9:0] w_owed_less;
 
   // After a core reset the beats still owed for accepted or pending AW are sent as zero beats.
-  assign w_zero = drain_mode & ~skid_valid_q & (w_unloaded_q != '0);
+  assign w_zero = drain_mode & ~skid_valid_q & (w_owed != '0);
   assign w_in_valid = write_take | w_zero;
   assign w_in_last = (w_in_beat_q == 2'd3);
-  assign w_in_data = drain_mode ? '0 : write_source_data;
+  assign w_in_data = write_source_data;
   assign main_free = ~axi_wvalid | axi_wready;
 
-  assign quiet = ~axi_awvalid & ~axi_arvalid & ~axi_wvalid & ~skid_valid_q & (w_unloaded_q == '0)
-               & (b_outstanding_q == '0) & (r_outstanding_q == '0);
+  assign quiet = ~axi_awvalid & ~axi_arvalid & ~axi_wvalid & ~skid_valid_q & (w_owed == '0)
+               & ~aw_handshake_q & ~ar_handshake_q & (b_outstanding_q == '0) & (r_outstanding_q == '0);
+
+  assign w_owed_less = w_owed - 10'd1;
 
   always_ff @(posedge clk) begin
     if (por_rst) begin
-      axi_awvalid <= 1'b0;
-      axi_arvalid <= 1'b0;
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
       skid_valid_q <= 1'b0;
       skid_last_q <= 1'b0;
       w_in_beat_q <= '0;
       w_unloaded_q <= '0;
+      aw_handshake_q <= 1'b0;
+      ar_handshake_q <= 1'b0;
+      b_handshake_q <= 1'b0;
+      r_close_q <= 1'b0;
       b_outstanding_q <= '0;
       r_outstanding_q <= '0;
       drain_q <= 1'b0;
     end else begin
-      axi_awvalid <= (axi_awvalid & ~axi_awready) | (tracker_alloc & ~restore_q);
-      axi_arvalid <= (axi_arvalid & ~axi_arready) | (tracker_alloc & restore_q);
-
       // W stage
       if (main_free) begin
         axi_wvalid <= skid_valid_q | w_in_valid;
@@ -519,26 +609,34 @@ module pss_stream_engine
       end
 
       // owed beats
-      if (tracker_alloc & ~restore_q) begin
-        w_unloaded_q <= w_unloaded_q + 10'd4 - {9'd0, w_in_valid};
-      end else if (w_in_valid) begin
-        w_unloaded_q <= w_unloaded_q - 1'b1;
-      end
+      w_unloaded_q <= w_in_valid ? w_owed_less : w_owed;
 
-      // outstanding responses
-      if (aw_handshake & ~(b_handshake & (b_outstanding_q != '0))) begin
+      // Outstanding responses are counted a cycle after the handshakes, from registered copies,
+      // so the address handshakes still in flight keep the port from reading as quiet.
+      aw_handshake_q <= aw_handshake;
+      ar_handshake_q <= ar_handshake;
+      b_handshake_q <= b_handshake;
+      r_close_q <= r_handshake & axi_rlast;
+      if (aw_handshake_q & ~(b_handshake_q & (b_outstanding_q != '0))) begin
         b_outstanding_q <= b_outstanding_q + 1'b1;
-      end else if (~aw_handshake & b_handshake & (b_outstanding_q != '0)) begin
+      end else if (~aw_handshake_q & b_handshake_q & (b_outstanding_q != '0)) begin
         b_outstanding_q <= b_outstanding_q - 1'b1;
       end
-      if (ar_handshake & ~(r_handshake & axi_rlast & (r_outstanding_q != '0))) begin
+      if (ar_handshake_q & ~(r_close_q & (r_outstanding_q != '0))) begin
         r_outstanding_q <= r_outstanding_q + 1'b1;
-      end else if (~ar_handshake & r_handshake & axi_rlast & (r_outstanding_q != '0)) begin
+      end else if (~ar_handshake_q & r_close_q & (r_outstanding_q != '0)) begin
         r_outstanding_q <= r_outstanding_q - 1'b1;
       end
 
       drain_q <= core_rst | (drain_q & ~quiet);
     end
+  end
+
+  // A grant is never made in reset, so the power-on reset only has to clear the held valid.
+  always_ff @(posedge clk) begin
+    axi_awvalid <= (axi_awvalid & ~axi_awready & ~por_rst) | (tracker_alloc & ~restore_q);
+    axi_arvalid <= (axi_arvalid & ~axi_arready & ~por_rst) | (tracker_alloc & restore_q);
+    w_grant_q <= tracker_alloc & ~restore_q;
   end
 
   always_ff @(posedge clk) begin
@@ -605,8 +703,8 @@ module pss_stream_engine
 
   always_ff @(posedge clk) begin
     fill_section_q <= desc_section;
-    fill_slot_q <= slot_q;
-    fill_burst_q <= burst_q;
+    fill_slot_q <= slot;
+    fill_burst_q <= burst;
     fill_last_q <= desc_last;
   end
 
@@ -874,8 +972,13 @@ module pss_stream_engine
   logic [1:0] check_section_q;
   logic [3:0] check_slot_q;
   logic [31:0] check_expect;
-  logic check_mismatch;
+  logic [31:0] check_expect_q;
   logic [39:8] check_addr;
+  logic mismatch_valid_q;
+  logic mismatch_q;
+  logic [4:0] tile_offset_q;
+  logic [39:8] tile_base_q;
+  logic [39:8] mismatch_addr_q;
 
   pss_crc_advance #(
     .SHIFT_BITS(2048)
@@ -895,27 +998,38 @@ module pss_stream_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       check_valid_q <= 1'b0;
+      mismatch_valid_q <= 1'b0;
+      mismatch_q <= 1'b0;
     end else begin
       check_valid_q <= fold_valid & fold_last & (fold_section != SECTION_HEADER);
+      mismatch_valid_q <= check_valid_q;
+      mismatch_q <= check_valid_q & (check_expect_q != ~fold_state_q);
     end
   end
 
+  // The expected CRC is selected while the last burst of the section is folded, compared in
+  // the next cycle and recorded in the cycle after, with the section address.
   always_comb begin
-    case (check_section_q)
+    case (fold_section)
       SECTION_STATE: check_expect = expect_state_q;
       SECTION_BIN: check_expect = expect_bin_q;
-      default: check_expect = expect_slot_q[check_slot_q];
+      default: check_expect = expect_slot_q[fold_slot];
     endcase
   end
 
-  assign check_mismatch = check_valid_q & (check_expect != ~fold_state_q);
+  always_ff @(posedge clk) begin
+    tile_offset_q <= 5'd5 + bin_bursts_q;
+    tile_base_q <= {base_q + {27'd0, tile_offset_q[4]}, tile_offset_q[3:0]};
+    check_expect_q <= check_expect;
+    mismatch_addr_q <= check_addr;
+  end
 
   // section base address of a mismatch, in 256-byte units
   always_comb begin
     case (check_section_q)
       SECTION_STATE: check_addr = {base_q, 4'h1};
       SECTION_BIN: check_addr = {base_q, 4'h5};
-      default: check_addr = {base_q, 4'h5} + {27'd0, bin_bursts_q} + {22'd0, check_slot_q, 6'd0};
+      default: check_addr = tile_base_q + {22'd0, check_slot_q, 6'd0};
     endcase
   end
 
@@ -980,9 +1094,9 @@ module pss_stream_engine
         axi_error_q <= 1'b1;
         axi_error_addr_q <= error_event ? {error_addr, 8'h00} : '0;
       end
-      if (op_active & ~crc_error_q & check_mismatch) begin
+      if (op_active & ~crc_error_q & mismatch_q) begin
         crc_error_q <= 1'b1;
-        crc_error_addr_q <= {check_addr, 8'h00};
+        crc_error_addr_q <= {mismatch_addr_q, 8'h00};
       end
 
       // units of a restore
@@ -994,15 +1108,15 @@ module pss_stream_engine
       end
 
       // burst descriptors
-      if (tracker_alloc & ~header_phase) begin
-        data_addr_q <= data_addr_q + 1'b1;
-        burst_q <= desc_last ? '0 : burst_q + 1'b1;
-        if ((addr_phase_q == ADDR_TILE) & desc_last) begin
-          slot_q <= slot_q + 1'b1;
-        end
+      addr_phase_q <= phase;
+      burst_q <= burst;
+      slot_q <= slot;
+      data_addr_q <= data_addr;
+      if (grant_q & ~granted_header) begin
+        data_addr_next_q <= data_addr_next_q + 1'b1;
       end
 
-      case (addr_phase_q)
+      case (phase)
         ADDR_IDLE: begin
           if (op_start) begin
             restore_q <= op_restore;
@@ -1011,6 +1125,7 @@ module pss_stream_engine
             sv_tile_slot_count <= op_slot_count;
             sv_tile_start <= ~op_restore;
             data_addr_q <= {op_image_base, 4'h1};
+            data_addr_next_q <= {op_image_base, 4'h2};
             burst_q <= '0;
             slot_q <= '0;
             bin_known_q <= 1'b0;
@@ -1027,11 +1142,6 @@ module pss_stream_engine
         end
 
         // save
-        ADDR_HEADER_CLEAR: begin
-          if (tracker_alloc) begin
-            addr_phase_q <= ADDR_HEADER_CLEAR_WAIT;
-          end
-        end
         ADDR_HEADER_CLEAR_WAIT: begin
           if (tracker_empty) begin
             addr_phase_q <= ADDR_STATE;
@@ -1041,9 +1151,6 @@ module pss_stream_engine
           if (~restore_q & sv_state_received) begin
             state_count_q <= sv_state_count;
             overflow_q <= overflow_q | sv_state_overflow;
-          end
-          if (tracker_alloc & desc_last) begin
-            addr_phase_q <= restore_q ? ADDR_STATE_WAIT : ADDR_BIN;
           end
         end
         ADDR_STATE_WAIT: begin
@@ -1061,27 +1168,14 @@ module pss_stream_engine
           if (bin_known_q & (bin_bursts_q == '0)) begin
             addr_phase_q <= ADDR_TILE;
           end
-          if (tracker_alloc & desc_last) begin
-            addr_phase_q <= ADDR_TILE;
-          end
-        end
-        ADDR_TILE: begin
-          if (tracker_alloc & desc_last & slot_final) begin
-            addr_phase_q <= ADDR_DATA_WAIT;
-          end
         end
         ADDR_DATA_WAIT: begin
           if (restore_q) begin
-            if (tracker_empty & crc_idle & ~check_valid_q) begin
+            if (tracker_empty & crc_idle & ~check_valid_q & ~mismatch_valid_q) begin
               addr_phase_q <= ADDR_UNITS_WAIT;
             end
           end else if (tracker_empty & ~tap_valid_q & ~save_crc_valid_q) begin
             addr_phase_q <= (axi_error_q | overflow_q) ? ADDR_END : ADDR_HEADER_FULL;
-          end
-        end
-        ADDR_HEADER_FULL: begin
-          if (tracker_alloc) begin
-            addr_phase_q <= ADDR_HEADER_FULL_WAIT;
           end
         end
         ADDR_HEADER_FULL_WAIT: begin
@@ -1091,11 +1185,6 @@ module pss_stream_engine
         end
 
         // restore
-        ADDR_HEADER_READ: begin
-          if (tracker_alloc) begin
-            addr_phase_q <= ADDR_HEADER_READ_WAIT;
-          end
-        end
         ADDR_HEADER_READ_WAIT: begin
           if (tracker_empty & crc_idle) begin
             addr_phase_q <= ADDR_HEADER_CHECK;
@@ -1132,6 +1221,12 @@ module pss_stream_engine
           addr_phase_q <= ADDR_IDLE;
         end
 
+        ADDR_HEADER_CLEAR,
+        ADDR_HEADER_READ,
+        ADDR_HEADER_FULL,
+        ADDR_TILE: begin
+        end
+
         default: addr_phase_q <= ADDR_IDLE;
       endcase
     end
@@ -1139,6 +1234,6 @@ module pss_stream_engine
 
   // checks
   fifo_no_overflow: assert property (@(posedge clk)
-    rst | ~sv_tile_valid | (fifo_count_q != (FIFO_PW + 1)'(W_FIFO_DEPTH)) | fifo_pop);
+    rst | ~sv_tile_valid | (fifo_count_q != (FIFO_PW + 1)'(W_FIFO_DEPTH)) | head_load);
 
 endmodule

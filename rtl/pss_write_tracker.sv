@@ -95,6 +95,7 @@ module pss_write_tracker
   // entry written one cycle after allocation
   logic fill_valid_q;
   logic [IDW-1:0] fill_id_q;
+  logic [IDW-1:0] retire_id_q;
 
   function automatic logic [IDW-1:0] next_id(input logic [IDW-1:0] id);
     next_id = (id == IDW'(ENTRIES - 1)) ? '0 : id + 1'b1;
@@ -113,48 +114,54 @@ module pss_write_tracker
   assign resp_accept = resp_valid_q & (resp_head_q | lookup_open);
   assign resp_close = resp_valid_q & ~resp_head_q & resp_last_q & lookup_open;
 
-  // head state, all from registers
-  logic head_closing;
-  logic head_open;
-  logic not_full;
-
-  assign head_closing = entry_valid_q[head_q] & (entry_done_q[head_q] | (resp_close & (resp_id_q == head_q)));
-  assign head_open = entry_valid_q[head_q] & entry_sent_q[head_q] & ~entry_done_q[head_q] & ~(resp_close & (resp_id_q == head_q));
-  assign not_full = (count_q != (IDW + 1)'(ENTRIES));
-
-  // Retire and allocate in the cycle of the response at the pins, so the freed entry's next burst
-  // is at the port one cycle later. This is the only path from the response pins to the queue state.
-  logic pin_head_hit;
+  // Queue pointers are updated a cycle late, from registered copies of the grant and the
+  // retirement, and every use takes the corrected value below. So the response pins only reach
+  // the retire and grant decisions and a few registers.
   logic retire;
+  logic retire_q;
+  logic [IDW-1:0] head;
+  logic [IDW-1:0] tail;
+  logic [IDW:0] count;
 
-  assign pin_head_hit = resp_fire & resp_last & (resp_id == head_q) & head_open;
-  assign retire = head_closing | pin_head_hit;
-  assign alloc = alloc_request & port_free & (not_full | retire);
-  assign alloc_id = tail_q;
-  assign empty = (count_q == '0);
+  assign head = retire_q ? next_id(head_q) : head_q;
+  assign tail = fill_valid_q ? next_id(tail_q) : tail_q;
+  assign count = count_q + {{IDW{1'b0}}, fill_valid_q} - {{IDW{1'b0}}, retire_q};
 
-  // pointers
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
       tail_q <= '0;
       count_q <= '0;
     end else begin
-      if (retire) begin
-        head_q <= next_id(head_q);
-      end
-      if (alloc) begin
-        tail_q <= next_id(tail_q);
-      end
-      if (alloc & ~retire) begin
-        count_q <= count_q + 1'b1;
-      end else if (retire & ~alloc) begin
-        count_q <= count_q - 1'b1;
-      end
+      head_q <= head;
+      tail_q <= tail;
+      count_q <= count;
     end
   end
 
-  // entry flags
+  // head state, all from registers
+  logic head_closing;
+  logic head_open;
+  logic not_full;
+
+  assign head_closing = entry_valid_q[head] & (entry_done_q[head] | (resp_close & (resp_id_q == head)));
+  assign head_open = entry_valid_q[head] & entry_sent_q[head] & ~entry_done_q[head] & ~(resp_close & (resp_id_q == head));
+  assign not_full = (count != (IDW + 1)'(ENTRIES));
+
+  // Retire and allocate in the cycle of the response at the pins, so the freed entry's next burst
+  // is at the port one cycle later. The pins reach only this decision, the retire and grant
+  // registers and the port valid.
+  logic pin_head_hit;
+
+  assign pin_head_hit = resp_fire & resp_last & (resp_id == head) & head_open;
+  assign retire = head_closing | pin_head_hit;
+  assign alloc = alloc_request & port_free & (not_full | retire);
+  assign alloc_id = tail;
+  assign empty = (count == '0);
+
+  // Entry flags follow the pointers a cycle late as well. An entry retired in cycle t still
+  // reads as valid, sent and done in t+1, which no lookup can tell apart, and when it was
+  // granted again in t its new address may already be accepted in t+1, so setting wins there.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid_q <= '0;
@@ -162,19 +169,19 @@ module pss_write_tracker
       entry_done_q <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (alloc & (tail_q == IDW'(i))) begin
+        if (fill_valid_q & (fill_id_q == IDW'(i))) begin
           entry_valid_q[i] <= 1'b1;
-        end else if (retire & (head_q == IDW'(i))) begin
+        end else if (retire_q & (retire_id_q == IDW'(i))) begin
           entry_valid_q[i] <= 1'b0;
         end
 
-        if (retire & (head_q == IDW'(i))) begin
-          entry_sent_q[i] <= 1'b0;
-        end else if (accept_valid & (accept_id == IDW'(i))) begin
+        if (accept_valid & (accept_id == IDW'(i))) begin
           entry_sent_q[i] <= 1'b1;
+        end else if (retire_q & (retire_id_q == IDW'(i))) begin
+          entry_sent_q[i] <= 1'b0;
         end
 
-        if (retire & (head_q == IDW'(i))) begin
+        if (retire_q & (retire_id_q == IDW'(i))) begin
           entry_done_q[i] <= 1'b0;
         end else if (resp_close & (resp_id_q == IDW'(i))) begin
           entry_done_q[i] <= 1'b1;
@@ -188,19 +195,25 @@ module pss_write_tracker
     if (rst) begin
       resp_valid_q <= 1'b0;
       resp_head_q <= 1'b0;
-      fill_valid_q <= 1'b0;
+      retire_q <= 1'b0;
     end else begin
       resp_valid_q <= resp_fire;
       resp_head_q <= pin_head_hit;
-      fill_valid_q <= alloc;
+      retire_q <= retire;
     end
+  end
+
+  // A grant is never requested in reset, so its copy needs no reset.
+  always_ff @(posedge clk) begin
+    fill_valid_q <= alloc;
   end
 
   always_ff @(posedge clk) begin
     resp_id_q <= resp_id;
     resp_last_q <= resp_last;
     resp_err_q <= resp_err;
-    fill_id_q <= tail_q;
+    fill_id_q <= tail;
+    retire_id_q <= head;
   end
 
   // Entry fields are written one cycle after allocation. The last beat of the entry's previous
@@ -238,8 +251,9 @@ module pss_write_tracker
 
   logic rmw_valid_q;
   logic [IDW-1:0] rmw_id_q;
-  logic rmw_first_q;
   logic rmw_last_q;
+  logic [31:0] rmw_base_q;
+  logic [31:0] rmw_crc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -261,22 +275,31 @@ module pss_write_tracker
     route_slot <= entry_slot_q[resp_id_q];
     route_line <= {entry_burst_q[resp_id_q], entry_beat_q[resp_id_q]};
     rmw_id_q <= resp_id_q;
-    rmw_first_q <= (entry_beat_q[resp_id_q] == 2'd0);
     rmw_last_q <= resp_last_q;
   end
 
-  // Partial CRC read-modify-write of one entry per cycle. Beats of one burst are at least one
-  // cycle apart here, so the next beat always reads the value written by the previous one.
-  logic [31:0] rmw_base;
+  // Partial CRC update of one entry per cycle. The entry is read in the lookup stage, one cycle
+  // before the update, so a beat right behind one of the same ID takes the value being written
+  // instead of the stale entry.
+  logic rmw_bypass;
   logic [31:0] rmw_advanced;
-  logic [31:0] rmw_crc;
 
-  assign rmw_base = rmw_first_q ? 32'd0 : entry_crc_q[rmw_id_q];
+  assign rmw_bypass = rmw_valid_q & (rmw_id_q == resp_id_q);
+
+  always_ff @(posedge clk) begin
+    if (entry_beat_q[resp_id_q] == 2'd0) begin
+      rmw_base_q <= '0;
+    end else if (rmw_bypass) begin
+      rmw_base_q <= rmw_crc;
+    end else begin
+      rmw_base_q <= entry_crc_q[resp_id_q];
+    end
+  end
 
   pss_crc_advance #(
     .SHIFT_BITS(512)
   ) u_beat_advance (
-    .state(rmw_base),
+    .state(rmw_base_q),
     .advanced(rmw_advanced)
   );
 
@@ -319,11 +342,13 @@ module pss_write_tracker
     rmw_done_crc_q <= rmw_crc;
   end
 
-  // Fold queue, in retirement order. A burst retiring before its final partial CRC is written
-  // waits here for it. The last beat was accepted at the pins no later than the retirement
-  // cycle t, so its read-modify-write is done by t+2 and the queue slot is filled by t+3. The
-  // slot is then at the front and popped by t+4 at the latest, because every earlier slot was
-  // popped by its own t+4 and one slot is popped per cycle. At most four slots are live.
+  // Fold queue, in retirement order. The push takes a registered copy of the retirement, so
+  // it is in cycle t+1 for a retirement in cycle t, and reads the entry before the fill of its
+  // next burst lands at the end of t+1. A burst retiring before its final partial CRC is
+  // written waits here for it. The last beat was accepted at the pins no later than t, so its
+  // update is done by t+2 and the slot is marked ready by t+3. The slot is then at the front
+  // and popped by t+4 at the latest, because every earlier slot was popped by its own t+4 and
+  // one slot is popped per cycle. So at most three slots are live when the next one is pushed.
   logic [FOLD_DEPTH-1:0] fold_used_q;
   logic [FOLD_DEPTH-1:0] fold_ready_q;
   logic [IDW-1:0] fold_id_q [FOLD_DEPTH];
@@ -338,7 +363,7 @@ module pss_write_tracker
   logic fold_push;
   logic fold_pop;
 
-  assign fold_push = retire & crc_mode;
+  assign fold_push = retire_q & crc_mode;
   assign fold_pop = fold_used_q[fold_read_q] & fold_ready_q[fold_read_q];
 
   always_ff @(posedge clk) begin
@@ -351,7 +376,7 @@ module pss_write_tracker
       for (int j = 0; j < FOLD_DEPTH; j++) begin
         if (fold_push & (fold_write_q == 2'(j))) begin
           fold_used_q[j] <= 1'b1;
-          fold_ready_q[j] <= entry_crc_final_q[head_q];
+          fold_ready_q[j] <= entry_crc_final_q[retire_id_q];
         end else begin
           if (fold_pop & (fold_read_q == 2'(j))) begin
             fold_used_q[j] <= 1'b0;
@@ -373,12 +398,12 @@ module pss_write_tracker
   always_ff @(posedge clk) begin
     for (int j = 0; j < FOLD_DEPTH; j++) begin
       if (fold_push & (fold_write_q == 2'(j))) begin
-        fold_id_q[j] <= head_q;
-        fold_crc_q[j] <= entry_crc_q[head_q];
-        fold_first_q[j] <= (entry_burst_q[head_q] == '0);
-        fold_last_q[j] <= entry_last_q[head_q];
-        fold_section_q[j] <= entry_section_q[head_q];
-        fold_slot_q[j] <= entry_slot_q[head_q];
+        fold_id_q[j] <= retire_id_q;
+        fold_crc_q[j] <= entry_crc_q[retire_id_q];
+        fold_first_q[j] <= (entry_burst_q[retire_id_q] == '0);
+        fold_last_q[j] <= entry_last_q[retire_id_q];
+        fold_section_q[j] <= entry_section_q[retire_id_q];
+        fold_slot_q[j] <= entry_slot_q[retire_id_q];
       end else if (rmw_done_q & fold_used_q[j] & ~fold_ready_q[j] & (fold_id_q[j] == rmw_done_id_q)) begin
         fold_crc_q[j] <= rmw_done_crc_q;
       end
@@ -391,7 +416,7 @@ module pss_write_tracker
   assign fold_last = fold_last_q[fold_read_q];
   assign fold_section = fold_section_q[fold_read_q];
   assign fold_slot = fold_slot_q[fold_read_q];
-  assign crc_idle = ~resp_valid_q & ~rmw_valid_q & ~rmw_done_q & (fold_used_q == '0);
+  assign crc_idle = ~resp_valid_q & ~rmw_valid_q & ~rmw_done_q & ~fold_push & (fold_used_q == '0);
 
   // response errors, reported with the burst address while the entry still holds it
   always_ff @(posedge clk) begin
@@ -412,6 +437,6 @@ module pss_write_tracker
   fold_no_overflow: assert property (@(posedge clk)
     rst | ~fold_push | ~fold_used_q[fold_write_q] | fold_pop & (fold_read_q == fold_write_q));
   retire_valid_head: assert property (@(posedge clk)
-    rst | ~retire | entry_valid_q[head_q]);
+    rst | ~retire | entry_valid_q[head]);
 
 endmodule
