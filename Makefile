@@ -1,0 +1,120 @@
+# Zouerat-PSS implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+BUILD := build
+export FLOW_HOME THREADS
+export BUILD_DIR := $(BUILD)
+
+YOSYS := yosys -q
+OPENROAD := openroad -threads $(THREADS) -exit -no_init
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc))
+SETUP := flow/setup.tcl
+
+.PHONY: all synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Content hashes
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each hash is refreshed only when it differs, and its file date then drives make.
+$(BUILD)/hash/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(HASH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(BUILD)/hash/synth: HASH_INPUTS = $(RTL) flow/synth.tcl
+$(BUILD)/synth.v: $(BUILD)/hash/synth
+	$(YOSYS) -c flow/synth.tcl -l $(BUILD)/synth.log
+	@grep -E "cells$$|DFF|SDF|Chip area" $(BUILD)/synth.stat
+synth: $(BUILD)/synth.v
+
+# Scan replacement and chains
+$(BUILD)/hash/scan: HASH_INPUTS = $(BUILD)/synth.v flow/scan.tcl $(SETUP)
+$(BUILD)/hash/scan: | $(BUILD)/synth.v
+$(BUILD)/scan.odb: $(BUILD)/hash/scan
+	$(OPENROAD) flow/scan.tcl > $(BUILD)/scan.log
+	@cat $(BUILD)/scan.rpt | head -8
+scan: $(BUILD)/scan.odb
+
+# Floorplan
+$(BUILD)/hash/floorplan: HASH_INPUTS = $(BUILD)/scan.odb flow/floorplan.tcl $(SETUP)
+$(BUILD)/hash/floorplan: | $(BUILD)/scan.odb
+$(BUILD)/floorplan.odb: $(BUILD)/hash/floorplan
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log
+floorplan: $(BUILD)/floorplan.odb
+
+# Power grid
+$(BUILD)/hash/pdn: HASH_INPUTS = $(BUILD)/floorplan.odb flow/pdn.tcl $(SETUP)
+$(BUILD)/hash/pdn: | $(BUILD)/floorplan.odb
+$(BUILD)/pdn.odb: $(BUILD)/hash/pdn
+	$(OPENROAD) flow/pdn.tcl > $(BUILD)/pdn.log
+pdn: $(BUILD)/pdn.odb
+
+# Global placement
+$(BUILD)/hash/place_global: HASH_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/place_global: | $(BUILD)/pdn.odb
+$(BUILD)/place_global.odb: $(BUILD)/hash/place_global
+	PLACE_STEP=global $(OPENROAD) flow/place.tcl > $(BUILD)/place_global.log
+place-global: $(BUILD)/place_global.odb
+
+# Repair and detailed placement
+$(BUILD)/hash/place: HASH_INPUTS = $(BUILD)/place_global.odb flow/place.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/place: | $(BUILD)/place_global.odb
+$(BUILD)/place.odb: $(BUILD)/hash/place
+	PLACE_STEP=detail $(OPENROAD) flow/place.tcl > $(BUILD)/place.log
+place: $(BUILD)/place.odb
+
+# Placement picture
+$(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
+	klayout -zz -rd in_def=$(BUILD)/place.def -rd png=$@ -r flow/image.py
+image: $(BUILD)/place.png
+
+# Clock tree
+$(BUILD)/hash/cts: HASH_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/cts: | $(BUILD)/place.odb
+$(BUILD)/cts.odb: $(BUILD)/hash/cts
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log
+cts: $(BUILD)/cts.odb
+
+# Routing
+$(BUILD)/hash/route: HASH_INPUTS = $(BUILD)/cts.odb flow/route.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/route: | $(BUILD)/cts.odb
+$(BUILD)/route.odb: $(BUILD)/hash/route
+	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log
+route: $(BUILD)/route.odb
+
+# Fill and GDS
+$(BUILD)/hash/finish: HASH_INPUTS = $(BUILD)/route.odb flow/finish.tcl $(SETUP)
+$(BUILD)/hash/finish: | $(BUILD)/route.odb
+$(BUILD)/finish.odb: $(BUILD)/hash/finish
+	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log
+# The fakeram macros have no layout, so their cells stay empty in the GDS.
+$(BUILD)/zouerat_pss.gds: $(BUILD)/finish.odb
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=zouerat_pss -rd in_def=$(BUILD)/finish.def \
+	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/*.gds)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log
+gds: $(BUILD)/zouerat_pss.gds
+
+# Checks for every landing
+check-floorplan: $(BUILD)/place_global.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(BUILD)/place_global.odb
+	signoff run signoff/zouerat_pss.toml --early $(BUILD)/place_global.odb
+
+ci-flow: place-global check-floorplan early
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)/hash $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/*.stat \
+	  $(BUILD)/*.constr $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/*.png

@@ -1,0 +1,55 @@
+# Functional mode
+
+# Clocks
+create_clock -name core_clk -period 943 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 150 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Group roots and the APB clock mux pass the functional clocks.
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable is low outside shift.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/common.sdc
+
+# Tile buffer
+port_budget core_clk 330 {tbuf_*}
+
+# State and binning buses
+port_budget core_clk 380 {state_* bin_*}
+
+# AXI master
+port_budget core_clk 470 {axi_*}
+
+# Stage status, freeze and requests
+port_budget core_clk 510 {stage_*}
+
+# Scan ports
+# The chains end in group 0 registers and the ports are static here, so they
+# get half a period, like any other core port.
+port_budget core_clk 470 {scan_in* scan_out*}
+
+# APB slave
+port_budget pclk 2000 {apb_*}
+
+# Core and APB crossings
+# Handshakes and status copies pass only through two-flop synchronizers or as
+# data held stable under a synchronized request, so each crossing is bounded by
+# one core period instead of being timed as a synchronous path, and has no
+# hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+# No hold check across the asynchronous domains, see above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+# No hold check across the asynchronous domains, see above.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+
+# Resets
+# Both resets are asynchronous and reach only the reset synchronizers, so they
+# are bounded to one core period and have no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+# No hold check on the asynchronous resets, see above.
+set_false_path -hold -from [get_ports {core_rst_n presetn}]

@@ -1,0 +1,30 @@
+# Fill, parasitics, final timing and the DEF for streaming
+source flow/setup.tcl
+read_stage route
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Reports on extracted parasitics
+# The layout is saved before extraction, which drops the router's patches.
+save_stage finish
+write_def $build_dir/finish.def
+write_verilog $build_dir/final.v
+
+# Stream-out technology
+# The platform's layer properties name its LEFs relative to the flow folder,
+# so a copy lists every LEF of this block by absolute path.
+set lyt [read [open $platform/KLayout/asap7.lyt]]
+set lefs [lmap lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {format "<lef-files>%s</lef-files>" [file normalize $lef]}]
+regsub {<lef-files>[^<]*</lef-files>} $lyt [join $lefs "\n   "] lyt
+set out [open $build_dir/klayout.lyt w]
+puts -nonewline $out $lyt
+close $out
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_timing_summary finish

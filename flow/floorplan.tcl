@@ -1,0 +1,150 @@
+# Outline, macros, pins and tap cells of zouerat_pss
+source flow/setup.tcl
+read_stage scan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Objects by master
+proc instances_of {master} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+set staging [instances_of fakeram_256x128]
+set binning [instances_of fakeram7_64x256]
+set state [instances_of fakeram7_128x64]
+if {[llength $staging] != 8 || [llength $binning] != 2 || [llength $state] != 1} {
+  error "expected 8 staging, 2 binning and 1 state SRAM, found [llength $staging], [llength $binning], [llength $state]"
+}
+
+# Outline
+# Starting utilization counts standard cells and macros over the core. The
+# width snaps to 0.432 um (sites and M5 tracks) and the height to 2.16 um
+# (rows and M4 tracks), so macros flush with either edge have their pins on
+# track. Snapping to the nearest step keeps both figures within 0.7%.
+set utilization 0.54
+set aspect 1.4
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {$cell_area / $utilization}]
+proc snap_up {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
+proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
+set core_height [snap [expr {sqrt($core_area / $aspect)}] 2.16]
+set core_width [snap [expr {$core_area / $core_height}] 0.432]
+set margin 2.16
+set core_lx $margin
+set core_ly $margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform/openRoad/make_tracks.tcl
+puts [format "cell and macro area %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+
+# Macro placement
+proc place_at {inst x y orient} {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+set macro_width [expr {[[[lindex $staging 0] getMaster] getWidth] / double($dbu)}]
+
+# Staging row
+# Pair k holds slice k's buffers A and B facing a channel, A mirrored so both
+# rd_out ranges sit at the same end. Each channel carries two macros' input
+# registers, the bank mux and its register, and room for five hold buffers on
+# each of the 139 inputs of either macro (about 0.1 um2 each), about 450 um2
+# of its 1270 um2. The backs of neighbouring pairs abut.
+set row_start [expr {$core_lx + 15.0}]
+set channel 15.12
+set x [snap_up $row_start 0.432]
+foreach {buffer_a buffer_b} $staging {
+  place_at $buffer_a $x $core_ly MY
+  set x [snap_up [expr {$x + $macro_width + $channel}] 0.432]
+  place_at $buffer_b $x $core_ly R0
+  set x [snap_up [expr {$x + $macro_width}] 0.432]
+}
+set row_end $x
+if {$row_end > $core_ux - 10.0} {
+  error [format "staging row ends at %.1f um, too close to the core edge at %.1f um" $row_end $core_ux]
+}
+
+# North edge
+# The binning pair sits west of the centre facing its own channel, with the
+# bus pins above it. The state SRAM sits east of the stage pins, its pins
+# facing east toward the stream engine.
+set centre [expr {($core_lx + $core_ux) / 2.0}]
+set bin_width [expr {[[[lindex $binning 0] getMaster] getWidth] / double($dbu)}]
+set bin_height [expr {[[[lindex $binning 0] getMaster] getHeight] / double($dbu)}]
+set state_width [expr {[[[lindex $state 0] getMaster] getWidth] / double($dbu)}]
+set state_height [expr {[[[lindex $state 0] getMaster] getHeight] / double($dbu)}]
+set bin_hi_x [expr {floor(($centre - 2.0 - $bin_width) / 0.432) * 0.432}]
+set bin_lo_x [expr {floor(($bin_hi_x - $channel - $bin_width) / 0.432) * 0.432}]
+place_at [lindex $binning 0] $bin_lo_x [expr {$core_uy - $bin_height}] MY
+place_at [lindex $binning 1] $bin_hi_x [expr {$core_uy - $bin_height}] R0
+set state_x [snap_up [expr {$centre + 30.0}] 0.432]
+place_at [lindex $state 0] $state_x [expr {$core_uy - $state_height}] MY
+
+# Macro legality
+# Every macro inside the core, in an allowed orientation, and clear of the others.
+set macros [concat $staging $binning $state]
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  if {[$inst getOrient] ni {R0 MY MX R180}} { error "[$inst getName] has orientation [$inst getOrient]" }
+  foreach other $macros {
+    if {$other eq $inst} { continue }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# Rows, keep-outs and taps
+# A keep-out of 1.08 um around every macro leaves the channel rows to its
+# registers and hold buffers. Tap cells every 25 um keep each cell within the
+# kit's 30 um of a tap.
+set keepout 1.08
+cut_rows -halo_width_x $keepout -halo_width_y $keepout -endcap_master $tap_cell
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $keepout -halo_width_y $keepout
+
+# Pins
+# Tile buffer on the west, AXI on the east, stage, state and binning buses on
+# the north with the core clock and reset at the centre, APB and test on the
+# south edge east of the staging row.
+proc ports_like {patterns} {
+  global block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+    }
+  }
+  if {[llength $names] == 0} { error "no port matches $patterns" }
+  return $names
+}
+proc span {from to} { return [format "%.3f-%.3f" $from $to] }
+set bin_end [expr {$bin_hi_x + $bin_width}]
+set_io_pin_constraint -pin_names [ports_like {tbuf_*}] -region left:*
+set_io_pin_constraint -pin_names [ports_like {axi_*}] -region right:*
+set_io_pin_constraint -pin_names [ports_like {bin_*}] -region top:[span $bin_lo_x $bin_end]
+set_io_pin_constraint -pin_names [ports_like {core_clk core_rst_n}] -region top:[span [expr {$centre - 1.0}] [expr {$centre + 1.0}]]
+set_io_pin_constraint -pin_names [ports_like {stage_*}] -region top:[span [expr {$centre + 2.0}] [expr {$state_x - 2.0}]]
+set_io_pin_constraint -pin_names [ports_like {state_*}] -region top:[span $state_x [expr {$state_x + $state_width + 24.0}]]
+set_io_pin_constraint -pin_names [ports_like {apb_* scan_* test_mode pclk presetn}] -region bottom:[span [expr {$row_end + 1.0}] $core_ux]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+save_stage floorplan
