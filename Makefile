@@ -14,10 +14,14 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl
 
-.PHONY: all synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model clean FORCE
+.PHONY: all ci synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
+
+# Checks of every landing
+ci:
+	scripts/ci.sh
 
 # Content hashes
 # A stage reruns when the content of its inputs changes, not their dates.
