@@ -2,11 +2,17 @@
 Zouerat-PSS design review
 ===========================
 
-Every fault below was shown with a concrete failing case before the RTL was
-written, and the design was changed to fix it. Rows R1 to R14 came from the
+Every fault below was shown with a concrete failing case, and the design was
+changed to fix it, except R24, which is still open. Rows R1 to R14 came from the
 review of the first design, and rows R15 to R20 from working that design out in
-detail for *Zouerat-PSS specification*. The last column names the test or run
-that covers each fault and is filled in as the tests land.
+detail for *Zouerat-PSS specification*. Rows R21 to R23 came from the first
+bench runs and the first synthesis, and R24 from checking the RTL against
+*Zouerat-PSS interface*.
+
+The last column names what covers each fault. Bench runs are named by their
+plusarg (for example ``test=restore_stress``), Murphi checks by their target in
+``make model``, and flow checks by their script. A row names a run only where
+the run sets up the failing case and checks its outcome.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +31,8 @@ that covers each fault and is filled in as the tests land.
      - serious
      - One 84 um row of four pin-facing pairs along the south edge, 193.8 um
        wide, whatever the core height.
-     - not yet covered
+     - ``scripts/check_floorplan.tcl``, items staging_row, north_macros and
+       macro_legality (macros inside the core, no overlap)
    * - R2
      - Tracker loop longer than the round trip
      - At N = 32 and a 127-cycle round trip, registered responses and a
@@ -35,7 +42,8 @@ that covers each fault and is filled in as the tests land.
      - Responses go from the pins into retire and allocate, the freed entry is
        reused in the response cycle and its address register loads then, and
        CRC results stay out of the loop (see R17 and R19).
-     - not yet covered
+     - ``test=workload`` and ``test=restore`` at a round trip of 4N - 1 = 63
+       cycles, each failing above 256 cycles a slot (both measure 256.00)
    * - R3
      - Restore ping-pong cannot hide the round trip
      - With slot 2's reads waiting for the whole drain of slot 0, slot 0's last
@@ -45,7 +53,9 @@ that covers each fault and is filled in as the tests land.
      - The AR for burst b of slot s+2 waits only until lines 4b to 4b+3 of slot
        s have been read out. The drain of each burst as it completes, first
        proposed here, was replaced (see R15).
-     - not yet covered
+     - ``test=restore`` (256 cycles a slot at a 63-cycle round trip) and
+       ``test=restore_stress`` (``tbuf_wr_ready`` low for 150 and 300 cycles,
+       every line checked)
    * - R4
      - No spare cycle at the save buffer turnaround
      - The eight single-port macros are busy every cycle, and a refill asked
@@ -53,9 +63,11 @@ that covers each fault and is filled in as the tests land.
        cycles a slot.
      - serious
      - The next slot's tile-buffer reads are sent early by the read latency, so
-       the first refill write lands in the cycle after the last drain read. An
-       8-beat W FIFO absorbs a W stall, with the credit rule of R16.
-     - not yet covered
+       the first refill write lands in the cycle after the last drain read. A
+       W FIFO absorbs a W stall, with the credit rule of R16 and the depth of
+       R21.
+     - ``test=workload`` (256 cycles a slot) and ``test=save_stress`` (W stall
+       at every turnaround)
    * - R5
      - Freeze released before the tile is restored
      - One slot at a round trip of 100: every CRC matches near cycle 358 but
@@ -64,7 +76,9 @@ that covers each fault and is filled in as the tests land.
      - serious
      - The freeze falls only when every CRC matched and the last ``tbuf_wr``
        line and both closing transfers have been accepted.
-     - not yet covered
+     - The bench's freeze monitor in every restore run, which fails if the
+       freeze falls before the last ``tbuf_wr`` line and both closing transfers;
+       the stalls of ``test=restore_stress`` exercise it most
    * - R6
      - Core reset alone leaves AXI bursts open
      - Reset two beats into burst 7 with 31 bursts outstanding. New W beats
@@ -75,7 +89,11 @@ that covers each fault and is filled in as the tests land.
        reset alone, finishes the half-sent burst with zeros, takes and drops
        every B and R, and holds the core in reset until all counts are zero
        (see also R18).
-     - not yet covered
+     - ``test=core_reset_save`` (reset two beats into a W burst with half the
+       entries outstanding, reset with tile bursts outstanding, each followed by
+       a new operation) and ``test=core_reset_restore`` (reset inside a read
+       burst with most entries outstanding); Murphi ``tracker_messages`` (core
+       reset at any point)
    * - R7
      - Core reset alone loses the configuration and releases a half-restored
        pipeline
@@ -86,7 +104,9 @@ that covers each fault and is filled in as the tests land.
      - The configuration is loaded at every operation start. The freeze,
        ``stage_error`` and the running flag are cleared only at power-on, so a
        cut-off operation leaves the stages frozen and reports RESET_ABORT.
-     - not yet covered
+     - ``test=core_reset_restore`` (freeze, ``stage_error`` and RESET_ABORT
+       after a reset in mid-restore) and ``test=core_reset_save`` (save to a new
+       base right after a reset, image checked)
    * - R8
      - Group roots switch clocks on ``scan_en`` edges
      - At SS group 3's delayed clock is high from 1.4 to 3.4 ns. ``scan_en``
@@ -95,7 +115,8 @@ that covers each fault and is filled in as the tests land.
      - serious
      - ``scan_en`` changes only while ``scan_clk`` is held low for a full
        period on each side (*Zouerat-PSS interface*, section Test modes).
-     - not yet covered
+     - Not covered. It is a rule for the test program, and no run switches
+       ``scan_en`` (``test=capture`` holds it at 0).
    * - R9
      - One clock root per unit breaks the 30% group cap
      - The tile stager alone holds about 3,150 of 10,000 to 11,000 flops, 29 to
@@ -103,7 +124,8 @@ that covers each fault and is filled in as the tests land.
      - serious
      - Roots are assigned by register group, with one clock input for each
        group a unit uses. The split is fixed from the first synthesis counts.
-     - not yet covered
+     - Scan report of ``flow/scan.tcl`` (largest group 28.0%) and item
+       shift_groups of ``scripts/check_floorplan.tcl`` (at most 30%)
    * - R10
      - Scan-port registers outside the clock window in shift
      - Chains that enter in group 3 and leave from group 0 put scan-port
@@ -113,7 +135,12 @@ that covers each fault and is filled in as the tests land.
      - Each chain starts and ends in group 0, with one lockup latch at the
        single 0-to-3 crossing. Functional ports are not port paths in the test
        modes.
-     - not yet covered
+     - Chains built by ``flow/scan.tcl`` and kept in that group order by
+       ``flow/stitch.tcl``. Item scan_chains of ``scripts/check_floorplan.tcl``
+       checks only that each chain runs from ``scan_in[k]`` to ``scan_out[k]``
+       within 5% balance. Not covered: no check reads the group order or the
+       lockup latch of a chain, and the shift-mode port timing is not run
+       yet.
    * - R11
      - State beats do not fit the state SRAM port
      - A 512-bit beat holds eight 64-bit words but the SRAM writes one word a
@@ -121,7 +148,9 @@ that covers each fault and is filled in as the tests land.
      - minor
      - A 512-bit gather and scatter register. The state section goes first and
        the AXI port waits for it.
-     - not yet covered
+     - ``test=sizes`` (0, 1, 100 and 128 words, saved and restored) and
+       ``test=restore_stress`` (``state_out`` ready low 40% and 70% of
+       cycles)
    * - R12
      - Padding carries stale SRAM contents
      - 100 state words leave words 100 to 127 from an earlier context in the
@@ -129,14 +158,19 @@ that covers each fault and is filled in as the tests land.
        predict.
      - minor
      - Padding is sent as zeros.
-     - not yet covered
+     - ``test=sizes`` and ``test=save_stress``, which compare every beat of
+       the saved state and binning sections, padding included, and recompute
+       each CRC from memory
    * - R13
      - An aborted save keeps an older valid header
      - A save to X completes, a later save to X is reset partway, and a
        restore from X then loads a mix of old and new data.
      - minor
      - Every save first writes a cleared header and waits for its response.
-     - not yet covered
+     - ``test=core_reset_save`` (a complete save to one base, a second save
+       there cut off by a core reset, then a restore that must end with
+       BAD_HEADER and write no tile line); Murphi ``tracker_messages``
+       (invariant "older valid header never over new data")
    * - R14
      - A transfer completes on the edge where a reset arrives
      - Reset falls just before an edge with valid and ready both high. The
@@ -144,7 +178,10 @@ that covers each fault and is filled in as the tests land.
      - minor
      - Ready and valid outputs are gated by the asynchronously asserted reset
        (the AXI port excepted, see R18).
-     - not yet covered
+     - ``test=core_reset_save`` and ``test=core_reset_restore`` (resets in
+       the cycle of an accepted state word and of an accepted tile line); the
+       bench checks every gated valid and ready output low while
+       ``core_rst_n`` is low
    * - R15
      - Restore drain overlaps the fill of its own buffer
      - Draining each burst as soon as it completes, at a 127-cycle round trip,
@@ -157,7 +194,9 @@ that covers each fault and is filled in as the tests land.
        burst b of slot s to be read out. Slot s is then written in F to F+255
        and read in F+256 to F+511 while slot s+1 fills the other buffer, and
        slot s+2 lands from F+512, so a slot still takes 256 cycles.
-     - not yet covered
+     - ``test=restore`` and ``test=restore_stress`` (every ``tbuf_wr`` line
+       checked, interleaved and reordered R data, long ``tbuf_wr_ready``
+       stalls)
    * - R16
      - W stall at a save buffer turnaround
      - The refill reads of slot s+2 have been sent (the tile buffer has no
@@ -168,9 +207,10 @@ that covers each fault and is filled in as the tests land.
      - Refill writes win the macro port. The first refill read is decided only
        when the stager holds at least as many W credits as drain reads are
        left, so every remaining drain read goes before the first refill write.
-       With an 8-beat W FIFO, four credits are in hand at full rate, which is
-       exactly the four needed.
-     - not yet covered
+       With the 10-entry W FIFO of R21, four credits are in hand at full rate,
+       and the refill also counts the credit returned in its own cycle.
+     - ``test=save_stress`` (``axi_wready`` low for four cycles from beat 249
+       of every slot, at least 12 stall cycles, image checked)
    * - R17
      - Fold queue overflows or deadlocks when read bursts complete out of order
      - With N = 32, the burst of ID 0 completes last of 32. If every completed
@@ -178,10 +218,18 @@ that covers each fault and is filled in as the tests land.
        queue must hold 31 values waiting for ID 0. A short queue overflows, and
        one that pushes back deadlocks.
      - serious
-     - A burst's final CRC stays in its tracker entry until the entry retires.
-       The queue holds only bursts retired while their last beat's CRC is still
-       in the pipeline, so its depth is the pipeline depth (two).
-     - not yet covered
+     - A burst's final CRC stays in its tracker entry until the entry retires,
+       and the queue is filled only at retirement, in address order. A burst
+       whose last beat's CRC is still in the pipeline waits in its slot for it.
+       A slot is popped at most four cycles after its burst retires, one a
+       cycle, so at most three are live at a push and four slots are enough.
+     - ``test=restore_stress`` (ID 0 held until all 16 entries are
+       outstanding and the others complete, image restored); Murphi
+       ``crc_pipeline``, ``crc_pipeline_wide`` and the fault ``fold_overflow``.
+       The Murphi model pushes a retiring burst into the queue in its
+       retirement cycle with two or three slots, while the RTL pushes a cycle
+       later into four slots, so the model does not check the RTL's queue
+       depth.
    * - R18
      - Reset gating of AXI valid and ready
      - A core reset arrives with an AW presented but not accepted and 20 bursts
@@ -192,7 +240,10 @@ that covers each fault and is filled in as the tests land.
      - The AXI port is exempt from the gating. It keeps a pending valid and its
        payload until accepted, counts it, and keeps both response readies high
        while it finishes.
-     - not yet covered
+     - ``test=core_reset_save`` and ``test=core_reset_restore`` (the bench
+       checks ``axi_bready`` and ``axi_rready`` high during a core reset, and
+       the memory model checks every AW, W and AR valid held with a stable
+       payload); Murphi ``tracker_messages``
    * - R19
      - Re-allocation overwrites the routing fields of a registered last beat
      - At a round trip of 4N - 1, the last R beat of entry 5 arrives in cycle c
@@ -202,7 +253,9 @@ that covers each fault and is filled in as the tests land.
      - serious
      - The routing fields of an allocated entry are written one cycle after
        the allocation, from the AR address output register.
-     - not yet covered
+     - ``test=restore`` (every entry reallocated in the cycle of its last R
+       beat at a 63-cycle round trip, every ``tbuf_wr`` line checked); the CRC
+       side by Murphi ``crc_pipeline`` and the fault ``late_steer``
    * - R20
      - A section with no words cannot be signalled
      - When ``last`` marks the final word, a context with no state words (or no
@@ -211,4 +264,50 @@ that covers each fault and is filled in as the tests land.
      - serious
      - A closing transfer with ``last`` set carries no word. A section with no
        words is that transfer alone.
-     - not yet covered
+     - ``test=sizes`` (a context with no state words and no binning entries,
+       saved and restored) and ``test=save_stress`` (the same under
+       back-pressure)
+   * - R21
+     - W FIFO one credit short at the save turnaround
+     - With 8 entries the first bench run measured 256.46 cycles a tile slot on
+       a save. About six credits are always on their way from the drain read to
+       the FIFO's head register and back, so the stager held too few for the
+       four drain reads left at a turnaround and the refill waited.
+     - serious
+     - The W FIFO and the stager's initial credits went from 8 to 10 entries
+       (1,024 flops). The save then measures 256.00 cycles a slot.
+     - ``test=workload``, which fails above 256 cycles a slot
+   * - R22
+     - Instance count far above the target at N = 32
+     - The first synthesis at N = 32 gave 70,095 cells, while N is to bring
+       the placed count nearest 50,000 instances.
+     - minor
+     - N set to 16, the bottom of its range, which gave 65,471 cells. Full rate
+       now needs round trips of at most 63 cycles.
+     - ``test=workload`` and ``test=restore`` at a 63-cycle round trip. The cell
+       count is read from the synthesis log, with no limit checked.
+   * - R23
+     - Shift groups over the 30% cap after the first synthesis
+     - Counted on the first netlist with the stager slices, two W FIFO halves
+       and the engine control as units, groups 2 and 3 held 30.8% each, and no
+       other assignment of those pieces fitted.
+     - serious
+     - The W data path was cut into four 128-bit clock lanes, and stager slice
+       0 moved to group 0. The scan report now gives 21.2%, 28.0%, 24.1% and
+       26.7%.
+     - Scan report of ``flow/scan.tcl`` and item shift_groups of
+       ``scripts/check_floorplan.tcl``
+   * - R24
+     - Error on the last B response can let the full header go
+     - A save's last data burst gets SLVERR. Its B retires the head at the pins
+       in cycle b and the tracker reads empty in b+1, where the engine decides
+       between the full header and the end. The error flag is registered twice
+       behind the response and is set only at the end of b+2, so the engine
+       writes the valid header over data that failed. The same holds for an
+       error B one cycle before the last one. Found by reading the RTL, not yet
+       reproduced in simulation.
+     - serious
+     - Open. The decision must also wait until the error flags of the last
+       response have landed.
+     - Not covered. ``test=errors`` puts the SLVERR on the sixth tile burst
+       only, long before the last response.

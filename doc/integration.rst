@@ -46,14 +46,17 @@ synchronized inside. Each clock must run while its own reset is low.
 Stage requests are ignored while the core is in reset, including the time the
 AXI port takes to finish after a core reset, and each one sets
 ``IRQ_STATUS.REJECTED``. Software that resets the core alone should check that
-bit before it relies on a request made around the reset.
+bit before it relies on a request made around the reset. An operation cut off by
+a core reset gives no ``stage_done``. It is reported through ``STATUS`` (RESULT
+RESET_ABORT) and the DONE and ERROR interrupts.
 
 
 AXI
 ===
 
 The block is an AXI4 master with 512-bit data and 40-bit addresses. The ID
-width is clog2(``WRITE_TRACKER_ENTRIES``), 5 at the planned 32 entries. The
+width is clog2(``WRITE_TRACKER_ENTRIES``), 4 with the 16 entries the block is
+built with. The
 fields below are not ports and must be tied at the level above.
 
 .. list-table::

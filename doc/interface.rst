@@ -25,6 +25,10 @@ fall at any time.
 A request pulse (``stage_save_req``, ``stage_restore_req``) has no handshake.
 Every cycle in which it is high counts as one request.
 
+Cycles below are ``core_clk`` cycles. "A signal is at the pins in cycle t" means
+it is sampled by the rising edge that ends cycle t, and "from cycle t" means it
+is first seen by that edge.
+
 
 Ports
 =====
@@ -304,7 +308,8 @@ Tile-buffer ports
 AXI ports
 ---------
 
-IDW is clog2(N), where N is ``WRITE_TRACKER_ENTRIES`` (5 at the planned N = 32).
+IDW is clog2(N), where N is ``WRITE_TRACKER_ENTRIES``. The block is built with N = 16,
+so IDW is 4.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +466,7 @@ APB ports
      - 1
      - ``pclk``
      - 2.0 ns
-     - 1, except 0 while the register file is in reset
+     - 1, except 0 while the register file is in reset (see `Resets`_)
    * - ``apb_pslverr``
      - out
      - 1
@@ -479,33 +484,49 @@ APB ports
 Stage control rules
 ===================
 
-A request is accepted when the block is idle, out of reset, and exactly one of
-the two request inputs is high. The configuration is then loaded from the
-register file, which takes about 20 core cycles.
+A request is accepted when the block is idle and out of reset and exactly one of
+the two request inputs is high. The block first loads its configuration from the
+register file through a clock domain crossing. That takes the configuration time
+L (see `Latencies and limits`_), counted from the request at the pins in cycle r
+to the first cycle of a restore's freeze.
 
 Save
-  The drain point is the first cycle, after the configuration has been loaded,
-  in which all 16 ``stage_token`` bits and all 16 ``stage_idle`` bits are 1. If
-  it is at the pins in cycle t, ``stage_freeze`` is high from cycle t+2. While
-  the block waits, ``stage_token[k]`` = 1 with ``stage_token[k-1]`` = 0 in any
-  cycle ends the save with TOKEN_ORDER. If the drain point has not been seen
-  when ``DRAIN_TIMEOUT`` core cycles have passed since the request cycle, the
-  save ends with DRAIN_TIMEOUT. A drain point in the cycle the count is reached
-  wins. A save that ends before the drain point sends nothing on the buses, the
-  tile buffer or AXI.
+  The drain point is the first cycle in which all 16 ``stage_token`` bits and
+  all 16 ``stage_idle`` bits are 1 at the pins. The block looks for it only once
+  the configuration has been loaded, so a drain point at the pins in cycle t
+  gives ``stage_freeze`` high from cycle max(t + 2, r + L + 1). A drain point
+  that was already present at the request therefore freezes in cycle r + L + 1.
+
+  From the request cycle on, the block records which tokens it has seen. A
+  ``stage_token[k]`` (k from 1 to 15) that is seen before ``stage_token[k-1]``
+  has been seen ends the save with TOKEN_ORDER. Tokens that rise in the same
+  cycle are in order, a token already high in the request cycle counts as seen
+  in that cycle, and a token that falls again after it was seen is not checked
+  further. The drain point itself only needs all 32 inputs high in one cycle.
+
+  The save ends with DRAIN_TIMEOUT when no drain point has been seen by the
+  time T = ``DRAIN_TIMEOUT`` cycles have passed. A drain point at the pins in
+  cycle t freezes only if t <= r + T - 1. A value of T below about L makes every
+  save end with DRAIN_TIMEOUT. When an order error and the timeout or the drain
+  point fall in the same decision, TOKEN_ORDER wins, and the timeout wins over
+  the drain point. A save that ends before the drain point sends nothing on the
+  buses, the tile buffer or AXI.
 
 Restore
-  With the request at the pins in cycle r, ``stage_freeze`` is high from cycle
-  r+2 if it was not already. The freeze then stays high unless the restore
-  passes.
+  ``stage_freeze`` is high from cycle r + L if it was not already. It then stays
+  high unless the restore passes. A restore refused for its configuration
+  (ENABLE is 0, or no configuration arrives) ends before that cycle and leaves
+  the freeze as it was.
 
 End
   ``stage_done`` is high for exactly one cycle at the end of every accepted
   operation, after every response the block is owed has been accepted. In that
   cycle ``stage_error`` and ``stage_freeze`` already show their values after the
-  operation. A passing restore therefore drops the freeze in the ``stage_done``
-  cycle, and never before its last ``tbuf_wr`` line and both closing transfers
-  (``state_out`` and ``bin_out``) have been accepted.
+  operation, so a passing restore drops the freeze in its ``stage_done`` cycle.
+  That cycle comes after its last ``tbuf_wr`` line and both closing transfers
+  (``state_out`` and ``bin_out``) have been accepted, with the delays given in
+  `Latencies and limits`_. An operation cut off by a core reset has no
+  ``stage_done`` (see `Resets`_).
 
 ``stage_error``
   Set by an operation that ends with any result other than OK, and by a core
@@ -516,6 +537,99 @@ A save never changes the freeze once it is high, so after a save the stages
 stay frozen until ``COMMAND.RELEASE`` or a passing restore.
 
 
+Latencies and limits
+====================
+
+Every latency and limit a testbench needs is in this table, in core cycles
+unless a unit is given. Register offsets and result codes are in `Registers`_
+and `Results`_. Here r is the cycle of a request at the pins, F the first cycle in
+which ``stage_freeze`` is high, d the cycle of ``stage_done``, and T the value of
+``DRAIN_TIMEOUT``. The configuration time L is set by the crossing to the
+register file and back (three ``pclk`` edges, two ``core_clk`` edges and five
+cycles of logic). With ``pclk`` at 5.0 ns it is 17 to 22 cycles, about 20 on
+average, depending on the phase of the two clocks, and a few cycles more when a
+synchronizer input changes right at its clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Quantity
+     - Value
+   * - Freeze of a restore
+     - F = r + L
+   * - Freeze of a save, drain point at the pins in cycle t
+     - F = max(t + 2, r + L + 1)
+   * - Last drain point that beats the drain timeout
+     - t = r + T - 1
+   * - ``stage_done`` of a save refused for ENABLE = 0 or its slot count, or of
+       a restore refused for ENABLE = 0
+     - d = r + L
+   * - ``stage_done`` of NO_CONFIG by time-out (no answer from the register
+       file)
+     - d = r + 259
+   * - ``stage_done`` of DRAIN_TIMEOUT
+     - d = max(r + T + 2, r + L + 1)
+   * - ``stage_done`` of TOKEN_ORDER, out-of-order token at the pins in cycle p
+     - d = max(p + 3, r + L + 1)
+   * - ``stage_done`` of a save and a restore requested in the same cycle
+     - d = r + 2
+   * - ``state_in_ready`` and ``bin_in_ready`` high, on a save
+     - from F + 1
+   * - First ``tbuf_rd_req`` of a save
+     - F + 3
+   * - ``tbuf_rd_valid`` and data after ``tbuf_rd_req`` in cycle c
+     - exactly c + 2
+   * - First AW (save) or AR (restore) at the pins
+     - F + 2
+   * - First W beat of a burst, after its AW is first presented in cycle a
+     - a + 1 at the earliest
+   * - ``stage_done`` of a save after the last B handshake (the full header's,
+       or the last data burst's when no full header is written)
+     - 4 cycles
+   * - ``stage_done`` of a restore ended by its header (BAD_HEADER, or an error
+       response on the header) after the header's last R beat
+     - 9 cycles
+   * - ``stage_done`` of a restore after the handshake of its last ``tbuf_wr``
+       line, or of the ``bin_out`` closing transfer, whichever is later
+     - 6 cycles
+   * - ``stage_done`` of a restore after the handshake of the ``state_out``
+       closing transfer, when that is the last of the three
+     - 5 cycles
+   * - ``axi_rready`` low after each accepted R beat of the state section
+     - the next 9 cycles
+   * - First request accepted after the previous operation
+     - at the pins in d - 1
+   * - ``stage_freeze`` and ``stage_error`` falling after a ``COMMAND.RELEASE``
+       write while idle
+     - at the third ``core_clk`` rising edge after the ``pclk`` edge that
+       completes the write
+   * - Status registers behind the core
+     - at most 16 ``pclk`` cycles
+   * - First APB transfer to complete after ``presetn`` rises
+     - on the third ``pclk`` rising edge
+   * - End of a core reset alone, quiet AXI port
+     - at the third ``core_clk`` rising edge after ``core_rst_n`` rises
+   * - Write tracker entries N, ID width
+     - 16, 4 bits
+   * - Full-rate round trip (AW handshake to B, AR handshake to the last R
+       beat)
+     - at most 4N - 1 = 63 cycles
+   * - Tile slot time at full rate, each direction
+     - 256 cycles
+   * - State words, binning entries, slots
+     - 0 to 128, 0 to 256, 1 to 16
+   * - Configuration time-out
+     - 256 cycles in the loading phase
+
+Full rate means ``axi_awready``, ``axi_wready``, ``axi_arready`` and
+``tbuf_wr_ready`` held high and every round trip at most 4N - 1 cycles. The
+testbench then measures 256 cycles a slot from slot 2 to slot 15 at the AXI
+port on a save and at the ``tbuf_wr`` port on a restore. The restore figures
+above hold when the header has passed, every CRC has been checked and the
+other two conditions were met earlier.
+
+
 State and binning buses
 =======================
 
@@ -524,24 +638,23 @@ transfer with ``last`` = 1 that carries no word. On inputs the data of the
 closing transfer is ignored, and on outputs it is zero. A section with no words
 is the closing transfer alone. For example, three state words go as (w0, 0),
 (w1, 0), (w2, 0) and then (any, 1), and an empty section is just (any, 1).
-
-A state section holds 0 to 128 words of 64 bits, a binning section 0 to 256
-entries of 128 bits. Word i of the state section and entry j of the binning
-section are numbered in transfer order.
+Word i of the state section and entry j of the binning section are numbered in
+transfer order.
 
 Save
-  ``state_in_ready`` and ``bin_in_ready`` are low until the freeze. They may
-  rise from the first cycle in which ``stage_freeze`` is high, and after each
-  section's closing transfer they stay low until the next save. Words past the
-  128th and entries past the 256th are accepted and dropped, and the save then
-  ends with OVERFLOW. The save waits for both closing transfers without a time
-  limit.
+  ``state_in_ready`` and ``bin_in_ready`` rise one cycle after the freeze and
+  stay high until each section's closing transfer has been accepted, so the
+  stages can send a word every cycle. They are low again from the cycle after
+  the closing transfer until the next save. Words past the 128th and entries
+  past the 256th are accepted and dropped, and the save then ends with
+  OVERFLOW. The save waits for both closing transfers without a time limit.
 
 Restore
   ``state_out`` sends words 0 to count-1 of the image and then the closing
   transfer, once the whole state section has been read. ``bin_out`` does the
   same with the binning entries once the binning section has been read. Both
-  are sent even when a CRC later fails to match.
+  are sent even when a CRC later fails to match, and neither is sent when the
+  header fails.
 
 
 Tile buffer
@@ -553,11 +666,12 @@ Slots are numbered 0 to SLOTS-1 and lines 0 to 255.
 Save reads
   The block raises ``tbuf_rd_req`` for one cycle per line, with the address in
   the same cycle, and at most one request a cycle. The tile buffer must return
-  ``tbuf_rd_valid`` = 1 with the data exactly two cycles later (request in cycle
-  c, data in cycle c+2), and ``tbuf_rd_valid`` = 0 in every other cycle. There
-  is no ready on either side, and the block always takes the data. Each save
-  reads every line of every slot exactly once, slot 0 lines 0 to 255 first,
-  then slot 1, and so on.
+  ``tbuf_rd_valid`` = 1 with the data exactly two cycles later, and
+  ``tbuf_rd_valid`` = 0 in every other cycle. There is no ready on either side,
+  and the block always takes the data. Each save reads every line of every slot
+  exactly once, slot 0 lines 0 to 255 first, then slot 1, and so on. Slots 0
+  and 1 are read in 512 back-to-back cycles, and every later slot follows the
+  drain of the slot two before it.
 
 Restore writes
   ``tbuf_wr_valid``, ``tbuf_wr_addr`` and ``tbuf_wr_data`` follow the handshake
@@ -575,31 +689,36 @@ INCR), to a 256-byte aligned address, so no burst crosses a 4 KB boundary.
 These fields are not ports. A save only writes and a restore only reads.
 
 * The ID of a burst is its write tracker entry. IDs are used in ascending order
-  modulo N, starting from 0 at every operation, and an ID is used again only
-  after its previous burst has been answered. At most N bursts are outstanding.
+  modulo N and carry on from one operation to the next. They start from 0 only
+  after a reset. An ID is used again only after its previous burst has been
+  answered, so at most N bursts are outstanding.
 * Every W beat has all 64 bytes valid, and ``axi_wlast`` is high on the fourth
-  beat of each burst. W bursts follow the AW order, and no W beat of a burst is
-  presented before that burst's AW.
-* ``axi_bready`` is always 1. ``axi_rready`` is 1 except while the state
-  section is being read on a restore, when it may be low.
+  beat of each burst. W bursts follow the AW order. The first W beat of a burst
+  is at the pins one cycle after its AW at the earliest, and W beats can be
+  accepted before the AW handshake.
+* ``axi_bready`` is always 1. ``axi_rready`` is 1 except while the state section
+  is read on a restore. The block then takes one state beat at a time and holds
+  ``axi_rready`` low for the next 9 cycles after each one.
 * Responses may come in any order across IDs, and R beats of different IDs may
   interleave. Beats of one burst come in order, with ``axi_rlast`` on the
-  fourth.
+  fourth. The block does not count beats. It closes a read burst on the beat
+  with ``axi_rlast``, so a missing ``axi_rlast`` stalls the restore.
 * A save sends the cleared header first and sends nothing more until its
-  response. It then writes the state section, the binning section and the tile
-  slots in address order, and the full header only after every other burst has
-  been answered without error.
+  response. It then writes the state section once all of it has been received,
+  the binning section once received, and the tile slots, in address order. The
+  full header goes only after every other burst has been answered without
+  error.
 * A restore reads the header, then the state, binning and tile sections in
   address order. It sends no AR past the header until the header has been
   checked, and during the state section it has only state bursts outstanding.
 * An error response (SLVERR or DECERR, in B or in any R beat) is never retried.
   The operation goes on and ends with AXI_ERROR. The one exception is an error
   on the header read, which ends the restore at once with nothing sent to the
-  stages or the tile buffer.
-* A B for an ID with no outstanding write, an R beat for an ID with no
-  outstanding read, and an ``axi_rlast`` on any beat but the fourth are
-  protocol errors. The response is accepted and dropped, and a running
-  operation ends with AXI_ERROR.
+  stages or the tile buffer. EXOKAY counts as OKAY.
+* A response for an ID that has no burst outstanding, or whose address has not
+  been accepted yet, is a protocol error. So are a B during a restore and an R
+  beat during a save. The response is accepted and dropped, and a running
+  operation ends with AXI_ERROR. Outside an operation it is dropped silently.
 
 The AXI port keeps to the protocol through a core reset. See `Resets`_.
 
@@ -611,8 +730,8 @@ The register file is an APB slave on ``pclk`` with no wait states. It has no
 ``PSTRB`` or ``PPROT``, so every write is a full word. Offsets are byte
 addresses and bits 1 and 0 of ``apb_paddr`` are ignored. Offsets 0x01C and
 0x03C to 0xFFC are unmapped. They read 0 with ``apb_pslverr`` = 1, and a write
-to them is ignored. A write to a read-only register is ignored without an
-error. Bits not listed read 0.
+to them is ignored. ``apb_pslverr`` is driven only in the access phase. A write
+to a read-only register is ignored without an error. Bits not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -668,12 +787,12 @@ error. Bits not listed read 0.
      - ``ERROR_ADDR_LO``
      - RO
      - 0
-     - Failing address bits 31 to 0
+     - Failing burst address bits 31 to 0
    * - 0x028
      - ``ERROR_ADDR_HI``
      - RO
      - 0
-     - [7:0] failing address bits 39 to 32
+     - [7:0] failing burst address bits 39 to 32
    * - 0x02C
      - ``IRQ_STATUS``
      - RW1C
@@ -704,29 +823,29 @@ Configuration
 
 Status
   ``STATUS``, ``ERROR_ADDR_*``, ``SAVE_COUNT`` and ``RESTORE_COUNT`` are copies
-  of the core's status. A change in the core is visible within 16 ``pclk``
-  cycles, and all of them change together on one ``pclk`` edge, so a read never
-  mixes two copies. BUSY is 1 from the acceptance of a request to its
-  ``stage_done``. FROZEN and ERROR show ``stage_freeze`` and ``stage_error``.
-  LAST_OP is 0 before any operation, 1 for a save, 2 for a restore and 3 when a
-  save and a restore were requested in one cycle. COMMAND_PENDING is not a copy.
-  It is 1 from a RELEASE write until the core has taken the command.
+  of the core's status, all loaded on one ``pclk`` edge, so a read never mixes
+  two copies. The counts and the event that sets ``IRQ_STATUS.DONE`` step one
+  core cycle after RESULT, so a copy can show an operation's RESULT and BUSY = 0
+  with the counts from before it. Software and testbenches should wait for
+  DONE before they compare the counts. BUSY is 1 from the acceptance of a
+  request to its ``stage_done``. FROZEN and ERROR show ``stage_freeze`` and
+  ``stage_error``. LAST_OP is 0 before any operation, 1 for a save, 2 for a
+  restore and 3 when a save and a restore were requested in one cycle.
+  COMMAND_PENDING is not a copy. It is 1 from a RELEASE write until the
+  crossing to the core has completed.
 
 ``ERROR_ADDR``
-  Written at the end of every operation. After AXI_ERROR it holds the address of
-  the first burst, in the order sent, that had an error response (0 when the
-  only fault was a protocol error). After CRC_MISMATCH it holds the address of
-  the first section, in address order, whose CRC did not match, and after
-  BAD_HEADER it holds ``IMAGE_BASE``. After any other result it is 0.
+  Written only when an operation ends with AXI_ERROR. It then holds the address
+  of the burst whose error response arrived first, or 0 when the first fault
+  was a protocol error. After any other result it keeps its previous value.
 
 Interrupts
-  DONE is set when an operation ends (including the same-cycle double request
-  and an operation cut off by a core reset). ERROR is set when that end has a
-  result other than OK. REJECTED is set when a request is ignored or rejected
-  (see `Requests that meet`_). When several operations end between two status
+  DONE is set when an operation ends, including the same-cycle double request
+  and an operation cut off by a core reset. ERROR is set with it when the result
+  is not OK. REJECTED is set when a request is ignored because an operation runs
+  or the core is in reset. When several operations end between two status
   copies, ERROR follows the last result. Writing 1 clears a bit, and a bit set
-  in the same ``pclk`` cycle as its clear stays set. ``apb_irq`` is the OR of
-  ``IRQ_STATUS`` AND ``IRQ_ENABLE``.
+  in the same ``pclk`` cycle as its clear stays set.
 
 
 Results
@@ -760,9 +879,9 @@ Results
    * - 2
      - NO_CONFIG
      - both
-     - ``ENABLE`` is 0, or no configuration within 256 core cycles (the
-       register file is in reset)
-     - Save: no change. Restore: freeze high.
+     - ``ENABLE`` is 0, or no configuration within 256 cycles (the register
+       file is in reset)
+     - No change, no traffic
    * - 3
      - BAD_SLOT_COUNT
      - save
@@ -782,7 +901,7 @@ Results
      - OVERFLOW
      - save
      - More than 128 state words or 256 binning entries
-     - Freeze high, no valid header
+     - Freeze high. Every data burst written, no valid header.
    * - 7
      - AXI_ERROR
      - both
@@ -791,13 +910,15 @@ Results
    * - 8
      - BAD_HEADER
      - restore
-     - Header check failed (see *Zouerat-PSS specification*, section Save
-       image). Nothing is sent to the stages or the tile buffer.
+     - Magic, version or valid word wrong, slot count not 1 to 16, state count
+       above 128, entry count above 256, or word 5 not ceil(entries / 16).
+       Nothing is sent to the stages or the tile buffer.
      - Freeze high
    * - 9
      - CRC_MISMATCH
      - restore
-     - A section CRC differs from the header
+     - A section CRC differs from the header, including a nonzero binning CRC
+       with BB = 0
      - Freeze high
    * - 10
      - RESET_ABORT
@@ -805,9 +926,9 @@ Results
      - A core reset cut the operation off
      - Freeze held. Save: see `Resets`_.
 
-A save with both an error response and an overflow reports AXI_ERROR, and so
-does a restore with both an error response and a mismatch. Every result but OK
-sets ``stage_error``.
+When an operation has several faults, the result is the first in this order:
+AXI_ERROR, BAD_HEADER, CRC_MISMATCH, OVERFLOW. Every result but OK sets
+``stage_error``.
 
 
 Requests that meet
@@ -820,12 +941,13 @@ Save or restore request while an operation runs
 
 Save and restore request in the same cycle while idle
   Neither starts. ``stage_done`` pulses with ``stage_error`` set, RESULT is
-  REJECTED, LAST_OP is 3, and DONE, ERROR and REJECTED are all set in
-  ``IRQ_STATUS``. The freeze does not change.
+  REJECTED and LAST_OP is 3. DONE and ERROR are set in ``IRQ_STATUS``, and
+  REJECTED is not. The freeze does not change.
 
 Request while the core is in reset
   Ignored, including while the AXI port is still finishing after the reset.
-  ``IRQ_STATUS.REJECTED`` is set unless the register file is in reset too.
+  ``IRQ_STATUS.REJECTED`` is set, unless the register file is in reset too or
+  the request falls before the first status copy after an APB reset.
 
 RELEASE while an operation runs
   No effect. The command is taken (COMMAND_PENDING clears) and dropped, and
@@ -833,25 +955,23 @@ RELEASE while an operation runs
 
 RELEASE while idle
   ``stage_freeze`` and ``stage_error`` fall. There is no ``stage_done`` and no
-  interrupt. A RELEASE written while another one is pending is ignored.
+  interrupt. A RELEASE written while another one is pending is ignored. A
+  RELEASE that reaches the core while it is held in reset is carried out at
+  once.
 
 RELEASE and a stage request at about the same time
   The command reaches the core through a synchronizer, so from outside the
   order is free when the request comes within a few cycles of the write. If
-  the command reaches the core first, the freeze falls and the operation then
-  starts as usual (a restore raises the freeze again). If the request comes
-  first, or in the same core cycle, the operation starts and the command is
-  dropped as if written while busy.
+  the command reaches the core before the request is accepted, or in the cycle
+  it is accepted, the freeze and ``stage_error`` fall and the operation starts
+  as usual (a restore raises the freeze again). If it reaches the core after
+  that cycle, it is dropped as if written while busy.
 
 Configuration write while an operation runs
   Takes effect at the next operation. A write that completes before the cycle
   of the stage request is used by that operation. A write that completes within
   four ``pclk`` cycles after the request may or may not be used by it (the order
   is free), and any later write is used from the next operation on.
-
-Two responses for one entry
-  A second B for an ID, or R beats for an ID with no outstanding read, are
-  protocol errors, handled as in `AXI`_.
 
 Register write and status copy in the same cycle
   A write-1-to-clear of an ``IRQ_STATUS`` bit in the cycle that bit is set
@@ -882,20 +1002,23 @@ Core reset alone
   * The AXI port keeps an AW or AR that it presented but that was not accepted,
     with its payload, until it is accepted. It sends a zero W beat for every
     beat it owes (``axi_wlast`` on each burst's fourth), keeps ``axi_bready``
-    and ``axi_rready`` at 1, and drops every B and R. The core leaves reset two
-    edges after ``core_rst_n`` rises or when the last owed beat and response
-    have passed, whichever is later.
+    and ``axi_rready`` at 1, and drops every B and R.
 
-  A save cut off after its freeze, before all four beats of its full header
-  have been sent, leaves no valid header at the image base, because the
-  cleared header went first and owed beats are sent as zeros. A save cut off
-  before its freeze has written nothing. If an operation was running,
-  ``stage_error`` is 1, the freeze is held,
-  RESULT becomes RESET_ABORT and ``stage_done`` pulses once in the first cycle
-  after the core leaves reset. ``SAVE_COUNT``, ``RESTORE_COUNT``, LAST_OP and
-  the other status values are kept, and BUSY is 0. The register file is not
-  affected, and a RELEASE still pending when the core leaves reset is carried
-  out then.
+  The core leaves reset at the later of the third ``core_clk`` rising edge after
+  ``core_rst_n`` rises and the edge after the cycle in which the AXI port has
+  no owed beat, no unaccepted address and no outstanding response left. A
+  request sampled by that edge is the first one accepted, and one sampled
+  earlier is ignored. ``state_in_ready`` and the other stream signals follow the
+  normal rules from then on, and the first burst uses ID 0.
+
+  If an operation was running, ``stage_error`` is set in the first cycle of the
+  reset, the freeze is held, and RESULT becomes RESET_ABORT with the DONE and
+  ERROR interrupts. There is no ``stage_done`` for it. ``SAVE_COUNT``,
+  ``RESTORE_COUNT``, LAST_OP and ``ERROR_ADDR`` keep their values, and BUSY is 0.
+  The register file is not affected. A save cut off after its freeze, before all
+  four beats of its full header have been sent, leaves no valid header at the
+  image base, because the cleared header went first and owed beats are sent as
+  zeros. A save cut off before its freeze has written nothing.
 
   The AXI port is exempt from the reset gating because AXI does not allow a
   valid to be withdrawn before its handshake, and the interconnect will deliver
@@ -904,30 +1027,26 @@ Core reset alone
   an ID or a W burst with an old one.
 
 APB reset alone
-  While ``presetn`` is low, ``apb_pready`` is 0, ``apb_prdata``,
-  ``apb_pslverr`` and ``apb_irq`` are 0, and no APB transfer completes. Every
-  register returns to its reset value, and ``IRQ_STATUS`` and ``IRQ_ENABLE``
-  are cleared. The status registers read their reset values until the first
-  status copy after the reset, which arrives within 16 ``pclk`` cycles and
-  raises no interrupt. A running operation finishes with the configuration it
-  loaded at its start. An operation that is loading its configuration during
-  the reset gets either the configuration from before the reset or, after 256
-  core cycles without one, NO_CONFIG. A pending RELEASE is either carried out
+  While the register file is in reset, ``apb_pready`` is 0, so no APB transfer
+  completes, and ``apb_prdata`` and ``apb_pslverr`` carry no meaning.
+  ``apb_irq`` is 0 from the first ``pclk`` edge of the reset. Every register
+  returns to its reset value, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared.
+  The status registers read their reset values until the first status copy
+  after the reset. That copy raises no interrupt, so an operation that ends, or
+  a request that is ignored, between the last copy before the reset and the
+  first one after it sets no ``IRQ_STATUS`` bit. A running operation finishes
+  with the configuration it loaded at its start. An operation that is loading
+  its configuration during the reset ends with NO_CONFIG or gets the
+  configuration from before the reset. A pending RELEASE is either carried out
   once or lost.
 
 Both resets (power-on)
   With ``core_rst_n`` and ``presetn`` both low, everything is reset, the AXI
-  port included. ``stage_freeze``, ``stage_error`` and every count are 0 and
-  the AXI port drops any burst in progress, so the interconnect must be reset
-  at the same time. Hold both resets low together for at least four cycles of
-  each clock.
-
-First access after a reset
-  After ``presetn`` rises, ``apb_pready`` rises on the second ``pclk`` rising
-  edge. An access started earlier waits, and the first access to complete sees
-  the reset values. After the core leaves reset, a stage request in the very
-  first cycle is accepted, and ``state_in_ready`` and the other stream signals
-  follow the normal rules from that cycle on.
+  port included. ``stage_freeze``, ``stage_error``, the status and every count
+  are 0 and the AXI port drops any burst in progress, so the interconnect must
+  be reset at the same time. Hold both resets low together for at least four
+  cycles of each clock. After a power-on reset the first request accepted is
+  one sampled by the third ``core_clk`` rising edge after ``core_rst_n`` rises.
 
 
 Test modes

@@ -53,9 +53,11 @@ partial data, so the old header is overwritten before any data burst is sent.
 Restore
 -------
 
-A restore starts with a pulse on ``stage_restore_req`` while idle. The freeze
-rises at once (if it is not already high), and the configuration is loaded for
-the image base. The engine reads the header and checks it. It then reads the
+A restore starts with a pulse on ``stage_restore_req`` while idle. The
+configuration is loaded for the image base, and the freeze rises in the next
+cycle (if it is not already high), about 20 cycles after the request. We raise
+it only after the load so that a restore refused for ENABLE = 0 leaves the
+stages as they were. The engine reads the header and checks it. It then reads the
 state section, the binning section and the tile slots in address order. State
 words go out on ``state_out``, binning entries on ``bin_out`` and tile lines on
 ``tbuf_wr``, each in its original order. Every section's CRC is compared with
@@ -74,8 +76,9 @@ Throughput
 At full rate the block moves one 512-bit beat a cycle at the AXI port in either
 direction. A tile slot is 16 KB, or 256 beats, so a slot takes 256 cycles. The
 testbench measures this in steady state as ``save_tile_cycles`` and
-``restore_tile_cycles``, each at most 256 with every memory round trip at the
-largest value the write tracker covers (4N - 1 cycles, see `Write tracker`_).
+``restore_tile_cycles``. Both are 256.00 with every memory round trip at the
+largest value the write tracker covers (4N - 1 = 63 cycles at N = 16, see
+`Write tracker`_).
 
 A save of the largest image (16 slots, 128 state words, 200 binning entries)
 writes 1 cleared header burst, 4 state bursts, 13 binning bursts, 1024 tile
@@ -110,7 +113,8 @@ Units and pipelines
        bank mux after every staging read
      - eight ``fakeram_256x128``
    * - Stream engine (``pss_stream_engine``)
-     - Image addresses, AXI master, W FIFO, CRC network, header build and check
+     - Image addresses, AXI master, W FIFO, CRC network (``pss_crc_beat``,
+       ``pss_crc_advance``), header build and check
      - none
    * - Write tracker (``pss_write_tracker``)
      - One entry for each outstanding 256-byte burst, both directions
@@ -121,7 +125,8 @@ Units and pipelines
 
 Each staging buffer is four 256x128 macros side by side. Slice k of a line is
 bits 128k+127 to 128k, held in macros A_k (buffer A, even slots) and B_k
-(buffer B, odd slots). One line is one address in all four macros, and a buffer
+(buffer B, odd slots), which ``pss_stage_slice`` groups with their bank mux
+register. One line is one address in all four macros, and a buffer
 holds one slot of 256 lines.
 
 Every SRAM sits behind a wrapper that registers its inputs. We count a macro
@@ -137,19 +142,23 @@ Its data returns in cycle c+2 into the port register, reaches the wrapper
 register at the end of c+3, and is written into the macro in cycle c+4.
 
 A drain read decided in cycle i is a macro access in cycle i+1. The line goes
-through the bank mux register (end of i+2) into the W FIFO at the east edge
-(end of i+3) and into the W port register (end of i+4), so it is at the
-``axi_wdata`` pins in cycle i+5 at the earliest. Header, state and binning beats
-enter the W port register from their own sources, and tile beats follow from
-the W FIFO once the binning section has been sent.
+through the bank mux register (end of i+2) and the transport register (end of
+i+3) into a W FIFO entry at the east edge (end of i+4). The FIFO moves its
+oldest line into a head register ahead of use (end of i+5), so that the 10:1
+entry select and the section select sit in different cycles, and the line
+reaches the W port register at the end of i+6. It is at the ``axi_wdata`` pins
+in cycle i+7 at the earliest. Header, state and binning beats enter the W port
+register from their own sources, and tile beats follow from the W FIFO once the
+binning section has been sent.
 
 Restore tile path
 -----------------
 
-An R beat at the pins in cycle r is held in the R port register (end of r),
-where the tracker lookup gives its destination. It loads the wrapper register at
-the end of r+1 and is written into the macro in cycle r+2. R beats always win
-the macro port, so no R beat ever waits.
+An R beat at the pins in cycle r is held in the R port register (end of r).
+The tracker looks up its destination in r+1 and the beat moves into a routed
+register with it (end of r+1). It loads the wrapper register at the end of r+2
+and is written into the macro in cycle r+3. R beats always win the macro port,
+so no R beat ever waits.
 
 A drain read toward the tile buffer decided in cycle i passes the wrapper
 register (end of i, called cycle 0 of this path), the macro (1), the bank mux
@@ -165,8 +174,10 @@ i). On a save it gathers eight words into a 512-bit register and offers the 16
 beats of the 1 KB section, word i at bits 64(i mod 8)+63 to 64(i mod 8) of beat
 i/8, with zeros past the word count. On a restore every state beat is scattered
 into eight SRAM words through the same register. The AXI port waits for this
-register while it fills or empties (the engine drops ``axi_rready`` then), about
-112 cycles once per operation.
+register while it empties (the engine drops ``axi_rready`` then). A beat takes
+ten cycles from its handshake to the next one (routed register, scatter of eight
+words, ready register), so the 16 beats of the section take about 160 cycles
+once per restore.
 
 The binning packer places entry j in line j/4, lane j mod 4, lane 0 at bits 127
 to 0. On a save it pads the last line with zero entries and adds whole zero
@@ -287,15 +298,17 @@ Write tracker
 =============
 
 The write tracker bounds the bursts in flight. It is a circular buffer of N
-entries (``WRITE_TRACKER_ENTRIES``, accepted 16 to 64, 32 planned and fixed
-after the first synthesis), allocated and retired in order. Entry i is AXI ID i,
-so the ID width is clog2(N) and no search is needed. IDs are used in ascending
-order modulo N, starting from 0 at every operation.
+entries (``WRITE_TRACKER_ENTRIES``, accepted 16 to 64), allocated and retired in
+order. N is 16, chosen after the first synthesis (see `First synthesis`_). Entry
+i is AXI ID i, so the ID width is clog2(N) = 4 and no search is needed. IDs are
+used in ascending order modulo N. The pointers are reset with the core, not at
+each operation, so an operation starts with the ID after the last one used.
 
 An entry holds the burst address bits 39 to 8, the section (header, state,
 binning, tile), the destination (state beat, binning line, or tile slot and
 line), a beat count, an error flag, a done flag and, on a restore, the partial
-CRC p of its burst. That is about 82 bits an entry.
+CRC p of its burst. That is 83 bits an entry (32 address, 2 section, 4 slot, 6
+burst, 1 last-burst flag, 2 beat count, 32 CRC, and four flags).
 
 Ordering rules
 --------------
@@ -325,10 +338,13 @@ therefore holds when
 
     R + 1 <= 4N, that is R <= 4N - 1.
 
-At N = 32 that is 127 cycles, at N = 16 it is 63 and at N = 64 it is 255. Any
+At N = 16 that is 63 cycles, at N = 32 it is 127 and at N = 64 it is 255. Any
 register added between the response pins and the retire logic adds a cycle to
 every round trip of the loop and costs throughput directly (two extra registers
-at R = 127 give about 258 cycles a slot).
+at R = 63 give about 258 cycles a slot). The pins therefore reach only the
+retire and grant decision, the grant and retire registers and the port valid.
+The queue pointers and the descriptor of the next burst are updated a cycle
+later from registered copies, and every use takes the corrected value.
 
 Routing fields
 --------------
@@ -349,11 +365,15 @@ need a bypass of the update result. A burst's final p stays in its entry until
 the entry retires, and the fold into the section value is done in retirement
 order, which is address order.
 
-A burst can retire while its last beat's CRC is still in the pipeline (it was
-the head when its last beat arrived). Its final p then goes into a short fold
-queue that keeps retirement order, instead of into the re-allocated entry. Only
-such bursts enter the queue, so its depth is the pipeline depth, two entries,
-however the responses are ordered.
+Every retiring burst moves into a fold queue that keeps retirement order. The
+push takes a registered copy of the retirement, one cycle after it, and reads
+the entry before the fill of its next burst lands. A burst that retired while
+its last beat's CRC was still in the pipeline (it was the head when its last
+beat arrived) waits in its slot for that update, and the head slot is folded
+once its p is final. The last beat of a burst retired in cycle t was at the pins
+by t, so its update is done by t+2, the slot is ready by t+3 and popped by t+4.
+One slot is popped a cycle, so at most three slots are live when the next one
+is pushed, and the queue has four slots however the responses are ordered.
 
 
 Staging buffers
@@ -370,10 +390,10 @@ the wrapper register.
 Restore timeline
 ----------------
 
-Let the AR for burst b of slot s be sent at A + 4b and let R = 127. Its beats
-are at the pins at A + 4b + 124 to A + 4b + 127 and are written two cycles
-later. Writing F = A + 126 for the first write of the slot, the macro cycles
-are:
+Let the AR for burst b of slot s be sent at A + 4b and let R = 63. Its beats
+are at the pins at A + 4b + 60 to A + 4b + 63 and are written into the macros
+three cycles later. Writing F = A + 63 for the first write of the slot, the
+macro cycles are:
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +418,9 @@ are:
 Each buffer alternates 256 cycles of writes with 256 cycles of reads, and a
 slot leaves every 256 cycles. The AR for burst b of slot s+2 may be sent only
 once lines 4b to 4b+3 of slot s have been read (slot s lives in the same
-buffer). Line 4b+3 is read at F + 259 + 4b, well before the AR wants to go at
-A + 512 + 4b = F + 386 + 4b, so this gate never stalls at full rate. It does
+buffer). Line 4b+3 is read at F + 259 + 4b, before the AR wants to go at
+A + 512 + 4b = F + 449 + 4b, so this gate never stalls at full rate. The engine
+registers the gate, which delays an AR by one cycle at most. It does
 hold the AR stream back whenever ``tbuf_wr_ready`` stalls the drain, so a stall
 can never let a line be overwritten.
 
@@ -413,8 +434,10 @@ Save turnaround
 
 On a save the stager fills buffer A with slot 0 and buffer B with slot 1 at
 once. The first write of slot s+2 into a buffer must land in the cycle after
-the last drain read of slot s, so its tile-buffer read is decided five cycles
-before that write, while four drain reads of slot s are still to come.
+the last drain read of slot s. A tile-buffer read decided in cycle t reaches
+the macro in t+5 (request register, two cycles of read latency, read data
+register, wrapper register), so it is decided while four drain reads of slot s
+are still to come.
 
 The tile buffer has no ready, so once the refill reads have been sent, their
 data will land. If ``axi_wready`` then stalled the drain, refill writes would
@@ -428,26 +451,35 @@ W FIFO depth
 
 Tile beats go into the engine's W FIFO under credits. The stager starts with
 ``TILE_CREDITS`` equal to the FIFO depth and gets one credit back, as a pulse,
-when a beat leaves the FIFO for the W port register. A credit used by a drain
-read in cycle i is back in the stager's decision in cycle i+5 (macro i+1, bank
-mux register i+2, FIFO i+3, leaves the FIFO i+4). At full rate, four credits are
-therefore always on their way. The turnaround needs four more in hand:
+when a line leaves the FIFO entries for the head register. A credit used by a
+drain read in cycle i comes back as a pulse in cycle i+6 (macro i+1, bank mux
+register i+2, transport register i+3, FIFO entry i+4, head register i+5) and
+serves a drain read from cycle i+7. At full rate six credits are therefore
+always on their way. The refill decision counts the pulse of its own cycle, and
+the turnaround needs credits for its four remaining drain reads:
 
-    depth = 4 on the way + 4 for the turnaround = 8 beats (4096 flops).
+    depth = 6 on the way + 4 for the turnaround = 10 beats (5120 flops).
 
-With fewer, every turnaround costs a cycle for each missing credit.
+The first design counted four credits on the way and chose 8 entries. The bench
+then measured 256.46 cycles a slot on a save, because the refill waited for a
+missing credit at most turnarounds. At 10 entries it measures 256.00. A shorter
+credit loop would save the 1,024 flops, but it would put the FIFO pop decision
+on the path from ``axi_wready``.
 
 West skid FIFO depth
 --------------------
 
-The ``tbuf_wr`` port register is the head of a skid FIFO at the west edge.
-The restore drain takes a credit for each line it reads and gets it back in the
-cycle after that line's handshake at the pins. A line whose read is decided
-in cycle i is at the pins in cycle i+5 and its credit is back in cycle i+6, so
-five credits are on their way at full rate and one more is needed to send the
-next line:
+The ``tbuf_wr`` port register is fed from a skid FIFO at the west edge. The
+restore drain counts the lines it has read and not yet seen accepted, and sees
+an acceptance in the cycle after the handshake at the pins. A line whose read is
+decided in cycle i is at the pins in cycle i+5 and is counted off in cycle i+6,
+so six lines are in flight at full rate:
 
-    depth = 5 + 1 = 6 lines, port register included (6 x 525 flops).
+    in flight = 6 lines = port register + 5 FIFO entries (5 x 512 + 525 flops).
+
+The FIFO holds only data. The port address is the line count at the transport
+register less the lines waiting in the FIFO, which keeps ``tbuf_wr_ready`` out
+of every counter.
 
 A stall of any length then fills the FIFO and stops the drain, and no line is
 lost. A line that finds the FIFO empty goes straight into the port register, so
@@ -458,22 +490,26 @@ Drain monitor and freeze
 ========================
 
 Each stage reports ``stage_idle[k]`` and ``stage_token[k]`` as levels, and both
-are registered at the pins. The drain point is the first registered sample,
-after the configuration has been loaded, in which all 32 flags are 1. The freeze
-register is set at the end of the cycle in which that registered sample is
-seen, so a drain point at the pins in cycle t gives ``stage_freeze`` high in
-cycle t+2. One drain decision fans out to 16 identical freeze flops. The decision
-logic sits next to the stage pins at the north center to keep this one-cycle
-path short.
+are registered at the pins, as are the two request inputs. A request at the pins
+in cycle r is accepted in r+1, and the configuration handshake then takes about
+16 cycles to cross to ``pclk`` and back. The drain point is the first registered
+sample, after the configuration has been loaded, in which all 32 flags are 1.
+The freeze register is set at the end of the cycle in which that registered
+sample is seen, so a drain point at the pins in cycle t gives ``stage_freeze``
+high in cycle t+2 once the wait has begun. One drain decision fans out to 16
+separate freeze flops, one per pin. The decision logic sits next to the stage
+pins at the north center to keep this one-cycle path short.
 
-The token must pass the stages in order. In every registered sample during the
-drain wait, ``stage_token[k]`` = 1 with ``stage_token[k-1]`` = 0 (k from 1 to 15)
-ends the save with TOKEN_ORDER. Two neighbours rising in the same sample are in
-order. The drain timeout counts core cycles from the request. If the count
-reaches ``DRAIN_TIMEOUT`` before the drain point is seen, the save ends with
-DRAIN_TIMEOUT. A drain point seen in the cycle the count is reached wins. The
+The token must pass the stages in order. From the request on, the monitor keeps
+a flag for every token it has seen. A token k (k from 1 to 15) seen while token
+k-1 has not been seen ends the save with TOKEN_ORDER. Two neighbours rising in
+the same sample are in order. The drain timeout counts core cycles from the
+acceptance, with a counter that is preset while idle so that the request logic
+stays out of it. When the registered time-out flag, the order flag and the
+drain point meet in one decision, the order flag wins and then the time-out. The
 configuration load takes about 20 core cycles, so a value below that makes
-every save end with DRAIN_TIMEOUT.
+every save end with DRAIN_TIMEOUT. The exact cycles are in *Zouerat-PSS
+interface*, section Latencies and limits.
 
 
 Clocking
@@ -522,10 +558,10 @@ group k+1 must be at least 200 ps after the latest arrival of group k, at SS and
 at FF.
 
 The delay cells are sized at FF, where they are fastest. From the RVT tables a
-``HB4xp67`` cell is about 40 ps at FF and about 1.9 times that at SS. The spread
-inside a group is at most 80 ps at SS, about 42 ps at FF. One step between
-groups therefore needs at least 200 + 42 = 242 ps at FF, and we take seven
-cells (about 280 ps at FF, about 530 ps at SS).
+``HB4xp67`` cell driving the next one (about 1 fF) takes 42 ps at FF and 88 ps
+at SS for a rising edge. One step between groups must cover the 200 ps and the
+tree skew, and we take six cells (252 ps at FF, 530 ps at SS), which leaves
+about 50 ps for skew at FF.
 
 .. list-table::
    :header-rows: 1
@@ -542,23 +578,24 @@ cells (about 280 ps at FF, about 530 ps at SS).
      - 0
      -
    * - 1
-     - 7
-     - about 280 ps
-     - about 530 ps
-     - 238 / 450 ps
+     - 6
+     - 252 ps
+     - 530 ps
+     - 252 / 530 ps
    * - 2
-     - 14
-     - about 560 ps
-     - about 1060 ps
-     - 238 / 450 ps
+     - 12
+     - 504 ps
+     - 1060 ps
+     - 252 / 530 ps
    * - 3
-     - 21
-     - about 840 ps
-     - about 1600 ps
-     - 238 / 450 ps
+     - 18
+     - 756 ps
+     - 1590 ps
+     - 252 / 530 ps
 
-These figures are planned, and the group spacing report on the routed design
-will confirm them. A root can make an extra edge if ``scan_en`` changes while any
+These figures are read from the tables for a bare chain and are estimates. The
+spacing between the group trees after clock tree synthesis is what counts, and
+it is measured on the routed design. A root can make an extra edge if ``scan_en`` changes while any
 version of the clock is high, which is why ``scan_en`` may change only while
 ``scan_clk`` is held low for a full period on each side.
 
@@ -577,10 +614,17 @@ Group assignment
 
 Groups are assigned by register group, not by unit, because the tile path alone
 holds more than half of the flops. A unit with registers in several groups has
-one clock input for each (the stager has ``clk_slice[3:0]`` and ``clk_ctrl``,
-the stream engine ``clk_ctrl`` and ``clk_data[1:0]``). Each group must hold at
-most 30% of the flops, and we aim at 25%. With the estimate of `Cell and area
-estimate`_ at N = 32:
+one clock input for each. The stager has ``clk_ctrl`` and ``clk_slice[3:0]``,
+and the stream engine has ``clk`` for its control and ``clk_data[3:0]``, one
+for each 128-bit lane of the W FIFO, its head register, the W port and skid
+registers, and the R beat and routed registers. Each group must hold at most
+30% of the flops, and we aim at 25%.
+
+In the first synthesis the units of assignment were the four stager slices, two
+W FIFO halves and the engine control, and the best split left groups 2 and 3
+at 30.8% each. We therefore cut the W data path into four lanes and moved
+stager slice 0 to group 0. The scan report of ``flow/scan.tcl`` on the current
+netlist gives:
 
 .. list-table::
    :header-rows: 1
@@ -588,33 +632,33 @@ estimate`_ at N = 32:
 
    * - Group
      - Register groups
-     - Flops (est.)
+     - Flops
      - Share
    * - 0
      - Register file, drain monitor, state capture, binning packer, reset and
-       crossing logic, scan-port registers, staging slice 0 (``clk_slice[0]``)
-     - 4,120
-     - 23%
+       crossing logic, stager control and staging slice 0 (``clk_ctrl``,
+       ``clk_slice[0]``)
+     - 4,195
+     - 21.2%
    * - 1
-     - Stream engine control, write tracker, CRC network, AXI address and R
-       port registers, stager control
-     - 4,750
-     - 27%
+     - Stream engine control, write tracker, CRC network, AXI address ports, W
+       lane 0 (``clk``, ``clk_data[0]``)
+     - 5,535
+     - 28.0%
    * - 2
-     - Staging slices 1 to 3 (``clk_slice[3:1]``)
-     - 4,350
-     - 24%
+     - Staging slices 1 and 2, W lane 1 (``clk_slice[2:1]``, ``clk_data[1]``)
+     - 4,774
+     - 24.1%
    * - 3
-     - W FIFO and W port register (``clk_data[1:0]``)
-     - 4,610
-     - 26%
+     - Staging slice 3, W lanes 2 and 3 (``clk_slice[3]``, ``clk_data[3:2]``)
+     - 5,270
+     - 26.7%
 
-A staging slice here is everything of that slice's 128 bits on the tile path:
-both wrappers, the tile-buffer port register bits, the bank mux register, the
-west transport register and the west skid FIFO bits. Putting slices 0 and 1 in
-group 2 and slices 2 and 3 with the W FIFO halves in group 3 would give about
-29% for both, too close to the limit. The split is fixed from the scan netlist
-counts after the first synthesis.
+That is 19,774 scanned flops. Twelve registers are not scanned: the reset
+synchronizers and the first stage of every synchronizer. A staging slice here is
+everything of that slice's 128 bits on the tile path: both wrappers, the
+tile-buffer read data register bits, the bank mux register, the transport
+register, the west skid FIFO bits and the ``tbuf_wr`` port register bits.
 
 Insertion delay
 ---------------
@@ -635,8 +679,8 @@ the budget is:
    * - Root mux in ``pss_clock_root`` (one level on the func path, the scan
        select sits before it)
      - about 45 ps
-   * - Three buffer levels on upper metal (fanout about 8 each, so about 4,600
-       sinks a group)
+   * - Three buffer levels on upper metal (fanout about 8 each, so 4,200 to
+       5,500 sinks a group)
      - about 150 ps
    * - Clock gate (``ICGx1``) or a leaf buffer, about 8 sinks
      - about 60 ps
@@ -677,8 +721,16 @@ operation never shares an ID or a W burst with an old one.
 
 An APB reset alone returns the registers to their defaults. A running
 operation finishes with the configuration it loaded at its start. The held
-configuration snapshot in the APB domain has no reset, so it never changes
-while the core may be sampling it.
+configuration snapshot in the APB domain is reset with the register file.
+The core samples it without a synchronizer while the acknowledge is high, so an
+APB reset that falls between the acknowledge and the core's capture changes the
+snapshot under the sampling flops. The operation then normally ends with
+NO_CONFIG, because ENABLE reads 0.
+
+The core's internal reset is the synchronized core reset or a port that is
+still finishing. The port flag is set in every cycle of the synchronized reset
+and clears in the cycle after the port is quiet, so even with a quiet port the
+core leaves reset one edge after the synchronizer releases.
 
 The behaviour seen at the ports, and the first access after each reset, are
 given in *Zouerat-PSS interface*, section Resets.
@@ -695,111 +747,82 @@ own short stop between the two sides.
 Cell and area estimate
 ----------------------
 
-The flop count is set by the line-wide registers. At N = 32 we estimate:
+The flop count is set by the line-wide registers. Counted from the RTL at
+N = 16, before synthesis trims anything:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Registers
-     - Flops (est.)
-   * - Staging SRAM wrappers, 8 x (128 data, 8 address, 2 control)
-     - 1,104
-   * - Tile-buffer read port register
-     - 513
+     - Flops (from the RTL)
+   * - Staging SRAM wrappers, 8 x (128 data, 8 address, 3 control)
+     - 1,112
+   * - Tile-buffer read data register and request port
+     - 525
    * - Bank mux registers, 4 x 128
      - 512
-   * - West transport register (line and address)
-     - 525
-   * - West skid FIFO, 6 x 525, port register included
-     - 3,150
-   * - W FIFO, 8 x 512, and the W port register
-     - 4,610
-   * - R port register with its routing fields
-     - 530
-   * - Write tracker, N x 82
-     - 2,624
-   * - CRC network, section values, the 18 header CRC words, fold queue
-     - 900
-   * - State capture (wrapper, gather register, bus ports)
-     - 740
-   * - Binning packer (wrappers, line register, bus ports)
-     - 1,330
-   * - Drain monitor, register file, synchronizers
-     - 600
+   * - Transport register
+     - 512
+   * - West skid FIFO, 5 x 512, and the ``tbuf_wr`` port register
+     - 3,085
+   * - W FIFO, 10 x 512, its head register, and the W port and skid registers
+     - 6,656
+   * - R beat register and routed register
+     - 1,024
+   * - Write tracker, 16 x 83, and the four-slot fold queue
+     - about 1,510
+   * - CRC network, the 18 header CRC words of a save and of a restore, fold
+       and check registers
+     - about 1,400
+   * - State capture (wrapper, gather register, counters)
+     - about 620
+   * - Binning packer (wrappers, output lanes, spare and held entries)
+     - about 1,330
+   * - Drain monitor, register file, status copies, synchronizers
+     - about 600
    * - Address generation, AXI address ports, counters
-     - 700
+     - about 300
    * - Total
-     - about 17,800
+     - about 19,200
 
-With 1312 tracker flops at N = 16 and 5248 at N = 64 the range is about 16,500
-to 20,500 flops. The other logic is dominated by the FIFO read muxes, the CRC
-XOR trees and the tracker lookup, about 28,000 to 34,000 cells. With an
-``SDFHx1`` scan flop at 0.3645 um2 and about 0.085 um2 for an average other
-cell, the cell area is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 20 22 22 20
-
-   * - N
-     - Flops
-     - Flop area
-     - Other cells
-     - Cell area
-   * - 16
-     - 16,500
-     - 6,010 um2
-     - 2,380 um2
-     - 8,390 um2
-   * - 32
-     - 17,800
-     - 6,490 um2
-     - 2,550 um2
-     - 9,040 um2
-   * - 64
-     - 20,500
-     - 7,470 um2
-     - 2,890 um2
-     - 10,360 um2
-
-The macros add 8 x 16.72 x 84.0 + 2 x 33.25 x 46.8 + 16.72 x 21.6 = 11,235.8 +
-3,112.2 + 361.2 = 14,709 um2. These counts are planned. The real counts are
-recorded after the first synthesis, and N is then chosen to bring the placed
-count nearest 50,000 instances.
+The first synthesis gave 18,956 flops at N = 16 and 19,265 at N = 32 with an
+8-entry W FIFO (see `First synthesis`_). The other logic is dominated by the
+FIFO read muxes, the CRC XOR trees and the tracker lookup, and synthesis put
+about 46,500 other cells next to the flops. The macros add 8 x 16.72 x 84.0 +
+2 x 33.25 x 46.8 + 16.72 x 21.6 = 11,235.8 + 3,112.2 + 361.2 = 14,709 um2.
 
 Outline
 -------
 
-Starting utilization counts cells and macros over the core area. At 54% and
+Starting utilization counts cells and macros over the core. At 54% and
 1.4:1 (wider east to west), the core is
 
     area = (cells + 14,709) / 0.54, width = sqrt(1.4 x area), height = width / 1.4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 34 22 22 22
 
-   * - N
+   * - Netlist
      - Core area
      - Width x height
      - North band height
-   * - 16
-     - 42,780 um2
-     - 244.7 x 174.8 um
-     - 91 um
-   * - 32
-     - 43,980 um2
-     - 248.1 x 177.2 um
-     - 93 um
-   * - 64
-     - 46,430 um2
-     - 255.0 x 182.1 um
-     - 98 um
+   * - First synthesis, N = 16, 10,175 um2 of cells
+     - 46,080 um2
+     - 254.0 x 181.4 um
+     - 97 um
+   * - Scan-replaced netlist of the current RTL, 11,913 um2 of cells (from the
+       floorplan log)
+     - 49,300 um2
+     - 262.2 x 187.9 um
+     - 104 um
 
-The height moves with the cell area, so nothing in the floorplan depends on it.
-The floorplan script derives the outline from the scan-replaced netlist's area
-and finds every object by query.
+The scan flops are larger than the plain flops of synthesis, so the floorplan
+comes out about 3% wider than the first-synthesis figure. The floorplan script
+derives the outline from the scan-replaced netlist's area, snaps the width to
+0.432 um and the height to 2.16 um, and finds every object by query, so nothing
+in the floorplan depends on these figures.
 
 Regions
 -------
@@ -814,9 +837,9 @@ Regions
   registers sit beside the ``wd_in`` and address pins further north.
   Back-to-back macro edges carry no pins and abut. The row is
   4 x (2 x 16.72 + 15) = 193.8 um wide and 84 um tall, and the macros sit
-  flush with the south edge of the core. This leaves 36 to 46 um east of the
+  flush with the south edge of the core. This leaves 45 to 53 um east of the
   row.
-* North band (the rest of the height, 91 to 98 um, full width): the two binning
+* North band (the rest of the height, 97 to 104 um, full width): the two binning
   macros side by side (66.5 x 46.8 um) and the state macro against the north edge
   under their bus pins, the drain monitor at the north center beside the stage
   pins, and the stream engine, write tracker, CRC network and W FIFO toward the
@@ -845,20 +868,20 @@ Pins
    * - West
      - ``tbuf_*``
      - 1052
-     - 0.17 um over 177 um
+     - 0.17 um over 181 um
    * - East
-     - ``axi_*`` (ID width 5)
-     - 1140
-     - 0.16 um over 177 um
+     - ``axi_*`` (ID width 4)
+     - 1136
+     - 0.16 um over 181 um
    * - North
      - ``stage_*``, ``state_*``, ``bin_*``, ``core_clk``, ``core_rst_n``
      - 450
-     - 0.55 um over 248 um
+     - 0.56 um over 254 um
    * - South
      - ``apb_*``, ``pclk``, ``presetn``, ``scan_clk``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
      - 119
-     - 0.30 um over 39 um
+     - 0.38 um over 45 um
 
 The west and east pins use the horizontal layers M4 (0.048 um track pitch) and
 M6 (0.064 um), so the densest edge uses about one track in three on M4 alone.
@@ -872,7 +895,7 @@ The grid has M1 and M2 rails on every row, M5 and M6 straps over the logic, an
 M7 layer, and an M8 and M9 mesh fed from bumps. M5 also runs over the macros,
 which bring their rails on M4. The bumps lie on a 50 um pitch over the block,
 VDD and VSS alternating, and each bump is modelled as feed points on the M9
-straps under its pad. At the N = 32 outline that is 5 x 4 = 20 bumps, ten of
+straps under its pad. At the N = 16 outline that is 5 x 4 = 20 bumps, ten of
 each net. The M8 and M9 straps alternate VDD and VSS at a pitch well below
 the pad size, so every pad has straps of its own net under it.
 
@@ -989,35 +1012,50 @@ output and the drive from the monitor at the north center to 16 pins.
 First synthesis
 ===============
 
-N, the group split and every count above are planned figures. The table below
-is filled from the run record of the first synthesis. Until then it is empty on
-purpose.
+The first full synthesis (Yosys with read_slang, slow-corner Liberty, ``abc -D
+943``) ran with the tracker at its first size of 32 entries and gave 70,095 cells,
+well above the 50,000 placed instances we aimed at. The tracker is not the
+largest part of the design, but it is the one size left open, so N went to the
+bottom of its range. The same synthesis at N = 16, with the W FIFO at ten
+entries (see `W FIFO depth`_), gave the counts below.
 
-.. list-table:: First-synthesis counts (filled from the run record)
+.. list-table:: First-synthesis counts
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Quantity
-     - Estimate above
-     - First synthesis
+     - Estimate
+     - N = 32, 8-entry W FIFO
+     - N = 16, 10-entry W FIFO
    * - ``WRITE_TRACKER_ENTRIES`` (N)
      - 32
-     -
+     - 32
+     - 16
    * - Flops, total
      - 17,800
-     -
-   * - Flops in groups 0 / 1 / 2 / 3
-     - 4,120 / 4,750 / 4,350 / 4,610
-     -
+     - 19,265
+     - 18,956
+   * - Clock gates (``ICGx1``)
+     - not estimated
+     - not recorded
+     - 116
    * - Synthesized cells
      - about 48,000
-     -
-   * - Cell area, scan flops included
+     - 70,095
+     - 65,471
+   * - Cell area, plain flops
      - 9,040 um2
-     -
+     - 10,653 um2
+     - 10,175 um2
+   * - Flops in groups 0 / 1 / 2 / 3
+     - 23 / 27 / 24 / 26%
+     - not counted
+     - groups 2 and 3 at 30.8%, split changed (see `Group assignment`_)
    * - Core outline at 54%
      - 248.1 x 177.2 um
-     -
-   * - Placed instances
-     - about 50,000
-     -
+     - not derived
+     - 254.0 x 181.4 um (see `Outline`_)
+
+At N = 16 full rate holds for memory round trips up to 63 cycles. The placed
+count is larger again by the port buffers, repair buffers and tap cells, and
+the placement records give it.
