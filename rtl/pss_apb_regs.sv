@@ -125,12 +125,18 @@ module pss_apb_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_ack_q <= 1'b0;
-      cfg_snapshot_q <= '0;
     end else if (cfg_req_sync && !cfg_ack_q) begin
       cfg_ack_q <= 1'b1;
-      cfg_snapshot_q <= {enable_q, image_base_q, slot_count_q, drain_timeout_q};
     end else if (!cfg_req_sync) begin
       cfg_ack_q <= 1'b0;
+    end
+  end
+
+  // The core samples the snapshot without a synchronizer while the acknowledge is high, so the
+  // snapshot has no reset: an APB reset in that window must not change it under the core.
+  always_ff @(posedge clk) begin
+    if (!rst && cfg_req_sync && !cfg_ack_q) begin
+      cfg_snapshot_q <= {enable_q, image_base_q, slot_count_q, drain_timeout_q};
     end
   end
 

@@ -168,6 +168,22 @@ module pss_stream_engine
   logic tracker_alloc;
   logic [IDW-1:0] tracker_alloc_id;
   logic tracker_empty;
+
+  // The last write response is registered twice before it can set axi_error_q, so the full header
+  // waits until the tracker has been empty for three cycles. Otherwise an error on the last burst
+  // would still let the valid header go.
+  logic [1:0] empty_age_q;
+  logic empty_settled;
+
+  always_ff @(posedge clk) begin
+    if (rst | ~tracker_empty) begin
+      empty_age_q <= '0;
+    end else if (~empty_settled) begin
+      empty_age_q <= empty_age_q + 1'b1;
+    end
+  end
+
+  assign empty_settled = (empty_age_q == 2'd3);
   logic alloc_request;
   logic port_free;
 
@@ -1174,7 +1190,7 @@ module pss_stream_engine
             if (tracker_empty & crc_idle & ~check_valid_q & ~mismatch_valid_q) begin
               addr_phase_q <= ADDR_UNITS_WAIT;
             end
-          end else if (tracker_empty & ~tap_valid_q & ~save_crc_valid_q) begin
+          end else if (tracker_empty & empty_settled & ~tap_valid_q & ~save_crc_valid_q) begin
             addr_phase_q <= (axi_error_q | overflow_q) ? ADDR_END : ADDR_HEADER_FULL;
           end
         end
