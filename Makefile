@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl
 
-.PHONY: all ci synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model clean FORCE
+.PHONY: all ci check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -109,6 +109,10 @@ gds: $(BUILD)/zouerat_pss.gds
 # Checks for every landing
 check-floorplan: $(BUILD)/place_global.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Share of SLVT cells after setup repair
+check-vt: $(BUILD)/place.odb
+	VT_DB=$(BUILD)/place.odb $(OPENROAD) scripts/vt_share.tcl
 
 early: $(BUILD)/place_global.odb
 	signoff run signoff/zouerat_pss.toml --early $(BUILD)/place_global.odb

@@ -79,7 +79,8 @@
       "+test=errors",
       "+test=control",
       "+test=sizes",
-      "+test=capture"
+      "+test=capture",
+      "+test=short_round_trip"
     ]
   },
   "spec": "doc/spec.rst",

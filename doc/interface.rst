@@ -584,9 +584,12 @@ synchronizer input changes right at its clock edge.
      - F + 2
    * - First W beat of a burst, after its AW is first presented in cycle a
      - a + 1 at the earliest
-   * - ``stage_done`` of a save after the last B handshake (the full header's,
-       or the last data burst's when no full header is written)
+   * - ``stage_done`` of a save after the full header's B handshake
      - 4 cycles
+   * - ``stage_done`` of a save that writes no full header, after the last B
+       handshake (the engine waits for the last response's error flag before it
+       decides)
+     - 7 or 8 cycles (8 when the last two bursts retire in consecutive cycles)
    * - ``stage_done`` of a restore ended by its header (BAD_HEADER, or an error
        response on the header) after the header's last R beat
      - 9 cycles

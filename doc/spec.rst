@@ -721,11 +721,12 @@ operation never shares an ID or a W burst with an old one.
 
 An APB reset alone returns the registers to their defaults. A running
 operation finishes with the configuration it loaded at its start. The held
-configuration snapshot in the APB domain is reset with the register file.
-The core samples it without a synchronizer while the acknowledge is high, so an
-APB reset that falls between the acknowledge and the core's capture changes the
-snapshot under the sampling flops. The operation then normally ends with
-NO_CONFIG, because ENABLE reads 0.
+configuration snapshot in the APB domain has no reset. The core samples it
+without a synchronizer while the acknowledge is high, so a reset of the snapshot
+could change it under the sampling flops. An APB reset during a configuration
+load therefore either drops the acknowledge before the core sees it (NO_CONFIG
+by time-out) or lets the core capture the complete configuration that was
+programmed before the reset.
 
 The core's internal reset is the synchronized core reset or a port that is
 still finishing. The port flag is set in every cycle of the synchronized reset

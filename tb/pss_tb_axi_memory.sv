@@ -59,6 +59,7 @@ module pss_tb_axi_memory #(
   int error_write_index = -1;
   int error_read_index = -1;
   logic [1:0] error_resp = 2'd2;
+  int error_delay = 0;
   bit spurious_b_request = 0;
   logic [IDW-1:0] spurious_b_id = '0;
   bit spurious_r_request = 0;
@@ -231,6 +232,7 @@ module pss_tb_axi_memory #(
         burst.due = burst.start_cycle + longint'(write_round_trip);
         if (burst.due < cycle + 1) burst.due = cycle + 1;
         burst.due = burst.due + longint'($urandom_range(jitter, 0));
+        if (burst.err) burst.due = burst.due + longint'(error_delay);
         b_queue.push_back(burst);
         void'(w_queue.pop_front());
       end else begin

@@ -29,6 +29,11 @@ module pss_tb_tile_buffer (
   int corrupt_slot = -1;
   int corrupt_line = -1;
   logic [511:0] corrupt_mask = '0;
+  bit record_stalls = 0;
+
+  // lines to hold: tbuf_wr_ready is low in the first hold_offers cycles in which line hold_line is offered
+  logic [11:0] hold_line[$];
+  int hold_offers[$];
 
   // results
   int errors = 0;
@@ -41,6 +46,9 @@ module pss_tb_tile_buffer (
   longint last_write_cycle = -1;
   int hold_done_cycles = 0;
   int ready_low_with_valid = 0;
+  int line_holds_done = 0;
+  int line_hold_cycles = 0;
+  logic [11:0] stalled_offers[$];
 
   logic stage1_valid = 0;
   logic [11:0] stage1_addr = '0;
@@ -49,11 +57,16 @@ module pss_tb_tile_buffer (
   logic [11:0] prev_addr = '0;
   logic [511:0] prev_data = '0;
   int hold_left = 0;
+  logic ready_q = 0;
+  logic [11:0] held_line = '0;
+  int held_left = 0;
+
+  // the only ready that follows the offer, so a hold meets exactly the chosen lines
+  always_comb wr_ready = ready_q && !(held_left > 0 && wr_valid && wr_addr == held_line);
 
   initial begin
     rd_valid = 0;
     rd_data = '0;
-    wr_ready = 0;
     clear();
   end
 
@@ -66,6 +79,9 @@ module pss_tb_tile_buffer (
     reads = 0;
     writes = 0;
     last_write_cycle = -1;
+    line_holds_done = 0;
+    line_hold_cycles = 0;
+    stalled_offers.delete();
     for (int s = 0; s < 16; s++) begin
       slot_first_write[s] = -1;
       for (int l = 0; l < 256; l++) read_count[s][l] = 0;
@@ -96,9 +112,10 @@ module pss_tb_tile_buffer (
     if (power_on) begin
       stage1_valid <= 0;
       rd_valid <= 0;
-      wr_ready <= 0;
+      ready_q <= 0;
       prev_valid <= 0;
       hold_left = 0;
+      held_left <= 0;
     end else begin
       // reads, data exactly two cycles after the request
       stage1_valid <= rd_req;
@@ -121,7 +138,20 @@ module pss_tb_tile_buffer (
       prev_ready <= wr_ready;
       prev_addr <= wr_addr;
       prev_data <= wr_data;
-      if (wr_valid && !wr_ready) ready_low_with_valid++;
+      if (wr_valid && !wr_ready) begin
+        ready_low_with_valid++;
+        if (record_stalls && (stalled_offers.size() == 0 || stalled_offers[$] != wr_addr)) stalled_offers.push_back(wr_addr);
+      end
+
+      // next line hold
+      if (held_left > 0 && wr_valid && wr_addr == held_line) begin
+        line_hold_cycles++;
+        held_left <= held_left - 1;
+        if (held_left == 1) line_holds_done++;
+      end else if (held_left == 0 && hold_line.size() > 0) begin
+        held_line <= hold_line.pop_front();
+        held_left <= hold_offers.pop_front();
+      end
       if (wr_valid && wr_ready) begin
         automatic int slot = writes / 256;
         automatic int line = writes % 256;
@@ -143,9 +173,9 @@ module pss_tb_tile_buffer (
       if (hold_left > 0) begin
         hold_left = hold_left - 1;
         hold_done_cycles++;
-        wr_ready <= 0;
+        ready_q <= 0;
       end else begin
-        wr_ready <= ($urandom_range(99, 0) >= ready_low_pct);
+        ready_q <= ($urandom_range(99, 0) >= ready_low_pct);
       end
     end
   end

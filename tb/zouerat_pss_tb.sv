@@ -574,6 +574,23 @@ module zouerat_pss_tb;
     apb_expect(REG_ERROR_ADDR_HI, {24'd0, addr[39:32]}, {what, ": ERROR_ADDR_HI"});
   endtask
 
+  // stage_done of a save comes 4 cycles after the full header's B handshake, and 7 or 8 cycles after
+  // the last B handshake when no full header is written
+  task automatic check_done_after_last_response(string what, bit full_header = 1);
+    longint last_response;
+    longint earliest;
+    longint latest;
+    last_response = -1;
+    foreach (u_memory.b_cycle_log[i]) begin
+      if (u_memory.b_cycle_log[i] > last_response) last_response = u_memory.b_cycle_log[i];
+    end
+    earliest = full_header ? 4 : 7;
+    latest = full_header ? 4 : 8;
+    check(last_response >= 0 && done_cycle >= last_response + earliest && done_cycle <= last_response + latest,
+          $sformatf("%s: stage_done in cycle %0d, last B handshake in cycle %0d, expected %0d to %0d cycles later",
+                    what, done_cycle, last_response, earliest, latest));
+  endtask
+
   task automatic release_freeze_body();
     longint start;
     allow_release = 1;
@@ -771,7 +788,7 @@ module zouerat_pss_tb;
     join_none
   endtask
 
-  task automatic save_finish_body(int expected, string what);
+  task automatic save_finish_body(int expected, string what, bit status = 1);
     int n;
     wait_done(op_done_before, 20000, what);
     wait_quiet(what);
@@ -817,7 +834,7 @@ module zouerat_pss_tb;
       end
       check_no_valid_header(op_base, what);
     end
-    expect_status_body(expected, OP_SAVE, what);
+    if (status) expect_status_body(expected, OP_SAVE, what);
   endtask
 
   task automatic do_save(int case_index, logic [39:0] base, int expected = RESULT_OK, string what = "save");
@@ -967,6 +984,7 @@ module zouerat_pss_tb;
   int arg_count = 0;
   bit arg_flag = 0;
   bit arg_other_flag = 0;
+  bit arg_status = 1;
   logic [39:0] arg_base = '0;
   string arg_what = "";
 
@@ -987,7 +1005,7 @@ module zouerat_pss_tb;
       SERVICE_RELEASE: release_freeze_body();
       SERVICE_STATUS: expect_status_body(arg_expected, arg_count, arg_what);
       SERVICE_SAVE_PREPARE: save_prepare_body(arg_case, arg_base, arg_words, arg_entries, arg_flag);
-      SERVICE_SAVE_FINISH: save_finish_body(arg_expected, arg_what);
+      SERVICE_SAVE_FINISH: save_finish_body(arg_expected, arg_what, arg_status);
       SERVICE_RESTORE_PREPARE: restore_prepare_body(arg_case, arg_base, arg_flag, arg_expected, arg_other_flag);
       SERVICE_RESTORE_FINISH: restore_finish_body(arg_expected, arg_what);
       SERVICE_REFUSED: expect_refused_body(arg_expected, arg_count, arg_what, arg_words);
@@ -1031,10 +1049,12 @@ module zouerat_pss_tb;
     service(SERVICE_SAVE_PREPARE);
   endtask
 
-  task automatic save_finish(int expected, string what);
+  task automatic save_finish(int expected, string what, bit status = 1);
     arg_expected = expected;
     arg_what = what;
+    arg_status = status;
     service(SERVICE_SAVE_FINISH);
+    arg_status = 1;
   endtask
 
   task automatic restore_prepare(int case_index, logic [39:0] base, bit preload, int expected, bit clear = 1);
@@ -1078,6 +1098,7 @@ module zouerat_pss_tb;
   localparam logic [39:0] BASE_D = 40'h01_0000_1000;
   localparam logic [39:0] BASE_E = 40'h00_0004_0000;
   localparam logic [39:0] BASE_F = 40'h7A_BCDE_F000;
+  localparam logic [39:0] BASE_G = 40'h03_2100_0000;
 
   task automatic run_workload();
     real tile_cycles;
@@ -1393,6 +1414,137 @@ module zouerat_pss_tb;
     expected_restores = 0;
     configure(BASE_C, 2);
     do_save(CASE_SMALL, BASE_C, RESULT_OK, "save after a power-on reset mid-save");
+
+    // APB reset while a save loads its configuration: the configuration from before the reset or NO_CONFIG
+    release_freeze();
+    for (int pass = 0; pass < 2; pass++) begin
+      int outcomes [11];
+      int result;
+      for (int k = 0; k < 11; k++) outcomes[k] = 0;
+      for (int offset = 0; offset < 30; offset++) begin
+        apb_reset_during_load(offset, pass == 1, result);
+        if (result >= 0 && result < 11) outcomes[result]++;
+      end
+      $display("APB reset during the load, %0s drain point: %0d saves with the old configuration, %0d drain time-outs, %0d NO_CONFIG",
+               (pass == 1) ? "late" : "prompt", outcomes[RESULT_OK], outcomes[RESULT_DRAIN_TIMEOUT], outcomes[RESULT_NO_CONFIG]);
+      check(outcomes[RESULT_NO_CONFIG] > 0 && outcomes[(pass == 1) ? RESULT_DRAIN_TIMEOUT : RESULT_OK] > 0,
+            "APB reset offsets did not span the configuration load");
+    end
+    configure(BASE_F, 2);
+    do_save(CASE_SMALL, BASE_F, RESULT_OK, "save after the APB resets during configuration loads");
+  endtask
+
+  // full rate and tile-buffer stalls at round trips well below 4N - 1
+  task automatic run_short_round_trip();
+    real save_cycles;
+    real restore_cycles;
+    longint longest;
+    int round_trip;
+    power_on_reset();
+    stages_running();
+
+    for (int k = 0; k < 2; k++) begin
+      round_trip = (k == 0) ? 8 : 40;
+      u_memory.write_round_trip = round_trip;
+      u_memory.read_round_trip = round_trip;
+      configure((k == 0) ? BASE_A : BASE_C, 16);
+      do_save(CASE_WORKLOAD, (k == 0) ? BASE_A : BASE_C, RESULT_OK, $sformatf("save at a %0d-cycle round trip", round_trip));
+      check(u_memory.slot_first_w[2] > 0 && u_memory.slot_first_w[15] > 0, "save slot start cycles not seen");
+      save_cycles = real'(u_memory.slot_first_w[15] - u_memory.slot_first_w[2]) / 13.0;
+
+      // the tile bursts measured must have met the full-rate round trip
+      longest = 0;
+      foreach (u_memory.b_cycle_log[i]) begin
+        if (u_memory.tile_slot_index(u_memory.aw_log[i]) >= 2 && u_memory.b_cycle_log[i] - u_memory.aw_cycle_log[i] > longest) begin
+          longest = u_memory.b_cycle_log[i] - u_memory.aw_cycle_log[i];
+        end
+      end
+      $display("save at a %0d-cycle round trip: longest AW to B %0d cycles from slot 2 on", round_trip, longest);
+      check(longest < 4 * ENTRIES, $sformatf("AW to B round trip reached %0d cycles from slot 2 on", longest));
+
+      configure((k == 0) ? BASE_B : BASE_D, 1);
+      do_restore(CASE_WORKLOAD, (k == 0) ? BASE_B : BASE_D, 1, RESULT_OK, $sformatf("restore at a %0d-cycle round trip", round_trip));
+      check(u_tile_buffer.slot_first_write[2] > 0 && u_tile_buffer.slot_first_write[15] > 0, "restore slot write cycles not seen");
+      restore_cycles = real'(u_tile_buffer.slot_first_write[15] - u_tile_buffer.slot_first_write[2]) / 13.0;
+
+      $display("FIGURE save_tile_cycles_rt%0d %0.2f", round_trip, save_cycles);
+      $display("FIGURE restore_tile_cycles_rt%0d %0.2f", round_trip, restore_cycles);
+      check(save_cycles <= 256.0, $sformatf("save takes %0.2f cycles a tile slot at a %0d-cycle round trip", save_cycles, round_trip));
+      check(restore_cycles <= 256.0, $sformatf("restore takes %0.2f cycles a tile slot at a %0d-cycle round trip", restore_cycles, round_trip));
+    end
+
+    // tbuf_wr_ready low over the last line of slot s and the first lines of slot s+1
+    u_memory.write_round_trip = 8;
+    u_memory.read_round_trip = 8;
+    configure(BASE_E, 1);
+    restore_prepare(CASE_WORKLOAD, BASE_E, 1, RESULT_OK);
+    u_tile_buffer.record_stalls = 1;
+    u_tile_buffer.hold_line = '{{4'd1, 8'd255}, {4'd2, 8'd0}, {4'd4, 8'd255}, {4'd5, 8'd0}, {4'd7, 8'd255}, {4'd8, 8'd0},
+                                {4'd10, 8'd254}, {4'd10, 8'd255}, {4'd11, 8'd0}, {4'd11, 8'd1},
+                                {4'd13, 8'd255}, {4'd14, 8'd0}, {4'd14, 8'd1}};
+    u_tile_buffer.hold_offers = '{3, 3, 1, 1, 12, 12, 1, 1, 1, 1, 2, 1, 5};
+    pulse(0, 1);
+    restore_finish(RESULT_OK, "restore with tbuf_wr_ready low around slot boundaries");
+    u_tile_buffer.record_stalls = 0;
+    foreach (u_tile_buffer.stalled_offers[i]) $display("tbuf_wr held: slot %0d line %0d", u_tile_buffer.stalled_offers[i][11:8], u_tile_buffer.stalled_offers[i][7:0]);
+    check(u_tile_buffer.line_holds_done == 13 && u_tile_buffer.line_hold_cycles == 44 && u_tile_buffer.stalled_offers.size() == 13,
+          $sformatf("tbuf_wr_ready holds: %0d of 13 lines, %0d of 44 cycles, %0d lines seen held",
+                    u_tile_buffer.line_holds_done, u_tile_buffer.line_hold_cycles, u_tile_buffer.stalled_offers.size()));
+  endtask
+
+  // STATUS after an operation that an APB reset may have hidden from IRQ_STATUS
+  task automatic status_after_apb_reset(output logic [31:0] data, input string what);
+    repeat (20) @(negedge pclk);
+    apb_read(REG_STATUS, data);
+    check(data[5:4] == 2'(OP_SAVE) && !data[0] && data[1] == stage_freeze[0] && data[2] == stage_error,
+          $sformatf("%s: STATUS %h with stage_freeze %0d and stage_error %0d", what, data, stage_freeze[0], stage_error));
+    apb_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // APB reset at each cycle of the configuration load of a save
+  task automatic apb_reset_during_load(int offset, bit short_timeout, output int result);
+    logic [31:0] data;
+    longint request;
+    string what;
+    what = $sformatf("save with %0s and an APB reset %0d cycles after the request",
+                     short_timeout ? "a late drain point" : "a prompt drain point", offset);
+    configure(BASE_F, 2, short_timeout ? 100 : 32'h10000);
+    save_prepare(CASE_SMALL, BASE_F);
+    if (short_timeout) allow_freeze_rise = 0;
+    pulse(1, 0);
+    request = cycle - 1;
+    fork
+      drain(short_timeout ? 150 : 4, 0);
+    join_none
+    cycles(offset);
+    presetn = 0;
+    repeat (3) @(negedge pclk);
+    presetn = 1;
+    wait_done(op_done_before, 2000, what);
+    if (u_memory.aw_log.size() == 0 && u_tile_buffer.reads == 0 && !stage_freeze[0]) begin
+      u_state_source.stop();
+      u_bin_source.stop();
+      allow_freeze_rise = 0;
+      check(stage_error, {what, ": stage_error low after a save that ended before the freeze"});
+      status_after_apb_reset(data, what);
+      result = int'(data[11:8]);
+      if (result == RESULT_DRAIN_TIMEOUT) begin
+        check(short_timeout && done_cycle - request == 102,
+              $sformatf("%s: DRAIN_TIMEOUT with stage_done %0d cycles after the request", what, done_cycle - request));
+      end else begin
+        check(result == RESULT_NO_CONFIG, $sformatf("%s: result %0d without traffic, expected NO_CONFIG%0s",
+                                                      what, result, short_timeout ? " or DRAIN_TIMEOUT" : ""));
+      end
+      while (cycle < request + 260) @(negedge core_clk);
+    end else begin
+      // traffic means the configuration arrived, so it must be the whole one written before the reset
+      check(!short_timeout, {what, ": the save ran although its configured drain timeout had passed"});
+      save_finish(RESULT_OK, what, 0);
+      status_after_apb_reset(data, what);
+      result = int'(data[11:8]);
+      check(result == RESULT_OK, $sformatf("%s: result %0d after a complete save", what, result));
+    end
+    release_freeze();
   endtask
 
   task automatic run_errors();
@@ -1411,6 +1563,57 @@ module zouerat_pss_tb;
     save_finish(RESULT_AXI_ERROR, "save with SLVERR on a tile burst");
     expect_error_address(expected_writes[index], "save with SLVERR");
     u_memory.error_write_index = -1;
+    release_freeze();
+
+    // errors on the last responses of a save, each save over a valid image so the cleared header must replace it
+    configure(BASE_G, 2);
+    for (int variant = 0; variant < 4; variant++) begin
+      string what;
+      if (variant < 3) begin
+        do_save(CASE_SMALL, BASE_G, RESULT_OK, "save of a valid image before a failing save");
+        check_done_after_last_response("save of a valid image before a failing save");
+      end
+      save_prepare(CASE_SMALL, BASE_G);
+      case (variant)
+        0: begin
+          index = expected_writes.size() - 2;
+          u_memory.error_resp = 2'd2;
+          what = "save with SLVERR on the last data burst";
+        end
+        1: begin
+          index = expected_writes.size() - 3;
+          u_memory.error_resp = 2'd3;
+          what = "save with DECERR on the second-to-last data burst";
+        end
+        2: begin
+          // the failing response comes one cycle after the last data burst's OKAY
+          index = expected_writes.size() - 3;
+          u_memory.error_resp = 2'd2;
+          u_memory.error_delay = 5;
+          what = "save with SLVERR on the second-to-last data burst, answered last";
+        end
+        default: begin
+          index = 0;
+          u_memory.error_resp = 2'd2;
+          what = "save with SLVERR on the cleared header";
+        end
+      endcase
+      u_memory.error_write_index = index;
+      save_request();
+      save_finish(RESULT_AXI_ERROR, what);
+      expect_error_address(expected_writes[index], what);
+      check(u_memory.aw_log.size() == expected_writes.size() - 1,
+            $sformatf("%s: %0d write bursts, expected every data burst and no full header (%0d)",
+                      what, u_memory.aw_log.size(), expected_writes.size() - 1));
+      check_done_after_last_response(what, 0);
+      if (variant == 2) begin
+        check(u_memory.b_cycle_log[index] > u_memory.b_cycle_log[index + 1], {what, ": the failing response did not come last"});
+      end
+      u_memory.error_write_index = -1;
+      u_memory.error_delay = 0;
+      release_freeze();
+    end
+    do_restore(CASE_SMALL, BASE_G, 0, RESULT_BAD_HEADER, "restore of the image left by saves with error responses");
     release_freeze();
 
     // a write response for an ID with nothing outstanding
@@ -1713,6 +1916,7 @@ module zouerat_pss_tb;
       "control": run_control();
       "sizes": run_sizes();
       "capture": run_capture();
+      "short_round_trip": run_short_round_trip();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
