@@ -43,6 +43,13 @@ if {$step eq "global"} {
   # Electrical repair, then legal rows
   repair_design
   detailed_placement
+
+  # Setup repair at placement parasitics
+  # Most misses here share a few weak drivers (an SDFHx1 driving 14 fF, say), so
+  # sizing and threshold swaps close them; the clock tree stage repairs again.
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+  detailed_placement
   check_placement -verbose
   save_stage place
   write_def $build_dir/place.def

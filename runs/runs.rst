@@ -1,0 +1,70 @@
+==========
+Run table
+==========
+
+One row for each run that reached a stage. Slack is at the SS corner in the
+``func`` mode; a dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, 32 entries
+     - c766a76
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10,653
+     - first_synthesis.rst
+   * - placement 1
+     - c766a76
+     - detailed placement
+     - -568.8
+     - -243.6
+     - -5.4
+     - \-
+     - \-
+     - not recorded
+     - first_placement.rst
+   * - placement 2
+     - partial timing fixes
+     - detailed placement
+     - -340.7
+     - -73.3
+     - -5.5
+     - \-
+     - \-
+     - 27,350
+     - first_placement.rst
+   * - placement 3
+     - f74c584
+     - detailed placement
+     - -136.4
+     - -83.1
+     - -6.2
+     - \-
+     - \-
+     - 27,410
+     - first_placement.rst
+   * - placement 4
+     - e69f7f7
+     - detailed placement, setup repair
+     - -0.3
+     - -0.0006
+     - -6.3
+     - \-
+     - \-
+     - 27,454
+     - first_placement.rst
