@@ -3,7 +3,7 @@ Zouerat-PSS design review
 ===========================
 
 Every fault below was shown with a concrete failing case, and the design was
-changed to fix it, except R24, which is still open. Rows R1 to R14 came from the
+changed to fix it. Rows R1 to R14 came from the
 review of the first design, and rows R15 to R20 from working that design out in
 detail for *Zouerat-PSS specification*. Rows R21 to R23 came from the first
 bench runs and the first synthesis, and R24 from checking the RTL against
@@ -304,10 +304,11 @@ the run sets up the failing case and checks its outcome.
        between the full header and the end. The error flag is registered twice
        behind the response and is set only at the end of b+2, so the engine
        writes the valid header over data that failed. The same holds for an
-       error B one cycle before the last one. Found by reading the RTL, not yet
-       reproduced in simulation.
+       error B one cycle before the last one. Found by reading the RTL.
      - serious
-     - Open. The decision must also wait until the error flags of the last
-       response have landed.
-     - Not covered. ``test=errors`` puts the SLVERR on the sixth tile burst
-       only, long before the last response.
+     - The engine decides only after the tracker has been empty for three
+       cycles, so the last response's error flag has landed. ``stage_done`` of
+       a save without a full header comes 7 or 8 cycles after the last B.
+     - ``test=errors``: SLVERR on the last data burst, DECERR on the one before,
+       a late SLVERR on the one before answered last, and SLVERR on the cleared
+       header, each over a valid image; no valid header may follow.
