@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl
 
-.PHONY: all ci check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model clean FORCE
+.PHONY: all ci check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model four-state clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,6 +118,10 @@ early: $(BUILD)/place_global.odb
 	signoff run signoff/zouerat_pss.toml --early $(BUILD)/place_global.odb
 
 ci-flow: place-global check-floorplan early
+
+# Unknown values after reset, in Icarus
+four-state:
+	scripts/four_state.sh
 
 # Protocol models, outside CI
 model:

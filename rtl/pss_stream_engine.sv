@@ -277,9 +277,9 @@ module pss_stream_engine
       ADDR_HEADER_CLEAR: granted_phase = ADDR_HEADER_CLEAR_WAIT;
       ADDR_HEADER_READ: granted_phase = ADDR_HEADER_READ_WAIT;
       ADDR_HEADER_FULL: granted_phase = ADDR_HEADER_FULL_WAIT;
-      ADDR_STATE: granted_phase = ~granted_last ? ADDR_STATE : restore_q ? ADDR_STATE_WAIT : ADDR_BIN;
-      ADDR_BIN: granted_phase = granted_last ? ADDR_TILE : ADDR_BIN;
-      ADDR_TILE: granted_phase = (granted_last & ({1'b0, slot_q} == slot_count_q - 1'b1)) ? ADDR_DATA_WAIT : ADDR_TILE;
+      ADDR_STATE: granted_phase = addr_phase_t'(~granted_last ? ADDR_STATE : restore_q ? ADDR_STATE_WAIT : ADDR_BIN);
+      ADDR_BIN: granted_phase = addr_phase_t'(granted_last ? ADDR_TILE : ADDR_BIN);
+      ADDR_TILE: granted_phase = addr_phase_t'((granted_last & ({1'b0, slot_q} == slot_count_q - 1'b1)) ? ADDR_DATA_WAIT : ADDR_TILE);
       default: granted_phase = addr_phase_q;
     endcase
   end
@@ -660,7 +660,9 @@ module pss_stream_engine
       axi_awid <= tracker_alloc_id;
       axi_awaddr <= {desc_addr, 8'h00};
     end
-    if (ar_free & restore_q) begin
+    // The read ID and address also load while idle, as the write ones do, so neither is unknown
+    // after power-on.
+    if (ar_free) begin
       axi_arid <= tracker_alloc_id;
       axi_araddr <= {desc_addr, 8'h00};
     end
@@ -1153,7 +1155,7 @@ module pss_stream_engine
             state_done_q <= 1'b0;
             bin_done_q <= 1'b0;
             tiles_done_q <= 1'b0;
-            addr_phase_q <= op_restore ? ADDR_HEADER_READ : ADDR_HEADER_CLEAR;
+            addr_phase_q <= addr_phase_t'(op_restore ? ADDR_HEADER_READ : ADDR_HEADER_CLEAR);
           end
         end
 
@@ -1191,7 +1193,7 @@ module pss_stream_engine
               addr_phase_q <= ADDR_UNITS_WAIT;
             end
           end else if (tracker_empty & empty_settled & ~tap_valid_q & ~save_crc_valid_q) begin
-            addr_phase_q <= (axi_error_q | overflow_q) ? ADDR_END : ADDR_HEADER_FULL;
+            addr_phase_q <= addr_phase_t'((axi_error_q | overflow_q) ? ADDR_END : ADDR_HEADER_FULL);
           end
         end
         ADDR_HEADER_FULL_WAIT: begin
