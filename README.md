@@ -58,6 +58,8 @@ Closed:
 * Constraints for the `func`, `shift` and `capture` modes; the flow through
   synthesis, scan replacement and stitching, floorplan, power grid and
   placement with setup repair.
+* Four-state reset simulation in Icarus (`make four-state`): no control output
+  is unknown after power-on, a core reset alone or an APB reset alone.
 
 Open (also in `signoff/pending`):
 
@@ -65,8 +67,8 @@ Open (also in `signoff/pending`):
 * Routing, antenna repair, fill, GDS, DRC and LVS.
 * Timing in every mode at SS and FF with extracted parasitics; hold.
 * Power on the workload, static IR maps for the peak and shift workloads.
-* The project's scan shift simulation through every chain and the four-state
-  reset simulation.
+* The project's scan shift simulation through every chain, which also has to
+  assert the shift-mode timing exceptions.
 * Three mutant survivors, listed in `runs/mutants.rst`.
 
 ## Building
@@ -83,12 +85,13 @@ The test command, run by CI on every landing:
 
 It runs the reference model's self-test, `signoff run
 signoff/zouerat_pss.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement, the floorplan and scan check, and `signoff
+four-state reset simulation, the flow through global placement, the floorplan and scan check, and `signoff
 run --early` on the placed database, and ends with an `N passed, N failed`
 line.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
-`place`, `image`, `check-floorplan`, `check-vt`, `early`, `model`. Each stage
+`place`, `image`, `check-floorplan`, `check-vt`, `early`, `four-state`,
+`model`. Each stage
 saves its database under `build/` and reruns only when the content of its
 inputs changes. `build/` may be a link to a cache folder.
 
