@@ -85,15 +85,14 @@ The test command, run by CI on every landing:
 
 It runs the reference model's self-test, `signoff run
 signoff/zouerat_pss.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset simulation, the flow through global placement, the floorplan and scan check, and `signoff
-run --early` on the placed database, and ends with an `N passed, N failed`
-line.
+four-state reset simulation, the flow through global placement, the floorplan
+and scan check, and `signoff run --early` on the placed database, and ends
+with an `N passed, N failed` line.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
-`place`, `image`, `check-floorplan`, `check-vt`, `early`, `four-state`,
-`model`. Each stage
-saves its database under `build/` and reruns only when the content of its
-inputs changes. `build/` may be a link to a cache folder.
+`place`, `image`, `check-floorplan`, `check-vt`, `early`, `four-state` and
+`model`. Each stage saves its database under `build/` and reruns only when
+the content of its inputs changes. `build/` may be a link to a cache folder.
 
 ## Repository
 
