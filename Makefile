@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl
 
-.PHONY: all ci check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model four-state clean FORCE
+.PHONY: all ci clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model four-state clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -80,7 +80,7 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 image: $(BUILD)/place.png
 
 # Clock tree
-$(BUILD)/hash/cts: HASH_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/cts: HASH_INPUTS = $(BUILD)/place.odb flow/cts.tcl flow/cts_structure.tcl $(SETUP) $(SDC)
 $(BUILD)/hash/cts: | $(BUILD)/place.odb
 $(BUILD)/cts.odb: $(BUILD)/hash/cts
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log
@@ -109,6 +109,10 @@ gds: $(BUILD)/zouerat_pss.gds
 # Checks for every landing
 check-floorplan: $(BUILD)/place_global.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Insertion delay, skew and shift-group spacing after the clock tree
+clock-report: $(BUILD)/cts.odb
+	CLOCK_DB=$(BUILD)/cts.odb $(OPENROAD) scripts/clock_report.tcl
 
 # Share of SLVT cells after setup repair
 check-vt: $(BUILD)/place.odb

@@ -68,3 +68,23 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - 27,454
      - first_placement.rst
+   * - structured clock tree (trial)
+     - f74c584 RTL, own build folder
+     - clock tree, setup and hold repair
+     - -62.9
+     - -0.56
+     - 0.6
+     - \-
+     - \-
+     - 28,264
+     - first_clock_tree.rst
+   * - global route (trial)
+     - placement 4
+     - global route, stopped in overflow iterations
+     - \-
+     - \-
+     - \-
+     - not converged after 25 min
+     - \-
+     - \-
+     - first_clock_tree.rst
