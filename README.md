@@ -17,8 +17,9 @@ pin-facing pairs, binning and state SRAMs at the north edge, flops in red,
 clock gates in green.
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the
-flow through placement are in. The clock tree, routing, GDS and the full
-sign-off run are not done yet; see the open items below.
+flow through placement are in. A first structured clock tree misses its insertion and skew
+targets, and routing, GDS and the full sign-off run are not done yet; see the
+open items below.
 
 ## Targets and results
 
@@ -32,8 +33,8 @@ sign-off run are not done yet; see the open items below.
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,235 to 1,239 flops (0.3%) | `make check-floorplan` | met |
 | shift groups | at most 30% of flops each | 21.3, 28.0, 24.1, 26.6% | `make check-floorplan` | met |
-| shift group spacing | at least 200 ps, SS and FF | not measured (no clock tree yet) | | open |
-| insertion delay, skew | at most 350 ps and 80 ps at SS | not measured (no clock tree yet) | | open |
+| shift group spacing | at least 200 ps, SS and FF | 178 ps at SS, 65 ps at FF (groups 2 to 3) | `runs/first_clock_tree.rst`, trial tree | open |
+| insertion delay, skew | at most 350 ps and 80 ps at SS | 473 ps and 112 ps | `runs/first_clock_tree.rst`, trial tree | open |
 | SLVT share | at most 28% of cells | 0.1% | `make check-vt`, commit 3fff561 | met at placement |
 | static IR drop | at most 3% per rail, peak at 1.25x and shift | not measured | | open |
 | setup and hold, every mode, SS and FF | no violation | not measured (no routed layout) | | open |
@@ -63,7 +64,9 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-* Clock tree built per group root, insertion and skew, shift-group spacing.
+* Clock tree: the structured tree per group root reaches 473 ps of insertion
+  and 112 ps of skew at SS against 350 and 80; shift-group spacing is short at
+  FF; `scan_en` and `test_mode` need buffer trees.
 * Routing, antenna repair, fill, GDS, DRC and LVS.
 * Timing in every mode at SS and FF with extracted parasitics; hold.
 * Power on the workload, static IR maps for the peak and shift workloads.
