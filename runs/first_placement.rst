@@ -77,9 +77,25 @@ so setup repair joined the placement stage.
      - -0.3
      - -0.0006
      - 2
+   * - 5
+     - a274aaf, shift delay cells held
+     - +0.3
+     - 0
+     - 0
 
 Run 4 has 78,925 placed instances (7,109 taps, 11 macros, 19,776 scan flops),
 a die of 266.544 x 192.240 um, 54.01% starting utilization and 0.1% SLVT
 cells. Hold was not repaired (-6.3 ps with ideal clocks); the clock tree stage
 repairs it. Placement used ideal clocks, so the port budgets count from the
 clock edge, not from the tree's mean arrival.
+
+**Run 5** (commit a274aaf) is run 4 with the 36 delay cells of the shift roots
+held against removal (the clock-tree trial found the placer had deleted them).
+After setup repair (43 buffers, 134 cells resized, 126 of them by threshold)::
+
+    shift delay cells held: 36
+    worst slack max 0.3
+    tns max 0.0
+    worst slack min -6.3
+
+It has 78,785 placed instances and 0.2% SLVT cells (``make check-vt``).

@@ -68,6 +68,16 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - 27,454
      - first_placement.rst
+   * - placement 5
+     - a274aaf
+     - detailed placement, setup repair
+     - +0.3
+     - 0
+     - -6.3
+     - \-
+     - \-
+     - 27,417
+     - first_placement.rst
    * - structured clock tree (trial)
      - f74c584 RTL, own build folder
      - clock tree, setup and hold repair

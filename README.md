@@ -11,7 +11,7 @@ macros and an APB register file on its own 200 MHz clock.
 
 ![Placement of zouerat_pss](doc/images/placement.png)
 
-Placement 4 at commit 3fff561 (`make place`, run record
+Placement 5 at commit a274aaf (`make place`, run record
 `runs/first_placement.rst`): staging SRAMs along the south edge in four
 pin-facing pairs, binning and state SRAMs at the north edge, flops in red,
 clock gates in green.
@@ -27,15 +27,15 @@ open items below.
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256.00 | bench `test=workload`, commit 20c37d2 | met |
 | restore throughput | at most 256 cycles a tile slot | 256.00 | bench `test=restore`, commit 20c37d2 | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 65,913 synthesized cells and 78,925 placed instances with taps at placement 4 | `runs/first_synthesis.rst`, `runs/first_placement.rst` | chosen |
-| setup at SS, placement parasitics | within 5% of 0.943 ns (WNS of -47 ps or better) | -0.3 ps, TNS -0.6 ps | `runs/first_placement.rst`, commit 3fff561 | met before the clock tree |
-| starting utilization | 54% | 54.01% | `make check-floorplan`, commit 3fff561 | met |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 65,913 synthesized cells and 78,785 placed instances with taps at placement 5 | `runs/first_synthesis.rst`, `runs/first_placement.rst` | chosen |
+| setup at SS, placement parasitics | within 5% of 0.943 ns (WNS of -47 ps or better) | +0.3 ps, TNS 0 | `runs/first_placement.rst`, commit a274aaf | met before the clock tree |
+| starting utilization | 54% | 54.01% | `make check-floorplan`, commit a274aaf | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,235 to 1,239 flops (0.3%) | `make check-floorplan` | met |
 | shift groups | at most 30% of flops each | 21.3, 28.0, 24.1, 26.6% | `make check-floorplan` | met |
 | shift group spacing | at least 200 ps, SS and FF | 178 ps at SS, 65 ps at FF (groups 2 to 3) | `runs/first_clock_tree.rst`, trial tree | open |
 | insertion delay, skew | at most 350 ps and 80 ps at SS | 473 ps and 112 ps | `runs/first_clock_tree.rst`, trial tree | open |
-| SLVT share | at most 28% of cells | 0.1% | `make check-vt`, commit 3fff561 | met at placement |
+| SLVT share | at most 28% of cells | 0.2% | `make check-vt`, commit a274aaf | met at placement |
 | static IR drop | at most 3% per rail, peak at 1.25x and shift | not measured | | open |
 | setup and hold, every mode, SS and FF | no violation | not measured (no routed layout) | | open |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit 20c37d2 | met |
