@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl
 
-.PHONY: all ci clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model four-state clean FORCE
+.PHONY: all ci clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model four-state scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -126,6 +126,11 @@ ci-flow: place-global check-floorplan early
 # Unknown values after reset, in Icarus
 four-state:
 	scripts/four_state.sh
+
+# Shift and capture through the stitched chains, in Icarus
+# It takes the database as it is, so run `make place` first after a flow change.
+scan-shift:
+	scripts/scan_shift.sh $(BUILD)/place.odb
 
 # Protocol models, outside CI
 model:

@@ -115,8 +115,12 @@ the run sets up the failing case and checks its outcome.
      - serious
      - ``scan_en`` changes only while ``scan_clk`` is held low for a full
        period on each side (*Zouerat-PSS interface*, section Test modes).
-     - Not covered. It is a rule for the test program, and no run switches
-       ``scan_en`` (``test=capture`` holds it at 0).
+     - ``make scan-shift`` (``scripts/scan_shift.sh``) on the placed netlist
+       with the delay cells at their slow and fast delays: shift, capture and
+       shift again with ``scan_en`` changed only under a low ``scan_clk``,
+       counting every root's edges and checking the capture unload. The
+       same run with ``scan_en`` raised while the delayed clocks are high
+       fails with an extra edge on roots 1 to 3.
    * - R9
      - One clock root per unit breaks the 30% group cap
      - The tile stager alone holds about 3,150 of 10,000 to 11,000 flops, 29 to
@@ -138,9 +142,9 @@ the run sets up the failing case and checks its outcome.
      - Chains built by ``flow/scan.tcl`` and kept in that group order by
        ``flow/stitch.tcl``. Item scan_chains of ``scripts/check_floorplan.tcl``
        checks only that each chain runs from ``scan_in[k]`` to ``scan_out[k]``
-       within 5% balance. Not covered: no check reads the group order or the
-       lockup latch of a chain, and the shift-mode port timing is not run
-       yet.
+       within 5% balance. ``make scan-shift`` recovers every chain from the
+       netlist and fails unless each runs group 0, lockup latch, groups 3, 2,
+       1 and 0. Not covered: the shift-mode port timing is not run yet.
    * - R11
      - State beats do not fit the state SRAM port
      - A 512-bit beat holds eight 64-bit words but the SRAM writes one word a

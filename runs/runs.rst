@@ -98,3 +98,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - first_clock_tree.rst
+   * - scan shift simulation
+     - a274aaf
+     - placement 5, netlist simulated
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - scan_shift.rst

@@ -61,6 +61,11 @@ Closed:
   placement with setup repair.
 * Four-state reset simulation in Icarus (`make four-state`): no control output
   is unknown after power-on, a core reset alone or an APB reset alone.
+* Scan shift simulation on the placed netlist (`make scan-shift`, about 20
+  minutes, outside CI): every chain recovered from the netlist and flushed,
+  shift, capture and shift again with the delay lines at their slow and fast
+  delays, every root's edges counted, SRAM enables low and clock gates open
+  in shift (the shift-mode timing exceptions). Passed on placement 5.
 
 Open (also in `signoff/pending`):
 
@@ -70,8 +75,9 @@ Open (also in `signoff/pending`):
 * Routing, antenna repair, fill, GDS, DRC and LVS.
 * Timing in every mode at SS and FF with extracted parasitics; hold.
 * Power on the workload, static IR maps for the peak and shift workloads.
-* The project's scan shift simulation through every chain, which also has to
-  assert the shift-mode timing exceptions.
+* `flow/scan.tcl` names the lockup latch's output net like the latch and leaves
+  a second driver on each `scan_out` tie-off in `build/scan.v` (gone after
+  placement); the scan shift simulation renames them in memory.
 * Three mutant survivors, listed in `runs/mutants.rst`.
 
 ## Building
@@ -93,9 +99,10 @@ and scan check, and `signoff run --early` on the placed database, and ends
 with an `N passed, N failed` line.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
-`place`, `image`, `check-floorplan`, `check-vt`, `early`, `four-state` and
-`model`. Each stage saves its database under `build/` and reruns only when
-the content of its inputs changes. `build/` may be a link to a cache folder.
+`place`, `image`, `check-floorplan`, `check-vt`, `early`, `four-state`,
+`scan-shift`, `clock-report` and `model`. Each stage saves its database under
+`build/` and reruns only when the content of its inputs changes. `build/` may
+be a link to a cache folder.
 
 ## Repository
 
