@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl
 
-.PHONY: all ci clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts route gds model four-state scan-shift clean FORCE
+.PHONY: all ci clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route gds signoff model four-state scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -86,9 +86,27 @@ $(BUILD)/cts.odb: $(BUILD)/hash/cts
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log
 cts: $(BUILD)/cts.odb
 
-# Routing
-$(BUILD)/hash/route: HASH_INPUTS = $(BUILD)/cts.odb flow/route.tcl $(SETUP) $(SDC)
-$(BUILD)/hash/route: | $(BUILD)/cts.odb
+# Hold in the test modes
+$(BUILD)/hash/hold_shift: HASH_INPUTS = $(BUILD)/cts.odb flow/test_hold.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/hold_shift: | $(BUILD)/cts.odb
+$(BUILD)/hold_shift.odb: $(BUILD)/hash/hold_shift
+	HOLD_MODE=shift $(OPENROAD) flow/test_hold.tcl > $(BUILD)/hold_shift.log
+$(BUILD)/hash/hold_capture: HASH_INPUTS = $(BUILD)/hold_shift.odb flow/test_hold.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/hold_capture: | $(BUILD)/hold_shift.odb
+$(BUILD)/hold_capture.odb: $(BUILD)/hash/hold_capture
+	HOLD_MODE=capture $(OPENROAD) flow/test_hold.tcl > $(BUILD)/hold_capture.log
+test-hold: $(BUILD)/hold_capture.odb
+
+# Global route
+$(BUILD)/hash/groute: HASH_INPUTS = $(BUILD)/hold_capture.odb flow/global_route.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/groute: | $(BUILD)/hold_capture.odb
+$(BUILD)/groute.odb: $(BUILD)/hash/groute
+	$(OPENROAD) flow/global_route.tcl > $(BUILD)/groute.log
+groute: $(BUILD)/groute.odb
+
+# Detailed route
+$(BUILD)/hash/route: HASH_INPUTS = $(BUILD)/groute.odb flow/route.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/route: | $(BUILD)/groute.odb
 $(BUILD)/route.odb: $(BUILD)/hash/route
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log
 route: $(BUILD)/route.odb
@@ -105,6 +123,10 @@ $(BUILD)/zouerat_pss.gds: $(BUILD)/finish.odb
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log
 gds: $(BUILD)/zouerat_pss.gds
+
+# Hand-off views and the whole sign-off
+signoff: $(BUILD)/zouerat_pss.gds
+	scripts/signoff.sh
 
 # Checks for every landing
 check-floorplan: $(BUILD)/place_global.odb

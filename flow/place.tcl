@@ -53,6 +53,19 @@ if {$step eq "global"} {
   read_mode_sdc func
   estimate_parasitics -placement
 
+  # Test signal trees
+  # Every mode holds test_mode and scan_en constant, and repair passes over a
+  # constant net, so both are buffered with their case analysis lifted.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  foreach port {test_mode scan_en} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set first_net [[[$iterm getInst] findITerm Y] getNet]
+      puts "$port: [[$iterm getInst] getName] drives [llength [$first_net getITerms]] pins after repair"
+    }
+  }
+
   # Electrical repair, then legal rows
   repair_design
   detailed_placement

@@ -1,0 +1,38 @@
+# Hold repair in the shift and capture modes, after the functional repair
+source flow/setup.tcl
+set mode $::env(HOLD_MODE)
+set stage_in [expr {$mode eq "shift" ? "cts" : "hold_shift"}]
+read_stage $stage_in
+set_flow_routing_layers
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_mode_sdc $mode
+set_propagated_clock [all_clocks]
+check_constraints
+
+# Hold repair
+# In shift the chain paths Q to SI see the whole spread of a group's tree,
+# and the functional repair never timed them because scan_en is held low
+# there. Capture runs the functional paths from scan_clk, whose entry
+# differs from core_clk's. The tree itself is kept as built.
+set tree_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set net [expr {[$inst findITerm Y] eq "NULL" ? "NULL" : [[$inst findITerm Y] getNet]}]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    $inst setDoNotTouch 1
+    lappend tree_buffers $inst
+  }
+}
+puts "clock tree cells held: [llength $tree_buffers]"
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+foreach inst $tree_buffers { $inst setDoNotTouch 0 }
+detailed_placement
+check_placement -verbose
+
+save_stage hold_$mode
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1

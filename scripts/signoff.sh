@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Sign-off of the built block: the signoff command in full, recorded, then the
+# project's own checks of the targets that it doesn't measure.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD_DIR:-build}
+threads=${THREADS:-8}
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass"
+  else
+    failed=$((failed + 1))
+    echo "== $name: FAIL"
+  fi
+}
+
+# The whole run ends SIGNOFF PASS, or SIGNOFF OPEN when every miss stands in
+# signoff/pending; both count as a completed run here, and the verdict line
+# says which.
+full_run() {
+  signoff run signoff/zouerat_pss.toml --record -j "$threads" | tee "$build/signoff.log"
+  local status=${PIPESTATUS[0]}
+  grep -E "^SIGNOFF (PASS|OPEN)" "$build/signoff.log" > /dev/null && [ "$status" -eq 0 ]
+}
+
+step signoff full_run
+step floorplan make check-floorplan
+step utilization openroad -threads "$threads" -exit -no_init scripts/utilization.tcl
+step slvt env VT_DB="$build/finish.odb" openroad -exit -no_init scripts/vt_share.tcl
+step clock env CLOCK_DB="$build/finish.odb" openroad -threads "$threads" -exit -no_init scripts/clock_report.tcl
+step four-state scripts/four_state.sh
+step scan-shift scripts/scan_shift.sh "$build/finish.odb"
+
+echo "own checks and sign-off: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
