@@ -1434,6 +1434,31 @@ module zouerat_pss_tb;
     do_save(CASE_SMALL, BASE_F, RESULT_OK, "save after the APB resets during configuration loads");
   endtask
 
+  // A stalled drain leaves the port register and the five skid entries full, so six lines of slot D
+  // are read beyond those accepted. Once the stall has settled, the AR stream has sent every tile
+  // burst up to the gate and none past it: 64 (D + 2) bursts plus one for every four lines read.
+  localparam int GATE_HOLD = 400;
+
+  task automatic check_tile_gate(logic [11:0] line);
+    int held;
+    int lines_read;
+    int expected;
+    int sent;
+    held = 0;
+    for (int i = 0; i < 20000 && held < GATE_HOLD - 10; i++) begin
+      @(negedge core_clk);
+      if (tbuf_wr_valid && !tbuf_wr_ready && tbuf_wr_addr == line) held++;
+    end
+    check(held == GATE_HOLD - 10, $sformatf("tbuf_wr line %h was not held", line));
+    check(u_tile_buffer.writes == int'(line), $sformatf("%0d tile lines accepted before the hold of line %h", u_tile_buffer.writes, line));
+    lines_read = int'(line[7:0]) + 6;
+    expected = 64 * (int'(line[11:8]) + 2) + lines_read / 4;
+    sent = u_memory.ar_log.size() - 1 - 4 - bin_bursts(op_entries);
+    $display("drain held at slot %0d line %0d: %0d tile bursts read, gate %0d", line[11:8], line[7:0], sent, expected);
+    check(sent == expected, $sformatf("drain held at slot %0d line %0d: %0d tile bursts read, the gate allows %0d",
+                                      line[11:8], line[7:0], sent, expected));
+  endtask
+
   // full rate and tile-buffer stalls at round trips well below 4N - 1
   task automatic run_short_round_trip();
     real save_cycles;
@@ -1490,6 +1515,16 @@ module zouerat_pss_tb;
     check(u_tile_buffer.line_holds_done == 13 && u_tile_buffer.line_hold_cycles == 44 && u_tile_buffer.stalled_offers.size() == 13,
           $sformatf("tbuf_wr_ready holds: %0d of 13 lines, %0d of 44 cycles, %0d lines seen held",
                     u_tile_buffer.line_holds_done, u_tile_buffer.line_hold_cycles, u_tile_buffer.stalled_offers.size()));
+
+    // tile AR gate while tbuf_wr_ready holds the drain in slot 0 and in slot 1
+    configure(BASE_F, 1);
+    restore_prepare(CASE_BINS_SIXTEEN, BASE_F, 1, RESULT_OK);
+    u_tile_buffer.hold_line = '{{4'd0, 8'd40}, {4'd1, 8'd100}};
+    u_tile_buffer.hold_offers = '{GATE_HOLD, GATE_HOLD};
+    pulse(0, 1);
+    check_tile_gate({4'd0, 8'd40});
+    check_tile_gate({4'd1, 8'd100});
+    restore_finish(RESULT_OK, "restore with the drain held in slots 0 and 1");
   endtask
 
   // STATUS after an operation that an APB reset may have hidden from IRQ_STATUS
