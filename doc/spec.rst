@@ -560,8 +560,11 @@ at FF.
 The delay cells are sized at FF, where they are fastest. From the RVT tables a
 ``HB4xp67`` cell driving the next one (about 1 fF) takes 42 ps at FF and 88 ps
 at SS for a rising edge. One step between groups must cover the 200 ps and the
-tree skew, and we take six cells (252 ps at FF, 530 ps at SS), which leaves
-about 50 ps for skew at FF.
+spread of a group's own tree, and we take seven cells (294 ps at FF, 616 ps at
+SS), which leaves about 90 ps for that spread at FF. Six cells left 50 ps, and
+the first clock tree spread single groups over more than that in shift. An
+eighth cell would put group 3 more than half a shift period behind group 0 at
+SS, past what the lockup latch holds.
 
 .. list-table::
    :header-rows: 1
@@ -578,20 +581,20 @@ about 50 ps for skew at FF.
      - 0
      -
    * - 1
-     - 6
-     - 252 ps
-     - 530 ps
-     - 252 / 530 ps
+     - 7
+     - 294 ps
+     - 616 ps
+     - 294 / 616 ps
    * - 2
-     - 12
-     - 504 ps
-     - 1060 ps
-     - 252 / 530 ps
+     - 14
+     - 588 ps
+     - 1232 ps
+     - 294 / 616 ps
    * - 3
-     - 18
-     - 756 ps
-     - 1590 ps
-     - 252 / 530 ps
+     - 21
+     - 882 ps
+     - 1848 ps
+     - 294 / 616 ps
 
 These figures are read from the tables for a bare chain and are estimates. The
 spacing between the group trees after clock tree synthesis is what counts, and
@@ -604,7 +607,7 @@ group 3 through one lockup latch, and runs through groups 3, 2, 1 and back to 0
 at ``scan_out``. At the 3-to-2, 2-to-1 and 1-to-0 crossings the launching flop
 is clocked later than the capturing one, which adds to hold margin. The single
 early-to-late crossing is held for half a shift period (2.0 ns) by the lockup
-latch, against a lag of about 1.6 ns at SS. In shift, functional paths between
+latch, against a lag of about 1.85 ns at SS. In shift, functional paths between
 groups are not sampled (every scan flop takes its scan input, clock gates are
 open, SRAMs are disabled), so the shift constraints exclude scan flop data pins,
 clock-gate enables and SRAM inputs, each with its reason.

@@ -78,18 +78,22 @@ if {$row_end > $core_ux - 10.0} {
 }
 
 # North edge
-# The binning pair sits west of the centre facing its own channel, with the
-# bus pins above it. The state SRAM sits east of the stage pins, its pins
-# facing east toward the stream engine.
+# The binning pair sits west of the centre with the bus pins above it, both
+# macros facing east. The low half faces a channel open to the south, and the
+# high half faces the open band toward the stream engine. Facing each other
+# across one 15 um channel, their 1,044 pins overflowed global routing over
+# the east macro, where M6 is the only horizontal layer left. The state SRAM
+# sits east of the stage pins, its pins facing east as well.
 set centre [expr {($core_lx + $core_ux) / 2.0}]
 set bin_width [expr {[[[lindex $binning 0] getMaster] getWidth] / double($dbu)}]
 set bin_height [expr {[[[lindex $binning 0] getMaster] getHeight] / double($dbu)}]
 set state_width [expr {[[[lindex $state 0] getMaster] getWidth] / double($dbu)}]
 set state_height [expr {[[[lindex $state 0] getMaster] getHeight] / double($dbu)}]
+set bin_channel 30.24
 set bin_hi_x [expr {floor(($centre - 2.0 - $bin_width) / 0.432) * 0.432}]
-set bin_lo_x [expr {floor(($bin_hi_x - $channel - $bin_width) / 0.432) * 0.432}]
+set bin_lo_x [expr {floor(($bin_hi_x - $bin_channel - $bin_width) / 0.432) * 0.432}]
 place_at [lindex $binning 0] $bin_lo_x [expr {$core_uy - $bin_height}] MY
-place_at [lindex $binning 1] $bin_hi_x [expr {$core_uy - $bin_height}] R0
+place_at [lindex $binning 1] $bin_hi_x [expr {$core_uy - $bin_height}] MY
 set state_x [snap_up [expr {$centre + 30.0}] 0.432]
 place_at [lindex $state 0] $state_x [expr {$core_uy - $state_height}] MY
 

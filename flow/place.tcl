@@ -30,7 +30,8 @@ if {$step eq "global"} {
 
   # Global placement
   # The target density follows the free area that the macros leave, plus room
-  # for repair.
+  # for repair. Routability mode spreads cells where routing demand is high,
+  # as around the binning macros' pins.
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -46,7 +47,7 @@ if {$step eq "global"} {
   }
   set density [format %.2f [expr {min(0.75, $cell_area / $free_area + 0.15)}]]
   puts "placement density $density"
-  global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+  global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
   source flow/stitch.tcl
   save_stage place_global
 } else {

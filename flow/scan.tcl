@@ -180,7 +180,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
     [$latch findITerm D] connect $net
     [$latch findITerm CLK] connect [[[lindex $head end] findITerm CLK] getNet]
-    set net [odb::dbNet_create $block scan_lockup_$chain]
+    set net [odb::dbNet_create $block scan_lockup_${chain}_q]
     [$latch findITerm Q] connect $net
   }
 
@@ -189,11 +189,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [chain_net $flop]
   }
 
-  # The RTL ties scan_out low; the port moves to the chain's last net.
+  # The RTL ties scan_out low and the port moves to the chain's last net. The
+  # old net keeps the port's name, so its tie driver would be written as a
+  # second driver of scan_out. It goes with the net once nothing else reads it.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$port getNet]
   $port disconnect
   $port connect $net
+  set drivers {}
+  set loads 0
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads == 0} {
+    foreach inst $drivers { odb::dbInst_destroy $inst }
+    odb::dbNet_destroy $tie_net
+  } else {
+    $tie_net rename scan_out_${chain}_tie
+  }
   lappend chain_lengths [expr {[llength $head] + [llength $body] + [llength $tail]}]
 }
 

@@ -97,11 +97,12 @@ module zouerat_pss #(
 );
 
   // Shift-mode delay lines of HB4xp67 (RVT), sized at the fast corner. One stage driving the
-  // next (about 1 fF) takes 42 ps at FF and 88 ps at SS for a rising edge, so six stages put
-  // adjacent groups 252 ps apart at FF, which leaves about 50 ps for tree skew above the
-  // 200 ps minimum. At SS the step is 530 ps and group 3 lags group 0 by about 1.6 ns, within
-  // the half period that the lockup latch holds.
-  localparam int GROUP_STEP_STAGES = 6;
+  // next (about 1 fF) takes 42 ps at FF and 88 ps at SS for a rising edge, so seven stages put
+  // adjacent groups 294 ps apart at FF and leave about 90 ps for the spread of a group's tree.
+  // Six stages left 50 ps, and the first clock tree spread single groups over more than that.
+  // At SS the step is 616 ps and group 3 lags group 0 by about 1.85 ns, within the half period
+  // that the lockup latch holds; an eighth stage would pass it.
+  localparam int GROUP_STEP_STAGES = 7;
 
   // shift-group clock roots
   logic [3:0] group_clk;
