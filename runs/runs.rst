@@ -108,3 +108,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - scan_shift.rst
+   * - first route attempt
+     - c6caf96
+     - global route, stopped in overflow
+     - -86.3 (after the tree)
+     - -0.68
+     - 4.6
+     - 12,004 (two iterations)
+     - \-
+     - 28,431
+     - first_route_attempt.rst
