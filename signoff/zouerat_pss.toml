@@ -38,14 +38,41 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-# Bumps on a 50 um pitch over the block, VDD and VSS alternating, each one
-# feeding the M9 straps under its pad (scripts/bump_sources.tcl).
+# Bumps on a 50 um pitch over the block, VDD and VSS alternating. Each one
+# feeds the M9 straps under its 16 um pad, one line a bump, as written by
+# scripts/bump_sources.tcl. Power and drop are judged over the steady save
+# burst at the slow corner.
 [power]
+corner = "SS"
+from_ns = "save_steady_start_ns"
+to_ns = "save_steady_end_ns"
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_64x256 = 2.0
 macro_mw.fakeram7_128x64 = 0.8
-sources.VDD = [["M9", 32.760, 25.000], ["M9", 20.260, 25.000], ["M9", 32.760, 125.000], ["M9", 20.260, 125.000], ["M9", 82.760, 75.000], ["M9", 70.260, 75.000], ["M9", 82.760, 175.000], ["M9", 70.260, 175.000], ["M9", 132.760, 25.000], ["M9", 120.260, 25.000], ["M9", 132.760, 125.000], ["M9", 120.260, 125.000], ["M9", 182.760, 75.000], ["M9", 170.260, 75.000], ["M9", 182.760, 175.000], ["M9", 170.260, 175.000], ["M9", 232.760, 25.000], ["M9", 220.260, 25.000], ["M9", 232.760, 125.000], ["M9", 220.260, 125.000]]
-sources.VSS = [["M9", 29.160, 75.000], ["M9", 16.660, 75.000], ["M9", 29.160, 175.000], ["M9", 16.660, 175.000], ["M9", 79.160, 25.000], ["M9", 66.660, 25.000], ["M9", 79.160, 125.000], ["M9", 66.660, 125.000], ["M9", 129.160, 75.000], ["M9", 116.660, 75.000], ["M9", 129.160, 175.000], ["M9", 116.660, 175.000], ["M9", 179.160, 25.000], ["M9", 166.660, 25.000], ["M9", 179.160, 125.000], ["M9", 166.660, 125.000], ["M9", 229.160, 75.000], ["M9", 216.660, 75.000], ["M9", 229.160, 175.000], ["M9", 216.660, 175.000]]
+sources.VDD = [
+  ["M9", 32.760, 17.800], ["M9", 32.760, 19.400], ["M9", 32.760, 21.000], ["M9", 32.760, 22.600], ["M9", 32.760, 24.200], ["M9", 32.760, 25.800], ["M9", 32.760, 27.400], ["M9", 32.760, 29.000], ["M9", 32.760, 30.600], ["M9", 32.760, 32.200], ["M9", 20.260, 17.800], ["M9", 20.260, 19.400], ["M9", 20.260, 21.000], ["M9", 20.260, 22.600], ["M9", 20.260, 24.200], ["M9", 20.260, 25.800], ["M9", 20.260, 27.400], ["M9", 20.260, 29.000], ["M9", 20.260, 30.600], ["M9", 20.260, 32.200],
+  ["M9", 32.760, 117.800], ["M9", 32.760, 119.400], ["M9", 32.760, 121.000], ["M9", 32.760, 122.600], ["M9", 32.760, 124.200], ["M9", 32.760, 125.800], ["M9", 32.760, 127.400], ["M9", 32.760, 129.000], ["M9", 32.760, 130.600], ["M9", 32.760, 132.200], ["M9", 20.260, 117.800], ["M9", 20.260, 119.400], ["M9", 20.260, 121.000], ["M9", 20.260, 122.600], ["M9", 20.260, 124.200], ["M9", 20.260, 125.800], ["M9", 20.260, 127.400], ["M9", 20.260, 129.000], ["M9", 20.260, 130.600], ["M9", 20.260, 132.200],
+  ["M9", 82.760, 67.800], ["M9", 82.760, 69.400], ["M9", 82.760, 71.000], ["M9", 82.760, 72.600], ["M9", 82.760, 74.200], ["M9", 82.760, 75.800], ["M9", 82.760, 77.400], ["M9", 82.760, 79.000], ["M9", 82.760, 80.600], ["M9", 82.760, 82.200], ["M9", 70.260, 67.800], ["M9", 70.260, 69.400], ["M9", 70.260, 71.000], ["M9", 70.260, 72.600], ["M9", 70.260, 74.200], ["M9", 70.260, 75.800], ["M9", 70.260, 77.400], ["M9", 70.260, 79.000], ["M9", 70.260, 80.600], ["M9", 70.260, 82.200],
+  ["M9", 82.760, 167.800], ["M9", 82.760, 169.400], ["M9", 82.760, 171.000], ["M9", 82.760, 172.600], ["M9", 82.760, 174.200], ["M9", 82.760, 175.800], ["M9", 82.760, 177.400], ["M9", 82.760, 179.000], ["M9", 82.760, 180.600], ["M9", 82.760, 182.200], ["M9", 70.260, 167.800], ["M9", 70.260, 169.400], ["M9", 70.260, 171.000], ["M9", 70.260, 172.600], ["M9", 70.260, 174.200], ["M9", 70.260, 175.800], ["M9", 70.260, 177.400], ["M9", 70.260, 179.000], ["M9", 70.260, 180.600], ["M9", 70.260, 182.200],
+  ["M9", 132.760, 17.800], ["M9", 132.760, 19.400], ["M9", 132.760, 21.000], ["M9", 132.760, 22.600], ["M9", 132.760, 24.200], ["M9", 132.760, 25.800], ["M9", 132.760, 27.400], ["M9", 132.760, 29.000], ["M9", 132.760, 30.600], ["M9", 132.760, 32.200], ["M9", 120.260, 17.800], ["M9", 120.260, 19.400], ["M9", 120.260, 21.000], ["M9", 120.260, 22.600], ["M9", 120.260, 24.200], ["M9", 120.260, 25.800], ["M9", 120.260, 27.400], ["M9", 120.260, 29.000], ["M9", 120.260, 30.600], ["M9", 120.260, 32.200],
+  ["M9", 132.760, 117.800], ["M9", 132.760, 119.400], ["M9", 132.760, 121.000], ["M9", 132.760, 122.600], ["M9", 132.760, 124.200], ["M9", 132.760, 125.800], ["M9", 132.760, 127.400], ["M9", 132.760, 129.000], ["M9", 132.760, 130.600], ["M9", 132.760, 132.200], ["M9", 120.260, 117.800], ["M9", 120.260, 119.400], ["M9", 120.260, 121.000], ["M9", 120.260, 122.600], ["M9", 120.260, 124.200], ["M9", 120.260, 125.800], ["M9", 120.260, 127.400], ["M9", 120.260, 129.000], ["M9", 120.260, 130.600], ["M9", 120.260, 132.200],
+  ["M9", 182.760, 67.800], ["M9", 182.760, 69.400], ["M9", 182.760, 71.000], ["M9", 182.760, 72.600], ["M9", 182.760, 74.200], ["M9", 182.760, 75.800], ["M9", 182.760, 77.400], ["M9", 182.760, 79.000], ["M9", 182.760, 80.600], ["M9", 182.760, 82.200], ["M9", 170.260, 67.800], ["M9", 170.260, 69.400], ["M9", 170.260, 71.000], ["M9", 170.260, 72.600], ["M9", 170.260, 74.200], ["M9", 170.260, 75.800], ["M9", 170.260, 77.400], ["M9", 170.260, 79.000], ["M9", 170.260, 80.600], ["M9", 170.260, 82.200],
+  ["M9", 182.760, 167.800], ["M9", 182.760, 169.400], ["M9", 182.760, 171.000], ["M9", 182.760, 172.600], ["M9", 182.760, 174.200], ["M9", 182.760, 175.800], ["M9", 182.760, 177.400], ["M9", 182.760, 179.000], ["M9", 182.760, 180.600], ["M9", 182.760, 182.200], ["M9", 170.260, 167.800], ["M9", 170.260, 169.400], ["M9", 170.260, 171.000], ["M9", 170.260, 172.600], ["M9", 170.260, 174.200], ["M9", 170.260, 175.800], ["M9", 170.260, 177.400], ["M9", 170.260, 179.000], ["M9", 170.260, 180.600], ["M9", 170.260, 182.200],
+  ["M9", 232.760, 17.800], ["M9", 232.760, 19.400], ["M9", 232.760, 21.000], ["M9", 232.760, 22.600], ["M9", 232.760, 24.200], ["M9", 232.760, 25.800], ["M9", 232.760, 27.400], ["M9", 232.760, 29.000], ["M9", 232.760, 30.600], ["M9", 232.760, 32.200], ["M9", 220.260, 17.800], ["M9", 220.260, 19.400], ["M9", 220.260, 21.000], ["M9", 220.260, 22.600], ["M9", 220.260, 24.200], ["M9", 220.260, 25.800], ["M9", 220.260, 27.400], ["M9", 220.260, 29.000], ["M9", 220.260, 30.600], ["M9", 220.260, 32.200],
+  ["M9", 232.760, 117.800], ["M9", 232.760, 119.400], ["M9", 232.760, 121.000], ["M9", 232.760, 122.600], ["M9", 232.760, 124.200], ["M9", 232.760, 125.800], ["M9", 232.760, 127.400], ["M9", 232.760, 129.000], ["M9", 232.760, 130.600], ["M9", 232.760, 132.200], ["M9", 220.260, 117.800], ["M9", 220.260, 119.400], ["M9", 220.260, 121.000], ["M9", 220.260, 122.600], ["M9", 220.260, 124.200], ["M9", 220.260, 125.800], ["M9", 220.260, 127.400], ["M9", 220.260, 129.000], ["M9", 220.260, 130.600], ["M9", 220.260, 132.200],
+]
+sources.VSS = [
+  ["M9", 29.160, 67.800], ["M9", 29.160, 69.400], ["M9", 29.160, 71.000], ["M9", 29.160, 72.600], ["M9", 29.160, 74.200], ["M9", 29.160, 75.800], ["M9", 29.160, 77.400], ["M9", 29.160, 79.000], ["M9", 29.160, 80.600], ["M9", 29.160, 82.200], ["M9", 16.660, 67.800], ["M9", 16.660, 69.400], ["M9", 16.660, 71.000], ["M9", 16.660, 72.600], ["M9", 16.660, 74.200], ["M9", 16.660, 75.800], ["M9", 16.660, 77.400], ["M9", 16.660, 79.000], ["M9", 16.660, 80.600], ["M9", 16.660, 82.200],
+  ["M9", 29.160, 167.800], ["M9", 29.160, 169.400], ["M9", 29.160, 171.000], ["M9", 29.160, 172.600], ["M9", 29.160, 174.200], ["M9", 29.160, 175.800], ["M9", 29.160, 177.400], ["M9", 29.160, 179.000], ["M9", 29.160, 180.600], ["M9", 29.160, 182.200], ["M9", 16.660, 167.800], ["M9", 16.660, 169.400], ["M9", 16.660, 171.000], ["M9", 16.660, 172.600], ["M9", 16.660, 174.200], ["M9", 16.660, 175.800], ["M9", 16.660, 177.400], ["M9", 16.660, 179.000], ["M9", 16.660, 180.600], ["M9", 16.660, 182.200],
+  ["M9", 79.160, 17.800], ["M9", 79.160, 19.400], ["M9", 79.160, 21.000], ["M9", 79.160, 22.600], ["M9", 79.160, 24.200], ["M9", 79.160, 25.800], ["M9", 79.160, 27.400], ["M9", 79.160, 29.000], ["M9", 79.160, 30.600], ["M9", 79.160, 32.200], ["M9", 66.660, 17.800], ["M9", 66.660, 19.400], ["M9", 66.660, 21.000], ["M9", 66.660, 22.600], ["M9", 66.660, 24.200], ["M9", 66.660, 25.800], ["M9", 66.660, 27.400], ["M9", 66.660, 29.000], ["M9", 66.660, 30.600], ["M9", 66.660, 32.200],
+  ["M9", 79.160, 117.800], ["M9", 79.160, 119.400], ["M9", 79.160, 121.000], ["M9", 79.160, 122.600], ["M9", 79.160, 124.200], ["M9", 79.160, 125.800], ["M9", 79.160, 127.400], ["M9", 79.160, 129.000], ["M9", 79.160, 130.600], ["M9", 79.160, 132.200], ["M9", 66.660, 117.800], ["M9", 66.660, 119.400], ["M9", 66.660, 121.000], ["M9", 66.660, 122.600], ["M9", 66.660, 124.200], ["M9", 66.660, 125.800], ["M9", 66.660, 127.400], ["M9", 66.660, 129.000], ["M9", 66.660, 130.600], ["M9", 66.660, 132.200],
+  ["M9", 129.160, 67.800], ["M9", 129.160, 69.400], ["M9", 129.160, 71.000], ["M9", 129.160, 72.600], ["M9", 129.160, 74.200], ["M9", 129.160, 75.800], ["M9", 129.160, 77.400], ["M9", 129.160, 79.000], ["M9", 129.160, 80.600], ["M9", 129.160, 82.200], ["M9", 116.660, 67.800], ["M9", 116.660, 69.400], ["M9", 116.660, 71.000], ["M9", 116.660, 72.600], ["M9", 116.660, 74.200], ["M9", 116.660, 75.800], ["M9", 116.660, 77.400], ["M9", 116.660, 79.000], ["M9", 116.660, 80.600], ["M9", 116.660, 82.200],
+  ["M9", 129.160, 167.800], ["M9", 129.160, 169.400], ["M9", 129.160, 171.000], ["M9", 129.160, 172.600], ["M9", 129.160, 174.200], ["M9", 129.160, 175.800], ["M9", 129.160, 177.400], ["M9", 129.160, 179.000], ["M9", 129.160, 180.600], ["M9", 129.160, 182.200], ["M9", 116.660, 167.800], ["M9", 116.660, 169.400], ["M9", 116.660, 171.000], ["M9", 116.660, 172.600], ["M9", 116.660, 174.200], ["M9", 116.660, 175.800], ["M9", 116.660, 177.400], ["M9", 116.660, 179.000], ["M9", 116.660, 180.600], ["M9", 116.660, 182.200],
+  ["M9", 179.160, 17.800], ["M9", 179.160, 19.400], ["M9", 179.160, 21.000], ["M9", 179.160, 22.600], ["M9", 179.160, 24.200], ["M9", 179.160, 25.800], ["M9", 179.160, 27.400], ["M9", 179.160, 29.000], ["M9", 179.160, 30.600], ["M9", 179.160, 32.200], ["M9", 166.660, 17.800], ["M9", 166.660, 19.400], ["M9", 166.660, 21.000], ["M9", 166.660, 22.600], ["M9", 166.660, 24.200], ["M9", 166.660, 25.800], ["M9", 166.660, 27.400], ["M9", 166.660, 29.000], ["M9", 166.660, 30.600], ["M9", 166.660, 32.200],
+  ["M9", 179.160, 117.800], ["M9", 179.160, 119.400], ["M9", 179.160, 121.000], ["M9", 179.160, 122.600], ["M9", 179.160, 124.200], ["M9", 179.160, 125.800], ["M9", 179.160, 127.400], ["M9", 179.160, 129.000], ["M9", 179.160, 130.600], ["M9", 179.160, 132.200], ["M9", 166.660, 117.800], ["M9", 166.660, 119.400], ["M9", 166.660, 121.000], ["M9", 166.660, 122.600], ["M9", 166.660, 124.200], ["M9", 166.660, 125.800], ["M9", 166.660, 127.400], ["M9", 166.660, 129.000], ["M9", 166.660, 130.600], ["M9", 166.660, 132.200],
+  ["M9", 229.160, 67.800], ["M9", 229.160, 69.400], ["M9", 229.160, 71.000], ["M9", 229.160, 72.600], ["M9", 229.160, 74.200], ["M9", 229.160, 75.800], ["M9", 229.160, 77.400], ["M9", 229.160, 79.000], ["M9", 229.160, 80.600], ["M9", 229.160, 82.200], ["M9", 216.660, 67.800], ["M9", 216.660, 69.400], ["M9", 216.660, 71.000], ["M9", 216.660, 72.600], ["M9", 216.660, 74.200], ["M9", 216.660, 75.800], ["M9", 216.660, 77.400], ["M9", 216.660, 79.000], ["M9", 216.660, 80.600], ["M9", 216.660, 82.200],
+  ["M9", 229.160, 167.800], ["M9", 229.160, 169.400], ["M9", 229.160, 171.000], ["M9", 229.160, 172.600], ["M9", 229.160, 174.200], ["M9", 229.160, 175.800], ["M9", 229.160, 177.400], ["M9", 229.160, 179.000], ["M9", 229.160, 180.600], ["M9", 229.160, 182.200], ["M9", 216.660, 167.800], ["M9", 216.660, 169.400], ["M9", 216.660, 171.000], ["M9", 216.660, 172.600], ["M9", 216.660, 174.200], ["M9", 216.660, 175.800], ["M9", 216.660, 177.400], ["M9", 216.660, 179.000], ["M9", 216.660, 180.600], ["M9", 216.660, 182.200],
+]
 
 # Resets
 [[crossing]]
