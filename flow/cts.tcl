@@ -7,39 +7,79 @@ set_dont_use $dont_use_cells
 read_mode_sdc func
 source flow/cts_structure.tcl
 
-# Roots and clock gates
+# Tree cells
+# The tree is built from SLVT cells, which take about a third less delay per
+# stage than the flops' RVT at the slow corner. With them, SLVT cells are
+# under 4% of the block.
+set clock_tree_vt SL
+
+# Roots and port buffers
 set roots {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_clk_group\d+\.u_mode_mux\.u_mux$} [$inst getName]]} { lappend roots $inst }
 }
 if {[llength $roots] != 4} { error "found [llength $roots] group roots, expected 4" }
-set drivers [place_clock_roots $roots]
-lappend drivers [add_clock_driver [$block findInst u_apb_clock_mux.u_mux] apb_clock_driver]
-place_clock_gates
+set apb_root [$block findInst u_apb_clock_mux.u_mux]
+place_port_buffer core_clk [tree_cell BUFx12f]
+place_port_buffer pclk [tree_cell BUFx12f]
+set drivers [place_clock_roots [concat $roots [list $apb_root]] [tree_cell AO22x2] [tree_cell BUFx24]]
+set apb_driver [lindex $drivers end]
+set drivers [lrange $drivers 0 end-1]
 
 # Trees
-# Leaf buffers take up to 32 sinks within 30 um of half perimeter, every
-# other level up to 8 loads within 100 um. The APB tree is built the same way
-# and is not balanced against the core groups.
-foreach driver $drivers { build_group_tree $driver 32 30 8 100 }
+# Leaves take up to 32 sinks within 30 um of half perimeter, cluster nodes up
+# to 8 leaves within 60 um.
+set tree_cells [list [tree_cell ICGx5] [tree_cell BUFx12f] [tree_cell BUFx12f] [tree_cell BUFx16f] [tree_cell BUFx24] [tree_cell BUFx24]]
+set root_center [inst_center $apb_driver]
+foreach driver [concat $drivers [list $apb_driver]] {
+  build_group_tree $driver $root_center 32 30 8 60 $tree_cells
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
 # Latency balance
-# Each round measures at SS and inserts chains of BUFx2. At SS the first
-# cell of a chain takes about 50 ps, since it sees the slew of a tree wire,
-# and each further cell about 25 ps. A round that raises the latest sink
-# means the chains are off, and the loop stops.
-set latest_before 1e9
-for {set round 0} {$round < 4} {incr round} {
+# Delay steps at SS for a buffer driving a tree node, from the shortest to
+# the longest. Each round measures again and trims what the last one missed.
+set delay_steps {
+  {BUFx4f_ASAP7_75t_SL 20} {BUFx4f_ASAP7_75t_L 25} {BUFx4f_ASAP7_75t_R 31} {BUFx2_ASAP7_75t_R 38}
+}
+set target ""
+for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
-  lassign [balance_clock_latency core_clk $roots SS 25 50 BUFx2_ASAP7_75t_R] latest inserted
-  if {$inserted == 0 || $latest > $latest_before + 10} { break }
-  set latest_before $latest
+  lassign [balance_clock_latency core_clk $drivers SS $delay_steps $target] target inserted
+  if {$inserted == 0} { break }
+}
+
+# APB tree
+# Below its mux, the APB tree gets the latency of group 0's tree below the
+# group 0 mode mux, since both take scan_clk in the test modes. Group 0's
+# scan clock also passes the root's shift mux, so the APB mux's scan input
+# gets a delay of about one such mux.
+set apb_target [expr {$target - [pin_arrival u_clk_group0.u_mode_mux.u_mux/Y core_clk SS] + [pin_arrival u_apb_clock_mux.u_mux/Y pclk SS]}]
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  lassign [balance_clock_latency pclk [list $apb_driver] SS $delay_steps $apb_target] apb_target inserted
+  if {$inserted == 0} { break }
+}
+insert_delay [$apb_root findITerm A1] 40 $delay_steps 0
+
+# Shift steps
+# With the roots' cells together, the shift delay cells see almost no wire,
+# and at FF group 3 started only 195 ps after group 2 ended (without
+# derates). Each step gets one BUFx2 more ahead of its delay line, about
+# 10 ps at FF and 20 at SS, so group k's line starts k buffers late.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clk_group(\d+)\.delay_line\\\[0\\\]\.u_delay_cell$} [$inst getName] -> group]} {
+    insert_delay [$inst findITerm A] [expr {$group * 38}] {{BUFx2_ASAP7_75t_R 38}} 0
+  }
 }
 detailed_placement
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  save_stage cts_tree
+  exit
+}
 
 # Port budgets move to the mean arrival of the built tree.
 set ::clock_tree_built 1
@@ -53,9 +93,18 @@ report_clock_latency > $build_dir/cts.latency.rpt
 # slack, to bound the run time. Hold is repaired at both corners with a few
 # picoseconds beyond the SDC's 8 ps, since flat timing of the routed block
 # reads a little worse.
-# Tree buffers are kept as built, since setup repair otherwise swaps some of
-# them to a faster threshold flavour and skews whole groups.
-set tree_buffers [clock_tree_buffers [concat $roots [$block findInst u_apb_clock_mux.u_mux]]]
+# Every buffer that drives a clock net is kept as built, since setup repair
+# otherwise resizes some of them and skews whole branches. Port buffers and
+# clock gates stay free, because a held load stops repair from buffering
+# the net that feeds it (the scan_clk port's wire, an enable).
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  set net [output_net $inst]
+  if {$net eq "" || [$net getSigType] ne "CLOCK" || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  if {[llength [[[$inst findITerm A] getNet] getBTerms]] == 0} { lappend tree_buffers $inst }
+}
 foreach inst $tree_buffers { $inst setDoNotTouch 1 }
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 100

@@ -15,11 +15,6 @@ proc move_inst {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
@@ -28,6 +23,19 @@ proc output_net {inst} {
 }
 
 proc is_clock_gate {inst} { return [string match ICG* [[$inst getMaster] getName]] }
+
+proc is_sink {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || ([$master isSequential] && ![is_clock_gate $inst])}]
+}
+
+proc master {name} { return [[ord::get_db] findMaster $name] }
+
+# Cell of the tree in the tree's threshold flavour
+proc tree_cell {name} {
+  global clock_tree_vt
+  return ${name}_ASAP7_75t_$clock_tree_vt
+}
 
 # Clock sinks below a net
 # Buffers, inverters and clock gates are walked through. Every flop, latch
@@ -44,8 +52,7 @@ proc clock_sinks {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} { continue }
       set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || ([$master isSequential] && ![is_clock_gate $inst])} {
+      if {[is_sink $inst]} {
         lappend sinks $iterm
         continue
       }
@@ -56,29 +63,49 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-proc sinks_median {sinks} {
+proc pin_location {iterm} {
+  global clock_dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $clock_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $clock_dbu}]]
+}
+
+# Centre of the bounding box of a set of pins
+proc pins_center {pins} {
   set xs {}
   set ys {}
-  foreach iterm $sinks {
-    lassign [inst_center [$iterm getInst]] x y
+  foreach iterm $pins {
+    lassign [pin_location $iterm] x y
     lappend xs $x
     lappend ys $y
   }
-  return [list [median $xs] [median $ys]]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
 
-# A BUFx16f on the output of a clock mux, which then drives only this buffer
-proc add_clock_driver {root name} {
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Move an input pin to another net; cells held against removal are
+# released for the change only
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+# A buffer between a cell's output and all its loads
+proc add_clock_driver {root cell name} {
   set block [ord::get_db_block]
   set net [output_net $root]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
-  set tree_net [odb::dbNet_create $block "${name}_net"]
-  $tree_net setSigType CLOCK
+  set driver [odb::dbInst_create $block [master $cell] $name]
+  set tree_net [new_clock_net "${name}_net"]
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      $iterm disconnect
-      $iterm connect $tree_net
-    }
+    if {[$iterm getIoType] eq "INPUT"} { reconnect $iterm $tree_net }
   }
   [$driver findITerm A] connect $net
   [$driver findITerm Y] connect $tree_net
@@ -108,128 +135,112 @@ proc clock_mux_pins {net} {
   return $pins
 }
 
-# Port buffer and group roots
-# The core_clk port sits at the north edge, far from the sinks. Its buffer
-# goes next to the port and drives one upper-metal wire down to the four
-# roots, which sit together at the median of all their sinks, so that every
-# group starts from the same point. Every cell of a root moves with it, the
-# scan path included, so the shift delay lines keep their short wires.
-# The root mux is an AO22x2, too weak for a tree, so a BUFx16f right at its
-# output drives the group tree.
-proc place_clock_roots {roots} {
+# Port buffers
+# A clock port's buffer sits right at the port and drives one wire to the
+# roots.
+proc place_port_buffer {name cell} {
   global clock_dbu
   set block [ord::get_db_block]
-  set port [$block findBTerm core_clk]
-  set port_net [$port getNet]
+  set port [$block findBTerm $name]
   set port_buffer ""
-  foreach iterm [$port_net getITerms] {
+  foreach iterm [[$port getNet] getITerms] {
     if {[$iterm getIoType] eq "INPUT"} { set port_buffer [$iterm getInst] }
   }
-  if {$port_buffer eq ""} { error "core_clk has no port buffer" }
-  $port_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-  set port_box [$port getBBox]
+  if {$port_buffer eq ""} { error "$name has no port buffer" }
+  $port_buffer swapMaster [master $cell]
+  set box [$port getBBox]
   set core [$block getCoreArea]
-  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $clock_dbu}]
-  move_inst $port_buffer $port_x [expr {[$core yMax] / $clock_dbu - 2.0}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin]), [$core xMax]) / $clock_dbu}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin]), [$core yMax]) / $clock_dbu}]
+  move_inst $port_buffer $x $y
+  [output_net $port_buffer] setSigType CLOCK
+}
 
+# Group roots
+# The four roots and the APB clock mux sit together at the centre of the
+# bounding box of all core sinks, which bounds the longest branch. Every
+# cell of a root moves with it, so the shift delay lines keep their short
+# wires. In the test modes the APB registers belong to group 0, and with
+# their mux beside group 0's root they get the same tree and the same scan
+# clock wire. Each mux (an AO22x2, too weak for a tree) gets a driver at its
+# output.
+proc place_clock_roots {roots mux_cell driver_cell} {
+  set block [ord::get_db_block]
   set sinks {}
-  foreach root $roots { lappend sinks {*}[clock_sinks [output_net $root]] }
-  lassign [sinks_median $sinks] x y
-  puts [format "clock roots at %.1f %.1f, median of %d sinks" $x $y [llength $sinks]]
+  foreach root $roots {
+    if {[string match u_clk_group* [$root getName]]} { lappend sinks {*}[clock_sinks [output_net $root]] }
+  }
+  lassign [pins_center $sinks] x y
+  puts [format "clock roots at %.1f %.1f, centre of %d core sinks" $x $y [llength $sinks]]
+  set prefixes {}
+  foreach root $roots {
+    regexp {^(u_clk_group\d+|u_apb_clock_mux)\.} [$root getName] -> prefix
+    lappend prefixes $prefix
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach prefix $prefixes {
+      if {[string match "$prefix.*" $name]} { move_inst $inst $x $y }
+    }
+  }
+
   # Scan clock and mode selects
   # OpenSTA carries the slew of a mux input to the mux output even where case
   # analysis holds that input. The roots' scan clock, test_mode and scan_en
   # pins sit far from their ports (scan_en also reaches every scan flop, and
   # its slew at the roots was over 200 ns), so the functional clock read up
-  # to 220 ps of slew. Each of these ports gets a BUFx16f of its own, fed from
-  # the port and placed among the muxes it drives, one beside the roots and
-  # one beside the APB clock mux.
+  # to 220 ps of slew. Each of these ports gets a BUFx16f of its own among the
+  # muxes, fed from the port.
   foreach port {scan_clk test_mode scan_en} {
     set port_net [[$block findBTerm $port] getNet]
-    set loads [dict create]
-    foreach iterm [clock_mux_pins $port_net] {
-      set side [expr {[string match "u_clk_group*" [[$iterm getInst] getName]] ? "roots" : "apb"}]
-      dict lappend loads $side $iterm
-    }
-    dict for {side pins} $loads {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${port}_${side}_buffer]
-      set net [odb::dbNet_create $block ${port}_${side}]
-      foreach iterm $pins {
-        set inst [$iterm getInst]
-        # the delay cells are kept dont_touch against buffer removal
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $inst setDoNotTouch $kept
-      }
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-      if {$side eq "roots"} {
-        move_inst $buffer $x $y
-      } else {
-        lassign [inst_center [[lindex $pins 0] getInst]] apb_x apb_y
-        move_inst $buffer $apb_x $apb_y
-      }
-    }
+    set buffer [odb::dbInst_create $block [master BUFx16f_ASAP7_75t_R] ${port}_roots_buffer]
+    set net [odb::dbNet_create $block ${port}_roots]
+    if {$port eq "scan_clk"} { $net setSigType CLOCK }
+    foreach iterm [clock_mux_pins $port_net] { reconnect $iterm $net }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    move_inst $buffer $x $y
     foreach iterm [$port_net getITerms] {
       set inst [$iterm getInst]
-      set net [output_net $inst]
-      if {$net ne "" && [llength [$net getITerms]] == 1} {
+      set next [output_net $inst]
+      if {$next ne "" && [llength [$next getITerms]] == 1} {
         odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+        odb::dbNet_destroy $next
       }
     }
   }
 
   set drivers {}
-  foreach root $roots {
-    regexp {^(u_clk_group\d+)\.} [$root getName] -> prefix
-    foreach inst [$block getInsts] {
-      if {[string match "$prefix.*" [$inst getName]]} { move_inst $inst $x $y }
-    }
-    set driver [add_clock_driver $root ${prefix}_driver]
-    move_inst $driver $x $y
-    lappend drivers $driver
+  foreach root $roots prefix $prefixes {
+    set kept [$root isDoNotTouch]
+    $root setDoNotTouch 0
+    $root swapMaster [master $mux_cell]
+    $root setDoNotTouch $kept
+    lappend drivers [add_clock_driver $root $driver_cell ${prefix}_driver]
   }
   return $drivers
 }
 
-# Clock gates
-# Placement left many gates far from their registers (the gate of a W FIFO
-# entry sat 40 um west of its 128 flops). Each gate goes to the median of its
-# sinks, so that its own tree starts in the middle of them. The median keeps
-# a few far registers of a gate from pulling it away.
-proc place_clock_gates {} {
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_clock_gate $inst]} { continue }
-    lassign [sinks_median [clock_sinks [output_net $inst]]] x y
-    move_inst $inst $x $y
-    lappend gates $inst
+# Clock arrival in ps at a pin, late and rising, at a corner
+proc pin_arrival {pin clock corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set time ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock]
+        && $path_corner eq $corner && $path_clock eq $clock} {
+      set time [expr {[$path arrival] * 1e12}]
+    }
   }
-  return $gates
+  $paths finish
+  return $time
 }
 
-# Group trees
-# The tree builder grows a binary H-tree, which takes eight levels for the
-# 3,600 registers of group 1, and its latest registers came out near 700 ps
-# at SS. Each group is built here instead, from its sinks upwards, with
-# a fanout of up to 8 per level on upper metal:
-#   root mux, BUFx16f driver, top buffers, then either
-#   clock gate, gate driver, leaf buffers (gated registers) or
-#   mid buffer, leaf buffers (free registers and macros).
-# The gated side has one stage more, and the balance step pads the free side.
-# Sinks are split by recursive bisection at the median of the longer side
-# until a cluster is small enough in count and in half perimeter, so each
-# cluster is compact and of nearly equal size. Without the size bound the
-# scattered free registers of group 0 gave leaf nets of 85 fF.
-proc pin_location {iterm} {
-  global clock_dbu
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $clock_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $clock_dbu}]]
-}
-
+# Clusters
+# Items are {x y iterm}. They are split by recursive bisection at the median
+# of the longer side until a cluster is small enough in count and in half
+# perimeter, so each cluster is compact and of nearly equal size.
 proc bisect {items size span} {
   set xs {}
   set ys {}
@@ -245,27 +256,25 @@ proc bisect {items size span} {
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] [bisect [lrange $sorted $half end] $size $span]]
 }
 
-# A buffer at the centre of a cluster of load pins. Items are {x y iterm};
-# the result is the item of the new buffer's input.
-proc drive_cluster {cluster cell prefix} {
-  set block [ord::get_db_block]
+proc cluster_center {cluster} {
   set x 0.0
   set y 0.0
   foreach item $cluster {
     set x [expr {$x + [lindex $item 0]}]
     set y [expr {$y + [lindex $item 1]}]
   }
-  set x [expr {$x / [llength $cluster]}]
-  set y [expr {$y / [llength $cluster]}]
+  return [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+}
+
+# A buffer at the centre of a cluster of load pins; the result is the item
+# of the new buffer's input.
+proc drive_cluster {cluster cell prefix} {
+  set block [ord::get_db_block]
+  lassign [cluster_center $cluster] x y
   set name "${prefix}_[incr ::clock_buffer_count]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  foreach item $cluster {
-    set iterm [lindex $item 2]
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    $iterm connect $net
-  }
+  set buffer [odb::dbInst_create $block [master $cell] $name]
+  set net [new_clock_net "${name}_net"]
+  foreach item $cluster { reconnect [lindex $item 2] $net }
   [$buffer findITerm Y] connect $net
   move_inst $buffer $x $y
   return [list $x $y [$buffer findITerm A]]
@@ -286,111 +295,146 @@ proc load_items {net} {
   return $items
 }
 
-proc build_group_tree {driver leaf_size leaf_span fanout span} {
+# Clock gates at the leaf level
+# A gate of 128 registers placed ahead of its own leaf buffers is clocked two
+# stages before its registers, and its enable, which comes from registers of
+# the same tree, loses that time. Each gate is therefore cloned once for
+# every leaf cluster of its registers, and each copy drives its cluster
+# directly from the cluster's centre, in place of a leaf buffer. The copies
+# share the enable and the test enable, so the function is that of the one
+# gate. The result is the list of the copies' clock inputs.
+proc split_clock_gate {gate size span cell} {
+  set block [ord::get_db_block]
+  set gate_net [output_net $gate]
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  set clock [[$gate findITerm CLK] getNet]
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $gate swapMaster [master $cell]
+  set inputs {}
+  set copy 0
+  foreach cluster [bisect [load_items $gate_net] $size $span] {
+    lassign [cluster_center $cluster] x y
+    if {$copy == 0} {
+      set instance $gate
+    } else {
+      set instance [odb::dbInst_create $block [master $cell] "[$gate getName]_$copy"]
+      set net [new_clock_net "[$gate_net getName]_$copy"]
+      foreach item $cluster { reconnect [lindex $item 2] $net }
+      [$instance findITerm GCLK] connect $net
+      [$instance findITerm ENA] connect $enable
+      [$instance findITerm SE] connect $test_enable
+      [$instance findITerm CLK] connect $clock
+    }
+    move_inst $instance $x $y
+    lappend inputs [list $x $y [$instance findITerm CLK]]
+    incr copy
+  }
+  $gate setDoNotTouch $kept
+  return $inputs
+}
+
+# Group trees
+# The tree builder grows a binary H-tree, which took eight levels for the
+# 3,600 registers of group 1. Each group is built here as a quad tree
+# instead, so every sink sits at the same depth and no net spans more than
+# a quadrant of the die:
+#   root mux, driver, quadrant node, region node, cluster node, leaf, sink
+# The die is split into four quadrants at the roots and each quadrant into
+# four regions at its middle. A leaf is a copy of a clock gate for gated
+# registers, a buffer for free registers, and a buffer of its own for each
+# SRAM clock pin, whose 25 fF would slow a register leaf. Leaves take up to
+# leaf_size sinks within leaf_span of half perimeter, and cluster nodes up
+# to fanout leaves of one region within cluster_span. Every node sits at
+# the centre of its loads.
+proc quarters {items x y} {
+  set parts [dict create 0 {} 1 {} 2 {} 3 {}]
+  foreach item $items {
+    set part [expr {([lindex $item 0] >= $x ? 1 : 0) + ([lindex $item 1] >= $y ? 2 : 0)}]
+    dict lappend parts $part $item
+  }
+  return $parts
+}
+
+proc build_group_tree {driver center leaf_size leaf_span fanout cluster_span cells} {
+  global clock_dbu
+  lassign $cells gate_cell leaf_cell macro_cell cluster_cell region_cell quadrant_cell
   set tree_net [output_net $driver]
-  set gate_items {}
+  set leaves {}
   set free_items {}
+  set gates 0
+  set macros 0
   foreach item [load_items $tree_net] {
     set inst [[lindex $item 2] getInst]
     if {[is_clock_gate $inst]} {
-      lappend gate_items $item
+      lappend leaves {*}[split_clock_gate $inst $leaf_size $leaf_span $gate_cell]
+      incr gates
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend leaves [drive_cluster [list $item] $macro_cell clkmacro]
+      incr macros
     } else {
       lappend free_items $item
     }
   }
-
-  # gated registers: leaf buffers, and a driver beside the gate for more than one
-  foreach item $gate_items {
-    set gate [[lindex $item 2] getInst]
-    set gate_net [output_net $gate]
-    set leaves [drive_clusters [load_items $gate_net] $leaf_size $leaf_span BUFx12_ASAP7_75t_R clkleaf]
-    if {[llength $leaves] > 1} {
-      lassign [inst_center $gate] x y
-      set leaves [list [drive_cluster [lmap leaf $leaves {list $x $y [lindex $leaf 2]}] BUFx16f_ASAP7_75t_R clkgate]]
-    }
-    [lindex $leaves 0 2] connect $gate_net
-  }
-
-  # free registers and macros: leaf and mid buffers
-  set mids {}
   if {[llength $free_items]} {
-    set leaves [drive_clusters $free_items $leaf_size $leaf_span BUFx12_ASAP7_75t_R clkleaf]
-    set mids [drive_clusters $leaves $fanout $span BUFx16f_ASAP7_75t_R clkmid]
+    lappend leaves {*}[drive_clusters $free_items $leaf_size $leaf_span $leaf_cell clkleaf]
   }
 
-  # top buffers on the driver, taking the clock gates and the mid buffers
-  set tops [drive_clusters [concat $gate_items $mids] $fanout $span BUFx16f_ASAP7_75t_R clktop]
-  foreach top $tops { [lindex $top 2] connect $tree_net }
-  puts [format "%s: %d clock gates, %d free sinks, %d mid and %d top buffers" [$driver getName] [llength $gate_items] [llength $free_items] [llength $mids] [llength $tops]]
-}
-
-# Buffers of the trees below the given roots, clock gates walked through
-proc clock_tree_buffers {roots} {
-  set buffers {}
-  set queue {}
-  foreach root $roots { lappend queue [output_net $root] }
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} { continue }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || ([$master isSequential] && ![is_clock_gate $inst])} { continue }
-      if {[string match BUF* [$master getName]]} { lappend buffers $inst }
-      set next [output_net $inst]
-      if {$next ne ""} { lappend queue $next }
+  set core [[ord::get_db_block] getCoreArea]
+  set left [expr {[$core xMin] / $clock_dbu}]
+  set right [expr {[$core xMax] / $clock_dbu}]
+  set bottom [expr {[$core yMin] / $clock_dbu}]
+  set top [expr {[$core yMax] / $clock_dbu}]
+  lassign $center x y
+  set quadrants {}
+  set regions 0
+  set clusters 0
+  dict for {quadrant quadrant_items} [quarters $leaves $x $y] {
+    if {![llength $quadrant_items]} { continue }
+    set middle_x [expr {$quadrant & 1 ? ($x + $right) / 2.0 : ($left + $x) / 2.0}]
+    set middle_y [expr {$quadrant & 2 ? ($y + $top) / 2.0 : ($bottom + $y) / 2.0}]
+    set region_nodes {}
+    dict for {region region_items} [quarters $quadrant_items $middle_x $middle_y] {
+      if {![llength $region_items]} { continue }
+      set cluster_nodes [drive_clusters $region_items $fanout $cluster_span $cluster_cell clkcluster]
+      incr clusters [llength $cluster_nodes]
+      lappend region_nodes [drive_cluster $cluster_nodes $region_cell clkregion]
     }
+    incr regions [llength $region_nodes]
+    lappend quadrants [drive_cluster $region_nodes $quadrant_cell clkquadrant]
   }
-  return $buffers
+  foreach item $quadrants { reconnect [lindex $item 2] $tree_net }
+  puts [format "%s: %d clock gates, %d macros, %d free sinks; %d leaves, %d clusters, %d regions, %d quadrants" [$driver getName] $gates $macros [llength $free_items] [llength $leaves] $clusters $regions [llength $quadrants]]
 }
 
 # Latency balance
-# The gated side of a group has a stage more than the free side, and wire
-# lengths differ from cluster to cluster. Every node of the tree (root mux,
-# tree buffer, clock gate, macro)
-# gets the delay that lifts the latest sink below it to the latest sink below
-# its parent. A root mux is lifted to the latest sink of all roots, so the
-# four groups end together. The delay is a chain of small buffers in front of
-# the node's clock input, which on a root mux is the core_clk input, so the
-# scan path and the shift spacing stay as they are.
+# Wire lengths differ from cluster to cluster, and groups differ in their
+# spread over the die. The latest sink of all groups sets the target, unless
+# an earlier round has set it. Going
+# down from each group's driver, every node gets the delay that all leaves
+# below it still lack, so a delay is shared as high up as it can be and each
+# leaf is left short by less than one step. The delay goes after the root
+# mux, so that the shift mode sees the same balance as the functional one.
 proc clock_input {inst} {
-  set master [$inst getMaster]
-  if {[regexp {_mode_mux\.u_mux$} [$inst getName]]} { return [$inst findITerm B1] }
   if {[is_clock_gate $inst]} { return [$inst findITerm CLK] }
-  if {[$master isBlock]} { return [$inst findITerm clk] }
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial]} { return $iterm }
   }
 }
 
-proc insert_delay {pin cells cell} {
-  global clock_dbu
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  lassign [inst_center [$pin getInst]] x y
-  for {set index 0} {$index < $cells} {incr index} {
-    set net [$pin getNet]
-    set name "clkdelay_[incr ::clock_delay_count]"
-    while {[$block findInst $name] ne "NULL"} { set name "clkdelay_[incr ::clock_delay_count]" }
-    set buffer [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block "${name}_net"]
-    $new_net setSigType CLOCK
-    $pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    $pin connect $new_net
-    move_inst $buffer $x $y
-  }
-}
-
-proc balance_clock_latency {clock roots corner step first cell} {
-  # late rising arrival of every sink at the corner, in ps
+# Late rising arrival in ps of every sink of a clock at a corner, lockup
+# latches included, since their leaves have no other sink to be balanced by
+proc sink_arrivals {clock corner} {
   sta::redirect_string_begin
   report_worst_slack -max
   sta::redirect_string_end
   set arrival [dict create]
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  set pins [all_registers -clock $clock -clock_pins]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"] {
+    lappend pins $pin
+  }
+  foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -404,60 +448,105 @@ proc balance_clock_latency {clock roots corner step first cell} {
     }
     $paths finish
   }
+  return $arrival
+}
 
-  # tree nodes in walk order, each with its parent and the latest sink below
-  set parent [dict create]
+# A chain of delay buffers ahead of a pin. Steps are {cell delay} pairs
+# from the shortest to the longest. The chain takes as many cells as the
+# shortest step allows within the delay plus the allowed excess, and then
+# slower cells in place of faster ones while the sum still fits. The result
+# is the delay inserted.
+proc insert_delay {pin delay steps excess} {
+  set block [ord::get_db_block]
+  set limit [expr {$delay + $excess}]
+  set shortest [lindex $steps 0 1]
+  set count [expr {int(floor($limit / $shortest))}]
+  if {$count <= 0} { return 0.0 }
+  set chain [lrepeat $count 0]
+  set total [expr {$count * $shortest}]
+  for {set index 0} {$index < $count} {incr index} {
+    for {set kind 1} {$kind < [llength $steps]} {incr kind} {
+      set longer [expr {$total - [lindex $steps [lindex $chain $index] 1] + [lindex $steps $kind 1]}]
+      if {$longer > $limit} { break }
+      lset chain $index $kind
+      set total $longer
+    }
+  }
+  lassign [inst_center [$pin getInst]] x y
+  foreach kind $chain {
+    set name "clkdelay_[incr ::clock_delay_count]"
+    while {[$block findInst $name] ne "NULL"} { set name "clkdelay_[incr ::clock_delay_count]" }
+    set buffer [odb::dbInst_create $block [master [lindex $steps $kind 0]] $name]
+    set new_net [new_clock_net "${name}_net"]
+    set net [$pin getNet]
+    reconnect $pin $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    move_inst $buffer $x $y
+  }
+  return $total
+}
+
+proc balance_clock_latency {clock drivers corner steps {target ""}} {
+  set arrival [sink_arrivals $clock $corner]
+
+  # tree nodes, each with its children and the latest sink of each leaf
+  set children [dict create]
   set latest [dict create]
   set order {}
-  set queue $roots
-  foreach root $roots { dict set parent $root "" }
+  set queue $drivers
   while {[llength $queue]} {
     set node [lindex $queue 0]
     set queue [lrange $queue 1 end]
     lappend order $node
-    dict set latest $node -1e9
+    dict set children $node {}
     set net [output_net $node]
     if {$net eq ""} { continue }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} { continue }
       set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] && ![is_clock_gate $inst]} {
-        set name [string map {\\ {}} [$inst getName]]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[is_sink $inst]} {
         if {[dict exists $arrival $name]} {
-          dict set latest $node [expr {max([dict get $latest $node], [dict get $arrival $name])}]
+          set time [dict get $arrival $name]
+          if {![dict exists $latest $node] || $time > [dict get $latest $node]} { dict set latest $node $time }
         }
         continue
       }
-      dict set parent $inst $node
-      if {[$master isBlock]} {
-        lappend order $inst
-        set name [string map {\\ {}} [$inst getName]]
-        dict set latest $inst [expr {[dict exists $arrival $name] ? [dict get $arrival $name] : -1e9}]
-      } else {
-        lappend queue $inst
-      }
+      dict lappend children $node $inst
+      lappend queue $inst
     }
   }
-  foreach node [lreverse $order] {
-    set up [dict get $parent $node]
-    if {$up ne ""} { dict set latest $up [expr {max([dict get $latest $up], [dict get $latest $node])}] }
+  if {$target eq ""} {
+    set target -1e9
+    dict for {node time} $latest { set target [expr {max($target, $time)}] }
   }
-  set target -1e9
-  foreach root $roots { set target [expr {max($target, [dict get $latest $root])}] }
 
-  # delay chains
-  set inserted 0
-  foreach node $order {
-    if {[dict get $latest $node] < 0} { continue }
-    set up [dict get $parent $node]
-    set reach [expr {$up eq "" ? $target : [dict get $latest $up]}]
-    set cells [expr {int(($reach - [dict get $latest $node] - $first + $step) / $step + 0.3)}]
-    if {$cells > 0} {
-      insert_delay [clock_input $node] $cells $cell
-      incr inserted $cells
-    }
+  # delay that every leaf below a node lacks
+  set lack [dict create]
+  foreach node [lreverse $order] {
+    set value [expr {[dict exists $latest $node] ? $target - [dict get $latest $node] : 1e9}]
+    foreach child [dict get $children $node] { set value [expr {min($value, [dict get $lack $child])}] }
+    dict set lack $node $value
   }
-  puts [format "latency balance: latest sink %.1f ps at %s, %d delay cells" $target $corner $inserted]
+
+  # Nodes above the leaves never overshoot; a leaf may, by less than half
+  # the shortest step.
+  set inserted 0
+  set lifted [dict create]
+  foreach driver $drivers { dict set lifted $driver 0.0 }
+  foreach node $order {
+    set missing [expr {[dict get $lack $node] - [dict get $lifted $node]}]
+    set excess [expr {[llength [dict get $children $node]] ? 0.0 : 0.45 * [lindex $steps 0 1]}]
+    set delay 0.0
+    if {$missing < 1e8} {
+      set delay [insert_delay [clock_input $node] $missing $steps $excess]
+      if {$delay > 0} { incr inserted }
+    }
+    foreach child [dict get $children $node] { dict set lifted $child [expr {[dict get $lifted $node] + $delay}] }
+  }
+  set latest_sink -1e9
+  dict for {node time} $latest { set latest_sink [expr {max($latest_sink, $time)}] }
+  puts [format "latency balance: target %.1f ps at %s, latest sink %.1f ps, delays at %d nodes" $target $corner $latest_sink $inserted]
   return [list $target $inserted]
 }

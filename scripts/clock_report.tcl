@@ -4,15 +4,19 @@ source flow/setup.tcl
 set insertion_limit 350.0
 set skew_limit 80.0
 set spacing_limit 200.0
+set slew_limit 60.0
+set window_limit 30.0
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : [stage_db cts]}]
 
 # Modes
 # Constraints can't be unloaded from a session, so each mode is measured in a
-# session of its own and this one only collects the verdicts.
+# session of its own and this one only collects the verdicts. Clock-pin slew
+# is judged at the typical corner, in a func session of its own.
 if {![info exists ::env(CLOCK_MODE)]} {
   set failed 0
-  foreach mode {func shift} {
+  foreach {mode session_corners} {func {SS FF} shift {SS FF} typical TT} {
     set ::env(CLOCK_MODE) $mode
+    set ::env(FLOW_CORNERS) $session_corners
     catch {exec openroad -threads $threads -exit -no_init [info script] 2>@1} output
     set complete 0
     foreach line [split $output "\n"] {
@@ -34,7 +38,7 @@ read_db $database
 set_flow_rc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_mode_sdc $mode
+read_mode_sdc [expr {$mode eq "typical" ? "func" : $mode}]
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
@@ -117,6 +121,77 @@ if {$mode eq "func"} {
   }
 }
 
+# Port registers
+# Registers that take an input or drive an output of a core port budget must
+# sit within the window of the mean arrival, which the SDC's own helper
+# gives. A register's arrival is taken midway between its early and late
+# rising arrivals, as the helper takes it.
+proc port_registers {} {
+  set ports [get_ports -quiet {tbuf_* state_* bin_* axi_* stage_* scan_in* scan_out*}]
+  set inputs [get_ports -quiet -filter "direction == input" $ports]
+  set outputs [get_ports -quiet -filter "direction == output" $ports]
+  set names [dict create]
+  set input_pins [lmap port $inputs {sta::get_port_pin $port}]
+  set output_pins [lmap port $outputs {sta::get_port_pin $port}]
+  # flat, register pins only, no level limits, not through disabled arcs or constants
+  set pins [concat [sta::find_fanout_pins $input_pins 1 1 0 0 0 0] [sta::find_fanin_pins $output_pins 1 1 0 0 0 0]]
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst ne "NULL"} { dict set names [get_full_name $inst] 1 }
+  }
+  set pins {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[dict exists $names [get_full_name [$pin instance]]]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+if {$mode in {func typical}} {
+  set clock core_clk
+  set pins [port_registers]
+  set early [dict create]
+  set late [dict create]
+  foreach pin $pins {
+    dict for {corner time} [arrivals $pin min] { dict lappend early $corner $time }
+    dict for {corner time} [arrivals $pin max] { dict lappend late $corner $time }
+  }
+  foreach corner $corners {
+    if {![dict exists $early $corner]} {
+      verdict 0 "func $corner: no port register with an arrival"
+      continue
+    }
+    set mean [mean_clock_arrival core_clk $corner]
+    set offsets {}
+    foreach low [dict get $early $corner] high [dict get $late $corner] {
+      lappend offsets [expr {($low + $high) / 2.0 - $mean}]
+    }
+    lassign [summary $offsets] count low high
+    set worst [expr {max(abs($low), abs($high))}]
+    say [format "func %s: %d port registers, %.1f to %+.1f ps from the mean arrival %.1f ps" $corner $count $low $high $mean]
+    verdict [expr {$count > 0 && $worst <= $window_limit}] [format "func %s port registers within %.1f ps of the mean (limit %.0f)" $corner $worst $window_limit]
+  }
+}
+
+# Clock-pin slew at the typical corner, at every flop, latch, clock gate and
+# macro clock pin of both functional clocks
+if {$mode eq "typical"} {
+  set pins [all_registers -clock_pins]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG* || ref_name =~ fakeram*"] -filter "lib_pin_name == CLK || lib_pin_name == clk"] {
+    lappend pins $pin
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  say [format "func TT: %d clock pins, slew at most %.1f ps at %s" [llength $pins] $worst $worst_pin]
+  verdict [expr {[llength $pins] > 0 && $worst <= $slew_limit}] [format "func TT clock-pin slew %.1f ps (limit %.0f)" $worst $slew_limit]
+}
+
 # Shift mode
 # Each sink belongs to the group whose root its clock passes. The APB
 # registers take scan_clk through the APB clock mux with group 0 timing.
@@ -167,37 +242,73 @@ if {$mode eq "shift"} {
 
   set clock scan_clk
   set pins [sink_pins $clock]
-  set early [dict create]
-  set late [dict create]
+  set core_groups $group_of
+  set group_of [dict create]
+  group_of_sinks [list [output_net [$block findInst u_apb_clock_mux.u_mux]]] apb
+  set apb_registers $group_of
+  set group_of $core_groups
   set lost 0
   foreach pin $pins {
-    set name [get_full_name [$pin instance]]
-    if {![dict exists $group_of $name]} {
-      incr lost
-      continue
-    }
-    set group [dict get $group_of $name]
-    dict for {corner time} [arrivals $pin min] { dict lappend early $corner,$group $time }
-    dict for {corner time} [arrivals $pin max] { dict lappend late $corner,$group $time }
+    if {![dict exists $group_of [get_full_name [$pin instance]]]} { incr lost }
   }
   verdict [expr {$lost == 0 && [llength $pins] > 0}] "shift: [llength $pins] sinks, $lost outside the four groups"
 
-  foreach corner $corners {
-    set previous ""
-    foreach group $groups {
-      if {![dict exists $early $corner,$group]} {
-        verdict 0 "shift $corner group $group: no arrival"
-        set previous ""
-        continue
+  # Spacing is judged on the derated arrivals. Each delay line and tree then
+  # carries its own 5% each way, which alone takes about a tenth of group
+  # k+1's insertion from the spacing, so the arrivals without derates are
+  # printed as well.
+  foreach derated {1 0} {
+    if {!$derated} {
+      set_timing_derate -early 1.0 -cell_delay
+      set_timing_derate -late 1.0 -cell_delay
+      set_timing_derate -early 1.0 -net_delay
+      set_timing_derate -late 1.0 -net_delay
+      sta::redirect_string_begin
+      report_worst_slack -max
+      sta::redirect_string_end
+    }
+    set early [dict create]
+    set late [dict create]
+    foreach pin $pins {
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $group_of $name]} { continue }
+      set group [dict get $group_of $name]
+      set keys [list $group]
+      if {[dict exists $apb_registers $name]} { lappend keys apb }
+      foreach key $keys {
+        dict for {corner time} [arrivals $pin min] { dict lappend early $corner,$key $time }
+        dict for {corner time} [arrivals $pin max] { dict lappend late $corner,$key $time }
       }
-      lassign [summary [dict get $early $corner,$group]] count first
-      lassign [summary [dict get $late $corner,$group]] count - last
-      say [format "shift %s group %d: %d sinks, arrivals %.1f to %.1f ps, spread %.1f ps" $corner $group $count $first $last [expr {$last - $first}]]
-      if {$previous ne ""} {
-        set spacing [expr {$first - $previous}]
-        verdict [expr {$spacing >= $spacing_limit}] [format "shift %s spacing group %d to %d: %.1f ps (limit %.0f)" $corner [expr {$group - 1}] $group $spacing $spacing_limit]
+    }
+
+    foreach corner $corners {
+      set previous ""
+      foreach group $groups {
+        if {![dict exists $early $corner,$group]} {
+          verdict 0 "shift $corner group $group: no arrival"
+          set previous ""
+          continue
+        }
+        lassign [summary [dict get $early $corner,$group]] count first
+        lassign [summary [dict get $late $corner,$group]] count - last
+        if {$derated} {
+          say [format "shift %s group %d: %d sinks, arrivals %.1f to %.1f ps, spread %.1f ps" $corner $group $count $first $last [expr {$last - $first}]]
+          if {$group == 0 && [dict exists $early $corner,apb]} {
+            lassign [summary [dict get $early $corner,apb]] count apb_first
+            lassign [summary [dict get $late $corner,apb]] count - apb_last
+            say [format "shift %s group 0, APB registers: %d sinks, arrivals %.1f to %.1f ps" $corner $count $apb_first $apb_last]
+          }
+        }
+        if {$previous ne ""} {
+          set spacing [expr {$first - $previous}]
+          if {$derated} {
+            verdict [expr {$spacing >= $spacing_limit}] [format "shift %s spacing group %d to %d: %.1f ps (limit %.0f)" $corner [expr {$group - 1}] $group $spacing $spacing_limit]
+          } else {
+            say [format "shift %s spacing group %d to %d without derates: %.1f ps" $corner [expr {$group - 1}] $group $spacing]
+          }
+        }
+        set previous $last
       }
-      set previous $last
     }
   }
 }
