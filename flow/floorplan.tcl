@@ -78,22 +78,21 @@ if {$row_end > $core_ux - 10.0} {
 }
 
 # North edge
-# The binning pair sits west of the centre with the bus pins above it, both
-# macros facing east. The low half faces a channel open to the south, and the
-# high half faces the open band toward the stream engine. Facing each other
-# across one 15 um channel, their 1,044 pins overflowed global routing over
-# the east macro, where M6 is the only horizontal layer left. The state SRAM
-# sits east of the stage pins, its pins facing east as well.
+# The binning macros stand in a column near the west end of the north band,
+# one flush with the north edge and one below it, both facing east toward the
+# packer and the stream engine, so each has a clear way out along its own rows.
+# Side by side, the west macro's traffic crossed the east one on M6, the only
+# horizontal layer over a macro, and global routing overflowed there. The
+# state SRAM sits east of the stage pins, its pins facing east as well.
 set centre [expr {($core_lx + $core_ux) / 2.0}]
 set bin_width [expr {[[[lindex $binning 0] getMaster] getWidth] / double($dbu)}]
 set bin_height [expr {[[[lindex $binning 0] getMaster] getHeight] / double($dbu)}]
 set state_width [expr {[[[lindex $state 0] getMaster] getWidth] / double($dbu)}]
 set state_height [expr {[[[lindex $state 0] getMaster] getHeight] / double($dbu)}]
-set bin_channel 30.24
-set bin_hi_x [expr {floor(($centre - 2.0 - $bin_width) / 0.432) * 0.432}]
-set bin_lo_x [expr {floor(($bin_hi_x - $bin_channel - $bin_width) / 0.432) * 0.432}]
-place_at [lindex $binning 0] $bin_lo_x [expr {$core_uy - $bin_height}] MY
-place_at [lindex $binning 1] $bin_hi_x [expr {$core_uy - $bin_height}] MY
+set bin_x [snap_up [expr {$core_lx + 30.0}] 0.432]
+set bin_gap 2.16
+place_at [lindex $binning 0] $bin_x [expr {$core_uy - $bin_height}] MY
+place_at [lindex $binning 1] $bin_x [expr {$core_uy - 2.0 * $bin_height - $bin_gap}] MY
 set state_x [snap_up [expr {$centre + 30.0}] 0.432]
 place_at [lindex $state 0] $state_x [expr {$core_uy - $state_height}] MY
 
@@ -141,10 +140,10 @@ proc ports_like {patterns} {
   return $names
 }
 proc span {from to} { return [format "%.3f-%.3f" $from $to] }
-set bin_end [expr {$bin_hi_x + $bin_width}]
+set bin_end [expr {$bin_x + $bin_width + 40.0}]
 set_io_pin_constraint -pin_names [ports_like {tbuf_*}] -region left:*
 set_io_pin_constraint -pin_names [ports_like {axi_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_like {bin_*}] -region top:[span $bin_lo_x $bin_end]
+set_io_pin_constraint -pin_names [ports_like {bin_*}] -region top:[span $bin_x $bin_end]
 set_io_pin_constraint -pin_names [ports_like {core_clk core_rst_n}] -region top:[span [expr {$centre - 1.0}] [expr {$centre + 1.0}]]
 set_io_pin_constraint -pin_names [ports_like {stage_*}] -region top:[span [expr {$centre + 2.0}] [expr {$state_x - 2.0}]]
 set_io_pin_constraint -pin_names [ports_like {state_*}] -region top:[span $state_x [expr {$state_x + $state_width + 24.0}]]

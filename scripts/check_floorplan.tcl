@@ -85,12 +85,30 @@ for {set pair 1} {$pair < 4} {incr pair} {
 }
 item staging_row [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : [format "start %.2f um, channels %s um" $start $channels]}]
 
-# North edge
+# North band
+# The state SRAM and the upper binning macro are flush with the north edge,
+# and the lower binning macro stands right under the upper one.
 set bad {}
+set binning_boxes {}
 foreach inst $north {
-  if {[[$inst getBBox] yMax] != [$core yMax]} { lappend bad "[$inst getName] not flush north" }
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend binning_boxes [$inst getBBox] }
 }
-item north_macros [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "binning and state SRAMs flush with the north edge"}]
+set binning_boxes [lsort -command {apply {{a b} {expr {[$b yMax] - [$a yMax]}}}} $binning_boxes]
+if {[llength $binning_boxes] != 2} {
+  lappend bad "[llength $binning_boxes] binning macros"
+} else {
+  lassign $binning_boxes upper lower
+  if {[$upper yMax] != [$core yMax]} { lappend bad "upper binning macro not flush north" }
+  if {[$lower xMin] != [$upper xMin] || [um [expr {[$upper yMin] - [$lower yMax]}]] > 3.0} {
+    lappend bad "lower binning macro not right under the upper one"
+  }
+}
+foreach inst $north {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64" && [[$inst getBBox] yMax] != [$core yMax]} {
+    lappend bad "[$inst getName] not flush north"
+  }
+}
+item north_macros [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "state and upper binning SRAMs flush north, lower binning SRAM under the upper"}]
 
 # Inside the core and apart
 set bad {}
