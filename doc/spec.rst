@@ -844,10 +844,20 @@ Regions
   flush with the south edge of the core. This leaves 45 to 53 um east of the
   row.
 * North band (the rest of the height, 97 to 104 um, full width): the two binning
-  macros side by side (66.5 x 46.8 um) and the state macro against the north edge
-  under their bus pins, the drain monitor at the north center beside the stage
-  pins, and the stream engine, write tracker, CRC network and W FIFO toward the
-  AXI port registers on the east edge.
+  macros in a column 30 um from the west end of the core, the upper one flush
+  with the north edge under the ``bin_`` pins and the lower one right under it,
+  both facing east (MY). The state macro sits against the north edge under its
+  bus pins, the drain monitor at the north center beside the stage pins, and
+  the stream engine, write tracker, CRC network and W FIFO toward the AXI port
+  registers on the east edge.
+
+  The binning macros carry 522 pins each on one 46.8 um edge. Side by side,
+  the west macro's 512 data nets had to cross the east one on M6, the only
+  horizontal layer over a macro, and global routing overflowed there (12,004
+  facing each other across a 15 um channel, 5,900 both facing east). In the
+  column each macro has its own rows toward the packer and the stream engine
+  (493 after two global-route iterations). Run record *First attempt at
+  routing*.
 * South-east corner, east of the staging row: the register file, with the APB,
   test, ``pclk``, ``presetn`` and ``scan_clk`` pins on the south edge there.
   ``core_clk`` and ``core_rst_n`` enter at the north center, near the middle of
