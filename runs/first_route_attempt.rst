@@ -86,10 +86,25 @@ the east macro on M6, the only horizontal layer left over it.
 Fix
 ---
 
-Commit bfb1cfa faces both binning macros east: the high half toward the open
+Commit bfb1cfa faced both binning macros east: the high half toward the open
 band and the stream engine, the low half into a 30 um channel open to the
-south, and placement became routability-driven. The next run is judged at
-global route first.
+south, and placement became routability-driven. Global route with two
+iterations on that placement still overflowed by 5,900 (M4 2,716, M6 1,800,
+M2 1,268), again over the east macro. Of the 400 nets named there most, with
+or without a name of their own, belonged to the west macro's wrapper
+(``u_bin_packer.u_lines_high``), whose traffic now crossed the east macro.
+
+Commit 8d3d093 stacks the two macros in a column 30 um from the west end of
+the north band, both facing east, so each has its own rows toward the packer
+and the stream engine. Two iterations on the new global placement::
+
+    M2              913591        380441           41.64%             3 /  0 / 102
+    M4              967923        378421           39.10%             3 /  0 / 123
+    M6              832144        337124           40.51%             5 /  0 / 193
+    Total          5904482       2605713           44.13%            11 /  5 / 493
+
+The rest lies in the strip between the lower binning macro and the staging
+row at the west end.
 
 .. list-table::
    :header-rows: 1
@@ -102,5 +117,5 @@ global route first.
      - -86.3 ps
    * - hold buffers, func / shift / capture
      - 6,325 / 1,934 / 934
-   * - global route overflow
-     - 12,004 (two iterations)
+   * - global route overflow, two iterations
+     - 12,004 facing pair; 5,900 both east; 493 column
