@@ -125,7 +125,7 @@ $(BUILD)/zouerat_pss.gds: $(BUILD)/finish.odb
 gds: $(BUILD)/zouerat_pss.gds
 
 # Hand-off views and the whole sign-off
-signoff: $(BUILD)/zouerat_pss.gds
+signoff: $(BUILD)/zouerat_pss.gds views chains
 	scripts/signoff.sh
 
 # Checks for every landing
@@ -160,4 +160,62 @@ model:
 
 clean:
 	rm -rf $(BUILD)/hash $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.log $(BUILD)/*.rpt $(BUILD)/*.stat \
-	  $(BUILD)/*.constr $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/*.png
+	  $(BUILD)/*.constr $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/*.png $(BUILD)/views $(BUILD)/ir
+
+# Scan chain and shift group definitions, kept with the sources
+CHAINS := doc/handoff/zouerat_pss.scan
+$(BUILD)/hash/chains: HASH_INPUTS = $(BUILD)/finish.odb scripts/write_chains.tcl
+$(BUILD)/hash/chains: | $(BUILD)/finish.odb
+$(CHAINS): $(BUILD)/hash/chains
+	CHAIN_DB=$(BUILD)/finish.odb CHAIN_FILE=$@ $(OPENROAD) scripts/write_chains.tcl > $(BUILD)/chains.log
+	@tail -3 $(BUILD)/chains.log
+chains: $(CHAINS)
+
+# Hand-off views
+# Every corner gets an openroad session of its own. With several corners
+# loaded, the fast model would take the slow clock-to-output.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift capture
+$(BUILD)/hash/views: HASH_INPUTS = $(BUILD)/finish.odb flow/views.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/views: | $(BUILD)/finish.odb
+$(VIEWS)/zouerat_pss.lef $(VIEWS)/zouerat_pss.v $(VIEWS)/zouerat_pss.pg.v &: $(BUILD)/hash/views
+	@mkdir -p $(VIEWS)
+	VIEW=abstract $(OPENROAD) flow/views.tcl > $(VIEWS)/abstract.log
+$(VIEWS)/zouerat_pss_%.lib $(VIEWS)/zouerat_pss_%.spef: $(BUILD)/hash/views
+	@mkdir -p $(VIEWS)
+	VIEW=$$(echo $* | tr a-z A-Z) $(OPENROAD) flow/views.tcl > $(VIEWS)/$*.log
+	@grep -E "^(parasitics|worst slack)" $(VIEWS)/$*.log
+# The port budgets' reference registers are chosen on the slow corner's SPEF.
+$(VIEWS)/zouerat_pss_%.sdc: $(BUILD)/hash/views $(VIEWS)/zouerat_pss_ss.spef
+	VIEW=$* $(OPENROAD) flow/views.tcl > $(VIEWS)/$*.log
+$(VIEWS)/zouerat_pss.gds: $(BUILD)/zouerat_pss.gds
+	cp $< $@
+$(VIEWS)/zouerat_pss.scan: $(CHAINS)
+	cp $< $@
+views: $(VIEWS)/zouerat_pss.lef $(VIEWS)/zouerat_pss.v $(VIEWS)/zouerat_pss.pg.v $(VIEWS)/zouerat_pss.gds $(VIEWS)/zouerat_pss.scan \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/zouerat_pss_$(corner).lib $(VIEWS)/zouerat_pss_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/zouerat_pss_$(mode).sdc)
+
+.PHONY: chains views
+
+# Static IR drop at 1.25 times the save burst and in scan shift
+# The peak takes each instance's save-burst power from the sign-off power
+# check, so it follows a sign-off run. A map that misses its limit still gets
+# its picture, and the target then fails.
+IR_DB ?= $(BUILD)/finish.odb
+IR_POWER ?= $(BUILD)/signoff/zouerat_pss/power/instances.tsv
+IR_SPEF ?= $(wildcard $(BUILD)/views/zouerat_pss_ss.spef)
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+ir-peak ir-shift: ir-%: $(IR_DB) scripts/ir_map.tcl scripts/ir_image.py
+	rm -rf $(BUILD)/ir/$* $(BUILD)/ir_$*.png
+	mkdir -p $(BUILD)/ir
+	status=0; \
+	IR_CASE=$* IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_SPEF=$(IR_SPEF) IR_DIR=$(BUILD)/ir/$* \
+	  $(OPENROAD) scripts/ir_map.tcl > $(BUILD)/ir/$*.log 2>&1 || status=$$?; \
+	if [ -s $(BUILD)/ir/$*/ir_$*.rpt ]; then cat $(BUILD)/ir/$*/ir_$*.rpt; else grep "^FAIL" $(BUILD)/ir/$*.log || tail -20 $(BUILD)/ir/$*.log; fi; \
+	if [ -s $(BUILD)/ir/$*/layout.txt ]; then $(PYTHON) scripts/ir_image.py $(BUILD)/ir/$* $(BUILD)/ir_$*.png; fi; \
+	exit $$status
+ir: ir-peak ir-shift
+
+.PHONY: ir ir-peak ir-shift

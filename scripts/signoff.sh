@@ -38,6 +38,8 @@ step slvt env VT_DB="$build/finish.odb" openroad -exit -no_init scripts/vt_share
 step clock env CLOCK_DB="$build/finish.odb" openroad -threads "$threads" -exit -no_init scripts/clock_report.tcl
 step four-state scripts/four_state.sh
 step scan-shift scripts/scan_shift.sh "$build/finish.odb"
+step ir-peak make ir-peak
+step ir-shift make ir-shift
 
 echo "own checks and sign-off: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

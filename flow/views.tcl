@@ -1,0 +1,94 @@
+# Hand-off views of the finished block, one part a session
+#
+# VIEW is a corner (SS, TT, FF), a mode (func, shift, capture) or abstract.
+# VIEW_DB overrides the database, build/finish.odb.
+set view $::env(VIEW)
+set corner [expr {$view in {SS TT FF} ? $view : "SS"}]
+set ::env(FLOW_CORNERS) $corner
+source flow/setup.tcl
+set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : [stage_db finish]}]
+set views $build_dir/views
+set suffix [string tolower $corner]
+file mkdir $views
+read_db $database
+set_flow_rc
+set block [ord::get_db_block]
+
+# Parasitics
+# A database that is not routed yet gets placement estimates, which the SPEF
+# then says in its second line, so that early views cannot pass for final ones.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set spef $views/zouerat_pss_$suffix.spef
+if {$view eq $corner} {
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement -spef_file $spef.tmp
+    set in [open $spef.tmp]
+    set out [open $spef w]
+    puts $out [gets $in]
+    puts $out "// Estimated from the placement of $database, not extracted"
+    fcopy $in $out
+    close $in
+    close $out
+    file delete $spef.tmp
+  }
+  puts "parasitics: [expr {$routed ? "extracted" : "estimated from placement"}], $spef"
+} elseif {$view in {func shift capture}} {
+  # The port budgets refer to the register nearest the mean clock arrival,
+  # which is found on the slow corner's parasitics.
+  if {$routed} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Liberty model
+# write_timing_model adds the input ports' driving cell to every arc, the
+# clock port's too, which would hide hold at the top by about 25 ps. The
+# model is therefore written from the functional constraints without the
+# port drivers.
+if {$view eq $corner} {
+  proc set_driving_cell {args} {}
+  set ::clock_tree_built 1
+  read_mode_sdc func
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  write_timing_model -library_name zouerat_pss_$suffix -cell_name zouerat_pss $views/zouerat_pss_$suffix.lib
+}
+
+# Constraints
+# Written back from the tool, so that every sourced file and the port budgets'
+# reference registers are resolved.
+if {$view in {func shift capture}} {
+  set ::clock_tree_built 1
+  read_mode_sdc $view
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp -digits 3 $views/zouerat_pss_$view.sdc
+}
+
+# Abstract and netlists
+# The netlist for timing and simulation leaves out the cells without
+# function. The one with supplies keeps every cell, for LVS.
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $views/zouerat_pss.lef
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical_only [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical_only $views/zouerat_pss.v
+  write_verilog -include_pwr_gnd $views/zouerat_pss.pg.v
+}
