@@ -121,8 +121,9 @@ the group of every flop are part of the hand-off.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout and writes them to
-``build/handoff/zouerat_pss/``. Nothing there is committed.
+``make views`` builds every view from the routed database and writes them to
+``build/views/``; ``make signoff`` builds them from a clean checkout. Nothing
+there is committed except the chain file, which ``make chains`` regenerates.
 
 .. list-table::
    :header-rows: 1
@@ -133,22 +134,24 @@ Hand-off views
    * - ``zouerat_pss.gds``
      - Final layout
    * - ``zouerat_pss.lef``
-     - Abstract with pins, blockages on M1 to M9 and the power pins on M9
+     - Abstract with pins, blockages and the power pins on M9
    * - ``zouerat_pss_ss.lib``, ``zouerat_pss_tt.lib``, ``zouerat_pss_ff.lib``
      - Timing models of the routed block in func mode (SS 0.63 V 100 C, TT,
-       FF)
-   * - ``zouerat_pss.v``
-     - Final netlist, with scan chains and clock tree, without fillers
-   * - ``zouerat_pss.spef``
-     - Extracted parasitics of the final netlist
+       FF), each written in a session with that corner alone
+   * - ``zouerat_pss.v``, ``zouerat_pss.pg.v``
+     - Final netlist with scan chains and clock tree, without physical-only
+       cells; the second with supply connections and every cell
+   * - ``zouerat_pss_ss.spef``, ``zouerat_pss_tt.spef``, ``zouerat_pss_ff.spef``
+     - Extracted parasitics of the final netlist. The kit has one set of RC
+       rules, so the three files are the same.
    * - ``zouerat_pss_func.sdc``, ``zouerat_pss_shift.sdc``,
        ``zouerat_pss_capture.sdc``
-     - Constraints of the three modes
-   * - ``zouerat_pss.scan``
+     - Constraints of the three modes as read by the timer, with the port
+       budgets resolved against the built tree
+   * - ``zouerat_pss.scan`` (also committed as ``doc/handoff/zouerat_pss.scan``)
      - Chains, their order and lockup latches, and the shift group of every
        flop
-   * - ``zouerat_pss_ir_peak.png``, ``zouerat_pss_ir_shift.png`` and their
-       voltage tables
+   * - ``build/ir_peak.png``, ``build/ir_shift.png`` (``make ir``)
      - IR maps of the peak and shift workloads
 
 The Liberty models give every port's setup, hold and clock-to-output against
