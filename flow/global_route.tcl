@@ -1,4 +1,4 @@
-# Global route, repair on its parasitics, and antenna repair on M2 to M7
+# Global route and antenna repair on M2 to M7
 source flow/setup.tcl
 read_stage hold_capture
 set block [ord::get_db_block]
@@ -30,18 +30,13 @@ if {$overflow_cells > $overflow_limit} {
   error "global route left $overflow_cells congested gcells, see $congestion_report"
 }
 
-# Repair on global-route parasitics
-# The test-mode hold buffers are in place, so setup is repaired with them.
+# Timing is not repaired on global-route parasitics. repair_design on them
+# ran for over half an hour without finishing its first pass on this block,
+# so setup and hold after routing go to the ECO stage on extracted
+# parasitics instead.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 20
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/groute.congestion_repair.rpt
 
 # Antennas
 repair_antennas -iterations 5 -ratio_margin 30
