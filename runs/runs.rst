@@ -118,3 +118,23 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - 28,431
      - first_route_attempt.rst
+   * - quad clock tree (trial)
+     - c6caf96 placement, own build folder
+     - clock tree, setup and hold repair
+     - -11.8
+     - -0.026
+     - 4.9
+     - \-
+     - \-
+     - 28,476
+     - clock_tree.rst
+   * - second route attempt, placement and tree
+     - 8d3d093
+     - clock tree, setup and hold repair
+     - -15.2
+     - -0.051
+     - 5.0
+     - \-
+     - \-
+     - 28,666
+     - clock_tree.rst
