@@ -1,4 +1,4 @@
-# Global route and antenna repair on M2 to M7
+# Global route on M2 to M7
 source flow/setup.tcl
 read_stage hold_capture
 set block [ord::get_db_block]
@@ -39,9 +39,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Antennas
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# The kit's technology LEF has no antenna rules and its library no diode, so
+# there is nothing to repair here; check_antennas runs after detailed routing.
+# repair_antennas without a diode also drops the global routes.
 
 save_stage groute
-estimate_parasitics -global_routing
 report_timing_summary groute
