@@ -9,37 +9,37 @@ the same path, checks every CRC and only then releases the freeze. The block
 is one flat ASAP7 level, `zouerat_pss`, at 1.06 GHz (0.943 ns), with 11 SRAM
 macros and an APB register file on its own 200 MHz clock.
 
-![Placement of zouerat_pss](doc/images/placement.png)
+![Layout of zouerat_pss](doc/images/placement.png)
 
-Placement 5 at commit a274aaf (`make place`, run record
-`runs/first_placement.rst`): staging SRAMs along the south edge in four
-pin-facing pairs, binning and state SRAMs at the north edge, flops in red,
-clock gates in green.
+@@PICTURE@@
 
-**Status: not signed off.** The RTL, testbench, models, constraints and the
-flow through placement are in. A first structured clock tree misses its insertion and skew
-targets, and routing, GDS and the full sign-off run are not done yet; see the
-open items below.
+**Status: not signed off.** @@STATUS@@
+
+RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
+a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| save throughput | at most 256 cycles a tile slot | 256.00 | bench `test=workload`, commit 20c37d2 | met |
-| restore throughput | at most 256 cycles a tile slot | 256.00 | bench `test=restore`, commit 20c37d2 | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 65,913 synthesized cells and 78,785 placed instances with taps at placement 5 | `runs/first_synthesis.rst`, `runs/first_placement.rst` | chosen |
-| setup at SS, placement parasitics | within 5% of 0.943 ns (WNS of -47 ps or better) | +0.3 ps, TNS 0 | `runs/first_placement.rst`, commit a274aaf | met before the clock tree |
-| starting utilization | 54% | 54.01% | `make check-floorplan`, commit a274aaf | met |
-| outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um | `make check-floorplan` | met |
-| scan chains | 16, balanced within 5% | 16 chains of 1,235 to 1,239 flops (0.3%) | `make check-floorplan` | met |
+| save throughput | at most 256 cycles a tile slot | 256.00 | bench `test=workload`, commit f6d56d6 | met |
+| restore throughput | at most 256 cycles a tile slot | 256.00 | bench `test=restore`, commit f6d56d6 | met |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 65,966 synthesized cells, 80,433 placed instances after the tree | `runs/first_synthesis.rst`, commit 8d3d093 | chosen |
+| starting utilization | 54% | 54.02% (57.80% after the tree and hold repair) | `make check-floorplan`, `scripts/utilization.tcl`, commit 8d3d093 | met |
+| outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
+| scan chains | 16, balanced within 5% | 16 chains of 1,235 to 1,239 flops (0.3%) | `make check-floorplan`, commit 8d3d093 | met |
 | shift groups | at most 30% of flops each | 21.3, 28.0, 24.1, 26.6% | `make check-floorplan` | met |
-| shift group spacing | at least 200 ps, SS and FF | 178 ps at SS, 65 ps at FF (groups 2 to 3) | `runs/first_clock_tree.rst`, trial tree | open |
-| insertion delay, skew | at most 350 ps and 80 ps at SS | 473 ps and 112 ps | `runs/first_clock_tree.rst`, trial tree | open |
-| SLVT share | at most 28% of cells | 0.2% | `make check-vt`, commit a274aaf | met at placement |
-| static IR drop | at most 3% per rail, peak at 1.25x and shift | not measured | | open |
-| setup and hold, every mode, SS and FF | no violation | not measured (no routed layout) | | open |
-| coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit 20c37d2 | met |
-| mutants | 85% of all, 70% in control | 90.0% and 100% | `signoff --only mutants`, commit 20c37d2 | met |
+| insertion delay, skew (func) | at most 350 ps and 80 ps at SS | 342.1 ps, 20.3 ps (FF: 246.1 ps, 35.7 ps) | `scripts/clock_report.tcl` on the tree, placement parasitics, commit 8d3d093 | met before routing |
+| port registers | within 30 ps of the mean arrival | 9.2 / 15.3 / 10.3 ps at SS / FF / TT | same | met before routing |
+| shift group spacing | at least 200 ps, SS and FF | SS 492.9 / 455.9 / 299.7 ps; FF 206.3 / 195.1 / 124.2 ps with 5% derates, 252.4 / 272.8 / 235.0 ps without | same | open at FF with derates |
+| SLVT share | at most 28% of cells | 3.3% | `scripts/vt_share.tcl` after the tree, commit 8d3d093 | met |
+| setup after the tree, SS | no violation | WNS -15.2 ps, TNS -51 ps (clock-gate enables) | clock tree stage, commit 8d3d093 | open |
+| hold after the tree | no violation | +5.0 ps func; shift and capture repaired | clock tree and test-hold stages, commit 8d3d093 | met before routing |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate on a placed database: 1.47% / 1.59% (XOR activity capped), 4.46% / 4.62% (activity as propagated) | `scripts/ir_map.tcl`, commit b3637b1 | open |
+| static IR drop, shift | at most 3% per rail | estimate on a placed database: 1.08% / 1.12% | `scripts/ir_map.tcl`, commit b3637b1 | met before routing |
+| global route | no overflow | 336 (211 gcells) after eight iterations | global route stage, commit a6bf26b | open |
+@@ROUTEROWS@@| coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit f6d56d6 | met |
+| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 | `signoff --only mutants`, commit f6d56d6 | met |
 
 Each figure names the run that made it. The SRAM macros have typical-corner
 views only, so every timing and power figure that rests on them is an
@@ -51,34 +51,27 @@ Closed:
 
 * RTL of every unit at full size, with all 11 macros behind wrappers, and the
   review's fixes designed in (*Zouerat-PSS design review*).
-* Self-checking testbench of twelve runs or fewer, written from
-  *Zouerat-PSS interface*, with both throughput figures at 256.
+* Self-checking testbench of twelve runs, written from *Zouerat-PSS
+  interface*, with both throughput figures at 256; it also passes on the
+  synthesized netlist from all four starts (signoff gatesim).
 * Reference model of the save image and CRC (`model/pss_image.py`), and
   Murphi models of the write tracker's messages and the restore CRC pipeline
   (`make model`).
-* Constraints for the `func`, `shift` and `capture` modes; the flow through
-  synthesis, scan replacement and stitching, floorplan, power grid and
-  placement with setup repair.
-* Four-state reset simulation in Icarus (`make four-state`): no control output
-  is unknown after power-on, a core reset alone or an APB reset alone.
-* Scan shift simulation on the placed netlist (`make scan-shift`, about 20
-  minutes, outside CI): every chain recovered from the netlist and flushed,
-  shift, capture and shift again with the delay lines at their slow and fast
-  delays, every root's edges counted, SRAM enables low and clock gates open
-  in shift (the shift-mode timing exceptions). Passed on placement 5.
+* Constraints for the `func`, `shift` and `capture` modes, and the flow:
+  synthesis, scan replacement and stitching, floorplan, power grid,
+  placement, a structured clock tree, hold repair in the test modes, global
+  and detailed routing, fill and GDS (`make gds`), hand-off views
+  (`make views`) and the chain file (`make chains`).
+* The clock tree meets insertion, skew, port-register window and clock-pin
+  slew at placement parasitics (`runs/clock_tree.rst`).
+* Own checks: floorplan and scan targets (in CI), four-state reset simulation
+  (in CI), SLVT share, utilization, clock report, scan shift simulation through
+  every chain at slow and fast delay-line delays, static IR maps for peak and
+  shift.
 
 Open (also in `signoff/pending`):
 
-* Clock tree: the structured tree per group root reaches 473 ps of insertion
-  and 112 ps of skew at SS against 350 and 80; shift-group spacing is short at
-  FF; `scan_en` and `test_mode` need buffer trees.
-* Routing, antenna repair, fill, GDS, DRC and LVS.
-* Timing in every mode at SS and FF with extracted parasitics; hold.
-* Power on the workload, static IR maps for the peak and shift workloads.
-* `flow/scan.tcl` names the lockup latch's output net like the latch and leaves
-  a second driver on each `scan_out` tie-off in `build/scan.v` (gone after
-  placement); the scan shift simulation renames them in memory.
-* Three mutant survivors, listed in `runs/mutants.rst`.
+@@OPEN@@
 
 ## Building
 
@@ -98,11 +91,18 @@ four-state reset simulation, the flow through global placement, the floorplan
 and scan check, and `signoff run --early` on the placed database, and ends
 with an `N passed, N failed` line.
 
+`make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
+views and the chain file, then runs `signoff run --record` (into
+`runs/signoff.csv`) and the project's own checks (`scripts/signoff.sh`). It
+takes several hours and runs outside CI.
+
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
-`place`, `image`, `check-floorplan`, `check-vt`, `early`, `four-state`,
-`scan-shift`, `clock-report` and `model`. Each stage saves its database under
-`build/` and reruns only when the content of its inputs changes. `build/` may
-be a link to a cache folder.
+`place`, `cts`, `test-hold`, `groute`, `route`, `gds`, `views`, `chains`,
+`ir-peak`, `ir-shift`, `image`, `check-floorplan`, `check-vt`, `early`,
+`four-state`, `scan-shift`, `clock-report` and `model`. Each stage saves its
+database under `build/` and reruns only when the content of its inputs
+changes. `build/` may be a link to a cache folder. `THREADS` (default 8) sets
+the thread count of every OpenROAD stage.
 
 ## Repository
 
