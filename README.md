@@ -11,9 +11,16 @@ macros and an APB register file on its own 200 MHz clock.
 
 ![Layout of zouerat_pss](doc/images/placement.png)
 
-@@PICTURE@@
+Placement 5 at commit a274aaf (`make place`, run record
+`runs/first_placement.rst`): staging SRAMs along the south edge in four
+pin-facing pairs, flops in red, clock gates in green. The binning SRAMs have
+since moved into a column near the west end of the north band.
 
-**Status: not signed off.** @@STATUS@@
+**Status: not signed off.** The RTL, testbench, models, constraints and the
+flow to GDS are in. The clock tree meets its insertion and skew targets at
+placement parasitics. The second routing attempt (commit 8d3d093 and later
+flow fixes) is in detailed routing; no routed layout has been signed off yet.
+See the open items below.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
@@ -38,7 +45,7 @@ a review or a failing test, and the commit message gives it.
 | static IR drop, peak x 1.25 | at most 3% per rail | estimate on a placed database: 1.47% / 1.59% (XOR activity capped), 4.46% / 4.62% (activity as propagated) | `scripts/ir_map.tcl`, commit b3637b1 | open |
 | static IR drop, shift | at most 3% per rail | estimate on a placed database: 1.08% / 1.12% | `scripts/ir_map.tcl`, commit b3637b1 | met before routing |
 | global route | no overflow | 336 (211 gcells) after eight iterations | global route stage, commit a6bf26b | open |
-@@ROUTEROWS@@| coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit f6d56d6 | met |
+| coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit f6d56d6 | met |
 | mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 | `signoff --only mutants`, commit f6d56d6 | met |
 
 Each figure names the run that made it. The SRAM macros have typical-corner
@@ -71,7 +78,19 @@ Closed:
 
 Open (also in `signoff/pending`):
 
-@@OPEN@@
+* Routing: global route leaves 336 overflow in 211 gcells after eight
+  iterations, and detailed routing, fill, GDS, DRC, LVS and the whole
+  sign-off run on the routed layout are not finished.
+* Setup after the tree: -15.2 ps on clock-gate enables.
+* Scan-port timing in shift (review row R10): the port budgets count from the
+  mean arrival of all `scan_clk` registers, which lies in group 1, about
+  500 ps from the group 0 registers at the scan ports. The hold buffers that
+  repair it in shift cost setup on the same ports in func.
+* Shift-group spacing at FF with the SDC's 5% derates (124.2 ps between
+  groups 2 and 3; 235.0 ps without derates).
+* IR maps on the routed layout with the sign-off power table.
+* Two mutant survivors that no test at the ports can reach, listed in
+  `runs/mutants.rst`.
 
 ## Building
 
