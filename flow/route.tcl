@@ -1,4 +1,4 @@
-# Detailed route on M2 to M7
+# Detailed route on M2 to M7, as set_flow_routing_layers gives them
 source flow/setup.tcl
 read_stage groute
 set_flow_routing_layers
@@ -6,8 +6,7 @@ set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
 
-detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/route.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/route.antenna.rpt
 save_stage route
 estimate_parasitics -placement
