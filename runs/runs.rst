@@ -138,3 +138,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - 28,666
      - clock_tree.rst
+   * - second route attempt, routing
+     - 08ff2ee, d9e980d
+     - detailed route, stopped in its second pass
+     - -380.8 (global route)
+     - -42.3
+     - -25.2
+     - 336 (211 gcells)
+     - 42,338 after the first pass
+     - 28,693
+     - second_route_attempt.rst

@@ -11,16 +11,18 @@ macros and an APB register file on its own 200 MHz clock.
 
 ![Layout of zouerat_pss](doc/images/placement.png)
 
-Placement 5 at commit a274aaf (`make place`, run record
-`runs/first_placement.rst`): staging SRAMs along the south edge in four
-pin-facing pairs, flops in red, clock gates in green. The binning SRAMs have
-since moved into a column near the west end of the north band.
+Placement at commit 8d3d093 (`make place`, before the clock tree; run
+record `runs/first_route_attempt.rst`): staging SRAMs in four pin-facing
+pairs along the south edge, the binning SRAMs in a column at the west end of
+the north band, the state SRAM at the north edge; flops in red, clock gates
+in green, other cells grey. No routed picture exists yet.
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the
 flow to GDS are in. The clock tree meets its insertion and skew targets at
-placement parasitics. The second routing attempt (commit 8d3d093 and later
-flow fixes) is in detailed routing; no routed layout has been signed off yet.
-See the open items below.
+placement parasitics. The second routing attempt reached detailed routing
+(42,338 violations after its first pass, still converging when the session's
+runs stopped); no routed layout exists yet, so the whole sign-off run has not
+been made. See the open items below.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
@@ -44,7 +46,8 @@ a review or a failing test, and the commit message gives it.
 | hold after the tree | no violation | +5.0 ps func; shift and capture repaired | clock tree and test-hold stages, commit 8d3d093 | met before routing |
 | static IR drop, peak x 1.25 | at most 3% per rail | estimate on a placed database: 1.47% / 1.59% (XOR activity capped), 4.46% / 4.62% (activity as propagated) | `scripts/ir_map.tcl`, commit b3637b1 | open |
 | static IR drop, shift | at most 3% per rail | estimate on a placed database: 1.08% / 1.12% | `scripts/ir_map.tcl`, commit b3637b1 | met before routing |
-| global route | no overflow | 336 (211 gcells) after eight iterations | global route stage, commit a6bf26b | open |
+| global route | no overflow | 336 (211 gcells) after eight iterations | global route stage, commit 08ff2ee | open |
+| detailed route | no violation | 42,338 after the first pass; not finished | detailed route stage, commit d9e980d | open |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit f6d56d6 | met |
 | mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 | `signoff --only mutants`, commit f6d56d6 | met |
 
