@@ -6,21 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build}
 jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  echo "== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: pass"
-  else
-    failed=$((failed + 1))
-    echo "== $name: FAIL"
-  fi
-}
+source scripts/steps.sh
 
 step model python3 model/pss_image.py --self-test
 step function signoff run signoff/zouerat_pss.toml --only lock,design,bench,coverage,mutants --out "$build/ci/function" -j "$jobs"

@@ -6,21 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build}
 threads=${THREADS:-8}
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  echo "== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: pass"
-  else
-    failed=$((failed + 1))
-    echo "== $name: FAIL"
-  fi
-}
+source scripts/steps.sh
 
 # The whole run ends SIGNOFF PASS, or SIGNOFF OPEN when every miss stands in
 # signoff/pending; both count as a completed run here, and the verdict line
