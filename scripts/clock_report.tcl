@@ -123,9 +123,9 @@ if {$mode eq "func"} {
 
 # Port registers
 # Registers that take an input or drive an output of a core port budget must
-# sit within the window of the mean arrival, which the SDC's own helper
+# sit within the window of the mean arrival, which the SDC's at_mean_arrival procedure
 # gives. A register's arrival is taken midway between its early and late
-# rising arrivals, as the helper takes it.
+# rising arrivals, as that procedure takes it.
 proc port_registers {} {
   set ports [get_ports -quiet {tbuf_* state_* bin_* axi_* stage_* scan_in* scan_out*}]
   set inputs [get_ports -quiet -filter "direction == input" $ports]
