@@ -12,9 +12,10 @@ YOSYS := yosys -q
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all ci clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route gds signoff model four-state scan-shift clean FORCE
+.PHONY: all ci layout-image clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route gds signoff model four-state scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -61,14 +62,14 @@ $(BUILD)/pdn.odb: $(BUILD)/hash/pdn
 pdn: $(BUILD)/pdn.odb
 
 # Global placement
-$(BUILD)/hash/place_global: HASH_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/place_global: HASH_INPUTS = $(BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl $(SETUP) $(FUNC_SDC)
 $(BUILD)/hash/place_global: | $(BUILD)/pdn.odb
 $(BUILD)/place_global.odb: $(BUILD)/hash/place_global
 	PLACE_STEP=global $(OPENROAD) flow/place.tcl > $(BUILD)/place_global.log
 place-global: $(BUILD)/place_global.odb
 
 # Repair and detailed placement
-$(BUILD)/hash/place: HASH_INPUTS = $(BUILD)/place_global.odb flow/place.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/place: HASH_INPUTS = $(BUILD)/place_global.odb flow/place.tcl $(SETUP) $(FUNC_SDC)
 $(BUILD)/hash/place: | $(BUILD)/place_global.odb
 $(BUILD)/place.odb: $(BUILD)/hash/place
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl > $(BUILD)/place.log
@@ -80,17 +81,20 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 image: $(BUILD)/place.png
 
 # Clock tree
-$(BUILD)/hash/cts: HASH_INPUTS = $(BUILD)/place.odb flow/cts.tcl flow/cts_structure.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/cts: HASH_INPUTS = $(BUILD)/place.odb flow/cts.tcl flow/cts_structure.tcl $(SETUP) $(FUNC_SDC)
 $(BUILD)/hash/cts: | $(BUILD)/place.odb
 $(BUILD)/cts.odb: $(BUILD)/hash/cts
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log
 cts: $(BUILD)/cts.odb
 
 # Hold in the test modes
+# Shift is repaired one corner a session, FF first. With both corners loaded
+# OpenSTA gives the group clocks the slow latency at the fast corner too.
 $(BUILD)/hash/hold_shift: HASH_INPUTS = $(BUILD)/cts.odb flow/test_hold.tcl $(SETUP) $(SDC)
 $(BUILD)/hash/hold_shift: | $(BUILD)/cts.odb
 $(BUILD)/hold_shift.odb: $(BUILD)/hash/hold_shift
-	HOLD_MODE=shift $(OPENROAD) flow/test_hold.tcl > $(BUILD)/hold_shift.log
+	HOLD_MODE=shift HOLD_CORNER=FF $(OPENROAD) flow/test_hold.tcl > $(BUILD)/hold_shift_ff.log
+	HOLD_MODE=shift HOLD_CORNER=SS $(OPENROAD) flow/test_hold.tcl > $(BUILD)/hold_shift.log
 $(BUILD)/hash/hold_capture: HASH_INPUTS = $(BUILD)/hold_shift.odb flow/test_hold.tcl $(SETUP) $(SDC)
 $(BUILD)/hash/hold_capture: | $(BUILD)/hold_shift.odb
 $(BUILD)/hold_capture.odb: $(BUILD)/hash/hold_capture
@@ -98,14 +102,14 @@ $(BUILD)/hold_capture.odb: $(BUILD)/hash/hold_capture
 test-hold: $(BUILD)/hold_capture.odb
 
 # Global route
-$(BUILD)/hash/groute: HASH_INPUTS = $(BUILD)/hold_capture.odb flow/global_route.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/groute: HASH_INPUTS = $(BUILD)/hold_capture.odb flow/global_route.tcl $(SETUP) $(FUNC_SDC)
 $(BUILD)/hash/groute: | $(BUILD)/hold_capture.odb
 $(BUILD)/groute.odb: $(BUILD)/hash/groute
 	$(OPENROAD) flow/global_route.tcl > $(BUILD)/groute.log
 groute: $(BUILD)/groute.odb
 
 # Detailed route
-$(BUILD)/hash/route: HASH_INPUTS = $(BUILD)/groute.odb flow/route.tcl $(SETUP) $(SDC)
+$(BUILD)/hash/route: HASH_INPUTS = $(BUILD)/groute.odb flow/route.tcl $(SETUP) $(FUNC_SDC)
 $(BUILD)/hash/route: | $(BUILD)/groute.odb
 $(BUILD)/route.odb: $(BUILD)/hash/route
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log
@@ -123,6 +127,11 @@ $(BUILD)/zouerat_pss.gds: $(BUILD)/finish.odb
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log
 gds: $(BUILD)/zouerat_pss.gds
+
+# Routed layout picture, M1 to M7
+$(BUILD)/layout.png: $(BUILD)/zouerat_pss.gds flow/layout_image.py
+	klayout -zz -rd gds=$< -rd png=$@ -r flow/layout_image.py
+layout-image: $(BUILD)/layout.png
 
 # Hand-off views and the whole sign-off
 signoff: $(BUILD)/zouerat_pss.gds views chains

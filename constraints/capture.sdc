@@ -3,7 +3,9 @@
 # Flops load D and the roots pass scan_clk undelayed.
 set_case_analysis 0 [get_ports scan_en]
 
-source constraints/test.sdc
+source constraints/test_clock.sdc
+set scan_port_clock scan_clk
+source constraints/test_ports.sdc
 
 # Functional inputs
 # They are static in capture and reach registers of both functional domains,

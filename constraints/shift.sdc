@@ -3,7 +3,26 @@
 # Every scan flop takes SI, every clock gate is open and the roots add their delay lines.
 set_case_analysis 1 [get_ports scan_en]
 
-source constraints/test.sdc
+source constraints/test_clock.sdc
+
+# Shift-group clocks
+# Each root passes scan_clk through its own delay line, so the groups arrive
+# up to 1.9 ns apart at SS. The mean arrival of scan_clk over all of them lies
+# between groups 1 and 2, far from the group 0 registers at the chain ends.
+# A clock at each root output gives the scan ports group 0's own mean.
+# Group 0 root, no delay line
+create_generated_clock -name scan_clk_g0 -source [get_ports scan_clk] -combinational [get_pins u_clk_group0.u_mode_mux.u_mux/Y]
+# Group 1 root, one step of delay cells
+create_generated_clock -name scan_clk_g1 -source [get_ports scan_clk] -combinational [get_pins u_clk_group1.u_mode_mux.u_mux/Y]
+# Group 2 root, two steps
+create_generated_clock -name scan_clk_g2 -source [get_ports scan_clk] -combinational [get_pins u_clk_group2.u_mode_mux.u_mux/Y]
+# Group 3 root, three steps
+create_generated_clock -name scan_clk_g3 -source [get_ports scan_clk] -combinational [get_pins u_clk_group3.u_mode_mux.u_mux/Y]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk_g*]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk_g*]
+
+set scan_port_clock scan_clk_g0
+source constraints/test_ports.sdc
 
 # Functional inputs
 # Every path from them ends at a pin excluded below, so their delay only
@@ -13,7 +32,7 @@ set_input_delay {*}$outside -max 1000 [ports_by input $functional_ports]
 set_input_delay {*}$outside -min 0 [ports_by input $functional_ports]
 
 # Functional paths
-# Up to 1.4 ns of stagger lies between groups on functional paths, which shift
+# Up to 1.9 ns of stagger lies between groups on functional paths, which shift
 # never samples. The exclusions below name the capturing pins by cell type, so
 # they follow the scan netlist. Chain paths into SI, the scan ports and the
 # clock structure stay timed.

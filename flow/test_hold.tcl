@@ -1,7 +1,16 @@
 # Hold repair in the shift and capture modes, after the functional repair
-source flow/setup.tcl
 set mode $::env(HOLD_MODE)
 set stage_in [expr {$mode eq "shift" ? "cts" : "hold_shift"}]
+set stage_out hold_$mode
+if {[info exists ::env(HOLD_CORNER)]} {
+  set ::env(FLOW_CORNERS) $::env(HOLD_CORNER)
+  if {$::env(HOLD_CORNER) eq "FF"} {
+    set stage_out hold_${mode}_ff
+  } else {
+    set stage_in hold_${mode}_ff
+  }
+}
+source flow/setup.tcl
 read_stage $stage_in
 set_flow_routing_layers
 set_dont_use $dont_use_cells
@@ -45,7 +54,7 @@ foreach inst $tree_buffers { $inst setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose
 
-save_stage hold_$mode
+save_stage $stage_out
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1

@@ -11,10 +11,12 @@ set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : [stage_db
 # Modes
 # Constraints can't be unloaded from a session, so each mode is measured in a
 # session of its own and this one only collects the verdicts. Clock-pin slew
-# is judged at the typical corner, in a func session of its own.
+# is judged at the typical corner, in a func session of its own. Shift gets a
+# session for each corner, because with two corners loaded OpenSTA gives the
+# group clocks the slow latency at the fast corner too.
 if {![info exists ::env(CLOCK_MODE)]} {
   set failed 0
-  foreach {mode session_corners} {func {SS FF} shift {SS FF} typical TT} {
+  foreach {mode session_corners} {func {SS FF} shift SS shift FF typical TT} {
     set ::env(CLOCK_MODE) $mode
     set ::env(FLOW_CORNERS) $session_corners
     catch {exec openroad -threads $threads -exit -no_init [info script] 2>@1} output
@@ -50,7 +52,19 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_mux] -filter "lib_pin_name == A2"]
   set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_select_inv] -filter "lib_pin_name == A"]
 }
-estimate_parasitics -placement
+# Parasitics
+# CLOCK_SPEF names a folder with one SPEF a corner (zouerat_pss_ss.spef and
+# so on, as make views writes them); without it they are estimated from
+# placement.
+if {[info exists ::env(CLOCK_SPEF)]} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(CLOCK_SPEF)/zouerat_pss_[string tolower $corner].spef
+  }
+  puts "| parasitics: extracted, $::env(CLOCK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "| parasitics: estimated from placement"
+}
 sta::redirect_string_begin
 report_worst_slack -max
 report_worst_slack -min
@@ -70,7 +84,7 @@ proc arrivals {pin side} {
   set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name] || $name ne $clock} { continue }
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name] || $name ni $clock} { continue }
     set time [expr {[$path arrival] * 1e12}]
     if {[dict exists $found $corner]} {
       set time [expr {$side eq "max" ? max($time, [dict get $found $corner]) : min($time, [dict get $found $corner])}]
@@ -240,7 +254,8 @@ if {$mode eq "shift"} {
   set groups [lsort -integer $groups]
   if {[llength $groups] != 4} { verdict 0 "shift: [llength $groups] group roots found, 4 expected" }
 
-  set clock scan_clk
+  # scan_clk and the group clocks that the shift SDC puts on the roots
+  set clock [lmap shift_clock [all_clocks] {get_property $shift_clock name}]
   set pins [sink_pins $clock]
   set core_groups $group_of
   set group_of [dict create]
