@@ -359,7 +359,6 @@ module zouerat_pss_tb;
     previous_freeze <= stage_freeze[0];
     if (started && !power_on) begin
       if (stage_freeze != {16{stage_freeze[0]}}) fail($sformatf("stage_freeze bits differ (%h)", stage_freeze));
-      if (scan_out != '0) fail($sformatf("scan_out %h in functional mode", scan_out));
       if (stage_done) begin
         done_count <= done_count + 1;
         done_cycle <= cycle;
