@@ -27,6 +27,14 @@ output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# In shift each group root carries a generated clock of scan_clk (see the
+# shift SDC), with the scan clock's period and uncertainty.
+[[timing.clock]]
+name = "scan_clk_g*"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.150]
+
 [[macro]]
 name = "fakeram_256x128"
 
@@ -94,24 +102,31 @@ modes = ["shift", "capture"]
 reason = "functional inputs carry no data in the test modes and are held by the tester"
 
 # Handshakes between the core and APB domains
+# Names are those of the final netlist, where each register goes by its
+# output net at the top.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_drain_monitor.cfg_req_q", "u_drain_monitor.cmd_ack_q", "u_drain_monitor.st_req_q"]
+from = ["cfg_req", "cmd_ack", "st_req"]
 reason = "configuration request, command acknowledge and status request levels into the APB domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cfg_ack_q", "u_apb_regs.cmd_req_q", "u_apb_regs.st_ack_q"]
+from = ["cfg_ack", "cmd_req", "st_ack"]
 reason = "configuration acknowledge, command request and status acknowledge levels into the core domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cfg_snapshot_q"]
+from = ["cfg_snapshot"]
 reason = "configuration snapshot, held stable while cfg_ack is high and captured on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_drain_monitor.st_snapshot_q"]
+from = ["cmd_release"]
+reason = "release bit of the command register, written with cmd_req and read only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["st_snapshot"]
 reason = "status snapshot, held stable while st_req is high and captured on the synchronized request"
 
 # Scan
@@ -120,6 +135,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]",
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]"]
+reason = "every burst is 256 bytes and starts on a 256-byte boundary of the image, so the low eight address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bready"]
+reason = "write responses are always accepted, during a core reset too, so that a reset alone drains every outstanding response"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "EXOKAY counts as OKAY, so bit 1 alone tells an error response (SLVERR, DECERR) from a good one"
 
 [[allow]]
 what = "latch"
