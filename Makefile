@@ -15,7 +15,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all ci layout-image clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route gds signoff model four-state scan-shift clean FORCE
+.PHONY: all ci layout-image clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route eco gds signoff model four-state scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -115,8 +115,16 @@ $(BUILD)/route.odb: $(BUILD)/hash/route
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log
 route: $(BUILD)/route.odb
 
+# Timing ECO on extracted parasitics, with incremental routing
+# Not yet in the chain to the GDS: finish still takes the routed database.
+$(BUILD)/hash/eco: HASH_INPUTS = $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco: | $(BUILD)/route.odb
+$(BUILD)/eco.odb: $(BUILD)/hash/eco
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log
+eco: $(BUILD)/eco.odb
+
 # Fill and GDS
-$(BUILD)/hash/finish: HASH_INPUTS = $(BUILD)/route.odb flow/finish.tcl $(SETUP)
+$(BUILD)/hash/finish: HASH_INPUTS = $(BUILD)/route.odb flow/finish.tcl flow/extract.tcl $(SETUP)
 $(BUILD)/hash/finish: | $(BUILD)/route.odb
 $(BUILD)/finish.odb: $(BUILD)/hash/finish
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log

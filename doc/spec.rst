@@ -612,6 +612,13 @@ groups are not sampled (every scan flop takes its scan input, clock gates are
 open, SRAMs are disabled), so the shift constraints exclude scan flop data pins,
 clock-gate enables and SRAM inputs, each with its reason.
 
+The shift constraints put a generated clock on each root output
+(``scan_clk_g0`` to ``scan_clk_g3``). The scan ports are budgeted against the
+mean arrival of ``scan_clk_g0``, the clock of every register at a chain end.
+Against the mean of ``scan_clk`` over all four groups, which lies between
+groups 1 and 2, ``scan_out`` would need about 700 ps of hold delay in shift,
+and the same ports would then miss their budget in func.
+
 Group assignment
 ----------------
 

@@ -1,5 +1,6 @@
 # Fill, parasitics, final timing and the DEF for streaming
 source flow/setup.tcl
+source flow/extract.tcl
 read_stage route
 set ::clock_tree_built 1
 read_mode_sdc func
@@ -26,5 +27,5 @@ set out [open $build_dir/klayout.lyt w]
 puts -nonewline $out $lyt
 close $out
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics finish
 report_timing_summary finish

@@ -13,14 +13,25 @@ view.load_layout(gds, True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 
-# Only the routing layers M1 to M7 are shown. The M8 and M9 mesh would cover
-# the whole block, and the device layers add nothing at this scale.
-shown = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+# Only the routing layers M1 to M7 are shown, each in a solid colour of its
+# own. The M8 and M9 mesh would cover the whole block, and the device layers
+# add nothing at this scale. The SRAM macros have no layout and show as their
+# outline.
+colours = {
+    "M1": 0x9e9e9e, "M2": 0x1f5fbf, "M3": 0x2e9e3e, "M4": 0xe08a1e,
+    "M5": 0xc0392b, "M6": 0x8e44ad, "M7": 0x17a2b8,
+}
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current()
     words = props.name.split()
-    props.visible = len(words) >= 5 and words[3] in shown and words[4] == "drawing"
+    name = words[3] if len(words) >= 5 else ""
+    props.visible = name in colours and words[4] == "drawing"
+    if props.visible:
+        props.fill_color = colours[name]
+        props.frame_color = colours[name]
+        props.dither_pattern = 0
+        props.transparent = False
     view.set_layer_properties(layers, props)
     layers.next()
 

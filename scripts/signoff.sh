@@ -21,7 +21,7 @@ step signoff full_run
 step floorplan make check-floorplan
 step utilization openroad -threads "$threads" -exit -no_init scripts/utilization.tcl
 step slvt env VT_DB="$build/finish.odb" openroad -exit -no_init scripts/vt_share.tcl
-step clock env CLOCK_DB="$build/finish.odb" openroad -threads "$threads" -exit -no_init scripts/clock_report.tcl
+step clock env CLOCK_DB="$build/finish.odb" CLOCK_SPEF="$build/views" openroad -threads "$threads" -exit -no_init scripts/clock_report.tcl
 step four-state scripts/four_state.sh
 step scan-shift scripts/scan_shift.sh "$build/finish.odb"
 step ir-peak make ir-peak
