@@ -144,7 +144,9 @@ the run sets up the failing case and checks its outcome.
        checks only that each chain runs from ``scan_in[k]`` to ``scan_out[k]``
        within 5% balance. ``make scan-shift`` recovers every chain from the
        netlist and fails unless each runs group 0, lockup latch, groups 3, 2,
-       1 and 0. Not covered: the shift-mode port timing is not run yet.
+       1 and 0. The shift SDC budgets the scan ports against the group 0
+       root's generated clock, and the sign-off run on the third routing
+       attempt has no scan-port miss in shift (``runs/third_route_attempt.rst``).
    * - R11
      - State beats do not fit the state SRAM port
      - A 512-bit beat holds eight 64-bit words but the SRAM writes one word a

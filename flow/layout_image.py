@@ -36,4 +36,4 @@ while not layers.at_end():
     layers.next()
 
 view.zoom_fit()
-view.save_image(png, 1600, 1160)
+view.save_image(png, 960, 692)

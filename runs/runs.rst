@@ -148,3 +148,33 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 42,338 after the first pass
      - 28,693
      - second_route_attempt.rst
+   * - second route attempt, second detailed route and sign-off
+     - f39c1c4
+     - whole sign-off run
+     - -346.3 (extracted)
+     - -101.0
+     - -24.5
+     - 336 (211 gcells)
+     - 0 after 18 passes
+     - 28,693
+     - second_route_attempt.rst
+   * - ECO trial on the second attempt's routed database
+     - 58e98bb
+     - repair done, incremental global route stopped after 45 min
+     - -326.2 (after repair, before rerouting)
+     - -3.8
+     - +5.0
+     - \-
+     - \-
+     - not recorded
+     - third_route_attempt.rst
+   * - third route attempt
+     - 9fe25d8 (routing), 30d3136 (sign-off)
+     - whole sign-off run
+     - -150.6 (extracted)
+     - -93.5
+     - -28.3
+     - 306 (185 gcells)
+     - 0 after 8 passes
+     - 28,680
+     - third_route_attempt.rst

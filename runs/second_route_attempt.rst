@@ -54,15 +54,51 @@ Three runs of the stage were lost on the way, each fixed in the flow:
 Detailed route
 --------------
 
-::
+The first try was stopped in its second pass. The second try ran from the
+same global route database at commit f39c1c4 with 12 threads and converged
+after 18 passes in 70 minutes (peak 20.9 GB)::
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 100% with 28494 violations.
-    [INFO DRT-0199]   Number of violations = 42338.
-    [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 40% with 31418 violations.
+    Number of violations per pass: 42338 6246 4467 138 30 28 28 1 1 1 1 1 1 1 1 1 1 0
+    [INFO DRT-0267] cpu time = 12:09:16, elapsed time = 01:09:36, memory = 18336.25 (MB), peak = 20910.28 (MB)
+    [INFO ANT-0002] Found 0 net violations.
 
-The first pass took about 17 minutes at 14 threads and 19 GB. The run was
-still in its second pass when the session's runs were stopped, so there is
-no routed database, no GDS and no sign-off run yet. The global route database
-of this attempt is the starting point of the next one.
+Fill, GDS, views and the chain file followed with ``make signoff`` at the
+same commit (stages up to global route reused from the cache, their inputs
+unchanged), and then the whole sign-off run.
+
+Whole sign-off run
+------------------
+
+Notable results (``signoff run --record`` from ``make signoff``):
+
+* Passed: size, design, coverage, bench, equivalence, placement, macros,
+  grid, antenna (the kit has no antenna rules), LVS (metal and vias traced
+  to the cells' pins; the kit has no LVS deck), corners and parasitics.
+  Several of these failed only because their rows in ``signoff/pending``
+  were stale, and the rows were removed afterwards.
+* structure: 17 constant outputs (the low eight bits of both AXI addresses,
+  ``axi_bready``) and four unread inputs (``apb_paddr[1:0]``,
+  ``axi_bresp[0]``, ``axi_rresp[0]``) were not listed. They are intended and
+  now listed with reasons.
+* crossings: the entries named RTL registers (``u_apb_regs.cfg_ack_q``)
+  that the final netlist calls by their output nets (``cfg_ack``), and the
+  release bit ``cmd_release`` had no entry.
+* power, IR and gatesim on the final netlist: every bench run stopped at
+  once with ``BENCH FAIL: 41000 cycle 43 workload: scan_out ffff in
+  functional mode``. The bench expected the RTL's tied-off ``scan_out``;
+  the check was removed.
+* electrical: 3,531 pins over the slew limit at SS, worst 1.083 ns at the
+  SE pin of a clock gate (limit 0.32 ns). The tree stage clones the clock
+  gates (121 to 1,018) and every clone keeps its original's scan enable
+  net, which now spans the clones' whole region.
+* slack: setup at SS misses on 2,390 of 42,305 endpoints, worst -163 ps
+  (``u_tile_stager.skid_head[0]`` to ``tbuf_wr_data[157]``), and on 28
+  output ports (``scan_out``, worst -346 ps through the shift hold
+  buffers). Hold misses at FF in func on 687 endpoints (worst -24 ps, chain
+  paths into SI) and in shift on the 16 ``scan_out`` ports (worst -636 ps
+  at SS against the mean of all four groups, review row R10). Removal of
+  ``core_rst_n`` at the reset synchronizer misses by 3.6 ps in capture.
+
+The global route parasitics had read -380.8 ps and -42.3 ns of TNS; the
+extracted layout reads -346 ps and -96 ns. Global route was far from
+pessimistic here, so the next attempt repairs on extracted parasitics.

@@ -1,0 +1,88 @@
+===========================
+Third attempt at routing
+===========================
+
+Same placement and clock tree as the second attempt (their stage inputs are
+unchanged, so the databases were reused), with the shift constraints of
+commit 9fe25d8 from the test-mode hold repair on. Routing ran at that commit
+and the rest with ``make signoff`` at commit 58e98bb and later, whose
+changes do not touch the routed stages.
+
+Shift-group clocks
+------------------
+
+In the second attempt the scan ports in shift counted from the mean arrival
+of ``scan_clk`` over all four groups, which lies between groups 1 and 2.
+Every chain ends in group 0, so the shift hold repair put about 700 ps of
+buffers on each ``scan_out``, and those ports then missed their func budget
+by up to 346 ps on the routed layout. The shift SDC now puts a generated
+clock on each root output (``scan_clk_g0`` to ``scan_clk_g3``) and budgets
+the scan ports against ``scan_clk_g0``. On the second attempt's database,
+with its buffers still in, ``scan_out`` hold in shift then read +296 ps at
+FF.
+
+With SS and FF loaded in one session, OpenSTA gave the generated clocks the
+slow latency at the fast corner too (a group 3 register read 1,889 ps of
+mean arrival at FF against 1,269 ps with FF alone). Hold repair in shift
+therefore runs one corner a session, FF first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold repair
+     - second attempt
+     - third attempt
+   * - shift
+     - 117 endpoints, worst -443.3 ps, 299 buffers
+     - FF: 96 endpoints, worst -45.4 ps, 105 buffers; SS: 13 endpoints, worst -120.3 ps, 38 buffers
+   * - capture
+     - 54 endpoints, worst -56.0 ps, 73 buffers
+     - 46 endpoints, worst -6.2 ps, 59 buffers
+
+Routing
+-------
+
+Global route (3 threads) left 306 overflow in 185 gcells after eight
+iterations, and read WNS -145.3 ps, TNS -33.0 ns and hold -23.0 ps on its
+parasitics (second attempt: -380.8 ps, -42.3 ns). Detailed route (10
+threads, beside other runs) converged in eight passes and 82 minutes::
+
+    Number of violations per pass: 42332 6145 4597 117 25 3 3 0
+    [INFO DRT-0267] cpu time = 12:15:59, elapsed time = 01:22:19, memory = 18475.41 (MB), peak = 20637.38 (MB)
+
+On extracted parasitics at SS (finish stage) the worst setup slack is
+-150.6 ps and the TNS -93.5 ns, with hold -28.3 ps at FF. Placement
+estimates on the same database read -91.7 ps and -0.23 ns, and global route
+-33.0 ns, so the flow's wire estimates are far more optimistic than the
+extraction and repair before routing aims too low.
+
+Extraction with two corners
+---------------------------
+
+``extract_parasitics`` in a session with SS and FF loaded annotated one
+corner only. In the first ECO trial a register clock pin of group 2 read
+148 ps of insertion at SS (342 ps is the tree's figure at placement
+parasitics), and func hold showed -51.0 ps where the whole sign-off run
+found -24.5 ps. The second attempt's finish report came from such a
+session too. ``flow/extract.tcl`` now writes the SPEF once and reads it for
+each corner.
+
+ECO trial
+---------
+
+``make eco`` was tried on a copy of the second attempt's routed database
+(3 threads). After two faults of this OpenROAD were worked round (RSZ-0074
+when the resizer buffers along global routes after ``global_route
+-start_incremental``, RSZ-3009 when every load of a driver is held), the
+repairs went through::
+
+    repair_design:  Found 798 slew violations.  Found 2 capacitance violations.  Inserted 1242 buffers in 798 nets.
+    repair_timing -setup: 2238 violating endpoints -> 18 (all scan_out), EnTNS -81.7 ns -> -3.8 ns, 379 cells resized (279 threshold swaps)
+    repair_timing -hold:  1013 violating endpoints, worst -28.0 ps -> +5.0 ps, 1654 hold buffers
+    eco: 9808 nets changed, 6910 wires removed
+
+``global_route -end_incremental`` then ran for 45 minutes on one thread
+without finishing and was stopped, so the ECO has no routed result yet and
+is not in the chain to the GDS. The next try should touch fewer nets (the
+slew repair belongs in the tree stage, where the clock gates are cloned)
+or route the changed nets from fresh guides.

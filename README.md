@@ -9,51 +9,56 @@ the same path, checks every CRC and only then releases the freeze. The block
 is one flat ASAP7 level, `zouerat_pss`, at 1.06 GHz (0.943 ns), with 11 SRAM
 macros and an APB register file on its own 200 MHz clock.
 
-![Layout of zouerat_pss](doc/images/placement.png)
+![Layout of zouerat_pss](doc/images/layout.png)
 
-Placement at commit 8d3d093 (`make place`, before the clock tree; run
-record `runs/first_route_attempt.rst`): staging SRAMs in four pin-facing
-pairs along the south edge, the binning SRAMs in a column at the west end of
-the north band, the state SRAM at the north edge; flops in red, clock gates
-in green, other cells grey. No routed picture exists yet.
+Routed layout of the third routing attempt (commit 30d3136, `make
+layout-image`, M1 to M7 only): the staging SRAMs in four pin-facing pairs
+along the south edge, the binning SRAMs in a column at the west end of the
+north band and the state SRAM at the north edge, under the M5 to M7 traffic
+that crosses them.
 
-**Status: not signed off.** The RTL, testbench, models, constraints and the
-flow to GDS are in. The clock tree meets its insertion and skew targets at
-placement parasitics. The second routing attempt reached detailed routing
-(42,338 violations after its first pass, still converging when the session's
-runs stopped); no routed layout exists yet, so the whole sign-off run has not
-been made. See the open items below.
+**Status: not signed off.** The block is routed without a design-rule
+violation, streamed to GDS with its hand-off views, and the whole sign-off
+run has been made on it (`make signoff`, recorded in `runs/signoff.csv`).
+Timing is not closed: on extracted parasitics setup misses at SS and hold at
+FF, and the clock tree is slower and wider than it was at placement
+parasitics. See the open items below and `signoff/pending`.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
+Figures marked "third attempt" come from the routed database of
+`runs/third_route_attempt.rst`, measured at commit 30d3136 by `make signoff`
+(the `signoff` run and the project's own scripts).
+
 | target | specification | measured | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256.00 | bench `test=workload`, commit f6d56d6 | met |
 | restore throughput | at most 256 cycles a tile slot | 256.00 | bench `test=restore`, commit f6d56d6 | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 65,966 synthesized cells, 80,433 placed instances after the tree | `runs/first_synthesis.rst`, commit 8d3d093 | chosen |
-| starting utilization | 54% | 54.02% (57.80% after the tree and hold repair) | `make check-floorplan`, `scripts/utilization.tcl`, commit 8d3d093 | met |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 65,966 synthesized cells, 80,274 placed cells and macros after routing | `runs/first_synthesis.rst`, `scripts/utilization.tcl` (third attempt) | chosen |
+| starting utilization | 54% | 54.02% (57.77% final) | `scripts/utilization.tcl`, third attempt | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
-| scan chains | 16, balanced within 5% | 16 chains of 1,235 to 1,239 flops (0.3%) | `make check-floorplan`, commit 8d3d093 | met |
+| scan chains | 16, balanced within 5% | 16 chains of 1,235 to 1,239 flops (0.3%), group order checked | `make scan-shift`, third attempt | met |
 | shift groups | at most 30% of flops each | 21.3, 28.0, 24.1, 26.6% | `make check-floorplan` | met |
-| insertion delay, skew (func) | at most 350 ps and 80 ps at SS | 342.1 ps, 20.3 ps (FF: 246.1 ps, 35.7 ps) | `scripts/clock_report.tcl` on the tree, placement parasitics, commit 8d3d093 | met before routing |
-| port registers | within 30 ps of the mean arrival | 9.2 / 15.3 / 10.3 ps at SS / FF / TT | same | met before routing |
-| shift group spacing | at least 200 ps, SS and FF | SS 492.9 / 455.9 / 299.7 ps; FF 206.3 / 195.1 / 124.2 ps with 5% derates, 252.4 / 272.8 / 235.0 ps without | same | open at FF with derates |
-| SLVT share | at most 28% of cells | 3.3% | `scripts/vt_share.tcl` after the tree, commit 8d3d093 | met |
-| setup after the tree, SS | no violation | WNS -15.2 ps, TNS -51 ps (clock-gate enables) | clock tree stage, commit 8d3d093 | open |
-| hold after the tree | no violation | +5.0 ps func; shift and capture repaired | clock tree and test-hold stages, commit 8d3d093 | met before routing |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate on a placed database: 1.47% / 1.59% (XOR activity capped), 4.46% / 4.62% (activity as propagated) | `scripts/ir_map.tcl`, commit b3637b1 | open |
-| static IR drop, shift | at most 3% per rail | estimate on a placed database: 1.08% / 1.12% | `scripts/ir_map.tcl`, commit b3637b1 | met before routing |
-| global route | no overflow | 336 (211 gcells) after eight iterations | global route stage, commit 08ff2ee | open |
-| detailed route | no violation | 42,338 after the first pass; not finished | detailed route stage, commit d9e980d | open |
+| insertion delay (func) | at most 350 ps at SS | 394.4 ps at SS (mean 351.0), 281.1 ps at FF | `scripts/clock_report.tcl`, extracted, third attempt | missed |
+| skew (func) | at most 80 ps | 68.5 ps at SS, 61.7 ps at FF | same | met |
+| port registers | within 30 ps of the mean arrival | 33.7 ps at SS, 31.2 ps at FF | same | missed |
+| clock-pin slew | at most 60 ps at TT | 100.4 ps | same | missed |
+| shift group spacing | at least 200 ps, SS and FF | SS 478.7 / 420.8 / 288.0 ps; FF 191.0 / 171.9 / 101.4 ps with 5% derates, 238.0 / 251.1 / 214.1 ps without | same | missed at FF with derates |
+| SLVT share | at most 28% of cells | 3.3% | `scripts/vt_share.tcl`, third attempt | met |
+| setup, SS | no violation | WNS -150.6 ps, 2,543 of 42,305 endpoints, TNS -93.2 ns (func) | `signoff` slack, third attempt | missed |
+| hold, FF | no violation | worst -28.3 ps, 889 endpoints in func (chain paths into SI) | `signoff` slack, third attempt | missed |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: 3.00% VDD, 2.65% VSS | `make ir-peak` with the sign-off power table, third attempt | met, no margin |
+| static IR drop, shift | at most 3% per rail | estimate: 1.18% VDD, 1.28% VSS | `make ir-shift`, third attempt | met |
+| routing | no overflow, clean detailed route | global route 306 overflow in 185 gcells; detailed route 0 violations after 8 passes | global and detailed route stages, third attempt | detailed route clean |
+| DRC, LVS | no error beyond a stock block's | both pass | `signoff` drc and lvs, second attempt's run (DRC) and third attempt (LVS) | met |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit f6d56d6 | met |
 | mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 | `signoff --only mutants`, commit f6d56d6 | met |
 
-Each figure names the run that made it. The SRAM macros have typical-corner
-views only, so every timing and power figure that rests on them is an
-estimate.
+The SRAM macros have typical-corner views only, so every timing and power
+figure that rests on them is an estimate.
 
 ## Closed and open
 
@@ -62,36 +67,44 @@ Closed:
 * RTL of every unit at full size, with all 11 macros behind wrappers, and the
   review's fixes designed in (*Zouerat-PSS design review*).
 * Self-checking testbench of twelve runs, written from *Zouerat-PSS
-  interface*, with both throughput figures at 256; it also passes on the
-  synthesized netlist from all four starts (signoff gatesim).
+  interface*, with both throughput figures at 256.
 * Reference model of the save image and CRC (`model/pss_image.py`), and
   Murphi models of the write tracker's messages and the restore CRC pipeline
   (`make model`).
-* Constraints for the `func`, `shift` and `capture` modes, and the flow:
-  synthesis, scan replacement and stitching, floorplan, power grid,
-  placement, a structured clock tree, hold repair in the test modes, global
-  and detailed routing, fill and GDS (`make gds`), hand-off views
-  (`make views`) and the chain file (`make chains`).
-* The clock tree meets insertion, skew, port-register window and clock-pin
-  slew at placement parasitics (`runs/clock_tree.rst`).
-* Own checks: floorplan and scan targets (in CI), four-state reset simulation
-  (in CI), SLVT share, utilization, clock report, scan shift simulation through
-  every chain at slow and fast delay-line delays, static IR maps for peak and
-  shift.
+* Constraints for the `func`, `shift` and `capture` modes, and the flow to
+  a routed GDS: synthesis, scan replacement and stitching, floorplan, power
+  grid, placement, a structured clock tree, hold repair in the test modes
+  (shift one corner a session), global and detailed routing, fill and GDS
+  (`make gds`), hand-off views (`make views`) and the chain file (`make
+  chains`).
+* The whole sign-off run on the routed layout (`make signoff`). In the third
+  attempt's run lock, size, placement, structure, design, grid, coverage,
+  crossings, bench, LVS, power, macros, corners, routing and equivalence
+  pass.
+* Own checks: floorplan and scan targets (in CI), four-state reset
+  simulation (in CI), SLVT share, utilization, clock report, scan shift
+  simulation through every chain at slow and fast delay-line delays, static
+  IR maps for peak and shift.
 
 Open (also in `signoff/pending`):
 
-* Routing: global route leaves 336 overflow in 211 gcells after eight
-  iterations, and detailed routing, fill, GDS, DRC, LVS and the whole
-  sign-off run on the routed layout are not finished.
-* Setup after the tree: -15.2 ps on clock-gate enables.
-* Scan-port timing in shift (review row R10): the port budgets count from the
-  mean arrival of all `scan_clk` registers, which lies in group 1, about
-  500 ps from the group 0 registers at the scan ports. The hold buffers that
-  repair it in shift cost setup on the same ports in func.
-* Shift-group spacing at FF with the SDC's 5% derates (124.2 ps between
-  groups 2 and 3; 235.0 ps without derates).
-* IR maps on the routed layout with the sign-off power table.
+* Setup at SS and hold at FF on the routed layout (see the table). The flow's
+  wire estimates are far more optimistic than extraction (placement
+  estimates read -0.23 ns of TNS on the routed database, extraction -93 ns),
+  so repair before routing aims too low. The ECO stage (`make eco`) repairs
+  slew, setup and hold on extracted parasitics: on the second attempt's
+  database it left 18 setup endpoints (all `scan_out`) and no hold miss, but
+  its incremental global route did not finish in 45 minutes, so it is not in
+  the chain to the GDS yet.
+* Slew on the scan enable nets of the clock gates that the tree stage
+  clones (worst 1.08 ns at SS, limit 0.32 ns).
+* Clock tree on extracted parasitics: insertion 394.4 ps at SS, port
+  registers 33.7 ps from the mean, clock-pin slew 100.4 ps at TT.
+* Shift-group spacing at FF with the SDC's 5% derates (101.4 ps between
+  groups 2 and 3; 214.1 ps without derates).
+* Hold in shift from the lockup latches into group 3 (-64.5 ps at SS, 12
+  endpoints) and removal at the core reset synchronizer (-21 ps).
+* The peak IR map meets 3% on VDD with no margin.
 * Two mutant survivors that no test at the ports can reach, listed in
   `runs/mutants.rst`.
 
@@ -119,9 +132,10 @@ views and the chain file, then runs `signoff run --record` (into
 takes several hours and runs outside CI.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
-`place`, `cts`, `test-hold`, `groute`, `route`, `gds`, `views`, `chains`,
-`ir-peak`, `ir-shift`, `image`, `check-floorplan`, `check-vt`, `early`,
-`four-state`, `scan-shift`, `clock-report` and `model`. Each stage saves its
+`place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
+`chains`, `ir-peak`, `ir-shift`, `image`, `layout-image`, `check-floorplan`,
+`check-vt`, `early`, `four-state`, `scan-shift`, `clock-report` and
+`model`. Each stage saves its
 database under `build/` and reruns only when the content of its inputs
 changes. `build/` may be a link to a cache folder. `THREADS` (default 8) sets
 the thread count of every OpenROAD stage.
