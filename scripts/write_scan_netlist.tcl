@@ -8,7 +8,15 @@
 set database $::env(SCAN_DB)
 set out_dir $::env(SCAN_DIR)
 set chains 16
-set root_delay_cells [expr {[info exists ::env(ROOT_DELAY_CELLS)] ? $::env(ROOT_DELAY_CELLS) : {0 6 12 18}}]
+
+# Delay cells expected at the roots, from the RTL's step
+set rtl_top [open rtl/zouerat_pss.sv]
+if {![regexp {localparam int GROUP_STEP_STAGES = (\d+);} [read $rtl_top] -> step]} {
+  close $rtl_top
+  error "GROUP_STEP_STAGES not found in rtl/zouerat_pss.sv"
+}
+close $rtl_top
+set root_delay_cells [list 0 $step [expr {2 * $step}] [expr {3 * $step}]]
 
 read_db $database
 set block [ord::get_db_block]
