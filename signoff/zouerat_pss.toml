@@ -1,6 +1,11 @@
 include = "signoff/zouerat_pss.limits.toml"
 design = "design.json"
 
+# The constraint audit of one mode and corner ran past its 60-minute
+# time-out on the routed block (second routing attempt), so every time-out
+# is six times the command's own.
+patience = 6
+
 [files]
 synth = "build/synth.v"
 odb = "build/finish.odb"
