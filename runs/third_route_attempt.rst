@@ -86,3 +86,57 @@ without finishing and was stopped, so the ECO has no routed result yet and
 is not in the chain to the GDS. The next try should touch fewer nets (the
 slew repair belongs in the tree stage, where the clock gates are cloned)
 or route the changed nets from fresh guides.
+
+Whole sign-off run
+------------------
+
+``make signoff`` at commit 30d3136 ran the command with ``--record``
+(figures in ``runs/signoff.csv``), 110 minutes with 6 cores::
+
+    SIGNOFF FAIL zouerat_pss (not signed off): 23 passed; failed: ir, drc; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+IR and DRC passed their checks and failed only on rows in
+``signoff/pending`` that predicted a miss (``nothing fails under the pending
+row``); the rows were removed. Lock, size, placement, structure, design,
+grid, coverage, crossings, bench, LVS, power, macros, parasitics, corners,
+routing, equivalence, gatesim (24 of 24, the final netlist included), rtl,
+mutants, exceptions, sdc, constrained and goals pass. The clocks check
+passes its port-register window in every mode, shift included, which closes
+the timing side of review row R10; it fails only clock-pin slew at TT
+(100.44 ps on 36 of 19,804 pins, limit 60 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second attempt (f39c1c4)
+     - third attempt (30d3136)
+   * - setup, func SS
+     - -163 ps reg to reg, -346 ps at scan_out; 2,390 + 28 endpoints
+     - -150.6 ps, 2,543 endpoints; outputs -60.6 ps (10, axi_awaddr)
+   * - hold, func FF
+     - -24.5 ps, 687 endpoints
+     - -28.3 ps, 889 endpoints
+   * - hold at scan_out, shift SS
+     - -636 ps, 16 of 16
+     - none
+   * - hold, shift SS (lockup latch into group 3)
+     - -78.4 ps, 14 endpoints
+     - -64.5 ps, 12 endpoints
+   * - slew, func SS
+     - 3,531 pins, 1.083 ns
+     - 3,491 pins, 1.22 ns
+   * - clocks
+     - no result (audit time-out)
+     - clock-pin slew 100.44 ps at TT
+
+The project's own checks on the same database, run one by one beside the
+command (``make signoff`` runs them after it): utilization 54.02% at the
+start and 57.77% final, SLVT 3.3%, the clock report as in the README
+(insertion 394.4 ps at SS, skew 68.5 ps, port registers 33.7 ps, clock-pin
+slew 100.4 ps, FF spacing with derates 191.0 / 171.9 / 101.4 ps), IR
+3.00% / 2.65% at 1.25 times the save burst and 1.18% / 1.28% in shift
+(estimates), and the scan shift simulation through every chain at both
+delay-line delays (all items pass; the check itself failed on a stale
+expectation of six delay cells a step, mended in commit 7b9bd2b).

@@ -19,10 +19,13 @@ that crosses them.
 
 **Status: not signed off.** The block is routed without a design-rule
 violation, streamed to GDS with its hand-off views, and the whole sign-off
-run has been made on it (`make signoff`, recorded in `runs/signoff.csv`).
-Timing is not closed: on extracted parasitics setup misses at SS and hold at
-FF, and the clock tree is slower and wider than it was at placement
-parasitics. See the open items below and `signoff/pending`.
+run has been made on it (`make signoff` at commit 30d3136, figures in
+`runs/signoff.csv`). It ended `SIGNOFF FAIL`: 23 checks passed, IR and DRC
+passed but failed on rows of `signoff/pending` that predicted a miss (since
+removed), and slack, clocks and electrical are open. Timing is not closed:
+on extracted parasitics setup misses at SS and hold at FF, and the clock
+tree is slower than it was at placement parasitics. See the open items
+below and `signoff/pending`.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
@@ -44,8 +47,8 @@ Figures marked "third attempt" come from the routed database of
 | shift groups | at most 30% of flops each | 21.3, 28.0, 24.1, 26.6% | `make check-floorplan` | met |
 | insertion delay (func) | at most 350 ps at SS | 394.4 ps at SS (mean 351.0), 281.1 ps at FF | `scripts/clock_report.tcl`, extracted, third attempt | missed |
 | skew (func) | at most 80 ps | 68.5 ps at SS, 61.7 ps at FF | same | met |
-| port registers | within 30 ps of the mean arrival | 33.7 ps at SS, 31.2 ps at FF | same | missed |
-| clock-pin slew | at most 60 ps at TT | 100.4 ps | same | missed |
+| port registers | within the sign-off window of the mean arrival | the command's window passes in every mode; the project's report finds 33.7 ps at SS and 31.2 ps at FF against its 30 ps | `signoff` clocks and `scripts/clock_report.tcl`, third attempt | open in the project's report |
+| clock-pin slew | at most 60 ps at TT | 100.4 ps (36 of 19,804 pins over) | same | missed |
 | shift group spacing | at least 200 ps, SS and FF | SS 478.7 / 420.8 / 288.0 ps; FF 191.0 / 171.9 / 101.4 ps with 5% derates, 238.0 / 251.1 / 214.1 ps without | same | missed at FF with derates |
 | SLVT share | at most 28% of cells | 3.3% | `scripts/vt_share.tcl`, third attempt | met |
 | setup, SS | no violation | WNS -150.6 ps, 2,543 of 42,305 endpoints, TNS -93.2 ns (func) | `signoff` slack, third attempt | missed |
@@ -79,8 +82,11 @@ Closed:
   chains`).
 * The whole sign-off run on the routed layout (`make signoff`). In the third
   attempt's run lock, size, placement, structure, design, grid, coverage,
-  crossings, bench, LVS, power, macros, corners, routing and equivalence
-  pass.
+  crossings, bench, LVS, power, macros, parasitics, corners, routing,
+  equivalence, gatesim, rtl, mutants, exceptions, sdc, constrained and goals
+  pass, and IR and DRC pass their own items.
+* Review row R10: the scan ports are budgeted against the group 0 root's
+  clock in shift, and the run has no scan-port miss there.
 * Own checks: floorplan and scan targets (in CI), four-state reset
   simulation (in CI), SLVT share, utilization, clock report, scan shift
   simulation through every chain at slow and fast delay-line delays, static
@@ -98,8 +104,9 @@ Open (also in `signoff/pending`):
   the chain to the GDS yet.
 * Slew on the scan enable nets of the clock gates that the tree stage
   clones (worst 1.08 ns at SS, limit 0.32 ns).
-* Clock tree on extracted parasitics: insertion 394.4 ps at SS, port
-  registers 33.7 ps from the mean, clock-pin slew 100.4 ps at TT.
+* Clock tree on extracted parasitics: insertion 394.4 ps at SS, clock-pin
+  slew 100.4 ps at TT, and port registers 33.7 ps from the mean in the
+  project's report.
 * Shift-group spacing at FF with the SDC's 5% derates (101.4 ps between
   groups 2 and 3; 214.1 ps without derates).
 * Hold in shift from the lockup latches into group 3 (-64.5 ps at SS, 12
