@@ -55,7 +55,7 @@ Figures marked "third attempt" come from the routed database of
 | hold, FF | no violation | worst -28.3 ps, 889 endpoints in func (chain paths into SI) | `signoff` slack, third attempt | missed |
 | static IR drop, peak x 1.25 | at most 3% per rail | estimate: 3.00% VDD, 2.65% VSS | `make ir-peak` with the sign-off power table, third attempt | met, no margin |
 | static IR drop, shift | at most 3% per rail | estimate: 1.18% VDD, 1.28% VSS | `make ir-shift`, third attempt | met |
-| routing | no overflow, clean detailed route | global route 306 overflow in 185 gcells; detailed route 0 violations after 8 passes | global and detailed route stages, third attempt | detailed route clean |
+| routing | no overflow, clean detailed route | global route 306 overflow in 185 gcells; detailed route 0 violations after 8 passes | global and detailed route stages, third attempt | overflow open; detailed route clean |
 | DRC, LVS | no error beyond a stock block's | both pass (DRC on 108 of 540 windows, as the command draws them; LVS traces metal and vias to the cell pins) | `signoff` drc and lvs, third attempt | met |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit f6d56d6 | met |
 | mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 | `signoff --only mutants`, commit f6d56d6 | met |
