@@ -4,9 +4,10 @@ Third attempt at routing
 
 Same placement and clock tree as the second attempt (their stage inputs are
 unchanged, so the databases were reused), with the shift constraints of
-commit 9fe25d8 from the test-mode hold repair on. Routing ran at that commit
-and the rest with ``make signoff`` at commit 58e98bb and later, whose
-changes do not touch the routed stages.
+commit 9fe25d8 from the test-mode hold repair on. Hold repair and routing
+ran at that commit, and fill, GDS, views and the sign-off run with ``make
+signoff`` at commit 30d3136, whose changes leave the inputs of the routed
+stages as they were.
 
 Shift-group clocks
 ------------------
