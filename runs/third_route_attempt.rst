@@ -141,3 +141,10 @@ slew 100.4 ps, FF spacing with derates 191.0 / 171.9 / 101.4 ps), IR
 (estimates), and the scan shift simulation through every chain at both
 delay-line delays (all items pass; the check itself failed on a stale
 expectation of six delay cells a step, mended in commit 7b9bd2b).
+
+``make signoff`` then ran the project's own checks on the same database and
+ended ``own checks and sign-off: 7 passed, 2 failed``: the sign-off run and
+the clock report fail; floorplan, utilization, SLVT, four-state, scan shift
+(with the mended expectation) and both IR maps pass. The IR maps are
+committed as ``doc/images/ir_peak.png`` and ``doc/images/ir_shift.png``
+(written by ``make ir-peak`` and ``make ir-shift``).

@@ -61,7 +61,9 @@ Figures marked "third attempt" come from the routed database of
 | mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 | `signoff --only mutants`, commit f6d56d6 | met |
 
 The SRAM macros have typical-corner views only, so every timing and power
-figure that rests on them is an estimate.
+figure that rests on them is an estimate. The IR maps of the third attempt
+are `doc/images/ir_peak.png` and `doc/images/ir_shift.png` (`make ir-peak`,
+`make ir-shift`).
 
 ## Closed and open
 
