@@ -82,3 +82,9 @@ max = 256
 [[goal]]
 figure = "bench_restore_tile_cycles"
 max = 256
+
+# outline frozen at RTL freeze: 266.544 x 192.240 um die (core 262.224 x 187.92 um,
+# 1.395:1), 54% starting utilization of cells and macros over the core
+[[goal]]
+figure = "die_area_um2"
+max = 51241
