@@ -21,22 +21,14 @@ if {[llength $staging] != 8 || [llength $binning] != 2 || [llength $state] != 1}
 }
 
 # Outline
-# Starting utilization counts standard cells and macros over the core. The
-# width snaps to 0.432 um (sites and M5 tracks) and the height to 2.16 um
-# (rows and M4 tracks), so macros flush with either edge have their pins on
-# track. Snapping to the nearest step keeps both figures within 0.7%.
-set utilization 0.54
-set aspect 1.4
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set core_area [expr {$cell_area / $utilization}]
-proc snap_up {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
-proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
-set core_height [snap [expr {sqrt($core_area / $aspect)}] 2.16]
-set core_width [snap [expr {$core_area / $core_height}] 0.432]
+# Frozen at RTL freeze so that later RTL changes don't move it. It was sized
+# from the scan netlist, 26,618 um2 of cells and macros, at 54%
+# starting utilization over the core and 1.4:1, with the width snapped to
+# 0.432 um (sites and M5 tracks) and the height to 2.16 um (rows and M4
+# tracks), so macros flush with either edge have their pins on track. That
+# gave a core of 262.224 x 187.92 um (1.395:1) inside a 2.16 um margin.
+set core_width 262.224
+set core_height 187.92
 set margin 2.16
 set core_lx $margin
 set core_ly $margin
@@ -46,7 +38,15 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform/openRoad/make_tracks.tcl
-puts [format "cell and macro area %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+
+# Starting utilization against the frozen outline
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "cell and macro area %.0f um2, core %.3f x %.3f um, starting utilization %.2f%%" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # Macro placement
 proc place_at {inst x y orient} {
@@ -63,6 +63,7 @@ set macro_width [expr {[[[lindex $staging 0] getMaster] getWidth] / double($dbu)
 # registers, the bank mux and its register, and room for five hold buffers on
 # each of the 139 inputs of either macro (about 0.1 um2 each), about 450 um2
 # of its 1270 um2. The backs of neighbouring pairs abut.
+proc snap_up {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
 set row_start [expr {$core_lx + 15.0}]
 set channel 15.12
 set x [snap_up $row_start 0.432]
@@ -82,15 +83,18 @@ if {$row_end > $core_ux - 10.0} {
 # one flush with the north edge and one below it, both facing east toward the
 # packer and the stream engine, so each has a clear way out along its own rows.
 # Side by side, the west macro's traffic crossed the east one on M6, the only
-# horizontal layer over a macro, and global routing overflowed there. The
-# state SRAM sits east of the stage pins, its pins facing east as well.
+# horizontal layer over a macro, and global routing overflowed there. The two
+# abut, since the keep-outs left no rows between them anyway, which widens the
+# channel above the staging row where the third routing attempt overflowed
+# most (146 of 306 in one 20 um square) from 8.2 to 10.3 um. The state SRAM
+# sits east of the stage pins, its pins facing east as well.
 set centre [expr {($core_lx + $core_ux) / 2.0}]
 set bin_width [expr {[[[lindex $binning 0] getMaster] getWidth] / double($dbu)}]
 set bin_height [expr {[[[lindex $binning 0] getMaster] getHeight] / double($dbu)}]
 set state_width [expr {[[[lindex $state 0] getMaster] getWidth] / double($dbu)}]
 set state_height [expr {[[[lindex $state 0] getMaster] getHeight] / double($dbu)}]
 set bin_x [snap_up [expr {$core_lx + 30.0}] 0.432]
-set bin_gap 2.16
+set bin_gap 0.0
 place_at [lindex $binning 0] $bin_x [expr {$core_uy - $bin_height}] MY
 place_at [lindex $binning 1] $bin_x [expr {$core_uy - 2.0 * $bin_height - $bin_gap}] MY
 set state_x [snap_up [expr {$centre + 30.0}] 0.432]
