@@ -3,6 +3,12 @@
 # Flops load D and the roots pass scan_clk undelayed.
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan inputs
+# With scan_en low every scan flop takes D, so no SI pin is sampled. The
+# kit's scan flops carry SI arcs that do not depend on SE, so case analysis
+# cannot turn them off. Chain paths are timed in shift.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"]
+
 source constraints/test_clock.sdc
 set scan_port_clock scan_clk
 source constraints/test_ports.sdc

@@ -13,6 +13,13 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low outside shift.
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan inputs
+# With scan_en low every scan flop takes D, as its Liberty function says, so
+# no SI pin is sampled here. The kit's scan flops carry SI setup and hold arcs
+# that do not depend on SE, so case analysis cannot turn them off. Chain paths
+# are timed in shift at both corners.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"]
+
 source constraints/common.sdc
 
 # Tile buffer
