@@ -714,12 +714,17 @@ module pss_stream_engine
 
   // write tracker
 
+  logic [39:8] fill_addr_q;
   logic [1:0] fill_section_q;
   logic [3:0] fill_slot_q;
   logic [5:0] fill_burst_q;
   logic fill_last_q;
 
+  // The tracker fills an entry the cycle after its grant, when the granted
+  // port's address register holds the same descriptor address. It takes its own
+  // copy, so the AXI address registers drive only their ports.
   always_ff @(posedge clk) begin
+    fill_addr_q <= desc_addr;
     fill_section_q <= desc_section;
     fill_slot_q <= slot;
     fill_burst_q <= burst;
@@ -737,7 +742,7 @@ module pss_stream_engine
     .alloc(tracker_alloc),
     .alloc_id(tracker_alloc_id),
     .empty(tracker_empty),
-    .fill_addr(restore_q ? axi_araddr[39:8] : axi_awaddr[39:8]),
+    .fill_addr(fill_addr_q),
     .fill_section(fill_section_q),
     .fill_slot(fill_slot_q),
     .fill_burst(fill_burst_q),

@@ -316,7 +316,6 @@ module pss_tile_stager
   logic                        port_load;
   logic                        skid_filled;
   logic [SKID_COUNT_WIDTH-1:0] skid_count;
-  logic [SKID_INDEX_WIDTH-1:0] skid_head;
   logic [SKID_INDEX_WIDTH-1:0] skid_tail;
   logic [SKID_DEPTH-1:0]       skid_write;
   logic [11:0]                 transport_line;
@@ -338,7 +337,6 @@ module pss_tile_stager
   always_ff @(posedge clk_ctrl) begin
     if (rst || op_start) begin
       skid_count <= '0;
-      skid_head <= '0;
       skid_tail <= '0;
       transport_line <= '0;
     end else begin
@@ -346,9 +344,6 @@ module pss_tile_stager
       if (transport_valid) begin
         skid_tail <= (skid_tail == SKID_INDEX_WIDTH'(SKID_DEPTH - 1)) ? '0 : skid_tail + 1'b1;
         transport_line <= transport_line + 12'd1;
-      end
-      if (port_load) begin
-        skid_head <= (skid_head == SKID_INDEX_WIDTH'(SKID_DEPTH - 1)) ? '0 : skid_head + 1'b1;
       end
     end
   end
@@ -475,6 +470,25 @@ module pss_tile_stager
       assign skid_word[entry] = entry_word;
     end
 
+    // FIFO read state
+    // Each slice keeps its own copy of the head pointer and fill count, so the
+    // select of its 128 mux bits stays local rather than spanning all four
+    // slices from one register.
+    logic [SKID_COUNT_WIDTH-1:0] head_count;
+    logic [SKID_INDEX_WIDTH-1:0] skid_head;
+
+    always_ff @(posedge clk_slice[slice]) begin
+      if (rst || op_start) begin
+        head_count <= '0;
+        skid_head <= '0;
+      end else begin
+        head_count <= head_count + SKID_COUNT_WIDTH'(transport_valid) - SKID_COUNT_WIDTH'(port_load);
+        if (port_load) begin
+          skid_head <= (skid_head == SKID_INDEX_WIDTH'(SKID_DEPTH - 1)) ? '0 : skid_head + 1'b1;
+        end
+      end
+    end
+
     // write port data register
     pss_clock_gate u_port_gate (
       .clk(clk_slice[slice]),
@@ -484,7 +498,7 @@ module pss_tile_stager
     );
 
     always_ff @(posedge port_clk) begin
-      if (skid_filled) begin
+      if (head_count != '0) begin
         port_word <= skid_word[skid_head];
       end else begin
         port_word <= transport_word;
