@@ -90,9 +90,10 @@ report_clock_latency > $build_dir/cts.latency.rpt
 
 # Repair
 # Setup repair goes after the worst paths and a fifth of the total negative
-# slack, to bound the run time. Hold is repaired at both corners with a few
-# picoseconds beyond the SDC's 8 ps, since flat timing of the routed block
-# reads a little worse.
+# slack, to bound the run time. Both repairs keep a margin, 20 ps for setup
+# and 15 ps for hold at both corners, for what the wire estimate still misses
+# on single nets. On the third attempt one mux output read 10.1 fF at
+# placement and 23.9 fF extracted, which cost its path 190 ps.
 # Every buffer that drives a clock net is kept as built, since setup repair
 # otherwise resizes some of them and skews whole branches. Port buffers and
 # clock gates stay free, because a held load stops repair from buffering
@@ -106,9 +107,18 @@ foreach inst [$block getInsts] {
   if {[llength [[[$inst findITerm A] getNet] getBTerms]] == 0} { lappend tree_buffers $inst }
 }
 foreach inst $tree_buffers { $inst setDoNotTouch 1 }
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# Test signal trees
+# The tree builder clones clock gates, which adds loads to the scan enable
+# nets. Repair passes over a net under case analysis, so the test inputs are
+# repaired with their case analysis lifted, as at placement.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 20 -max_passes 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 foreach inst $tree_buffers { $inst setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose

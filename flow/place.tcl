@@ -75,7 +75,7 @@ if {$step eq "global"} {
   # Most misses here share a few weak drivers (an SDFHx1 driving 14 fF, say), so
   # sizing and threshold swaps close them; the clock tree stage repairs again.
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
   detailed_placement
   check_placement -verbose
   save_stage place
