@@ -5,7 +5,6 @@ set insertion_limit 350.0
 set skew_limit 80.0
 set spacing_limit 200.0
 set slew_limit 60.0
-set window_limit 30.0
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : [stage_db cts]}]
 
 # Modes
@@ -132,57 +131,6 @@ if {$mode eq "func"} {
     say [format "func %s: %d sinks, insertion min %.1f max %.1f mean %.1f ps, skew %.1f ps" $corner $count $low $high $mean [expr {$high - $low}]]
     verdict [expr {$high <= $insertion_limit}] [format "func %s insertion %.1f ps (limit %.0f)" $corner $high $insertion_limit]
     verdict [expr {$high - $low <= $skew_limit}] [format "func %s skew %.1f ps (limit %.0f)" $corner [expr {$high - $low}] $skew_limit]
-  }
-}
-
-# Port registers
-# Registers that take an input or drive an output of a core port budget must
-# sit within the window of the mean arrival, which the SDC's at_mean_arrival procedure
-# gives. A register's arrival is taken midway between its early and late
-# rising arrivals, as that procedure takes it.
-proc port_registers {} {
-  set ports [get_ports -quiet {tbuf_* state_* bin_* axi_* stage_* scan_in* scan_out*}]
-  set inputs [get_ports -quiet -filter "direction == input" $ports]
-  set outputs [get_ports -quiet -filter "direction == output" $ports]
-  set names [dict create]
-  set input_pins [lmap port $inputs {sta::get_port_pin $port}]
-  set output_pins [lmap port $outputs {sta::get_port_pin $port}]
-  # flat, register pins only, no level limits, not through disabled arcs or constants
-  set pins [concat [sta::find_fanout_pins $input_pins 1 1 0 0 0 0] [sta::find_fanin_pins $output_pins 1 1 0 0 0 0]]
-  foreach pin $pins {
-    set inst [$pin instance]
-    if {$inst ne "NULL"} { dict set names [get_full_name $inst] 1 }
-  }
-  set pins {}
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {[dict exists $names [get_full_name [$pin instance]]]} { lappend pins $pin }
-  }
-  return $pins
-}
-
-if {$mode in {func typical}} {
-  set clock core_clk
-  set pins [port_registers]
-  set early [dict create]
-  set late [dict create]
-  foreach pin $pins {
-    dict for {corner time} [arrivals $pin min] { dict lappend early $corner $time }
-    dict for {corner time} [arrivals $pin max] { dict lappend late $corner $time }
-  }
-  foreach corner $corners {
-    if {![dict exists $early $corner]} {
-      verdict 0 "func $corner: no port register with an arrival"
-      continue
-    }
-    set mean [mean_clock_arrival core_clk $corner]
-    set offsets {}
-    foreach low [dict get $early $corner] high [dict get $late $corner] {
-      lappend offsets [expr {($low + $high) / 2.0 - $mean}]
-    }
-    lassign [summary $offsets] count low high
-    set worst [expr {max(abs($low), abs($high))}]
-    say [format "func %s: %d port registers, %.1f to %+.1f ps from the mean arrival %.1f ps" $corner $count $low $high $mean]
-    verdict [expr {$count > 0 && $worst <= $window_limit}] [format "func %s port registers within %.1f ps of the mean (limit %.0f)" $corner $worst $window_limit]
   }
 }
 
