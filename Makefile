@@ -15,7 +15,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all ci layout-image clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route eco gds signoff model four-state scan-shift clean FORCE
+.PHONY: all ci layout-image unit-image clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route eco gds signoff model four-state scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -140,6 +140,11 @@ gds: $(BUILD)/zouerat_pss.gds
 $(BUILD)/layout.png: $(BUILD)/zouerat_pss.gds flow/layout_image.py
 	klayout -zz -rd gds=$< -rd png=$@ -r flow/layout_image.py
 layout-image: $(BUILD)/layout.png
+
+# Placement picture by RTL unit, for the README
+$(BUILD)/layout_units.png: $(BUILD)/finish.odb flow/unit_image.py
+	$(PYTHON) flow/unit_image.py $(BUILD)/finish.def $@
+unit-image: $(BUILD)/layout_units.png
 
 # Hand-off views and the whole sign-off
 signoff: $(BUILD)/zouerat_pss.gds views chains
