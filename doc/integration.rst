@@ -4,51 +4,205 @@ Zouerat-PSS integration notes
 
 The chip has four graphics pipelines and one Zouerat-PSS beside each tile
 buffer, so four identical copies of the hard block ``zouerat_pss`` are placed.
-Each copy faces its tile buffer on the west edge, the memory interconnect on
-the east edge and its pipeline's stages on the north edge. The APB, test and
-slow clock pins are in the south-east corner. Port names, widths and rules are
-in *Zouerat-PSS interface*.
+The block is 266.544 um wide and 192.240 um tall. Each copy faces its tile
+buffer on the west edge, the memory interconnect on the east edge and its
+pipeline's stages on the north edge. The APB, test and slow clock pins are in
+the south-east corner. Port names, widths and rules are in *Zouerat-PSS
+interface*, and the floorplan and clock tree are derived in *Zouerat-PSS
+specification*.
+
+The block is not signed off. The layout handed off is that of the third
+routing attempt (commit 30d3136, ``runs/third_route_attempt.rst``), and every
+measured figure below comes from that run unless another run is named.
+
+
+Ports and budgets
+=================
+
+Every functional port is registered next to its pin. A few inputs act in the
+cycle they arrive, and *Zouerat-PSS specification*, section Port budgets,
+lists them. The west and east pins are on M4 and the north and south pins on
+M5. Where pins are packed they sit two tracks apart (0.096 um).
+
+.. list-table:: Pins by edge (LEF of the third routing attempt)
+   :header-rows: 1
+   :widths: 12 32 8 18 14 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Clock
+     - Budget
+   * - West
+     - ``tbuf_*``
+     - 1,052
+     - y 50.9 to 151.8
+     - ``core_clk``
+     - 330 ps
+   * - East
+     - ``axi_*``
+     - 1,136
+     - y 2.0 to 149.2
+     - ``core_clk``
+     - 470 ps
+   * - North
+     - ``bin_*``
+     - 262
+     - x 80.6 to 105.6
+     - ``core_clk``
+     - 380 ps
+   * - North
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - x 133.3
+     -
+     -
+   * - North
+     - ``stage_*``
+     - 52
+     - x 135.3 to 140.2
+     - ``core_clk``
+     - 510 ps
+   * - North
+     - ``state_*``
+     - 134
+     - x 163.3 to 176.1
+     - ``core_clk``
+     - 380 ps
+   * - South-east
+     - ``apb_*``
+     - 82
+     - x 213.6 to 224.9
+     - ``pclk``
+     - 2.0 ns
+   * - South-east
+     - ``scan_in``, ``scan_out``
+     - 32
+     - x 213.8 to 223.9
+     - see below
+     - 470 ps in func, 1.0 ns in the test modes
+   * - South-east
+     - ``pclk``, ``presetn``, ``scan_clk``, ``test_mode``, ``scan_en``
+     - 5
+     - x 214.8 to 223.6
+     -
+     -
+
+A budget is the delay allowed outside the block, for inputs and outputs alike
+(``constraints/func.sdc``, through ``port_budget`` in
+``constraints/common.sdc``). It is the maximum input or output delay, and the
+minimum is 0. Both count from the mean clock arrival at the block's registers,
+not from the clock pin. Once the tree is built, the SDC refers every budget to
+the register whose arrival is nearest that mean (``at_mean_arrival`` writes it
+as ``-reference_pin``). The sign-off run measured these means on extracted
+parasitics, each register taken midway between its early and late arrival:
+
+.. list-table:: Mean clock arrival at the registers (sign-off run, third routing attempt)
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Clock
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - func
+     - 326 ps
+     - 262 ps
+     - 226 ps
+   * - ``pclk``
+     - func
+     - 329 ps
+     - 262 ps
+     - 226 ps
+   * - ``scan_clk_g0``
+     - shift
+     - 486 ps
+     - 376 ps
+     - 314 ps
+   * - ``scan_clk``
+     - capture
+     - 482 ps
+     - 370 ps
+     - 307 ps
+
+All 2,993 port registers of ``core_clk`` lie within 33.7 ps of that mean at
+SS, inside the sign-off window of 47.15 ps (5% of the period). For example,
+``tbuf_rd_data`` launched by the tile buffer may reach the pins up to 330 ps
+after the clock edge reaches the block's port registers, which at SS is 326 ps
+after the edge at the ``core_clk`` pin. An output such as ``tbuf_wr_data``
+leaves the tile buffer the same 330 ps for its wire and setup before the next
+edge at the block's port registers. Because the minimum delay is 0, an input
+must hold its value until that edge, and an output does not change before it.
+
+The constraints assume that every input is driven by a ``BUFx2`` cell and that
+every output drives 4 fF. ``core_rst_n`` and ``presetn`` reach only the reset
+synchronizers, so in func they are bounded to one core period and have no hold
+check.
 
 
 Clocks
 ======
 
-``core_clk`` runs at 1.06 GHz (0.943 ns) and comes from the pipeline's core
-clock. Inside the block the insertion delay from the ``core_clk`` pin to every
-register and macro clock pin is at most 350 ps at SS, with at most 80 ps of
-skew, to match the port flops of the neighbours. The chip should balance the
-``core_clk`` pin so that the block's port registers and the neighbours' port
-flops see the same edge. The Liberty model carries the block's own latency for
-this.
+``core_clk`` runs at 1.06 GHz (0.943 ns) and enters at the north center. A
+port buffer at the pin drives one wire to the four shift-group roots at the
+middle of the block, and each root has its own tree. The specification asks
+for at most 350 ps of insertion delay at SS to every flop and macro clock pin,
+with at most 80 ps of skew, to match the port flops of the neighbours. On
+extracted parasitics the tree measures 394.4 ps at most at SS (mean 351.0 ps)
+and 281.1 ps at FF, with 68.5 ps and 61.7 ps of skew, so the insertion target
+is missed by 44.4 ps. The chip should balance the ``core_clk`` pin so that the
+neighbours' port flops see the edge when the block's port registers do, which
+is the mean arrival in the table above. The Liberty models carry the block's
+own latency for this.
 
-``pclk`` runs at 200 MHz and is asynchronous to ``core_clk``. Every crossing is
-inside the block, so no timing relation between the two is needed. ``scan_clk``
-runs at 250 MHz and is used only in the test modes, where it replaces both
-functional clocks. There are no divided or generated clocks at the boundary,
-and every functional port is on ``core_clk`` or ``pclk`` at its full rate.
+``pclk`` runs at 200 MHz and is asynchronous to ``core_clk``. Every crossing
+is inside the block, so the chip needs no timing relation between the two.
+``scan_clk`` runs at 250 MHz and is used only in the test modes, where it
+replaces both functional clocks. There are no divided or generated clocks at
+the boundary, and every functional port is on ``core_clk`` or ``pclk`` at its
+full rate. The generated clocks ``scan_clk_g0`` to ``scan_clk_g3`` exist only
+inside the shift constraints.
+
+The root and APB clock muxes are AO22 cells and are not glitch-free.
+``test_mode`` must therefore change only while ``core_clk``, ``pclk`` and
+``scan_clk`` are all low.
 
 
 Resets
 ======
 
 ``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and
-synchronized inside. Each clock must run while its own reset is low.
+synchronized inside by two flops. Each clock must run while its own reset is
+low.
 
-* At power-on, assert both resets together, with the memory interconnect's
-  reset, for at least four cycles of each clock. Only this resets the AXI port.
-* A core reset alone can be used at any time, for example to recover a save
-  that waits for a section that never comes. The AXI port then finishes every
-  burst it has started and takes every response it is owed before the core
-  leaves reset, so the interconnect must not be reset on its own while the
-  block is running.
-* An APB reset alone resets the register file. A running operation finishes.
+Power-on
+  Assert both resets together, with the memory interconnect's reset, for at
+  least four cycles of each clock. Only this resets the AXI port, the freeze
+  and ``stage_error``. The first request accepted is one sampled by the third
+  ``core_clk`` rising edge after ``core_rst_n`` rises.
 
-Stage requests are ignored while the core is in reset, including the time the
-AXI port takes to finish after a core reset, and each one sets
-``IRQ_STATUS.REJECTED``. Software that resets the core alone should check that
-bit before it relies on a request made around the reset. An operation cut off by
-a core reset gives no ``stage_done``. It is reported through ``STATUS`` (RESULT
-RESET_ABORT) and the DONE and ERROR interrupts.
+Core reset alone
+  It can be used at any time, for example to recover a save that waits for a
+  section that never comes. An operation that is cut off gives no
+  ``stage_done``. It sets ``stage_error``, leaves the freeze as it was, and is
+  reported through ``STATUS`` (RESULT RESET_ABORT) and the DONE and ERROR
+  interrupts. The AXI port finishes every burst it has started, sending zero
+  beats, and takes every response it is owed before the core leaves reset. The
+  interconnect must therefore not be reset on its own while the block is
+  running. Stage requests are ignored while the core is in reset, including the
+  time the AXI port takes to finish, and each one sets ``IRQ_STATUS.REJECTED``.
+  Software that resets the core alone should check that bit before it relies
+  on a request made around the reset.
+
+APB reset alone
+  It returns the register file to its defaults. A running operation finishes
+  with the configuration it loaded at its start.
+
+In the test modes the synchronizers pass both resets straight through, and the
+tester drives them with a budget of 1.0 ns against ``scan_clk``.
 
 
 AXI
@@ -56,8 +210,8 @@ AXI
 
 The block is an AXI4 master with 512-bit data and 40-bit addresses. The ID
 width is clog2(``WRITE_TRACKER_ENTRIES``), 4 with the 16 entries the block is
-built with. The
-fields below are not ports and must be tied at the level above.
+built with. The fields below are not ports and must be tied at the level
+above.
 
 .. list-table::
    :header-rows: 1
@@ -99,91 +253,381 @@ data, and it never needs either.
 Scan and test
 =============
 
-Each block has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, balanced
-within 5%, shifted at 250 MHz, so the chip sees 64 chains from the four
-pipelines. The chip's test program shifts all four pipelines at once. Inside each
-block the flops are split into four shift groups whose clocks arrive at least
-200 ps apart in shift (about 530 ps apart at SS), so one block's shift current
-is spread over four edges. Group k of the four blocks still switches together
-if the four ``scan_clk`` branches arrive at the same time, so the chip's test
-power budget must take one block's worth of flops on one edge, or the chip
-must offset the four branches.
+Both test modes have ``test_mode`` = 1 and clock every flop from
+``scan_clk``, the APB flops included. ``scan_en`` = 1 selects shift and
+``scan_en`` = 0 selects capture, both at 250 MHz (4.0 ns). Clock gates are
+open and the SRAMs are disabled during shift. The test program must follow
+these rules:
 
-``test_mode`` is static in each mode. ``scan_en`` may change only while
-``scan_clk`` is held low for at least 4.0 ns on each side of the change, which
-the test program must follow. ``scan_in`` and ``scan_out`` have a budget of
-1.6 ns each against ``scan_clk`` in shift, and every chain starts and ends in
-group 0. Hold ``core_rst_n`` and ``presetn`` high during shift, and apply both
-resets before leaving the test modes for functional use. The chain order and
-the group of every flop are part of the hand-off.
+* ``test_mode`` is static within a mode.
+* ``scan_en`` changes only while ``scan_clk`` is held low for at least one
+  full period (4.0 ns) before and after the change. Each group root switches
+  between its delayed and undelayed scan clock with ``scan_en``, and a change
+  while any delayed copy is high gives that group an extra edge.
+* ``core_rst_n`` and ``presetn`` are held high during shift.
+* Both resets are applied as at power-on before the block is used in func
+  again.
 
+Chains
+------
 
-Hand-off views
-==============
+There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. They hold
+19,776 scan flops between them, each chain has one lockup latch, and the
+lengths are balanced to 0.3%. A full load takes 1,239 shift cycles, about
+5.0 us.
 
-``make views`` builds every view from the routed database and writes them to
-``build/views/``; ``make signoff`` builds them from a clean checkout. Nothing
-there is committed except the chain file, which ``make chains`` regenerates.
-
-.. list-table::
+.. list-table:: Chain lengths (``zouerat_pss.scan`` of the third routing attempt)
    :header-rows: 1
-   :widths: 38 62
+   :widths: 40 20 40
 
-   * - File
-     - Content
-   * - ``zouerat_pss.gds``
-     - Final layout
-   * - ``zouerat_pss.lef``
-     - Abstract with pins, blockages and the power pins on M9
-   * - ``zouerat_pss_ss.lib``, ``zouerat_pss_tt.lib``, ``zouerat_pss_ff.lib``
-     - Timing models of the routed block in func mode (SS 0.63 V 100 C, TT,
-       FF), each written in a session with that corner alone
-   * - ``zouerat_pss.v``, ``zouerat_pss.pg.v``
-     - Final netlist with scan chains and clock tree, without physical-only
-       cells; the second with supply connections and every cell
-   * - ``zouerat_pss_ss.spef``, ``zouerat_pss_tt.spef``, ``zouerat_pss_ff.spef``
-     - Extracted parasitics of the final netlist. The kit has one set of RC
-       rules, so the three files are the same.
-   * - ``zouerat_pss_func.sdc``, ``zouerat_pss_shift.sdc``,
-       ``zouerat_pss_capture.sdc``
-     - Constraints of the three modes as read by the timer, with the port
-       budgets resolved against the built tree
-   * - ``zouerat_pss.scan`` (also committed as ``doc/handoff/zouerat_pss.scan``)
-     - Chains, their order and lockup latches, and the shift group of every
-       flop
-   * - ``build/ir_peak.png``, ``build/ir_shift.png`` (``make ir``)
-     - IR maps of the peak and shift workloads
+   * - Chains
+     - Flops
+     - ``scan_out``
+   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
+     - 1,235
+     - inverted
+   * - 2, 7, 13
+     - 1,237
+     - inverted
+   * - 5, 10
+     - 1,238
+     - true
+   * - 15
+     - 1,239
+     - inverted
 
-The Liberty models give every port's setup, hold and clock-to-output against
-``core_clk`` or ``pclk``, and include the block's clock latency. They are valid
-in func only. For the test modes the chip should time the netlist with its
-SPEF. The macros in the block have typical-corner views only, so their derate
-is in the models and every figure that rests on them is an estimate.
+Each chain starts with a short group 0 segment at ``scan_in`` (four flops in
+chain 0), passes a lockup latch on group 0's clock, and runs through groups 3,
+2, 1 and back to 0 at ``scan_out``. The registers at both ends are therefore
+in group 0.
 
-For the neighbours, the outside budget of each interface is what their logic
-and the wire between may use, measured from the mean clock arrival at the
-block's port registers: 330 ps for ``tbuf_*``, 380 ps for ``state_*`` and
-``bin_*``, 470 ps for ``axi_*``, 510 ps for ``stage_*`` and 2.0 ns for
-``apb_*``. The block assumes every input is driven by a ``BUFx2`` cell and that
-every output drives a few fF of wire plus one flop.
+In shift the scan ports are timed against ``scan_clk_g0``, the clock at the
+output of group 0's root (``constraints/test_ports.sdc``, set up by
+``constraints/shift.sdc``). Their input and output delays are 1.0 ns at most
+and 0 at least, counted from group 0's mean arrival. The tester therefore
+changes ``scan_in`` between the edge at group 0 and 1.0 ns after it, and
+``scan_out`` is stable from 1.0 ns before the next such edge until that edge.
+At SS the edge reaches group 0 486 ps after the ``scan_clk`` pin. In capture
+the same 1.0 ns counts from the mean arrival of ``scan_clk``, and in func the
+scan ports have 470 ps against ``core_clk`` like the other core ports.
+
+Shift groups
+------------
+
+The flops are split into four shift groups, each clocked through its own root.
+In shift a root passes ``scan_clk`` through a delay line of ``HB4xp67`` cells,
+seven cells a step, and the clock tree stage puts one ``BUFx2`` a step ahead
+of each line.
+
+.. list-table:: Shift groups (chain file and sign-off run, third routing attempt)
+   :header-rows: 1
+   :widths: 8 26 18 18 30
+
+   * - Group
+     - Root
+     - Delay line
+     - Flops
+     - Mean arrival in shift, SS / FF
+   * - 0
+     - ``u_clk_group0``, ``u_apb_clock_mux``
+     - none
+     - 4,195 (21.2%)
+     - 486 / 314 ps
+   * - 1
+     - ``u_clk_group1``
+     - 7 + 1 cells
+     - 5,537 (28.0%)
+     - 1,127 / 617 ps
+   * - 2
+     - ``u_clk_group2``
+     - 14 + 2 cells
+     - 4,774 (24.1%)
+     - 1,847 / 961 ps
+   * - 3
+     - ``u_clk_group3``
+     - 21 + 3 cells
+     - 5,270 (26.6%)
+     - 2,530 / 1,287 ps
+
+The stagger is there for the peak current of shift. The test program shifts
+all four pipelines at once, half the flops toggle on every shift edge, and the
+package cannot take that current on coincident edges. With the stagger one
+block draws its shift current on four edges, no group holding more than 28% of
+the flops. Group k of the four blocks still switches together if the four
+``scan_clk`` branches arrive at the same time, which puts up to 4 x 5,537 =
+22,148 flops, about 1.1 blocks' worth, on one edge. The chip's test power
+budget must take that, or the chip must offset the four branches.
+
+The earliest arrival of each group must be at least 200 ps after the latest of
+the one before, at SS and at FF. The clock report measured 478.7, 420.8 and
+288.0 ps at SS, and 191.0, 171.9 and 101.4 ps at FF with the SDC's 5% derates
+(238.0, 251.1 and 214.1 ps without them). The spacing at FF with derates is
+an open item.
+
+Hold in shift misses at SS by 64.5 ps on 12 paths from the lockup latches into
+group 3 (sign-off run). Group 3 trails group 0 by 2,044 ps at SS on the mean,
+more than the half period of 2.0 ns that the latch holds its data. The scan
+shift simulation (``make scan-shift``) passes through every chain with the
+delay cells at 88 ps and at 42 ps, but it gives the rest of the tree no delay.
 
 
 Power and IR drop
 =================
 
-The block has one supply pair, VDD and VSS, with no power domains. M8 and M9
-carry only power, and the chip routes no signals over the block. The bumps lie
-on a 50 um pitch over the block, VDD and VSS alternating, and the feed points
-on the M9 straps are placed for bumps at (25 + 50i, 25 + 50j) um from the
-block's origin, VDD where i + j is even. The block must be placed on the chip's
-bump grid with that offset, or its power grid rebuilt for the chip's offset.
+The block has one supply pair, VDD and VSS, and no power domains. Its supply
+pins are the M9 straps of its grid, 21 of VDD and 21 of VSS, each 1.6 um wide
+and as tall as the core, with a VDD and VSS pair every 12.5 um. M8 and M9
+carry only power, and the LEF obstructs M1 to M9 over the whole block, so
+the chip routes no signals across it. Note that the M9 obstruction also covers
+the supply pins.
 
-The block's limit is a static drop of 3% per rail (21 mV at 0.7 V), at 1.25
-times the peak power and in shift, measured from ideal sources at the bump feed
-points on M9. The drop above those points (package, bumps and any chip-level
-metal) belongs to the chip, and it adds to the block's. The chip team must
-therefore keep its own drop plus the block's 21 mV within the chip's budget at
-the cells, or give the block a smaller share. For the chip's analysis the
-estimated power is about 60 mW at peak (75 mW at 1.25 times) and about 15 mW in
-shift, of which 24.8 mW is the macros at their stated, unmeasured powers. The
-hand-off IR maps give the measured figures.
+The grid is fed from bumps on a 50 um pitch, VDD and VSS alternating. The
+flow assumes bumps at (25 + 50i, 25 + 50j) um from the block's origin, VDD
+where i + j is even, which gives ten bumps of each net over the block. Each
+bump has a 16 um pad on M9 that covers two straps of its net, and it is
+modelled as 20 ideal sources along those straps. ``scripts/bump_sources.tcl``
+writes these points into the ``[power]`` table of
+``signoff/zouerat_pss.toml``. The block must be placed on the chip's bump grid
+with that offset, or its grid and sources rebuilt for the chip's offset.
+
+The limit is a static drop of 3% per rail at SS, 0.63 V, which is 18.9 mV. It
+must hold at 1.25 times the peak power and in shift, measured from the bump
+feed points on M9.
+
+.. list-table:: Static IR drop (third routing attempt, estimates)
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Case
+     - Power analysed
+     - VDD
+     - VSS
+   * - Peak, 1.25 x the save burst (``make ir-peak``)
+     - 97.17 mW, of which SRAMs 31.00 mW
+     - 18.87 mV (3.00%)
+     - 16.67 mV (2.65%)
+   * - Shift (``make ir-shift``)
+     - 47.57 mW, of which SRAMs 24.80 mW
+     - 7.46 mV (1.18%)
+     - 8.08 mV (1.28%)
+   * - Save burst without the factor (sign-off IR check)
+     - 110.7 mW, of which macros 57.8 mW as the command counts them
+     - 18.4 mV (2.91%)
+     - 16.3 mV (2.59%)
+
+For the peak case ``scripts/ir_map.tcl`` takes each cell's power from the
+sign-off power check, over the steady save burst of the workload run at SS
+(986.8 to 4,125.2 ns of the run), and gives the SRAMs their stated powers of
+2.5 mW per 256x128, 2.0 mW per 64x256 and 0.8 mW for the 128x64 macro (24.8 mW
+in all). Both are then scaled by 1.25. For shift it takes OpenSTA's power on
+the SS parasitics with every flop and latch output making 0.5 transitions a
+4.0 ns cycle, and adds the stated SRAM power even though the SRAMs are
+disabled in shift. The worst peak drop is in the channel of staging pair 0,
+at (36.2, 76.4) um on VDD.
+
+On average a VDD bump carries 97.17 mW / 0.63 V / 10 = 15.4 mA at the analysed
+peak and 7.6 mA in shift. The drop above the feed points (package, bumps and
+any chip-level metal) belongs to the chip and adds to the block's. At the peak
+the block uses its whole 3%, so the chip must give the block that share and
+keep its own drop within the rest of its budget at the cells. The hand-off IR
+maps show where the drop lies.
+
+
+Typical-only SRAM models
+========================
+
+The three SRAM macros (``fakeram_256x128``, ``fakeram7_64x256`` and
+``fakeram7_128x64``) have a typical-corner Liberty view only. The flow uses
+that view at SS, TT and FF, with their cell delays derated by 10% each way
+(``constraints/common.sdc``). Every figure that rests on it is an estimate:
+
+* slack on every path from or into a macro, and so every slack figure of the
+  block where such a path is the worst,
+* the clock arrival at the 11 macro clock pins, which counts in the insertion
+  delay and skew,
+* every power and IR figure above, since the SRAM powers are stated and not
+  measured.
+
+The port arcs of the Liberty models start or end at registers next to the
+pins, so they pass through no macro. The macros have no layout, so their cells
+are empty in the GDS and the block's DRC and LVS do not cover them. The chip
+must merge SRAM layouts that match these abstracts before its own checks.
+
+
+Hand-off views
+==============
+
+``make views`` builds every view from the routed database
+``build/finish.odb`` into ``build/views/``, and ``make signoff`` builds them
+from a clean checkout. Each corner and each mode is written in an OpenROAD
+session of its own, because with several corners loaded the fast model would
+take the slow clock-to-output. Only the chain file
+(``doc/handoff/zouerat_pss.scan``) and the IR pictures (``doc/images/``) of
+the third routing attempt are committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - File
+     - How it is made
+     - Content
+   * - ``zouerat_pss.gds``
+     - ``make gds``, KLayout's ``def2stream.py`` on ``build/finish.def`` with
+       the kit's cell GDS, then copied
+     - Final layout, macro cells empty
+   * - ``zouerat_pss.lef``
+     - ``flow/views.tcl`` (``VIEW=abstract``), ``write_abstract_lef
+       -bloat_occupied_layers``
+     - Outline, signal pins on M4 and M5, supply pins on M9, obstructions
+       over the whole block
+   * - ``zouerat_pss.v``
+     - same session, ``write_verilog`` without tap, fill and decap cells
+     - Final netlist with scan chains and clock tree
+   * - ``zouerat_pss.pg.v``
+     - same session, ``write_verilog -include_pwr_gnd``
+     - Every cell with its supply connections, for LVS
+   * - ``zouerat_pss_ss.spef``, ``_tt``, ``_ff``
+     - ``VIEW=SS``, ``TT`` or ``FF``, ``extract_parasitics`` with the kit's
+       rules
+     - Parasitics of the final netlist. The kit has one set of RC rules, so
+       the three files are the same.
+   * - ``zouerat_pss_ss.lib``, ``_tt``, ``_ff``
+     - same sessions, ``write_timing_model`` on the func constraints and the
+       corner's SPEF
+     - Port timing in func, with the block's clock latency
+   * - ``zouerat_pss_func.sdc``, ``_shift``, ``_capture``
+     - ``VIEW=func``, ``shift`` or ``capture``, the mode's constraints on the
+       SS SPEF with the tree built, then ``write_sdc``
+     - Constraints as read by the timer, with every sourced file resolved and
+       the budgets referred to their registers
+   * - ``zouerat_pss.scan``
+     - ``make chains``, ``scripts/write_chains.tcl`` on ``build/finish.odb``,
+       then copied
+     - Chains, lockup latches and the shift group of every flop
+   * - ``build/ir_peak.png``, ``build/ir_shift.png``
+     - ``make ir-peak`` and ``make ir-shift`` (``scripts/ir_map.tcl``,
+       ``scripts/ir_image.py``)
+     - IR maps of the peak and shift cases
+
+The Liberty models give every port's setup, hold and clock-to-output against
+``core_clk`` or ``pclk``. They are valid in func only, so the chip must time
+the test modes with the netlist, its SPEF and the shift and capture SDC.
+``write_timing_model`` adds the input ports' driving cell to every arc, that
+of the clock port included, which would hide about 25 ps of hold at the top,
+so the models are written without port drivers. Note that they describe a
+block that misses its own timing. The SS session reads a worst setup slack of
+-150.6 ps and the FF session a worst hold slack of -28.3 ps.
+
+The SDC views refer the port budgets to registers inside the block (for
+``core_clk`` in func, ``u_stream_engine.crc_slot_q[13][16]``), so they apply
+only to an analysis that reads this netlist.
+
+Chain file
+----------
+
+``scripts/write_chains.tcl`` traces every chain in the layout from
+``scan_in`` through the SI pins, buffers, inverters and the lockup latch to
+``scan_out``, and follows each flop's clock back through the tree, the clock
+gates and the root delay lines to find its shift group. It writes no file
+unless every chain ends at its own ``scan_out`` without a fork, every scan
+flop is in exactly one chain, and each chain has one scan enable port without
+inversion and one shift clock port. The file begins like this::
+
+    # Generated by scripts/write_chains.tcl from build/finish.odb
+    # Design zouerat_pss. Flops are listed from scan_in as position, shift group and instance.
+
+    group 0 flops 4195 share 21.2% root u_apb_clock_mux u_clk_group0
+    group 1 flops 5537 share 28.0% root u_clk_group1
+    group 2 flops 4774 share 24.1% root u_clk_group2
+    group 3 flops 5270 share 26.6% root u_clk_group3
+
+    chain 0
+      scan_in scan_in[0]
+      scan_out scan_out[0]
+      length 1235
+      scan_enable scan_en active_high
+      shift_clock scan_clk
+      inversions 1235 scan_out_inverted
+      groups 0 L 3 2 1 0
+      lockup_latch scan_lockup_0 group 0
+      flop 0 0 tbuf_wr_data[65]$_DFF_P_
+      flop 1 0 tbuf_wr_data[60]$_DFF_P_
+
+Lines starting with ``#`` are comments. Every field is separated by single
+spaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Line
+     - Meaning
+   * - ``group G flops N share P% root ROOTS``
+     - One line for each shift group, before the chains: its flop count, its
+       share of all scan flops, and the root instances whose clocks reach it
+   * - ``chain K``
+     - Starts the record of chain K, 0 to 15. The lines below it are indented
+       by two spaces.
+   * - ``scan_in PORT``, ``scan_out PORT``
+     - The chain's ports
+   * - ``length N``
+     - Number of scan flops, without the lockup latch
+   * - ``scan_enable PORT active_high``
+     - The port that selects shift
+   * - ``shift_clock PORT``
+     - The port every flop of the chain is clocked from in shift
+   * - ``inversions N scan_out_inverted`` or ``scan_out_true``
+     - Inverting elements from ``scan_in`` to ``scan_out``. Every scan flop
+       counts one, because the kit's scan flops have only a QN output, and so
+       does every inverter. In this file N equals the length of every chain,
+       so the flop at position p holds the bit shifted in at ``scan_in``
+       inverted p times.
+   * - ``groups S ...``
+     - The shift groups in chain order, ``L`` marking the lockup latch
+   * - ``lockup_latch NAME group G``
+     - The latch instance and the group of its clock
+   * - ``flop P G NAME``
+     - Position P from ``scan_in`` (0 is next to ``scan_in``, so the flop at
+       position length - 1 is the first to appear at ``scan_out`` on
+       unload), shift group G and the instance name in the final netlist,
+       written without the Verilog escape
+
+
+Views read back
+===============
+
+A view counts as read back once a tool has read the file as written and used
+it. Where the repository shows that, the table names the reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Read back
+   * - ``zouerat_pss.gds``
+     - The sign-off DRC and LVS of the third routing attempt, on
+       ``build/zouerat_pss.gds``, of which the view is a copy
+   * - ``zouerat_pss.lef``
+     - not yet
+   * - ``zouerat_pss.v``
+     - not yet
+   * - ``zouerat_pss.pg.v``
+     - not yet
+   * - ``zouerat_pss_ss.spef``, ``_tt``, ``_ff``
+     - ``scripts/clock_report.tcl`` (``CLOCK_SPEF=build/views`` in
+       ``scripts/signoff.sh``) at all three corners, and ``make ir-shift``
+       for SS, both in the third routing attempt
+   * - ``zouerat_pss_ss.lib``, ``_tt``, ``_ff``
+     - not yet
+   * - ``zouerat_pss_func.sdc``, ``_shift``, ``_capture``
+     - not yet
+   * - ``zouerat_pss.scan``
+     - not yet
+   * - ``build/ir_peak.png``, ``build/ir_shift.png``
+     - not yet
+
+``make scan-shift`` traces the chains again from the database with
+``scripts/write_scan_netlist.tcl``, not from the chain file, and found the
+same lengths and group order in the third routing attempt.

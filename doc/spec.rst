@@ -9,12 +9,13 @@ partial tile's color and depth into a save image in memory. A restore reads the
 image back along the same path, checks a CRC-32 for every section, and releases
 the freeze only when everything has been written back and every CRC matched.
 
-The block is one flat level, ``zouerat_pss``, in ASAP7. The core clock runs at
-1.06 GHz (0.943 ns), the APB register file has its own 200 MHz clock, and scan
-runs at 250 MHz. The chip has four pipelines, so four copies of the block sit on
-the die, each beside its tile buffer. Ports, registers and the rules seen from
-outside are in *Zouerat-PSS interface*. This document explains how the block
-works and derives its sizes.
+The block is one flat level, ``zouerat_pss``, in ASAP7, with 11 SRAM macros and
+about 80,000 placed instances. The core clock runs at 1.06 GHz (0.943 ns), the
+APB register file has its own 200 MHz clock, and scan runs at 250 MHz. The chip
+has four pipelines, so four copies of the block sit on the die, each beside its
+tile buffer. Ports, registers and the rules seen from outside are in
+*Zouerat-PSS interface*. This document explains how the block works and derives
+its sizes.
 
 
 Operation
@@ -299,7 +300,7 @@ Write tracker
 
 The write tracker bounds the bursts in flight. It is a circular buffer of N
 entries (``WRITE_TRACKER_ENTRIES``, accepted 16 to 64), allocated and retired in
-order. N is 16, chosen after the first synthesis (see `First synthesis`_). Entry
+order. N is 16, chosen after the first synthesis (see `Size`_). Entry
 i is AXI ID i, so the ID width is clog2(N) = 4 and no search is needed. IDs are
 used in ascending order modulo N. The pointers are reset with the core, not at
 each operation, so an operation starts with the ID after the last one used.
@@ -551,11 +552,17 @@ Shift-group roots
 
 The core clock reaches its sinks through four roots, ``u_clk_group0`` to
 ``u_clk_group3`` (module ``pss_clock_root``). A root passes ``core_clk`` in
-func, ``scan_clk`` in capture, and ``scan_clk`` through its own delay line of
-``DELAY_STAGES`` cells in shift. The chip shifts all four pipelines at once and
-the package cannot take coincident edges, so in shift the earliest arrival of
-group k+1 must be at least 200 ps after the latest arrival of group k, at SS and
-at FF.
+func, ``scan_clk`` in capture, and ``scan_clk`` through its own delay line in
+shift. It does this with two ``pss_clock_mux`` cells, each an ``AO22x2`` with
+its own select inverter. The shift mux picks the undelayed or the delayed scan
+clock on ``scan_en``, and the mode mux behind it picks ``core_clk`` or the
+shift mux's output on ``test_mode``. The delay line of root k is a chain of
+k x ``GROUP_STEP_STAGES`` ``HB4xp67`` cells, held against removal, with
+``GROUP_STEP_STAGES`` = 7 in ``zouerat_pss``. Each root has a line of its own,
+so the lines share no cell. The chip shifts all four pipelines at once and the
+package cannot take coincident edges, so in shift the earliest arrival of
+group k+1 must be at least 200 ps after the latest arrival of group k, at SS
+and at FF.
 
 The delay cells are sized at FF, where they are fastest. From the RVT tables a
 ``HB4xp67`` cell driving the next one (about 1 fF) takes 42 ps at FF and 88 ps
@@ -596,18 +603,24 @@ SS, past what the lockup latch holds.
      - 1848 ps
      - 294 / 616 ps
 
-These figures are read from the tables for a bare chain and are estimates. The
-spacing between the group trees after clock tree synthesis is what counts, and
-it is measured on the routed design. A root can make an extra edge if ``scan_en`` changes while any
-version of the clock is high, which is why ``scan_en`` may change only while
-``scan_clk`` is held low for a full period on each side.
+These figures are read from the tables for a bare chain and are estimates.
+The clock tree stage puts one ``BUFx2`` more ahead of each step (k of them in
+group k), about 10 ps at FF and 20 ps at SS, because with the roots' cells
+placed together the delay cells see almost no wire. The spacing between the
+group trees after clock tree synthesis is what counts, and `Clock tree`_ gives
+it for the routed design. The muxes are not glitch-free, so a root can make an
+extra edge if ``scan_en`` changes while any version of the clock is high. That
+is why ``scan_en`` may change only while ``scan_clk`` is held low for a full
+period on each side.
 
 Each chain starts with a short group 0 segment at ``scan_in``, crosses into
 group 3 through one lockup latch, and runs through groups 3, 2, 1 and back to 0
 at ``scan_out``. At the 3-to-2, 2-to-1 and 1-to-0 crossings the launching flop
 is clocked later than the capturing one, which adds to hold margin. The single
 early-to-late crossing is held for half a shift period (2.0 ns) by the lockup
-latch, against a lag of about 1.85 ns at SS. In shift, functional paths between
+latch, which is clocked by group 0 and transparent while its clock is low. The
+delay lines alone put group 3 1.85 ns behind group 0 at SS, and the built tree
+adds to that (see `Clock tree`_). In shift, functional paths between
 groups are not sampled (every scan flop takes its scan input, clock gates are
 open, SRAMs are disabled), so the shift constraints exclude scan flop data pins,
 clock-gate enables and SRAM inputs, each with its reason.
@@ -633,8 +646,7 @@ registers, and the R beat and routed registers. Each group must hold at most
 In the first synthesis the units of assignment were the four stager slices, two
 W FIFO halves and the engine control, and the best split left groups 2 and 3
 at 30.8% each. We therefore cut the W data path into four lanes and moved
-stager slice 0 to group 0. The scan report of ``flow/scan.tcl`` on the current
-netlist gives:
+stager slice 0 to group 0. The chain file of the third routing attempt gives:
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +665,7 @@ netlist gives:
    * - 1
      - Stream engine control, write tracker, CRC network, AXI address ports, W
        lane 0 (``clk``, ``clk_data[0]``)
-     - 5,535
+     - 5,537
      - 28.0%
    * - 2
      - Staging slices 1 and 2, W lane 1 (``clk_slice[2:1]``, ``clk_data[1]``)
@@ -662,48 +674,167 @@ netlist gives:
    * - 3
      - Staging slice 3, W lanes 2 and 3 (``clk_slice[3]``, ``clk_data[3:2]``)
      - 5,270
-     - 26.7%
+     - 26.6%
 
-That is 19,774 scanned flops. Twelve registers are not scanned: the reset
+That is 19,776 scanned flops. Twelve registers are not scanned: the reset
 synchronizers and the first stage of every synchronizer. A staging slice here is
 everything of that slice's 128 bits on the tile path: both wrappers, the
 tile-buffer read data register bits, the bank mux register, the transport
 register, the west skid FIFO bits and the ``tbuf_wr`` port register bits.
 
-Insertion delay
----------------
+Clock tree
+----------
 
-In func the insertion delay from ``core_clk`` to every flop and macro clock pin
-is at most 350 ps at SS, with at most 80 ps of skew, to match the port flops of
-the neighbours. Estimated from the kit's RVT tables at SS with typical loads,
-the budget is:
+In func the insertion delay from ``core_clk`` to every flop and macro clock
+pin must be at most 350 ps at SS, with at most 80 ps of skew, to match the
+port flops of the neighbours. Registers on port paths on all four edges must
+also sit within the port-register window of the sign-off timing check around
+the mean clock arrival, so the tree is balanced across the whole die and not
+region by region.
 
-.. list-table::
+The tree is built by ``flow/cts.tcl`` with the procedures of
+``flow/cts_structure.tcl``. The tool's own builder grew a binary H-tree of
+eight levels for the 3,600 registers of group 1, so each group gets a quad
+tree instead, and every sink sits at the same depth. The four root muxes and
+the APB clock mux are placed together at the center of the bounding box of all
+core sinks, which bounds the longest branch and keeps the delay lines' wires
+short. The ``core_clk`` port buffer sits at the north-center pin and drives one
+wire of about 95 um to them. Every node sits at the center of its loads, and
+every tree cell is SLVT, which takes about a third less delay per stage than
+RVT at SS.
+
+.. list-table:: Tree levels (tree stage of the third routing attempt, all five trees)
    :header-rows: 1
-   :widths: 60 20
+   :widths: 18 22 44 16
 
-   * - Stage
-     - Delay at SS
-   * - Input buffer and wire from the north-center pin to the four roots
-     - about 35 ps
-   * - Root mux in ``pss_clock_root`` (one level on the func path, the scan
-       select sits before it)
-     - about 45 ps
-   * - Three buffer levels on upper metal (fanout about 8 each, so 4,200 to
-       5,500 sinks a group)
-     - about 150 ps
-   * - Clock gate (``ICGx1``) or a leaf buffer, about 8 sinks
-     - about 60 ps
-   * - Leaf wire
-     - about 10 ps
-   * - Total
-     - about 300 ps
+   * - Level
+     - Cell
+     - Placement and load
+     - Count
+   * - Port buffer
+     - ``BUFx12f``
+     - At the ``core_clk`` or ``pclk`` pin
+     - 2
+   * - Root mux
+     - ``AO22x2``
+     - Mode mux of each root and the APB clock mux, at (132.4, 97.4) um
+     - 5
+   * - Root driver
+     - ``BUFx24``
+     - Beside its mux
+     - 5
+   * - Quadrant node
+     - ``BUFx24``
+     - One for each quarter of the die around the roots
+     - 16
+   * - Region node
+     - ``BUFx24``
+     - One for each quarter of a quadrant
+     - 45
+   * - Cluster node
+     - ``BUFx16f``
+     - Up to 8 leaves of one region within 60 um of half perimeter
+     - 238
+   * - Leaf
+     - ``ICGx5`` or ``BUFx12f``
+     - Up to 32 sinks within 30 um of half perimeter, and a ``BUFx12f`` of
+       its own for each SRAM clock pin
+     - 1,262
 
-That leaves about 50 ps for latency balancing between the four group trees and
-for the wires across the 250 um die. Each group's tree is built from its root,
-and the group latencies are then balanced, because registers on port paths on
-all four edges must sit within the port-register window of the sign-off timing
-check around the mean clock arrival.
+A clock gate placed ahead of its own leaf buffers would be clocked two stages
+before its registers, and its enable, which comes from registers of the same
+tree, would lose that time. Each of the 121 gates of the netlist is therefore
+cloned once for every leaf cluster of its registers (1,021 gates in the final
+netlist), and each copy drives its cluster in place of a leaf buffer. The
+copies share the enable and scan enable of their gate, so the function is that
+of the one gate. The ``scan_clk``, ``test_mode`` and ``scan_en`` ports each
+get a ``BUFx16f`` among the root muxes. OpenSTA carries the slew of a mux input
+to its output even where case analysis holds that input, and without these
+buffers the functional clock read up to 220 ps of slew from the far ports.
+
+Latency is balanced at SS from each root driver down toward the latest sink of
+all groups. Every node gets the delay that all leaves below it still lack, in
+steps of 20 to 38 ps (``BUFx4f`` in SLVT, LVT and RVT, and ``BUFx2`` in RVT),
+so a delay is shared as high up as it can be and each leaf is left short by
+less than one step. The delays go after the root mux, so shift sees the same
+balance as func. The APB tree is balanced to group 0's tree, because the APB
+registers belong to group 0 in the test modes. In the third routing attempt
+the tree was balanced to 335.6 ps at SS on placement parasitics.
+
+.. list-table:: Func tree (clock report, tree of commit 8d3d093, reused by the third routing attempt)
+   :header-rows: 1
+   :widths: 40 15 22 23
+
+   * - Figure
+     - Limit
+     - Placement parasitics
+     - Extracted, commit 30d3136
+   * - Insertion at SS, max (mean)
+     - 350 ps
+     - 342.1 (332.6) ps
+     - 394.4 (351.0) ps
+   * - Skew at SS
+     - 80 ps
+     - 20.3 ps
+     - 68.5 ps
+   * - Insertion at FF, max
+     -
+     - 246.1 ps
+     - 281.1 ps
+   * - Skew at FF
+     - 80 ps
+     - 35.7 ps
+     - 61.7 ps
+   * - Port registers from the mean, SS
+     - 30 ps
+     - 9.2 ps
+     - 33.7 ps
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 44.2 ps
+     - 100.4 ps
+
+At placement parasitics the tree met insertion with 7.9 ps to spare.
+Extraction added 52.3 ps at the latest sink and 48.2 ps of skew, so insertion
+misses by 44.4 ps and skew keeps 11.5 ps. A tree balanced on placement
+estimates therefore needs about 50 ps of margin below the limit. The port
+registers lie 33.7 ps from the mean in the project's report, against its own
+30 ps, and pass the sign-off command's window of 47.15 ps (5% of the period).
+
+In shift the spacing between groups is measured from the latest sink of one
+group to the earliest of the next:
+
+.. list-table:: Shift spacing (clock report, third routing attempt, extracted)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Step
+     - SS
+     - FF, 5% derates
+     - FF, no derates
+   * - Group 0 to 1
+     - 478.7 ps
+     - 191.0 ps
+     - 238.0 ps
+   * - Group 1 to 2
+     - 420.8 ps
+     - 171.9 ps
+     - 251.1 ps
+   * - Group 2 to 3
+     - 288.0 ps
+     - 101.4 ps
+     - 214.1 ps
+
+Every step clears 200 ps without derates. With the SDC's 5% early and late
+derates each group's latency in shift (up to 1.3 ns at FF and 2.5 ns at SS)
+widens its own spread, and the later steps lose most. Meeting 200 ps with
+derates at FF would take about ten cells a step (``runs/clock_tree.rst``). That
+cannot be had, because the lag of group 3 already uses up the lockup latch's
+half period at SS. The sign-off run measured the mean arrivals of the group
+clocks at 486, 1,127, 1,847 and 2,530 ps at SS, so group 3 trails group 0 by
+2,044 ps, more than the 2.0 ns the latch holds. Shift hold from the lockup
+latches into group 3 misses by 64.5 ps on 12 paths in that run. Both misses are
+open.
 
 
 Resets
@@ -719,8 +850,8 @@ asserted reset, so no transfer completes on the edge where a reset arrives.
 A core reset alone aborts any operation. The freeze register, the
 running-operation flag, ``stage_error`` and the status snapshot are reset only at
 power-on (core reset and APB reset both asserted, with ``presetn`` synchronized
-into the core domain for this), so an operation cut off by a core reset leaves
-the stages frozen with ``stage_error`` set and reports RESET_ABORT. The AXI port
+into the core domain for this), so an operation cut off by a core reset keeps
+the freeze as it was, sets ``stage_error`` and reports RESET_ABORT. The AXI port
 is exempt from the reset gating. Its counts of owed W beats, outstanding B
 responses, outstanding R bursts and any address presented but not yet accepted
 are also reset only at power-on. Through a core reset it keeps a pending AW or
@@ -747,241 +878,446 @@ The behaviour seen at the ports, and the first access after each reset, are
 given in *Zouerat-PSS interface*, section Resets.
 
 
-Floorplan
-=========
+Size
+====
 
-Tile data moves west to east on a save and east to west on a restore, so the
-tile-buffer ports are on the west edge and the AXI port on the east edge. The
-staging macros form one row along the south edge, so each 128-bit slice has its
-own short stop between the two sides.
+The block is built at 16 write-tracker entries and has about 80,000 placed
+instances. The synthesized netlist of the third routing attempt's build has
+19,788 flops and 65,955 standard cells besides the 11 macros, with 10,464 um2
+of cell area. After scan replacement, placement, the clock tree, repair and
+routing there are 80,263 standard cells besides tap, fill and decap cells, and
+80,274 placed instances with the macros (sign-off run of the third routing
+attempt).
 
-Cell and area estimate
-----------------------
+Flops
+-----
 
-The flop count is set by the line-wide registers. Counted from the RTL at
-N = 16, before synthesis trims anything:
+The flop count is set by the line-wide registers. Counted by register name in
+the synthesized netlist of the third routing attempt:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Registers
-     - Flops (from the RTL)
-   * - Staging SRAM wrappers, 8 x (128 data, 8 address, 3 control)
-     - 1,112
+     - Flops
+   * - Staging SRAM wrappers, 8 x (128 data, 8 address, control)
+     - 1,100
    * - Tile-buffer read data register and request port
      - 525
    * - Bank mux registers, 4 x 128
      - 512
    * - Transport register
      - 512
-   * - West skid FIFO, 5 x 512, and the ``tbuf_wr`` port register
-     - 3,085
-   * - W FIFO, 10 x 512, its head register, and the W port and skid registers
-     - 6,656
+   * - West skid FIFO, 5 x 512
+     - 2,560
+   * - ``tbuf_wr`` port register
+     - 525
+   * - W FIFO, 10 x 512, and its head register
+     - 5,632
+   * - W skid and W port registers
+     - 1,024
    * - R beat register and routed register
      - 1,024
-   * - Write tracker, 16 x 83, and the four-slot fold queue
-     - about 1,510
-   * - CRC network, the 18 header CRC words of a save and of a restore, fold
-       and check registers
-     - about 1,400
-   * - State capture (wrapper, gather register, counters)
-     - about 620
-   * - Binning packer (wrappers, output lanes, spare and held entries)
-     - about 1,330
-   * - Drain monitor, register file, status copies, synchronizers
-     - about 600
-   * - Address generation, AXI address ports, counters
-     - about 300
+   * - Write tracker, 16 entries, and the fold queue
+     - 1,621
+   * - CRC network, header CRC words, address generation and engine control
+     - 1,831
+   * - State capture
+     - 669
+   * - Binning packer
+     - 1,376
+   * - Drain monitor and stage ports
+     - 230
+   * - Register file, crossings and synchronizers
+     - 415
+   * - Stager control
+     - 111
+   * - AXI address ports and other top-level registers
+     - 121
    * - Total
-     - about 19,200
+     - 19,788
 
-The first synthesis gave 18,956 flops at N = 16 and 19,265 at N = 32 with an
-8-entry W FIFO (see `First synthesis`_). The other logic is dominated by the
-FIFO read muxes, the CRC XOR trees and the tracker lookup, and synthesis put
-about 46,500 other cells next to the flops. The macros add 8 x 16.72 x 84.0 +
-2 x 33.25 x 46.8 + 16.72 x 21.6 = 11,235.8 + 3,112.2 + 361.2 = 14,709 um2.
+Why the plan's estimate was low
+-------------------------------
 
-Outline
--------
+*Zouerat-PSS requirements* put the block at about 50,000 placed instances,
+and *Zouerat-PSS architecture*, section Floorplan, at about 11,000 flops and
+38,000 synthesized cells. The block has about 8,800 flops more. Three parts
+that the estimate did not count at their built size account for that: the W
+FIFO with its head register (5,632 flops), the west skid FIFO (2,560) and the
+staging pipeline of wrappers, tile-buffer read data, bank mux and transport
+registers (2,636). Together they hold 10,828 flops, 55% of the block. Their
+sizes are not a choice. The two FIFO depths follow from the credit loop and
+the drain count derived in `W FIFO depth`_ and `West skid FIFO depth`_, and
+each staging register is a stage of the five-cycle restore bound or of the
+save path.
 
-Starting utilization counts cells and macros over the core. At 54% and
-1.4:1 (wider east to west), the core is
+Synthesis gives about 3.3 cells for every flop, the flop included (65,955 /
+19,788). Most of the rest are the FIFO read muxes, the CRC XOR trees and the
+tracker lookup, so the flop count carries the cell count with it. The layout
+then adds 14,308 cells: buffers go from 5,406 to 18,798 (clock tree, port,
+repair and hold buffers), the clock gates from 121 to 1,021 copies, and 16
+lockup latches join the chains.
 
-    area = (cells + 14,709) / 0.54, width = sqrt(1.4 x area), height = width / 1.4.
+Tracker size
+------------
 
-.. list-table::
+The write tracker may have 16 to 64 entries. The first full synthesis (Yosys
+with read_slang, slow-corner Liberty, ``abc -D 943``,
+``runs/first_synthesis.rst``) ran with 32 entries and gave 70,095 cells, well
+above the 50,000 placed instances aimed at. The tracker is not the largest
+part of the design, but it is the one size left open, so N went to 16, the
+bottom of its range. At N = 16 full rate holds for memory round trips up
+to 63 cycles. The design is neither padded nor cut further toward the earlier
+estimate, and about 80,000 placed instances is the planned size from here on.
+
+.. list-table:: Synthesis counts (cells as Yosys counts them, macros included)
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Netlist
-     - Core area
-     - Width x height
-     - North band height
-   * - First synthesis, N = 16, 10,175 um2 of cells
-     - 46,080 um2
-     - 254.0 x 181.4 um
-     - 97 um
-   * - Scan-replaced netlist of the current RTL, 11,913 um2 of cells (from the
-       floorplan log)
-     - 49,300 um2
-     - 262.2 x 187.9 um
-     - 104 um
+     - Cells
+     - Flops
+     - Cell area
+   * - First synthesis, N = 32, 8-entry W FIFO (commit c766a76)
+     - 70,095
+     - 19,265
+     - 10,653 um2
+   * - First synthesis, N = 16, 10-entry W FIFO
+     - 65,471
+     - 18,956
+     - 10,175 um2
+   * - Third routing attempt's build, N = 16
+     - 65,966
+     - 19,788
+     - 10,464 um2
 
-The scan flops are larger than the plain flops of synthesis, so the floorplan
-comes out about 3% wider than the first-synthesis figure. The floorplan script
-derives the outline from the scan-replaced netlist's area, snaps the width to
-0.432 um and the height to 2.16 um, and finds every object by query, so nothing
-in the floorplan depends on these figures.
 
-Regions
+Floorplan
+=========
+
+Tile data moves west to east on a save and east to west on a restore, so the
+tile-buffer ports are on the west edge and the AXI port on the east edge. The
+staging macros form one row along the south edge, so each 128-bit slice has its
+own short stop between the two sides. The stage, state and binning buses come
+from the pipeline on the north edge. ``flow/floorplan.tcl`` fixes the outline,
+the macros and the pins, and finds every object by query.
+
+Outline
 -------
 
-* West strip (about 15 um, full height): the tile-buffer port registers, the
-  west skid FIFO and the tile-buffer request logic.
-* Staging row along the south edge, from x = 15 um: four pin-facing pairs. Pair k
-  is A_k (orientation MY) and B_k (R0) facing a channel of 15 um, so the channel
-  rows get tap cells. The kit's macros have all pins on the west edge on M4, so
-  MY turns A_k's pins east and both ``rd_out`` ranges stay at the south end of
-  the channel, where the bank mux register of slice k sits. The wrapper input
-  registers sit beside the ``wd_in`` and address pins further north.
-  Back-to-back macro edges carry no pins and abut. The row is
-  4 x (2 x 16.72 + 15) = 193.8 um wide and 84 um tall, and the macros sit
-  flush with the south edge of the core. This leaves 45 to 53 um east of the
-  row.
-* North band (the rest of the height, 97 to 104 um, full width): the two binning
-  macros in a column 30 um from the west end of the core, the upper one flush
-  with the north edge under the ``bin_`` pins and the lower one right under it,
-  both facing east (MY). The state macro sits against the north edge under its
-  bus pins, the drain monitor at the north center beside the stage pins, and
-  the stream engine, write tracker, CRC network and W FIFO toward the AXI port
-  registers on the east edge.
+Starting utilization counts cells and macros over the core. At 54% and 1.4:1
+(wider east to west) the core is found from::
 
-  The binning macros carry 522 pins each on one 46.8 um edge. Side by side,
-  the west macro's 512 data nets had to cross the east one on M6, the only
-  horizontal layer over a macro, and global routing overflowed there (12,004
-  facing each other across a 15 um channel, 5,900 both facing east). In the
-  column each macro has its own rows toward the packer and the stream engine
-  (493 after two global-route iterations). Run record *First attempt at
-  routing*.
-* South-east corner, east of the staging row: the register file, with the APB,
-  test, ``pclk``, ``presetn`` and ``scan_clk`` pins on the south edge there.
-  ``core_clk`` and ``core_rst_n`` enter at the north center, near the middle of
-  the four roots.
+    area = (cells + macros) / 0.54
+    height = sqrt(area / 1.4)
+    width = area / height
 
-Only ``R0``, ``MY``, ``MX`` and ``R180`` are legal for the macros, and M1 to M4
-are blocked over them. Each wrapper leaves room for about five hold buffers a
-pin. Signals route on M1 to M7, traffic over the staging row on M5 to M7, and M8
-and M9 carry only power.
+The height snaps to the nearest 2.16 um (eight rows and whole M4 tracks) and
+the width to the nearest 0.432 um (sites and M5 tracks), so a macro flush with
+either edge has its pins on track. A margin of 2.16 um on every side gives the
+die. The scan-replaced netlist at RTL freeze (commit bfb1cfa) has 26,618 um2 of
+cells and macros (floorplan log of the third routing attempt), of which
+14,709 um2 are the macros (8 x 16.72 x 84.0 + 2 x 33.25 x 46.8 + 16.72 x 21.6).
+That gives::
+
+    area = 26,618 / 0.54 = 49,293 um2
+    height = sqrt(49,293 / 1.4) = 187.64 um, snapped to 187.92 um
+    width = 49,293 / 187.92 = 262.31 um, snapped to 262.224 um
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * -
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 262.224 um
+     - 187.92 um
+     - 49,277 um2
+   * - Die
+     - 266.544 um
+     - 192.240 um
+     - 51,240 um2
+
+The core is 1.395:1 and started at 54.02% utilization. Since commit e19a2f2
+``flow/floorplan.tcl`` sets these figures as numbers, so RTL changes made for
+closure no longer move the outline, and the stage reports the starting
+utilization against it. The sign-off limits hold the die area to at most
+51,241 um2. The core runs from (2.16, 2.16) to (264.384, 190.08) um.
+
+Macros
+------
+
+Only ``R0``, ``MY``, ``MX`` and ``R180`` are legal for the macros, and M1 to
+M4 are blocked over them. The kit's macros have all their pins on the west
+edge on M4, so ``MY`` turns them east.
+
+.. list-table:: Macro placement (``flow/floorplan.tcl``)
+   :header-rows: 1
+   :widths: 30 14 36 20
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - Staging A_0 to A_3
+     - ``MY``
+     - 17.280, 66.096, 114.912, 163.728
+     - 2.16
+   * - Staging B_0 to B_3
+     - ``R0``
+     - 49.248, 98.064, 146.880, 195.696
+     - 2.16
+   * - Binning, lower and upper
+     - ``MY``
+     - 32.400
+     - 96.48, 143.28
+   * - State
+     - ``MY``
+     - 163.296
+     - 168.48
+
+The staging row starts 15 um east of the core edge, which leaves a west strip
+for the tile-buffer port registers. Pair k is A_k and B_k facing each other
+across a channel of 15.248 um, so both ``rd_out`` ranges sit at the south end
+of the channel, where the bank mux register of slice k goes. The backs of
+neighbouring pairs are 0.128 um apart after snapping. The row is flush with
+the south edge of the core, 84 um tall and 195.1 um wide (17.28 to 212.42 um),
+which leaves 52.0 um east of it for the register file and the south pins.
+
+Each channel covers 15.248 x 84 = 1,281 um2. It holds the input registers of
+both macros (139 inputs each), the bank mux and its register, and room for
+five hold buffers on every macro input, about 450 um2 in all. A keep-out of
+1.08 um around every macro leaves the channel rows to these cells, and tap
+cells every 25 um keep every cell within the kit's 30 um of a tap, so the
+channel rows get taps of their own.
+
+The north band above the staging row is 103.9 um tall and runs the full width.
+The two binning macros stand in a column 30 um from the west end of the core,
+the upper one flush with the north edge and the lower one abutting it, both
+facing east toward the packer and the stream engine. Side by side, the west
+macro's 512 data nets had to cross the east one on M6, the only horizontal
+layer over a macro, and global routing overflowed there. The overflow was
+12,004 with the two facing each other across a 15 um channel and 5,900 with
+both facing east. In the column each macro has its own rows, and the overflow
+fell to 493 after two global-route iterations
+(``runs/first_route_attempt.rst``). In the third routing attempt the lower
+macro still sat 2.16 um below the upper one (y = 94.32 um), a gap that the
+keep-outs left without rows, and the channel between it and the staging row
+overflowed most (146 of 306 in one 20 um square). Abutting the two (commit
+e19a2f2) widens that channel from 8.2 to 10.3 um. The state macro sits against
+the north edge 30 um east of the center, beside the stage pins and under its
+own bus pins.
+
+Placement
+---------
+
+Only the macros and pins are fixed, and the placer puts the rest. The table
+gives where 80% of each register group landed in the third routing attempt
+(10th to 90th percentile of the flop positions in ``finish.def``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Registers
+     - x (um)
+     - y (um)
+   * - ``tbuf_wr`` port register
+     - 3 to 21
+     - 46 to 116
+   * - West skid FIFO
+     - 13 to 170
+     - 40 to 115
+   * - Bank mux registers
+     - 38 to 186
+     - 11 to 38
+   * - Transport register
+     - 37 to 186
+     - 12 to 44
+   * - W FIFO entries
+     - 16 to 188
+     - 92 to 144
+   * - R beat register
+     - 226 to 252
+     - 69 to 149
+   * - W port register
+     - 244 to 261
+     - 61 to 146
+   * - Write tracker
+     - 212 to 252
+     - 46 to 178
+   * - Binning packer
+     - 71 to 98
+     - 149 to 182
+   * - State capture
+     - 130 to 161
+     - 157 to 186
+   * - ``stage_freeze`` registers
+     - 132 to 135
+     - 185 to 189
+   * - Register file
+     - 216 to 235
+     - 6 to 22
+
+The bank mux and transport registers stay over their channels, and the freeze
+flops sit under the stage pins. The west skid FIFO, however, spreads along
+the top of the staging row far from its port register at the west edge. In
+the third attempt the worst setup paths ran from its one head register to the
+``tbuf_wr_data`` bits of all four slices, about 190 um apart (-150.6 ps at
+SS), so each slice now keeps its own head pointer and fill count (commit
+b142243). The W FIFO spreads over most of the north band in the same way.
 
 Pins
 ----
 
-.. list-table::
+.. list-table:: Pins (LEF of the third routing attempt)
    :header-rows: 1
-   :widths: 14 46 14 26
+   :widths: 12 44 10 8 26
 
    * - Edge
      - Ports
      - Pins
-     - Average pitch
+     - Layer
+     - Span
    * - West
      - ``tbuf_*``
-     - 1052
-     - 0.17 um over 181 um
+     - 1,052
+     - M4
+     - 100.9 um (y 50.9 to 151.8)
    * - East
      - ``axi_*`` (ID width 4)
-     - 1136
-     - 0.16 um over 181 um
+     - 1,136
+     - M4
+     - 147.2 um (y 2.0 to 149.2)
    * - North
-     - ``stage_*``, ``state_*``, ``bin_*``, ``core_clk``, ``core_rst_n``
+     - ``bin_*``, ``core_clk``, ``core_rst_n``, ``stage_*``, ``state_*``
      - 450
-     - 0.56 um over 254 um
+     - M5
+     - x 80.6 to 176.1 in four groups
    * - South
      - ``apb_*``, ``pclk``, ``presetn``, ``scan_clk``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
      - 119
-     - 0.38 um over 45 um
+     - M5
+     - 11.3 um (x 213.6 to 224.9)
 
-The west and east pins use the horizontal layers M4 (0.048 um track pitch) and
-M6 (0.064 um), so the densest edge uses about one track in three on M4 alone.
-Each slice's bits are placed opposite their channel.
+``place_pins`` packs the pins at its minimum distance of two tracks
+(0.096 um) on the west edge and within each group on the north and south
+edges, and at an average of 0.130 um on the east edge. The north groups are
+``bin_*`` over x 80.6 to 105.6 um, ``core_clk`` and ``core_rst_n`` at the
+center (x 133.3 um), ``stage_*`` over 135.3 to 140.2 um and ``state_*`` over
+163.3 to 176.1 um. *Zouerat-PSS integration notes* gives the budget of each
+group.
+
+Signals route on M2 to M7 and clocks on M4 to M7. Traffic over the staging
+row uses M5 to M7, and M8 and M9 carry only power.
 
 
 Power grid and IR drop
 ======================
 
-The grid has M1 and M2 rails on every row, M5 and M6 straps over the logic, an
-M7 layer, and an M8 and M9 mesh fed from bumps. M5 also runs over the macros,
-which bring their rails on M4. The bumps lie on a 50 um pitch over the block,
-VDD and VSS alternating, and each bump is modelled as feed points on the M9
-straps under its pad. At the N = 16 outline that is 5 x 4 = 20 bumps, ten of
-each net. The M8 and M9 straps alternate VDD and VSS at a pitch well below
-the pad size, so every pad has straps of its own net under it.
+The block has one supply pair, VDD and VSS, with no power domains.
+``flow/pdn.tcl`` builds the grid below, and the macros get M5 straps of their
+own over the rails they bring on M4.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - Rails on every row
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - Straps over the logic and the macros
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - Straps
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - Straps
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - Mesh, a VDD and VSS pair every 12.5 um, M9 straps as the supply pins
+     - 1.6 um
+     - 12.5 um
+
+The vias above M6 are given a cut pitch (0.078 um for M6 to M7, 0.114 um
+above), because the default via arrays there break the kit's cut spacing.
+
+The bumps lie on a 50 um pitch over the block, VDD and VSS alternating, at
+(25 + 50i, 25 + 50j) um from the block's origin with VDD where i + j is even.
+Over the 266.5 x 192.2 um die that is 5 x 4 = 20 bumps, ten of each net. Each
+bump has a 16 um pad on M9, which covers two straps of its own net because the
+pairs repeat every 12.5 um. ``scripts/bump_sources.tcl`` turns each pad into
+20 feed points along those two straps, 200 a net, and writes them into the
+``[power]`` table of ``signoff/zouerat_pss.toml``, from which both the
+sign-off IR check and ``scripts/ir_map.tcl`` read them.
 
 IR budget
 ---------
 
-Static IR drop is at most 3% per rail. The kit supply is 0.7 V at the typical
-corner, where the SRAM views exist, which gives 21 mV for VDD and 21 mV for
-VSS. It must hold at 1.25 times the peak power and in shift.
+Static IR drop is at most 3% per rail, at 1.25 times the peak power and in
+shift. Power is measured at SS, 0.63 V, and the drop is judged there too, so
+the limit is 18.9 mV for VDD and 18.9 mV for VSS.
 
-.. list-table::
+.. list-table:: Power analysed (third routing attempt)
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 24 24
 
-   * - Power (estimate)
-     - Peak save
+   * - Part
+     - Peak save burst
      - Shift
-   * - Staging macros, 8 x 2.5 mW
+   * - Staging macros, 8 x 2.5 mW (stated)
      - 20.0 mW
-     - 0
-   * - Binning macros, 2 x 2.0 mW
+     - 20.0 mW
+   * - Binning macros, 2 x 2.0 mW (stated)
      - 4.0 mW
-     - 0
-   * - State macro, 0.8 mW
+     - 4.0 mW
+   * - State macro, 0.8 mW (stated)
      - 0.8 mW
-     - 0
-   * - Clock, flops, line-wide buses and CRC
-     - about 35 mW
-     - about 15 mW
+     - 0.8 mW
+   * - Standard cells, measured at SS
+     - 52.9 mW
+     - 22.8 mW
    * - Total
-     - about 60 mW
-     - about 15 mW
+     - 77.7 mW
+     - 47.6 mW
    * - Analysed (1.25 x peak, shift as is)
-     - about 75 mW
-     - about 15 mW
-   * - Current per rail at 0.7 V
-     - about 107 mA
-     - about 21 mA
+     - 97.2 mW
+     - 47.6 mW
+   * - Current per rail at 0.63 V
+     - 154 mA
+     - 76 mA
 
-The SRAM figures are the stated per-macro powers, not measured ones, and every
-IR figure that rests on them is marked as an estimate. The logic figure is our
-reading of the kit's tables for the peak workload (one buffer filling and one
-draining, a 512-bit beat a cycle on two line-wide buses) and for shift (half the
-flops toggling each 250 MHz cycle, the macros disabled). The IR maps use the
-power measured on the workload run, not these numbers.
+The peak is the steady save burst of the workload run, one buffer filling and
+one draining, with each cell's power from the sign-off power check of that
+run. Shift
+takes OpenSTA's power with every flop and latch output making 0.5 transitions
+a 4.0 ns cycle, on the SS parasitics. The SRAM figures are the stated
+per-macro powers, not measured ones, and shift counts them in full although
+the macros are disabled there. Every IR figure is therefore an estimate.
 
-At peak, each of the ten VDD bumps carries about 11 mA on average, more over the
-staging row, which draws about 20 mW of macro power under about eight bumps. We
-share the 21 mV as follows, and the straps are sized to these shares:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Part of the grid
-     - Share of 21 mV
-   * - M9 and M8 mesh from the bump feed points to the M7 vias
-     - 5 mV
-   * - M7, M6 and M5 straps down to the M5 vias
-     - 8 mV
-   * - Via stacks from M5 to M2 and the M1 and M2 rails
-     - 8 mV
-
-The drop above the bump feed points (package, bumps, chip grid) belongs to the
-level above, and it adds to ours (see *Zouerat-PSS integration notes*).
+At the analysed peak each VDD bump carries 15.4 mA on average. The IR maps of
+the third routing attempt give 3.00% on VDD and 2.65% on VSS at the peak, and
+1.18% and 1.28% in shift. The worst peak drop is in the channel of staging
+pair 0, at (36.2, 76.4) um, and there the grid meets 3% with no margin.
+*Zouerat-PSS
+integration notes* gives the maps and the sign-off check's own figures. The
+drop above the bump feed points (package, bumps, chip grid) belongs to the
+level above, and it adds to ours.
 
 
 Port budgets
@@ -1028,55 +1364,3 @@ logic. On the AXI and tile-buffer ports these paths have 445 ps and 585 ps,
 enough for the retire decision or a buffer tree to 512 register enables. The
 tightest registered case is ``stage_freeze``, where 405 ps covers clock to
 output and the drive from the monitor at the north center to 16 pins.
-
-
-First synthesis
-===============
-
-The first full synthesis (Yosys with read_slang, slow-corner Liberty, ``abc -D
-943``) ran with the tracker at its first size of 32 entries and gave 70,095 cells,
-well above the 50,000 placed instances we aimed at. The tracker is not the
-largest part of the design, but it is the one size left open, so N went to the
-bottom of its range. The same synthesis at N = 16, with the W FIFO at ten
-entries (see `W FIFO depth`_), gave the counts below.
-
-.. list-table:: First-synthesis counts
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Quantity
-     - Estimate
-     - N = 32, 8-entry W FIFO
-     - N = 16, 10-entry W FIFO
-   * - ``WRITE_TRACKER_ENTRIES`` (N)
-     - 32
-     - 32
-     - 16
-   * - Flops, total
-     - 17,800
-     - 19,265
-     - 18,956
-   * - Clock gates (``ICGx1``)
-     - not estimated
-     - not recorded
-     - 116
-   * - Synthesized cells
-     - about 48,000
-     - 70,095
-     - 65,471
-   * - Cell area, plain flops
-     - 9,040 um2
-     - 10,653 um2
-     - 10,175 um2
-   * - Flops in groups 0 / 1 / 2 / 3
-     - 23 / 27 / 24 / 26%
-     - not counted
-     - groups 2 and 3 at 30.8%, split changed (see `Group assignment`_)
-   * - Core outline at 54%
-     - 248.1 x 177.2 um
-     - not derived
-     - 254.0 x 181.4 um (see `Outline`_)
-
-At N = 16 full rate holds for memory round trips up to 63 cycles. The placed
-count is larger again by the port buffers, repair buffers and tap cells, and
-the placement records give it.
