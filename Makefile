@@ -15,7 +15,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all ci layout-image unit-image clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route eco gds signoff model four-state scan-shift clean FORCE
+.PHONY: all ci layout-image unit-image wire-correlation clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route eco gds signoff model four-state scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -140,6 +140,12 @@ gds: $(BUILD)/zouerat_pss.gds
 $(BUILD)/layout.png: $(BUILD)/zouerat_pss.gds flow/layout_image.py
 	klayout -zz -rd gds=$< -rd png=$@ -r flow/layout_image.py
 layout-image: $(BUILD)/layout.png
+
+# Wire estimate against extraction on the finished database. The four figures
+# are flow/setup.tcl's set_wire_rc values, in fF/um and ohm/um.
+wire-correlation: $(BUILD)/finish.odb
+	$(OPENROAD) scripts/wire_correlation.tcl > $(BUILD)/wire_correlation.log
+	python3 scripts/wire_correlation.py $(BUILD)/correlation $(BUILD)/finish.spef 0.22 35 0.196 50
 
 # Placement picture by RTL unit, for the README
 $(BUILD)/layout_units.png: $(BUILD)/finish.odb flow/unit_image.py
