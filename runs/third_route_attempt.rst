@@ -88,6 +88,17 @@ is not in the chain to the GDS. The next try should touch fewer nets (the
 slew repair belongs in the tree stage, where the clock gates are cloned)
 or route the changed nets from fresh guides.
 
+Routed layout
+-------------
+
+.. image:: ../doc/images/layout.png
+   :alt: Routed layout of the third attempt, M1 to M7
+
+The GDS as routed (``make layout-image``, M1 to M7): the staging SRAMs in
+four pin-facing pairs along the south edge, the binning SRAMs in a column at
+the west end of the north band and the state SRAM at the north edge, under
+the M5 to M7 traffic that crosses them.
+
 Whole sign-off run
 ------------------
 

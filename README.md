@@ -9,13 +9,14 @@ the same path, checks every CRC and only then releases the freeze. The block
 is one flat ASAP7 level, `zouerat_pss`, at 1.06 GHz (0.943 ns), with 11 SRAM
 macros and an APB register file on its own 200 MHz clock.
 
-![Layout of zouerat_pss](doc/images/layout.png)
+![Placement of zouerat_pss by RTL unit](doc/images/layout_units.png)
 
-Routed layout of the third routing attempt (commit 30d3136, `make
-layout-image`, M1 to M7 only): the staging SRAMs in four pin-facing pairs
-along the south edge, the binning SRAMs in a column at the west end of the
-north band and the state SRAM at the north edge, under the M5 to M7 traffic
-that crosses them.
+Placement of the third routing attempt by RTL unit (commit 30d3136, `make
+unit-image`): the staging SRAMs of the tile stager in four pairs along the
+south edge under the tile-buffer pins on the west, the binning SRAMs at the
+west end of the north band, the state SRAM at the north edge, the stream
+engine across the middle and its write tracker beside the AXI pins on the
+east. The routed view is in `runs/third_route_attempt.rst`.
 
 **Status: not signed off.** The block is routed without a design-rule
 violation, streamed to GDS with its hand-off views, and the whole sign-off
