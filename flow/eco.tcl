@@ -61,15 +61,34 @@ global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $build_dir/eco_start.spef }
 
-# Slew and capacitance, mainly the scan enable nets of the cloned clock gates
+# Slew and capacitance
+# The test inputs are repaired with their case analysis lifted, as at
+# placement and at the tree, since repair passes over a constant net.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Setup by sizing and threshold swaps. Buffers are not removed, since the
 # hold buffers of the test modes look like slack to the functional repair.
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -max_passes 20
 foreach inst $hold_cells { $inst setDoNotTouch 0 }
 repair_timing -hold -hold_margin 5
+
+# Legal rows for new and resized cells only
+# Every cell that kept its master and place is locked around the legalizer,
+# so its wires stay. Without that the first trial's legalizer moved enough
+# neighbours to leave 9,808 nets for incremental routing.
+set locked {}
+dict for {name place} [cell_places $block] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} { continue }
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # Wires of every net whose pins changed, moved or changed cell are redrawn.
