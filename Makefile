@@ -227,6 +227,12 @@ views: $(VIEWS)/zouerat_pss.lef $(VIEWS)/zouerat_pss.v $(VIEWS)/zouerat_pss.pg.v
 
 .PHONY: chains views
 
+# Read-back of the hand-off views in the tools that take them
+check-views: views
+	VIEWS_DIR=$(VIEWS) $(OPENROAD) scripts/check_views.tcl
+
+.PHONY: check-views
+
 # Static IR drop at 1.25 times the save burst and in scan shift
 # The peak takes each instance's save-burst power from the sign-off power
 # check, so it follows a sign-off run. A map that misses its limit still gets

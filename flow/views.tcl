@@ -65,7 +65,26 @@ if {$view eq $corner} {
   set_propagated_clock [all_clocks]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  write_timing_model -library_name zouerat_pss_$suffix -cell_name zouerat_pss $views/zouerat_pss_$suffix.lib
+  set liberty $views/zouerat_pss_$suffix.lib
+  write_timing_model -library_name zouerat_pss_$suffix -cell_name zouerat_pss $liberty
+
+  # Supply pins
+  # The model writes VDD and VSS as plain inputs, which a top would expect to
+  # drive. They become supply pins at the library's nominal voltage.
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]} { error "$liberty has no nom_voltage" }
+  set supplies 0
+  foreach {pin type} {VDD primary_power VSS primary_ground} {
+    set pattern "pin\\(\"$pin\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    incr supplies [regsub $pattern $text "pg_pin(\"$pin\") {\n      voltage_name : $pin;\n      pg_type : $type;\n    }" text]
+  }
+  if {$supplies != 2} { error "$liberty: found $supplies of the 2 supply pins" }
+  regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);" text
+  set file [open $liberty w]
+  puts -nonewline $file $text
+  close $file
 }
 
 # Constraints

@@ -26,6 +26,7 @@ step four-state scripts/four_state.sh
 step scan-shift scripts/scan_shift.sh "$build/finish.odb"
 step ir-peak make ir-peak
 step ir-shift make ir-shift
+step views make check-views
 
 echo "own checks and sign-off: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
