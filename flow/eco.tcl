@@ -38,10 +38,13 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+# A threshold swap keeps the cell's layout and pins, so it counts as unchanged
+# and its wires stay.
 proc cell_places {block} {
   set places [dict create]
   foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+    dict set places [$inst getName] [list $footprint {*}[$inst getLocation] [$inst getOrient]]
   }
   return $places
 }
