@@ -3,11 +3,12 @@ Zouerat-PSS design review
 ===========================
 
 Every fault below was shown with a concrete failing case, and the design was
-changed to fix it. Rows R1 to R14 came from the
-review of the first design, and rows R15 to R20 from working that design out in
-detail for *Zouerat-PSS specification*. Rows R21 to R23 came from the first
-bench runs and the first synthesis, and R24 from checking the RTL against
-*Zouerat-PSS interface*.
+changed to fix it unless the row says that the design already handled it. Rows
+R1 to R14 came from the review of the first design, and rows R15 to R20 from
+working that design out in detail for *Zouerat-PSS specification*. Rows R21 to
+R23 came from the first bench runs and the first synthesis, and R24 from
+checking the RTL against *Zouerat-PSS interface*. Rows R25, R26 and R27 are
+cases 4, 5 and 6 of the second review of the plan.
 
 The last column names what covers each fault. Bench runs are named by their
 plusarg (for example ``test=restore_stress``), Murphi checks by their target in
@@ -318,3 +319,60 @@ the run sets up the failing case and checks its outcome.
      - ``test=errors``: SLVERR on the last data burst, DECERR on the one before,
        a late SLVERR on the one before answered last, and SLVERR on the cleared
        header, each over a valid image; no valid header may follow.
+   * - R25
+     - A stage request must use the current registers (case 4)
+     - ENABLE is written just before a save request that comes in the cycle
+       before the ``stage_done`` of a refused save. The acknowledge of the
+       refused save's load is still high when the new load starts, so a core
+       that raised its request at once would capture the old snapshot and end
+       with NO_CONFIG.
+     - serious
+     - Already handled. The register file takes the snapshot when the
+       synchronized request arrives, and the drain monitor raises a new
+       request only after the previous acknowledge has fallen.
+     - ``test=control``: ENABLE written last before a save that must end with
+       BAD_SLOT_COUNT, and 24 back-to-back loads with DRAIN_TIMEOUT at 40 and
+       the ENABLE write moved one cycle at a time. Every second request behind
+       a completed write must end with DRAIN_TIMEOUT 42 cycles after it (11
+       requests, 7 of them behind a first load that missed the write). With the
+       request raised before the old acknowledge falls, 6 of them fail.
+   * - R26
+     - APB reset during the configuration crossing (case 5)
+     - An APB reset lands while the acknowledge is high and before the core has
+       captured the snapshot, which it samples without a synchronizer. A reset
+       on the snapshot register changes its bits under the core, which can take
+       a mix of the old configuration and the defaults, for example the old
+       ENABLE with a cleared ``IMAGE_BASE``.
+     - serious
+     - Fixed. The snapshot register has no reset, while the acknowledge still
+       has one, so a load that was not acknowledged before the reset gets the
+       defaults (NO_CONFIG) or times out.
+     - ``test=apb_reset``: an APB reset at each of 30 cycles after a save
+       request, with a prompt and a late drain point. Each save must end with
+       NO_CONFIG, DRAIN_TIMEOUT or a complete image of the configuration written
+       before the reset (12 complete saves and 18 NO_CONFIG, then 13
+       DRAIN_TIMEOUT and 17 NO_CONFIG). This covers the outcomes only. A
+       zero-delay simulation samples every bit on one edge and cannot show a
+       mixed capture, and the run also passes with the reset put back on the
+       snapshot, so the fix itself is not covered by a test.
+   * - R27
+     - Restore fill and drain in one single-port buffer during a
+       ``tbuf_wr_ready`` stall (case 6)
+     - At an 8-cycle round trip the AR gate lets slot s + 2 land in buffer
+       s % 2 while ``tbuf_wr_ready`` holds the drain of slot s there. A drain
+       read in the cycle of a write, or a write to a line not yet read out,
+       sends a wrong line to the tile buffer.
+     - serious
+     - Already handled. Writes win the macro port and the drain waits for that
+       cycle, the AR for burst b of slot s + 2 waits until lines 4b to 4b + 3
+       of slot s have been read (R3), and the landed count of a buffer runs
+       past 256 until the old slot's last line is read.
+     - ``test=short_round_trip``: a restore at an 8-cycle round trip with
+       ``tbuf_wr_ready`` low around slot boundaries and for 400 offers of slot
+       0 line 40 and slot 1 line 100, every ``tbuf_wr`` line checked. A monitor
+       bound into the stager in a scratch build counted 3,494 cycles with a
+       write into a buffer still draining, 52 of them during a stall, and 3,453
+       drain reads that waited for a write. With the write priority taken out
+       of the drain decision the run fails at slot 2 line 250.
+       ``test=restore`` and ``test=restore_stress`` never reach this state at
+       their 63-cycle round trip.

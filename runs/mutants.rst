@@ -103,25 +103,136 @@ survivor 1 caught by ``test=short_round_trip``.
      - 2.8 s
      - 2.9 s
 
-Survivors
-=========
+Group 3 shift clock
+===================
 
-Two survivors stand. Neither can be reached by a test that keeps to the
-interface, so both are listed misses and not bench faults.
+Survivor 4 inverts tap 10 of the group 3 delay line, so in shift the group 3
+flops take the falling edge of ``scan_clk``. The RTL has no chains, but its
+functional flops keep running on the group clocks while ``test_mode`` and
+``scan_en`` are high, and a group 3 register that drives a port shows the edge.
+The earlier note that no port can show it was wrong.
 
-* ``delay_tap[10]`` of group 3 inverted turns the group 3 shift clock upside
-  down. It acts only with ``test_mode`` and ``scan_en`` both high, where the
-  RTL has no chains, ``scan_out`` is 0 and the functional ports carry no data.
-  In a zero-delay RTL simulation no port can show it. The scan shift
-  simulation through every chain on the netlist is the test for the delay
-  lines.
-* ``save_mode`` stuck at 1 in ``tbuf_rd_valid & save_mode`` differs from the
-  design only when ``tbuf_rd_valid`` is high during a restore, or between a
-  reset and the first save. The interface allows ``tbuf_rd_valid`` only two
-  cycles after a ``tbuf_rd_req``, and that request is never raised outside a
-  save. During a core reset the stager is held in reset, so the valid is
-  ignored there with or without the fault. A test would have to drive an
-  input that the interface forbids. As a trial we built the mutant with a
-  tile buffer that raises ``tbuf_rd_valid`` for 64 cycles in the middle of a
-  restore, and the ``restore`` run still passed. The stray writes most likely
-  repeat the last landed line with its own data.
+The ``capture`` run now ends with a shift check. A restore is parked with
+``tbuf_wr_ready`` holding line 100 of slot 0, which fills the skid FIFO. The
+bench then stops ``core_clk`` and ``pclk``, so every model and every functional
+input stands still, holds ``tbuf_wr_ready`` high and raises ``scan_en`` with
+``scan_clk`` low for two periods on each side. Over 32 shift cycles no output
+may change at the rise of ``scan_en`` or at a falling edge of ``scan_clk``, and
+slice 3 of ``tbuf_wr_data`` (the stager's write port register, group 3) must
+change on a rising edge at least once. Both resets are applied before the
+models see a clock again. On the design the run prints::
+
+    shift: tbuf_wr_data[511:384] changed on 5 of 32 rising scan_clk edges
+    BENCH PASS
+
+The mutant fails it (``mutants/runs/4.log``)::
+
+    BENCH FAIL: 11576000 cycle 2890 capture: outputs changed when scan_en went to 1: tile buffer
+    BENCH FAIL: 11581000 cycle 2890 capture: outputs changed on a falling scan_clk edge in shift: tile buffer AXI
+    BENCH FAIL: 11705000 cycle 2890 capture: tbuf_wr_data[511:384] never changed in shift
+
+The RTL delay cells have no delay, so the check sees the polarity of each root
+and nothing of its spacing, which stays with ``make scan-shift``. The capture
+run was not run in gate simulation, because this tree has no netlists. On the
+final netlist the chains take the place of the functional flops in shift, and
+every output still comes from a flop on a rising edge, so we expect the check
+to hold there as well.
+
+Tile-buffer read qualifier
+==========================
+
+Survivor 8 drops ``save_mode`` from ``fill_valid <= tbuf_rd_valid &
+save_mode``. It differs from the design only in a cycle where the stager is
+out of reset, ``tbuf_rd_valid`` is high and ``save_mode`` is low. The sign-off
+proof leaves ``tbuf_rd_valid`` free, so it cannot rule that cycle out.
+
+We proved with SymbiYosys that the cycle never occurs when ``tbuf_rd_valid``
+follows a request at the pins by exactly two cycles, as the interface demands.
+Once it is excluded, both versions of ``fill_valid`` load the same value in
+every reachable state, so the mutant behaves as the design does. The harness
+(``tb/formal/stager_fill_valid.sby``) holds the RTL stager on one clock, the
+top's gating of ``tbuf_rd_req`` with the synchronized core reset, the AXI drain
+term of ``rst`` as written in ``pss_stream_engine`` (``axi_quiet`` free) and a
+tile buffer that answers each request two cycles later. Every other stager
+input is free. The staging slices and clock gates are cut out because they
+hold only data, and the run starts in reset. From ``tb/formal``::
+
+    sby -f --prefix /tmp/stager_fill_valid stager_fill_valid.sby
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - change to the harness
+     - result
+   * - ``proof_pdr``
+     - none
+     - PASS, ``Property proved`` by abc pdr
+   * - ``proof_induction``
+     - none
+     - PASS, ``successful proof by k-induction`` at depth 8
+   * - ``without_start_rule``
+     - ``rs_start`` free
+     - FAIL at step 7, expected
+   * - ``without_drain``
+     - ``rst`` is the core reset alone, pulses of one cycle allowed
+     - FAIL at step 6, expected
+   * - ``synchronizer_only``
+     - no drain term, the core reset low for two edges at least, as
+       ``pss_reset_sync`` releases it
+     - PASS
+   * - ``reach``
+     - covers
+     - a save read reached at step 7, a restore start after reads at step 8
+
+A core reset that lands between a save's request and its data is therefore
+harmless. The reset sets ``drain_q`` for at least one cycle, and in the
+functional mode ``pss_reset_sync`` holds the reset for a second edge as well,
+so the stager is still in reset when the data arrives.
+
+One assumption remains that the harness cannot derive. A restore must start
+(``rs_start``) only after the save before it has issued and received every
+read, and ``without_start_rule`` shows that the proof needs it. It follows from
+the sequencing of the drain monitor and the stream engine, since a save ends
+only after all its tile lines have gone out. We checked it in all twelve bench
+runs with a monitor bound into the stager in a scratch build. There were 28
+restore starts, none with a read pending, and no cycle with ``tbuf_rd_valid``
+high outside a save. That is not a proof, so survivor 8 stays listed.
+
+Results
+=======
+
+``signoff run signoff/zouerat_pss.toml --only mutants`` with the same draw,
+before and after the shift check (the after run also holds the back-to-back
+configuration loads added to ``test=control``)::
+
+    before  PASS  mutants      2 of 2 items passed, 265 s
+            note: survivor 4 (all): rtl/pss_clock_root.sv:20: u_clk_group3.delay_tap[10] inverted at pin A of u_clk_group3.delay_line[10].u_delay_cell
+            note: survivor 8 (all): rtl/pss_tile_stager.sv:221: u_tile_stager.save_mode stuck at 1 in 'tbuf_rd_valid & save_mode', in the logic of u_tile_stager.fill_valid
+    after   PASS  mutants      2 of 2 items passed, 295 s
+            note: survivor 8 (all): rtl/pss_tile_stager.sv:221: u_tile_stager.save_mode stuck at 1 in 'tbuf_rd_valid & save_mode', in the logic of u_tile_stager.fill_valid
+
+``mutants.csv`` now has ``4,all,caught,test=capture``. Bench and coverage
+passed on the same sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, all modules
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - lines and branches covered
+     - 99.5% and 99.5%
+     - 99.5% and 99.5%
+   * - ``capture`` run length
+     - 2,165 cycles
+     - 2,932 cycles
+   * - ``control`` run length
+     - 6,123 cycles
+     - 12,952 cycles

@@ -31,6 +31,9 @@ module pss_tb_tile_buffer (
   logic [511:0] corrupt_mask = '0;
   bit record_stalls = 0;
 
+  // tbuf_wr_ready held at 0 or 1 whatever the block offers, or -1 for the model's own
+  int fixed_ready = -1;
+
   // lines to hold: tbuf_wr_ready is low in the first hold_offers cycles in which line hold_line is offered
   logic [11:0] hold_line[$];
   int hold_offers[$];
@@ -62,7 +65,10 @@ module pss_tb_tile_buffer (
   int held_left = 0;
 
   // the only ready that follows the offer, so a hold meets exactly the chosen lines
-  always_comb wr_ready = ready_q && !(held_left > 0 && wr_valid && wr_addr == held_line);
+  always_comb begin
+    if (fixed_ready >= 0) wr_ready = (fixed_ready != 0);
+    else wr_ready = ready_q && !(held_left > 0 && wr_valid && wr_addr == held_line);
+  end
 
   initial begin
     rd_valid = 0;

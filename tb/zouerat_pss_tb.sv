@@ -22,6 +22,11 @@ module zouerat_pss_tb;
   logic [15:0] scan_in = '0;
   wire power_on = !core_rst_n && !presetn;
 
+  // In the shift check of the capture run only scan_clk toggles, so the models and their
+  // outputs stand still, as the tester holds the functional ports in the test modes.
+  bit models_stopped = 0;
+  bit scan_clk_stopped = 0;
+
   // in the capture run scan_clk clocks everything, so all three clocks share one waveform
   function automatic bit capture_run();
     string name;
@@ -41,10 +46,10 @@ module zouerat_pss_tb;
     core_high_ns = $floor(core_high_ns * 1000.0) / 1000.0;
     forever begin
       #(core_high_ns);
-      core_clk = 1;
+      if (!models_stopped) core_clk = 1;
       if (test_mode) begin
-        pclk = 1;
-        scan_clk = 1;
+        if (!models_stopped) pclk = 1;
+        if (!scan_clk_stopped) scan_clk = 1;
       end
       #(period_ns - core_high_ns);
       core_clk = 0;
@@ -1904,6 +1909,173 @@ module zouerat_pss_tb;
     // the next save takes the configuration written while busy
     do_save(CASE_SMALL, BASE_B, RESULT_OK, "save with the configuration written while busy");
     do_restore(CASE_SMALL, BASE_B, 0, RESULT_OK, "restore of the saved image");
+
+    check_back_to_back_loads();
+  endtask
+
+  // core cycle of the last completed APB transfer
+  longint apb_done_cycle = -1;
+
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_pready) apb_done_cycle <= cycle;
+  end
+
+  // A request in the cycle before stage_done starts its configuration load while the acknowledge
+  // of the previous load is still high. It must still get the ENABLE written before it. With
+  // DRAIN_TIMEOUT at 40 and no drain point, a save with ENABLE set ends 42 cycles after its
+  // request and one without it about 20.
+  task automatic check_back_to_back_loads();
+    int raced;
+    int checked;
+    raced = 0;
+    checked = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      longint first_request;
+      longint second_request;
+      longint enable_written;
+      bit first_missed;
+      logic [31:0] status;
+
+      configure(BASE_A, 1, 40, 0);
+      op_done_before = done_count;
+      enable_written = -1;
+      @(negedge core_clk);
+      stage_save_req = 1;
+      first_request = cycle;
+      fork
+        begin
+          cycles(offset);
+          apb_write(REG_CONTROL, 32'h1);
+          enable_written = apb_done_cycle;
+        end
+      join_none
+
+      // the held request is taken again in the cycle before stage_done
+      while (done_count == op_done_before && cycle - first_request < 200) @(negedge core_clk);
+      stage_save_req = 0;
+      check(done_count == op_done_before + 1, $sformatf("back-to-back loads, offset %0d: first request not done", offset));
+      first_missed = (done_cycle - first_request < 32);
+      second_request = done_cycle - 1;
+      wait_done(op_done_before + 1, 200, $sformatf("back-to-back loads, offset %0d: second request", offset));
+      while (enable_written < 0) @(negedge core_clk);
+      repeat (20) @(negedge pclk);
+      apb_read(REG_STATUS, status);
+
+      // a write that completes before the request cycle must be used, and one after it may be
+      if (enable_written < second_request) begin
+        checked++;
+        if (first_missed) raced++;
+        check(status[11:8] == 4'(RESULT_DRAIN_TIMEOUT) && done_cycle - second_request == 42,
+              $sformatf("back-to-back loads, offset %0d: ENABLE written in cycle %0d, request in cycle %0d, result %0d after %0d cycles",
+                        offset, enable_written, second_request, status[11:8], done_cycle - second_request));
+      end
+      apb_write(REG_IRQ_STATUS, 32'h7);
+    end
+    $display("back-to-back loads: %0d second requests after the ENABLE write, %0d of them behind a first load without it", checked, raced);
+    check(raced > 0, "back-to-back loads: no second request followed a first load that missed the ENABLE write");
+  endtask
+
+  // functional outputs by interface
+  typedef struct packed {
+    logic [537:0] tile_buffer;
+    logic [605:0] axi;
+    logic [17:0]  stage;
+    logic [66:0]  state_bus;
+    logic [130:0] binning_bus;
+    logic [34:0]  apb;
+  } port_snapshot_t;
+
+  function automatic port_snapshot_t snapshot();
+    port_snapshot_t ports;
+    ports.tile_buffer = {tbuf_rd_req, tbuf_rd_addr, tbuf_wr_valid, tbuf_wr_addr, tbuf_wr_data};
+    ports.axi = {axi_awvalid, axi_awid, axi_awaddr, axi_wvalid, axi_wdata, axi_wlast, axi_bready,
+                 axi_arvalid, axi_arid, axi_araddr, axi_rready};
+    ports.stage = {stage_freeze, stage_done, stage_error};
+    ports.state_bus = {state_in_ready, state_out_valid, state_out_data, state_out_last};
+    ports.binning_bus = {bin_in_ready, bin_out_valid, bin_out_data, bin_out_last};
+    ports.apb = {apb_prdata, apb_pready, apb_pslverr, apb_irq};
+    return ports;
+  endfunction
+
+  function automatic string changed_ports(port_snapshot_t old_ports, port_snapshot_t new_ports);
+    string names;
+    names = "";
+    if (old_ports.tile_buffer != new_ports.tile_buffer) names = {names, " tile buffer"};
+    if (old_ports.axi != new_ports.axi) names = {names, " AXI"};
+    if (old_ports.stage != new_ports.stage) names = {names, " stage"};
+    if (old_ports.state_bus != new_ports.state_bus) names = {names, " state bus"};
+    if (old_ports.binning_bus != new_ports.binning_bus) names = {names, " binning bus"};
+    if (old_ports.apb != new_ports.apb) names = {names, " APB"};
+    return names;
+  endfunction
+
+  // scan_en changes with scan_clk held low for two periods on each side
+  task automatic change_scan_en(bit level);
+    port_snapshot_t old_ports;
+    scan_clk_stopped = 1;
+    #(2.0 * period_ns);
+    old_ports = snapshot();
+    scan_en = level;
+    #(2.0 * period_ns);
+    check(snapshot() == old_ports, $sformatf("outputs changed when scan_en went to %0d:%s", level, changed_ports(old_ports, snapshot())));
+    scan_clk_stopped = 0;
+  endtask
+
+  // Every group root must hand its flops a rising scan_clk edge in shift. The RTL has no chains,
+  // so the functional flops keep running there, and group 3 is seen through slice 3 of the
+  // stager's write port register (tbuf_wr_data[511:384]) while it drains the skid FIFO.
+  localparam int SHIFT_CYCLES = 32;
+
+  task automatic check_shift();
+    port_snapshot_t after_rise;
+    port_snapshot_t after_fall;
+    logic [127:0] slice_before;
+    int slice_changes;
+
+    // park the drain with the skid FIFO full
+    restore_prepare(CASE_SMALL, BASE_E, 0, RESULT_OK);
+    u_tile_buffer.hold_line = '{{4'd0, 8'd100}};
+    u_tile_buffer.hold_offers = '{1000000};
+    pulse(0, 1);
+    for (int i = 0; i < 5000 && u_tile_buffer.line_hold_cycles < 16; i++) @(negedge core_clk);
+    check(u_tile_buffer.line_hold_cycles >= 16, "restore before the shift check: line 100 of slot 0 was not held");
+
+    // only scan_clk runs from here, and tbuf_wr_ready stays high
+    @(negedge core_clk);
+    models_stopped = 1;
+    u_tile_buffer.fixed_ready = 1;
+    change_scan_en(1);
+
+    slice_before = tbuf_wr_data[511:384];
+    slice_changes = 0;
+    repeat (SHIFT_CYCLES) begin
+      @(posedge scan_clk);
+      #1;
+      after_rise = snapshot();
+      if (tbuf_wr_data[511:384] != slice_before) slice_changes++;
+      @(negedge scan_clk);
+      #1;
+      after_fall = snapshot();
+      slice_before = tbuf_wr_data[511:384];
+      check(after_fall == after_rise, $sformatf("outputs changed on a falling scan_clk edge in shift:%s",
+                                                changed_ports(after_rise, after_fall)));
+    end
+    $display("shift: tbuf_wr_data[511:384] changed on %0d of %0d rising scan_clk edges", slice_changes, SHIFT_CYCLES);
+    check(slice_changes > 0, "tbuf_wr_data[511:384] never changed in shift");
+    change_scan_en(0);
+
+    // both resets before the models see a clock again, since the restore was cut off
+    core_rst_n = 0;
+    presetn = 0;
+    restore_active = 0;
+    allow_freeze_rise = 0;
+    u_state_sink.disarm();
+    u_bin_sink.disarm();
+    u_tile_buffer.write_slots = 0;
+    u_tile_buffer.fixed_ready = -1;
+    @(negedge scan_clk);
+    models_stopped = 0;
+    power_on_reset();
   endtask
 
   // capture mode, where the reset synchronizers are bypassed and scan_clk runs both domains
@@ -1913,6 +2085,7 @@ module zouerat_pss_tb;
     configure(BASE_E, 2);
     do_save(CASE_SMALL, BASE_E, RESULT_OK, "save in capture mode");
     do_restore(CASE_SMALL, BASE_E, 0, RESULT_OK, "restore in capture mode");
+    check_shift();
   endtask
 
   task automatic run_sizes();
