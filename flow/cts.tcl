@@ -89,11 +89,13 @@ estimate_parasitics -placement
 report_clock_latency > $build_dir/cts.latency.rpt
 
 # Repair
-# Setup repair goes after the worst paths and a fifth of the total negative
-# slack, to bound the run time. Both repairs keep a margin, 20 ps for setup
-# and 15 ps for hold at both corners, for what the wire estimate still misses
-# on single nets. On the third attempt one mux output read 10.1 fF at
-# placement and 23.9 fF extracted, which cost its path 190 ps.
+# Setup repair goes after the worst paths and half the total negative slack,
+# to bound the run time. Both repairs keep a margin, 20 ps for setup and 8 ps
+# for hold at both corners, for what the wire estimate still misses on single
+# nets. On the third attempt one mux output read 10.1 fF at placement and
+# 23.9 fF extracted, which cost its path 190 ps. A 15 ps hold margin took
+# 8,128 hold buffers, several on input paths that then missed setup by
+# 108 ps, so hold keeps the smaller one and the ECO takes the rest.
 # Every buffer that drives a clock net is kept as built, since setup repair
 # otherwise resizes some of them and skews whole branches. Port buffers and
 # clock gates stay free, because a held load stops repair from buffering
@@ -117,8 +119,8 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 20 -repair_tns 20 -max_passes 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 100
+repair_timing -hold -hold_margin 8 -allow_setup_violations
 foreach inst $tree_buffers { $inst setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose

@@ -37,7 +37,7 @@ if {$mode eq "shift"} {
 # and the functional repair never timed them because scan_en is held low
 # there. Capture runs the functional paths from scan_clk, whose entry
 # differs from core_clk's. The tree itself is kept as built, and the margin
-# is the tree stage's 15 ps.
+# is the tree stage's 8 ps.
 set tree_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -50,7 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock tree cells held: [llength $tree_buffers]"
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 8 -allow_setup_violations
 foreach inst $tree_buffers { $inst setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose
