@@ -134,7 +134,17 @@ It runs the reference model's self-test, `signoff run
 signoff/zouerat_pss.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation, the flow through global placement, the floorplan
 and scan check, and `signoff run --early` on the placed database, and ends
-with an `N passed, N failed` line.
+with an `N passed, N failed` line. The function run and the four-state
+simulation run beside the flow, and the floorplan check beside the early run.
+Each of them writes its own log to `build/ci/`, which is printed in full with
+its verdict when it ends. The thread and job counts are fixed so that runs
+repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
+(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). A run takes
+about 45 minutes on 15 cores (46 minutes in a dry run beside other work),
+nearly all of it in global placement (about 20 minutes, a third of it in one
+single-threaded rebuffering pass) and in the early run, whose capture-mode
+timing audit at SS runs alone for about 19 minutes. The 20-minute aim is not
+met.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, then runs `signoff run --record` (into
