@@ -376,3 +376,84 @@ the run sets up the failing case and checks its outcome.
        of the drain decision the run fails at slot 2 line 250.
        ``test=restore`` and ``test=restore_stress`` never reach this state at
        their 63-cycle round trip.
+
+Scan stagger proposal
+=====================
+
+The proposal in *Scan stagger on one delay line* (chains in rising group
+order, a lockup latch at each group crossing, group taps from one serial
+delay line) was read against *Zouerat-PSS requirements*, the plan and this
+project's documents before anything was built, with its figures recomputed on
+the third routing attempt's extracted database. The verdict was accept with
+changes. Nothing below is fixed yet, since the rework is not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 12 38
+
+   * - Row
+     - Finding
+     - Severity
+     - State
+   * - S1
+     - FF spacing meets 200 ps only with clock reconvergence pessimism removed
+       at the taps: the 2 to 3 step reads 285.0 ps with it and 147.7 ps
+       without. Without it a step needs 11 cells, which breaks the scan_en
+       rule by 268 ps at SS. The plan's revision supports the CRPR reading,
+       the specification and the clock report do not yet.
+     - must fix before build
+     - Open. The reading is to be stated once in the specification and
+       confirmed with the customer; the clock report is to print both.
+   * - S2
+     - ``constraints/shift.sdc`` holds ``scan_en`` at 1 at the port, and
+       OpenSTA passes no rising edge through a clock gate with SE at 1, so a
+       plain session clocks only 4,525 of 19,776 scan flops. The flow's hold
+       repair and the clock report move the constant to the shift mux
+       selects.
+     - must fix before build
+     - Open. The moved case analysis is to go into the shift SDC with its
+       reason.
+   * - S3
+     - ``scan_out`` from group 3 breaks the interface rule that every register
+       on a scan port is in group 0, and shrinks the common strobe window to
+       about 2 ns. A short group 0 tail after group 3 keeps the ports in
+       group 0 (about 0.8 ns setup at SS, at least 1.0 ns hold at FF).
+     - must fix before build
+     - Open. The tail is to be adopted.
+   * - S4
+     - ``flow/stitch.tcl`` cuts and walks its bands by x. Chain hops total
+       503 mm, 497 mm of it in y, so the proposal's band geometry does not
+       hold.
+     - must fix before build
+     - Open.
+   * - S5
+     - The shift simulation checks the scan_en rule with 0.81 ns of margin
+       where the layout has 0.47 ns (no root delay, no derate), and lowers
+       scan_en 5.5 ns after the last fall rather than 4.0 ns.
+     - must fix before build
+     - Open.
+   * - S6
+     - APB registers can be chain heads (``scan_in[13]`` and ``[14]`` today),
+       and the proposed east-end start moves heads toward the APB corner.
+     - must fix before build
+     - Open.
+   * - S7
+     - At SS group 2's falling edge lands on group 0's next rising edge, and
+       group 3's falls 76 to 311 ps after group 1's rise (estimated).
+     - note
+     - Open. Falling edges are to be printed in the clock report.
+   * - S8
+     - The latch hold figures pair the rising clock-to-output with the falling
+       hold time (+1.02 ns at SS where matched pairs give about +1.05 ns).
+     - note
+     - None needed, the figures are conservative.
+   * - S9
+     - The OpenSTA two-tap CRPR check behind the proposal has no record. A
+       separate small netlist reproduces it (29.17 ps credited at tap 1).
+     - note
+     - Open.
+   * - S10
+     - *Zouerat-PSS interface* gives the scan port budget as 1.6 ns while the
+       shift SDC uses 1.0 ns.
+     - note
+     - Open.
