@@ -16,7 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 offset places a strap pair just inside the west edge of every staging
+# channel, because at 0.3 um that pair fell in the macro keep-out and was cut.
+# On the third attempt's placement with the grid rebuilt, the peak map went from
+# 18.87 mV VDD and 16.67 mV VSS (3.00 and 2.65%) to 12.15 and 12.54 mV (1.93
+# and 1.99%).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 12.5 -offset 2.0
