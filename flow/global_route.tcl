@@ -8,21 +8,9 @@ set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
 
-# Clock trunk
-# The nets from the group drivers, quadrant and region buffers run up to 150 um
-# and read 23 ohm/um extracted. They are routed at double width and spacing,
-# which halves their resistance and keeps neighbours off them.
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(u_clk_group\d+_driver|u_apb_clock_mux_driver|clkquadrant_\d+|clkregion_\d+)$} [$inst getName]]} { continue }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
-  $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
-  incr trunk_nets
-}
-if {$trunk_nets == 0} { error "no clock trunk net found" }
-puts "clock trunk nets under the double rule: $trunk_nets"
+# Clock nets keep the default rule. With a double width and spacing rule on
+# the 68 trunk nets, global route took the rule off one net at a time
+# (GRT-0273) and reran its overflow iterations after each, for over 40 minutes.
 
 # Pin access, then global route
 # Each overflow iteration takes about a minute here, and the iterations after
