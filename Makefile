@@ -145,7 +145,7 @@ layout-image: $(BUILD)/layout.png
 # are flow/setup.tcl's set_wire_rc values, in fF/um and ohm/um.
 wire-correlation: $(BUILD)/finish.odb
 	$(OPENROAD) scripts/wire_correlation.tcl > $(BUILD)/wire_correlation.log
-	python3 scripts/wire_correlation.py $(BUILD)/correlation $(BUILD)/finish.spef 0.22 35 0.196 50
+	python3 scripts/wire_correlation.py $(BUILD)/correlation $(BUILD)/finish.spef 0.22 35 0.196 23
 
 # Placement picture by RTL unit, for the README
 $(BUILD)/layout_units.png: $(BUILD)/finish.odb flow/unit_image.py

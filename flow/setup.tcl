@@ -80,17 +80,20 @@ proc set_flow_routing_layers {} {
 # Placement estimates use one value per um of Steiner length. On the third
 # routing attempt the extracted signal nets had 0.213 fF/um (0.223 on nets
 # over 80 um) and 29 to 37 ohm/um where the platform estimates 0.173 and 32,
-# and clock nets 0.196 fF/um and 54 ohm/um on the leaf and cluster nets that
-# make up most of the tree's length, where the M5 estimate gave 0.172 and 19.
-# Both are set to the extracted figures, so repair before routing sees the
-# wires that routing will build.
+# so signal wires take the extracted figures. Clock nets read 0.196 fF/um,
+# with 23 ohm/um on the trunk nets over 80 um and 54 on the leaf and cluster
+# nets. Clock wires take the trunk's resistance, which sets the insertion
+# delay. With 50 ohm/um the fourth attempt's tree read 500 ps of insertion
+# (394 extracted on the third attempt) and its hold repair put 2,072 buffers
+# on the tile-buffer inputs at the west edge, where global route then
+# overflowed.
 proc set_flow_rc {} {
   global platform
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
   set_wire_rc -signal -resistance 3.5e-02 -capacitance 2.2e-01
-  set_wire_rc -clock -resistance 5.0e-02 -capacitance 1.96e-01
+  set_wire_rc -clock -resistance 2.3e-02 -capacitance 1.96e-01
 }
 
 # Stage databases and constraints
