@@ -178,3 +178,33 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0 after 8 passes
      - 28,680
      - third_route_attempt.rst
+   * - fourth route attempt, build A (hold margin 15 ps)
+     - ddca8dc, 00ffc70 (global route)
+     - global route, stopped by hand (GRT-0273 loop)
+     - -107.6 (tree stage)
+     - -3.7
+     - \-
+     - not reached
+     - \-
+     - 29,770
+     - fourth_route_attempt.rst
+   * - fourth route attempt, build B (hold margin 8 ps)
+     - 918a90e, 4f45984 (global route)
+     - global route, stopped on overflow
+     - -107.9 (tree stage)
+     - -1.2
+     - \-
+     - 3,556 (2,347 gcells)
+     - \-
+     - 29,659
+     - fourth_route_attempt.rst
+   * - ECO trial on the third attempt's routed database
+     - 00ffc70
+     - incremental global route done (44 min), detailed route stopped
+     - -1.7 (after repair, before rerouting)
+     - \-
+     - +5.0
+     - \-
+     - \-
+     - not recorded
+     - fourth_route_attempt.rst
