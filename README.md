@@ -27,7 +27,7 @@ extraction, the tree stage's repairs, the power grid, the hand-off views and
 their read-back), but no layout of the current commit has been routed or
 signed off yet. The fourth attempt, built with most of it, stopped at global
 route on congestion from hold buffers (`runs/fourth_route_attempt.rst`).
-FIFTH_ATTEMPT_STATUS See the open items below and `signoff/pending`.
+See the open items below and `signoff/pending`.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
