@@ -107,7 +107,6 @@ Open (also in `signoff/pending`), with what has been done about each:
   register, the SI arcs are out of `func` and `capture` (the chain links
   across the two domains keep a bound), wire estimates follow extraction,
   and repair keeps margins. None of it has been through a routed run.
-  FIFTH_SETUP
 * The ECO stage (`make eco`): repair on extracted parasitics works (setup
   from 2,310 endpoints to 5, hold to +5.0 ps on the third attempt), and the
   incremental global route now finishes, but the detailed route that
