@@ -13,23 +13,6 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low outside shift.
 set_case_analysis 0 [get_ports scan_en]
 
-# Scan inputs
-# With scan_en low every scan flop takes D, as its Liberty function says, so
-# no SI pin is sampled here. The kit's scan flops carry SI setup and hold arcs
-# that do not depend on SE, so case analysis cannot turn them off. Chain paths
-# are timed in shift at both corners.
-set scan_inputs(core_clk) [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SI"]
-set scan_inputs(pclk) [get_pins -of_objects [all_registers -clock pclk] -filter "lib_pin_name == SI"]
-# SI is not sampled in this mode, see above.
-set_false_path -from [get_clocks core_clk] -to $scan_inputs(core_clk)
-# SI is not sampled in this mode, see above.
-set_false_path -from [get_clocks pclk] -to $scan_inputs(pclk)
-# Chain links between the domains stay crossings, which keep a bound; one
-# scan_clk period, since SI is not sampled here.
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -to $scan_inputs(pclk)
-# Chain links into the core domain, see above.
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks pclk] -to $scan_inputs(core_clk)
-
 source constraints/common.sdc
 
 # Tile buffer
@@ -70,3 +53,23 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # No hold check on the asynchronous resets, see above.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
+
+# Scan inputs
+# These come after the port budgets: the budgets' reference registers are found
+# from clock-pin arrivals, which OpenSTA reads slowly once exceptions name the
+# 19,000 SI pins.
+# With scan_en low every scan flop takes D, as its Liberty function says, so
+# no SI pin is sampled here. The kit's scan flops carry SI setup and hold arcs
+# that do not depend on SE, so case analysis cannot turn them off. Chain paths
+# are timed in shift at both corners.
+set scan_inputs(core_clk) [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SI"]
+set scan_inputs(pclk) [get_pins -of_objects [all_registers -clock pclk] -filter "lib_pin_name == SI"]
+# SI is not sampled in this mode, see above.
+set_false_path -from [get_clocks core_clk] -to $scan_inputs(core_clk)
+# SI is not sampled in this mode, see above.
+set_false_path -from [get_clocks pclk] -to $scan_inputs(pclk)
+# Chain links between the domains stay crossings, which keep a bound; one
+# scan_clk period, since SI is not sampled here.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -to $scan_inputs(pclk)
+# Chain links into the core domain, see above.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks pclk] -to $scan_inputs(core_clk)

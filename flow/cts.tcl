@@ -4,7 +4,22 @@ read_stage place
 set block [ord::get_db_block]
 set_flow_routing_layers
 set_dont_use $dont_use_cells
+
+# Clocks without the path exceptions
+# The tree is balanced on clock arrivals read from path tags, and OpenSTA
+# writes out the pin list of every exception a tag belongs to. With the
+# 19,000 SI pins of the func SDC under -from clock exceptions, one balance
+# round ran for over half an hour. The exceptions come in when the SDC is
+# read again once the tree is built.
+foreach command {set_false_path set_max_delay set_multicycle_path} {
+  rename $command sdc_$command
+  proc $command {args} {}
+}
 read_mode_sdc func
+foreach command {set_false_path set_max_delay set_multicycle_path} {
+  rename $command {}
+  rename sdc_$command $command
+}
 source flow/cts_structure.tcl
 
 # Tree cells

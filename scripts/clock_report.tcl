@@ -39,7 +39,20 @@ read_db $database
 set_flow_rc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+
+# Clocks and case analysis without the path exceptions
+# Arrivals are read from path tags, and OpenSTA writes out the pin list of
+# every exception a tag belongs to, which with the 19,000 SI pins of the func
+# SDC took minutes a pin. Exceptions don't move a clock arrival.
+foreach command {set_false_path set_max_delay set_multicycle_path} {
+  rename $command sdc_$command
+  proc $command {args} {}
+}
 read_mode_sdc [expr {$mode eq "typical" ? "func" : $mode}]
+foreach command {set_false_path set_max_delay set_multicycle_path} {
+  rename $command {}
+  rename sdc_$command $command
+}
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
