@@ -208,3 +208,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - not recorded
      - fourth_route_attempt.rst
+   * - fifth route attempt
+     - 642c8f3
+     - tree stage, stopped in its second balance round
+     - +9.7 (placement)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 28,216 (placement)
+     - fifth_route_attempt.rst
