@@ -26,8 +26,9 @@ passed, slack, clocks and electrical open. Closure work has landed since then
 extraction, the tree stage's repairs, the power grid, the hand-off views and
 their read-back), but no layout of the current commit has been routed or
 signed off yet. The fourth attempt, built with most of it, stopped at global
-route on congestion from hold buffers (`runs/fourth_route_attempt.rst`).
-See the open items below and `signoff/pending`.
+route on congestion from hold buffers (`runs/fourth_route_attempt.rst`), and
+the fifth stalled in the tree stage on the SI exceptions' pin list, which
+commit 787e2a1 fixes (`runs/fifth_route_attempt.rst`). See the open items below and `signoff/pending`.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
@@ -126,7 +127,10 @@ Open (also in `signoff/pending`), with what has been done about each:
   being that it meets 200 ps at FF only with clock reconvergence pessimism
   removed at the taps.
 * Global route overflow: 306 in the third attempt, 3,556 in the fourth,
-  where hold buffers crowded the tile-buffer pins.
+  where hold buffers crowded the tile-buffer pins. The clock estimate behind
+  those buffers is corrected (the fifth attempt's tree read 396 ps of
+  insertion at placement, against 394.4 ps extracted on the third), but no
+  global route has run since.
 * One mutant survivor (`save_mode` stuck at 1), shown equivalent under an
   assumption that is not proved (`runs/mutants.rst`).
 * CI takes about 45 minutes against an aim of 20.
