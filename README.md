@@ -28,7 +28,8 @@ their read-back), but no layout of the current commit has been routed or
 signed off yet. The fourth attempt, built with most of it, stopped at global
 route on congestion from hold buffers (`runs/fourth_route_attempt.rst`), and
 the fifth stalled in the tree stage on the SI exceptions' pin list, which
-commit 787e2a1 fixes (`runs/fifth_route_attempt.rst`). See the open items below and `signoff/pending`.
+commit 787e2a1 fixes (`runs/fifth_route_attempt.rst`). See the open items
+below and `signoff/pending`.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
@@ -51,8 +52,8 @@ Figures marked "third attempt" come from the routed database of
 | insertion delay (func) | at most 350 ps at SS | 394.4 ps at SS (mean 351.0), 281.1 ps at FF | `scripts/clock_report.tcl`, extracted, third attempt | missed |
 | skew (func) | at most 80 ps | 68.5 ps at SS, 61.7 ps at FF | same | met |
 | port registers | within the sign-off window of the mean arrival | within the command's window in every mode, shift included | `signoff` clocks, third attempt | met |
-| clock-pin slew | at most 60 ps at TT | 100.4 ps (36 of 19,804 pins over) | same | missed |
-| shift group spacing | at least 200 ps, SS and FF | SS 478.7 / 420.8 / 288.0 ps; FF 191.0 / 171.9 / 101.4 ps with 5% derates, 238.0 / 251.1 / 214.1 ps without | same | missed at FF with derates |
+| clock-pin slew | at most 60 ps at TT | 100.4 ps (36 of 19,804 pins over) | `signoff` clocks and `scripts/clock_report.tcl`, third attempt | missed |
+| shift group spacing | at least 200 ps, SS and FF | SS 478.7 / 420.8 / 288.0 ps; FF 191.0 / 171.9 / 101.4 ps with 5% derates, 238.0 / 251.1 / 214.1 ps without | `scripts/clock_report.tcl`, extracted, third attempt | missed at FF with derates |
 | SLVT share | at most 28% of cells | 3.3% | `scripts/vt_share.tcl`, third attempt | met |
 | setup, SS | no violation | WNS -150.6 ps, 2,543 of 42,305 endpoints, TNS -93.2 ns (func) | `signoff` slack, third attempt | missed |
 | hold, FF | no violation | worst -28.3 ps, 889 endpoints in func (chain paths into SI) | `signoff` slack, third attempt | missed |
