@@ -41,4 +41,18 @@ tree built then takes 108 s, and a full timing update 21 s), and the tree
 stage and the clock report read the SDC for its clocks and case analysis with
 the exception commands stubbed out. The tree stage reads it whole once the
 tree is built, as before. The build was stopped and has not been run again
-with the fix.
+with the fix. The tree build alone (``CTS_TREE_ONLY=1``) on the same placement
+with commit 787e2a1 then finished in under six minutes, four threads::
+
+    latency balance: target 396.0 ps at SS, latest sink 396.0 ps, delays at 826 nodes
+    latency balance: target 396.0 ps at SS, latest sink 391.5 ps, delays at 723 nodes
+    latency balance: target 396.0 ps at SS, latest sink 399.0 ps, delays at 520 nodes
+    latency balance: target 442.8 ps at SS, latest sink 315.3 ps, delays at 6 nodes
+    latency balance: target 442.8 ps at SS, latest sink 409.3 ps, delays at 3 nodes
+    latency balance: target 442.8 ps at SS, latest sink 439.8 ps, delays at 10 nodes
+    real	5m46.975s
+
+The last three lines are the APB tree. With 396 to 399 ps at placement
+estimates the tree is already past the 350 ps target before routing, so the
+insertion class needs a change in the tree's structure, not only a better
+estimate.
