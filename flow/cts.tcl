@@ -43,11 +43,13 @@ set drivers [lrange $drivers 0 end-1]
 
 # Trees
 # Leaves take up to 32 sinks within 30 um of half perimeter, cluster nodes up
-# to 8 leaves within 60 um.
+# to 8 leaves within 60 um, region nodes up to 6 cluster nodes. Nodes above
+# the leaves then move 0.3 of the way from their parent towards their leaves.
 set tree_cells [list [tree_cell ICGx5] [tree_cell BUFx12f] [tree_cell BUFx12f] [tree_cell BUFx16f] [tree_cell BUFx24] [tree_cell BUFx24]]
 set root_center [inst_center $apb_driver]
 foreach driver [concat $drivers [list $apb_driver]] {
-  build_group_tree $driver $root_center 32 30 8 60 $tree_cells
+  build_group_tree $driver $root_center 32 30 8 60 6 $tree_cells
+  puts "[$driver getName]: [straighten_tree $driver 0.3] nodes moved onto the way to their leaves"
 }
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -56,29 +58,40 @@ repair_clock_nets
 
 # Latency balance
 # Delay steps at SS for a buffer driving a tree node, from the shortest to
-# the longest. Each round measures again and trims what the last one missed.
+# the longest. Each round measures again and inserts its share of what is
+# still missing, the last ones all of it. The target is the latest sink
+# before balancing.
 set delay_steps {
   {BUFx4f_ASAP7_75t_SL 20} {BUFx4f_ASAP7_75t_L 25} {BUFx4f_ASAP7_75t_R 31} {BUFx2_ASAP7_75t_R 38}
 }
-set target ""
-for {set round 0} {$round < 3} {incr round} {
+proc balance_rounds {clock drivers} {
+  global delay_steps
+  set target ""
+  foreach share {0.6 0.8 0.9 0.9} {
+    estimate_parasitics -placement
+    lassign [balance_clock_latency $clock $drivers SS $delay_steps $target $share] target inserted
+  }
   estimate_parasitics -placement
-  lassign [balance_clock_latency core_clk $drivers SS $delay_steps $target] target inserted
-  if {$inserted == 0} { break }
+  balance_clock_latency $clock $drivers SS $delay_steps $target 0.0
+  return $target
 }
+set target [balance_rounds core_clk $drivers]
 
 # APB tree
-# Below its mux, the APB tree gets the latency of group 0's tree below the
-# group 0 mode mux, since both take scan_clk in the test modes. Group 0's
-# scan clock also passes the root's shift mux, so the APB mux's scan input
-# gets a delay of about one such mux.
-set apb_target [expr {$target - [pin_arrival u_clk_group0.u_mode_mux.u_mux/Y core_clk SS] + [pin_arrival u_apb_clock_mux.u_mux/Y pclk SS]}]
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  lassign [balance_clock_latency pclk [list $apb_driver] SS $delay_steps $apb_target] apb_target inserted
-  if {$inserted == 0} { break }
-}
-insert_delay [$apb_root findITerm A1] 40 $delay_steps 0
+# The APB tree is balanced on its own latest sink. In the test modes its
+# mux takes scan_clk from the roots beside group 0's, and its registers
+# belong to group 0, so the mux's scan input gets a delay that gives the
+# APB tree group 0's scan clock arrival: the difference between the two
+# trees below their mode muxes, and about one root shift mux (40 ps) that
+# group 0's scan clock passes on the way. The pclk port is on the south
+# edge, 43 ps further from the roots than core_clk's, and padding the APB
+# tree itself to group 0 put its registers at 372 ps.
+set apb_target [balance_rounds pclk [list $apb_driver]]
+set group0_below [expr {$target - [pin_arrival u_clk_group0.u_mode_mux.u_mux/Y core_clk SS]}]
+set apb_below [expr {$apb_target - [pin_arrival u_apb_clock_mux.u_mux/Y pclk SS]}]
+set apb_scan_delay [expr {40 + $group0_below - $apb_below}]
+puts [format "APB scan clock delay: %.1f ps (group 0 tree %.1f ps, APB tree %.1f ps below the mode muxes)" $apb_scan_delay $group0_below $apb_below]
+insert_delay [$apb_root findITerm A1] $apb_scan_delay $delay_steps 0
 
 # Shift steps
 # With the roots' cells together, the shift delay cells see almost no wire,

@@ -345,9 +345,13 @@ proc split_clock_gate {gate size span cell} {
 # four regions at its middle. A leaf is a copy of a clock gate for gated
 # registers, a buffer for free registers, and a buffer of its own for each
 # SRAM clock pin, whose 25 fF would slow a register leaf. Leaves take up to
-# leaf_size sinks within leaf_span of half perimeter, and cluster nodes up
-# to fanout leaves of one region within cluster_span. Every node sits at
-# the centre of its loads.
+# leaf_size sinks within leaf_span of half perimeter, cluster nodes up to
+# fanout leaves of one region within cluster_span, and region nodes up to
+# region_fanout cluster nodes. A region with more clusters gets several
+# region nodes: with one, a region node drove up to 13 clusters, and the
+# far clusters' wire made the latest sinks. Every node is first put at the
+# centre of its loads; straighten_tree then moves it onto the way from its
+# parent.
 proc quarters {items x y} {
   set parts [dict create 0 {} 1 {} 2 {} 3 {}]
   foreach item $items {
@@ -357,7 +361,7 @@ proc quarters {items x y} {
   return $parts
 }
 
-proc build_group_tree {driver center leaf_size leaf_span fanout cluster_span cells} {
+proc build_group_tree {driver center leaf_size leaf_span fanout cluster_span region_fanout cells} {
   global clock_dbu
   lassign $cells gate_cell leaf_cell macro_cell cluster_cell region_cell quadrant_cell
   set tree_net [output_net $driver]
@@ -399,7 +403,7 @@ proc build_group_tree {driver center leaf_size leaf_span fanout cluster_span cel
       if {![llength $region_items]} { continue }
       set cluster_nodes [drive_clusters $region_items $fanout $cluster_span $cluster_cell clkcluster]
       incr clusters [llength $cluster_nodes]
-      lappend region_nodes [drive_cluster $cluster_nodes $region_cell clkregion]
+      lappend region_nodes {*}[drive_clusters $cluster_nodes $region_fanout 1e9 $region_cell clkregion]
     }
     incr regions [llength $region_nodes]
     lappend quadrants [drive_cluster $region_nodes $quadrant_cell clkquadrant]
@@ -487,7 +491,7 @@ proc insert_delay {pin delay steps excess} {
   return $total
 }
 
-proc balance_clock_latency {clock drivers corner steps {target ""}} {
+proc balance_clock_latency {clock drivers corner steps {target ""} {share 1.0}} {
   set arrival [sink_arrivals $clock $corner]
 
   # tree nodes, each with its children and the latest sink of each leaf
@@ -530,14 +534,18 @@ proc balance_clock_latency {clock drivers corner steps {target ""}} {
     dict set lack $node $value
   }
 
-  # Nodes above the leaves never overshoot; a leaf may, by less than half
-  # the shortest step.
+  # Nodes above the leaves never overshoot; in a round that inserts the
+  # whole lack, a leaf may, by less than half the shortest step. A round
+  # with a share below one inserts only that share of each lack, since the
+  # steps' nominal delays run short of what a chain takes in place (on the
+  # fifth attempt's placement, three full rounds ended 19 ps over target),
+  # and a delay once inserted is not taken out again.
   set inserted 0
   set lifted [dict create]
   foreach driver $drivers { dict set lifted $driver 0.0 }
   foreach node $order {
-    set missing [expr {[dict get $lack $node] - [dict get $lifted $node]}]
-    set excess [expr {[llength [dict get $children $node]] ? 0.0 : 0.45 * [lindex $steps 0 1]}]
+    set missing [expr {$share * ([dict get $lack $node] - [dict get $lifted $node])}]
+    set excess [expr {[llength [dict get $children $node]] || $share < 1.0 ? 0.0 : 0.45 * [lindex $steps 0 1]}]
     set delay 0.0
     if {$missing < 1e8} {
       set delay [insert_delay [clock_input $node] $missing $steps $excess]
@@ -547,6 +555,76 @@ proc balance_clock_latency {clock drivers corner steps {target ""}} {
   }
   set latest_sink -1e9
   dict for {node time} $latest { set latest_sink [expr {max($latest_sink, $time)}] }
-  puts [format "latency balance: target %.1f ps at %s, latest sink %.1f ps, delays at %d nodes" $target $corner $latest_sink $inserted]
+  set earliest_sink 1e9
+  dict for {node time} $latest { set earliest_sink [expr {min($earliest_sink, $time)}] }
+  puts [format "latency balance: target %.1f ps at %s, leaves' latest sinks %.1f to %.1f ps, delays at %d nodes" $target $corner $earliest_sink $latest_sink $inserted]
   return [list $target $inserted]
+}
+
+# Straight paths
+# A node at the centre of its loads can lie off the way from its parent to
+# its leaves. On the fifth attempt's placement the latest sinks' tree paths
+# were 1.8 times their Manhattan distance from the roots, and the latest
+# sink read 396 ps before balancing. Top-down from the driver, each node
+# above the leaves moves a fraction of the way from its parent towards the
+# nearest point of its leaves' bounding box. The node then lies in the box
+# spanned by its parent and every one of its leaves, so no path from the
+# driver to a leaf is longer than their Manhattan distance. The fraction
+# splits that way between the parent's net and the node's own: on that
+# placement, 1.0 (each node beside its leaves) read 350.6 ps, 0.7 342.6,
+# 0.5 340.4, 0.4 336.6 and 0.3 337.5, and 0.3 with at most six cluster
+# nodes a region node 329.2.
+proc tree_children {node} {
+  set children {}
+  set net [output_net $node]
+  if {$net eq ""} { return {} }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} { continue }
+    set inst [$iterm getInst]
+    if {![is_sink $inst]} { lappend children $inst }
+  }
+  return $children
+}
+
+# Bounding box of the leaves below each node, by node name
+proc leaf_boxes {node boxes_name} {
+  upvar $boxes_name boxes
+  set children [tree_children $node]
+  if {![llength $children]} {
+    lassign [inst_center $node] x y
+    set box [list $x $y $x $y]
+  } else {
+    set box {1e9 1e9 -1e9 -1e9}
+    foreach child $children {
+      lassign [leaf_boxes $child boxes] x0 y0 x1 y1
+      lassign $box bx0 by0 bx1 by1
+      set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+    }
+  }
+  dict set boxes [$node getName] $box
+  return $box
+}
+
+proc clamp {value low high} { return [expr {min(max($value, $low), $high)}] }
+
+proc straighten_tree {driver fraction} {
+  set boxes [dict create]
+  leaf_boxes $driver boxes
+  set moved 0
+  set queue [list $driver]
+  while {[llength $queue]} {
+    set node [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [inst_center $node] px py
+    foreach child [tree_children $node] {
+      if {![llength [tree_children $child]]} { continue }
+      lassign [dict get $boxes [$child getName]] x0 y0 x1 y1
+      set x [expr {$px + $fraction * ([clamp $px $x0 $x1] - $px)}]
+      set y [expr {$py + $fraction * ([clamp $py $y0 $y1] - $py)}]
+      move_inst $child $x $y
+      incr moved
+      lappend queue $child
+    }
+  }
+  return $moved
 }
