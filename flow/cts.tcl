@@ -110,30 +110,8 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 }
 
 # Port budgets move to the mean arrival of the built tree.
-# The SI exceptions (false paths and crossing bounds on all the SI pins of a
-# clock, 19,600 pins for core_clk) are left out of the repair session. With
-# them every core_clk path tag carries their pin list (83 ms a clock pin on
-# the fourth attempt's tree), and the setup repair of a build at commit
-# 2baea33 had not finished after 50 minutes.
-# Without them the chain links are timed as functional paths, which only
-# adds checks: a link within a clock has the whole cycle for setup, its hold
-# is repaired here as it would be in the shift stage, and a link across the
-# clocks keeps the 943 ps bound of the crossings. Exceptions on up to 1,000
-# pins are read as written.
 set ::clock_tree_built 1
-foreach command {set_false_path set_max_delay} {
-  rename $command sdc_$command
-  proc $command {args} [string map [list COMMAND sdc_$command] {
-    set index [lsearch -exact $args -to]
-    if {$index >= 0 && [llength [lindex $args [expr {$index + 1}]]] > 1000} { return }
-    COMMAND {*}$args
-  }]
-}
 read_mode_sdc func
-foreach command {set_false_path set_max_delay} {
-  rename $command {}
-  rename sdc_$command $command
-}
 check_constraints
 estimate_parasitics -placement
 report_clock_latency > $build_dir/cts.latency.rpt
