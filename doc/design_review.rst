@@ -147,7 +147,7 @@ the run sets up the failing case and checks its outcome.
        netlist and fails unless each runs group 0, lockup latch, groups 3, 2,
        1 and 0. The shift SDC budgets the scan ports against the group 0
        root's generated clock, and the sign-off run on the third routing
-       attempt has no scan-port miss in shift (``runs/third_route_attempt.rst``).
+       attempt has no scan-port miss in shift (the run record *Third attempt at routing*).
    * - R11
      - State beats do not fit the state SRAM port
      - A 512-bit beat holds eight 64-bit words but the SRAM writes one word a

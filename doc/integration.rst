@@ -12,7 +12,7 @@ interface*, and the floorplan and clock tree are derived in *Zouerat-PSS
 specification*.
 
 The block is not signed off. The layout handed off is that of the third
-routing attempt (commit 30d3136, ``runs/third_route_attempt.rst``), and every
+routing attempt (commit 30d3136, the run record *Third attempt at routing*), and every
 measured figure below comes from that run unless another run is named.
 
 

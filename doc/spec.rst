@@ -828,7 +828,7 @@ group to the earliest of the next:
 Every step clears 200 ps without derates. With the SDC's 5% early and late
 derates each group's latency in shift (up to 1.3 ns at FF and 2.5 ns at SS)
 widens its own spread, and the later steps lose most. Meeting 200 ps with
-derates at FF would take about ten cells a step (``runs/clock_tree.rst``). That
+derates at FF would take about ten cells a step (the run record *Clock tree: quad tree per group, gates at the leaves*). That
 cannot be had, because the lag of group 3 already uses up the lockup latch's
 half period at SS. The sign-off run measured the mean arrivals of the group
 clocks at 486, 1,127, 1,847 and 2,530 ps at SS, so group 3 trails group 0 by
@@ -965,7 +965,7 @@ Tracker size
 
 The write tracker may have 16 to 64 entries. The first full synthesis (Yosys
 with read_slang, slow-corner Liberty, ``abc -D 943``,
-``runs/first_synthesis.rst``) ran with 32 entries and gave 70,095 cells, well
+the run record *First synthesis and the size of the write tracker*) ran with 32 entries and gave 70,095 cells, well
 above the 50,000 placed instances aimed at. The tracker is not the largest
 part of the design, but it is the one size left open, so N went to 16, the
 bottom of its range. At N = 16 full rate holds for memory round trips up
@@ -1105,7 +1105,7 @@ layer over a macro, and global routing overflowed there. The overflow was
 12,004 with the two facing each other across a 15 um channel and 5,900 with
 both facing east. In the column each macro has its own rows, and the overflow
 fell to 493 after two global-route iterations
-(``runs/first_route_attempt.rst``). In the third routing attempt the lower
+(the run record *First attempt at routing: rebuild, trees and overflow*). In the third routing attempt the lower
 macro still sat 2.16 um below the upper one (y = 94.32 um), a gap that the
 keep-outs left without rows, and the channel between it and the staging row
 overflowed most (146 of 306 in one 20 um square). Abutting the two (commit

@@ -2,7 +2,7 @@
 Clock tree: quad tree per group, gates at the leaves
 =========================================
 
-The structured tree of the first trials (``runs/first_clock_tree.rst``)
+The structured tree of the first trials (the run record *First clock trees and a global-route trial*)
 missed insertion and skew by a wide margin and clocked the clock gates about
 150 ps ahead of their registers. This record covers the trees built in a
 build folder of their own on the placement of commit c6caf96 (six delay cells
@@ -127,3 +127,110 @@ R10). A first try, which bounded the functional inputs in shift by
 ``set_max_delay`` as in capture, failed sign-off's ``constrained`` check
 (``input_delay/shift: 1306 inputs have no set_input_delay``) and was not
 kept.
+
+Straight paths and a balance from below (commit ca90018)
+--------------------------------------------------------
+
+With the clock wires estimated at the trunk's extracted resistance, the tree
+of the fifth routing attempt read 396 to 399 ps at placement parasitics,
+past the 350 ps target before any routing. The trials below were built on
+that attempt's placement (commit 642c8f3, 19,636 core sinks) with the tree
+stage stopped after the tree was built, before the latency balance; the
+figure is the latest sink at SS, which sets the balance's target.
+
+Every sink's tree path was measured (the sum of the Manhattan distances from
+the group driver down through each tree node to the sink) and set against
+its arrival. Arrival followed the tree path (correlation 0.66), not the
+sink's distance from the roots (-0.07): the tree paths were 2.8 times that
+distance on average, and the latest sinks' paths (the ``tbuf_wr_data``
+registers at the west edge) were 243 um for a distance of 134 um. Each node
+sat at the centre of its own loads, so a quadrant node below the roots lay
+40 um south of the region it fed, and that region's node 17 um north of its
+cluster.
+
+The tree stage now moves every node above the leaves, top-down, a fraction
+of the way from its parent towards the nearest point of its leaves' bounding
+box. The node then lies inside the box spanned by its parent and each of its
+leaves, so no path from a driver to a leaf is longer than their Manhattan
+distance. The fraction splits that distance between the parent's net and the
+node's own. After the change the latest sinks were the ``fill_data``
+registers of slice 0, where one region node drove 13 cluster nodes; region
+nodes now drive at most six cluster nodes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - latest sink before balance (ps)
+     - mean (ps)
+   * - fifth attempt's tree
+     - 396.0
+     - 317.4
+   * - nodes beside their leaves (fraction 1.0)
+     - 350.6
+     - 275.7
+   * - fraction 0.7
+     - 342.6
+     - 272.1
+   * - fraction 0.5
+     - 340.4
+     - 269.2
+   * - fraction 0.4
+     - 336.6
+     - 268.5
+   * - fraction 0.3
+     - 337.5
+     - 268.3
+   * - fraction 0.2
+     - 338.0
+     - 271.5
+   * - fraction 0.5, repeaters every 60 um
+     - 362.4
+     - 283.2
+   * - fraction 0.3, at most 4 cluster nodes a region node
+     - 331.5
+     - 264.7
+   * - fraction 0.3, at most 6 (kept)
+     - 329.2
+     - 264.5
+   * - fraction 0.3, at most 8
+     - 334.0
+     - 264.1
+
+Shorter repeater spacing (``repair_clock_nets -max_wire_length 60``) made
+the tree slower, and differences of a few ps between the fractions from 0.2
+to 0.5 are within what one placement shows.
+
+The balance then overshot its target. With three rounds that each inserted
+the whole lack, the core tree ended at 348.3 ps for a target of 329.2 ps,
+because a chain of delay buffers takes more than the steps' nominal delays
+once it sits in the tree. Each round now inserts a share of what is missing
+(0.6, 0.8, 0.9 and 0.9), so the tree approaches the target from below, and a
+last round only measures.
+
+The APB tree had been padded to group 0's tree below the mode muxes. The
+``pclk`` port is on the south edge, and its path to the APB mux beside the
+roots takes 43 ps more than ``core_clk``'s, so its registers ended at 372 ps.
+The APB tree is now balanced on its own latest sink, and the mux's scan input
+gets the difference (106 ps on this placement, with the 40 ps for a root
+shift mux), so that in the test modes the APB registers still see group 0's
+scan clock arrival.
+
+The whole tree build (``CTS_TREE_ONLY=1``, 8 threads, 7 min 26 s) then read::
+
+    latency balance: target 329.2 ps at SS, leaves' latest sinks 192.1 to 329.2 ps, delays at 581 nodes
+    latency balance: target 329.2 ps at SS, leaves' latest sinks 271.9 to 323.8 ps, delays at 230 nodes
+    latency balance: target 329.2 ps at SS, leaves' latest sinks 287.8 to 321.1 ps, delays at 623 nodes
+    latency balance: target 329.2 ps at SS, leaves' latest sinks 298.8 to 329.7 ps, delays at 258 nodes
+    latency balance: target 329.2 ps at SS, leaves' latest sinks 297.5 to 329.8 ps, delays at 0 nodes
+    APB scan clock delay: 106.0 ps (group 0 tree 247.0 ps, APB tree 181.0 ps below the mode muxes)
+
+and ``scripts/clock_report.tcl`` on that database::
+
+    func SS: 19620 sinks, insertion min 297.2 max 330.7 mean 316.3 ps, skew 33.4 ps
+    PASS func SS insertion 330.7 ps (limit 350)
+    PASS func SS skew 33.4 ps (limit 80)
+    func FF: 19620 sinks, insertion min 193.3 max 240.8 mean 212.0 ps, skew 47.6 ps
+
+These are placement parasitics. The figure on extracted parasitics comes
+from the routed run of the sixth attempt.

@@ -5,7 +5,7 @@ Fourth attempt at routing
 The first attempt of closure. It went in with the RTL changes for the two
 worst setup classes (per-slice skid FIFO read state, an own fill address for
 the write tracker), the SI exception in ``func`` and ``capture``, wire
-estimates set from the third attempt's extraction (``runs/wire_correlation.rst``),
+estimates set from the third attempt's extraction (the run record *Wire estimate against extraction*),
 the scan enable repair inside the tree stage, repair margins, the frozen
 outline with abutted binning SRAMs, and a double-width rule on the clock
 trunk. It stopped at global route on congestion, so nothing of it was routed.

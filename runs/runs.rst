@@ -27,7 +27,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - 10,653
-     - first_synthesis.rst
+     - First synthesis and the size of the write tracker
    * - placement 1
      - c766a76
      - detailed placement
@@ -37,7 +37,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - not recorded
-     - first_placement.rst
+     - First placements and the RTL timing pass
    * - placement 2
      - partial timing fixes
      - detailed placement
@@ -47,7 +47,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - 27,350
-     - first_placement.rst
+     - First placements and the RTL timing pass
    * - placement 3
      - f74c584
      - detailed placement
@@ -57,7 +57,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - 27,410
-     - first_placement.rst
+     - First placements and the RTL timing pass
    * - placement 4
      - e69f7f7
      - detailed placement, setup repair
@@ -67,7 +67,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - 27,454
-     - first_placement.rst
+     - First placements and the RTL timing pass
    * - placement 5
      - a274aaf
      - detailed placement, setup repair
@@ -77,7 +77,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - 27,417
-     - first_placement.rst
+     - First placements and the RTL timing pass
    * - structured clock tree (trial)
      - f74c584 RTL, own build folder
      - clock tree, setup and hold repair
@@ -87,7 +87,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - 28,264
-     - first_clock_tree.rst
+     - First clock trees and a global-route trial
    * - global route (trial)
      - placement 4
      - global route, stopped in overflow iterations
@@ -97,7 +97,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - not converged after 25 min
      - \-
      - \-
-     - first_clock_tree.rst
+     - First clock trees and a global-route trial
    * - scan shift simulation
      - a274aaf
      - placement 5, netlist simulated
@@ -107,7 +107,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - \-
-     - scan_shift.rst
+     - Scan shift simulation on placement 5
    * - first route attempt
      - c6caf96
      - global route, stopped in overflow
@@ -117,7 +117,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 12,004 (two iterations)
      - \-
      - 28,431
-     - first_route_attempt.rst
+     - First attempt at routing: rebuild, trees and overflow
    * - quad clock tree (trial)
      - c6caf96 placement, own build folder
      - clock tree, setup and hold repair
@@ -127,7 +127,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - 28,476
-     - clock_tree.rst
+     - Clock tree: quad tree per group, gates at the leaves
    * - second route attempt, placement and tree
      - 8d3d093
      - clock tree, setup and hold repair
@@ -137,7 +137,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - 28,666
-     - clock_tree.rst
+     - Clock tree: quad tree per group, gates at the leaves
    * - second route attempt, routing
      - 08ff2ee, d9e980d
      - detailed route, stopped in its second pass
@@ -147,7 +147,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 336 (211 gcells)
      - 42,338 after the first pass
      - 28,693
-     - second_route_attempt.rst
+     - Second attempt at routing
    * - second route attempt, second detailed route and sign-off
      - f39c1c4
      - whole sign-off run
@@ -157,7 +157,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 336 (211 gcells)
      - 0 after 18 passes
      - 28,693
-     - second_route_attempt.rst
+     - Second attempt at routing
    * - ECO trial on the second attempt's routed database
      - 58e98bb
      - repair done, incremental global route stopped after 45 min
@@ -167,7 +167,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - not recorded
-     - third_route_attempt.rst
+     - Third attempt at routing
    * - third route attempt
      - 9fe25d8 (routing), 30d3136 (sign-off)
      - whole sign-off run
@@ -177,7 +177,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 306 (185 gcells)
      - 0 after 8 passes
      - 28,680
-     - third_route_attempt.rst
+     - Third attempt at routing
    * - fourth route attempt, build A (hold margin 15 ps)
      - ddca8dc, 00ffc70 (global route)
      - global route, stopped by hand (GRT-0273 loop)
@@ -187,7 +187,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - not reached
      - \-
      - 29,770
-     - fourth_route_attempt.rst
+     - Fourth attempt at routing
    * - fourth route attempt, build B (hold margin 8 ps)
      - 918a90e, 4f45984 (global route)
      - global route, stopped on overflow
@@ -197,7 +197,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 3,556 (2,347 gcells)
      - \-
      - 29,659
-     - fourth_route_attempt.rst
+     - Fourth attempt at routing
    * - ECO trial on the third attempt's routed database
      - 00ffc70
      - incremental global route done (44 min), detailed route stopped
@@ -207,7 +207,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - not recorded
-     - fourth_route_attempt.rst
+     - Fourth attempt at routing
    * - fifth route attempt
      - 642c8f3
      - tree stage, stopped in its second balance round
@@ -217,4 +217,4 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - \-
      - 28,216 (placement)
-     - fifth_route_attempt.rst
+     - Fifth attempt at routing

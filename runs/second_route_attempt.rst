@@ -3,7 +3,7 @@ Second attempt at routing
 ============================
 
 Placement of commit 8d3d093 (binning SRAM column, seven delay cells a step),
-the quad clock tree of ``runs/clock_tree.rst``, hold repair in shift and
+the quad clock tree of the run record *Clock tree: quad tree per group, gates at the leaves*, hold repair in shift and
 capture, then global and detailed routing, in a build folder of its own. Global
 route ran at commit 08ff2ee and detailed route at commit d9e980d, both with
 14 threads.
@@ -36,7 +36,7 @@ At global-route parasitics the worst setup slack was -380.8 ps and the TNS
 -42.3 ns at SS, and hold -25.2 ps. The worst setup endpoints at placement
 parasitics on the same database are the ``scan_out`` ports (up to -350.5 ps),
 through the hold buffers that the shift repair put on them (see
-``runs/clock_tree.rst``); the rest was not broken down.
+the run record *Clock tree: quad tree per group, gates at the leaves*); the rest was not broken down.
 
 Three runs of the stage were lost on the way, each fixed in the flow:
 

@@ -16,7 +16,7 @@ unit-image`): the staging SRAMs of the tile stager in four pairs along the
 south edge under the tile-buffer pins on the west, the binning SRAMs at the
 west end of the north band, the state SRAM at the north edge, the stream
 engine across the middle and its write tracker beside the AXI pins on the
-east. The routed view is in `runs/third_route_attempt.rst`.
+east. The routed view is in the run record *Third attempt at routing*.
 
 **Status: not signed off.** The latest routed layout is the third routing
 attempt's, and the latest whole sign-off run was made on it (`make signoff`
@@ -26,9 +26,9 @@ passed, slack, clocks and electrical open. Closure work has landed since then
 extraction, the tree stage's repairs, the power grid, the hand-off views and
 their read-back), but no layout of the current commit has been routed or
 signed off yet. The fourth attempt, built with most of it, stopped at global
-route on congestion from hold buffers (`runs/fourth_route_attempt.rst`), and
+route on congestion from hold buffers (the run record *Fourth attempt at routing*), and
 the fifth stalled in the tree stage on the SI exceptions' pin list, which
-commit 787e2a1 fixes (`runs/fifth_route_attempt.rst`). See the open items
+commit 787e2a1 fixes (the run record *Fifth attempt at routing*). See the open items
 below and `signoff/pending`.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
@@ -37,14 +37,14 @@ a review or a failing test, and the commit message gives it.
 ## Targets and results
 
 Figures marked "third attempt" come from the routed database of
-`runs/third_route_attempt.rst`, measured at commit 30d3136 by `make signoff`
+the run record *Third attempt at routing*, measured at commit 30d3136 by `make signoff`
 (the `signoff` run and the project's own scripts).
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256.00 | bench `test=workload`, commit f6d56d6 | met |
 | restore throughput | at most 256 cycles a tile slot | 256.00 | bench `test=restore`, commit f6d56d6 | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 65,966 synthesized cells, 80,274 placed cells and macros after routing | `runs/first_synthesis.rst`, `scripts/utilization.tcl` (third attempt) | chosen |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 65,966 synthesized cells, 80,274 placed cells and macros after routing | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` (third attempt) | chosen |
 | starting utilization | 54% | 54.02% (57.77% final) | `scripts/utilization.tcl`, third attempt | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,235 to 1,239 flops (0.3%), group order checked | `make scan-shift`, third attempt | met |
@@ -95,7 +95,7 @@ Closed:
 * Review row R10 (scan ports budgeted against group 0's clock in shift) and
   review cases 4 to 6 (rows R25 to R27).
 * Wire estimates set from a comparison with extraction
-  (`runs/wire_correlation.rst`, `make wire-correlation`).
+  (the run record *Wire estimate against extraction*, `make wire-correlation`).
 * Own checks: floorplan and scan targets (in CI), four-state reset
   simulation (in CI), SLVT share, utilization, clock report, scan shift
   simulation through every chain at slow and fast delay-line delays, static
@@ -123,7 +123,7 @@ Open (also in `signoff/pending`), with what has been done about each:
 * Shift-group spacing at FF with the SDC's 5% derates (101.4 ps between
   groups 2 and 3) and hold from the lockup latches into group 3 (-64.5 ps at
   SS). A rework (one serial delay line, chains in rising group order) is
-  proposed in `doc/scan_stagger.rst` and was reviewed before building; its
+  proposed in the document *Scan stagger on one delay line: design proposal* and was reviewed before building; its
   findings S1 to S10 are in *Zouerat-PSS design review* and open, the first
   being that it meets 200 ps at FF only with clock reconvergence pessimism
   removed at the taps.
@@ -133,7 +133,7 @@ Open (also in `signoff/pending`), with what has been done about each:
   insertion at placement, against 394.4 ps extracted on the third), but no
   global route has run since.
 * One mutant survivor (`save_mode` stuck at 1), shown equivalent under an
-  assumption that is not proved (`runs/mutants.rst`).
+  assumption that is not proved (the run record *Mutants and coverage in CI*).
 * CI takes about 45 minutes against an aim of 20.
 * Release 1.0 has not been made: no layout of one commit has been built from
   an empty folder through sign-off.
