@@ -43,13 +43,14 @@ set drivers [lrange $drivers 0 end-1]
 
 # Trees
 # Leaves take up to 32 sinks within 30 um of half perimeter, cluster nodes up
-# to 8 leaves within 60 um, region nodes up to 6 cluster nodes. Nodes above
-# the leaves then move 0.3 of the way from their parent towards their leaves.
+# to 8 leaves within 60 um, region nodes up to 6 cluster nodes. Quadrant and
+# region nodes then move 0.4 of the way from their parent towards the centre
+# of their leaves, cluster nodes 0.6.
 set tree_cells [list [tree_cell ICGx5] [tree_cell BUFx12f] [tree_cell BUFx12f] [tree_cell BUFx16f] [tree_cell BUFx24] [tree_cell BUFx24]]
 set root_center [inst_center $apb_driver]
 foreach driver [concat $drivers [list $apb_driver]] {
   build_group_tree $driver $root_center 32 30 8 60 6 $tree_cells
-  puts "[$driver getName]: [straighten_tree $driver 0.3] nodes moved onto the way to their leaves"
+  puts "[$driver getName]: [straighten_tree $driver {0.4 0.4 0.6}] nodes moved towards their leaves"
 }
 detailed_placement
 set_propagated_clock [all_clocks]

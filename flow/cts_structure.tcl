@@ -350,8 +350,8 @@ proc split_clock_gate {gate size span cell} {
 # region_fanout cluster nodes. A region with more clusters gets several
 # region nodes: with one, a region node drove up to 13 clusters, and the
 # far clusters' wire made the latest sinks. Every node is first put at the
-# centre of its loads; straighten_tree then moves it onto the way from its
-# parent.
+# centre of its loads; straighten_tree then moves it part of the way from
+# its parent towards its leaves.
 proc quarters {items x y} {
   set parts [dict create 0 {} 1 {} 2 {} 3 {}]
   foreach item $items {
@@ -567,13 +567,16 @@ proc balance_clock_latency {clock drivers corner steps {target ""} {share 1.0}} 
 # were 1.8 times their Manhattan distance from the roots, and the latest
 # sink read 396 ps before balancing. Top-down from the driver, each node
 # above the leaves moves a fraction of the way from its parent towards the
-# nearest point of its leaves' bounding box. The node then lies in the box
-# spanned by its parent and every one of its leaves, so no path from the
-# driver to a leaf is longer than their Manhattan distance. The fraction
-# splits that way between the parent's net and the node's own: on that
-# placement, 1.0 (each node beside its leaves) read 350.6 ps, 0.7 342.6,
-# 0.5 340.4, 0.4 336.6 and 0.3 337.5, and 0.3 with at most six cluster
-# nodes a region node 329.2.
+# centre of the leaves below it, so its far leaves lie on the way on. The
+# fraction depends on the level (quadrant, region, cluster) and splits the
+# distance between the nets of the levels. Trials on that placement, latest
+# sink before balancing and worst clock-pin slew:
+#   towards the nearest corner of the leaves' box, 0.3 at every level:
+#     329.2 ps, but 205.7 ps of slew where one cluster node drove 100 um
+#   towards the leaves' centre, 0.5 at every level: 314.5 ps, 69.7 ps
+#   towards the leaves' centre, 0.4 / 0.4 / 0.6: 306.3 ps, 69.7 ps (kept)
+#   towards the leaves' centre, 0.4 at every level: 306.2 ps, 98.6 ps
+# The 69.7 ps is at a leaf's own sinks, which the fraction does not move.
 proc tree_children {node} {
   set children {}
   set net [output_net $node]
@@ -586,44 +589,46 @@ proc tree_children {node} {
   return $children
 }
 
-# Bounding box of the leaves below each node, by node name
-proc leaf_boxes {node boxes_name} {
-  upvar $boxes_name boxes
+# Centre of the leaves below each node, and their count, by node name
+proc leaf_centres {node centres_name} {
+  upvar $centres_name centres
   set children [tree_children $node]
   if {![llength $children]} {
     lassign [inst_center $node] x y
-    set box [list $x $y $x $y]
+    set centre [list $x $y 1]
   } else {
-    set box {1e9 1e9 -1e9 -1e9}
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
     foreach child $children {
-      lassign [leaf_boxes $child boxes] x0 y0 x1 y1
-      lassign $box bx0 by0 bx1 by1
-      set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+      lassign [leaf_centres $child centres] x y leaves
+      set sum_x [expr {$sum_x + $x * $leaves}]
+      set sum_y [expr {$sum_y + $y * $leaves}]
+      incr count $leaves
     }
+    set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
   }
-  dict set boxes [$node getName] $box
-  return $box
+  dict set centres [$node getName] $centre
+  return $centre
 }
 
-proc clamp {value low high} { return [expr {min(max($value, $low), $high)}] }
-
-proc straighten_tree {driver fraction} {
-  set boxes [dict create]
-  leaf_boxes $driver boxes
+# fractions: one for each level below the driver, the last for all deeper
+proc straighten_tree {driver fractions} {
+  set centres [dict create]
+  leaf_centres $driver centres
   set moved 0
-  set queue [list $driver]
+  set queue [list [list $driver 0]]
   while {[llength $queue]} {
-    set node [lindex $queue 0]
+    lassign [lindex $queue 0] node depth
     set queue [lrange $queue 1 end]
     lassign [inst_center $node] px py
+    set fraction [lindex $fractions [expr {min($depth, [llength $fractions] - 1)}]]
     foreach child [tree_children $node] {
       if {![llength [tree_children $child]]} { continue }
-      lassign [dict get $boxes [$child getName]] x0 y0 x1 y1
-      set x [expr {$px + $fraction * ([clamp $px $x0 $x1] - $px)}]
-      set y [expr {$py + $fraction * ([clamp $py $y0 $y1] - $py)}]
-      move_inst $child $x $y
+      lassign [dict get $centres [$child getName]] x y
+      move_inst $child [expr {$px + $fraction * ($x - $px)}] [expr {$py + $fraction * ($y - $py)}]
       incr moved
-      lappend queue $child
+      lappend queue [list $child [expr {$depth + 1}]]
     }
   }
   return $moved
