@@ -128,8 +128,8 @@ R10). A first try, which bounded the functional inputs in shift by
 (``input_delay/shift: 1306 inputs have no set_input_delay``) and was not
 kept.
 
-Straight paths and a balance from below (commit ca90018)
---------------------------------------------------------
+Straight paths and a balance from below (commits ca90018 and b0d78f8)
+----------------------------------------------------------------------
 
 With the clock wires estimated at the trunk's extracted resistance, the tree
 of the fifth routing attempt read 396 to 399 ps at placement parasitics,
@@ -148,14 +148,18 @@ sat at the centre of its own loads, so a quadrant node below the roots lay
 40 um south of the region it fed, and that region's node 17 um north of its
 cluster.
 
-The tree stage now moves every node above the leaves, top-down, a fraction
-of the way from its parent towards the nearest point of its leaves' bounding
-box. The node then lies inside the box spanned by its parent and each of its
-leaves, so no path from a driver to a leaf is longer than their Manhattan
-distance. The fraction splits that distance between the parent's net and the
-node's own. After the change the latest sinks were the ``fill_data``
-registers of slice 0, where one region node drove 13 cluster nodes; region
-nodes now drive at most six cluster nodes each.
+The tree stage now moves every node above the leaves, top-down, part of the
+way from its parent towards its leaves. The first version (commit ca90018)
+moved it towards the nearest point of its leaves' bounding box, which keeps
+every path as short as the Manhattan distance. After that change the latest
+sinks were the ``fill_data`` registers of slice 0, where one region node
+drove 13 cluster nodes, so region nodes now drive at most six cluster nodes
+each. That version left the longest wire on the weakest level, though: one
+BUFx16f cluster node drove 100 um to its clock gates, which read 205.7 ps of
+slew. The kept version (commit b0d78f8) moves each node towards the centre
+of its leaves instead, by a fraction for each level (quadrant, region,
+cluster), so the far leaves lie on the way on while the near ones take a
+detour that the balance pads anyway.
 
 .. list-table::
    :header-rows: 1
@@ -163,74 +167,112 @@ nodes now drive at most six cluster nodes each.
    * - trial
      - latest sink before balance (ps)
      - mean (ps)
+     - worst clock-pin slew (ps)
    * - fifth attempt's tree
      - 396.0
      - 317.4
-   * - nodes beside their leaves (fraction 1.0)
+     - \-
+   * - towards the nearest corner, 1.0 (nodes beside their leaves)
      - 350.6
      - 275.7
-   * - fraction 0.7
+     - \-
+   * - towards the nearest corner, 0.7
      - 342.6
      - 272.1
-   * - fraction 0.5
+     - \-
+   * - towards the nearest corner, 0.5
      - 340.4
      - 269.2
-   * - fraction 0.4
+     - \-
+   * - towards the nearest corner, 0.4
      - 336.6
      - 268.5
-   * - fraction 0.3
+     - \-
+   * - towards the nearest corner, 0.3
      - 337.5
      - 268.3
-   * - fraction 0.2
+     - \-
+   * - towards the nearest corner, 0.2
      - 338.0
      - 271.5
-   * - fraction 0.5, repeaters every 60 um
+     - \-
+   * - towards the nearest corner, 0.5, repeaters every 60 um
      - 362.4
      - 283.2
-   * - fraction 0.3, at most 4 cluster nodes a region node
+     - \-
+   * - towards the nearest corner, 0.3, at most 4 cluster nodes a region node
      - 331.5
      - 264.7
-   * - fraction 0.3, at most 6 (kept)
+     - \-
+   * - towards the nearest corner, 0.3, at most 6 (commit ca90018)
      - 329.2
      - 264.5
-   * - fraction 0.3, at most 8
+     - 205.7
+   * - towards the nearest corner, 0.3, at most 8
      - 334.0
      - 264.1
+     - \-
+   * - towards the leaves' centre, 0.5 at every level, at most 6
+     - 314.5
+     - 263.1
+     - 69.7
+   * - towards the leaves' centre, 0.5 / 0.5 / 0.7
+     - 314.3
+     - 263.4
+     - 69.7
+   * - towards the leaves' centre, 0.6 at every level
+     - 318.5
+     - 266.7
+     - 69.7
+   * - towards the leaves' centre, 0.4 at every level
+     - 306.2
+     - 260.1
+     - 98.6
+   * - towards the leaves' centre, 0.4 / 0.4 / 0.6 (kept, commit b0d78f8)
+     - 306.3
+     - 259.8
+     - 69.7
+   * - towards the leaves' centre, 0.4 / 0.4 / 0.8
+     - 307.8
+     - 260.5
+     - 69.7
+   * - towards the leaves' centre, 0.3 / 0.4 / 0.7
+     - 309.9
+     - 259.4
+     - 69.7
 
-Shorter repeater spacing (``repair_clock_nets -max_wire_length 60``) made
-the tree slower, and differences of a few ps between the fractions from 0.2
-to 0.5 are within what one placement shows.
+Slew was read only from the trial of commit ca90018 on; it is the largest
+over the flop, latch, clock gate and SRAM clock pins with the SS and TT
+corners loaded, and the 69.7 ps is at a leaf's own registers, which the
+fractions do not move. Shorter repeater spacing
+(``repair_clock_nets -max_wire_length 60``) made the tree slower, and
+differences of a few ps between neighbouring fractions are within what one
+placement shows.
 
 The balance then overshot its target. With three rounds that each inserted
-the whole lack, the core tree ended at 348.3 ps for a target of 329.2 ps,
-because a chain of delay buffers takes more than the steps' nominal delays
-once it sits in the tree. Each round now inserts a share of what is missing
-(0.6, 0.8, 0.9 and 0.9), so the tree approaches the target from below, and a
-last round only measures.
+the whole lack, the core tree of commit ca90018 ended at 348.3 ps for a
+target of 329.2 ps, because a chain of delay buffers takes more than the
+steps' nominal delays once it sits in the tree. Each round now inserts a
+share of what is missing (0.6, 0.8, 0.9 and 0.9), so the tree approaches the
+target from below, and a last round only measures.
 
 The APB tree had been padded to group 0's tree below the mode muxes. The
 ``pclk`` port is on the south edge, and its path to the APB mux beside the
 roots takes 43 ps more than ``core_clk``'s, so its registers ended at 372 ps.
 The APB tree is now balanced on its own latest sink, and the mux's scan input
-gets the difference (106 ps on this placement, with the 40 ps for a root
-shift mux), so that in the test modes the APB registers still see group 0's
-scan clock arrival.
+gets the difference (and the 40 ps for a root shift mux), so that in the test
+modes the APB registers still see group 0's scan clock arrival.
 
-The whole tree build (``CTS_TREE_ONLY=1``, 8 threads, 7 min 26 s) then read::
+In the tree stage of the sixth attempt (commit b0d78f8, the same placement)
+the balance read::
 
-    latency balance: target 329.2 ps at SS, leaves' latest sinks 192.1 to 329.2 ps, delays at 581 nodes
-    latency balance: target 329.2 ps at SS, leaves' latest sinks 271.9 to 323.8 ps, delays at 230 nodes
-    latency balance: target 329.2 ps at SS, leaves' latest sinks 287.8 to 321.1 ps, delays at 623 nodes
-    latency balance: target 329.2 ps at SS, leaves' latest sinks 298.8 to 329.7 ps, delays at 258 nodes
-    latency balance: target 329.2 ps at SS, leaves' latest sinks 297.5 to 329.8 ps, delays at 0 nodes
-    APB scan clock delay: 106.0 ps (group 0 tree 247.0 ps, APB tree 181.0 ps below the mode muxes)
+    latency balance: target 306.3 ps at SS, leaves' latest sinks 211.8 to 306.3 ps, delays at 441 nodes
+    latency balance: target 306.3 ps at SS, leaves' latest sinks 255.6 to 305.4 ps, delays at 308 nodes
+    latency balance: target 306.3 ps at SS, leaves' latest sinks 272.3 to 304.4 ps, delays at 439 nodes
+    latency balance: target 306.3 ps at SS, leaves' latest sinks 279.1 to 303.3 ps, delays at 89 nodes
+    latency balance: target 306.3 ps at SS, leaves' latest sinks 280.7 to 303.3 ps, delays at 0 nodes
+    latency balance: target 297.3 ps at SS, leaves' latest sinks 276.8 to 297.3 ps, delays at 0 nodes
+    APB scan clock delay: 91.8 ps (group 0 tree 224.3 ps, APB tree 172.5 ps below the mode muxes)
 
-and ``scripts/clock_report.tcl`` on that database::
-
-    func SS: 19620 sinks, insertion min 297.2 max 330.7 mean 316.3 ps, skew 33.4 ps
-    PASS func SS insertion 330.7 ps (limit 350)
-    PASS func SS skew 33.4 ps (limit 80)
-    func FF: 19620 sinks, insertion min 193.3 max 240.8 mean 212.0 ps, skew 47.6 ps
-
-These are placement parasitics. The figure on extracted parasitics comes
-from the routed run of the sixth attempt.
+These are placement parasitics. The figures on extracted parasitics are in
+the run record *Sixth attempt at routing*.
