@@ -154,4 +154,29 @@ set_io_pin_constraint -pin_names [ports_like {state_*}] -region top:[span $state
 set_io_pin_constraint -pin_names [ports_like {apb_* scan_* test_mode pclk presetn}] -region bottom:[span [expr {$row_end + 1.0}] $core_ux]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
+# Tile-buffer pins over the whole west edge
+# place_pins packs the 1,052 tile-buffer pins at the least spacing into the
+# middle of the edge (y = 50.9 to 151.8 um), and the west-strip registers and
+# their hold buffers with them. The sixth attempt's global route then
+# overflowed in 1,160 gcells, and most of the overflow lay within 80 um of
+# the west edge between y = 60 and 140 um, where those nets meet the channel
+# above the staging row. The pins keep the order that place_pins gave them and are
+# spread evenly from 2 um above the core's bottom to 2 um below its top.
+set tbuf_pins {}
+foreach bterm [$block getBTerms] {
+  if {![string match tbuf_* [$bterm getName]]} { continue }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lappend tbuf_pins [list [$bterm getName] [expr {([$box yMin] + [$box yMax]) / 2}] [$box getDX] [$box getDY] [[$box getTechLayer] getName]]
+}
+set tbuf_pins [lsort -integer -index 1 $tbuf_pins]
+set low [expr {$core_ly + 2.0}]
+set step [expr {($core_uy - 2.0 - $low) / ([llength $tbuf_pins] - 1)}]
+set index 0
+foreach pin $tbuf_pins {
+  lassign $pin name y width height layer
+  place_pin -pin_name $name -layer $layer -location [list 0.0 [expr {$low + $index * $step}]] \
+    -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]] -force_to_die_boundary
+  incr index
+}
+
 save_stage floorplan
