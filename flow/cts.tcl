@@ -149,7 +149,7 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 100
-repair_timing -hold -hold_margin 8 -allow_setup_violations
+repair_hold -hold_margin 8 -allow_setup_violations
 foreach inst $tree_buffers { $inst setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose

@@ -76,7 +76,7 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # hold buffers of the test modes look like slack to the functional repair.
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -max_passes 20
 foreach inst $hold_cells { $inst setDoNotTouch 0 }
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 
 # Legal rows for new and resized cells only
 # Every cell that kept its master and place is locked around the legalizer,

@@ -53,6 +53,18 @@ proc read_physical {} {
 # Cells kept out of synthesis and repair
 # The platform bars the narrow xp cells for congestion. DFFHQx4 has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DHL* DLL* DFFASRHQN*}
+
+# Hold repair
+# The HB delay cells fall under the narrow cells above, so hold repair put
+# BUFx2 chains on short paths: 3,450 buffers in the sixth attempt's tree
+# stage, 1,619 of them at the west-strip port registers, where global route
+# overflowed. Hold repair alone may use them.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}
 set fill_cells {}
 foreach vt $vt_flavours {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }

@@ -50,7 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock tree cells held: [llength $tree_buffers]"
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 8 -allow_setup_violations
+repair_hold -hold_margin 8 -allow_setup_violations
 foreach inst $tree_buffers { $inst setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose
