@@ -55,13 +55,12 @@ foreach net [$block getNets] {
 set places_before [cell_places $block]
 
 # Repair
-# Placement estimates give the resizer Steiner trees for the nets it builds,
-# and the extracted parasitics are read again on top of them for every net
-# that the repair leaves alone. Global routing is not started yet: a routed
-# database read from disk gives it no routes (RSZ-0074 when the resizer asks
-# for them), and started here it counted every net as changed, so the first
-# trial's incremental route took 44 minutes and detailed routing then
-# rerouted the whole block.
+# After global_route -start_incremental the resizer builds new buffer trees
+# along the global routes, which a routed database read from disk lacks
+# (RSZ-0074). Placement estimates give it Steiner trees instead, and the
+# extracted parasitics are read again on top of them for every net that the
+# repair leaves alone.
+global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $build_dir/eco_start.spef }
 
@@ -119,47 +118,8 @@ foreach name [dict keys $changed] {
 puts "eco: [dict size $changed] nets changed, $redrawn wires removed"
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 
-# Global routes for the changed nets only
-# Incremental global routing routes the nets that change while it runs. Each
-# changed net's driver pin is taken off and put back, which counts the net
-# as changed and nothing else; the other nets keep their guides and wires.
-# The router starts from an empty grid here, which suits the short nets of
-# an ECO.
-global_route -start_incremental
-set touched 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
-  set pins [$net getITerms]
-  if {![llength $pins]} { continue }
-  set pin [lindex $pins 0]
-  set inst [$pin getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $pin disconnect
-  $pin connect $net
-  $inst setDoNotTouch $kept
-  incr touched
-}
-global_route -end_incremental -verbose
-puts "eco: $touched nets given new global routes"
-
-# Detailed routing keeps every wire that is left. It can stop on a pin that
-# has no access point beside the wires in place (DRT-1231), also on a net the
-# ECO did not touch; that net's wires are then removed as well and the
-# routing runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} { break }
-  if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} { error $message }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$message (pin not found)" }
-  set net [$iterm getNet]
-  puts "eco: no access at $pin_name, wires of [$net getName] removed, attempt [expr {$attempt + 1}]"
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 save_stage eco
 
 read_extracted_parasitics eco
