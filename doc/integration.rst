@@ -311,6 +311,11 @@ At SS the edge reaches group 0 486 ps after the ``scan_clk`` pin. In capture
 the same 1.0 ns counts from the mean arrival of ``scan_clk``, and in func the
 scan ports have 470 ps against ``core_clk`` like the other core ports.
 
+In func, ``scan_out`` only follows the last register of its chain, and the
+top level must not read it. The chain tail can be an APB register, which
+then drives ``scan_out`` from ``pclk`` (chain 14 on the sixth routing
+attempt), so the port carries no ``core_clk`` timing in that mode.
+
 Shift groups
 ------------
 

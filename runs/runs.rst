@@ -218,3 +218,33 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - 28,216 (placement)
      - Fifth attempt at routing
+   * - sixth route attempt, tree stage to global route
+     - b0d78f8 (placement of 2baea33)
+     - global route, stopped at 1,160 congested gcells
+     - -74.0 (tree stage)
+     - -0.3 (tree stage)
+     - +7.9 (tree stage)
+     - 1,592
+     - \-
+     - 29,311 (tree stage)
+     - Sixth attempt at routing
+   * - ECO trial 3 on the third attempt's routed database
+     - 03cb4cc
+     - detailed route stopped at 30% of its first pass
+     - -1.7 (after repair, before rerouting)
+     - \-
+     - +5.0
+     - \-
+     - 2,348,803 at 30%
+     - not recorded
+     - Sixth attempt at routing
+   * - spread pins and delay cells, to global route
+     - 03cb4cc (placement), 8cc80de (tree stage on)
+     - global route
+     - -110.3 (global route)
+     - -3.7 (global route)
+     - -12.7 (global route)
+     - 224
+     - \-
+     - 28,208 (placement)
+     - Sixth attempt at routing

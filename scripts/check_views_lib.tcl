@@ -41,10 +41,12 @@ while {[$iterator has_next]} {
   } else {
     lappend bits [$port name]
   }
-  lappend ports [$port name]
   set direction [sta::liberty_port_direction $port]
-  lappend declarations "  $direction $range [$port name];"
   dict set directions [$port name] $direction
+  # supplies stay unconnected in the one-instance top
+  if {[$port is_pwr_gnd]} { continue }
+  lappend ports [$port name]
+  lappend declarations "  $direction $range [$port name];"
 }
 $iterator finish
 set pins {}

@@ -11,25 +11,28 @@ macros and an APB register file on its own 200 MHz clock.
 
 ![Placement of zouerat_pss by RTL unit](doc/images/layout_units.png)
 
-Placement of the third routing attempt by RTL unit (commit 30d3136, `make
-unit-image`): the staging SRAMs of the tile stager in four pairs along the
-south edge under the tile-buffer pins on the west, the binning SRAMs at the
-west end of the north band, the state SRAM at the north edge, the stream
-engine across the middle and its write tracker beside the AXI pins on the
-east. The routed view is in the run record *Third attempt at routing*.
+Placement of the sixth routing attempt by RTL unit (placement of commit
+2baea33, routed with the flow of commit b0d78f8, `make unit-image`): the
+staging SRAMs of the tile stager in four pairs along the south edge under the
+tile-buffer pins on the west, the binning SRAMs at the west end of the north
+band, the state SRAM at the north edge, the stream engine across the middle
+and its write tracker beside the AXI pins on the east. The routed view is in
+the run record *Sixth attempt at routing*.
 
-**Status: not signed off.** The latest routed layout is the third routing
-attempt's, and the latest whole sign-off run was made on it (`make signoff`
-at commit 30d3136, figures in `runs/signoff.csv`): `SIGNOFF FAIL`, 23 checks
-passed, slack, clocks and electrical open. Closure work has landed since then
-(RTL for the two worst setup classes, constraints, wire estimates set from
-extraction, the tree stage's repairs, the power grid, the hand-off views and
-their read-back), but no layout of the current commit has been routed or
-signed off yet. The fourth attempt, built with most of it, stopped at global
-route on congestion from hold buffers (the run record *Fourth attempt at routing*), and
-the fifth stalled in the tree stage on the SI exceptions' pin list, which
-commit 787e2a1 fixes (the run record *Fifth attempt at routing*). See the open items
-below and `signoff/pending`.
+**Status: not signed off.** The latest routed layout is the sixth
+attempt's (the run record *Sixth attempt at routing*): placement of commit
+2baea33 and the tree stage onwards at commit b0d78f8, with the clock tree
+that now moves its nodes towards their leaves. Its global route left 1,592
+overflow and stopped at the flow's limit, and detailed routing was run on it
+outside the chain: 64 passes, one M4 spacing violation left where the two
+binning SRAMs abut. The sign-off items on that layout were run in groups
+(`signoff run --only`), not as one whole run, so there is no verdict line
+for it; see the table below. The latest whole `make signoff` run is still
+the third attempt's (commit 30d3136, `SIGNOFF FAIL`). Since the sixth
+attempt, the tile-buffer pins are spread over the west edge and hold repair
+may use the HB delay cells (commits 03cb4cc and 8cc80de). A build with both
+reached global route with 224 overflow in 179 gcells and was not routed. See
+the open items below and `signoff/pending`.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
