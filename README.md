@@ -39,30 +39,32 @@ a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-Figures marked "third attempt" come from the routed database of
-the run record *Third attempt at routing*, measured at commit 30d3136 by `make signoff`
-(the `signoff` run and the project's own scripts).
+Figures marked "sixth attempt" come from the routed database of the run
+record *Sixth attempt at routing* (placement of commit 2baea33, flow of
+commit b0d78f8), measured by `signoff run --only` in groups and by the
+project's own scripts. Those marked "third attempt" come from the whole
+`make signoff` run at commit 30d3136.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256.00 | bench `test=workload`, commit f6d56d6 | met |
 | restore throughput | at most 256 cycles a tile slot | 256.00 | bench `test=restore`, commit f6d56d6 | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 65,966 synthesized cells, 80,274 placed cells and macros after routing | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` (third attempt) | chosen |
-| starting utilization | 54% | 54.02% (57.77% final) | `scripts/utilization.tcl`, third attempt | met |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,129 synthesized cells and macros, 84,619 placed cells and macros after routing | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` (sixth attempt) | chosen |
+| starting utilization | 54% | 54.08% (59.10% final) | `scripts/utilization.tcl`, sixth attempt | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
-| scan chains | 16, balanced within 5% | 16 chains of 1,235 to 1,239 flops (0.3%), group order checked | `make scan-shift`, third attempt | met |
-| shift groups | at most 30% of flops each | 21.3, 28.0, 24.1, 26.6% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 394.4 ps at SS (mean 351.0), 281.1 ps at FF | `scripts/clock_report.tcl`, extracted, third attempt | missed |
-| skew (func) | at most 80 ps | 68.5 ps at SS, 61.7 ps at FF | same | met |
+| scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%) | `make check-floorplan`, `scripts/write_chains.tcl`, sixth attempt | met |
+| shift groups | at most 30% of flops each | 21.2, 28.1, 24.1, 26.6% | `make check-floorplan`, sixth attempt | met |
+| insertion delay (func) | at most 350 ps at SS | 338.1 ps at SS (mean 297.9), 249.4 ps at FF | `scripts/clock_report.tcl`, extracted, sixth attempt | met, 11.9 ps of margin |
+| skew (func) | at most 80 ps | 62.6 ps at SS, 69.0 ps at FF | same | met |
 | port registers | within the sign-off window of the mean arrival | within the command's window in every mode, shift included | `signoff` clocks, third attempt | met |
-| clock-pin slew | at most 60 ps at TT | 100.4 ps (36 of 19,804 pins over) | `signoff` clocks and `scripts/clock_report.tcl`, third attempt | missed |
-| shift group spacing | at least 200 ps, SS and FF | SS 478.7 / 420.8 / 288.0 ps; FF 191.0 / 171.9 / 101.4 ps with 5% derates, 238.0 / 251.1 / 214.1 ps without | `scripts/clock_report.tcl`, extracted, third attempt | missed at FF with derates |
-| SLVT share | at most 28% of cells | 3.3% | `scripts/vt_share.tcl`, third attempt | met |
+| clock-pin slew | at most 60 ps at TT | 124.6 ps at a skid FIFO clock gate of slice 0 | `scripts/clock_report.tcl`, extracted, sixth attempt | missed |
+| shift group spacing | at least 200 ps, SS and FF | SS 490.9 / 426.2 / 342.7 ps; FF 194.5 / 166.5 / 127.3 ps with 5% derates, 238.1 / 242.2 / 237.4 ps without | `scripts/clock_report.tcl`, extracted, sixth attempt | missed at FF with derates |
+| SLVT share | at most 28% of cells | 3.9% | `scripts/vt_share.tcl`, sixth attempt | met |
 | setup, SS | no violation | WNS -150.6 ps, 2,543 of 42,305 endpoints, TNS -93.2 ns (func) | `signoff` slack, third attempt | missed |
 | hold, FF | no violation | worst -28.3 ps, 889 endpoints in func (chain paths into SI) | `signoff` slack, third attempt | missed |
 | static IR drop, peak x 1.25 | at most 3% per rail | estimate: 3.00% VDD, 2.65% VSS on the third attempt; 1.93% and 1.99% with the grid of commit 855175e rebuilt on that placement | `make ir-peak` with the sign-off power table | met |
-| static IR drop, shift | at most 3% per rail | estimate: 1.18% VDD, 1.28% VSS | `make ir-shift`, third attempt | met |
-| routing | no overflow, clean detailed route | global route 306 overflow in 185 gcells; detailed route 0 violations after 8 passes | global and detailed route stages, third attempt | overflow open; detailed route clean |
+| static IR drop, shift | at most 3% per rail | estimate: 1.38% VDD, 1.14% VSS | `scripts/ir_map.tcl`, sixth attempt | met |
+| routing | no overflow, clean detailed route | sixth attempt: global route 1,592 overflow in 1,160 gcells, detailed route one M4 spacing violation after 64 passes; with spread tile-buffer pins, global route 224 overflow in 179 gcells (not routed) | global and detailed route stages | missed |
 | DRC, LVS | no error beyond a stock block's | both pass (DRC on 108 of 540 windows, as the command draws them; LVS traces metal and vias to the cell pins) | `signoff` drc and lvs, third attempt | met |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit 3010849 | met |
 | mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 20 of 20 | `signoff --only mutants`, commit 3010849 | met |
@@ -99,6 +101,12 @@ Closed:
   review cases 4 to 6 (rows R25 to R27).
 * Wire estimates set from a comparison with extraction
   (the run record *Wire estimate against extraction*, `make wire-correlation`).
+* Clock insertion delay and skew on extracted parasitics (sixth attempt:
+  338.1 ps and 62.6 ps at SS), after the tree's nodes were moved towards
+  their leaves (the run record *Clock tree: quad tree per group, gates at
+  the leaves*).
+* Read-back of the sixth attempt's hand-off views (`scripts/check_views.tcl`):
+  52 passed, 0 failed, the Liberty models at SS, TT and FF included.
 * Own checks: floorplan and scan targets (in CI), four-state reset
   simulation (in CI), SLVT share, utilization, clock report, scan shift
   simulation through every chain at slow and fast delay-line delays, static
@@ -106,40 +114,50 @@ Closed:
 
 Open (also in `signoff/pending`), with what has been done about each:
 
-* Setup at SS and hold at FF on the routed layout (third attempt: -150.6 ps
-  and -28.3 ps). Since then the worst setup class has an RTL fix (each skid
-  FIFO slice keeps its own read state), `axi_awaddr` has its own port
-  register, the SI arcs are out of `func` and `capture` (the chain links
-  across the two domains keep a bound), wire estimates follow extraction,
-  and repair keeps margins. None of it has been through a routed run.
+* Setup at SS and hold at FF. The sixth attempt reads -98.5 ps and
+  -1.48 ns of TNS at SS on extracted parasitics (third attempt: -150.6 ps
+  and -93.2 ns), after the RTL fixes for the skid FIFO's read state and the
+  `axi_awaddr` port register, the SI exceptions in `func` and wire
+  estimates that follow extraction. What is left: one register's fanout
+  tree into `u_stream_engine.check_expect_q` over a long wire, input paths
+  that carry hold buffers (`axi_bid`, `bin_in_last`, `axi_awready`), and
+  hold at FF on the `tbuf_rd_data` inputs into `fill_data` (-13.5 ps). An
+  input's hold bound is 0 ps at the budget's reference register, so every
+  hold buffer on an input path costs about twice its FF delay at SS.
 * The ECO stage (`make eco`): repair on extracted parasitics works (setup
-  from 2,310 endpoints to 5, hold to +5.0 ps on the third attempt), and the
-  incremental global route now finishes, but the detailed route that
-  follows reroutes the whole block, so the ECO is not in the chain to the
-  GDS.
-* Slew on the scan enable nets of the cloned clock gates (third attempt:
-  3,491 pins, 1.22 ns at SS). The tree stage now repairs them (522 nets, 1,190
-  buffers in the fourth attempt); not yet through a routed run.
-* Clock tree on extracted parasitics: insertion 394.4 ps at SS, clock-pin
-  slew 100.4 ps at TT (third attempt). A double-width rule on the trunk
-  made global route loop and was taken out.
-* Shift-group spacing at FF with the SDC's 5% derates (101.4 ps between
-  groups 2 and 3) and hold from the lockup latches into group 3 (-64.5 ps at
-  SS). A rework (one serial delay line, chains in rising group order) is
-  proposed in the document *Scan stagger on one delay line: design proposal* and was reviewed before building; its
-  findings S1 to S10 are in *Zouerat-PSS design review* and open, the first
-  being that it meets 200 ps at FF only with clock reconvergence pessimism
-  removed at the taps.
-* Global route overflow: 306 in the third attempt, 3,556 in the fourth,
-  where hold buffers crowded the tile-buffer pins. The clock estimate behind
-  those buffers is corrected (the fifth attempt's tree read 396 ps of
-  insertion at placement, against 394.4 ps extracted on the third), but no
-  global route has run since.
+  from 2,310 endpoints to 5, hold to +5.0 ps on the third attempt), but
+  routing the changed nets into the routed block is not solved. Incremental
+  global routing from a database read from disk either counts every net as
+  changed or none, and detailed routing then reroutes the block or stops on
+  a pin that has lost its access point (the run record *Sixth attempt at
+  routing*). The ECO is not in the chain to the GDS.
+* Clock-pin slew at TT: 124.6 ps at a skid FIFO clock gate of slice 0 on
+  the sixth attempt (limit 60 ps). Insertion (338.1 ps at SS) and skew now
+  meet their targets on extracted parasitics, with 11.9 ps of insertion
+  margin where 15 ps was planned for the ECO.
+* Shift-group spacing at FF with the SDC's 5% derates (127.3 ps between
+  groups 2 and 3 on the sixth attempt) and hold from the lockup latches
+  into group 3. A rework (one serial delay line, chains in rising group
+  order) is proposed in the document *Scan stagger on one delay line:
+  design proposal* and was reviewed before building; its findings S1 to
+  S10 are in *Zouerat-PSS design review* and open, the first being that it
+  meets 200 ps at FF only with clock reconvergence pessimism removed at the
+  taps.
+* Global route overflow and one detailed-route violation. The sixth
+  attempt's global route left 1,592 overflow where the packed tile-buffer
+  pins met the channel above the staging row; spreading the pins over the
+  west edge and letting hold repair use the HB delay cells brought a build
+  to 224 overflow in 179 gcells, which has not been routed. Detailed
+  routing of the sixth attempt left one M4 spacing violation where the two
+  binning SRAMs abut.
 * One mutant survivor (`save_mode` stuck at 1), shown equivalent under an
   assumption that is not proved (the run record *Mutants and coverage in CI*).
 * CI takes about 45 minutes against an aim of 20.
 * Release 1.0 has not been made: no layout of one commit has been built from
-  an empty folder through sign-off.
+  an empty folder through sign-off. A whole build takes about 28 minutes to
+  placement, 15 for the tree stage, 6 for hold repair in the test modes,
+  21 for global route and 2 hours for detailed route at 12 threads, and a
+  whole sign-off run about 2 hours more.
 
 ## Building
 
