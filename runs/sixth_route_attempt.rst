@@ -131,6 +131,16 @@ start at one register (``_104815_``) whose fanout reaches
 over a long wire (184.8 ps on that stage), and at ``axi_bid[2]``, whose input
 paths carry three hold buffers each (-72.7 ps).
 
+The routed layout, M1 to M7 (``make layout-image``):
+
+.. image:: ../doc/images/layout_sixth.png
+
+The IR maps on this layout read 1.73% (VDD) and 1.72% (VSS) at 1.25 times
+the save burst, with the sign-off power table of this layout, and 1.38% and
+1.14% in scan shift (``doc/images/ir_peak_sixth.png``,
+``doc/images/ir_shift_sixth.png``). The grid with the M5 straps offset by
+1.7 um is in both.
+
 ECO trial 3
 ===========
 

@@ -62,7 +62,7 @@ project's own scripts. Those marked "third attempt" come from the whole
 | SLVT share | at most 28% of cells | 3.9% | `scripts/vt_share.tcl`, sixth attempt | met |
 | setup, SS | no violation | WNS -150.6 ps, 2,543 of 42,305 endpoints, TNS -93.2 ns (func) | `signoff` slack, third attempt | missed |
 | hold, FF | no violation | worst -28.3 ps, 889 endpoints in func (chain paths into SI) | `signoff` slack, third attempt | missed |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate: 3.00% VDD, 2.65% VSS on the third attempt; 1.93% and 1.99% with the grid of commit 855175e rebuilt on that placement | `make ir-peak` with the sign-off power table | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: 1.73% VDD, 1.72% VSS | `scripts/ir_map.tcl` with the sign-off power table, sixth attempt | met |
 | static IR drop, shift | at most 3% per rail | estimate: 1.38% VDD, 1.14% VSS | `scripts/ir_map.tcl`, sixth attempt | met |
 | routing | no overflow, clean detailed route | sixth attempt: global route 1,592 overflow in 1,160 gcells, detailed route one M4 spacing violation after 64 passes; with spread tile-buffer pins, global route 224 overflow in 179 gcells (not routed) | global and detailed route stages | missed |
 | DRC, LVS | no error beyond a stock block's | both pass (DRC on 108 of 540 windows, as the command draws them; LVS traces metal and vias to the cell pins) | `signoff` drc and lvs, third attempt | met |
@@ -70,8 +70,8 @@ project's own scripts. Those marked "third attempt" come from the whole
 | mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 20 of 20 | `signoff --only mutants`, commit 3010849 | met |
 
 The SRAM macros have typical-corner views only, so every timing and power
-figure that rests on them is an estimate. The IR maps of the third attempt
-are `doc/images/ir_peak.png` and `doc/images/ir_shift.png` (`make ir-peak`,
+figure that rests on them is an estimate. The IR maps of the sixth attempt
+are `doc/images/ir_peak_sixth.png` and `doc/images/ir_shift_sixth.png` (`make ir-peak`,
 `make ir-shift`).
 
 ## Closed and open
