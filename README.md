@@ -60,8 +60,8 @@ project's own scripts. Those marked "third attempt" come from the whole
 | clock-pin slew | at most 60 ps at TT | 124.6 ps at a skid FIFO clock gate of slice 0 | `scripts/clock_report.tcl`, extracted, sixth attempt | missed |
 | shift group spacing | at least 200 ps, SS and FF | SS 490.9 / 426.2 / 342.7 ps; FF 194.5 / 166.5 / 127.3 ps with 5% derates, 238.1 / 242.2 / 237.4 ps without | `scripts/clock_report.tcl`, extracted, sixth attempt | missed at FF with derates |
 | SLVT share | at most 28% of cells | 3.9% | `scripts/vt_share.tcl`, sixth attempt | met |
-| setup, SS | no violation | WNS -150.6 ps, 2,543 of 42,305 endpoints, TNS -93.2 ns (func) | `signoff` slack, third attempt | missed |
-| hold, FF | no violation | worst -28.3 ps, 889 endpoints in func (chain paths into SI) | `signoff` slack, third attempt | missed |
+| setup, SS | no violation | WNS -98.5 ps, TNS -1.48 ns (func) | sign-off STA report and the flow's extracted timing, sixth attempt | missed |
+| hold | no violation | worst -13.5 ps in func at FF (`tbuf_rd_data` into `fill_data`), -22.5 ps in shift at FF | sign-off STA reports, sixth attempt | missed |
 | static IR drop, peak x 1.25 | at most 3% per rail | estimate: 1.73% VDD, 1.72% VSS | `scripts/ir_map.tcl` with the sign-off power table, sixth attempt | met |
 | static IR drop, shift | at most 3% per rail | estimate: 1.38% VDD, 1.14% VSS | `scripts/ir_map.tcl`, sixth attempt | met |
 | routing | no overflow, clean detailed route | sixth attempt: global route 1,592 overflow in 1,160 gcells, detailed route one M4 spacing violation after 64 passes; with spread tile-buffer pins, global route 224 overflow in 179 gcells (not routed) | global and detailed route stages | missed |
@@ -131,6 +131,10 @@ Open (also in `signoff/pending`), with what has been done about each:
   changed or none, and detailed routing then reroutes the block or stops on
   a pin that has lost its access point (the run record *Sixth attempt at
   routing*). The ECO is not in the chain to the GDS.
+* Slew at SS: 945 pins over 320 ps in func on the sixth attempt's sign-off
+  STA report (198 of them SI pins of chain links, 182 flop outputs, worst
+  755 ps at an SI pin). The scan-enable class of the third attempt is gone.
+  The ECO's repair_design is meant for these.
 * Clock-pin slew at TT: 124.6 ps at a skid FIFO clock gate of slice 0 on
   the sixth attempt (limit 60 ps). Insertion (338.1 ps at SS) and skew now
   meet their targets on extracted parasitics, with 11.9 ps of insertion
