@@ -248,3 +248,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - \-
      - 28,208 (placement)
      - Sixth attempt at routing
+   * - sixth route attempt, detailed route outside the chain
+     - b0d78f8 (placement of 2baea33)
+     - detailed route, fill, GDS, views; sign-off items in groups
+     - -98.5 (extracted)
+     - -1.5 (extracted)
+     - -13.5 (FF, sign-off STA report)
+     - 1,592
+     - 1 (M4 spacing)
+     - see the run record
+     - Sixth attempt at routing

@@ -141,6 +141,43 @@ the save burst, with the sign-off power table of this layout, and 1.38% and
 ``doc/images/ir_shift_sixth.png``). The grid with the M5 straps offset by
 1.7 um is in both.
 
+Sign-off items
+==============
+
+The items were run in groups, each ``signoff run --only`` with its own
+output folder, beside each other, so there is no whole run and no verdict
+line. Bench, coverage and mutants ran on the same RTL in a group of their
+own earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - placement, grid, lvs, macros, power, ir, size, design, structure, equiv, gatesim, rtl, bench, coverage, mutants
+     - pass
+   * - crossings
+     - 11 of 12 first; chain 14 ends on ``u_apb_regs.image_base_q[32]``, which drives ``scan_out[14]`` from ``pclk`` in func. With the entry for it, 13 of 13
+   * - routing
+     - 4 of 5; the M4 spacing violation at the binning SRAMs
+   * - goals
+     - stops in a partial run (it needs a whole run's figures)
+   * - slack, clocks, electrical, corners, parasitics, sdc, constrained, exceptions, drc
+     - not finished when this record was written
+
+From the command's STA reports of that run, the worst slacks were::
+
+    func SS setup -0.0985   func FF hold -0.0135
+    shift FF hold -0.0225   shift SS hold -0.0060   capture FF hold -0.0074
+
+and 945 pins were over the 320 ps slew limit at SS in func (198 SI pins of
+chain links, 182 flop outputs). The project's own checks on the same
+database: floorplan, utilization (59.10% final), SLVT share (3.9%), IR
+peak and shift, and the views' read-back (52 of 52) pass; the clock report
+fails on clock-pin slew (124.6 ps at TT) and on shift spacing at FF with
+derates (194.5 / 166.5 / 127.3 ps), with insertion 338.1 ps and skew
+62.6 ps at SS passing.
+
 ECO trial 3
 ===========
 
