@@ -173,7 +173,8 @@ From the command's STA reports of that run, the worst slacks were::
 and 945 pins were over the 320 ps slew limit at SS in func (198 SI pins of
 chain links, 182 flop outputs). The project's own checks on the same
 database: floorplan, utilization (59.10% final), SLVT share (3.9%), IR
-peak and shift, and the views' read-back (52 of 52) pass; the clock report
+peak and shift, the scan shift simulation through every chain (1,247 s)
+and the views' read-back (52 of 52) pass; the clock report
 fails on clock-pin slew (124.6 ps at TT) and on shift spacing at FF with
 derates (194.5 / 166.5 / 127.3 ps), with insertion 338.1 ps and skew
 62.6 ps at SS passing.
