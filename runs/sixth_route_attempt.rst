@@ -154,16 +154,16 @@ own earlier.
 
    * - item
      - result
-   * - placement, grid, lvs, macros, power, ir, size, design, structure, equiv, gatesim, rtl, bench, coverage, mutants
-     - pass
+   * - placement, grid, drc, lvs, macros, power, ir, size, design, structure, equiv, gatesim, rtl, bench, coverage, mutants
+     - pass (drc on 108 of 540 windows, as the command draws them)
    * - crossings
      - 11 of 12 first; chain 14 ends on ``u_apb_regs.image_base_q[32]``, which drives ``scan_out[14]`` from ``pclk`` in func. With the entry for it, 13 of 13
    * - routing
      - 4 of 5; the M4 spacing violation at the binning SRAMs
    * - goals
      - stops in a partial run (it needs a whole run's figures)
-   * - slack, clocks, electrical, corners, parasitics, sdc, constrained, exceptions, drc
-     - not finished when this record was written
+   * - slack, clocks, electrical, corners, parasitics, sdc, constrained, exceptions
+     - not finished when this record was written (over 75 minutes in)
 
 From the command's STA reports of that run, the worst slacks were::
 

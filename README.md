@@ -65,18 +65,18 @@ project's own scripts. Those marked "third attempt" come from the whole
 | static IR drop, peak x 1.25 | at most 3% per rail | estimate: 1.73% VDD, 1.72% VSS | `scripts/ir_map.tcl` with the sign-off power table, sixth attempt | met |
 | static IR drop, shift | at most 3% per rail | estimate: 1.38% VDD, 1.14% VSS | `scripts/ir_map.tcl`, sixth attempt | met |
 | routing | no overflow, clean detailed route | sixth attempt: global route 1,592 overflow in 1,160 gcells, detailed route one M4 spacing violation after 64 passes; with spread tile-buffer pins, global route 224 overflow in 179 gcells (not routed) | global and detailed route stages | missed |
-| DRC, LVS | no error beyond a stock block's | sixth attempt: LVS passes (metal and vias traced to the cell pins); the routing check finds the one M4 spacing violation; DRC not finished when this was written | `signoff` lvs, routing and drc, sixth attempt | routing missed |
+| DRC, LVS | no error beyond a stock block's | sixth attempt: DRC passes (108 of 540 windows, as the command draws them), LVS passes (metal and vias traced to the cell pins); the routing check finds the one M4 spacing violation | `signoff` drc, lvs and routing, sixth attempt | routing missed |
 | coverage | 90% of lines and branches | 99.5% and 99.5% | `signoff --only coverage`, commit 3010849 | met |
 | mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 20 of 20 | `signoff --only mutants`, commit 3010849 | met |
 
 Sign-off items on the sixth attempt, each group run with `signoff run
---only` beside the others: placement, grid, LVS, macros, power, IR, size,
-design, structure, equivalence, gatesim, rtl, bench, coverage and mutants
-pass, and crossings passes (13 of 13) once the `scan_out` entry is listed.
+--only` beside the others: placement, grid, DRC, LVS, macros, power, IR,
+size, design, structure, equivalence, gatesim, rtl, bench, coverage and
+mutants pass, and crossings passes (13 of 13) once the `scan_out` entry is listed.
 Routing fails on the one spacing violation. The goals item needs the
 figures of a whole run and stops in a partial one. Slack, clocks,
-electrical, corners, parasitics, sdc, constrained, exceptions and DRC had
-not finished when this was written; the figures above for setup, hold and
+electrical, corners, parasitics, sdc, constrained and exceptions had not
+finished when this was written; the figures above for setup, hold and
 slew are read from the command's own STA reports of that run.
 
 The SRAM macros have typical-corner views only, so every timing and power
