@@ -84,17 +84,21 @@ if {$row_end > $core_ux - 10.0} {
 # packer and the stream engine, so each has a clear way out along its own rows.
 # Side by side, the west macro's traffic crossed the east one on M6, the only
 # horizontal layer over a macro, and global routing overflowed there. The two
-# abut, since the keep-outs left no rows between them anyway, which widens the
-# channel above the staging row where the third routing attempt overflowed
-# most (146 of 306 in one 20 um square) from 8.2 to 10.3 um. The state SRAM
-# sits east of the stage pins, its pins facing east as well.
+# stand almost together, since the keep-outs leave no rows between them
+# anyway, which widens the channel above the staging row where the third
+# routing attempt overflowed most (146 of 306 in one 20 um square) from 8.2
+# to about 9 um. Abutting, the upper macro's lowest M4 pin (high_rd[0]) lay
+# beside the lower macro's M4 obstruction, and the sixth attempt's detailed
+# route ended on one M4 spacing violation there; a gap of 1.152 um (24 M4 and
+# 32 M2 pitches, so the lower macro's pins stay on track) clears it. The state
+# SRAM sits east of the stage pins, its pins facing east as well.
 set centre [expr {($core_lx + $core_ux) / 2.0}]
 set bin_width [expr {[[[lindex $binning 0] getMaster] getWidth] / double($dbu)}]
 set bin_height [expr {[[[lindex $binning 0] getMaster] getHeight] / double($dbu)}]
 set state_width [expr {[[[lindex $state 0] getMaster] getWidth] / double($dbu)}]
 set state_height [expr {[[[lindex $state 0] getMaster] getHeight] / double($dbu)}]
 set bin_x [snap_up [expr {$core_lx + 30.0}] 0.432]
-set bin_gap 0.0
+set bin_gap 1.152
 place_at [lindex $binning 0] $bin_x [expr {$core_uy - $bin_height}] MY
 place_at [lindex $binning 1] $bin_x [expr {$core_uy - 2.0 * $bin_height - $bin_gap}] MY
 set state_x [snap_up [expr {$centre + 30.0}] 0.432]
