@@ -17,7 +17,10 @@ full_run() {
   grep -E "^SIGNOFF (PASS|OPEN)" "$build/signoff.log" > /dev/null && [ "$status" -eq 0 ]
 }
 
-step signoff full_run
+# The sign-off run spends most of its time in single-threaded timing audits,
+# so the own checks run beside it; its log is printed in full when it ends.
+step_logs=$build/signoff_steps
+step_start signoff full_run
 step floorplan make check-floorplan
 step utilization openroad -threads "$threads" -exit -no_init scripts/utilization.tcl
 step slvt env VT_DB="$build/finish.odb" openroad -exit -no_init scripts/vt_share.tcl
@@ -27,6 +30,7 @@ step scan-shift scripts/scan_shift.sh "$build/finish.odb"
 step ir-peak make ir-peak
 step ir-shift make ir-shift
 step views make check-views
+step_wait signoff
 
 echo "own checks and sign-off: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
