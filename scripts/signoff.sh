@@ -19,6 +19,8 @@ full_run() {
 
 # The sign-off run spends most of its time in single-threaded timing audits,
 # so the own checks run beside it; its log is printed in full when it ends.
+# The peak IR map takes its instance powers from the run's power check, so
+# it waits for the run.
 step_logs=$build/signoff_steps
 step_start signoff full_run
 step floorplan make check-floorplan
@@ -27,10 +29,10 @@ step slvt env VT_DB="$build/finish.odb" openroad -exit -no_init scripts/vt_share
 step clock env CLOCK_DB="$build/finish.odb" CLOCK_SPEF="$build/views" openroad -threads "$threads" -exit -no_init scripts/clock_report.tcl
 step four-state scripts/four_state.sh
 step scan-shift scripts/scan_shift.sh "$build/finish.odb"
-step ir-peak make ir-peak
 step ir-shift make ir-shift
 step views make check-views
 step_wait signoff
+step ir-peak make ir-peak
 
 echo "own checks and sign-off: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
