@@ -143,21 +143,94 @@ Tile-buffer read qualifier
 
 Survivor 8 drops ``save_mode`` from ``fill_valid <= tbuf_rd_valid &
 save_mode``. It differs from the design only in a cycle where the stager is
-out of reset, ``tbuf_rd_valid`` is high and ``save_mode`` is low. The sign-off
-proof leaves ``tbuf_rd_valid`` free, so it cannot rule that cycle out.
+out of reset, ``tbuf_rd_valid`` is high and ``save_mode`` is low. If that cycle
+never occurs, both versions of ``fill_valid`` load the same value in every
+reachable state, so the question is whether the cycle can be reached. The
+sign-off proof leaves ``tbuf_rd_valid`` free, so it cannot rule the cycle out.
+We have now proved the stager's half of the argument, but not the stream
+engine's half, and survivor 8 is still open.
 
-We proved with SymbiYosys that the cycle never occurs when ``tbuf_rd_valid``
-follows a request at the pins by exactly two cycles, as the interface demands.
-Once it is excluded, both versions of ``fill_valid`` load the same value in
-every reachable state, so the mutant behaves as the design does. The harness
-(``tb/formal/stager_fill_valid.sby``) holds the RTL stager on one clock, the
+Stager alone
+------------
+
+``tb/formal/stager_fill_valid.sby`` holds the RTL stager on one clock, the
 top's gating of ``tbuf_rd_req`` with the synchronized core reset, the AXI drain
 term of ``rst`` as written in ``pss_stream_engine`` (``axi_quiet`` free) and a
-tile buffer that answers each request two cycles later. Every other stager
-input is free. The staging slices and clock gates are cut out because they
-hold only data, and the run starts in reset. From ``tb/formal``::
+tile buffer that answers each request exactly two cycles later. Every other
+stager input is free. The staging slices and clock gates are cut out because
+they hold only data, and the run starts in reset. A core reset that lands
+between a save's request and its data is harmless, because the reset sets
+``drain_q`` for at least one cycle and in the functional mode
+``pss_reset_sync`` holds it for a second edge as well.
 
-    sby -f --prefix /tmp/stager_fill_valid stager_fill_valid.sby
+The first proof needs a rule on ``rs_start`` that speaks of the stager's own
+pipeline (a restore starts only after the save before it has issued and
+received every read), and ``without_start_rule`` shows that it fails without
+it. The delivery tasks replace it by a contract that the stream engine can
+see at the stager's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule on the engine
+     - harness count
+   * - ``capture_start`` or ``rs_start`` only once the save before it has
+       sent ``slots`` × 256 lines on ``sv_tile_valid``
+     - lines sent since ``capture_start``
+   * - ``capture_start`` or ``rs_start`` only once the restore before it has
+       raised ``rs_tiles_done``
+     - restore open from ``rs_start`` to ``rs_tiles_done``
+   * - ``sv_tile_credit`` only for a line that the engine still holds
+     - lines sent and not yet credited
+
+In return the harness asserts that the stager never sends a line past the
+count of its save or past its ten credits. These tasks use the synchronizer
+rule and let a power-on clear ``drain_q``, as ``pss_stream_engine`` does. The
+delivery proof did not finish under abc pdr in 1,200 s, so
+``delivery_induction`` states the counts that make it inductive. Each holds
+outside reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - relation
+   * - save
+     - ``fill_count`` equals ``landing_ptr`` plus the reads in the tile
+       buffer and in ``fill_valid``
+   * - save
+     - ``drain_count`` equals the lines sent plus ``read_stage[1]``,
+       ``read_stage[2]`` and ``sv_tile_valid``
+   * - save
+     - ``credit_count``, the lines not yet credited, ``read_stage[1]``,
+       ``read_stage[2]`` and ``sv_tile_valid`` add up to ten, and a read in
+       ``read_stage[0]`` has a credit behind it
+   * - save
+     - ``landing_ptr`` is at least ``drain_ptr`` rounded up to a whole slot,
+       and ``fill_ptr`` is at most three slots past the drain slot
+   * - save
+     - ``lines_landed`` of each buffer equals the landed lines of its open
+       slots, from the drain slot to the landing slot
+   * - restore
+     - ``in_flight`` equals the read pipeline, the skid FIFO, the port
+       register and ``accept_q``, and ``drain_ptr`` equals
+       ``lines_accepted`` plus ``in_flight``
+   * - restore, after ``rs_tiles_done``
+     - ``lines_accepted`` equals ``slots`` × 256 and nothing is in flight
+   * - outside save
+     - no tile-buffer read in flight and no line on ``sv_tile_valid``
+   * - neither mode
+     - no drain read in flight
+
+A first run without the ``rs_tiles_done`` rule failed at step 263. A save
+started while a restore still had drain reads in the pipeline, and those lines
+came out on ``sv_tile_valid`` as save lines. The engine starts a save only
+after the restore's tiles are done, so the gap was in the rule and not in the
+RTL.
+
+From ``tb/formal``::
+
+    sby -f -j 1 --sequential stager_fill_valid.sby
 
 .. list-table::
    :header-rows: 1
@@ -184,20 +257,147 @@ hold only data, and the run starts in reset. From ``tb/formal``::
    * - ``reach``
      - covers
      - a save read reached at step 7, a restore start after reads at step 8
+   * - ``delivery_induction``
+     - the delivery contract in place of the start rule, with the counts
+       above
+     - PASS, ``successful proof by k-induction`` at depth 6
+   * - ``delivery_one_slot_short``
+     - the delivery contract, counting one slot fewer
+     - FAIL at step 6, expected
 
-A core reset that lands between a save's request and its data is therefore
-harmless. The reset sets ``drain_q`` for at least one cycle, and in the
-functional mode ``pss_reset_sync`` holds the reset for a second edge as well,
-so the stager is still in reset when the data arrives.
+The ``delivery_induction`` run ended with::
 
-One assumption remains that the harness cannot derive. A restore must start
-(``rs_start``) only after the save before it has issued and received every
-read, and ``without_start_rule`` shows that the proof needs it. It follows from
-the sequencing of the drain monitor and the stream engine, since a save ends
-only after all its tile lines have gone out. We checked it in all twelve bench
-runs with a monitor bound into the stager in a scratch build. There were 28
-restore starts, none with a read pending, and no cycle with ``tbuf_rd_valid``
-high outside a save. That is not a proof, so survivor 8 stays listed.
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+Whole block
+-----------
+
+``tb/formal/restore_start.sby`` takes ``zouerat_pss`` itself, so ``rs_start``,
+``sv_tile_start`` and the resets come from the RTL that drives them. The top
+inputs are free apart from the rules below, and the assertion is the one of
+the stager harness (``rst``, or ``tbuf_rd_valid`` low, or ``save_mode``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - in the harness
+   * - reset synchronizers, drain monitor, stream engine with its write
+       tracker, tile stager, top glue
+     - RTL
+   * - clock roots and clock muxes
+     - replaced by one clock, functional mode (``test_mode`` and ``scan_en``
+       at 0)
+   * - APB register file
+     - cut, so the configuration and the handshake lines into the
+       synchronizers are free
+   * - state capture and binning packer
+     - cut, so their outputs to the engine are free
+   * - staging slices, clock gates and every register behind a gate
+     - free in every cycle
+
+A cut gives values that are free in every cycle, so it only adds behaviour. A
+proof with the cuts holds for the real logic as well, while a failure can be
+spurious. The gated registers carry data, apart from the routed R beat that
+the restore header check reads, and a free header only widens the set of
+restores the harness tries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - rule in the harness
+   * - resets
+     - Both resets are low in the first four cycles. Every later power-on
+       (both low) lasts four cycles at least, and each reset is otherwise
+       free.
+   * - tile buffer
+     - ``tbuf_rd_valid`` exactly two cycles after ``tbuf_rd_req`` at the pins
+   * - AXI
+     - No ready and no response while both resets are low. A B comes only
+       while some accepted AW and some accepted last W beat are unanswered,
+       both counted since power-on.
+   * - stage, state, binning and APB ports
+     - free
+
+The AXI rule is weaker than the protocol, which ties each B to its own burst,
+so it too only adds behaviour. From ``tb/formal``::
+
+    sby -f -j 1 --sequential restore_start.sby prove bmc short_power_on late_tile_buffer reach
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - change to the harness
+     - result
+   * - ``prove``
+     - none
+     - TIMEOUT after 1,500 s of abc pdr, undecided
+   * - ``bmc``
+     - none
+     - TIMEOUT after 900 s of abc bmc3, no failure up to frame 54, so
+       bounded only
+   * - ``short_power_on``
+     - capture mode (``test_mode`` at 1), power-on of any length
+     - FAIL in frame 15, expected
+   * - ``late_tile_buffer``
+     - the tile buffer answers four cycles after the request
+     - FAIL in frame 19, expected
+   * - ``reach``
+     - asserts that no restore starts after a save read
+     - FAIL in frame 36, expected
+
+The runs printed::
+
+    prove             engine_0: Timing out on output 1 in frame 40 (retrying in next anytime pass).
+    prove             Reached TIMEOUT (1500 seconds). Terminating all subprocesses.
+    bmc               engine_0: 54 + : Var =  160751. Cla =   474689. Conf = 701309. Learn =  82030.    1 MB  54 MB   789.28 sec
+    bmc               Reached TIMEOUT (900 seconds). Terminating all subprocesses.
+    short_power_on    engine_0: Output 0 of miter "model/design_aiger" was asserted in frame 15. Time =     0.19 sec
+    late_tile_buffer  engine_0: Output 0 of miter "model/design_aiger" was asserted in frame 19. Time =     0.26 sec
+    reach             engine_0: Output 0 of miter "model/design_aiger" was asserted in frame 36. Time =     8.25 sec
+
+Frame 36 cannot hold the 256 reads of even one slot, so we read the ``reach``
+witness as a save cut off by a core reset. It shows that the rules leave
+restores open to the harness, and no more than that.
+
+An earlier run of ``short_power_on``, with the trace written out, holds the
+power-on for four cycles, then raises ``core_rst_n`` and leaves ``presetn`` low
+(an APB reset alone). A save starts and the stager puts a request on the pins
+in cycle 13. ``core_rst_n`` is low in cycle 14 only, and with ``presetn`` still
+low that is a power-on of one cycle. The power-on clears ``drain_q``, and in
+the test modes the synchronizer passes the raw reset, so ``rst`` is already low
+in cycle 15 when the data arrives and ``save_mode`` has been cleared. The
+interface rules forbid this sequence, because a power-on must hold both resets
+for four cycles (*Zouerat-PSS interface*, section Resets), so it is no trace
+for the bench. It does show that the drain term of the first stager tasks,
+which never clears at power-on, covers the test modes only together with that
+rule. The capture mode was not proved with the rule in place.
+
+What is left open
+-----------------
+
+With ``delivery_induction`` the mutant is equivalent in every state that the
+stager can reach in the functional mode while the stream engine keeps the
+three rules of the delivery contract. Nothing yet proves that the engine keeps them. We expect it to,
+because a save grants all of its tile AWs before the engine leaves
+``ADDR_TILE``, and the drain monitor accepts the next request only with
+``axi_quiet``, which needs every owed W beat sent. The next operation therefore
+starts only after the engine has taken all 256 × N tile lines from its W FIFO.
+A restore leaves ``ADDR_UNITS_WAIT`` only once ``rs_tiles_done`` has been seen,
+and ``sv_tile_credit`` follows the W FIFO's head load, so a credit always
+stands for a line that was sent. A proof of this would hold the engine and
+the drain monitor with the stager cut out, assume what the stager harness
+asserts, and needs counts of its own that tie ``w_owed``, the W phase and the
+W FIFO to the lines sent. The whole-block ``prove`` task would cover both
+halves at once but did not finish, and the bounded run stops long before the
+end of any save. The earlier bench monitor saw 28 restore starts in the twelve
+runs, none with a read pending, and no cycle with ``tbuf_rd_valid`` high
+outside a save. That is not a proof, so survivor 8 stays listed.
 
 Results
 =======
