@@ -312,9 +312,9 @@ the same 1.0 ns counts from the mean arrival of ``scan_clk``, and in func the
 scan ports have 470 ps against ``core_clk`` like the other core ports.
 
 In func, ``scan_out`` only follows the last register of its chain, and the
-top level must not read it. The chain tail can be an APB register, which
-then drives ``scan_out`` from ``pclk`` (chain 14 on the sixth routing
-attempt), so the port carries no ``core_clk`` timing in that mode.
+top level must not read it. The stitching never ends a chain on a register
+of the APB clock, so every ``scan_out`` is driven from ``core_clk`` in that
+mode.
 
 Shift groups
 ------------

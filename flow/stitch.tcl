@@ -46,6 +46,39 @@ proc group_members {group} {
   return $members
 }
 
+# Registers on the APB clock
+# They are in group 0, so a band's last flop can be one. A chain that ends on
+# it drives scan_out from pclk while func times the port against core_clk, and
+# the crossing then depends on the placement, so no chain ends on one.
+proc apb_clocked {} {
+  global block
+  set queue [list [[[$block findInst u_apb_clock_mux.u_mux] findITerm Y] getNet]]
+  set seen [dict create]
+  set flops [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen $net]} { continue }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![regexp {^ICG} [$master getName]]} {
+        dict set flops [$inst getName] 1
+        continue
+      }
+      if {[$master isBlock]} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return $flops
+}
+set apb_flops [apb_clocked]
+if {[dict size $apb_flops] == 0} { error "no register found on the APB clock" }
+
 # Port ends
 # Port buffers sit between the ports and the chains.
 proc buffer_on {net} {
@@ -108,6 +141,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set group0 [band [lindex $groups 0] $chain $chains]
   set head [lrange $group0 0 [expr {$head_length - 1}]]
   set tail [lrange $group0 $head_length end]
+  for {set last [expr {[llength $tail] - 1}]} {$last >= 0} {incr last -1} {
+    if {![dict exists $apb_flops [[lindex $tail $last] getName]]} { break }
+  }
+  if {$last < 0} { error "chain $chain: every register of its group 0 tail is on the APB clock" }
+  set tail [concat [lreplace $tail $last $last] [list [lindex $tail $last]]]
   set body [concat [band [lindex $groups 3] $chain $chains] [band [lindex $groups 2] $chain $chains] [band [lindex $groups 1] $chain $chains]]
   set net [lindex $chain_in $chain]
   foreach flop $head {
@@ -142,4 +180,4 @@ while {$removed} {
   }
 }
 
-puts "restitched chains: $lengths"
+puts "restitched chains: $lengths, [dict size $apb_flops] registers on the APB clock kept off the chain ends"

@@ -134,15 +134,6 @@ scheme = "qualified"
 from = ["st_snapshot"]
 reason = "status snapshot, held stable while st_req is high and captured on the synchronized request"
 
-# A chain that ends on an APB register drives its scan_out port from pclk,
-# while func times the port against core_clk.
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "scan_out carries chain data in shift only, and the integration notes leave it unread in func"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
