@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then incremental routing
+# Timing ECO on the routed database: repair on extracted parasitics, then reroute the changed nets
 source flow/setup.tcl
 source flow/extract.tcl
 read_stage route
@@ -55,12 +55,9 @@ foreach net [$block getNets] {
 set places_before [cell_places $block]
 
 # Repair
-# After global_route -start_incremental the resizer builds new buffer trees
-# along the global routes, which a routed database read from disk lacks
-# (RSZ-0074). Placement estimates give it Steiner trees instead, and the
-# extracted parasitics are read again on top of them for every net that the
-# repair leaves alone.
-global_route -start_incremental
+# Placement estimates give new nets Steiner trees, and the extracted
+# parasitics are read again on top of them for every net that the repair
+# leaves alone.
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $build_dir/eco_start.spef }
 
@@ -107,19 +104,57 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set changed $name 1 }
 }
-set redrawn 0
+# Guides of the changed nets
+# Incremental global routing from a database read from disk rerouted every
+# net or none. So each changed net loses its wire and gets one guide a layer
+# over its pins' box, widened by two gcells, and detailed routing keeps the
+# wires and guides of every other net.
+set tech [ord::get_db_tech]
+set guide_layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend guide_layers [$tech findLayer $name] }
+set guide_margin [expr {round(2 * 15 * 0.036 * [$block getDbUnitsPerMicron])}]
+proc guide_over_pins {net} {
+  global block guide_layers guide_margin
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $net clearGuides
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { return 0 }
+  set die [$block getDieArea]
+  set box [$net getTermBBox]
+  set rect [odb::Rect]
+  $rect init [expr {max([$box xMin] - $guide_margin, [$die xMin])}] [expr {max([$box yMin] - $guide_margin, [$die yMin])}] \
+    [expr {min([$box xMax] + $guide_margin, [$die xMax])}] [expr {min([$box yMax] + $guide_margin, [$die yMax])}]
+  foreach layer $guide_layers above [concat [lrange $guide_layers 1 end] [lindex $guide_layers end]] {
+    set guide [odb::dbGuide_create $net $layer $above $rect 0]
+    if {[$layer getName] eq "M1"} { $guide setIsConnectedToTerm 1 }
+  }
+  return 1
+}
+set guided 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr redrawn
-  }
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { incr guided [guide_over_pins $net] }
 }
-puts "eco: [dict size $changed] nets changed, $redrawn wires removed"
+puts "eco: [dict size $changed] nets changed, $guided rerouted"
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
+save_stage eco_guides
 
-global_route -end_incremental
-detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+# Detailed route
+# Beside the wires in place, the router can find no access point for a pin
+# of a net that the repair left alone, and stops (DRT-1231). That net is
+# rerouted as the changed ones are, and routing starts again.
+set retries 0
+while {[catch {tee -variable route_log {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] || [incr retries] > 20} { error $message }
+  set pin [string map {\\ {}} $pin]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
+  puts "eco: no access point at $pin, rerouting [[$iterm getNet] getName]"
+  guide_over_pins [$iterm getNet]
+}
+check_antennas -report_file $build_dir/eco.antenna.rpt
 save_stage eco
 
 read_extracted_parasitics eco
