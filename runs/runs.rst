@@ -258,3 +258,33 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 1 (M4 spacing)
      - see the run record
      - Sixth attempt at routing
+   * - release 1.0, one ``make signoff`` from an empty folder
+     - 5b45cc3
+     - detailed route, fill, GDS, views; whole sign-off run
+     - -89.1 (sign-off STA, extracted)
+     - -3.9 (flow's extracted report)
+     - -49.2 (shift, FF); -7.3 (func, FF)
+     - 218
+     - 0
+     - 29,256
+     - Release 1.0
+   * - tree trial, cluster nodes of at most 4 leaves within 35 um
+     - 5b45cc3 (placement of release 1.0)
+     - clock tree stage
+     - -100.3 (tree stage)
+     - -1.5 (tree stage)
+     - +6.6 (tree stage)
+     - \-
+     - \-
+     - not recorded
+     - Release 1.0
+   * - ECO trial 4 on release 1.0's routed database
+     - 243cc8b
+     - detailed route stopped in its first pass (out of memory)
+     - -79.3 (after repair, before rerouting)
+     - \-
+     - +5.0
+     - \-
+     - 0 at 20% of the first pass
+     - not recorded
+     - Release 1.0
