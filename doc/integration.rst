@@ -399,7 +399,7 @@ The limit is a static drop of 3% per rail at SS, 0.63 V, which is 18.9 mV. It
 must hold at 1.25 times the peak power and in shift, measured from the bump
 feed points on M9.
 
-.. list-table:: Static IR drop (third routing attempt, estimates)
+.. list-table:: Static IR drop (release 1.0, estimates)
    :header-rows: 1
    :widths: 34 30 18 18
 
@@ -408,17 +408,17 @@ feed points on M9.
      - VDD
      - VSS
    * - Peak, 1.25 x the save burst (``make ir-peak``)
-     - 97.17 mW, of which SRAMs 31.00 mW
-     - 18.87 mV (3.00%)
-     - 16.67 mV (2.65%)
+     - 101.35 mW, of which SRAMs 31.00 mW
+     - 28.40 mV (4.51%)
+     - 11.02 mV (1.75%)
    * - Shift (``make ir-shift``)
-     - 47.57 mW, of which SRAMs 24.80 mW
-     - 7.46 mV (1.18%)
-     - 8.08 mV (1.28%)
+     - 48.51 mW, of which SRAMs 24.80 mW
+     - 7.91 mV (1.26%)
+     - 7.56 mV (1.20%)
    * - Save burst without the factor (sign-off IR check)
-     - 110.7 mW, of which macros 57.8 mW as the command counts them
-     - 18.4 mV (2.91%)
-     - 16.3 mV (2.59%)
+     - as the command counts it
+     - 25.8 mV (4.10%)
+     - under 3%
 
 For the peak case ``scripts/ir_map.tcl`` takes each cell's power from the
 sign-off power check, over the steady save burst of the workload run at SS
@@ -427,14 +427,17 @@ sign-off power check, over the steady save burst of the workload run at SS
 in all). Both are then scaled by 1.25. For shift it takes OpenSTA's power on
 the SS parasitics with every flop and latch output making 0.5 transitions a
 4.0 ns cycle, and adds the stated SRAM power even though the SRAMs are
-disabled in shift. The worst peak drop is in the channel of staging pair 0,
-at (36.2, 76.4) um on VDD.
+disabled in shift. Both VDD misses lie on one row, the one just under the
+lower binning SRAM's keep-out (y = 94.23 um, x = 38 to 59 um), whose rail the
+core straps do not reach between the straps beside the macro. Away from that
+row the peak map reads at most 1.64% on VDD (1.75% on VSS). This is open, and
+the block does not meet its IR limit until it is fixed.
 
-On average a VDD bump carries 97.17 mW / 0.63 V / 10 = 15.4 mA at the analysed
-peak and 7.6 mA in shift. The drop above the feed points (package, bumps and
-any chip-level metal) belongs to the chip and adds to the block's. At the peak
-the block uses its whole 3%, so the chip must give the block that share and
-keep its own drop within the rest of its budget at the cells. The hand-off IR
+On average a VDD bump carries 101.35 mW / 0.63 V / 10 = 16.1 mA at the
+analysed peak and 7.7 mA in shift. The drop above the feed points (package, bumps and
+any chip-level metal) belongs to the chip and adds to the block's. The block's
+own limit is 3%, so the chip must give the block that share and keep its
+own drop within the rest of its budget at the cells. The hand-off IR
 maps show where the drop lies.
 
 
