@@ -13,7 +13,7 @@ from the routed database as detailed routing left it.
 The sign-off run's crossings and IR items failed, and neither stood in the
 pending list of that commit, so the run's verdict is ``SIGNOFF FAIL``
 whatever its other items give. Release 1.0 is not signed off. Its timing
-groups were still running at 18:30, 2 h 20 min after the run started, when
+groups were still running at 18:10, 2 h after the run started, when
 the release was recorded; the session's end stopped them, so the run wrote
 no verdict line, no ``report.json`` and no row in ``runs/signoff.csv``. The
 setup, hold and slew figures below come from the reports that its STA

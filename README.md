@@ -28,7 +28,7 @@ simulation, mutants and coverage pass. The sign-off run's crossings and IR
 items fail outside `signoff/pending`, so its verdict is `SIGNOFF FAIL`
 whatever the rest gives. Its timing groups (slack, clocks, electrical,
 corners, parasitics, sdc, constrained, exceptions and goals) were still
-running 2 h 20 min after it started, when this release was recorded, so
+running 2 h after it started, when this release was recorded, so
 the run printed no verdict line and the figures below for setup, hold and
 slew come from its own STA reports. Open are setup at SS (-89.1 ps), hold
 (-49.2 ps in shift at FF), slew, the clock tree's insertion (362.7 ps at
@@ -206,7 +206,7 @@ views and the chain file, then runs `signoff run --record` (into
 `runs/signoff.csv`) with the project's own checks beside it
 (`scripts/signoff.sh`). It runs outside CI. At 12 threads the chain to the
 views took 3 h 2 min for release 1.0 (1 h 23 min of it in detailed
-routing); the sign-off run's timing groups then took over 2 h 20 min.
+routing); the sign-off run's timing groups then took over 2 h.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
 `place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
