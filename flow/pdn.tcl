@@ -39,7 +39,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs
 # The macros bring their rails on M4, so M5 straps run over them and join the core M6.
-define_pdn_grid -name sram -voltage_domains CORE -macro -halo {1.08 1.08 1.08 1.08} \
+# The core grid stops at this halo around each macro. At the rows' keep-out
+# (1.08 um) the outermost rail of a row could lie within 0.02 um of the cut,
+# where the core M5 straps had no room for their via to it and were trimmed
+# back to the last M6 strap. Under the lower binning SRAM of release 1.0 the
+# VDD rail at y 94.23 was then fed only from x 31.0 and 68.8, and the peak map
+# read 28.40 mV (4.51%) at a clock buffer there. One row height less (0.81 um)
+# leaves each strap at least 0.27 um past the last rail. The same routed
+# database with only its grid rebuilt reads 10.31 mV (1.64%) on VDD and an
+# unchanged 11.02 mV (1.75%) on VSS.
+define_pdn_grid -name sram -voltage_domains CORE -macro -halo {0.81 0.81 0.81 0.81} \
   -cells {fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
