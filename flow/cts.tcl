@@ -43,14 +43,24 @@ set drivers [lrange $drivers 0 end-1]
 
 # Trees
 # Leaves take up to 32 sinks within 30 um of half perimeter, cluster nodes up
-# to 8 leaves within 60 um, region nodes up to 6 cluster nodes. Quadrant and
+# to 4 leaves within 35 um, region nodes up to 6 cluster nodes. Quadrant and
 # region nodes then move 0.4 of the way from their parent towards the centre
-# of their leaves, cluster nodes 0.6.
+# of their leaves, and cluster nodes all the way.
+# Cluster nets route on M4 and M5 and extract at about 54 ohm/um, against the
+# trunk's 23 that the estimate uses. With cluster nodes of up to 8 leaves
+# within 60 um moved 0.6 of the way, release 1.0's slice-0 clock gates read
+# 176.3 ps of clock-pin slew at TT extracted, and one skid gate 87 ps of
+# delay in shift at FF, which made the 49 ps shift hold miss there (a
+# cluster node 24 um east of its gates' centre). On release 1.0's placement,
+# with every clock net estimated at 54 ohm/um, the worst clock-gate input
+# slew at SS read 87.9 ps as built then, 47.5 ps with cluster nodes at their
+# leaves' centre, and 28.6 ps with that and the smaller clusters; the latest
+# sink before balancing at the flow's estimate moved from 331.7 to 337.6 ps.
 set tree_cells [list [tree_cell ICGx5] [tree_cell BUFx12f] [tree_cell BUFx12f] [tree_cell BUFx16f] [tree_cell BUFx24] [tree_cell BUFx24]]
 set root_center [inst_center $apb_driver]
 foreach driver [concat $drivers [list $apb_driver]] {
-  build_group_tree $driver $root_center 32 30 8 60 6 $tree_cells
-  puts "[$driver getName]: [straighten_tree $driver {0.4 0.4 0.6}] nodes moved towards their leaves"
+  build_group_tree $driver $root_center 32 30 4 35 6 $tree_cells
+  puts "[$driver getName]: [straighten_tree $driver {0.4 0.4 1.0}] nodes moved towards their leaves"
 }
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -125,6 +135,14 @@ report_clock_latency > $build_dir/cts.latency.rpt
 # 23.9 fF extracted, which cost its path 190 ps. A 15 ps hold margin took
 # 8,128 hold buffers, several on input paths that then missed setup by
 # 108 ps, so hold keeps the smaller one and the ECO takes the rest.
+# Hold repair keeps 20 ps of setup slack. Allowed to break setup, it put an
+# HB4xp67 (105 ps at SS) on the shared axi_bid[1] input net, and the path to
+# the W grant register read -91.6 ps after the tree and -89.1 ps at sign-off
+# in release 1.0. On that placement, with cluster nodes at their leaves'
+# centre, the tree stage ended at -212.2 ps of setup when allowed (1,629
+# hold buffers) and +6.4 ps with the setup slack kept (513); with the
+# smaller clusters as well, at -222.7 ps when allowed and -3.8 ps kept (1,508
+# and 1,509). Hold ended at +6.7 to +7.0 ps in all four.
 # Every buffer that drives a clock net is kept as built, since setup repair
 # otherwise resizes some of them and skews whole branches. Port buffers and
 # clock gates stay free, because a held load stops repair from buffering
@@ -149,7 +167,7 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 100
-repair_hold -hold_margin 8 -allow_setup_violations
+repair_hold -hold_margin 8 -setup_margin 20
 foreach inst $tree_buffers { $inst setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose

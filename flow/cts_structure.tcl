@@ -574,9 +574,13 @@ proc balance_clock_latency {clock drivers corner steps {target ""} {share 1.0}} 
 #   towards the nearest corner of the leaves' box, 0.3 at every level:
 #     329.2 ps, but 205.7 ps of slew where one cluster node drove 100 um
 #   towards the leaves' centre, 0.5 at every level: 314.5 ps, 69.7 ps
-#   towards the leaves' centre, 0.4 / 0.4 / 0.6: 306.3 ps, 69.7 ps (kept)
+#   towards the leaves' centre, 0.4 / 0.4 / 0.6: 306.3 ps, 69.7 ps
 #   towards the leaves' centre, 0.4 at every level: 306.2 ps, 98.6 ps
 # The 69.7 ps is at a leaf's own sinks, which the fraction does not move.
+# Those slews were estimated at the trunk's 23 ohm/um. The cluster nets
+# extract at about 54, and at that value 0.6 left release 1.0's slice-0
+# clock gates at 87.9 ps; cluster nodes now go all the way (0.4 / 0.4 / 1.0,
+# with the tree stage's smaller clusters), as the tree stage records.
 proc tree_children {node} {
   set children {}
   set net [output_net $node]
