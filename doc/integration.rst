@@ -11,9 +11,15 @@ the south-east corner. Port names, widths and rules are in *Zouerat-PSS
 interface*, and the floorplan and clock tree are derived in *Zouerat-PSS
 specification*.
 
-The block is not signed off. The layout handed off is that of the third
-routing attempt (commit 30d3136, the run record *Third attempt at routing*), and every
-measured figure below comes from that run unless another run is named.
+The layout handed off is release 1.0 (commit 5b45cc3, the run record
+*Release 1.0*), built by one ``make signoff`` from an empty build folder. It
+is not signed off. Its sign-off run failed the crossings and IR items, and its
+timing groups had not finished when the release was recorded, so the timing
+figures come from the reports that its STA sessions had already written.
+Setup at SS, hold, slew, the clock tree's insertion delay and clock-pin slew,
+shift-group spacing at FF and the static IR drop of one VDD rail are open.
+Every measured figure below comes from release 1.0 unless another run is
+named.
 
 
 Ports and budgets
@@ -22,9 +28,12 @@ Ports and budgets
 Every functional port is registered next to its pin. A few inputs act in the
 cycle they arrive, and *Zouerat-PSS specification*, section Port budgets,
 lists them. The west and east pins are on M4 and the north and south pins on
-M5. Where pins are packed they sit two tracks apart (0.096 um).
+M5. Where pins are packed they sit two tracks apart (0.096 um), as on the
+north and south edges and within the two runs of the east edge. The tile-buffer
+pins are spread over the whole west edge instead, three or four tracks apart
+(0.144 or 0.192 um).
 
-.. list-table:: Pins by edge (LEF of the third routing attempt)
+.. list-table:: Pins by edge (LEF of release 1.0)
    :header-rows: 1
    :widths: 12 32 8 18 14 16
 
@@ -37,7 +46,7 @@ M5. Where pins are packed they sit two tracks apart (0.096 um).
    * - West
      - ``tbuf_*``
      - 1,052
-     - y 50.9 to 151.8
+     - y 4.1 to 188.1
      - ``core_clk``
      - 330 ps
    * - East
@@ -95,10 +104,13 @@ A budget is the delay allowed outside the block, for inputs and outputs alike
 minimum is 0. Both count from the mean clock arrival at the block's registers,
 not from the clock pin. Once the tree is built, the SDC refers every budget to
 the register whose arrival is nearest that mean (``at_mean_arrival`` writes it
-as ``-reference_pin``). The sign-off run measured these means on extracted
-parasitics, each register taken midway between its early and late arrival:
+as ``-reference_pin``). The means below are on extracted parasitics, each
+register taken midway between its early and late arrival and the macros left
+out. The sign-off run's clocks item, which reports them, had not finished for
+release 1.0, so they are averaged from the register arrivals that the run's
+STA session of each mode and corner wrote:
 
-.. list-table:: Mean clock arrival at the registers (sign-off run, third routing attempt)
+.. list-table:: Mean clock arrival at the registers (release 1.0, sign-off STA sessions)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -109,33 +121,36 @@ parasitics, each register taken midway between its early and late arrival:
      - FF
    * - ``core_clk``
      - func
-     - 326 ps
-     - 262 ps
-     - 226 ps
+     - 287 ps
+     - 224 ps
+     - 190 ps
    * - ``pclk``
      - func
-     - 329 ps
-     - 262 ps
-     - 226 ps
+     - 253 ps
+     - 205 ps
+     - 180 ps
    * - ``scan_clk_g0``
      - shift
-     - 486 ps
-     - 376 ps
-     - 314 ps
+     - 451 ps
+     - 342 ps
+     - 282 ps
    * - ``scan_clk``
      - capture
-     - 482 ps
-     - 370 ps
-     - 307 ps
+     - 448 ps
+     - 339 ps
+     - 278 ps
 
-All 2,993 port registers of ``core_clk`` lie within 33.7 ps of that mean at
-SS, inside the sign-off window of 47.15 ps (5% of the period). For example,
-``tbuf_rd_data`` launched by the tile buffer may reach the pins up to 330 ps
-after the clock edge reaches the block's port registers, which at SS is 326 ps
-after the edge at the ``core_clk`` pin. An output such as ``tbuf_wr_data``
-leaves the tile buffer the same 330 ps for its wire and setup before the next
-edge at the block's port registers. Because the minimum delay is 0, an input
-must hold its value until that edge, and an output does not change before it.
+The sign-off window for the port registers is 47.15 ps (5% of the period)
+around that mean. Release 1.0 has no measurement against it, because the clocks
+item did not finish. In the third routing attempt (run record *Third attempt at
+routing*) all 2,993 port registers of ``core_clk`` lay within 33.7 ps of the
+mean at SS. For example, ``tbuf_rd_data`` launched by the tile buffer may reach
+the pins up to 330 ps after the clock edge reaches the block's port registers,
+which at SS is 287 ps after the edge at the ``core_clk`` pin. An output such as
+``tbuf_wr_data`` leaves the tile buffer the same 330 ps for its wire and setup
+before the next edge at the block's port registers. Because the minimum delay
+is 0, an input must hold its value until that edge, and an output does not
+change before it.
 
 The constraints assume that every input is driven by a ``BUFx2`` cell and that
 every output drives 4 fF. ``core_rst_n`` and ``presetn`` reach only the reset
@@ -151,9 +166,9 @@ port buffer at the pin drives one wire to the four shift-group roots at the
 middle of the block, and each root has its own tree. The specification asks
 for at most 350 ps of insertion delay at SS to every flop and macro clock pin,
 with at most 80 ps of skew, to match the port flops of the neighbours. On
-extracted parasitics the tree measures 394.4 ps at most at SS (mean 351.0 ps)
-and 281.1 ps at FF, with 68.5 ps and 61.7 ps of skew, so the insertion target
-is missed by 44.4 ps. The chip should balance the ``core_clk`` pin so that the
+extracted parasitics the tree measures 362.7 ps at most at SS (mean 309.4 ps)
+and 264.2 ps at FF, with 78.0 ps and 77.0 ps of skew, so the insertion target
+is missed by 12.7 ps. The chip should balance the ``core_clk`` pin so that the
 neighbours' port flops see the edge when the block's port registers do, which
 is the mean arrival in the table above. The Liberty models carry the block's
 own latency for this.
@@ -272,33 +287,36 @@ Chains
 ------
 
 There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. They hold
-19,776 scan flops between them, each chain has one lockup latch, and the
-lengths are balanced to 0.3%. A full load takes 1,239 shift cycles, about
+19,829 scan flops between them, each chain has one lockup latch, and the
+lengths are balanced to 0.3%. A full load takes 1,242 shift cycles, about
 5.0 us.
 
-.. list-table:: Chain lengths (``zouerat_pss.scan`` of the third routing attempt)
+.. list-table:: Chain lengths (``zouerat_pss.scan`` of release 1.0)
    :header-rows: 1
    :widths: 40 20 40
 
    * - Chains
      - Flops
      - ``scan_out``
-   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
-     - 1,235
-     - inverted
-   * - 2, 7, 13
-     - 1,237
-     - inverted
-   * - 5, 10
+   * - 0, 4, 8, 12
      - 1,238
      - true
-   * - 15
+   * - 1, 3, 6, 9, 11, 14
      - 1,239
      - inverted
+   * - 2, 5, 10, 13
+     - 1,240
+     - true
+   * - 7
+     - 1,241
+     - inverted
+   * - 15
+     - 1,242
+     - true
 
 Each chain starts with a short group 0 segment at ``scan_in`` (four flops in
-chain 0), passes a lockup latch on group 0's clock, and runs through groups 3,
-2, 1 and back to 0 at ``scan_out``. The registers at both ends are therefore
+every chain), passes a lockup latch on group 0's clock, and runs through groups
+3, 2, 1 and back to 0 at ``scan_out``. The registers at both ends are therefore
 in group 0.
 
 In shift the scan ports are timed against ``scan_clk_g0``, the clock at the
@@ -307,14 +325,15 @@ output of group 0's root (``constraints/test_ports.sdc``, set up by
 and 0 at least, counted from group 0's mean arrival. The tester therefore
 changes ``scan_in`` between the edge at group 0 and 1.0 ns after it, and
 ``scan_out`` is stable from 1.0 ns before the next such edge until that edge.
-At SS the edge reaches group 0 486 ps after the ``scan_clk`` pin. In capture
+At SS the edge reaches group 0 451 ps after the ``scan_clk`` pin. In capture
 the same 1.0 ns counts from the mean arrival of ``scan_clk``, and in func the
 scan ports have 470 ps against ``core_clk`` like the other core ports.
 
 In func, ``scan_out`` only follows the last register of its chain, and the
-top level must not read it. The stitching never ends a chain on a register
-of the APB clock, so every ``scan_out`` is driven from ``core_clk`` in that
-mode.
+top level must not read it. No chain of release 1.0 ends on one of the 232
+registers of the APB clock, so every ``scan_out`` is driven from ``core_clk``
+in that mode. The stitching has kept those registers off the chain ends on
+purpose since commit 3158084, which came after the release.
 
 Shift groups
 ------------
@@ -324,7 +343,7 @@ In shift a root passes ``scan_clk`` through a delay line of ``HB4xp67`` cells,
 seven cells a step, and the clock tree stage puts one ``BUFx2`` a step ahead
 of each line.
 
-.. list-table:: Shift groups (chain file and sign-off run, third routing attempt)
+.. list-table:: Shift groups (chain file and sign-off STA sessions, release 1.0)
    :header-rows: 1
    :widths: 8 26 18 18 30
 
@@ -336,44 +355,51 @@ of each line.
    * - 0
      - ``u_clk_group0``, ``u_apb_clock_mux``
      - none
-     - 4,195 (21.2%)
-     - 486 / 314 ps
+     - 4,198 (21.2%)
+     - 451 / 282 ps
    * - 1
      - ``u_clk_group1``
      - 7 + 1 cells
-     - 5,537 (28.0%)
-     - 1,127 / 617 ps
+     - 5,569 (28.1%)
+     - 1,096 / 594 ps
    * - 2
      - ``u_clk_group2``
      - 14 + 2 cells
-     - 4,774 (24.1%)
-     - 1,847 / 961 ps
+     - 4,786 (24.1%)
+     - 1,816 / 932 ps
    * - 3
      - ``u_clk_group3``
      - 21 + 3 cells
-     - 5,270 (26.6%)
-     - 2,530 / 1,287 ps
+     - 5,276 (26.6%)
+     - 2,478 / 1,248 ps
 
 The stagger is there for the peak current of shift. The test program shifts
 all four pipelines at once, half the flops toggle on every shift edge, and the
 package cannot take that current on coincident edges. With the stagger one
-block draws its shift current on four edges, no group holding more than 28% of
-the flops. Group k of the four blocks still switches together if the four
-``scan_clk`` branches arrive at the same time, which puts up to 4 x 5,537 =
-22,148 flops, about 1.1 blocks' worth, on one edge. The chip's test power
+block draws its shift current on four edges, no group holding more than 28.1%
+of the flops. Group k of the four blocks still switches together if the four
+``scan_clk`` branches arrive at the same time, which puts up to 4 x 5,569 =
+22,276 flops, about 1.1 blocks' worth, on one edge. The chip's test power
 budget must take that, or the chip must offset the four branches.
 
 The earliest arrival of each group must be at least 200 ps after the latest of
-the one before, at SS and at FF. The clock report measured 478.7, 420.8 and
-288.0 ps at SS, and 191.0, 171.9 and 101.4 ps at FF with the SDC's 5% derates
-(238.0, 251.1 and 214.1 ps without them). The spacing at FF with derates is
-an open item.
+the one before, at SS and at FF. The clock report measured 457.8, 452.2 and
+248.9 ps at SS, and 171.4, 188.5 and 87.8 ps at FF with the SDC's 5% derates
+(216.7, 264.8 and 198.4 ps without them). Every step misses at FF with the
+derates, and the step from group 2 to group 3 misses even without them. The
+spacing at FF is an open item.
 
-Hold in shift misses at SS by 64.5 ps on 12 paths from the lockup latches into
-group 3 (sign-off run). Group 3 trails group 0 by 2,044 ps at SS on the mean,
-more than the half period of 2.0 ns that the latch holds its data. The scan
-shift simulation (``make scan-shift``) passes through every chain with the
-delay cells at 88 ps and at 42 ps, but it gives the rest of the tree no delay.
+Hold in shift misses at SS by 16.1 ps on one chain link between entries of
+slice 0's skid FIFO, and at FF by up to 49.2 ps on 145 scan inputs of chain
+links, the worst on the same link. At SS the removal check of ``core_rst_n``
+at its two synchronizer flops also misses, by 10.9 ps, and the test program
+holds that reset high during shift. Group 3 trails group 0 by 2,028 ps at SS
+on the mean, more than the half period of 2.0 ns that a lockup latch holds its
+data. The paths from the lockup latches into group 3 meet hold in release 1.0
+nonetheless, the closest by 22.5 ps at SS, where the third routing attempt
+missed by 64.5 ps on 12 of them. The scan shift simulation
+(``make scan-shift``) passes through every chain with the delay cells at 88 ps
+and at 42 ps, but it gives the rest of the tree no delay.
 
 
 Power and IR drop
@@ -469,9 +495,11 @@ Hand-off views
 ``build/finish.odb`` into ``build/views/``, and ``make signoff`` builds them
 from a clean checkout. Each corner and each mode is written in an OpenROAD
 session of its own, because with several corners loaded the fast model would
-take the slow clock-to-output. Only the chain file
-(``doc/handoff/zouerat_pss.scan``) and the IR pictures (``doc/images/``) of
-the third routing attempt are committed.
+take the slow clock-to-output. The ECO stage is not in the chain of release
+1.0, so its views come from the database as detailed routing left it. Of these
+files only the chain file (``doc/handoff/zouerat_pss.scan``) and the IR
+pictures (``doc/images/ir_peak_release.png`` and
+``doc/images/ir_shift_release.png``) are committed.
 
 .. list-table::
    :header-rows: 1
@@ -521,15 +549,15 @@ the third routing attempt are committed.
 The Liberty models give every port's setup, hold and clock-to-output against
 ``core_clk`` or ``pclk``. They are valid in func only, so the chip must time
 the test modes with the netlist, its SPEF and the shift and capture SDC.
-``write_timing_model`` adds the input ports' driving cell to every arc, that
-of the clock port included, which would hide about 25 ps of hold at the top,
-so the models are written without port drivers. Note that they describe a
-block that misses its own timing. The SS session reads a worst setup slack of
--150.6 ps and the FF session a worst hold slack of -28.3 ps.
+``write_timing_model`` adds the input ports' driving cell to every arc, that of
+the clock port included, which would hide hold at the top (about 25 ps in the
+third routing attempt), so the models are written without port drivers. Note
+that they describe a block that misses its own timing. The SS session reads a
+worst setup slack of -78.7 ps and the FF session a worst hold slack of -7.3 ps.
 
 The SDC views refer the port budgets to registers inside the block (for
-``core_clk`` in func, ``u_stream_engine.crc_slot_q[13][16]``), so they apply
-only to an analysis that reads this netlist.
+``core_clk`` in func, ``axi_wdata[190]$_DFF_P_``), so they apply only to an
+analysis that reads this netlist.
 
 Chain file
 ----------
@@ -545,22 +573,22 @@ inversion and one shift clock port. The file begins like this::
     # Generated by scripts/write_chains.tcl from build/finish.odb
     # Design zouerat_pss. Flops are listed from scan_in as position, shift group and instance.
 
-    group 0 flops 4195 share 21.2% root u_apb_clock_mux u_clk_group0
-    group 1 flops 5537 share 28.0% root u_clk_group1
-    group 2 flops 4774 share 24.1% root u_clk_group2
-    group 3 flops 5270 share 26.6% root u_clk_group3
+    group 0 flops 4198 share 21.2% root u_apb_clock_mux u_clk_group0
+    group 1 flops 5569 share 28.1% root u_clk_group1
+    group 2 flops 4786 share 24.1% root u_clk_group2
+    group 3 flops 5276 share 26.6% root u_clk_group3
 
     chain 0
       scan_in scan_in[0]
       scan_out scan_out[0]
-      length 1235
+      length 1238
       scan_enable scan_en active_high
       shift_clock scan_clk
-      inversions 1235 scan_out_inverted
+      inversions 1238 scan_out_true
       groups 0 L 3 2 1 0
       lockup_latch scan_lockup_0 group 0
-      flop 0 0 tbuf_wr_data[65]$_DFF_P_
-      flop 1 0 tbuf_wr_data[60]$_DFF_P_
+      flop 0 0 tbuf_wr_data[100]$_DFF_P_
+      flop 1 0 u_tile_stager.fill_data[18]$_DFF_P_
 
 Lines starting with ``#`` are comments. Every field is separated by single
 spaces.
@@ -606,7 +634,9 @@ Views read back
 ===============
 
 A view counts as read back once a tool has read the file as written and used
-it. Where the repository shows that, the table names the reader.
+it. Where the repository shows that, the table names the reader. In release 1.0
+``make check-views`` (``scripts/check_views.tcl``) ran 52 checks on the views
+and all passed. It also checks that every view is there and not empty.
 
 .. list-table::
    :header-rows: 1
@@ -615,27 +645,41 @@ it. Where the repository shows that, the table names the reader.
    * - View
      - Read back
    * - ``zouerat_pss.gds``
-     - The sign-off DRC and LVS of the third routing attempt, on
-       ``build/zouerat_pss.gds``, of which the view is a copy
+     - The sign-off DRC and LVS of release 1.0, both passed, on
+       ``build/zouerat_pss.gds``, of which the view is a copy.
+       ``make check-views`` reads the view in KLayout for its top cell, its
+       extent and its cells (the three SRAM cells empty).
    * - ``zouerat_pss.lef``
-     - not yet
+     - ``make check-views``, read in OpenROAD with the kit's technology LEF
+       (class, outline, 2,757 signal pins on the edge, obstructions on M1 to
+       M7, 21 supply shapes of each net on M9), and as the macro of each
+       Liberty check below
    * - ``zouerat_pss.v``
-     - not yet
+     - ``make check-views``, linked in OpenROAD with the kit and SRAM
+       libraries (82,959 instances), then timed at SS with the SS SPEF and
+       the func SDC
    * - ``zouerat_pss.pg.v``
-     - not yet
+     - not yet (checked for presence only)
    * - ``zouerat_pss_ss.spef``, ``_tt``, ``_ff``
      - ``scripts/clock_report.tcl`` (``CLOCK_SPEF=build/views`` in
-       ``scripts/signoff.sh``) at all three corners, and ``make ir-shift``
-       for SS, both in the third routing attempt
+       ``scripts/signoff.sh``) at all three corners, ``make ir-shift`` for
+       SS, and ``make check-views`` for SS, which found every loaded net
+       annotated
    * - ``zouerat_pss_ss.lib``, ``_tt``, ``_ff``
-     - not yet
-   * - ``zouerat_pss_func.sdc``, ``_shift``, ``_capture``
-     - not yet
+     - ``make check-views``, one corner a session, each linked as the only
+       instance of a small top. Port names and directions match the
+       abstract, and the clock-to-output of both clocks falls from SS to FF.
+   * - ``zouerat_pss_func.sdc``
+     - ``make check-views``, read with the netlist and the SS SPEF, with
+       every endpoint constrained and no unclocked register
+   * - ``zouerat_pss_shift.sdc``, ``_capture``
+     - not yet (checked for presence only)
    * - ``zouerat_pss.scan``
-     - not yet
+     - ``make check-views``, which found 16 chains of 1,238 to 1,242 flops
+       and as many flops as the netlist has scan flops (19,829)
    * - ``build/ir_peak.png``, ``build/ir_shift.png``
      - not yet
 
 ``make scan-shift`` traces the chains again from the database with
 ``scripts/write_scan_netlist.tcl``, not from the chain file, and found the
-same lengths and group order in the third routing attempt.
+same lengths and group order in release 1.0.
