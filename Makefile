@@ -115,8 +115,7 @@ $(BUILD)/route.odb: $(BUILD)/hash/route
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log
 route: $(BUILD)/route.odb
 
-# Timing ECO on extracted parasitics, with incremental routing
-# Not yet in the chain to the GDS: finish still takes the routed database.
+# Timing ECO on extracted parasitics, with every net routed again
 $(BUILD)/hash/eco: HASH_INPUTS = $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(SETUP) $(FUNC_SDC)
 $(BUILD)/hash/eco: | $(BUILD)/route.odb
 $(BUILD)/eco.odb: $(BUILD)/hash/eco
@@ -124,8 +123,8 @@ $(BUILD)/eco.odb: $(BUILD)/hash/eco
 eco: $(BUILD)/eco.odb
 
 # Fill and GDS
-$(BUILD)/hash/finish: HASH_INPUTS = $(BUILD)/route.odb flow/finish.tcl flow/extract.tcl $(SETUP)
-$(BUILD)/hash/finish: | $(BUILD)/route.odb
+$(BUILD)/hash/finish: HASH_INPUTS = $(BUILD)/eco.odb flow/finish.tcl flow/extract.tcl $(SETUP)
+$(BUILD)/hash/finish: | $(BUILD)/eco.odb
 $(BUILD)/finish.odb: $(BUILD)/hash/finish
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log
 # The fakeram macros have no layout, so their cells stay empty in the GDS.

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then reroute the changed nets
+# Timing ECO on the routed database: repair on extracted parasitics, then route every net again
 source flow/setup.tcl
 source flow/extract.tcl
 read_stage route
@@ -106,9 +106,8 @@ foreach net [$block getNets] {
 }
 # Guides of the changed nets
 # Incremental global routing from a database read from disk rerouted every
-# net or none. So each changed net loses its wire and gets one guide a layer
-# over its pins' box, widened by two gcells, and detailed routing keeps the
-# wires and guides of every other net.
+# net or none. So each changed net gets one guide a layer over its pins' box,
+# widened by two gcells, and every other net keeps its global-route guides.
 set tech [ord::get_db_tech]
 set guide_layers {}
 foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend guide_layers [$tech findLayer $name] }
@@ -138,12 +137,29 @@ puts "eco: [dict size $changed] nets changed, $guided rerouted"
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 save_stage eco_guides
 
+# Every wire is redrawn
+# Routing only the changed nets around the wires in place ran clean through a
+# fifth of the first pass on release 1.0 and then jumped to 2.58 million
+# violations, as the third attempt's incremental trial had. Every net is
+# therefore routed again along its guides, which takes as long as the first
+# detailed route.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: $destroyed wires removed"
+
 # Detailed route
 # Beside the wires in place, the router can find no access point for a pin
 # of a net that the repair left alone, and stops (DRT-1231). That net is
 # rerouted as the changed ones are, and routing starts again.
+# The router's command is built as a list, because tee takes it unsubstituted.
+set route_command [list detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1]
 set retries 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+while {[catch {tee -variable route_log $route_command} message]} {
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] || [incr retries] > 20} { error $message }
   set pin [string map {\\ {}} $pin]
   set slash [string last / $pin]
