@@ -288,3 +288,33 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0 at 20% of the first pass
      - not recorded
      - Release 1.0
+   * - tree trials on release 1.0's placement: cluster nodes at their leaves' centre, hold repair keeping setup slack
+     - 8c0becf (placement of release 1.0)
+     - clock tree stage
+     - -3.8 (tree stage, the kept one of four)
+     - \-
+     - +6.7 (tree stage)
+     - \-
+     - \-
+     - not recorded
+     - Seventh attempt at routing
+   * - ECO trial 5 on release 1.0's routed database, every wire removed
+     - 23bff19 (fixed after the run)
+     - detailed route, 0 violations after 7 passes, then stopped writing its DRC report
+     - -79.3 (after repair, before rerouting)
+     - \-
+     - +5.0
+     - \-
+     - 0
+     - not recorded
+     - Seventh attempt at routing
+   * - seventh attempt, from an empty folder
+     - 8c0becf
+     - detailed route, fill, GDS, views; sign-off groups without a whole run
+     - -70.9 (sign-off STA, extracted)
+     - -3.4 (flow's extracted report)
+     - -36.6 (shift, FF); -10.7 (func, FF)
+     - 271
+     - 0
+     - 29,345
+     - Seventh attempt at routing

@@ -38,9 +38,18 @@ a configuration entry that this layout no longer needs (removed since, see
 below). The ECO stage that would repair on extracted parasitics is still
 outside the chain. See the open items below and `signoff/pending`.
 
-Since the release, commit 3158084 changes the chain stitching and removes
-the crossing entry, and commit 243cc8b changes the ECO stage, which is not
-in the chain. No layout has been built with them yet.
+Since the release, the seventh routing attempt (commit 8c0becf, built from a
+fresh clone into an empty folder, the run record *Seventh attempt at
+routing*) carries the new chain stitching without the crossing entry, a
+power grid that reaches the last rail under each SRAM keep-out, clock-tree
+cluster nodes at the centre of their clock gates, and hold repair that keeps
+setup slack. It was routed clean and its views were written, and sign-off
+items were run on it one group at a time (no whole run): crossings, IR,
+routing, power, placement, grid and macros pass, and the IR row has left
+`signoff/pending`. Its clock-pin slew (57.1 ps at TT) now meets the target,
+setup at SS is -70.9 ps and hold -36.6 ps (shift at FF). Commit 23bff19 then
+put the ECO stage in the chain. It had not been through a whole build when
+these figures were taken.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
@@ -49,7 +58,9 @@ a review or a failing test, and the commit message gives it.
 
 Figures come from the release 1.0 run (commit 5b45cc3) unless the source
 says otherwise: the sign-off run's items and STA reports, and the project's
-own scripts run by `scripts/signoff.sh` on the same database.
+own scripts run by `scripts/signoff.sh` on the same database. Where the
+seventh routing attempt (commit 8c0becf) measured a target, its figure
+follows the release's.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
@@ -60,19 +71,19 @@ own scripts run by `scripts/signoff.sh` on the same database.
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%) | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.1, 24.1, 26.6% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 362.7 ps at SS (mean 309.4), 264.2 ps at FF | `scripts/clock_report.tcl`, extracted | missed |
-| skew (func) | at most 80 ps | 78.0 ps at SS, 77.0 ps at FF | same | met |
+| insertion delay (func) | at most 350 ps at SS | 362.7 ps at SS (mean 309.4), 264.2 ps at FF; seventh attempt 361.6 ps (mean 314.7), 265.8 ps | `scripts/clock_report.tcl`, extracted | missed |
+| skew (func) | at most 80 ps | 78.0 ps at SS, 77.0 ps at FF; seventh attempt 70.4 and 77.3 ps | same | met |
 | port registers | within the sign-off window of the mean arrival | not judged: the clocks item had not finished | `signoff` clocks | open |
-| clock-pin slew | at most 60 ps at TT | 176.3 ps at a skid FIFO clock gate of slice 0 | `scripts/clock_report.tcl`, extracted | missed |
-| shift group spacing | at least 200 ps, SS and FF | SS 457.8 / 452.2 / 248.9 ps; FF 171.4 / 188.5 / 87.8 ps with 5% derates, 216.7 / 264.8 / 198.4 ps without | `scripts/clock_report.tcl`, extracted | missed at FF |
+| clock-pin slew | at most 60 ps at TT | 176.3 ps at a skid FIFO clock gate of slice 0; seventh attempt 57.1 ps at a flop of the stream engine | `scripts/clock_report.tcl`, extracted | missed in the release, met since |
+| shift group spacing | at least 200 ps, SS and FF | SS 457.8 / 452.2 / 248.9 ps; FF 171.4 / 188.5 / 87.8 ps with 5% derates, 216.7 / 264.8 / 198.4 ps without; seventh attempt FF 179.6 / 170.9 / 103.3 ps with derates | `scripts/clock_report.tcl`, extracted | missed at FF |
 | SLVT share | at most 28% of cells | 4.2% | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | worst -89.1 ps in func (`axi_bid[1]` into `u_stream_engine.w_grant_q`) | sign-off STA report, func SS | missed |
-| hold | no violation | worst -49.2 ps in shift at FF (chain links in slice 0's skid FIFO), -7.3 ps in func at FF (binning SRAM write data) | sign-off STA reports | missed |
-| slew, capacitance, fanout | within the library limits | 979 pins over 320 ps at SS in func (249 SI, 223 QN, 64 clock-gate SE, worst 1.29 ns); no capacitance or fanout miss | sign-off STA report, func SS | missed |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 4.51% on the row under the lower binning SRAM's keep-out, VSS 1.75% | `scripts/ir_map.tcl` with the sign-off power table, run by hand once the power item had passed | missed |
-| static IR drop, sign-off | at most 3% per rail | VDD 4.10% on one row under the lower binning SRAM's keep-out; VSS passes | `signoff` ir | missed |
-| static IR drop, shift | at most 3% per rail | estimate: 1.26% VDD, 1.20% VSS | `scripts/ir_map.tcl` | met |
-| routing | no overflow, clean detailed route | global route 218 overflow in 185 gcells; detailed route no violation after 7 passes | global and detailed route stages, `signoff` routing | overflow missed, routing clean |
+| setup, SS | no violation | worst -89.1 ps in func (`axi_bid[1]` into `u_stream_engine.w_grant_q`); seventh attempt -70.9 ps (`u_tracker.resp_id_q[3]` into `entry_beat_q`) | sign-off STA report, func SS | missed |
+| hold | no violation | worst -49.2 ps in shift at FF (chain links in slice 0's skid FIFO), -7.3 ps in func at FF (binning SRAM write data); seventh attempt -36.6 ps and -10.7 ps at the same places | sign-off STA reports | missed |
+| slew, capacitance, fanout | within the library limits | 979 pins over 320 ps at SS in func (249 SI, 223 QN, 64 clock-gate SE, worst 1.29 ns); seventh attempt 1,093 pins, worst 0.65 ns; no capacitance or fanout miss | sign-off STA report, func SS | missed |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 4.51% on the row under the lower binning SRAM's keep-out, VSS 1.75%; seventh attempt VDD 1.85%, VSS 1.82% | `scripts/ir_map.tcl` with the sign-off power table, run by hand once the power item had passed | missed in the release, met since |
+| static IR drop, sign-off | at most 3% per rail | VDD 4.10% on one row under the lower binning SRAM's keep-out; VSS passes; seventh attempt VDD 2.04%, VSS 2.21% | `signoff` ir | missed in the release, met since |
+| static IR drop, shift | at most 3% per rail | estimate: 1.26% VDD, 1.20% VSS (the same in the seventh attempt) | `scripts/ir_map.tcl` | met |
+| routing | no overflow, clean detailed route | global route 218 overflow in 185 gcells; detailed route no violation after 7 passes; seventh attempt 271 in 226, then clean after 7 passes | global and detailed route stages, `signoff` routing | overflow missed, routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes, 3 points uncovered (99.5% and 99.5% at commit 3010849) | `signoff` coverage | met |
 | mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 20 of 20 | `signoff` mutants | met |
@@ -80,7 +91,8 @@ own scripts run by `scripts/signoff.sh` on the same database.
 The SRAM macros have typical-corner views only, so every timing and power
 figure that rests on them is an estimate. The IR maps are
 `doc/images/ir_peak_release.png` and `doc/images/ir_shift_release.png`
-(`make ir-peak`, `make ir-shift`).
+(`make ir-peak`, `make ir-shift`), and for the seventh attempt
+`doc/images/ir_peak_seventh.png` and `doc/images/ir_shift_seventh.png`.
 
 ## Closed and open
 
@@ -98,8 +110,8 @@ Closed:
   a routed GDS in one `make signoff`: synthesis, scan replacement and
   stitching, floorplan on a frozen outline, power grid, placement, a
   structured clock tree, hold repair in the test modes (shift one corner a
-  session), global and detailed routing, fill and GDS, hand-off views and
-  their read-back, and the chain file.
+  session), global and detailed routing, an ECO on extracted parasitics,
+  fill and GDS, hand-off views and their read-back, and the chain file.
 * Release 1.0 from an empty build folder (above). Of its sign-off run's
   items, lock, size, placement, structure, design, bench, grid, coverage,
   LVS, gatesim, macros, equivalence, mutants, power, DRC, routing and rtl
@@ -116,62 +128,68 @@ Closed:
   share, four-state reset simulation, scan shift simulation through every
   chain at slow and fast delay-line delays, the shift IR map and the views'
   read-back pass; the clock report and the peak IR map fail (below).
+* Static IR drop in the sign-off check: release 1.0 read 4.10% on the VDD
+  rail just under the lower binning SRAM's keep-out, where the core M5
+  straps had no room for a via to the last rail and were trimmed back. The
+  core grid now stops 0.81 um from the SRAMs instead of 1.08 (commit
+  36dc2cf), and the seventh attempt's IR item passes at 2.04% on VDD and
+  2.21% on VSS. The project's peak map reads 1.85% and 1.82% there (4.51%
+  and 1.75% in the release).
+* Crossings: the stitching keeps the 232 registers on the APB clock off the
+  chain ends (commit 3158084), and the seventh attempt passes the item
+  (12 of 12) without the entry that release 1.0 failed.
+* Clock-pin slew: the cluster nets that feed the leaf clock gates are now
+  short (at most four gates within 35 um, the node at their centre), and the
+  seventh attempt reads 57.1 ps at TT against 60 (176.3 ps in the release).
 
 Open (also in `signoff/pending`), with what has been done about each:
 
-* Setup at SS: -89.1 ps in func, all on input paths (`axi_bid` into
-  `w_grant_q`, `axi_awready` into the `axi_awaddr` port registers). An
-  input's hold bound is 0 ps at the budget's reference register, so the
-  hold delay on input paths costs about twice its FF delay at SS.
-* Hold: -49.2 ps in shift at FF on chain links between slice 0's skid FIFO
-  entries, whose clock gates also carry the worst clock-pin slew; -7.3 ps
-  in func and capture at FF into the upper binning SRAM's write data;
-  -16.1 ps in shift at SS.
-* Slew at SS: 979 pins over 320 ps (SI pins of chain links, flop outputs,
-  and 64 scan-enable pins of slice 1's port clock gates at up to 1.29 ns).
-  The ECO's repair_design is meant for these.
-* Clock tree: insertion 362.7 ps at SS against 350 (338.1 ps on the sixth
-  attempt). With the tile-buffer pins spread over the west edge, their port
-  registers spread along it, and the latest sink before balancing went from
-  306.3 to 331.7 ps. Clock-pin slew at TT is 176.3 ps at a skid FIFO clock
-  gate of slice 0: the cluster nets that drive the leaf clock gates are
-  estimated with the trunk's 23 ohm/um, where their own extracted value is
-  about 54. A trial with at most four leaves within 35 um per cluster node
-  cut the worst estimated gate slew at SS from 87.9 to 72.7 ps (both with
-  54 ohm/um), not yet routed.
-* Shift-group spacing at FF with the SDC's 5% derates (87.8 ps between
-  groups 2 and 3) and hold from the lockup latches. A rework (one serial
-  delay line, chains in rising group order) is proposed in the document
-  *Scan stagger on one delay line: design proposal*; its review findings S1
-  to S10 in *Zouerat-PSS design review* are open, the first being that it
-  meets 200 ps at FF only with clock reconvergence pessimism removed at
-  the taps.
-* Static IR drop in the sign-off check: 4.10% on the VDD rail of the row
-  just under the lower binning SRAM's keep-out (x = 38 to 59 um). The core
-  grid's M5 straps stop at the last M6 strap below the keep-out, so that
-  rail is fed only from the straps beside the macro, 37 um apart, and a
-  BUFx16f clock buffer sits in the middle. The project's peak map, with its
-  power table at 1.25 times the save burst, reads 4.51% on the same row.
-* Crossings: the release's run failed the entry for an APB register at
-  `scan_out`, which matched nothing in that layout. Since commit 3158084
-  the stitching keeps the 232 registers on the APB clock off every chain
-  end and the entry is gone; no whole run has been made with it yet.
-* The ECO stage (`make eco`, not in the chain): since commit 243cc8b each
-  changed net gets a guide over its pins in place of incremental global
-  routing. On the release's routed database it made 410 slew buffers, 67
-  resizes and 65 hold buffers (1,159 nets changed), and the first
-  detailed-route pass kept the other wires with no violation at 10% and
-  20%, before the kernel stopped it at 26 GB beside the sign-off run.
+* Setup at SS: -70.9 ps in func on the seventh attempt, from the write
+  tracker's `resp_id_q[3]`, whose `SDFHx1` output drives 28.6 fF at a 455 ps
+  slew that the placement estimate did not show. Release 1.0's input paths
+  (-89.1 ps) carried a hold delay cell that the tree stage's hold repair put
+  there while allowed to break setup; it now keeps 20 ps of setup slack.
+* Hold: -36.6 ps in shift at FF on the seventh attempt (release 1.0: -49.2
+  ps), on chain links between slice 0's skid FIFO entries whose clock gates
+  hang under different region nodes, 92 ps apart at FF on extracted
+  parasitics; -24.8 ps in shift at SS at the core reset synchronizer's
+  removal check; -10.7 ps in func and capture at FF into the upper binning
+  SRAM's write data. The ECO stage repairs func only.
+* Slew at SS: 1,093 pins over 320 ps on the seventh attempt (worst 0.65 ns,
+  against 1.29 ns in the release), mostly SI pins of chain links and flop
+  outputs. The ECO stage's repair is meant for these.
+* The ECO stage is in the chain since commit 23bff19 but has not been
+  through a whole build. Routing only the changed nets around the wires in
+  place failed (2.58 million violations at 30% of the first pass on release
+  1.0), so it routes every net again along its guides, as long as the first
+  detailed route. On the seventh attempt's routed database its repair
+  inserted 428 slew buffers and 100 hold buffers and resized 34 cells, for
+  +4.0 ps of setup and +5.0 ps of hold before rerouting (930 nets changed);
+  the rerouted result is in the run record.
+* Clock tree: insertion 361.6 ps at SS against 350 on the seventh attempt
+  (362.7 ps in the release). With the tile-buffer pins spread over the west
+  edge, their port registers spread along it, and the latest sink before
+  balancing went from 306.3 to 337.6 ps.
+* Shift-group spacing at FF with the SDC's 5% derates (103.3 ps between
+  groups 2 and 3 on the seventh attempt) and hold from the lockup latches. A
+  rework (one serial delay line, chains in rising group order) is proposed
+  in the document *Scan stagger on one delay line: design proposal*; its
+  review findings S1 to S10 in *Zouerat-PSS design review* are open, the
+  first being that it meets 200 ps at FF only with clock reconvergence
+  pessimism removed at the taps.
 * One mutant survivor (`save_mode` stuck at 1). The stager's half is now
   proved by k-induction under a delivery contract on the stream engine; the
   whole-block proof is undecided (the run record *Mutants and coverage in
   CI*).
-* Global route overflow: 218 in 185 gcells, beside the state SRAM and
-  around the binning SRAMs; detailed routing clears it.
-* CI takes about 45 minutes against an aim of 20 (51 minutes in a dry run
-  of commit 243cc8b beside the release's sign-off run). The early run needs
-  the placed database and refuses `--only`, so its capture-mode timing
-  audit (about 20 minutes) follows global placement (about 25 minutes).
+* Global route overflow: 271 in 226 gcells on the seventh attempt, mostly on
+  M4 and M6; detailed routing clears it.
+* The whole sign-off run's timing groups take well over two hours on this
+  block (pulse-width checks on 21,000 clock pins in every mode and corner),
+  so a release needs a session that starts it early.
+* CI takes about 49 minutes against an aim of 20 (48 min 38 s in a dry run
+  of commit 23bff19 beside other runs). The early run needs the placed
+  database and refuses `--only`, so its capture-mode timing audit (about
+  20 minutes) follows global placement (about 25 minutes).
 
 ## Building
 
@@ -195,18 +213,21 @@ Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
 (`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). A run takes
-about 45 minutes on 15 cores (51 minutes in a dry run beside other work),
+about 45 minutes on 15 cores (48 min 38 s in a dry run of commit 23bff19 beside other work),
 nearly all of it in global placement (about 20 minutes, a third of it in one
 single-threaded rebuffering pass) and in the early run, whose capture-mode
 timing audit at SS runs alone for about 19 minutes. The 20-minute aim is not
 met.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
-views and the chain file, then runs `signoff run --record` (into
+views and the chain file, through the ECO stage since commit 23bff19, then runs `signoff run --record` (into
 `runs/signoff.csv`) with the project's own checks beside it
 (`scripts/signoff.sh`). It runs outside CI. At 12 threads the chain to the
 views took 3 h 2 min for release 1.0 (1 h 23 min of it in detailed
-routing); the sign-off run's timing groups then took over 2 h.
+routing); the sign-off run's timing groups then took over 2 h. The ECO
+stage routes every net a second time (1 h 50 min at 8 threads on release
+1.0's database, 21.5 GB at most), so a whole build should now take about 5 h to
+the views (not yet measured).
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
 `place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
