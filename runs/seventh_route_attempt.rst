@@ -242,6 +242,8 @@ The project's own checks
    * - clock report, group spacing
      - SS 460.2 / 449.9 / 272.9 ps pass; FF with derates 179.6 / 170.9 /
        103.3 ps fail (225.2 / 248.7 / 213.8 ps without)
+   * - views read back (``make check-views``)
+     - pass, 52 of 52
    * - peak IR map (1.25 times the save burst, the power item's table)
      - pass, 1.85% VDD at ``clkcluster_463``, 1.82% VSS (estimate; release
        1.0: 4.51% and 1.75%), ``doc/images/ir_peak_seventh.png``

@@ -123,7 +123,8 @@ Closed:
 * Wire estimates set from a comparison with extraction
   (the run record *Wire estimate against extraction*, `make wire-correlation`).
 * Read-back of the release's hand-off views (`scripts/check_views.tcl`):
-  52 passed, 0 failed, the Liberty models at SS, TT and FF included.
+  52 passed, 0 failed, the Liberty models at SS, TT and FF included (the
+  same on the seventh attempt's views).
 * Own checks on the release: floorplan and scan targets, utilization, SLVT
   share, four-state reset simulation, scan shift simulation through every
   chain at slow and fast delay-line delays, the shift IR map and the views'
