@@ -187,7 +187,7 @@ The IR item's drops are 2.04% on VDD (12.9 mV at ``clkcluster_463``) and
 Crossings pass without the entry for an APB register at ``scan_out`` that
 release 1.0 failed on. The power item reads 117.1 mW on the workload at SS.
 
-The timing groups had not ended when this record was written, so the
+The timing groups were stopped unfinished after about 45 minutes, so the
 figures below are read from the STA reports that their sessions had
 already written on extracted parasitics:
 
@@ -281,3 +281,18 @@ changed ones::
 
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -64.449 |    -6371.7 |    -1327.2 |    103 | axi_wdata\[453\]$_DFF_P_/D
     final |       0 |      34 |        0 |      0 |     0 |    +0.0% |    4.034 |    -6098.1 |        0.0 |      1 | scan_out[2]
+
+The second detailed route then ran as on release 1.0 (10,854 violations at
+30% of the first pass, 0 before that), but the kernel killed the process at
+half of that pass, at 19.7 GB, while the views and the sign-off groups of
+this attempt ran beside it. So there is no rerouted ECO result, and this
+attempt's views and figures come from the database before the ECO. In
+``make signoff`` the stage runs alone, ahead of fill and the views.
+
+Not run
+=======
+
+The whole sign-off run, the DRC and LVS decks, the gate-level simulation,
+equivalence and the function group were not run on this attempt. The timing
+groups were stopped after about 45 minutes, with the STA reports above
+written and the pulse-width checks unfinished.
