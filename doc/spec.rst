@@ -699,11 +699,14 @@ tree instead, and every sink sits at the same depth. The four root muxes and
 the APB clock mux are placed together at the center of the bounding box of all
 core sinks, which bounds the longest branch and keeps the delay lines' wires
 short. The ``core_clk`` port buffer sits at the north-center pin and drives one
-wire of about 95 um to them. Every node sits at the center of its loads, and
-every tree cell is SLVT, which takes about a third less delay per stage than
-RVT at SS.
+wire of about 95 um to them. Every node starts at the center of its loads.
+Quadrant and region nodes then move 0.4 of the way from their parent toward
+the center of the leaves below them, which keeps the far leaves on the way,
+and cluster nodes move all the way, because cluster nets run on M4 and M5 and
+extract at about 54 ohm/um. Every tree cell is SLVT, which takes about a
+third less delay per stage than RVT at SS.
 
-.. list-table:: Tree levels (tree stage of the third routing attempt, all five trees)
+.. list-table:: Tree levels (tree stage of the seventh routing attempt, all five trees)
    :header-rows: 1
    :widths: 18 22 44 16
 
@@ -729,23 +732,23 @@ RVT at SS.
      - 16
    * - Region node
      - ``BUFx24``
-     - One for each quarter of a quadrant
-     - 45
+     - Up to 6 cluster nodes in one quarter of a quadrant
+     - 121
    * - Cluster node
      - ``BUFx16f``
-     - Up to 8 leaves of one region within 60 um of half perimeter
-     - 238
+     - Up to 4 leaves of one region within 35 um of half perimeter
+     - 477
    * - Leaf
      - ``ICGx5`` or ``BUFx12f``
      - Up to 32 sinks within 30 um of half perimeter, and a ``BUFx12f`` of
        its own for each SRAM clock pin
-     - 1,262
+     - 1,439
 
 A clock gate placed ahead of its own leaf buffers would be clocked two stages
 before its registers, and its enable, which comes from registers of the same
 tree, would lose that time. Each of the 121 gates of the netlist is therefore
-cloned once for every leaf cluster of its registers (1,021 gates in the final
-netlist), and each copy drives its cluster in place of a leaf buffer. The
+cloned once for every leaf cluster of its registers (1,187 gates in the
+netlist of the seventh routing attempt), and each copy drives its cluster in place of a leaf buffer. The
 copies share the enable and scan enable of their gate, so the function is that
 of the one gate. The ``scan_clk``, ``test_mode`` and ``scan_en`` ports each
 get a ``BUFx16f`` among the root muxes. OpenSTA carries the slew of a mux input
