@@ -646,7 +646,7 @@ registers, and the R beat and routed registers. Each group must hold at most
 In the first synthesis the units of assignment were the four stager slices, two
 W FIFO halves and the engine control, and the best split left groups 2 and 3
 at 30.8% each. We therefore cut the W data path into four lanes and moved
-stager slice 0 to group 0. The chain file of the third routing attempt gives:
+stager slice 0 to group 0. The chain file of the seventh routing attempt gives:
 
 .. list-table::
    :header-rows: 1
@@ -660,23 +660,23 @@ stager slice 0 to group 0. The chain file of the third routing attempt gives:
      - Register file, drain monitor, state capture, binning packer, reset and
        crossing logic, stager control and staging slice 0 (``clk_ctrl``,
        ``clk_slice[0]``)
-     - 4,195
+     - 4,198
      - 21.2%
    * - 1
      - Stream engine control, write tracker, CRC network, AXI address ports, W
        lane 0 (``clk``, ``clk_data[0]``)
-     - 5,537
-     - 28.0%
+     - 5,569
+     - 28.1%
    * - 2
      - Staging slices 1 and 2, W lane 1 (``clk_slice[2:1]``, ``clk_data[1]``)
-     - 4,774
+     - 4,786
      - 24.1%
    * - 3
      - Staging slice 3, W lanes 2 and 3 (``clk_slice[3]``, ``clk_data[3:2]``)
-     - 5,270
+     - 5,276
      - 26.6%
 
-That is 19,776 scanned flops. Twelve registers are not scanned: the reset
+That is 19,829 scanned flops in 16 chains of 1,238 to 1,242. Twelve registers are not scanned: the reset
 synchronizers and the first stage of every synchronizer. A staging slice here is
 everything of that slice's 128 bits on the tile path: both wrappers, the
 tile-buffer read data register bits, the bank mux register, the transport
@@ -761,53 +761,68 @@ steps of 20 to 38 ps (``BUFx4f`` in SLVT, LVT and RVT, and ``BUFx2`` in RVT),
 so a delay is shared as high up as it can be and each leaf is left short by
 less than one step. The delays go after the root mux, so shift sees the same
 balance as func. The APB tree is balanced to group 0's tree, because the APB
-registers belong to group 0 in the test modes. In the third routing attempt
-the tree was balanced to 335.6 ps at SS on placement parasitics.
+registers belong to group 0 in the test modes. In the seventh routing attempt
+the tree was balanced toward 337.6 ps at SS on placement parasitics, the
+latest sink before balancing.
 
-.. list-table:: Func tree (clock report, tree of commit 8d3d093, reused by the third routing attempt)
+.. list-table:: Func tree (clock report)
    :header-rows: 1
-   :widths: 40 15 22 23
+   :widths: 28 10 20 20 22
 
    * - Figure
      - Limit
-     - Placement parasitics
-     - Extracted, commit 30d3136
+     - Tree of commit 8d3d093, placement parasitics
+     - Same tree, extracted, commit 30d3136
+     - Seventh routing attempt, extracted
    * - Insertion at SS, max (mean)
      - 350 ps
      - 342.1 (332.6) ps
      - 394.4 (351.0) ps
+     - 361.6 (314.7) ps
    * - Skew at SS
      - 80 ps
      - 20.3 ps
      - 68.5 ps
+     - 70.4 ps
    * - Insertion at FF, max
      -
      - 246.1 ps
      - 281.1 ps
+     - 265.8 ps
    * - Skew at FF
      - 80 ps
      - 35.7 ps
      - 61.7 ps
+     - 77.3 ps
    * - Port registers from the mean, SS
      - 30 ps
      - 9.2 ps
      - 33.7 ps
+     -
    * - Clock-pin slew at TT
      - 60 ps
      - 44.2 ps
      - 100.4 ps
+     - 57.1 ps
 
-At placement parasitics the tree met insertion with 7.9 ps to spare.
-Extraction added 52.3 ps at the latest sink and 48.2 ps of skew, so insertion
-misses by 44.4 ps and skew keeps 11.5 ps. A tree balanced on placement
-estimates therefore needs about 50 ps of margin below the limit. The port
-registers lie 33.7 ps from the mean in the project's report, against its own
-30 ps, and pass the sign-off command's window of 47.15 ps (5% of the period).
+At placement parasitics the tree of commit 8d3d093 met insertion with 7.9 ps
+to spare. Extraction added 52.3 ps at the latest sink and 48.2 ps of skew, so
+insertion missed by 44.4 ps and skew kept 11.5 ps. A tree balanced on
+placement estimates therefore needs about 50 ps of margin below the limit.
+The port registers of that tree lay 33.7 ps from the mean in the project's
+report, against its own 30 ps, and passed the sign-off command's window of
+47.15 ps (5% of the period). The clock report of the seventh routing attempt
+does not give the port registers' figure.
+
+In the seventh routing attempt extraction added 24.0 ps to the 337.6 ps of
+the balancing target, so insertion misses by 11.6 ps while skew keeps 9.6 ps
+at SS and 2.7 ps at FF. The worst clock-pin slew, 57.1 ps at TT, is at a W
+skid register of the stream engine.
 
 In shift the spacing between groups is measured from the latest sink of one
 group to the earliest of the next:
 
-.. list-table:: Shift spacing (clock report, third routing attempt, extracted)
+.. list-table:: Shift spacing (clock report, seventh routing attempt, extracted)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -816,20 +831,20 @@ group to the earliest of the next:
      - FF, 5% derates
      - FF, no derates
    * - Group 0 to 1
-     - 478.7 ps
-     - 191.0 ps
-     - 238.0 ps
+     - 460.2 ps
+     - 179.6 ps
+     - 225.2 ps
    * - Group 1 to 2
-     - 420.8 ps
-     - 171.9 ps
-     - 251.1 ps
+     - 449.9 ps
+     - 170.9 ps
+     - 248.7 ps
    * - Group 2 to 3
-     - 288.0 ps
-     - 101.4 ps
-     - 214.1 ps
+     - 272.9 ps
+     - 103.3 ps
+     - 213.8 ps
 
 Every step clears 200 ps without derates. With the SDC's 5% early and late
-derates each group's latency in shift (up to 1.3 ns at FF and 2.5 ns at SS)
+derates each group's latency in shift (up to 1.4 ns at FF and 2.7 ns at SS)
 widens its own spread, and the later steps lose most. Meeting 200 ps with
 derates at FF would take about ten cells a step (the run record *Clock tree: quad tree per group, gates at the leaves*). That
 cannot be had, because the lag of group 3 already uses up the lockup latch's
@@ -885,18 +900,19 @@ Size
 ====
 
 The block is built at 16 write-tracker entries and has about 80,000 placed
-instances. The synthesized netlist of the third routing attempt's build has
-19,788 flops and 65,955 standard cells besides the 11 macros, with 10,464 um2
+instances. The synthesized netlist of the seventh routing attempt's build has
+19,841 flops and 66,118 standard cells besides the 11 macros, with 10,492 um2
 of cell area. After scan replacement, placement, the clock tree, repair and
-routing there are 80,263 standard cells besides tap, fill and decap cells, and
-80,274 placed instances with the macros (sign-off run of the third routing
-attempt).
+routing there are 83,231 standard cells besides tap, fill and decap cells, and
+83,242 placed instances with the macros (placement figures of the seventh
+routing attempt's sign-off layout groups).
 
 Flops
 -----
 
 The flop count is set by the line-wide registers. Counted by register name in
-the synthesized netlist of the third routing attempt:
+the synthesized netlist of the third routing attempt (the seventh attempt's
+netlist has 53 flops more, 19,841 in all):
 
 .. list-table::
    :header-rows: 1
@@ -956,11 +972,12 @@ the drain count derived in `W FIFO depth`_ and `West skid FIFO depth`_, and
 each staging register is a stage of the five-cycle restore bound or of the
 save path.
 
-Synthesis gives about 3.3 cells for every flop, the flop included (65,955 /
-19,788). Most of the rest are the FIFO read muxes, the CRC XOR trees and the
-tracker lookup, so the flop count carries the cell count with it. The layout
-then adds 14,308 cells: buffers go from 5,406 to 18,798 (clock tree, port,
-repair and hold buffers), the clock gates from 121 to 1,021 copies, and 16
+Synthesis gives about 3.3 cells for every flop, the flop included (66,118 /
+19,841 in the seventh routing attempt). Most of the rest are the FIFO read
+muxes, the CRC XOR trees and the tracker lookup, so the flop count carries the
+cell count with it. In the seventh attempt the layout then adds 17,113 cells.
+Buffers (``BUF`` and ``HB`` cells) go from 5,578 to 21,609 for the clock
+tree, ports, repair and hold, the clock gates from 121 to 1,187 copies, and 16
 lockup latches join the chains.
 
 Tracker size
@@ -991,10 +1008,10 @@ estimate, and about 80,000 placed instances is the planned size from here on.
      - 65,471
      - 18,956
      - 10,175 um2
-   * - Third routing attempt's build, N = 16
-     - 65,966
-     - 19,788
-     - 10,464 um2
+   * - Seventh routing attempt's build, N = 16
+     - 66,129
+     - 19,841
+     - 10,492 um2
 
 
 Floorplan
@@ -1046,10 +1063,12 @@ That gives::
      - 192.240 um
      - 51,240 um2
 
-The core is 1.395:1 and started at 54.02% utilization. Since commit e19a2f2
-``flow/floorplan.tcl`` sets these figures as numbers, so RTL changes made for
-closure no longer move the outline, and the stage reports the starting
-utilization against it. The sign-off limits hold the die area to at most
+The core is 1.395:1 and started at 54.02% utilization in the third routing
+attempt. Since commit e19a2f2 ``flow/floorplan.tcl`` sets these figures as
+numbers, so RTL changes made for closure no longer move the outline, and the
+stage reports the starting utilization against it. In the seventh routing
+attempt the netlist has 26,649 um2 of cells and macros on the same core,
+which starts at 54.08% and ends at 59.12% after routing. The sign-off limits hold the die area to at most
 51,241 um2. The core runs from (2.16, 2.16) to (264.384, 190.08) um.
 
 Macros
@@ -1120,8 +1139,10 @@ Placement
 ---------
 
 Only the macros and pins are fixed, and the placer puts the rest. The table
-gives where 80% of each register group landed in the third routing attempt
-(10th to 90th percentile of the flop positions in ``finish.def``).
+gives where 80% of each register group landed in the seventh routing attempt
+(10th to 90th percentile of the flop positions in its final DEF, the packer
+and state capture counted by their own instances). The transport register is
+given as placed in the third routing attempt.
 
 .. list-table::
    :header-rows: 1
@@ -1131,45 +1152,46 @@ gives where 80% of each register group landed in the third routing attempt
      - x (um)
      - y (um)
    * - ``tbuf_wr`` port register
-     - 3 to 21
-     - 46 to 116
+     - 3 to 14
+     - 18 to 168
    * - West skid FIFO
-     - 13 to 170
-     - 40 to 115
+     - 11 to 140
+     - 25 to 154
    * - Bank mux registers
-     - 38 to 186
-     - 11 to 38
+     - 37 to 185
+     - 9 to 46
    * - Transport register
      - 37 to 186
      - 12 to 44
    * - W FIFO entries
-     - 16 to 188
-     - 92 to 144
+     - 16 to 163
+     - 92 to 146
    * - R beat register
-     - 226 to 252
-     - 69 to 149
+     - 213 to 248
+     - 95 to 162
    * - W port register
-     - 244 to 261
-     - 61 to 146
+     - 246 to 261
+     - 66 to 155
    * - Write tracker
-     - 212 to 252
-     - 46 to 178
+     - 220 to 253
+     - 45 to 124
    * - Binning packer
-     - 71 to 98
-     - 149 to 182
-   * - State capture
-     - 130 to 161
+     - 70 to 101
      - 157 to 186
+   * - State capture
+     - 160 to 202
+     - 179 to 187
    * - ``stage_freeze`` registers
-     - 132 to 135
-     - 185 to 189
+     - 130 to 136
+     - 187 to 189
    * - Register file
-     - 216 to 235
-     - 6 to 22
+     - 218 to 239
+     - 5 to 21
 
-The bank mux and transport registers stay over their channels, and the freeze
-flops sit under the stage pins. The west skid FIFO, however, spreads along
-the top of the staging row far from its port register at the west edge. In
+The bank mux registers stay over their channels, and the freeze flops sit
+under the stage pins. The ``tbuf_wr`` port register follows its pins over
+most of the west edge. The west skid FIFO, however, spreads along the top of
+the staging row far from its port register. In
 the third attempt the worst setup paths ran from its one head register to the
 ``tbuf_wr_data`` bits of all four slices, about 190 um apart (-150.6 ps at
 SS), so each slice now keeps its own head pointer and fill count (commit
@@ -1178,7 +1200,7 @@ b142243). The W FIFO spreads over most of the north band in the same way.
 Pins
 ----
 
-.. list-table:: Pins (LEF of the third routing attempt)
+.. list-table:: Pins (LEF of the seventh routing attempt)
    :header-rows: 1
    :widths: 12 44 10 8 26
 
@@ -1191,7 +1213,7 @@ Pins
      - ``tbuf_*``
      - 1,052
      - M4
-     - 100.9 um (y 50.9 to 151.8)
+     - 183.9 um (y 4.1 to 188.1)
    * - East
      - ``axi_*`` (ID width 4)
      - 1,136
@@ -1210,8 +1232,13 @@ Pins
      - 11.3 um (x 213.6 to 224.9)
 
 ``place_pins`` packs the pins at its minimum distance of two tracks
-(0.096 um) on the west edge and within each group on the north and south
-edges, and at an average of 0.130 um on the east edge. The north groups are
+(0.096 um) within each group on the north and south edges, and at an average
+of 0.130 um on the east edge. Packed, the tile-buffer pins took only the
+middle of the west edge (y 50.9 to 151.8 um), and global routing overflowed
+where their nets met the channel above the staging row. ``flow/floorplan.tcl``
+therefore keeps their order and spreads them evenly from 2 um above the core's
+bottom to 2 um below its top, 0.144 or 0.192 um apart on track (0.175 um on
+average). The north groups are
 ``bin_*`` over x 80.6 to 105.6 um, ``core_clk`` and ``core_rst_n`` at the
 center (x 133.3 um), ``stage_*`` over 135.3 to 140.2 um and ``state_*`` over
 163.3 to 176.1 um. *Zouerat-PSS integration notes* gives the budget of each
@@ -1260,6 +1287,14 @@ own over the rails they bring on M4.
 The vias above M6 are given a cut pitch (0.078 um for M6 to M7, 0.114 um
 above), because the default via arrays there break the kit's cut spacing.
 
+The core grid stops 0.81 um from each macro, one row height inside the
+1.08 um placement keep-out. With the grid's halo equal to the keep-out, the
+core M5 straps ended just above the last rail under an SRAM with no room for
+a via, and ``pdngen`` trimmed them back to their last connection. That rail
+under the lower binning SRAM had 7 vias to the grid between x 30 and 70 um,
+against 25 on the rails below, and carried the worst drop of release 1.0
+(4.51% on VDD in the peak map). At 0.81 um the straps reach the rail.
+
 The bumps lie on a 50 um pitch over the block, VDD and VSS alternating, at
 (25 + 50i, 25 + 50j) um from the block's origin with VDD where i + j is even.
 Over the 266.5 x 192.2 um die that is 5 x 4 = 20 bumps, ten of each net. Each
@@ -1276,7 +1311,7 @@ Static IR drop is at most 3% per rail, at 1.25 times the peak power and in
 shift. Power is measured at SS, 0.63 V, and the drop is judged there too, so
 the limit is 18.9 mV for VDD and 18.9 mV for VSS.
 
-.. list-table:: Power analysed (third routing attempt)
+.. list-table:: Power analysed (seventh routing attempt)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -1293,17 +1328,17 @@ the limit is 18.9 mV for VDD and 18.9 mV for VSS.
      - 0.8 mW
      - 0.8 mW
    * - Standard cells, measured at SS
-     - 52.9 mW
-     - 22.8 mW
+     - 59.4 mW
+     - 23.9 mW
    * - Total
-     - 77.7 mW
-     - 47.6 mW
+     - 84.2 mW
+     - 48.7 mW
    * - Analysed (1.25 x peak, shift as is)
-     - 97.2 mW
-     - 47.6 mW
+     - 105.2 mW
+     - 48.7 mW
    * - Current per rail at 0.63 V
-     - 154 mA
-     - 76 mA
+     - 167 mA
+     - 77 mA
 
 The peak is the steady save burst of the workload run, one buffer filling and
 one draining, with each cell's power from the sign-off power check of that
@@ -1313,12 +1348,14 @@ a 4.0 ns cycle, on the SS parasitics. The SRAM figures are the stated
 per-macro powers, not measured ones, and shift counts them in full although
 the macros are disabled there. Every IR figure is therefore an estimate.
 
-At the analysed peak each VDD bump carries 15.4 mA on average. The IR maps of
-the third routing attempt give 3.00% on VDD and 2.65% on VSS at the peak, and
-1.18% and 1.28% in shift. The worst peak drop is in the channel of staging
-pair 0, at (36.2, 76.4) um, and there the grid meets 3% with no margin.
-*Zouerat-PSS
-integration notes* gives the maps and the sign-off check's own figures. The
+At the analysed peak each VDD bump carries 16.7 mA on average. The IR maps of
+the seventh routing attempt give 1.85% on VDD and 1.82% on VSS at the peak,
+and 1.26% and 1.20% in shift. The worst peak drop on VDD is at a cluster node
+of the clock tree (``clkcluster_463``) just east of the lower binning SRAM,
+at (67.4, 109.4) um, 1.15 points inside the limit. The sign-off IR check of
+the same attempt reads 2.04% on VDD and 2.21% on VSS, the latter at the
+state SRAM. *Zouerat-PSS integration notes* gives the maps and the sign-off
+check's own figures. The
 drop above the bump feed points (package, bumps, chip grid) belongs to the
 level above, and it adds to ours.
 
