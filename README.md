@@ -35,8 +35,8 @@ slew come from its own STA reports. Open are setup at SS (-89.1 ps), hold
 SS), clock-pin slew and shift-group spacing at FF, one rail's static IR
 drop in the sign-off check (4.10%), and the crossings item, which failed on
 a configuration entry that this layout no longer needs (removed since, see
-below). The ECO stage that would repair on extracted parasitics is still
-outside the chain. See the open items below and `signoff/pending`.
+below). The ECO stage that repairs on extracted parasitics was outside the
+chain at that commit. See the open items below and `signoff/pending`.
 
 Since the release, the seventh routing attempt (commit 8c0becf, built from a
 fresh clone into an empty folder, the run record *Seventh attempt at
@@ -44,7 +44,7 @@ routing*) carries the new chain stitching without the crossing entry, a
 power grid that reaches the last rail under each SRAM keep-out, clock-tree
 cluster nodes at the centre of their clock gates, and hold repair that keeps
 setup slack. It was routed clean and its views were written, and sign-off
-items were run on it one group at a time (no whole run): crossings, IR,
+groups were run on it with `--only` (no whole run): crossings, IR,
 routing, power, placement, grid and macros pass, and the IR row has left
 `signoff/pending`. Its clock-pin slew (57.1 ps at TT) now meets the target,
 setup at SS is -70.9 ps and hold -36.6 ps (shift at FF). Commit 23bff19 then
