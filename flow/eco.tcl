@@ -153,9 +153,9 @@ foreach net [$block getNets] {
 puts "eco: $destroyed wires removed"
 
 # Detailed route
-# Beside the wires in place, the router can find no access point for a pin
-# of a net that the repair left alone, and stops (DRT-1231). That net is
-# rerouted as the changed ones are, and routing starts again.
+# Where the router finds no access point for a pin (DRT-1231, met when the
+# old wires were kept), that net gets a guide over its pins like the changed
+# ones, and routing starts again.
 # The router's command is built as a list, because tee takes it unsubstituted.
 set route_command [list detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1]
 set retries 0
