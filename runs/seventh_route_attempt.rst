@@ -296,3 +296,8 @@ The whole sign-off run, the DRC and LVS decks, the gate-level simulation,
 equivalence and the function group were not run on this attempt. The timing
 groups were stopped after about 45 minutes, with the STA reports above
 written and the pulse-width checks unfinished.
+
+A second run of the stage's routing from its saved guides, alone at 14
+threads, reached 47,797 violations after the first pass (42,804 in this
+attempt's own detailed route) and was in its second pass when it had to be
+stopped, so the ECO's rerouted result is still missing.
