@@ -289,6 +289,11 @@ this attempt ran beside it. So there is no rerouted ECO result, and this
 attempt's views and figures come from the database before the ECO. In
 ``make signoff`` the stage runs alone, ahead of fill and the views.
 
+A second run of the stage's routing from its saved guides, alone at 14
+threads, reached 47,797 violations after the first pass (42,804 in this
+attempt's own detailed route) and was in its second pass when it had to be
+stopped, so the ECO's rerouted result is still missing.
+
 Not run
 =======
 
@@ -296,8 +301,3 @@ The whole sign-off run, the DRC and LVS decks, the gate-level simulation,
 equivalence and the function group were not run on this attempt. The timing
 groups were stopped after about 45 minutes, with the STA reports above
 written and the pulse-width checks unfinished.
-
-A second run of the stage's routing from its saved guides, alone at 14
-threads, reached 47,797 violations after the first pass (42,804 in this
-attempt's own detailed route) and was in its second pass when it had to be
-stopped, so the ECO's rerouted result is still missing.
