@@ -291,8 +291,8 @@ attempt's views and figures come from the database before the ECO. In
 
 A second run of the stage's routing from its saved guides, alone at 14
 threads, reached 47,797 violations after the first pass (42,804 in this
-attempt's own detailed route) and was in its second pass when it had to be
-stopped, so the ECO's rerouted result is still missing.
+attempt's own detailed route) and 7,716 after the second, and was in its
+third pass when it had to be stopped, so the ECO's rerouted result is still missing.
 
 Not run
 =======

@@ -168,8 +168,8 @@ Open (also in `signoff/pending`), with what has been done about each:
   +4.0 ps of setup and +5.0 ps of hold before rerouting (930 nets changed).
   Its second detailed route was killed by the kernel at half of the first
   pass (19.7 GB), beside the views and sign-off sessions of the same build.
-  A rerun of its routing alone was in its second pass (47,797 violations
-  after the first) when it had to be stopped, so there is no rerouted result
+  A rerun of its routing alone was in its third pass (47,797 violations
+  after the first, 7,716 after the second) when it had to be stopped, so there is no rerouted result
   yet. In `make signoff` it runs alone.
 * Clock tree: insertion 361.6 ps at SS against 350 on the seventh attempt
   (362.7 ps in the release). With the tile-buffer pins spread over the west
