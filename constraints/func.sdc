@@ -62,14 +62,20 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 # no SI pin is sampled here. The kit's scan flops carry SI setup and hold arcs
 # that do not depend on SE, so case analysis cannot turn them off. Chain paths
 # are timed in shift at both corners.
+# The exceptions start from each domain's registers and budgeted inputs, not
+# from its clock. An exception from a clock is carried on every clock-pin
+# arrival with its 19,000 SI pins, which made reading one register's clock
+# arrival take about 70 ms.
 set scan_inputs(core_clk) [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SI"]
 set scan_inputs(pclk) [get_pins -of_objects [all_registers -clock pclk] -filter "lib_pin_name == SI"]
+set launch(core_clk) [concat [all_registers -clock core_clk] $::budget_inputs(core_clk)]
+set launch(pclk) [concat [all_registers -clock pclk] $::budget_inputs(pclk)]
 # SI is not sampled in this mode, see above.
-set_false_path -from [get_clocks core_clk] -to $scan_inputs(core_clk)
+set_false_path -from $launch(core_clk) -to $scan_inputs(core_clk)
 # SI is not sampled in this mode, see above.
-set_false_path -from [get_clocks pclk] -to $scan_inputs(pclk)
+set_false_path -from $launch(pclk) -to $scan_inputs(pclk)
 # Chain links between the domains stay crossings, which keep a bound; one
 # scan_clk period, since SI is not sampled here.
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -to $scan_inputs(pclk)
+set_max_delay 4000 -ignore_clock_latency -from $launch(core_clk) -to $scan_inputs(pclk)
 # Chain links into the core domain, see above.
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks pclk] -to $scan_inputs(core_clk)
+set_max_delay 4000 -ignore_clock_latency -from $launch(pclk) -to $scan_inputs(core_clk)
