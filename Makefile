@@ -115,11 +115,25 @@ $(BUILD)/route.odb: $(BUILD)/hash/route
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log
 route: $(BUILD)/route.odb
 
-# Timing ECO on extracted parasitics, with every net routed again
-$(BUILD)/hash/eco: HASH_INPUTS = $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(SETUP) $(FUNC_SDC)
-$(BUILD)/hash/eco: | $(BUILD)/route.odb
-$(BUILD)/eco.odb: $(BUILD)/hash/eco
+# Timing ECO on extracted parasitics: func repair, hold in shift, and every
+# net routed again
+ECO_PROCS := flow/eco_cells.tcl flow/extract.tcl
+$(BUILD)/hash/eco_func: HASH_INPUTS = $(BUILD)/route.odb flow/eco.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco_func: | $(BUILD)/route.odb
+$(BUILD)/eco_func.odb: $(BUILD)/hash/eco_func
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log
+$(BUILD)/hash/eco_hold_ff: HASH_INPUTS = $(BUILD)/eco_func.odb flow/eco_hold.tcl $(ECO_PROCS) $(SETUP) $(SDC)
+$(BUILD)/hash/eco_hold_ff: | $(BUILD)/eco_func.odb
+$(BUILD)/eco_hold_ff.odb: $(BUILD)/hash/eco_hold_ff
+	ECO_HOLD_CORNER=FF $(OPENROAD) flow/eco_hold.tcl > $(BUILD)/eco_hold_ff.log
+$(BUILD)/hash/eco_hold: HASH_INPUTS = $(BUILD)/eco_hold_ff.odb flow/eco_hold.tcl $(ECO_PROCS) $(SETUP) $(SDC)
+$(BUILD)/hash/eco_hold: | $(BUILD)/eco_hold_ff.odb
+$(BUILD)/eco_hold.odb: $(BUILD)/hash/eco_hold
+	ECO_HOLD_CORNER=SS $(OPENROAD) flow/eco_hold.tcl > $(BUILD)/eco_hold.log
+$(BUILD)/hash/eco: HASH_INPUTS = $(BUILD)/eco_hold.odb $(BUILD)/route.odb flow/eco_route.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco: | $(BUILD)/eco_hold.odb
+$(BUILD)/eco.odb: $(BUILD)/hash/eco
+	$(OPENROAD) flow/eco_route.tcl > $(BUILD)/eco_route.log
 eco: $(BUILD)/eco.odb
 
 # Fill and GDS

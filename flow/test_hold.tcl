@@ -17,6 +17,8 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_mode_sdc $mode
 set_propagated_clock [all_clocks]
+# Sign-off times recovery and removal, which OpenSTA leaves out by default.
+sta::set_recovery_removal_checks_enabled 1
 
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
 # which would leave most shift registers unclocked. In shift the constant

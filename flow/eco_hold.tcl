@@ -1,0 +1,46 @@
+# Timing ECO, hold repair in shift on the routed database's parasitics
+# One corner a session: with SS and FF loaded, the FF hold check took the
+# capture clock's delay line at SS delays and read -672.5 ps where the FF
+# session alone reads +227.3 ps.
+set corner $::env(ECO_HOLD_CORNER)
+set ::env(FLOW_CORNERS) $corner
+set stage_in [expr {$corner eq "FF" ? "eco_func" : "eco_hold_ff"}]
+set stage_out [expr {$corner eq "FF" ? "eco_hold_ff" : "eco_hold"}]
+source flow/setup.tcl
+source flow/eco_cells.tcl
+read_stage $stage_in
+set_flow_routing_layers
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_mode_sdc shift
+set_propagated_clock [all_clocks]
+# Sign-off times recovery and removal, which OpenSTA leaves out by default.
+sta::set_recovery_removal_checks_enabled 1
+set block [ord::get_db_block]
+
+# Clock edges through the clock gates
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+# the constant moves from the scan_en port to the shift mux selects of the
+# roots, as in the tree stage's hold repair.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_mux] -filter "lib_pin_name == A2"]
+set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_select_inv] -filter "lib_pin_name == A"]
+
+estimate_parasitics -placement
+read_spef $build_dir/eco_start.spef
+report_worst_slack -min -digits 1
+
+# Hold repair
+# Beyond func, shift times the chain links, the scan ports and the removal
+# checks of the reset synchronizers, whose clocks arrive up to three group
+# steps late. The tree stays as built, and the margin is the tree stage's.
+set tree_cells [clock_tree_cells $block]
+foreach inst $tree_cells { $inst setDoNotTouch 1 }
+set places_before [cell_places $block]
+repair_hold -hold_margin 8
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
+legalize_changed $block $places_before
+save_stage $stage_out
+
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
