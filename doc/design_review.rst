@@ -384,8 +384,13 @@ The proposal in *Scan stagger on one delay line* (chains in rising group
 order, a lockup latch at each group crossing, group taps from one serial
 delay line) was read against *Zouerat-PSS requirements*, the plan and this
 project's documents before anything was built, with its figures recomputed on
-the third routing attempt's extracted database. The verdict was accept with
-changes. Nothing below is fixed yet, since the rework is not built.
+the third routing attempt's extracted database. Its revision, which answers
+rows S1 to S10 with figures from the seventh routing attempt, was then read
+in the same way, and its budgets were recomputed from its own tables. The
+State column gives the outcome of that second reading, and rows S11 to S14
+are new. The verdict on the revision is accept with changes, and S11 must be
+fixed before the build. Nothing below is fixed in the design yet, since the
+rework is not built.
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +407,11 @@ changes. Nothing below is fixed yet, since the rework is not built.
        rule by 268 ps at SS. The plan's revision supports the CRPR reading,
        the specification and the clock report do not yet.
      - must fix before build
-     - Open. The reading is to be stated once in the specification and
-       confirmed with the customer; the clock report is to print both.
+     - Answered in the revision. Recomputed from its step and branch tables,
+       the judged spacing at FF is 279.0, 282.5 and 299.5 ps with the credit
+       at tap k, and 265.4, 207.0 and 162.1 ps without it. The reading in the
+       specification and the three figures in the clock report are still to
+       be written, and must land with the line.
    * - S2
      - ``constraints/shift.sdc`` holds ``scan_en`` at 1 at the port, and
        OpenSTA passes no rising edge through a clock gate with SE at 1, so a
@@ -411,49 +419,122 @@ changes. Nothing below is fixed yet, since the rework is not built.
        repair and the clock report move the constant to the shift mux
        selects.
      - must fix before build
-     - Open. The moved case analysis is to go into the shift SDC with its
-       reason.
+     - Answered in the revision. Sign-off reads a Liberty copy without the
+       clock gate condition and clocks all 19,868 register clock pins with
+       the SDC as written, and the scripts that judge shift timing move the
+       constant. Two other readers of the shift SDC do not, see S14.
    * - S3
      - ``scan_out`` from group 3 breaks the interface rule that every register
        on a scan port is in group 0, and shrinks the common strobe window to
        about 2 ns. A short group 0 tail after group 3 keeps the ports in
        group 0 (about 0.8 ns setup at SS, at least 1.0 ns hold at FF).
      - must fix before build
-     - Open. The tail is to be adopted.
+     - Answered in the revision. Recomputed from its tables, the crossing
+       from group 3 into the tail has +0.64 ns of setup at SS and +1.07 ns of
+       hold at FF.
    * - S4
      - ``flow/stitch.tcl`` cuts and walks its bands by x. Chain hops total
        503 mm, 497 mm of it in y, so the proposal's band geometry does not
        hold.
      - must fix before build
-     - Open.
+     - Answered in the revision. The restitch cuts by y and walks by x, and
+       gives 76.8 mm of chain wire on the seventh attempt's placement.
    * - S5
      - The shift simulation checks the scan_en rule with 0.81 ns of margin
        where the layout has 0.47 ns (no root delay, no derate), and lowers
        scan_en 5.5 ns after the last fall rather than 4.0 ns.
      - must fix before build
-     - Open.
+     - Answered in the revision. The slow case folds the root buffer and the
+       late derate into a 131 ps fall, so tap 3 falls 3,537 ps after the pin
+       and the bench keeps 463 ps where the layout has 477 ps. ``scan_en``
+       changes exactly 4.0 ns after the last fall, in both directions.
    * - S6
      - APB registers can be chain heads (``scan_in[13]`` and ``[14]`` today),
        and the proposed east-end start moves heads toward the APB corner.
      - must fix before build
-     - Open.
+     - Answered in the revision. The head and all four tail flops are taken
+       from group 0 flops off the APB clock, and the scan netlist check fails
+       a chain that starts or ends on one.
    * - S7
      - At SS group 2's falling edge lands on group 0's next rising edge, and
        group 3's falls 76 to 311 ps after group 1's rise (estimated).
      - note
-     - Open. Falling edges are to be printed in the clock report.
+     - Answered as a reading. Falls are printed and not judged, which the
+       specification must state beside the spacing rule. The revision lists
+       only the overlaps of groups that are not adjacent. At SS with derates
+       the last fall of group 3 (5,878 ps) also comes 84 ps before the next
+       rise of group 2 (5,962 ps).
    * - S8
      - The latch hold figures pair the rising clock-to-output with the falling
        hold time (+1.02 ns at SS where matched pairs give about +1.05 ns).
      - note
-     - None needed, the figures are conservative.
+     - Answered, no change needed. The latch holds recompute to +1.01,
+       +1.09 and +1.15 ns at SS and +1.48, +1.50 and +1.51 ns at FF.
    * - S9
      - The OpenSTA two-tap CRPR check behind the proposal has no record. A
        separate small netlist reproduces it (29.17 ps credited at tap 1).
      - note
-     - Open.
+     - Still open. The check is specified but not built or run, and its pass
+       rule has a gap (S12).
    * - S10
      - *Zouerat-PSS interface* gives the scan port budget as 1.6 ns while the
        shift SDC uses 1.0 ns.
      - note
+     - Answered in the revision. The interface is to change to 1.0 ns, which
+       the shift SDC and *Zouerat-PSS integration notes* already use. The
+       scan ports then keep 2.85 ns inside the block.
+   * - S11
+     - The line moves out of the roots into ``u_shift_line``, but
+       ``flow/place.tcl`` and ``flow/cts_structure.tcl`` still find the delay
+       cells and the scan clock pins by the prefix ``u_clk_group``, and the
+       proposal changes neither. Global placement stops with "no shift delay
+       cell found under u_clk_group*", so CI fails. With that check mended
+       alone, ``place_clock_roots`` moves only ``u_clk_group`` and
+       ``u_apb_clock_mux`` cells to the root site and ``clock_mux_pins``
+       moves only their pins onto ``scan_clk_roots``. The line is then not
+       held against removal, stays where global placement left it, and is fed
+       from the ``scan_clk`` port buffer instead of the root buffer. Tap 0 is
+       no longer on the line, the paths of groups 0 and 1 (and of group 3 and
+       the tail) part at the port, and the figures taken from the root buffer
+       output (the 13.6 and 24.4 ps credits, the 3,523 ps fall of tap 3) do
+       not describe the layout.
+     - must fix before build
+     - Open. Both scripts must hold, place and feed ``u_shift_line`` with the
+       roots, and the proposal's list of script changes must name them.
+   * - S12
+     - The two-tap check reads the hold of a latch path, which launches on the
+       falling edge at tap 1 and captures on the rising one, and passes when
+       the credit equals the late minus early arrival at tap 1 within 0.1 ps,
+       without naming the edge. From the proposal's step table the two edges
+       differ by 5.6 ps a step at FF (61.9 against 67.5 ps) and 10.1 ps at SS
+       (137.7 against 147.8 ps), and the judged spacing uses the rising
+       credit. The check can pass or fail on the edge chosen, and never
+       exercises the rise-to-rise credit that the spacing rests on.
+     - note
+     - Open. The check should also time a flop-to-flop path between the two
+       roots and compare its credit with the rising late minus early arrival.
+   * - S13
+     - Two files that describe the chains are missing from the proposal's
+       list of changes. *Zouerat-PSS integration notes*, sections Chains and
+       Shift groups, give one lockup latch a chain, the order 0, 3, 2, 1, 0
+       with four group 0 flops at ``scan_in``, and delay lines of 7 + 1,
+       14 + 2 and 21 + 3 cells. The latch allowance in
+       ``signoff/zouerat_pss.toml`` gives as its reason a single latch at the
+       crossing from group 0 into group 3. All of these are wrong after the
+       change.
+     - note
      - Open.
+   * - S14
+     - The proposal says every flow script that reads shift timing moves the
+       ``scan_en`` constant, but ``flow/views.tcl`` and
+       ``scripts/ir_map.tcl`` read the shift SDC as written. In
+       ``views.tcl`` the scan port budgets of the hand-off shift SDC take
+       their reference register from ``at_mean_arrival``, which then sees a
+       rising edge at only 4,605 of the 19,868 register clock pins. The
+       reference is chosen from the registers that no clock gate reaches,
+       while sign-off chooses it from all of group 0. The effect on the shift
+       power of ``ir_map.tcl`` was not checked.
+     - note
+     - Open. Both scripts should move the constant as
+       ``scripts/clock_report.tcl`` does, or the proposal should say why they
+       need not.
