@@ -16,6 +16,7 @@ odb::dbDatabase_destroy $routed
 
 read_stage eco_hold
 set_flow_routing_layers
+set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
