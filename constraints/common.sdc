@@ -27,7 +27,6 @@ proc port_budget {clock budget patterns} {
   if {[llength $inputs] > 0} {
     set_input_delay {*}$outside -max $budget $inputs
     set_input_delay {*}$outside -min 0 $inputs
-    lappend ::budget_inputs($clock) {*}$inputs
   }
   if {[llength $outputs] > 0} {
     set_output_delay {*}$outside -max $budget $outputs

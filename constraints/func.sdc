@@ -55,21 +55,19 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # Scan inputs
-# These come after the port budgets: the budgets' reference registers are found
-# from clock-pin arrivals, which OpenSTA reads slowly once exceptions name the
-# 19,000 SI pins.
 # With scan_en low every scan flop takes D, as its Liberty function says, so
 # no SI pin is sampled here. The kit's scan flops carry SI setup and hold arcs
 # that do not depend on SE, so case analysis cannot turn them off. Chain paths
 # are timed in shift at both corners.
-# The exceptions start from each domain's registers and budgeted inputs, not
-# from its clock. An exception from a clock is carried on every clock-pin
-# arrival with its 19,000 SI pins, which made reading one register's clock
-# arrival take about 70 ms.
+# The exceptions start from the registers and the scan inputs, not from the
+# clocks. An exception from a clock is carried on every clock-pin arrival with
+# its 19,000 SI pins, which made reading one register's clock arrival take
+# about 70 ms. No other input reaches an SI pin, and an input named in an
+# exception counts as asynchronous, so the functional inputs stay out.
 set scan_inputs(core_clk) [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SI"]
 set scan_inputs(pclk) [get_pins -of_objects [all_registers -clock pclk] -filter "lib_pin_name == SI"]
-set launch(core_clk) [concat [all_registers -clock core_clk] $::budget_inputs(core_clk)]
-set launch(pclk) [concat [all_registers -clock pclk] $::budget_inputs(pclk)]
+set launch(core_clk) [concat [all_registers -clock core_clk] [get_ports scan_in*]]
+set launch(pclk) [all_registers -clock pclk]
 # SI is not sampled in this mode, see above.
 set_false_path -from $launch(core_clk) -to $scan_inputs(core_clk)
 # SI is not sampled in this mode, see above.
