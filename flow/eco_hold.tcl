@@ -30,14 +30,53 @@ estimate_parasitics -placement
 read_spef $build_dir/eco_start.spef
 report_worst_slack -min -digits 1
 
+set tree_cells [clock_tree_cells $block]
+foreach inst $tree_cells { $inst setDoNotTouch 1 }
+set places_before [cell_places $block]
+
+# Chain links and reset inputs on shared nets
+# A hold delay at the driver of a net that also feeds functional logic costs
+# func setup, which this session does not time. On the seventh attempt one
+# such 110 ps cell took the W FIFO head clock-gate enables from +43.4 to
+# -76.4 ps. The SI and asynchronous reset pins below the margin on such a net
+# therefore get a buffer of their own first, so that the repair below can
+# delay a net that feeds them alone.
+set short_pins [dict create]
+foreach pin [concat [get_pins -of_objects [all_registers] -filter "lib_pin_name == SI"] \
+               [get_pins -of_objects [all_registers] -filter "lib_pin_name == RESETN"]] {
+  if {[get_property $pin slack_min] < 8} { dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] $pin }
+}
+set isolated 0
+dict for {name pins} $short_pins {
+  set net [get_nets $name]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == [llength $pins]} { continue }
+  incr isolated
+  insert_buffer -buffer_cell [get_lib_cells BUFx2_ASAP7_75t_R] -net $net -load_pins $pins \
+    -buffer_name hold_split_${corner}_$isolated -net_name hold_split_${corner}_${isolated}_net
+}
+puts "nets split for the hold repair: $isolated"
+
+# Nets that func times are held, so the delay goes on nets that feed only
+# SI pins or the reset synchronizers' asynchronous inputs.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} { continue }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI RESETN}} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+      break
+    }
+  }
+}
+puts "nets held for func: [llength $held_nets]"
+
 # Hold repair
 # Beyond func, shift times the chain links, the scan ports and the removal
 # checks of the reset synchronizers, whose clocks arrive up to three group
 # steps late. The tree stays as built, and the margin is the tree stage's.
-set tree_cells [clock_tree_cells $block]
-foreach inst $tree_cells { $inst setDoNotTouch 1 }
-set places_before [cell_places $block]
 repair_hold -hold_margin 8
+foreach net $held_nets { $net setDoNotTouch 0 }
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 legalize_changed $block $places_before
 save_stage $stage_out
