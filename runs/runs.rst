@@ -318,3 +318,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 29,345
      - Seventh attempt at routing
+   * - ECO on the seventh attempt's routed database, four sessions
+     - 8dd6086, 006fb8e (scripts), on 8c0becf's routed database
+     - ECO, fill, GDS, views; whole sign-off run
+     - -76.4 (sign-off STA, extracted)
+     - -7.1 (sign-off STA)
+     - -0.6 (shift, FF); func and capture met
+     - 271 (not rerouted globally)
+     - 1 (M2 spacing at the state SRAM)
+     - 29,465
+     - ECO on the seventh attempt

@@ -40,16 +40,23 @@ chain at that commit. See the open items below and `signoff/pending`.
 
 Since the release, the seventh routing attempt (commit 8c0becf, built from a
 fresh clone into an empty folder, the run record *Seventh attempt at
-routing*) carries the new chain stitching without the crossing entry, a
-power grid that reaches the last rail under each SRAM keep-out, clock-tree
-cluster nodes at the centre of their clock gates, and hold repair that keeps
-setup slack. It was routed clean and its views were written, and sign-off
-groups were run on it with `--only` (no whole run): crossings, IR,
-routing, power, placement, grid and macros pass, and the IR row has left
-`signoff/pending`. Its clock-pin slew (57.1 ps at TT) now meets the target,
-setup at SS is -70.9 ps and hold -36.6 ps (shift at FF). Commit 23bff19 then
-put the ECO stage in the chain. It had not been through a whole build when
-these figures were taken.
+routing*) carries the new chain stitching, a power grid that reaches the
+last rail under each SRAM keep-out, clock-tree cluster nodes at the centre
+of their clock gates, and hold repair that keeps setup slack. The ECO stage
+then ran in full on its routed database, in four sessions (func repair,
+shift hold at FF, shift hold at SS, reroute of every net), and a whole
+sign-off run was made on the result (the run record *ECO on the seventh
+attempt*). That run is the first whose timing groups finished: the func
+SDC's scan-input exceptions had started from the clocks, which made the
+sign-off STA read clock arrivals about ten times slower per register, and
+they now start from the registers (commit d1d3609). On the repaired
+database every hold, removal and recovery check passes except one shift
+chain link at FF (-0.6 ps), slew misses fall from 1,093 pins to 89, and
+crossings, DRC, LVS, IR and power pass. Setup at SS is -76.4 ps, worse
+than before the ECO (-70.9 ps), because the shift hold repair put a
+110 ps delay cell on a net that also feeds functional clock-gate enables.
+These figures come from that database, which was not rebuilt from
+synthesis, so they are not a release.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
@@ -60,7 +67,8 @@ Figures come from the release 1.0 run (commit 5b45cc3) unless the source
 says otherwise: the sign-off run's items and STA reports, and the project's
 own scripts run by `scripts/signoff.sh` on the same database. Where the
 seventh routing attempt (commit 8c0becf) measured a target, its figure
-follows the release's.
+follows the release's, and then the figure after the ECO on that attempt's
+routed database (the run record *ECO on the seventh attempt*).
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
@@ -71,19 +79,19 @@ follows the release's.
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%) | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.1, 24.1, 26.6% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 362.7 ps at SS (mean 309.4), 264.2 ps at FF; seventh attempt 361.6 ps (mean 314.7), 265.8 ps | `scripts/clock_report.tcl`, extracted | missed |
-| skew (func) | at most 80 ps | 78.0 ps at SS, 77.0 ps at FF; seventh attempt 70.4 and 77.3 ps | same | met |
-| port registers | within the sign-off window of the mean arrival | not judged: the clocks item had not finished | `signoff` clocks | open |
-| clock-pin slew | at most 60 ps at TT | 176.3 ps at a skid FIFO clock gate of slice 0; seventh attempt 57.1 ps at a flop of the stream engine | `scripts/clock_report.tcl`, extracted | missed in the release, met since |
-| shift group spacing | at least 200 ps, SS and FF | SS 457.8 / 452.2 / 248.9 ps; FF 171.4 / 188.5 / 87.8 ps with 5% derates, 216.7 / 264.8 / 198.4 ps without; seventh attempt FF 179.6 / 170.9 / 103.3 ps with derates | `scripts/clock_report.tcl`, extracted | missed at FF |
+| insertion delay (func) | at most 350 ps at SS | 362.7 ps at SS (mean 309.4), 264.2 ps at FF; seventh attempt 361.6 ps (mean 314.7), 265.8 ps; after the ECO 361.1 ps, 265.1 ps | `scripts/clock_report.tcl`, extracted | missed |
+| skew (func) | at most 80 ps | 78.0 ps at SS, 77.0 ps at FF; seventh attempt 70.4 and 77.3 ps; after the ECO 70.8 and 77.3 ps | same | met |
+| port registers | within the sign-off window of the mean arrival | seventh attempt: 8 of 3,002 port registers outside the 47.15 ps window at TT (47.8 ps) and 17 at FF (50.1 ps), SS within; after the ECO 9 at FF (49.1 ps), TT and SS within; not judged in the release | `signoff` clocks | missed at FF |
+| clock-pin slew | at most 60 ps at TT | 176.3 ps at a skid FIFO clock gate of slice 0; seventh attempt 57.1 ps at a flop of the stream engine; after the ECO, which routes the clock nets again, 62.2 ps | `scripts/clock_report.tcl`, extracted | missed |
+| shift group spacing | at least 200 ps, SS and FF | SS 457.8 / 452.2 / 248.9 ps; FF 171.4 / 188.5 / 87.8 ps with 5% derates, 216.7 / 264.8 / 198.4 ps without; seventh attempt FF 179.6 / 170.9 / 103.3 ps with derates; after the ECO 179.1 / 173.9 / 97.4 ps | `scripts/clock_report.tcl`, extracted | missed at FF |
 | SLVT share | at most 28% of cells | 4.2% | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | worst -89.1 ps in func (`axi_bid[1]` into `u_stream_engine.w_grant_q`); seventh attempt -70.9 ps (`u_tracker.resp_id_q[3]` into `entry_beat_q`) | sign-off STA report, func SS | missed |
-| hold | no violation | worst -49.2 ps in shift at FF (chain links in slice 0's skid FIFO), -7.3 ps in func at FF (binning SRAM write data); seventh attempt -36.6 ps and -10.7 ps at the same places | sign-off STA reports | missed |
-| slew, capacitance, fanout | within the library limits | 979 pins over 320 ps at SS in func (249 SI, 223 QN, 64 clock-gate SE, worst 1.29 ns); seventh attempt 1,093 pins, worst 0.65 ns; no capacitance or fanout miss | sign-off STA report, func SS | missed |
+| setup, SS | no violation | worst -89.1 ps in func (`axi_bid[1]` into `u_stream_engine.w_grant_q`); seventh attempt -70.9 ps (`u_tracker.resp_id_q[3]` into `entry_beat_q`); after the ECO -76.4 ps on 317 endpoints (`w_unloaded_q[2]` into fifo head clock-gate enables, through a shift hold delay cell) | sign-off STA report, func SS | missed |
+| hold | no violation | worst -49.2 ps in shift at FF (chain links in slice 0's skid FIFO), -7.3 ps in func at FF (binning SRAM write data); seventh attempt -36.6 ps and -10.7 ps at the same places; after the ECO -0.6 ps on one chain link in shift at FF, every other hold, recovery and removal check met | sign-off STA reports | missed |
+| slew, capacitance, fanout | within the library limits | 979 pins over 320 ps at SS in func (249 SI, 223 QN, 64 clock-gate SE, worst 1.29 ns); seventh attempt 1,093 pins, worst 0.65 ns; after the ECO 89 pins, worst 0.50 ns; no capacitance or fanout miss | sign-off STA report, func SS | missed |
 | static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 4.51% on the row under the lower binning SRAM's keep-out, VSS 1.75%; seventh attempt VDD 1.85%, VSS 1.82% | `scripts/ir_map.tcl` with the sign-off power table, run by hand once the power item had passed | missed in the release, met since |
 | static IR drop, sign-off | at most 3% per rail | VDD 4.10% on one row under the lower binning SRAM's keep-out; VSS passes; seventh attempt VDD 2.04%, VSS 2.21% | `signoff` ir | missed in the release, met since |
-| static IR drop, shift | at most 3% per rail | estimate: 1.26% VDD, 1.20% VSS (the same in the seventh attempt) | `scripts/ir_map.tcl` | met |
-| routing | no overflow, clean detailed route | global route 218 overflow in 185 gcells; detailed route no violation after 7 passes; seventh attempt 271 in 226, then clean after 7 passes | global and detailed route stages, `signoff` routing | overflow missed, routing clean |
+| static IR drop, shift | at most 3% per rail | estimate: 1.26% VDD, 1.20% VSS (the same in the seventh attempt; 1.27% and 1.19% after the ECO) | `scripts/ir_map.tcl` | met |
+| routing | no overflow, clean detailed route | global route 218 overflow in 185 gcells; detailed route no violation after 7 passes; seventh attempt 271 in 226, then clean after 7 passes; the ECO's reroute ends with one M2 spacing violation at the state SRAM's edge | global and detailed route stages, `signoff` routing | overflow missed; routing clean except after the ECO |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes, 3 points uncovered (99.5% and 99.5% at commit 3010849) | `signoff` coverage | met |
 | mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 20 of 20 | `signoff` mutants | met |
@@ -139,62 +147,68 @@ Closed:
 * Crossings: the stitching keeps the 232 registers on the APB clock off the
   chain ends (commit 3158084), and the seventh attempt passes the item
   (12 of 12) without the entry that release 1.0 failed.
-* Clock-pin slew: the cluster nets that feed the leaf clock gates are now
-  short (at most four gates within 35 um, the node at their centre), and the
-  seventh attempt reads 57.1 ps at TT against 60 (176.3 ps in the release).
+* Sign-off timing: the whole run's timing groups now finish (about 2 h),
+  since the func SDC's scan-input exceptions start from the registers
+  instead of the clocks (commit d1d3609); exceptions, sdc, constrained and
+  corners pass.
+* Hold and removal in every mode and corner but one 0.6 ps chain link, after
+  the ECO on the seventh attempt, which now repairs shift hold one corner a
+  session on the routed parasitics.
 
 Open (also in `signoff/pending`), with what has been done about each:
 
-* Setup at SS: -70.9 ps in func on the seventh attempt, from the write
-  tracker's `resp_id_q[3]`, whose `SDFHx1` output drives 28.6 fF at a 455 ps
-  slew that the placement estimate did not show. Release 1.0's input paths
-  (-89.1 ps) carried a hold delay cell that the tree stage's hold repair put
-  there while allowed to break setup; it now keeps 20 ps of setup slack.
-* Hold: -36.6 ps in shift at FF on the seventh attempt (release 1.0: -49.2
-  ps), on chain links between slice 0's skid FIFO entries whose clock gates
-  hang under different region nodes, 92 ps apart at FF on extracted
-  parasitics; -24.8 ps in shift at SS at the core reset synchronizer's
-  removal check; -10.7 ps in func and capture at FF into the upper binning
-  SRAM's write data. The ECO stage repairs func only.
-* Slew at SS: 1,093 pins over 320 ps on the seventh attempt (worst 0.65 ns,
-  against 1.29 ns in the release), mostly SI pins of chain links and flop
-  outputs. The ECO stage's repair is meant for these.
-* The ECO stage is in the chain since commit 23bff19 but has not been
-  through a whole build. Routing only the changed nets around the wires in
-  place failed (2.58 million violations at 30% of the first pass on release
-  1.0), so it routes every net again along its guides, as long as the first
-  detailed route. On the seventh attempt's routed database its repair
-  inserted 428 slew buffers and 100 hold buffers and resized 34 cells, for
-  +4.0 ps of setup and +5.0 ps of hold before rerouting (930 nets changed).
-  Its second detailed route was killed by the kernel at half of the first
-  pass (19.7 GB), beside the views and sign-off sessions of the same build.
-  A rerun of its routing alone was in its third pass (47,797 violations
-  after the first, 7,716 after the second) when it had to be stopped, so there is no rerouted result
-  yet. In `make signoff` it runs alone.
-* Clock tree: insertion 361.6 ps at SS against 350 on the seventh attempt
-  (362.7 ps in the release). With the tile-buffer pins spread over the west
-  edge, their port registers spread along it, and the latest sink before
-  balancing went from 306.3 to 337.6 ps.
-* Shift-group spacing at FF with the SDC's 5% derates (103.3 ps between
-  groups 2 and 3 on the seventh attempt) and hold from the lockup latches. A
-  rework (one serial delay line, chains in rising group order) is proposed
-  in the document *Scan stagger on one delay line: design proposal*; its
-  review findings S1 to S10 in *Zouerat-PSS design review* are open, the
-  first being that it meets 200 ps at FF only with clock reconvergence
-  pessimism removed at the taps.
+* Setup at SS: -76.4 ps in func on 317 endpoints after the ECO on the
+  seventh attempt (-70.9 ps on 139 before it). The worst paths run from
+  `u_stream_engine.w_unloaded_q[2]` to the clock-gate enables of the W FIFO
+  heads, through a 110 ps delay cell that the shift hold repair put at that
+  register's output, where the chain link and the functional paths share a
+  net; those enables had +43.4 ps before the ECO. The shift hold repair
+  cannot see func setup, so it has to put its delay on the SI side of a
+  shared net; that is not built yet.
+* Hold: after the ECO one chain link in slice 0's skid FIFO misses by
+  0.6 ps in shift at FF. Every other hold, recovery and removal check in
+  every mode and corner passes (before the ECO: -36.6 ps in shift at FF,
+  -24.8 ps removal in shift at SS, -10.7 ps in func at FF).
+* Slew at SS: 89 pins over 320 ps after the ECO (1,093 before), worst
+  0.50 ns.
+* Routing after the ECO: its reroute of every net ended with one M2 spacing
+  violation, between a net routed on its unchanged guide and the west edge
+  of the state SRAM, which 56 more passes did not clear. Before the ECO the
+  same layout routed clean.
+* Port registers: after the ECO 9 of 3,002 lie outside the sign-off window
+  of the mean arrival at FF, by at most 2 ps (`tbuf_wr_data[30]` at the
+  west edge); TT and SS are within (8 at TT and 17 at FF before the ECO).
+* Clock-pin slew: 62.2 ps at TT after the ECO, which routes the clock nets
+  again. Before it the seventh attempt read 57.1 ps (176.3 ps in the
+  release), since the cluster nets that feed the leaf clock gates are now
+  short (at most four gates within 35 um, the node at their centre).
+* Clock tree: insertion 361.1 ps at SS against 350 after the ECO on the
+  seventh attempt (361.6 ps before it, 362.7 ps in the release). With the
+  tile-buffer pins spread over the west edge, their port registers spread
+  along it, and the latest sink before balancing went from 306.3 to
+  337.6 ps.
+* Shift-group spacing at FF with the SDC's 5% derates (97.4 ps between
+  groups 2 and 3 after the ECO). A rework (one serial delay line, chains in
+  rising group order with a group 0 tail) is proposed in the document *Scan
+  stagger on one delay line: design proposal*. Its revision answers review
+  findings S1 to S8 and S10 in *Zouerat-PSS design review* and reads 279.0,
+  282.5 and 299.5 ps at FF with clock reconvergence pessimism removed at the
+  taps, as the plan reads the spacing. It is not built: S11 (the placement
+  and tree scripts find the delay line by the old instance names) must be
+  fixed first, and S9 (a two-tap check of that removal) is open.
 * One mutant survivor (`save_mode` stuck at 1). The stager's half is now
   proved by k-induction under a delivery contract on the stream engine; the
   whole-block proof is undecided (the run record *Mutants and coverage in
   CI*).
 * Global route overflow: 271 in 226 gcells on the seventh attempt, mostly on
   M4 and M6; detailed routing clears it.
-* The whole sign-off run's timing groups take well over two hours on this
-  block (pulse-width checks on 21,000 clock pins in every mode and corner),
-  so a release needs a session that starts it early.
-* CI takes about 49 minutes against an aim of 20 (48 min 38 s in a dry run
-  of commit 23bff19 beside other runs). The early run needs the placed
-  database and refuses `--only`, so its capture-mode timing audit (about
-  20 minutes) follows global placement (about 25 minutes).
+* The whole sign-off run's timing groups take about 1 h 55 min on this
+  block, nearly all of it in three constraint audits that run one after the
+  other, so a release still needs a session that starts it early.
+* CI takes about 50 minutes against an aim of 20 (50 min 30 s in a dry run
+  of commit d1d3609 beside other runs). The early run needs the placed
+  database and refuses `--only`, so its timing audits (20 minutes in that
+  run) follow global placement (about 30 minutes).
 
 ## Building
 
@@ -218,21 +232,22 @@ Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
 (`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). A run takes
-about 45 minutes on 15 cores (48 min 38 s in a dry run of commit 23bff19 beside other work),
-nearly all of it in global placement (about 20 minutes, a third of it in one
-single-threaded rebuffering pass) and in the early run, whose capture-mode
-timing audit at SS runs alone for about 19 minutes. The 20-minute aim is not
-met.
+about 50 minutes on 15 cores (50 min 30 s in a dry run of commit d1d3609
+beside other work), nearly all of it in the flow through global placement
+(31 minutes in that run, a third of it in one single-threaded rebuffering
+pass) and in the early run, whose timing audits took 20 minutes. The
+20-minute aim is not met.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
-views and the chain file, through the ECO stage since commit 23bff19, then runs `signoff run --record` (into
+views and the chain file, through the ECO stage, then runs `signoff run --record` (into
 `runs/signoff.csv`) with the project's own checks beside it
 (`scripts/signoff.sh`). It runs outside CI. At 12 threads the chain to the
 views took 3 h 2 min for release 1.0 (1 h 23 min of it in detailed
-routing); the sign-off run's timing groups then took over 2 h. The ECO
-stage routes every net a second time (1 h 50 min at 8 threads on release
-1.0's database, 21.5 GB at most), so a whole build should now take about 5 h to
-the views (not yet measured).
+routing). The ECO stage takes about 15 minutes for its three repair
+sessions and routes every net a second time (1 h 22 min at 14 threads and
+23.0 GB on the seventh attempt), and the sign-off run then takes about
+2 h, nearly all of it in three constraint audits. A whole build should take
+about 6 h 30 min (not yet measured in one run).
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
 `place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
