@@ -52,11 +52,15 @@ sign-off STA read clock arrivals about ten times slower per register, and
 they now start from the registers (commit d1d3609). On the repaired
 database every hold, removal and recovery check passes except one shift
 chain link at FF (-0.6 ps), slew misses fall from 1,093 pins to 89, and
-crossings, DRC, LVS, IR and power pass. Setup at SS is -76.4 ps, worse
-than before the ECO (-70.9 ps), because the shift hold repair put a
-110 ps delay cell on a net that also feeds functional clock-gate enables.
-These figures come from that database, which was not rebuilt from
-synthesis, so they are not a release.
+DRC, LVS, equivalence, gate-level simulation, IR, power and (with the
+committed SDC) crossings pass; routing fails on one M2 spacing violation
+that the reroute left. Setup at SS is -76.4 ps, worse than before the ECO
+(-70.9 ps), because the shift hold repair put a 110 ps delay cell on a net
+that also feeds functional clock-gate enables. The shift repair now splits
+such nets first and leaves every net that func times alone (commit
+fbf42e3), which keeps func setup where the functional repair left it
+before rerouting. These figures come from that database, which was not
+rebuilt from synthesis, so they are not a release.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
