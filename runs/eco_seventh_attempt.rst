@@ -260,8 +260,10 @@ flow's estimate plus the routed SPEF:
      - -2.43 ns
      - +43.4 ps
 
-These sessions have not been rerouted and signed off yet, so the setup
-figure after rerouting is not known.
+The reroute of this database (12 threads, beside the sign-off run's last
+items) reached 48,427 violations after its first pass and was stopped in
+its second when the session had to land, so the setup figure after
+rerouting is not known.
 
 What failed or went unchecked
 =============================

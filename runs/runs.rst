@@ -328,3 +328,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 1 (M2 spacing at the state SRAM)
      - 29,465
      - ECO on the seventh attempt
+   * - ECO shift sessions that split shared nets, on the same functional repair
+     - fbf42e3
+     - ECO repair; reroute stopped in its second pass
+     - -70.6 (estimate with the routed SPEF, as before the shift sessions)
+     - -2.4 (same estimate)
+     - +8.0 (shift, FF); +14.3 (shift, SS)
+     - \-
+     - 48,427 after the first pass
+     - not recorded
+     - ECO on the seventh attempt
