@@ -29,6 +29,84 @@ foreach inst [concat $tree_cells $hold_cells] { $inst setDoNotTouch 1 }
 puts "cells held: [llength $tree_cells] in the tree, [llength $hold_cells] hold buffers"
 set places_before [cell_places $block]
 
+# Loads within a fraction of their slew limit on the parasitics in hand
+# The report lists the worst pins whether they meet their limit or not. Every
+# line is parsed, and the list must reach a pin under the fraction, so that no
+# pin over it is cut off. Clock nets are left to the tree.
+proc slow_loads {fraction} {
+  # The report's time grows much faster than its length, so it is asked for
+  # 5,000 pins and then twice as many until it reaches below the fraction.
+  set count 5000
+  while 1 {
+    tee -quiet -variable text "report_check_types -max_slew -max_count $count"
+    set tail [lindex [regexp -all -inline {[^\n]*\((?:VIOLATED|MET)\)} $text] end]
+    if {![regexp {\s([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(} $tail -> limit slew] || \
+        $slew < $fraction * $limit || $count > 640000} { break }
+    set count [expr {2 * $count}]
+  }
+  set loads [dict create]
+  set parsed 0
+  set last 1.0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} { continue }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> name limit slew]} {
+      error "eco: slew report line not parsed: $line"
+    }
+    incr parsed
+    set last [expr {$slew / $limit}]
+    if {$last < $fraction} { break }
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} { continue }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    dict lappend loads [$net getName] $pin
+  }
+  if {$parsed == 0 || $last >= $fraction} { error "eco: slew report ends at $parsed pins, [expr {100 * $last}]% of the limit" }
+  return $loads
+}
+
+# Load pins in boxes of at most span um, halved along the longer side.
+proc load_boxes {pins span} {
+  set xs {}; set ys {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x; lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set w [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set h [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $pins] < 2 || ($w <= $span && $h <= $span)} {
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    return [list [list $cx $cy $pins]]
+  }
+  set keys [expr {$w >= $h ? $xs : $ys}]
+  set order [lsort -real -indices $keys]
+  set half [expr {[llength $order] / 2}]
+  set low {}; set high {}
+  foreach i [lrange $order 0 [expr {$half - 1}]] { lappend low [lindex $pins $i] }
+  foreach i [lrange $order $half end] { lappend high [lindex $pins $i] }
+  return [concat [load_boxes $low $span] [load_boxes $high $span]]
+}
+
+proc split_slow_loads {fraction span} {
+  set loads [slow_loads $fraction]
+  set added 0
+  dict for {name pins} $loads {
+    foreach box [load_boxes $pins $span] {
+      lassign $box x y box_pins
+      incr added
+      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4f_ASAP7_75t_R] 0] -net [get_nets $name] \
+        -load_pins $box_pins -location [list $x $y] -buffer_name eco_slew_$added -net_name eco_slew_${added}_net]
+      if {$added == 1} { puts "eco: first slew buffer [get_full_name $buffer] at [[sta::sta_to_db_inst $buffer] getLocation] for $x $y um" }
+    }
+  }
+  puts "eco: [dict size $loads] nets with loads over [expr {100 * $fraction}]% of their limit, $added buffers at their loads"
+  set left [dict size [slow_loads 1.0]]
+  puts "eco: nets with loads over their limit after the split: $left"
+}
+
 # Repair
 # Placement estimates give new nets Steiner trees, and the extracted
 # parasitics are read again on top of them for every net that the repair
@@ -39,8 +117,16 @@ foreach corner $corners { read_spef -corner $corner $build_dir/eco_start.spef }
 # Slew and capacitance
 # The test inputs are repaired with their case analysis lifted, as at
 # placement and at the tree, since repair passes over a constant net.
+# The repair sizes each net on its Steiner estimate, so it passes over loads
+# whose slew comes from the routed wire: on the seventh attempt eight loads of
+# net24008 (44 fF over a 37 x 37 um box, 7 kOhm of wire) read 0.49 ns at SS
+# before and 0.50 ns after the repair. Those loads get a buffer of their own
+# at their centre below. The reroute moves slews by a few percent (76 of the
+# 89 loads over the limit after the seventh attempt's ECO were within 10 ps of
+# it), so both repairs aim 10% under the library's 320 ps.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+split_slow_loads 0.9 40
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Setup by sizing and threshold swaps. Buffers are not removed, since the
