@@ -48,3 +48,72 @@ proc legalize_changed {block places_before} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement
 }
+
+# Guide over a net's pins
+# Incremental global routing from a database read from disk rerouted every
+# net or none. So a changed net gets one guide a layer over its pins' box,
+# widened by two gcells, and its wire is removed.
+proc guide_over_pins {net} {
+  set block [ord::get_db_block]
+  set guide_layers {}
+  foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend guide_layers [[ord::get_db_tech] findLayer $name] }
+  set margin [expr {round(2 * 15 * 0.036 * [$block getDbUnitsPerMicron])}]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $net clearGuides
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { return 0 }
+  set die [$block getDieArea]
+  set box [$net getTermBBox]
+  set rect [odb::Rect]
+  $rect init [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max([$box yMin] - $margin, [$die yMin])}] \
+    [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min([$box yMax] + $margin, [$die yMax])}]
+  foreach layer $guide_layers above [concat [lrange $guide_layers 1 end] [lindex $guide_layers end]] {
+    set guide [odb::dbGuide_create $net $layer $above $rect 0]
+    if {[$layer getName] eq "M1"} { $guide setIsConnectedToTerm 1 }
+  }
+  return 1
+}
+
+# Detailed route past pins without access
+# Where the router finds no access point for a pin (DRT-1231, met when old
+# wires are kept), that net gets a guide over its pins and routing starts
+# again. The command is built as a list, because tee takes it unsubstituted.
+proc route_detailed {drc_report} {
+  set block [ord::get_db_block]
+  set route_command [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+  set retries 0
+  while {[catch {tee -variable route_log $route_command} message]} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] || [incr retries] > 20} { error $message }
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
+    puts "eco: no access point at $pin, rerouting [[$iterm getNet] getName]"
+    guide_over_pins [$iterm getNet]
+  }
+}
+
+# Nets named in a router violation report
+# Every line is read. A violation that names no net (a cell against a macro)
+# is left to the routing check, since rerouting cannot reach it.
+proc violating_nets {drc_report} {
+  set nets [dict create]
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^violation type:} $line]} { continue }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set named 0
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1; incr named }
+      }
+      if {$named == 0} { puts "eco: violation with no net left as it is: $line" }
+      continue
+    }
+    if {[regexp {^\s*bbox = |^\s*$} $line]} { continue }
+    close $channel
+    error "eco: line of $drc_report not read: $line"
+  }
+  close $channel
+  return [dict keys $nets]
+}

@@ -35,29 +35,7 @@ foreach net [$block getNets] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set changed $name 1 }
 }
 # Guides of the changed nets
-# Incremental global routing from a database read from disk rerouted every
-# net or none. So each changed net gets one guide a layer over its pins' box,
-# widened by two gcells, and every other net keeps its global-route guides.
-set tech [ord::get_db_tech]
-set guide_layers {}
-foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend guide_layers [$tech findLayer $name] }
-set guide_margin [expr {round(2 * 15 * 0.036 * [$block getDbUnitsPerMicron])}]
-proc guide_over_pins {net} {
-  global block guide_layers guide_margin
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  $net clearGuides
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { return 0 }
-  set die [$block getDieArea]
-  set box [$net getTermBBox]
-  set rect [odb::Rect]
-  $rect init [expr {max([$box xMin] - $guide_margin, [$die xMin])}] [expr {max([$box yMin] - $guide_margin, [$die yMin])}] \
-    [expr {min([$box xMax] + $guide_margin, [$die xMax])}] [expr {min([$box yMax] + $guide_margin, [$die yMax])}]
-  foreach layer $guide_layers above [concat [lrange $guide_layers 1 end] [lindex $guide_layers end]] {
-    set guide [odb::dbGuide_create $net $layer $above $rect 0]
-    if {[$layer getName] eq "M1"} { $guide setIsConnectedToTerm 1 }
-  }
-  return 1
-}
+# Every other net keeps its global-route guides.
 set guided 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -69,9 +47,11 @@ save_stage eco_guides
 # Every wire is redrawn
 # Routing only the changed nets around the wires in place ran clean through a
 # fifth of the first pass on release 1.0 and then jumped to 2.58 million
-# violations, as the third attempt's incremental trial had. Every net is
-# therefore routed again along its guides, which takes as long as the first
-# detailed route.
+# violations, as the third attempt's incremental trial had. Keeping only the
+# unchanged clock nets' wires, without guides, read 119,340 violations at 30%
+# of the first pass on the seventh attempt, against 10,955 with every wire
+# removed. Every net is therefore routed again along its guides, which takes
+# as long as the first detailed route.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -82,22 +62,19 @@ foreach net [$block getNets] {
 puts "eco: $destroyed wires removed"
 
 # Detailed route
-# Where the router finds no access point for a pin (DRT-1231, met when the
-# old wires were kept), that net gets a guide over its pins like the changed
-# ones, and routing starts again.
-# The router's command is built as a list, because tee takes it unsubstituted.
-set route_command [list detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1]
-set retries 0
-while {[catch {tee -variable route_log $route_command} message]} {
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] || [incr retries] > 20} { error $message }
-  set pin [string map {\\ {}} $pin]
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
-  puts "eco: no access point at $pin, rerouting [[$iterm getNet] getName]"
-  guide_over_pins [$iterm getNet]
+# A violation that the passes leave is routed again with the nets in it drawn
+# afresh on guides over their pins and every other wire in place. On the
+# seventh attempt one M2 spacing at the state SRAM's corner stayed through 56
+# passes on its net's global-route guide.
+route_detailed $build_dir/eco.drc.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [violating_nets $build_dir/eco.drc.rpt]
+  if {[llength $nets] == 0} { break }
+  # Many nets at once would be the kept-wire routing that diverged above.
+  if {[llength $nets] > 50} { puts "eco: violations left on [llength $nets] nets, more than 50, not rerouted"; break }
+  puts "eco: violations left on [llength $nets] nets, round $round: [lrange $nets 0 9]"
+  foreach name $nets { guide_over_pins [$block findNet $name] }
+  route_detailed $build_dir/eco.drc.rpt
 }
 check_antennas -report_file $build_dir/eco.antenna.rpt
 save_stage eco
