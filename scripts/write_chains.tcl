@@ -50,7 +50,10 @@ proc source_port {net} {
   if {[dict exists $port_cache $start]} { return [dict get $port_cache $start] }
   set result {{} 0}
   set inversions 0
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  # The scan-enable tree is 41 buffers deep at its far flops (eighth routing
+  # attempt), so the walk is bounded only against a loop of buffers.
+  for {set depth 0} {$net ne "NULL"} {incr depth} {
+    if {$depth > 10000} { error "source_port: no port within 10,000 buffers of [$start getName]" }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { set result [list [$bterm getName] $inversions] }
     }
