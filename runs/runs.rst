@@ -338,3 +338,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 48,427 after the first pass
      - not recorded
      - ECO on the seventh attempt
+   * - eighth attempt, whole chain with the ECO and the sign-off run
+     - b40917d (chain script 834df89)
+     - ECO reroute, GDS, views, whole sign-off run
+     - -44.6
+     - -0.6
+     - -3.1 (shift, FF); -0.5 (func, FF)
+     - 561
+     - 0
+     - not recorded
+     - Eighth attempt, with the ECO

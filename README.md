@@ -62,6 +62,19 @@ fbf42e3), which keeps func setup where the functional repair left it
 before rerouting. These figures come from that database, which was not
 rebuilt from synthesis, so they are not a release.
 
+The eighth attempt (commit b40917d, chain file script 834df89; the run
+record *Eighth attempt, with the ECO*) is the first build from an empty
+folder whose chain runs through the ECO stage and then the whole sign-off
+run: `SIGNOFF FAIL`, 23 items passed, routing failed only on a stale pending
+row (now removed), slack, clocks and electrical open. Setup at SS is
+-44.6 ps on 36 endpoints (one register, `rs_bin_valid`, fanning out to both
+binning lines), hold -3.1 ps on 5 shift chain links at FF and -0.5 ps on
+one func pin at FF, slew 7 pins (0.34 ns), 29 port registers outside the
+window at FF; routing is clean and clock-pin slew passes (53.8 ps), while
+insertion rose to 386.9 ps and global-route overflow to 561. The table
+below still gives the earlier runs; `signoff/pending` carries this run's
+figures.
+
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
 
