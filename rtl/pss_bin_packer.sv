@@ -28,7 +28,7 @@ module pss_bin_packer
   // restore
   input  logic         rs_start,
   input  logic [8:0]   rs_bin_count,
-  input  logic         rs_bin_valid,
+  input  logic [1:0]   rs_bin_valid,   // one copy a binning SRAM: [0] low and control, [1] high
   input  logic [5:0]   rs_bin_line,
   input  logic [511:0] rs_bin_data,
   output logic         bin_out_valid,
@@ -134,7 +134,7 @@ module pss_bin_packer
   always_ff @(posedge clk) begin
     if (rst || capture_start || closing_accept) begin
       lines_written <= '0;
-    end else if (rs_bin_valid) begin
+    end else if (rs_bin_valid[0]) begin
       lines_written <= lines_written + 7'd1;
     end
   end
@@ -279,16 +279,16 @@ module pss_bin_packer
   logic         read_high;
 
   assign read_high = restore_mode & read_ptr[1];
-  assign sram_we = pair_write | tail_write | rs_bin_valid;
-  assign low_ce = rs_bin_valid
+  assign sram_we = pair_write | tail_write | rs_bin_valid[0];
+  assign low_ce = rs_bin_valid[0]
                 | ((pair_write | tail_write) & ~entry_count[1])
                 | (read_go & ~read_high);
-  assign high_ce = rs_bin_valid
+  assign high_ce = rs_bin_valid[1]
                  | ((pair_write | tail_write) & entry_count[1])
                  | (read_go & (read_high | save_mode));
 
   always_comb begin
-    if (rs_bin_valid) begin
+    if (rs_bin_valid[0]) begin
       sram_addr = rs_bin_line;
     end else if (pair_write | tail_write) begin
       sram_addr = entry_count[7:2];
@@ -302,8 +302,8 @@ module pss_bin_packer
   // The odd entry of a pair is the incoming one. A section with an odd count writes the held
   // entry with whatever is on the bus above it, which the read-back masks.
   assign pair_word = {bin_in_data, held_entry};
-  assign low_wd = rs_bin_valid ? rs_bin_data[255:0] : pair_word;
-  assign high_wd = rs_bin_valid ? rs_bin_data[511:256] : pair_word;
+  assign low_wd = rs_bin_valid[0] ? rs_bin_data[255:0] : pair_word;
+  assign high_wd = rs_bin_valid[1] ? rs_bin_data[511:256] : pair_word;
 
   pss_sram_64x256 u_lines_low (
     .clk(clk),

@@ -66,7 +66,7 @@ module pss_stream_engine
   output logic [511:0] rs_state_data,
 
   // restore binning sink
-  output logic rs_bin_valid,
+  output logic [1:0] rs_bin_valid,
   output logic [5:0] rs_bin_line,
   output logic [511:0] rs_bin_data,
 
@@ -189,7 +189,7 @@ module pss_stream_engine
 
   logic route_header_valid;
   logic route_state_valid;
-  logic route_bin_valid;
+  logic [1:0] route_bin_valid;
   logic route_tile_valid;
   logic [3:0] route_slot;
   logic [7:0] route_line;
@@ -806,8 +806,23 @@ module pss_stream_engine
       .gated_clk(routed_clk)
     );
 
+    // Each lane has its own copy of the restore flag for its 128 beat-register selects, kept
+    // apart through synthesis: with one flag, the eighth routing attempt missed setup at SS on
+    // its fanout into the beat registers. It loads exactly where restore_q does.
+    logic lane_restore_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_restore_q <= 1'b0;
+      end else if ((phase == ADDR_IDLE) & op_start) begin
+        lane_restore_q <= op_restore;
+      end
+    end
+
+    lane_restore_copy: assert property (@(posedge clk) lane_restore_q == restore_q);
+
     always_ff @(posedge beat_clk) begin
-      beat_lane_q <= restore_q ? axi_rdata[128*lane+:128] : write_source_data[128*lane+:128];
+      beat_lane_q <= lane_restore_q ? axi_rdata[128*lane+:128] : write_source_data[128*lane+:128];
     end
 
     always_ff @(posedge routed_clk) begin

@@ -38,7 +38,7 @@ module pss_write_tracker
   // routed read beats
   output logic route_header_valid,
   output logic route_state_valid,
-  output logic route_bin_valid,
+  output logic [1:0] route_bin_valid,
   output logic route_tile_valid,
   output logic [3:0] route_slot,
   output logic [7:0] route_line,
@@ -259,15 +259,27 @@ module pss_write_tracker
     if (rst) begin
       route_header_valid <= 1'b0;
       route_state_valid <= 1'b0;
-      route_bin_valid <= 1'b0;
       route_tile_valid <= 1'b0;
       rmw_valid_q <= 1'b0;
     end else begin
       route_header_valid <= route_valid & (lookup_section == SECTION_HEADER);
       route_state_valid <= route_valid & (lookup_section == SECTION_STATE);
-      route_bin_valid <= route_valid & (lookup_section == SECTION_BIN);
       route_tile_valid <= route_valid & (lookup_section == SECTION_TILE);
       rmw_valid_q <= route_valid;
+    end
+  end
+
+  // The binning strobe selects the write data of both binning SRAMs, 256 bits each, so each
+  // SRAM has its own copy of the register, kept apart through synthesis so that it can sit beside
+  // its SRAM: with one register, the eighth routing attempt missed setup at SS on the fanout tree
+  // into both SRAMs' write-data registers.
+  for (genvar line = 0; line < 2; line++) begin : g_bin_valid
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        route_bin_valid[line] <= 1'b0;
+      end else begin
+        route_bin_valid[line] <= route_valid & (lookup_section == SECTION_BIN);
+      end
     end
   end
 
@@ -436,6 +448,7 @@ module pss_write_tracker
   // checks
   fold_no_overflow: assert property (@(posedge clk)
     rst | ~fold_push | ~fold_used_q[fold_write_q] | fold_pop & (fold_read_q == fold_write_q));
+  bin_valid_copies: assert property (@(posedge clk) route_bin_valid[0] == route_bin_valid[1]);
   retire_valid_head: assert property (@(posedge clk)
     rst | ~retire | entry_valid_q[head]);
 

@@ -328,7 +328,7 @@ module zouerat_pss #(
   logic rs_state_ready;
   logic [3:0] rs_state_index;
   logic [511:0] rs_state_data;
-  logic rs_bin_valid;
+  logic [1:0] rs_bin_valid;
   logic [5:0] rs_bin_line;
   logic [511:0] rs_bin_data;
   logic rs_tile_valid;

@@ -93,7 +93,7 @@ module pss_bin_packer (
   output logic         sv_bin_overflow,
   input  logic         rs_start,
   input  logic [8:0]   rs_bin_count,
-  input  logic         rs_bin_valid,
+  input  logic [1:0]   rs_bin_valid,
   input  logic [5:0]   rs_bin_line,
   input  logic [511:0] rs_bin_data,
   output logic         bin_out_valid,
