@@ -133,7 +133,9 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # hold buffers of the test modes look like slack to the functional repair.
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -max_passes 20
 foreach inst $hold_cells { $inst setDoNotTouch 0 }
-repair_hold -hold_margin 5
+# The reroute moves hold slack by several ps: one state SRAM write-data pin
+# repaired with a 5 ps margin read -0.5 ps at FF on the eighth attempt.
+repair_hold -hold_margin 10
 
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 legalize_changed $block $places_before

@@ -44,7 +44,7 @@ set places_before [cell_places $block]
 set short_pins [dict create]
 foreach pin [concat [get_pins -of_objects [all_registers] -filter "lib_pin_name == SI"] \
                [get_pins -of_objects [all_registers] -filter "lib_pin_name == RESETN"]] {
-  if {[get_property $pin slack_min] < 8} { dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] $pin }
+  if {[get_property $pin slack_min] < 15} { dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] $pin }
 }
 set isolated 0
 dict for {name pins} $short_pins {
@@ -74,8 +74,10 @@ puts "nets held for func: [llength $held_nets]"
 # Hold repair
 # Beyond func, shift times the chain links, the scan ports and the removal
 # checks of the reset synchronizers, whose clocks arrive up to three group
-# steps late. The tree stays as built, and the margin is the tree stage's.
-repair_hold -hold_margin 8
+# steps late. The tree stays as built. The margin is wider than the tree
+# stage's 8 ps, since the reroute that follows moves hold slack: on the eighth
+# attempt five chain links repaired to 8 ps here read -3.1 ps at FF after it.
+repair_hold -hold_margin 15
 foreach net $held_nets { $net setDoNotTouch 0 }
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 legalize_changed $block $places_before
