@@ -70,20 +70,20 @@ repair_clock_nets
 # Latency balance
 # Delay steps at SS for a buffer driving a tree node, from the shortest to
 # the longest. Each round measures again and inserts its share of what is
-# still missing, the last ones all of it. The target is the latest sink
-# before balancing.
+# still missing, the last ones all of it. The target is the latest sink of
+# each round. It was the latest sink before balancing until the ninth
+# attempt, where the first round took that sink from 355.1 to 336.6 ps (the
+# delay cells take load off the nets they share with it), and every other
+# sink was still padded to 355.1 ps.
 set delay_steps {
   {BUFx4f_ASAP7_75t_SL 20} {BUFx4f_ASAP7_75t_L 25} {BUFx4f_ASAP7_75t_R 31} {BUFx2_ASAP7_75t_R 38}
 }
 proc balance_rounds {clock drivers} {
   global delay_steps
-  set target ""
-  foreach share {0.6 0.8 0.9 0.9} {
+  foreach share {0.6 0.8 0.9 0.9 0.0} {
     estimate_parasitics -placement
-    lassign [balance_clock_latency $clock $drivers SS $delay_steps $target $share] target inserted
+    lassign [balance_clock_latency $clock $drivers SS $delay_steps "" $share] target inserted
   }
-  estimate_parasitics -placement
-  balance_clock_latency $clock $drivers SS $delay_steps $target 0.0
   return $target
 }
 set target [balance_rounds core_clk $drivers]
@@ -159,8 +159,46 @@ foreach inst $tree_buffers { $inst setDoNotTouch 1 }
 
 # Test signal trees
 # The tree builder clones clock gates, which adds loads to the scan enable
-# nets. Repair passes over a net under case analysis, so the test inputs are
-# repaired with their case analysis lifted, as at placement.
+# nets. Repair sizes those nets on Steiner estimates, and on the eighth
+# attempt one BUFx16f drove the scan enables of 58 port clock gates along
+# 140 um of the west edge, which read 0.34 ns of slew at SS once routed
+# (limit 0.32 ns). Every test net whose loads spread further is therefore
+# cut into clusters of at most 32 loads within 60 um of half perimeter, each
+# with a buffer of its own, before repair. Repair passes over a net under
+# case analysis, so the test inputs are repaired with their case analysis
+# lifted, as at placement.
+set test_nets {}
+set frontier {}
+foreach port {test_mode scan_en} { lappend frontier [[$block findBTerm $port] getNet] }
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend test_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { continue }
+    set next [output_net $inst]
+    if {$next ne "" && [$next getSigType] eq "SIGNAL"} { lappend frontier $next }
+  }
+}
+set spread_buffers 0
+set spread_nets 0
+foreach net $test_nets {
+  set clusters [bisect [load_items $net] 32 60]
+  if {[llength $clusters] < 2} { continue }
+  incr spread_nets
+  foreach cluster $clusters {
+    set name test_spread_[incr spread_buffers]
+    set buffer [odb::dbInst_create $block [master BUFx4f_ASAP7_75t_R] $name]
+    set cluster_net [odb::dbNet_create $block ${name}_net]
+    foreach item $cluster { reconnect [lindex $item 2] $cluster_net }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $cluster_net
+    move_inst $buffer {*}[cluster_center $cluster]
+  }
+}
+puts "test nets: [llength $test_nets], $spread_nets cut into $spread_buffers clusters"
+estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]

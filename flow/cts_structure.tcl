@@ -523,7 +523,13 @@ proc balance_clock_latency {clock drivers corner steps {target ""} {share 1.0}} 
   }
   if {$target eq ""} {
     set target -1e9
-    dict for {node time} $latest { set target [expr {max($target, $time)}] }
+    dict for {node time} $latest {
+      if {$time > $target} {
+        set target $time
+        set latest_leaf $node
+      }
+    }
+    puts [format "latency balance: latest leaf %s at %.1f %.1f um" [$latest_leaf getName] {*}[inst_center $latest_leaf]]
   }
 
   # delay that every leaf below a node lacks
