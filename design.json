@@ -14,6 +14,7 @@
     "rtl/pss_sram_128x64.sv",
     "rtl/pss_sram_256x128.sv",
     "rtl/pss_sram_64x256.sv",
+    "rtl/pss_shift_line.sv",
     "rtl/pss_stage_slice.sv",
     "rtl/pss_state_capture.sv",
     "rtl/pss_stream_engine.sv",

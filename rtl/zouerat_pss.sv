@@ -96,52 +96,58 @@ module zouerat_pss #(
   output logic         apb_irq
 );
 
-  // Shift-mode delay lines of HB4xp67 (RVT), sized at the fast corner. One stage driving the
-  // next (about 1 fF) takes 42 ps at FF and 88 ps at SS for a rising edge, so seven stages put
-  // adjacent groups 294 ps apart at FF and leave about 90 ps for the spread of a group's tree.
-  // Six stages left 50 ps, and the first clock tree spread single groups over more than that.
-  // At SS the step is 616 ps and group 3 lags group 0 by about 1.85 ns, within the half period
-  // that the lockup latch holds; an eighth stage would pass it.
-  localparam int GROUP_STEP_STAGES = 7;
+  // Shift-mode delay line of HB4xp67 (RVT), one step of cells between adjacent group taps.
+  // A step in line takes 394 ps at FF early and 819 ps at SS early for a rising edge. With
+  // CRPR at the shared tap, the crossing from group 0 to 1 needs 311 ps of step at FF for
+  // 200 ps of spacing; nine cells leave 79 ps for the spread of the trees. The binding limit
+  // is the scan_en rule at SS: tap 3 falls about 3.5 ns after scan_clk with the late derate,
+  // and eleven cells a step would pass the 4.0 ns period.
+  localparam int GROUP_STEP_STAGES = 9;
+
+  logic [3:0] shift_tap;
+
+  pss_shift_line #(
+    .STEP_STAGES(GROUP_STEP_STAGES),
+    .STEPS(3)
+  ) u_shift_line (
+    .scan_clk(scan_clk),
+    .tap(shift_tap)
+  );
 
   // shift-group clock roots
   logic [3:0] group_clk;
 
-  pss_clock_root #(
-    .DELAY_STAGES(0)
-  ) u_clk_group0 (
+  pss_clock_root u_clk_group0 (
     .core_clk(core_clk),
     .scan_clk(scan_clk),
+    .shift_clk(shift_tap[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .clk_out(group_clk[0])
   );
 
-  pss_clock_root #(
-    .DELAY_STAGES(GROUP_STEP_STAGES)
-  ) u_clk_group1 (
+  pss_clock_root u_clk_group1 (
     .core_clk(core_clk),
     .scan_clk(scan_clk),
+    .shift_clk(shift_tap[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .clk_out(group_clk[1])
   );
 
-  pss_clock_root #(
-    .DELAY_STAGES(2 * GROUP_STEP_STAGES)
-  ) u_clk_group2 (
+  pss_clock_root u_clk_group2 (
     .core_clk(core_clk),
     .scan_clk(scan_clk),
+    .shift_clk(shift_tap[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .clk_out(group_clk[2])
   );
 
-  pss_clock_root #(
-    .DELAY_STAGES(3 * GROUP_STEP_STAGES)
-  ) u_clk_group3 (
+  pss_clock_root u_clk_group3 (
     .core_clk(core_clk),
     .scan_clk(scan_clk),
+    .shift_clk(shift_tap[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .clk_out(group_clk[3])

@@ -1,9 +1,18 @@
 // Clock roots, APB register file and capture units replaced for the whole-top harness
-module pss_clock_root #(
-  parameter int DELAY_STAGES = 0
+module pss_shift_line #(
+  parameter int STEP_STAGES = 9,
+  parameter int STEPS = 3
 ) (
+  input  logic           scan_clk,
+  output logic [STEPS:0] tap
+);
+  assign tap = {(STEPS + 1){scan_clk}};
+endmodule
+
+module pss_clock_root (
   input  logic core_clk,
   input  logic scan_clk,
+  input  logic shift_clk,
   input  logic test_mode,
   input  logic scan_en,
   output logic clk_out
