@@ -24,11 +24,11 @@ proc single_input_cell {inst} {
 }
 
 # Clock root of a register
-# Synthesis keeps neither the roots' cell names nor their output net names, so
-# the clock cone of each register is searched backwards for a cell of a root
-# (its delay line keeps its RTL names). A cone that reaches pclk is the APB
-# domain, which hangs from group 0 in the test modes, as does a root without
-# delay cells.
+# Synthesis keeps no root output net names, so the clock cone of each register
+# is searched backwards for the nearest cell of a root (the kept muxes have
+# their RTL names). The shared shift line lies behind every root and is not
+# one. A cone that reaches pclk is the APB domain, which hangs from group 0 in
+# the test modes.
 set clock_cache [dict create]
 proc clock_root {inst} {
   global clock_cache
@@ -147,13 +147,13 @@ proc chain_net {flop} {
 }
 
 # Chains
-# Every chain takes an equal share of each group. It starts with a short
-# group 0 segment at scan_in, crosses into group 3 through a lockup latch, runs
-# groups 3, 2 and 1, and ends in group 0 at scan_out, so each crossing after
-# the latch goes from a later clock to an earlier one and the stagger adds to
-# hold margin.
+# Every chain takes an equal share of each group and runs the groups in
+# rising order, with a lockup latch at each crossing, then ends in a tail of
+# four group 0 flops. Both scan ports therefore stay on group 0 registers,
+# and the crossing from group 3 into the tail goes from the latest clock to
+# the earliest, which needs no latch.
 set chains 16
-set head_length 4
+set tail_length 4
 proc share {items index count} {
   set size [llength $items]
   set first [expr {($size * $index) / $count}]
@@ -164,30 +164,33 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set chain_lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set group0 [share [dict get $chain_members 0] $chain $chains]
-  set head [lrange $group0 0 [expr {$head_length - 1}]]
-  set tail [lrange $group0 $head_length end]
-  set body [concat [share [dict get $chain_members 3] $chain $chains] \
-                   [share [dict get $chain_members 2] $chain $chains] \
-                   [share [dict get $chain_members 1] $chain $chains]]
+  set split [expr {[llength $group0] - $tail_length}]
+  set segments [list [lrange $group0 0 [expr {$split - 1}]]]
+  foreach g {1 2 3} { lappend segments [share [dict get $chain_members $g] $chain $chains] }
+  set tail [lrange $group0 $split end]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach flop $head {
+  set length 0
+  foreach segment $segments g {0 1 2 3} {
+    # Lockup latch, open while the launching group's clock is low
+    if {$g > 0} {
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_[expr {$g - 1}]]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[[lindex $launch end] findITerm CLK] getNet]
+      set net [odb::dbNet_create $block scan_lockup_${chain}_[expr {$g - 1}]_q]
+      [$latch findITerm Q] connect $net
+    }
+    foreach flop $segment {
+      [$flop findITerm SI] connect $net
+      set net [chain_net $flop]
+    }
+    set launch $segment
+    incr length [llength $segment]
+  }
+  foreach flop $tail {
     [$flop findITerm SI] connect $net
     set net [chain_net $flop]
   }
-
-  # Lockup latch, open while the group 0 clock is low
-  if {[llength $head] > 0 && [llength $body] > 0} {
-    set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
-    [$latch findITerm D] connect $net
-    [$latch findITerm CLK] connect [[[lindex $head end] findITerm CLK] getNet]
-    set net [odb::dbNet_create $block scan_lockup_${chain}_q]
-    [$latch findITerm Q] connect $net
-  }
-
-  foreach flop [concat $body $tail] {
-    [$flop findITerm SI] connect $net
-    set net [chain_net $flop]
-  }
+  incr length [llength $tail]
 
   # The RTL ties scan_out low and the port moves to the chain's last net. The
   # old net keeps the port's name, so its tie driver would be written as a
@@ -207,7 +210,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   } else {
     $tie_net rename scan_out_${chain}_tie
   }
-  lappend chain_lengths [expr {[llength $head] + [llength $body] + [llength $tail]}]
+  lappend chain_lengths $length
 }
 
 # Tie cells left without loads

@@ -2,11 +2,12 @@
 #
 # The scan script orders each group's flops by name, which leaves long chain
 # wires across the die. Here every group's flops are cut into 16 horizontal
-# bands, one a chain, and each band is walked in a serpentine. The chain order
-# of groups (group 0 head, lockup latch, groups 3, 2, 1, group 0 tail) stays.
+# bands, counted from the south, and chain c takes band c of every group. A
+# band is walked in x, alternating direction from group to group, so that
+# each crossing joins two ends on the same side of the die.
 set block [ord::get_db_block]
 set chains 16
-set head_length 4
+set tail_length 4
 
 # Shift group of every register, by the root whose clock reaches it
 proc group_members {group} {
@@ -47,9 +48,10 @@ proc group_members {group} {
 }
 
 # Registers on the APB clock
-# They are in group 0, so a band's last flop can be one. A chain that ends on
-# it drives scan_out from pclk while func times the port against core_clk, and
-# the crossing then depends on the placement, so no chain ends on one.
+# They are in group 0, so a chain end could be one. A chain that starts or
+# ends on it meets scan_in or drives scan_out from pclk while func times the
+# ports against core_clk, and the crossing then depends on the placement, so
+# no chain starts or ends on one.
 proc apb_clocked {} {
   global block
   set queue [list [[[$block findInst u_apb_clock_mux.u_mux] findITerm Y] getNet]]
@@ -103,17 +105,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Cut the old chains
-set latches {}
+set latches [dict create]
 foreach inst [$block getInsts] {
-  if {[string match scan_lockup_* [$inst getName]]} { lappend latches $inst }
+  if {[regexp {^scan_lockup_(\d+)_(\d)$} [$inst getName] -> chain group]} { dict set latches "$chain $group" $inst }
 }
-set latches [lsort -command {apply {{a b} {expr {[regsub {\D+} [$a getName] {}] - [regsub {\D+} [$b getName] {}]}}}} $latches]
+if {[dict size $latches] != 3 * $chains} { error "found [dict size $latches] lockup latches, expected [expr {3 * $chains}]" }
 set groups {}
 for {set group 0} {$group < 4} {incr group} { lappend groups [group_members $group] }
 foreach members $groups {
   foreach flop $members { [$flop findITerm SI] disconnect }
 }
-foreach latch $latches { [$latch findITerm D] disconnect }
+dict for {key latch} $latches { [$latch findITerm D] disconnect }
 foreach end $chain_out { $end disconnect }
 
 # Bands
@@ -121,11 +123,10 @@ proc position {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc band {members index count} {
-  set sorted [lsort -integer -index 1 [lmap flop $members {list $flop {*}[position $flop]}]]
+proc band {members index count order} {
+  set sorted [lsort -integer -index 2 [lmap flop $members {list $flop {*}[position $flop]}]]
   set size [llength $sorted]
   set part [lrange $sorted [expr {($size * $index) / $count}] [expr {($size * ($index + 1)) / $count - 1}]]
-  set order [expr {$index % 2 ? "-decreasing" : "-increasing"}]
   return [lmap entry [lsort -integer $order -index 1 $part] {lindex $entry 0}]
 }
 proc chain_net {flop} {
@@ -135,34 +136,67 @@ proc chain_net {flop} {
   return [$iterm getNet]
 }
 
+# Chain ends
+# The tail is the four easternmost group 0 flops of the band and the head the
+# easternmost of the rest, all off the APB clock, so both ends face the scan
+# pins in the south-east. The rest of group 0 runs from east to west.
+proc chain_ends {flops tail_length} {
+  global apb_flops
+  set tail {}
+  set head ""
+  set rest {}
+  foreach flop $flops {
+    set apb [dict exists $apb_flops [$flop getName]]
+    if {!$apb && [llength $tail] < $tail_length} {
+      lappend tail $flop
+    } elseif {!$apb && $head eq ""} {
+      set head $flop
+    } else {
+      lappend rest $flop
+    }
+  }
+  if {$head eq ""} { return {} }
+  return [list [concat [list $head] $rest] [lreverse $tail]]
+}
+
 # Stitch
+# Group 0 runs east to west, group 1 west to east, group 2 east to west,
+# group 3 west to east and the tail west to east. Each lockup latch goes to
+# the last flop of the group it follows and takes that flop's clock.
+set directions {-decreasing -increasing -decreasing -increasing}
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set group0 [band [lindex $groups 0] $chain $chains]
-  set head [lrange $group0 0 [expr {$head_length - 1}]]
-  set tail [lrange $group0 $head_length end]
-  for {set last [expr {[llength $tail] - 1}]} {$last >= 0} {incr last -1} {
-    if {![dict exists $apb_flops [[lindex $tail $last] getName]]} { break }
-  }
-  if {$last < 0} { error "chain $chain: every register of its group 0 tail is on the APB clock" }
-  set tail [concat [lreplace $tail $last $last] [list [lindex $tail $last]]]
-  set body [concat [band [lindex $groups 3] $chain $chains] [band [lindex $groups 2] $chain $chains] [band [lindex $groups 1] $chain $chains]]
+  set segments {}
+  foreach members $groups order $directions { lappend segments [band $members $chain $chains $order] }
+  set ends [chain_ends [lindex $segments 0] $tail_length]
+  if {![llength $ends]} { error "chain $chain: too few group 0 registers off the APB clock for its head and tail" }
+  lassign $ends first tail
+  lset segments 0 $first
   set net [lindex $chain_in $chain]
-  foreach flop $head {
+  set length 0
+  for {set group 0} {$group < 4} {incr group} {
+    if {$group > 0} {
+      set latch [dict get $latches "$chain [expr {$group - 1}]"]
+      set launch [lindex $segments [expr {$group - 1}] end]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] disconnect
+      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      $latch setLocation [[$launch getBBox] xMin] [[$launch getBBox] yMin]
+      set net [[$latch findITerm Q] getNet]
+    }
+    foreach flop [lindex $segments $group] {
+      [$flop findITerm SI] connect $net
+      set net [chain_net $flop]
+    }
+    incr length [llength [lindex $segments $group]]
+  }
+  foreach flop $tail {
     [$flop findITerm SI] connect $net
     set net [chain_net $flop]
   }
-  set latch [lindex $latches $chain]
-  [$latch findITerm D] connect $net
-  [$latch findITerm CLK] disconnect
-  [$latch findITerm CLK] connect [[[lindex $head end] findITerm CLK] getNet]
-  set net [[$latch findITerm Q] getNet]
-  foreach flop [concat $body $tail] {
-    [$flop findITerm SI] connect $net
-    set net [chain_net $flop]
-  }
+  incr length [llength $tail]
   [lindex $chain_out $chain] connect $net
-  lappend lengths [expr {[llength $head] + [llength $body] + [llength $tail]}]
+  lappend lengths $length
 }
 
 # Buffers that fed only chain pins are left without loads.
