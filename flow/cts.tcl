@@ -104,16 +104,6 @@ set apb_scan_delay [expr {40 + $group0_below - $apb_below}]
 puts [format "APB scan clock delay: %.1f ps (group 0 tree %.1f ps, APB tree %.1f ps below the mode muxes)" $apb_scan_delay $group0_below $apb_below]
 insert_delay [$apb_root findITerm A1] $apb_scan_delay $delay_steps 0
 
-# Shift steps
-# With the roots' cells together, the shift delay cells see almost no wire,
-# and at FF group 3 started only 195 ps after group 2 ended (without
-# derates). Each step gets one BUFx2 more ahead of its delay line, about
-# 10 ps at FF and 20 at SS, so group k's line starts k buffers late.
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clk_group(\d+)\.delay_line\\\[0\\\]\.u_delay_cell$} [$inst getName] -> group]} {
-    insert_delay [$inst findITerm A] [expr {$group * 38}] {{BUFx2_ASAP7_75t_R 38}} 0
-  }
-}
 detailed_placement
 if {[info exists ::env(CTS_TREE_ONLY)]} {
   save_stage cts_tree

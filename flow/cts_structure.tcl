@@ -114,8 +114,8 @@ proc add_clock_driver {root cell name} {
   return $driver
 }
 
-# Pins of the root and APB clock muxes that a port reaches through its
-# port buffer and any repair buffers
+# Pins of the root and APB clock muxes and of the shift line that a port
+# reaches through its port buffer and any repair buffers
 proc clock_mux_pins {net} {
   set pins {}
   set queue [list $net]
@@ -125,7 +125,7 @@ proc clock_mux_pins {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} { continue }
       set inst [$iterm getInst]
-      if {[regexp {^(u_clk_group\d+|u_apb_clock_mux)\.} [$inst getName]]} {
+      if {[regexp {^(u_clk_group\d+|u_apb_clock_mux|u_shift_line)\.} [$inst getName]]} {
         lappend pins $iterm
       } elseif {[string match BUF* [[$inst getMaster] getName]] && [output_net $inst] ne ""} {
         lappend queue [output_net $inst]
@@ -159,8 +159,10 @@ proc place_port_buffer {name cell} {
 # Group roots
 # The four roots and the APB clock mux sit together at the centre of the
 # bounding box of all core sinks, which bounds the longest branch. Every
-# cell of a root moves with it, so the shift delay lines keep their short
-# wires. In the test modes the APB registers belong to group 0, and with
+# cell of a root moves with it, and the shift line's cells join them, so the
+# line keeps its short wires and its taps sit at the shift muxes. The line
+# is fed from the scan clock's root buffer with group 0's shift mux, which
+# makes that buffer's output tap 0. In the test modes the APB registers belong to group 0, and with
 # their mux beside group 0's root they get the same tree and the same scan
 # clock wire. Each mux (an AO22x2, too weak for a tree) gets a driver at its
 # output.
@@ -177,12 +179,15 @@ proc place_clock_roots {roots mux_cell driver_cell} {
     regexp {^(u_clk_group\d+|u_apb_clock_mux)\.} [$root getName] -> prefix
     lappend prefixes $prefix
   }
+  set line_cells 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    foreach prefix $prefixes {
+    foreach prefix [concat $prefixes u_shift_line] {
       if {[string match "$prefix.*" $name]} { move_inst $inst $x $y }
     }
+    if {[string match "u_shift_line.*" $name]} { incr line_cells }
   }
+  if {$line_cells == 0} { error "no shift line cell found under u_shift_line" }
 
   # Scan clock and mode selects
   # OpenSTA carries the slew of a mux input to the mux output even where case

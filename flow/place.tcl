@@ -7,17 +7,17 @@ set block [ord::get_db_block]
 set_flow_routing_layers
 set_dont_use $dont_use_cells
 
-# Shift delay lines
-# The group roots' delay cells look like spare buffers to the timing-driven
-# placer, which removes them, so they are held before any repair.
+# Shift delay line
+# The shift line's cells look like spare buffers to the timing-driven placer,
+# which removes them, so they are held before any repair.
 set delay_cells 0
 foreach inst [$block getInsts] {
-  if {[string match "u_clk_group*delay_line*" [$inst getName]]} {
+  if {[string match "u_shift_line.delay_line*" [$inst getName]]} {
     $inst setDoNotTouch 1
     incr delay_cells
   }
 }
-if {$delay_cells == 0} { error "no shift delay cell found under u_clk_group*" }
+if {$delay_cells == 0} { error "no shift delay cell found under u_shift_line" }
 puts "shift delay cells held: $delay_cells"
 
 if {$step eq "global"} {
