@@ -231,9 +231,47 @@ foreach net [$block getNets] {
 }
 item routing_layers [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 3] "; "] : "signals on $signal_layers, clocks on $clock_layers, M8 and M9 for power"}]
 
+# Shift group of every register
+# Registers are assigned by the group root whose clock reaches them, through
+# clock gates, buffers and clock muxes. The APB clock mux and the shift line
+# take scan_clk from the port, and the walk from the port stops at the other
+# roots, so the APB registers count in group 0.
+set group_of [dict create]
+for {set group 0} {$group < 4} {incr group} {
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_clk_group$group.*" [$inst getName]]} {
+      foreach iterm [$inst getITerms] { if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] } }
+    }
+  }
+  if {$group == 0} { lappend queue [[$block findBTerm scan_clk] getNet] }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen $net]} { continue }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match "u_clk_group*" [$inst getName]] && ![string match "u_clk_group$group.*" [$inst getName]]} { continue }
+      if {[$master isSequential] && ![regexp {^ICG} [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DLL)} [$master getName]]} { dict set group_of $inst $group }
+        continue
+      }
+      if {[$master isBlock]} { continue }
+      foreach output [$inst getITerms] { if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] } }
+    }
+  }
+}
+
 # Scan chains
-# Each chain is followed from scan_in through SI pins, the lockup latch and
-# any port or repair buffers to scan_out. Chains must be balanced within 5%.
+# Each chain is followed from scan_in through SI pins, the lockup latches and
+# any port or repair buffers to scan_out. Chains must be balanced within 5%,
+# run groups 0, 1, 2 and 3 with a latch on the launching group's clock at each
+# crossing and end in group 0, and hold a share of every group within one flop
+# of every other chain's.
 proc chain_step {start port_name} {
   set queue [list $start]
   while {[llength $queue]} {
@@ -256,68 +294,56 @@ proc chain_step {start port_name} {
 }
 set lengths {}
 set bad {}
+set group_counts {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL"} { lappend bad "no scan_in\[$chain\]"; continue }
   set net [$bterm getNet]
   set length 0
   set ended 0
+  set sequence {}
+  set counts {0 0 0 0}
   for {set steps 0} {$steps < 100000} {incr steps} {
     set step [chain_step $net "scan_out\[$chain\]"]
     if {$step eq "end"} { set ended 1 }
     if {$step eq "end" || $step eq ""} { break }
     lassign $step inst output counted
     incr length $counted
+    set group [expr {[dict exists $group_of $inst] ? [dict get $group_of $inst] : "?"}]
+    if {$counted} {
+      if {[lindex $sequence end] ne $group} { lappend sequence $group }
+      if {$group ne "?"} { lset counts $group [expr {[lindex $counts $group] + 1}] }
+    } else {
+      if {$group ne [lindex $sequence end]} { lappend bad "chain $chain: latch [$inst getName] on group $group after group [lindex $sequence end]" }
+      lappend sequence L
+    }
     set net [[$inst findITerm $output] getNet]
     if {$net eq "NULL"} { break }
   }
   if {!$ended} { lappend bad "chain $chain does not reach scan_out\[$chain\]" }
+  if {[join $sequence " "] ne "0 L 1 L 2 L 3 0"} { lappend bad "chain $chain runs [join $sequence { }], not 0 L 1 L 2 L 3 0" }
   lappend lengths $length
+  lappend group_counts $counts
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set balance [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
 if {$balance > 5.0} { lappend bad [format "balance %.1f%%" $balance] }
-item scan_chains [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : [format "16 chains of %d to %d flops (%.1f%%)" $shortest $longest $balance]}]
+for {set group 0} {$group < 4} {incr group} {
+  set shares [lmap counts $group_counts {lindex $counts $group}]
+  if {[llength $shares] && [tcl::mathfunc::max {*}$shares] - [tcl::mathfunc::min {*}$shares] > 1} {
+    lappend bad "group $group shares of [tcl::mathfunc::min {*}$shares] to [tcl::mathfunc::max {*}$shares] flops"
+  }
+}
+item scan_chains [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 3] "; "] : [format "16 chains of %d to %d flops (%.1f%%), each 0 L 1 L 2 L 3 0" $shortest $longest $balance]}]
 
 # Shift groups
-# Registers are counted by the group root whose clock reaches them, through
-# clock gates, buffers and clock muxes. Each group holds at most 30%.
-set counts {}
-set total 0
-for {set group 0} {$group < 4} {incr group} {
-  set queue {}
-  foreach inst [$block getInsts] {
-    if {[string match "u_clk_group$group.*" [$inst getName]]} {
-      foreach iterm [$inst getITerms] { if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] } }
-    }
-  }
-  # The APB clock mux takes scan_clk straight from the port, which has the
-  # timing of group 0, so its registers count there.
-  if {$group == 0} { lappend queue [[$block findBTerm scan_clk] getNet] }
-  set seen [dict create]
-  set count 0
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[dict exists $seen $net]} { continue }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} { continue }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match "u_clk_group*" [$inst getName]] && ![string match "u_clk_group$group.*" [$inst getName]]} { continue }
-      if {[$master isSequential] && ![regexp {^ICG} [$master getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} { incr count }
-        continue
-      }
-      if {[$master isBlock]} { continue }
-      foreach output [$inst getITerms] { if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] } }
-    }
-  }
-  lappend counts $count
-  incr total $count
+# Each group holds at most 30% of the flops.
+set counts {0 0 0 0}
+dict for {inst group} $group_of {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { lset counts $group [expr {[lindex $counts $group] + 1}] }
 }
+set total [tcl::mathop::+ {*}$counts]
 set shares [lmap count $counts {format %.1f [expr {100.0 * $count / max(1, $total)}]}]
 item shift_groups [expr {[tcl::mathfunc::max {*}$shares] <= 30.0}] "$total flops, groups 0 to 3: $shares %"
 

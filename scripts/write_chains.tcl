@@ -72,8 +72,8 @@ proc held_high {net ports} {
 }
 
 # Shift clock of a clock pin
-# The clock is traced back through the tree, clock gates and the root delay
-# lines to its port. Every clock mux is an AO22 whose A input pair is chosen
+# The clock is traced back through the tree, clock gates and the shift line
+# to its port. Every clock mux is an AO22 whose A input pair is chosen
 # when its select is high, and in shift both test_mode and scan_en are high.
 # The first mode mux met names the shift group. The APB mux passes scan_clk
 # undelayed, which is group 0 in the test modes.
@@ -198,7 +198,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       fail "chain $chain: no shift clock found for [netlist_name $object]"
       set group ?
     }
-    lappend flops [list [netlist_name $object] $group]
+    lappend flops [list [netlist_name $object] $group $root]
     dict set clocks $clock 1
     lassign [source_port [[$object findITerm SE] getNet]] enable enable_inversions
     dict set enables [expr {$enable_inversions % 2 ? "!$enable" : $enable}] 1
@@ -208,6 +208,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$object findITerm QN] getNet]
   }
   if {!$ended} { continue }
+
+  # Group order
+  # Every chain runs groups 0 to 3 with a latch on the launching group's
+  # clock at each crossing and ends in group 0, and neither end is on the
+  # APB clock.
+  if {[join $sequence " "] ne "0 L 1 L 2 L 3 0"} { fail "chain $chain: groups [join $sequence { }], expected 0 L 1 L 2 L 3 0" }
+  set launch 0
+  foreach latch $latches {
+    if {[lindex $latch end] != $launch} { fail "chain $chain: lockup latch [lindex $latch 0] on group [lindex $latch end], expected $launch" }
+    incr launch
+  }
+  foreach end [list [lindex $flops 0] [lindex $flops end]] {
+    if {[lindex $end 2] eq "u_apb_clock_mux"} { fail "chain $chain: end flop [lindex $end 0] is on the APB clock" }
+  }
+
   set enable [dict keys $enables]
   if {[llength $enable] != 1 || ![regexp {^\w+$} [lindex $enable 0]]} {
     fail "chain $chain: scan enable from [join $enable {, }], not one port with no inversion"

@@ -3,20 +3,20 @@
 # Reads SCAN_DB, writes SCAN_DIR/zouerat_pss.v, the chain listing
 # SCAN_DIR/chains.rpt and the testbench include SCAN_DIR/scan_chains.svh.
 # The chain order is traced in the database itself, from scan_in through the
-# SI pins, buffers and the lockup latch to scan_out, so the simulation checks
+# SI pins, buffers and the lockup latches to scan_out, so the simulation checks
 # the chains that were built, not the ones the flow meant to build.
 set database $::env(SCAN_DB)
 set out_dir $::env(SCAN_DIR)
 set chains 16
 
-# Delay cells expected at the roots, from the RTL's step
+# Shift line taps expected at the roots, from the RTL's step
 set rtl_top [open rtl/zouerat_pss.sv]
 if {![regexp {localparam int GROUP_STEP_STAGES = (\d+);} [read $rtl_top] -> step]} {
   close $rtl_top
   error "GROUP_STEP_STAGES not found in rtl/zouerat_pss.sv"
 }
 close $rtl_top
-set root_delay_cells [list 0 $step [expr {2 * $step}] [expr {3 * $step}]]
+set expected_taps [list 0 $step [expr {2 * $step}] [expr {3 * $step}]]
 
 read_db $database
 set block [ord::get_db_block]
@@ -107,10 +107,12 @@ proc successors {start} {
 
 # Shift group of a clock pin
 # The clock net is traced back through buffers and clock gates to a group root.
-# The APB clock mux takes scan_clk undelayed, which is group 0 in the test modes.
+# The APB clock mux takes scan_clk undelayed, which is group 0 in the test
+# modes, and its nets are noted so that no chain starts or ends on one.
 set group_cache [dict create]
+set apb_nets [dict create]
 proc clock_group {net} {
-  global group_cache
+  global group_cache apb_nets
   set start $net
   if {[dict exists $group_cache $start]} { return [dict get $group_cache $start] }
   set group "?"
@@ -131,6 +133,7 @@ proc clock_group {net} {
     }
     if {[string match "u_apb_clock_mux.*" [$inst getName]]} {
       set group 0
+      dict set apb_nets $start 1
       break
     }
     if {[regexp {^ICG} [master_name $inst]]} {
@@ -159,19 +162,37 @@ foreach inst [$block getInsts] {
   if {[regexp {^fakeram} $master]} { lappend macros $inst }
 }
 
-# Root delay lines
-set delay_counts {}
-for {set root 0} {$root < 4} {incr root} {
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match "u_clk_group$root.delay_line*" [$inst getName]]} { incr count }
-  }
-  lappend delay_counts $count
+# Shift line
+# The line is walked from its first cell, and each root's shift mux input
+# (A1 of the AO22) must sit on the net after the expected number of cells.
+set line_cells 0
+foreach inst [$block getInsts] {
+  if {[string match "u_shift_line.*" [$inst getName]]} { incr line_cells }
 }
-if {$delay_counts eq $root_delay_cells} {
-  puts "PASS root delay lines: $delay_counts cells in groups 0 to 3"
+set line_nets {}
+set cell [$block findInst "u_shift_line.delay_line\\\[0\\\].u_delay_cell"]
+if {$cell ne "NULL"} {
+  lappend line_nets [[$cell findITerm A] getNet]
+  while {$cell ne "NULL" && [string match "u_shift_line.*" [$cell getName]]} {
+    set net [output_net $cell]
+    lappend line_nets $net
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match "u_shift_line.*" [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+    }
+    set cell $next
+  }
+}
+set taps {}
+for {set root 0} {$root < 4} {incr root} {
+  set mux [$block findInst u_clk_group$root.u_shift_mux.u_mux]
+  lappend taps [expr {$mux eq "NULL" ? -1 : [lsearch -exact $line_nets [[$mux findITerm A1] getNet]]}]
+}
+set walked [expr {max(0, [llength $line_nets] - 1)}]
+if {$line_cells == 3 * $step && $walked == $line_cells && $taps eq $expected_taps} {
+  puts "PASS shift line: $line_cells cells in series, groups 0 to 3 tapped after $taps"
 } else {
-  fail "root delay lines: $delay_counts cells in groups 0 to 3, expected $root_delay_cells"
+  fail "shift line: $line_cells cells, $walked in series, groups 0 to 3 tapped after $taps, expected [expr {3 * $step}] cells and taps after $expected_taps"
 }
 
 # Chain walk
@@ -207,9 +228,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
       latch {
         incr latch_count
+        set launch [lindex $sequence end]
         lappend sequence L
-        if {[clock_group [[$object findITerm CLK] getNet]] ne "0"} {
-          fail "chain $chain: lockup latch [$object getName] is not on the group 0 clock"
+        if {[clock_group [[$object findITerm CLK] getNet]] ne $launch} {
+          fail "chain $chain: lockup latch [$object getName] is not on the clock of group $launch, which it follows"
         }
         set net [[$object findITerm Q] getNet]
       }
@@ -259,17 +281,24 @@ if {$total == [dict size $scan_flops] && $missing == 0} {
 puts "chain lengths: $lengths"
 set bad_order 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  if {[lindex $sequences $chain] ne "0 L 3 2 1 0" || [lindex $latches $chain] != 1} {
-    fail "chain $chain: group order [lindex $sequences $chain], expected 0 L 3 2 1 0"
+  if {[lindex $sequences $chain] ne "0 L 1 L 2 L 3 0" || [lindex $latches $chain] != 3} {
+    fail "chain $chain: group order [lindex $sequences $chain], expected 0 L 1 L 2 L 3 0"
     set bad_order 1
   }
+  set elements [lindex $order $chain]
+  foreach end [list [lindex $elements 0 0] [lindex $elements end 0]] {
+    if {$end ne "" && [dict exists $apb_nets [[$end findITerm CLK] getNet]]} {
+      fail "chain $chain: [$end getName] at a chain end is on the APB clock"
+      set bad_order 1
+    }
+  }
 }
-if {!$bad_order} { puts "PASS group order: every chain runs group 0, lockup latch, groups 3, 2, 1, 0" }
+if {!$bad_order} { puts "PASS group order: every chain runs groups 0, 1, 2 and 3 with a lockup latch at each crossing and ends in group 0, with no APB register at either end" }
 
 # Chain listing
 set listing [open $out_dir/chains.rpt w]
 puts $listing "database $database"
-puts $listing "root delay cells $delay_counts"
+puts $listing "shift line cells $line_cells taps $taps"
 for {set chain 0} {$chain < $chains} {incr chain} {
   puts $listing "chain $chain length [lindex $lengths $chain] inversion [lindex $inversions $chain] groups [lindex $sequences $chain]"
 }
