@@ -87,16 +87,17 @@ proc verdict {pass text} {
   say "[expr {$pass ? "PASS" : "FAIL"}] $text"
 }
 
-# Rising-edge arrival of a clock pin in ps, {corner value}, from the late or
-# the early side of the timer
-proc arrivals {pin side} {
+# Arrival of a clock pin in ps, {corner value}, from the late or the early
+# side of the timer, for the rising edge unless told otherwise
+proc arrivals {pin side {edge rise}} {
   global clock
   set found {}
+  set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise $side]
+  set paths [$vertex path_iterator $edge $side]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name] || $name ni $clock} { continue }
+    if {![regexp "^\\S+ (\\S+) \\S+ (\\S+) $mark \\(clock prop" [$path tag] -> corner name] || $name ni $clock} { continue }
     set time [expr {[$path arrival] * 1e12}]
     if {[dict exists $found $corner]} {
       set time [expr {$side eq "max" ? max($time, [dict get $found $corner]) : min($time, [dict get $found $corner])}]
@@ -229,61 +230,180 @@ if {$mode eq "shift"} {
   }
   verdict [expr {$lost == 0 && [llength $pins] > 0}] "shift: [llength $pins] sinks, $lost outside the four groups"
 
-  # Spacing is judged on the derated arrivals. Each delay line and tree then
-  # carries its own 5% each way, which alone takes about a tenth of group
-  # k+1's insertion from the spacing, so the arrivals without derates are
-  # printed as well.
-  foreach derated {1 0} {
-    if {!$derated} {
-      set_timing_derate -early 1.0 -cell_delay
-      set_timing_derate -late 1.0 -cell_delay
-      set_timing_derate -early 1.0 -net_delay
-      set_timing_derate -late 1.0 -net_delay
-      sta::redirect_string_begin
-      report_worst_slack -max
-      sta::redirect_string_end
+  # Taps of the shift line
+  # Tap k is the cell output that feeds root k's shift mux. Its late minus
+  # early rising arrival is the CRPR credit of the crossing from group k,
+  # because the clock paths of groups k and k+1 share everything up to it.
+  set taps {}
+  foreach group $groups {
+    set net [[[$block findInst u_clk_group$group.u_shift_mux.u_mux] findITerm A1] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
     }
-    set early [dict create]
-    set late [dict create]
+    # Before the tree stage scan_clk may reach the line straight from its port,
+    # and the line's first input then stands in for tap 0.
+    if {$driver eq "" && $group == 0} {
+      set driver [get_pins "u_shift_line.delay_line\\\[0\\\].u_delay_cell/A"]
+      say "shift: scan_clk reaches the line from its port, tap 0 read at the line's input"
+    }
+    if {$driver eq ""} {
+      verdict 0 "shift: no driver found for the tap of group $group"
+      exit
+    }
+    lappend taps $driver
+  }
+  set mux_inputs [lmap group $groups {get_pins u_clk_group$group.u_shift_mux.u_mux/A1}]
+
+  # Group arrivals
+  # Rising and falling, early and late, for every group and for the APB
+  # registers, and the same at the taps.
+  proc group_arrivals {} {
+    global pins group_of apb_registers taps mux_inputs
+    set result [dict create]
     foreach pin $pins {
       set name [get_full_name [$pin instance]]
       if {![dict exists $group_of $name]} { continue }
-      set group [dict get $group_of $name]
-      set keys [list $group]
+      set keys [list [dict get $group_of $name]]
       if {[dict exists $apb_registers $name]} { lappend keys apb }
       foreach key $keys {
-        dict for {corner time} [arrivals $pin min] { dict lappend early $corner,$key $time }
-        dict for {corner time} [arrivals $pin max] { dict lappend late $corner,$key $time }
+        foreach edge {rise fall} {
+          foreach side {min max} {
+            dict for {corner time} [arrivals $pin $side $edge] { dict lappend result $corner,$key,$edge,$side $time }
+          }
+        }
       }
     }
+    foreach tap $taps mux $mux_inputs group {0 1 2 3} {
+      foreach edge {rise fall} {
+        foreach side {min max} {
+          dict for {corner time} [arrivals $tap $side $edge] { dict set result $corner,tap$group,$edge,$side $time }
+          dict for {corner time} [arrivals $mux $side $edge] { dict set result $corner,mux$group,$edge,$side $time }
+        }
+      }
+    }
+    return $result
+  }
+  proc first {times key} {
+    if {![dict exists $times $key]} { return "" }
+    return [tcl::mathfunc::min {*}[dict get $times $key]]
+  }
+  proc last {times key} {
+    if {![dict exists $times $key]} { return "" }
+    return [tcl::mathfunc::max {*}[dict get $times $key]]
+  }
 
-    foreach corner $corners {
-      set previous ""
-      foreach group $groups {
-        if {![dict exists $early $corner,$group]} {
-          verdict 0 "shift $corner group $group: no arrival"
-          set previous ""
-          continue
-        }
-        lassign [summary [dict get $early $corner,$group]] count first
-        lassign [summary [dict get $late $corner,$group]] count - last
-        if {$derated} {
-          say [format "shift %s group %d: %d sinks, arrivals %.1f to %.1f ps, spread %.1f ps" $corner $group $count $first $last [expr {$last - $first}]]
-          if {$group == 0 && [dict exists $early $corner,apb]} {
-            lassign [summary [dict get $early $corner,apb]] count apb_first
-            lassign [summary [dict get $late $corner,apb]] count - apb_last
-            say [format "shift %s group 0, APB registers: %d sinks, arrivals %.1f to %.1f ps" $corner $count $apb_first $apb_last]
+  # Spacing
+  # Requirement 5 is judged with the 5% derates and with CRPR at the shared
+  # tap: the earliest rising arrival of group k+1, less the latest of group
+  # k, plus the late minus early arrival at tap k. The figures without CRPR
+  # and without derates are printed beside it.
+  set derated_times [group_arrivals]
+  foreach direction {-early -late} {
+    foreach kind {-cell_delay -net_delay} { set_timing_derate $direction 1.0 $kind }
+  }
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+  set plain_times [group_arrivals]
+  foreach direction {-early -late} factor {0.95 1.05} {
+    foreach kind {-cell_delay -net_delay} { set_timing_derate $direction $factor $kind }
+  }
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+
+  set period 4000.0
+  foreach corner $corners {
+    set complete 1
+    foreach group $groups {
+      if {[first $derated_times $corner,$group,rise,min] eq "" || [first $derated_times $corner,tap$group,rise,min] eq ""} {
+        verdict 0 "shift $corner group $group: no arrival at its sinks or its tap"
+        set complete 0
+      }
+    }
+    if {!$complete} { continue }
+    foreach group $groups {
+      set early [first $derated_times $corner,$group,rise,min]
+      set late [last $derated_times $corner,$group,rise,max]
+      set count [llength [dict get $derated_times $corner,$group,rise,min]]
+      say [format "shift %s group %d: %d sinks, arrivals %.1f to %.1f ps, spread %.1f ps" $corner $group $count $early $late [expr {$late - $early}]]
+      if {$group == 0 && [dict exists $derated_times $corner,apb,rise,min]} {
+        say [format "shift %s group 0, APB registers: %d sinks, arrivals %.1f to %.1f ps" $corner \
+          [llength [dict get $derated_times $corner,apb,rise,min]] [first $derated_times $corner,apb,rise,min] [last $derated_times $corner,apb,rise,max]]
+      }
+      set tap_early [first $plain_times $corner,tap$group,rise,min]
+      set tap_late [last $plain_times $corner,tap$group,rise,max]
+      say [format "shift %s group %d without derates: tap %.1f to %.1f ps, branch %.1f to %.1f ps" $corner $group $tap_early $tap_late \
+        [expr {[first $plain_times $corner,$group,rise,min] - $tap_early}] [expr {[last $plain_times $corner,$group,rise,max] - $tap_late}]]
+    }
+    foreach group [lrange $groups 0 end-1] {
+      set next [expr {$group + 1}]
+      set plain [expr {[first $plain_times $corner,$next,rise,min] - [last $plain_times $corner,$group,rise,max]}]
+      set derated [expr {[first $derated_times $corner,$next,rise,min] - [last $derated_times $corner,$group,rise,max]}]
+      set credit [expr {[last $derated_times $corner,tap$group,rise,max] - [first $derated_times $corner,tap$group,rise,min]}]
+      say [format "shift %s spacing group %d to %d: %.1f ps without derates, %.1f ps with derates, %.1f ps CRPR at tap %d" \
+        $corner $group $next $plain $derated $credit $group]
+      verdict [expr {$derated + $credit >= $spacing_limit}] [format "shift %s spacing group %d to %d with derates and CRPR: %.1f ps (limit %.0f)" \
+        $corner $group $next [expr {$derated + $credit}] $spacing_limit]
+    }
+
+    # Falling edges
+    # They are printed and not judged. Times are from the rising edge at the
+    # scan_clk pin, and the gap is to the nearest rising window of any group
+    # in this period or the next, negative where the two overlap.
+    foreach group $groups {
+      set fall_early [first $derated_times $corner,$group,fall,min]
+      set fall_late [last $derated_times $corner,$group,fall,max]
+      set gap ""
+      foreach other $groups {
+        set rise_early [first $derated_times $corner,$other,rise,min]
+        set rise_late [last $derated_times $corner,$other,rise,max]
+        foreach shift {0.0 4000.0 8000.0} {
+          set distance [expr {max($rise_early + $shift - $fall_late, $fall_early - $rise_late - $shift)}]
+          if {$gap eq "" || $distance < $gap} {
+            set gap $distance
+            set nearest [format "group %d%s" $other [expr {$shift > 0 ? " +[expr {int($shift / $period)}] period" : ""}]]
           }
         }
-        if {$previous ne ""} {
-          set spacing [expr {$first - $previous}]
-          if {$derated} {
-            verdict [expr {$spacing >= $spacing_limit}] [format "shift %s spacing group %d to %d: %.1f ps (limit %.0f)" $corner [expr {$group - 1}] $group $spacing $spacing_limit]
-          } else {
-            say [format "shift %s spacing group %d to %d without derates: %.1f ps" $corner [expr {$group - 1}] $group $spacing]
-          }
-        }
-        set previous $last
+      }
+      say [format "shift %s group %d falling: %.1f to %.1f ps, nearest rise %s, gap %.1f ps" $corner $group $fall_early $fall_late $nearest $gap]
+    }
+
+    # scan_en rule
+    # Tap 3 must be low at its shift mux before scan_en changes, one period
+    # after scan_clk falls at the pin (half a period after its rise). Judged at
+    # SS with the late derate.
+    if {$corner eq "SS"} {
+      set pin_fall [expr {$period / 2}]
+      set tap_fall [expr {[last $derated_times $corner,mux3,fall,max] - $pin_fall}]
+      say [format "shift %s tap 3 falls %.1f ps after scan_clk at its shift mux, %.1f ps without derates" $corner $tap_fall \
+        [expr {[last $plain_times $corner,mux3,fall,max] - $pin_fall}]]
+      verdict [expr {$tap_fall <= $period}] [format "shift %s scan_en rule: margin %.1f ps" $corner [expr {$period - $tap_fall}]]
+    }
+  }
+
+  # Chain crossings
+  # Hold at each lockup latch and setup and hold from group 3 into the tail,
+  # as OpenSTA reads them with derates and CRPR. Printed, not judged.
+  foreach crossing {0 1 2} {
+    set starts [get_pins -quiet scan_lockup_*_$crossing/CLK]
+    if {![llength $starts]} { continue }
+    set ends [find_timing_paths -path_delay min -from $starts -group_path_count 1]
+    if {[llength $ends]} {
+      say [format "shift %s latch crossing %d to %d: hold slack %.1f ps" [lindex $corners 0] $crossing [expr {$crossing + 1}] [get_property [lindex $ends 0] slack]]
+    }
+  }
+  set tail_pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $group_of $name] && [dict get $group_of $name] == 0} { lappend tail_pins $pin }
+  }
+  if {[llength $tail_pins]} {
+    foreach delay {max min} check {setup hold} {
+      set ends [find_timing_paths -path_delay $delay -from [get_clocks scan_clk_g3] -to $tail_pins -group_path_count 1]
+      if {[llength $ends]} {
+        say [format "shift %s group 3 into the tail: %s slack %.1f ps" [lindex $corners 0] $check [get_property [lindex $ends 0] slack]]
       }
     }
   }
