@@ -87,19 +87,24 @@ fi
 echo "scan-shift: built in $((SECONDS - start)) s"
 
 # Slow and fast delay cells, run side by side
+# The bench has no root buffer and no derate, so the slow fall takes them into
+# the cell: 27 falls of 137 ps put tap 3 at 3,699 ps after scan_clk falls,
+# just later than the 3,673 ps of the tree stage's clock report at SS with the
+# late derate. The bench then checks the scan_en rule with less margin than
+# the layout has. The fast case is the line at FF.
 start=$SECONDS
-declare -A delays=([slow]=88 [fast]=42)
+declare -A delays=([slow]="+delay_rise_ps=97 +delay_fall_ps=137" [fast]="+delay_rise_ps=44 +delay_fall_ps=51")
 trap 'kill $(jobs -p) 2> /dev/null' EXIT
 for corner in slow fast; do
   # shellcheck disable=SC2086
-  timeout "$timeout_seconds" vvp -n "$work/scan_shift.vvp" "+delay_cell_ps=${delays[$corner]}" "+label=$corner" \
+  timeout "$timeout_seconds" vvp -n "$work/scan_shift.vvp" ${delays[$corner]} "+label=$corner" \
     $extra_plusargs > "$work/$corner.log" 2>&1 &
   eval "pid_$corner=$!"
 done
 for corner in slow fast; do
   eval "wait \$pid_$corner"
   result=$?
-  grep -E "^(PASS|FAIL)|shift delay of roots" "$work/$corner.log" | head -60
+  grep -E "^(PASS|FAIL)|shift delay of roots|scan_en (falls|rises)" "$work/$corner.log" | head -60
   if [ "$result" -eq 124 ]; then
     echo "FAIL scan-shift $corner: simulation timed out after $timeout_seconds s"
     status=1

@@ -47,10 +47,15 @@ module scan_shift_tb;
   real root_delay_max [4];
   bit shifting = 1'b0;
 
+  real last_scan_fall = 0.0;
+  real last_root_fall [4];
+
   always @(posedge scan_clk) begin
     scan_edges++;
     last_scan_edge = $realtime;
   end
+
+  always @(negedge scan_clk) last_scan_fall = $realtime;
 
   for (genvar root = 0; root < 4; root++) begin : g_root
     always @(posedge root_clk[root]) begin
@@ -62,6 +67,14 @@ module scan_shift_tb;
         if (delay > root_delay_max[root]) root_delay_max[root] = delay;
       end
     end
+    always @(negedge root_clk[root]) last_root_fall[root] = $realtime;
+  end
+
+  // Time from each root's last falling edge to a scan_en change
+  always @(scan_en) begin
+    $display("%s scan_en %s %.3f ns after the last fall of scan_clk, %.3f, %.3f, %.3f and %.3f ns after roots 0 to 3",
+             label, scan_en ? "rises" : "falls", $realtime - last_scan_fall, $realtime - last_root_fall[0],
+             $realtime - last_root_fall[1], $realtime - last_root_fall[2], $realtime - last_root_fall[3]);
   end
 
   // macros disabled and clock gates open while shifting
@@ -140,9 +153,10 @@ module scan_shift_tb;
     shifting = 1'b0;
   endtask
 
-  // scan_en changes only with scan_clk low a full period on each side
+  // scan_en changes exactly one period after the last fall of scan_clk, in
+  // both directions. The shift loop already waits 3/8 of a period after it.
   task automatic capture();
-    #(PERIOD);
+    #(PERIOD * 5 / 8);
     scan_en = 1'b0;
     #(PERIOD);
     scan_clk = 1'b1;
