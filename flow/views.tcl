@@ -92,7 +92,31 @@ if {$view eq $corner} {
 # reference registers are resolved.
 if {$view in {func shift capture}} {
   set ::clock_tree_built 1
+
+  # OpenSTA passes no rising clock edge through a clock gate whose SE is held
+  # at 1, so with the shift SDC as written the scan ports' reference register
+  # would be chosen from the few registers that no gate reaches. While the SDC
+  # is read, the scan_en constant goes to the roots' shift mux selects, as in
+  # the clock report, and it returns to the port before the SDC is written.
+  if {$view eq "shift"} {
+    rename set_case_analysis sdc_set_case_analysis
+    proc set_case_analysis {value objects} {
+      if {$value eq "1" && [llength $objects] == 1 && [get_full_name [lindex $objects 0]] eq "scan_en"} {
+        sdc_set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_mux] -filter "lib_pin_name == A2"]
+        sdc_set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_select_inv] -filter "lib_pin_name == A"]
+        return
+      }
+      sdc_set_case_analysis $value $objects
+    }
+  }
   read_mode_sdc $view
+  if {$view eq "shift"} {
+    rename set_case_analysis {}
+    rename sdc_set_case_analysis set_case_analysis
+    unset_case_analysis [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_mux] -filter "lib_pin_name == A2"]
+    unset_case_analysis [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_select_inv] -filter "lib_pin_name == A"]
+    set_case_analysis 1 [get_ports scan_en]
+  }
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp -digits 3 $views/zouerat_pss_$view.sdc
 }
