@@ -11,7 +11,7 @@ port_budget scan_clk 1000 {core_rst_n presetn}
 
 # Functional outputs
 # They carry no data in the test modes and their registers lie in all four
-# groups, up to 1.9 ns apart in shift, so they are bounded like static pins
+# groups, up to 2.8 ns apart in shift, so they are bounded like static pins
 # instead of being port paths of scan_clk.
 set functional_ports {tbuf_* axi_* stage_* state_* bin_* apb_*}
 set_max_delay 4000 -ignore_clock_latency -to [ports_by output $functional_ports]

@@ -92,13 +92,13 @@ Clock, reset and test ports
      - in
      - 16
      - ``scan_clk``
-     - 1.6 ns (shift)
+     - 1.0 ns (shift)
      - Chain inputs
    * - ``scan_out``
      - out
      - 16
      - ``scan_clk``
-     - 1.6 ns (shift)
+     - 1.0 ns (shift)
      - Chain outputs, stitched by the flow (0 in the RTL)
 
 Stage control ports
