@@ -137,15 +137,16 @@ the run sets up the failing case and checks its outcome.
        registers 600 ps (FF) to 1.4 ns (SS) apart, which fails the port clock
        check in shift.
      - serious
-     - Each chain starts and ends in group 0, with one lockup latch at the
-       single 0-to-3 crossing. Functional ports are not port paths in the test
-       modes.
+     - Each chain starts and ends in group 0. It runs groups 0, 1, 2 and 3
+       with a lockup latch at each crossing and ends in a tail of four group 0
+       flops. Functional ports are not port paths in the test modes.
      - Chains built by ``flow/scan.tcl`` and kept in that group order by
        ``flow/stitch.tcl``. Item scan_chains of ``scripts/check_floorplan.tcl``
-       checks only that each chain runs from ``scan_in[k]`` to ``scan_out[k]``
-       within 5% balance. ``make scan-shift`` recovers every chain from the
-       netlist and fails unless each runs group 0, lockup latch, groups 3, 2,
-       1 and 0. The shift SDC budgets the scan ports against the group 0
+       checks that each chain runs from ``scan_in[k]`` to ``scan_out[k]``
+       within 5% balance, in the order 0 L 1 L 2 L 3 0 with each latch on the
+       group it follows. ``make scan-shift`` recovers every chain from the
+       netlist and fails on the same order or on an APB register at a chain
+       end. The shift SDC budgets the scan ports against the group 0
        root's generated clock, and the sign-off run on the third routing
        attempt has no scan-port miss in shift (the run record *Third attempt at routing*).
    * - R11
@@ -389,8 +390,9 @@ rows S1 to S10 with figures from the seventh routing attempt, was then read
 in the same way, and its budgets were recomputed from its own tables. The
 State column gives the outcome of that second reading, and rows S11 to S14
 are new. The verdict on the revision is accept with changes, and S11 must be
-fixed before the build. Nothing below is fixed in the design yet, since the
-rework is not built.
+fixed before the build. The rework has since been built through the clock
+tree stage, and the State column of rows S9 and S11 to S14 gives what that
+build changed.
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +476,10 @@ rework is not built.
      - The OpenSTA two-tap CRPR check behind the proposal has no record. A
        separate small netlist reproduces it (29.17 ps credited at tap 1).
      - note
-     - Still open. The check is specified but not built or run, and its pass
-       rule has a gap (S12).
+     - Built as ``tests/tap_crpr.v`` and ``scripts/tap_crpr.tcl``, with the
+       pass rule of S12. It passes at SS and FF, crediting 132.54 and
+       60.06 ps at tap 1, and fails with a separate line for each root
+       (2.39 and 1.30 ps).
    * - S10
      - *Zouerat-PSS interface* gives the scan port budget as 1.6 ns while the
        shift SDC uses 1.0 ns.
@@ -499,8 +503,13 @@ rework is not built.
        output (the 13.6 and 24.4 ps credits, the 3,523 ps fall of tap 3) do
        not describe the layout.
      - must fix before build
-     - Open. Both scripts must hold, place and feed ``u_shift_line`` with the
-       roots, and the proposal's list of script changes must name them.
+     - Fixed. ``flow/place.tcl`` holds the 27 cells of ``u_shift_line``,
+       ``flow/cts_structure.tcl`` moves them to the root site and feeds the
+       line from the ``scan_clk`` root buffer with the roots, and the proposal
+       names both. The scan netlist check finds 27 cells in series with the
+       roots tapped after 0, 9, 18 and 27 cells at the tree stage, where the
+       clock report credits 30.3 ps (SS) and 18.0 ps (FF) at tap 0, the root
+       buffer output.
    * - S12
      - The two-tap check reads the hold of a latch path, which launches on the
        falling edge at tap 1 and captures on the rising one, and passes when
@@ -511,8 +520,11 @@ rework is not built.
        credit. The check can pass or fail on the edge chosen, and never
        exercises the rise-to-rise credit that the spacing rests on.
      - note
-     - Open. The check should also time a flop-to-flop path between the two
-       roots and compare its credit with the rising late minus early arrival.
+     - Fixed. The check times setup and hold of a flop-to-flop path between
+       the roots and passes only if their credit equals the rising spread at
+       tap 1. The latch path must credit one of the two spreads and no more
+       than the smaller. OpenSTA credits the rising spread on all three
+       (132.54 ps at SS, where the falling spread is 147.23 ps).
    * - S13
      - Two files that describe the chains are missing from the proposal's
        list of changes. *Zouerat-PSS integration notes*, sections Chains and
@@ -523,7 +535,9 @@ rework is not built.
        crossing from group 0 into group 3. All of these are wrong after the
        change.
      - note
-     - Open.
+     - Fixed. Both sections of the integration notes and the latch
+       allowance's reason describe three latches a chain, the order 0, 1, 2,
+       3 with a group 0 tail, and the shared line.
    * - S14
      - The proposal says every flow script that reads shift timing moves the
        ``scan_en`` constant, but ``flow/views.tcl`` and
@@ -535,6 +549,8 @@ rework is not built.
        while sign-off chooses it from all of group 0. The effect on the shift
        power of ``ir_map.tcl`` was not checked.
      - note
-     - Open. Both scripts should move the constant as
-       ``scripts/clock_report.tcl`` does, or the proposal should say why they
-       need not.
+     - ``flow/views.tcl`` fixed. It moves the constant while it reads the
+       shift SDC and puts it back before writing, and at the tree stage the
+       scan ports' reference register changes from ``cfg_ack_sync`` to a
+       gated group 0 register. ``scripts/ir_map.tcl`` is unchanged and its
+       shift power was not checked.

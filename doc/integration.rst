@@ -277,8 +277,10 @@ these rules:
 * ``test_mode`` is static within a mode.
 * ``scan_en`` changes only while ``scan_clk`` is held low for at least one
   full period (4.0 ns) before and after the change. Each group root switches
-  between its delayed and undelayed scan clock with ``scan_en``, and a change
-  while any delayed copy is high gives that group an extra edge.
+  between its tap of the shift line and the undelayed scan clock with
+  ``scan_en``, and a change while a tap is still high gives that group an
+  extra edge. Tap 3 falls about 3.7 ns after ``scan_clk`` at SS, so the rule
+  leaves about 0.3 ns.
 * ``core_rst_n`` and ``presetn`` are held high during shift.
 * Both resets are applied as at power-on before the block is used in func
   again.
@@ -287,7 +289,7 @@ Chains
 ------
 
 There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. They hold
-19,829 scan flops between them, each chain has one lockup latch, and the
+19,829 scan flops between them, each chain has three lockup latches, and the
 lengths are balanced to 0.3%. A full load takes 1,242 shift cycles, about
 5.0 us.
 
@@ -314,10 +316,15 @@ lengths are balanced to 0.3%. A full load takes 1,242 shift cycles, about
      - 1,242
      - true
 
-Each chain starts with a short group 0 segment at ``scan_in`` (four flops in
-every chain), passes a lockup latch on group 0's clock, and runs through groups
-3, 2, 1 and back to 0 at ``scan_out``. The registers at both ends are therefore
-in group 0.
+Each chain takes an equal share of every group and runs through them in
+rising order. It starts at ``scan_in`` with its group 0 share less four flops,
+passes a lockup latch into group 1, one into group 2 and one into group 3, and
+ends in a tail of the four remaining group 0 flops at ``scan_out``. Each latch
+is on the clock of the group it follows. The registers at both ends are
+therefore in group 0, and the crossing from group 3 into the tail goes from
+the latest clock to the earliest. The chain lengths above are those of release
+1.0, and the new order keeps the same shares, since a latch adds no shift
+cycle.
 
 In shift the scan ports are timed against ``scan_clk_g0``, the clock at the
 output of group 0's root (``constraints/test_ports.sdc``, set up by
@@ -330,48 +337,49 @@ the same 1.0 ns counts from the mean arrival of ``scan_clk``, and in func the
 scan ports have 470 ps against ``core_clk`` like the other core ports.
 
 In func, ``scan_out`` only follows the last register of its chain, and the
-top level must not read it. No chain of release 1.0 ends on one of the 232
-registers of the APB clock, so every ``scan_out`` is driven from ``core_clk``
-in that mode. The stitching has kept those registers off the chain ends on
-purpose since commit 3158084, which came after the release.
+top level must not read it. No chain starts or ends on one of the 232
+registers of the APB clock, so every ``scan_in`` and ``scan_out`` meets a
+register on ``core_clk`` in that mode. The stitching takes the first flop and
+the four tail flops of every chain from group 0 registers off the APB clock,
+and the chain checks fail a chain that starts or ends on one.
 
 Shift groups
 ------------
 
 The flops are split into four shift groups, each clocked through its own root.
-In shift a root passes ``scan_clk`` through a delay line of ``HB4xp67`` cells,
-seven cells a step, and the clock tree stage puts one ``BUFx2`` a step ahead
-of each line.
+In shift root k takes tap k of one shared line of 27 ``HB4xp67`` cells, nine
+cells a step, so tap 0 is ``scan_clk`` at the root buffer and tap 3 the end of
+the line. The groups' clock paths share the line up to the earlier tap.
 
-.. list-table:: Shift groups (chain file and sign-off STA sessions, release 1.0)
+.. list-table:: Shift groups (scan report and clock report at the tree stage, placement estimate with derates)
    :header-rows: 1
    :widths: 8 26 18 18 30
 
    * - Group
      - Root
-     - Delay line
+     - Tap
      - Flops
-     - Mean arrival in shift, SS / FF
+     - Arrivals in shift, SS / FF
    * - 0
      - ``u_clk_group0``, ``u_apb_clock_mux``
-     - none
+     - 0 (root buffer)
      - 4,198 (21.2%)
-     - 451 / 282 ps
+     - 457 to 574 / 293 to 373 ps
    * - 1
      - ``u_clk_group1``
-     - 7 + 1 cells
-     - 5,569 (28.1%)
-     - 1,096 / 594 ps
+     - 1 (cell 9)
+     - 5,573 (28.1%)
+     - 1,300 to 1,536 / 684 to 819 ps
    * - 2
      - ``u_clk_group2``
-     - 14 + 2 cells
+     - 2 (cell 18)
      - 4,786 (24.1%)
-     - 1,816 / 932 ps
+     - 2,113 to 2,509 / 1,074 to 1,277 ps
    * - 3
      - ``u_clk_group3``
-     - 21 + 3 cells
+     - 3 (cell 27)
      - 5,276 (26.6%)
-     - 2,478 / 1,248 ps
+     - 2,927 to 3,447 / 1,460 to 1,727 ps
 
 The stagger is there for the peak current of shift. The test program shifts
 all four pipelines at once, half the flops toggle on every shift edge, and the
@@ -383,23 +391,28 @@ of the flops. Group k of the four blocks still switches together if the four
 budget must take that, or the chip must offset the four branches.
 
 The earliest arrival of each group must be at least 200 ps after the latest of
-the one before, at SS and at FF. The clock report measured 457.8, 452.2 and
-248.9 ps at SS, and 171.4, 188.5 and 87.8 ps at FF with the SDC's 5% derates
-(216.7, 264.8 and 198.4 ps without them). Every step misses at FF with the
-derates, and the step from group 2 to group 3 misses even without them. The
-spacing at FF is an open item.
+the one before, at SS and at FF, judged with the SDC's 5% derates and with
+the late minus early arrival at the shared tap credited (CRPR). At the tree
+stage, on placement estimates, the clock report reads 328.6, 336.0 and
+328.4 ps at FF and 755.7, 746.7 and 730.9 ps at SS. Without the credit the
+FF figures are 310.5, 255.2 and 183.0 ps, and without derates 364.3, 350.7
+and 320.7 ps. No routed build has the shared line yet.
 
-Hold in shift misses at SS by 16.1 ps on one chain link between entries of
-slice 0's skid FIFO, and at FF by up to 49.2 ps on 145 scan inputs of chain
-links, the worst on the same link. At SS the removal check of ``core_rst_n``
-at its two synchronizer flops also misses, by 10.9 ps, and the test program
-holds that reset high during shift. Group 3 trails group 0 by 2,028 ps at SS
-on the mean, more than the half period of 2.0 ns that a lockup latch holds its
-data. The paths from the lockup latches into group 3 meet hold in release 1.0
-nonetheless, the closest by 22.5 ps at SS, where the third routing attempt
-missed by 64.5 ps on 12 of them. The scan shift simulation
-(``make scan-shift``) passes through every chain with the delay cells at 88 ps
-and at 42 ps, but it gives the rest of the tree no delay.
+In release 1.0 hold in shift missed at SS by 16.1 ps on one chain link
+between entries of slice 0's skid FIFO, and at FF by up to 49.2 ps on 145
+scan inputs of chain links. At SS the removal check of ``core_rst_n`` at its
+two synchronizer flops also missed, by 10.9 ps, and the test program holds
+that reset high during shift.
+
+With the shared line, at the tree stage, OpenSTA reads hold on the three latch crossings at +1.06,
++1.27 and +1.53 ns at SS and +1.55, +1.62 and +1.71 ns at FF. The crossing
+from group 3 into the tail has +0.61 ns of setup at SS and +1.18 ns of hold
+at FF. The scan shift simulation (``scripts/scan_shift.sh``) passes through
+every chain with the line's cells at 97 ps rising and 137 ps falling, and at
+44 and 51 ps, with ``scan_en`` changing exactly one period after the last
+fall of ``scan_clk``. The slow fall puts tap 3 at 3,699 ps, a little later
+than the layout, so the bench checks the ``scan_en`` rule with less margin
+than the block has. The bench gives the rest of the tree no delay.
 
 
 Power and IR drop
@@ -563,12 +576,13 @@ Chain file
 ----------
 
 ``scripts/write_chains.tcl`` traces every chain in the layout from
-``scan_in`` through the SI pins, buffers, inverters and the lockup latch to
+``scan_in`` through the SI pins, buffers, inverters and the lockup latches to
 ``scan_out``, and follows each flop's clock back through the tree, the clock
-gates and the root delay lines to find its shift group. It writes no file
-unless every chain ends at its own ``scan_out`` without a fork, every scan
-flop is in exactly one chain, and each chain has one scan enable port without
-inversion and one shift clock port. The file begins like this::
+gates and the shift line to find its shift group. It writes no file unless
+every chain ends at its own ``scan_out`` without a fork, every scan flop is in
+exactly one chain, each chain has one scan enable port without inversion and
+one shift clock port, every chain runs ``0 L 1 L 2 L 3 0`` with each latch on
+the group it follows, and no chain starts or ends on an APB register. The file begins like this::
 
     # Generated by scripts/write_chains.tcl from build/finish.odb
     # Design zouerat_pss. Flops are listed from scan_in as position, shift group and instance.
@@ -585,8 +599,10 @@ inversion and one shift clock port. The file begins like this::
       scan_enable scan_en active_high
       shift_clock scan_clk
       inversions 1238 scan_out_true
-      groups 0 L 3 2 1 0
-      lockup_latch scan_lockup_0 group 0
+      groups 0 L 1 L 2 L 3 0
+      lockup_latch scan_lockup_0_0 group 0
+      lockup_latch scan_lockup_0_1 group 1
+      lockup_latch scan_lockup_0_2 group 2
       flop 0 0 tbuf_wr_data[100]$_DFF_P_
       flop 1 0 u_tile_stager.fill_data[18]$_DFF_P_
 
@@ -608,7 +624,7 @@ spaces.
    * - ``scan_in PORT``, ``scan_out PORT``
      - The chain's ports
    * - ``length N``
-     - Number of scan flops, without the lockup latch
+     - Number of scan flops, without the lockup latches
    * - ``scan_enable PORT active_high``
      - The port that selects shift
    * - ``shift_clock PORT``
@@ -620,9 +636,10 @@ spaces.
        so the flop at position p holds the bit shifted in at ``scan_in``
        inverted p times.
    * - ``groups S ...``
-     - The shift groups in chain order, ``L`` marking the lockup latch
+     - The shift groups in chain order, ``L`` marking a lockup latch
    * - ``lockup_latch NAME group G``
-     - The latch instance and the group of its clock
+     - One line for each latch in chain order, with the group of its clock,
+       which is the group it follows
    * - ``flop P G NAME``
      - Position P from ``scan_in`` (0 is next to ``scan_in``, so the flop at
        position length - 1 is the first to appear at ``scan_out`` on

@@ -12,10 +12,14 @@ reconvergence pessimism removal (CRPR) takes the 5% derates off the common
 part, and each latch covers one step instead of three. This follows
 *Zouerat-PSS architecture*, "Revisions after the first full pass", item 3.
 
-The rework has not been built. Unless a figure is marked as taken from the
-third attempt, it was recomputed on the seventh routing attempt (routed
+The rework is built through the clock tree stage on branch ``stagger`` and
+not yet routed. Unless a figure is marked as taken from the third attempt or
+from that build, it was recomputed on the seventh routing attempt (routed
 database, extracted parasitics, one corner a session) or read from the kit's
-Liberty.
+Liberty. At the tree stage, on placement estimates, the clock report reads
+328.6, 336.0 and 328.4 ps at FF with derates and CRPR (310.5, 255.2 and
+183.0 ps without CRPR, 364.3, 350.7 and 320.7 ps without derates), and 755.7,
+746.7 and 730.9 ps at SS. The ``scan_en`` rule keeps 327.4 ps at SS.
 
 Why the present structure cannot close
 ======================================
@@ -41,6 +45,10 @@ its shift mux and mode mux but loses its own line and takes its delayed clock
 as an input from its tap. Capture and func are unchanged, because the shift mux
 passes the undelayed ``scan_clk`` there. The line cells stay held against
 removal and are placed beside the root muxes, as the present lines are.
+``flow/place.tcl`` holds them by the prefix ``u_shift_line``, and
+``flow/cts_structure.tcl`` moves them to the root site with the muxes and
+moves the line's input onto the scan clock's root buffer with the roots' scan
+clock pins, so that buffer's output is tap 0.
 
 Reading the spacing
 ===================
@@ -368,6 +376,13 @@ Scripts and checks
   the ``scan_en`` rule.
 * ``flow/cts.tcl`` drops the step ``BUFx2`` cells, which the nine-cell step
   replaces.
+* ``flow/place.tcl`` holds the cells of ``u_shift_line`` against removal, and
+  ``flow/cts_structure.tcl`` places them at the root site and feeds the line
+  from the scan clock's root buffer, as it does the roots.
+* ``flow/views.tcl`` moves the ``scan_en`` constant to the shift mux selects
+  while it reads the shift SDC, so the scan ports' reference register of the
+  hand-off SDC is chosen from every group 0 register, and puts it back on the
+  port before writing.
 * ``scripts/write_scan_netlist.tcl`` expects 27 cells in ``u_shift_line`` and
   taps after 9, 18 and 27. It fails a chain unless it runs ``0 L 1 L 2 L 3 0``
   with latch k clocked from group k, or if its first or last flop is on the
@@ -395,14 +410,17 @@ The bench also lowers ``scan_en`` 5.5 ns after the last falling edge, because
 the shift loop already waits 1.5 ns after the fall.
 
 * ``tests/scan_delay_cell.sv`` gets separate rise and fall delays.
-* ``scripts/scan_shift.sh`` runs the slow case at 97 ps rising and 131 ps
+* ``scripts/scan_shift.sh`` runs the slow case at 97 ps rising and 137 ps
   falling, and the fast case at 44 and 51 ps. The slow fall folds the root
-  buffer and the late derate into the cells, so tap 3 falls 27 x 131 =
-  3,537 ps after the pin and leaves 463 ps, just under the layout's 477 ps.
+  buffer, the tap wire and the late derate into the cells, so tap 3 falls
+  27 x 137 = 3,699 ps after the pin and leaves 301 ps, under the 327 ps that
+  the clock report gives at the tree stage. The 131 ps first proposed would
+  have left 463 ps, more than that layout has, because its tap 3 fall
+  (3,673 ps at its shift mux) is later than the 3,523 ps estimated above.
 * ``tests/scan_shift_tb.sv`` changes ``scan_en`` exactly one period after the
   last falling edge of ``scan_clk``, in both directions. It prints the time
-  from each root's last falling edge to the ``scan_en`` change (about 0.46 ns
-  for root 3 in the slow case) and keeps failing on any extra root edge.
+  from each root's last falling edge to the ``scan_en`` change (0.30 ns for
+  root 3 in the slow case) and keeps failing on any extra root edge.
 
 Two-tap CRPR check
 ------------------
@@ -414,10 +432,18 @@ the block. ``tests/tap_crpr.v`` holds a ``scan_clk`` port, a ``BUFx16f``, 18
 ``AO22x2`` each. One ``SDFHx1`` sits on each root, with a ``DLLx1`` on the
 first root between them. ``scripts/tap_crpr.tcl`` reads it at SS and at FF,
 puts generated clocks on the two root outputs as the shift SDC does, applies
-the 5% derates in OCV analysis and reports the hold check of the latch path.
-It passes when the reported CRPR equals the late minus early arrival at tap 1
-to within 0.1 ps, and prints both. It is run by hand when the line first goes
-in and whenever the OpenROAD version changes.
+the 5% derates in OCV analysis and reports the setup and hold checks of a
+flop-to-flop path between the roots and the hold check of the latch path.
+The flop-to-flop paths launch and capture on rising edges, as the spacing
+does, and pass when their CRPR equals the rising late minus early arrival at
+tap 1 within 0.1 ps. The latch path launches on the falling edge and captures
+on the rising one, so it passes when its CRPR equals one of the two spreads
+at tap 1 and does not exceed the smaller. The check prints every figure. It is
+run by hand when the line first goes in and whenever the OpenROAD version
+changes. With the line it credits 132.54 ps at SS and 60.06 ps at FF on all
+three paths, the rising spread, where the falling spread is 147.23 and
+66.30 ps. With a line of its own for each root it credits 2.39 and 1.30 ps
+and fails.
 
 Cost
 ====
@@ -491,7 +517,20 @@ Findings
      - No change needed
    * - S9
      - Scripts and checks, section Two-tap CRPR check
-     - Open, the check is specified but not built or run
+     - Built and run, passes at SS and FF
    * - S10
      - Constraints
      - Answered, the interface changes to 1.0 ns
+   * - S11
+     - Clock structure, Scripts and checks
+     - Fixed in placement and the clock tree stage
+   * - S12
+     - Scripts and checks, section Two-tap CRPR check
+     - Fixed, the check times a flop-to-flop path and names the edge
+   * - S13
+     - *Zouerat-PSS integration notes* and the sign-off latch allowance
+     - Fixed
+   * - S14
+     - Scripts and checks
+     - Fixed in ``flow/views.tcl``; ``scripts/ir_map.tcl`` not changed or
+       checked

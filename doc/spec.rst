@@ -552,85 +552,92 @@ Shift-group roots
 
 The core clock reaches its sinks through four roots, ``u_clk_group0`` to
 ``u_clk_group3`` (module ``pss_clock_root``). A root passes ``core_clk`` in
-func, ``scan_clk`` in capture, and ``scan_clk`` through its own delay line in
-shift. It does this with two ``pss_clock_mux`` cells, each an ``AO22x2`` with
-its own select inverter. The shift mux picks the undelayed or the delayed scan
-clock on ``scan_en``, and the mode mux behind it picks ``core_clk`` or the
-shift mux's output on ``test_mode``. The delay line of root k is a chain of
-k x ``GROUP_STEP_STAGES`` ``HB4xp67`` cells, held against removal, with
-``GROUP_STEP_STAGES`` = 7 in ``zouerat_pss``. Each root has a line of its own,
-so the lines share no cell. The chip shifts all four pipelines at once and the
-package cannot take coincident edges, so in shift the earliest arrival of
-group k+1 must be at least 200 ps after the latest arrival of group k, at SS
+func, ``scan_clk`` in capture, and a delayed ``scan_clk`` in shift. It does
+this with two ``pss_clock_mux`` cells, each an ``AO22x2`` with its own select
+inverter. The shift mux picks the undelayed or the delayed scan clock on
+``scan_en``, and the mode mux behind it picks ``core_clk`` or the shift mux's
+output on ``test_mode``.
+
+The delayed clocks come from one serial line, ``u_shift_line`` (module
+``pss_shift_line``), of 27 ``HB4xp67`` cells held against removal. Root k takes
+tap k, which is the output of cell 9k (``GROUP_STEP_STAGES`` = 9 in
+``zouerat_pss``), and tap 0 is ``scan_clk`` itself. In the layout the line
+sits with the root muxes and is fed from the scan clock's root buffer, whose
+output is tap 0. The chip shifts all four pipelines at once and the package
+cannot take coincident edges, so in shift the earliest rising arrival of group
+k+1 must be at least 200 ps after the latest rising arrival of group k, at SS
 and at FF.
 
-The delay cells are sized at FF, where they are fastest. From the RVT tables a
-``HB4xp67`` cell driving the next one (about 1 fF) takes 42 ps at FF and 88 ps
-at SS for a rising edge. One step between groups must cover the 200 ps and the
-spread of a group's own tree, and we take seven cells (294 ps at FF, 616 ps at
-SS), which leaves about 90 ps for that spread at FF. Six cells left 50 ps, and
-the first clock tree spread single groups over more than that in shift. An
-eighth cell would put group 3 more than half a shift period behind group 0 at
-SS, past what the lockup latch holds.
+The spacing is judged with the 5% derates of the constraints and with clock
+reconvergence pessimism removal (CRPR). The clock paths of groups k and k+1
+are the same cells and wires up to tap k, and one edge cannot be late there
+for one group and early for the other, so the derates count only on the parts
+the two paths do not share. The credit at crossing k is the late minus the
+early rising arrival at tap k. The clock report prints the spacing without
+derates, with derates and without CRPR, and with both, and only the last is
+judged. Falling edges are printed and not judged. At SS some falls of one
+group land on the rises of another (for example group 2's fall on group 0's
+next rise), which the requirement does not cover.
 
-.. list-table::
+The step is sized at FF, where the cells are fastest. A step of nine cells in
+line takes about 394 ps early and 415 ps late for a rising edge at FF, and 819
+and 872 ps at SS. For the crossing from group 0 to 1 the spacing with CRPR is
+0.95 times the step and group 1's earliest branch, less 1.05 times group 0's
+latest branch, which needs a step of at least 311 ps at FF. Eight cells would
+leave 39 ps and nine leave about 79 ps for the spread of the trees.
+
+The step is bounded by the ``scan_en`` rule. The muxes are not glitch-free,
+so a root can make an extra edge if ``scan_en`` changes while its tap is high.
+``scan_en`` may therefore change only one full period after ``scan_clk`` falls,
+by which time tap 3 must be low at its shift mux. With nine cells it falls
+about 3.5 ns after the pin at SS with the late derate, and eleven cells would
+pass the 4.0 ns period.
+
+.. list-table:: Shift steps, placement estimate after the clock tree
    :header-rows: 1
-   :widths: 16 20 22 22 20
+   :widths: 22 26 26 26
 
-   * - Group
-     - ``DELAY_STAGES``
-     - Delay at FF
-     - Delay at SS
-     - Spacing to previous group (FF / SS)
-   * - 0
-     - 0
-     - 0
-     - 0
-     -
-   * - 1
-     - 7
-     - 294 ps
-     - 616 ps
-     - 294 / 616 ps
-   * - 2
-     - 14
-     - 588 ps
-     - 1232 ps
-     - 294 / 616 ps
-   * - 3
-     - 21
-     - 882 ps
-     - 1848 ps
-     - 294 / 616 ps
+   * - Crossing
+     - FF, derates and CRPR
+     - FF, derates, no CRPR
+     - FF, no derates
+   * - Group 0 to 1
+     - 328.6 ps
+     - 310.5 ps
+     - 364.3 ps
+   * - Group 1 to 2
+     - 336.0 ps
+     - 255.2 ps
+     - 350.7 ps
+   * - Group 2 to 3
+     - 328.4 ps
+     - 183.0 ps
+     - 320.7 ps
 
-These figures are read from the tables for a bare chain and are estimates.
-The clock tree stage puts one ``BUFx2`` more ahead of each step (k of them in
-group k), about 10 ps at FF and 20 ps at SS, because with the roots' cells
-placed together the delay cells see almost no wire. The spacing between the
-group trees after clock tree synthesis is what counts, and `Clock tree`_ gives
-it for the routed design. The muxes are not glitch-free, so a root can make an
-extra edge if ``scan_en`` changes while any version of the clock is high. That
-is why ``scan_en`` may change only while ``scan_clk`` is held low for a full
-period on each side.
+At SS the same crossings read 755.7, 746.7 and 730.9 ps with derates and
+CRPR. These figures come from the tree stage's placement estimate, and
+`Clock tree`_ gives the routed ones once a build has them.
 
-Each chain starts with a short group 0 segment at ``scan_in``, crosses into
-group 3 through one lockup latch, and runs through groups 3, 2, 1 and back to 0
-at ``scan_out``. At the 3-to-2, 2-to-1 and 1-to-0 crossings the launching flop
-is clocked later than the capturing one, which adds to hold margin. The single
-early-to-late crossing is held for half a shift period (2.0 ns) by the lockup
-latch, which is clocked by group 0 and transparent while its clock is low. The
-delay lines alone put group 3 1.85 ns behind group 0 at SS, and the built tree
-adds to that (see `Clock tree`_). In shift, functional paths between
-groups are not sampled (every scan flop takes its scan input, clock gates are
-open, SRAMs are disabled), so the shift constraints exclude scan flop data pins,
-clock-gate enables and SRAM inputs, each with its reason.
+Each chain runs through the groups in rising order, 0, 1, 2 and 3, with a
+lockup latch (``DLLx1``) at each crossing, and ends in a tail of four group 0
+flops, so both scan ports are on group 0 registers. A latch is clocked from
+the clock net of the last flop of its launching group and is transparent while
+that clock is low. It passes data at the falling edge of group k, which must
+not reach group k+1 before its rising edge, and one step of delay lies between
+them. The crossing from group 3 into the tail goes from the latest clock to the
+earliest, so it needs no latch and is checked for setup and hold against group
+0's next edge. In shift, functional paths between groups are not sampled
+(every scan flop takes its scan input, clock gates are open, SRAMs are
+disabled), so the shift constraints exclude scan flop data pins, clock-gate
+enables and SRAM inputs, each with its reason.
 
 The shift constraints put a generated clock on each root output
-(``scan_clk_g0`` to ``scan_clk_g3``). The scan ports are budgeted against the
-mean arrival of ``scan_clk_g0``, the clock of every register at a chain end.
-Against the mean of ``scan_clk`` over all four groups, which lies between
-groups 1 and 2, ``scan_out`` would need about 700 ps of hold delay in shift,
-and the same ports would then miss their budget in func.
+(``scan_clk_g0`` to ``scan_clk_g3``), and the taps get no clock of their own.
+The scan ports are budgeted against the mean arrival of ``scan_clk_g0``, the
+clock of every register at a chain end. Against the mean of ``scan_clk`` over
+all four groups, which lies between groups 1 and 2, ``scan_out`` would need
+about 700 ps of hold delay in shift, and the same ports would then miss their
+budget in func.
 
 Group assignment
 ----------------
@@ -676,7 +683,9 @@ stager slice 0 to group 0. The chain file of the seventh routing attempt gives:
      - 5,276
      - 26.6%
 
-That is 19,829 scanned flops in 16 chains of 1,238 to 1,242. Twelve registers are not scanned: the reset
+That is 19,829 scanned flops in 16 chains of 1,238 to 1,242. Every chain
+takes an equal share of each group, so the shares of one group differ by at
+most one flop between chains. Twelve registers are not scanned: the reset
 synchronizers and the first stage of every synchronizer. A staging slice here is
 everything of that slice's 128 bits on the tile path: both wrappers, the
 tile-buffer read data register bits, the bank mux register, the transport
@@ -697,8 +706,8 @@ The tree is built by ``flow/cts.tcl`` with the procedures of
 eight levels for the 3,600 registers of group 1, so each group gets a quad
 tree instead, and every sink sits at the same depth. The four root muxes and
 the APB clock mux are placed together at the center of the bounding box of all
-core sinks, which bounds the longest branch and keeps the delay lines' wires
-short. The ``core_clk`` port buffer sits at the north-center pin and drives one
+core sinks, which bounds the longest branch. The shift line's cells go with
+them, which keeps the line's wires and taps short. The ``core_clk`` port buffer sits at the north-center pin and drives one
 wire of about 95 um to them. Every node starts at the center of its loads.
 Quadrant and region nodes then move 0.4 of the way from their parent toward
 the center of the leaves below them, which keeps the far leaves on the way,
@@ -843,16 +852,14 @@ group to the earliest of the next:
      - 103.3 ps
      - 213.8 ps
 
-Every step clears 200 ps without derates. With the SDC's 5% early and late
-derates each group's latency in shift (up to 1.4 ns at FF and 2.7 ns at SS)
-widens its own spread, and the later steps lose most. Meeting 200 ps with
-derates at FF would take about ten cells a step (the run record *Clock tree: quad tree per group, gates at the leaves*). That
-cannot be had, because the lag of group 3 already uses up the lockup latch's
-half period at SS. The sign-off run measured the mean arrivals of the group
-clocks at 486, 1,127, 1,847 and 2,530 ps at SS, so group 3 trails group 0 by
-2,044 ps, more than the 2.0 ns the latch holds. Shift hold from the lockup
-latches into group 3 misses by 64.5 ps on 12 paths in that run. Both misses are
-open.
+These figures are from the separate delay lines of the seventh attempt, where
+the clock paths of two groups shared nothing below the root buffer and the
+derates applied to each group's whole latency (up to 1.4 ns at FF). Every
+step cleared 200 ps without derates but not with them, and more cells a step
+would have put group 3 past the half period that the single lockup latch
+held. On the third attempt that latch path missed hold by 64.5 ps on 12
+endpoints. The shared line and the latch at each crossing (`Shift-group
+roots`_) answer both, and no routed build has them yet.
 
 
 Resets

@@ -165,4 +165,4 @@ reason = "EXOKAY counts as OKAY, so bit 1 alone tells an error response (SLVERR,
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "one lockup latch a chain holds shift data for half a period at the crossing from group 0 into group 3"
+reason = "three lockup latches a chain, one at each crossing from group k into group k+1, hold shift data from the falling edge of group k until group k+1 rises; the group 0 tail after group 3 needs none"
