@@ -196,6 +196,7 @@ if {$line_cells == 3 * $step && $walked == $line_cells && $taps eq $expected_tap
 }
 
 # Chain walk
+set misplaced_latches {}
 set order {}
 set lengths {}
 set inversions {}
@@ -232,6 +233,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend sequence L
         if {[clock_group [[$object findITerm CLK] getNet]] ne $launch} {
           fail "chain $chain: lockup latch [$object getName] is not on the clock of group $launch, which it follows"
+          lappend misplaced_latches $chain
         }
         set net [[$object findITerm Q] getNet]
       }
@@ -293,6 +295,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 }
+if {[llength $misplaced_latches]} { set bad_order 1 }
 if {!$bad_order} { puts "PASS group order: every chain runs groups 0, 1, 2 and 3 with a lockup latch at each crossing and ends in group 0, with no APB register at either end" }
 
 # Chain listing
