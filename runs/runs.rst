@@ -348,3 +348,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - not recorded
      - Eighth attempt, with the ECO
+   * - ninth attempt, register copies and wider ECO hold margins
+     - 02b9df4
+     - ECO reroute, GDS, views, whole sign-off run
+     - -21.1
+     - -0.08
+     - -0.04 (shift, FF)
+     - 98
+     - 0
+     - 29,878
+     - Ninth attempt, register copies
