@@ -11,15 +11,19 @@ the south-east corner. Port names, widths and rules are in *Zouerat-PSS
 interface*, and the floorplan and clock tree are derived in *Zouerat-PSS
 specification*.
 
-The layout handed off is release 1.0 (commit 5b45cc3, the run record
-*Release 1.0*), built by one ``make signoff`` from an empty build folder. It
-is not signed off. Its sign-off run failed the crossings and IR items, and its
-timing groups had not finished when the release was recorded, so the timing
-figures come from the reports that its STA sessions had already written.
-Setup at SS, hold, slew, the clock tree's insertion delay and clock-pin slew,
-shift-group spacing at FF and the static IR drop of one VDD rail are open.
-Every measured figure below comes from release 1.0 unless another run is
-named.
+The layout handed off is release 1.1 (commit 5f91fdc, the run record *Tenth
+attempt, one shift line*), built by one ``make signoff`` from a fresh clone
+into an empty build folder. It is not signed off. Its sign-off run ended in
+``SIGNOFF FAIL`` with 24 items passed, electrical failed and slack and clocks
+open. Electrical failed only because the pending list still held a row for it
+with nothing left to fail. Setup at SS misses by 9.4 ps on 16 endpoints, and
+hold at FF by 1.4 ps on one address pin of the lower binning SRAM, in func and
+in capture. The clocks item passes 20 of its 21 checks. The one it misses,
+left open under a pending row, is the port-register window at FF, which 18 of
+the 3,004 port registers of ``core_clk`` miss. The clock tree's insertion delay (374.1 ps at SS
+against 350) and the global route's overflow of 145 are also open, although
+detailed routing cleared the overflow and the routing item passes. Every
+measured figure below comes from release 1.1 unless another run is named.
 
 
 Ports and budgets
@@ -33,7 +37,7 @@ north and south edges and within the two runs of the east edge. The tile-buffer
 pins are spread over the whole west edge instead, three or four tracks apart
 (0.144 or 0.192 um).
 
-.. list-table:: Pins by edge (LEF of release 1.0)
+.. list-table:: Pins by edge (LEF of release 1.1)
    :header-rows: 1
    :widths: 12 32 8 18 14 16
 
@@ -106,11 +110,12 @@ not from the clock pin. Once the tree is built, the SDC refers every budget to
 the register whose arrival is nearest that mean (``at_mean_arrival`` writes it
 as ``-reference_pin``). The means below are on extracted parasitics, each
 register taken midway between its early and late arrival and the macros left
-out. The sign-off run's clocks item, which reports them, had not finished for
-release 1.0, so they are averaged from the register arrivals that the run's
-STA session of each mode and corner wrote:
+out. The sign-off run's clocks item prints a mean only where a check fails,
+so they are averaged from the register arrivals that the run's STA session of
+each mode and corner wrote. For ``core_clk`` at FF this gives the 205.1 ps
+that the clocks item printed.
 
-.. list-table:: Mean clock arrival at the registers (release 1.0, sign-off STA sessions)
+.. list-table:: Mean clock arrival at the registers (release 1.1, sign-off STA sessions)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -121,36 +126,37 @@ STA session of each mode and corner wrote:
      - FF
    * - ``core_clk``
      - func
-     - 287 ps
-     - 224 ps
-     - 190 ps
+     - 306 ps
+     - 240 ps
+     - 205 ps
    * - ``pclk``
      - func
-     - 253 ps
-     - 205 ps
-     - 180 ps
+     - 249 ps
+     - 202 ps
+     - 178 ps
    * - ``scan_clk_g0``
      - shift
-     - 451 ps
-     - 342 ps
-     - 282 ps
+     - 460 ps
+     - 350 ps
+     - 290 ps
    * - ``scan_clk``
      - capture
-     - 448 ps
-     - 339 ps
-     - 278 ps
+     - 453 ps
+     - 343 ps
+     - 282 ps
 
 The sign-off window for the port registers is 47.15 ps (5% of the period)
-around that mean. Release 1.0 has no measurement against it, because the clocks
-item did not finish. In the third routing attempt (run record *Third attempt at
-routing*) all 2,993 port registers of ``core_clk`` lay within 33.7 ps of the
-mean at SS. For example, ``tbuf_rd_data`` launched by the tile buffer may reach
-the pins up to 330 ps after the clock edge reaches the block's port registers,
-which at SS is 287 ps after the edge at the ``core_clk`` pin. An output such as
-``tbuf_wr_data`` leaves the tile buffer the same 330 ps for its wire and setup
-before the next edge at the block's port registers. Because the minimum delay
-is 0, an input must hold its value until that edge, and an output does not
-change before it.
+around that mean. The 3,004 port registers of ``core_clk`` lie within 40.9 ps
+of it at SS and 44.6 ps at TT. At FF 18 of them are outside, all
+``tbuf_wr_data`` registers arriving 47.2 to 47.7 ps after the mean, the latest
+(``tbuf_wr_data[67]``) at 252.7 ps. The 149 port registers of ``pclk`` lie
+within 4.7 ps at every corner. For example, ``tbuf_rd_data`` launched by the
+tile buffer may reach the pins up to 330 ps after the clock edge reaches the
+block's port registers, which at SS is 306 ps after the edge at the
+``core_clk`` pin. An output such as ``tbuf_wr_data`` leaves the tile buffer
+the same 330 ps for its wire and setup before the next edge at the block's
+port registers. Because the minimum delay is 0, an input must hold its value
+until that edge, and an output does not change before it.
 
 The constraints assume that every input is driven by a ``BUFx2`` cell and that
 every output drives 4 fF. ``core_rst_n`` and ``presetn`` reach only the reset
@@ -166,9 +172,9 @@ port buffer at the pin drives one wire to the four shift-group roots at the
 middle of the block, and each root has its own tree. The specification asks
 for at most 350 ps of insertion delay at SS to every flop and macro clock pin,
 with at most 80 ps of skew, to match the port flops of the neighbours. On
-extracted parasitics the tree measures 362.7 ps at most at SS (mean 309.4 ps)
-and 264.2 ps at FF, with 78.0 ps and 77.0 ps of skew, so the insertion target
-is missed by 12.7 ps. The chip should balance the ``core_clk`` pin so that the
+extracted parasitics the tree measures 374.1 ps at most at SS (mean 329.6 ps)
+and 272.4 ps at FF, with 68.7 ps and 69.9 ps of skew, so the insertion target
+is missed by 24.1 ps. The chip should balance the ``core_clk`` pin so that the
 neighbours' port flops see the edge when the block's port registers do, which
 is the mean arrival in the table above. The Liberty models carry the block's
 own latency for this.
@@ -279,8 +285,8 @@ these rules:
   full period (4.0 ns) before and after the change. Each group root switches
   between its tap of the shift line and the undelayed scan clock with
   ``scan_en``, and a change while a tap is still high gives that group an
-  extra edge. Tap 3 falls about 3.7 ns after ``scan_clk`` at SS, so the rule
-  leaves about 0.3 ns.
+  extra edge. Tap 3 falls 3,594 ps after ``scan_clk`` at SS, so the rule
+  leaves 406 ps.
 * ``core_rst_n`` and ``presetn`` are held high during shift.
 * Both resets are applied as at power-on before the block is used in func
   again.
@@ -289,24 +295,24 @@ Chains
 ------
 
 There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. They hold
-19,829 scan flops between them, each chain has three lockup latches, and the
+19,833 scan flops between them, each chain has three lockup latches, and the
 lengths are balanced to 0.3%. A full load takes 1,242 shift cycles, about
 5.0 us.
 
-.. list-table:: Chain lengths (``zouerat_pss.scan`` of release 1.0)
+.. list-table:: Chain lengths (``zouerat_pss.scan`` of release 1.1)
    :header-rows: 1
    :widths: 40 20 40
 
    * - Chains
      - Flops
      - ``scan_out``
-   * - 0, 4, 8, 12
+   * - 0, 4, 8
      - 1,238
      - true
-   * - 1, 3, 6, 9, 11, 14
+   * - 1, 11, 12, 14
      - 1,239
      - inverted
-   * - 2, 5, 10, 13
+   * - 2, 3, 5, 6, 9, 10, 13
      - 1,240
      - true
    * - 7
@@ -322,9 +328,7 @@ passes a lockup latch into group 1, one into group 2 and one into group 3, and
 ends in a tail of the four remaining group 0 flops at ``scan_out``. Each latch
 is on the clock of the group it follows. The registers at both ends are
 therefore in group 0, and the crossing from group 3 into the tail goes from
-the latest clock to the earliest. The chain lengths above are those of release
-1.0, and the new order keeps the same shares, since a latch adds no shift
-cycle.
+the latest clock to the earliest.
 
 In shift the scan ports are timed against ``scan_clk_g0``, the clock at the
 output of group 0's root (``constraints/test_ports.sdc``, set up by
@@ -332,7 +336,7 @@ output of group 0's root (``constraints/test_ports.sdc``, set up by
 and 0 at least, counted from group 0's mean arrival. The tester therefore
 changes ``scan_in`` between the edge at group 0 and 1.0 ns after it, and
 ``scan_out`` is stable from 1.0 ns before the next such edge until that edge.
-At SS the edge reaches group 0 451 ps after the ``scan_clk`` pin. In capture
+At SS the edge reaches group 0 460 ps after the ``scan_clk`` pin. In capture
 the same 1.0 ns counts from the mean arrival of ``scan_clk``, and in func the
 scan ports have 470 ps against ``core_clk`` like the other core ports.
 
@@ -351,7 +355,7 @@ In shift root k takes tap k of one shared line of 27 ``HB4xp67`` cells, nine
 cells a step, so tap 0 is ``scan_clk`` at the root buffer and tap 3 the end of
 the line. The groups' clock paths share the line up to the earlier tap.
 
-.. list-table:: Shift groups (scan report and clock report at the tree stage, placement estimate with derates)
+.. list-table:: Shift groups (scan report and clock report of release 1.1, extracted parasitics with derates)
    :header-rows: 1
    :widths: 8 26 18 18 30
 
@@ -364,54 +368,52 @@ the line. The groups' clock paths share the line up to the earlier tap.
      - ``u_clk_group0``, ``u_apb_clock_mux``
      - 0 (root buffer)
      - 4,198 (21.2%)
-     - 457 to 574 / 293 to 373 ps
+     - 385 to 535 / 249 to 357 ps
    * - 1
      - ``u_clk_group1``
      - 1 (cell 9)
      - 5,573 (28.1%)
-     - 1,300 to 1,536 / 684 to 819 ps
+     - 1,222 to 1,490 / 644 to 793 ps
    * - 2
      - ``u_clk_group2``
      - 2 (cell 18)
      - 4,786 (24.1%)
-     - 2,113 to 2,509 / 1,074 to 1,277 ps
+     - 2,024 to 2,430 / 1,025 to 1,240 ps
    * - 3
      - ``u_clk_group3``
      - 3 (cell 27)
      - 5,276 (26.6%)
-     - 2,927 to 3,447 / 1,460 to 1,727 ps
+     - 2,821 to 3,350 / 1,409 to 1,681 ps
 
 The stagger is there for the peak current of shift. The test program shifts
 all four pipelines at once, half the flops toggle on every shift edge, and the
 package cannot take that current on coincident edges. With the stagger one
 block draws its shift current on four edges, no group holding more than 28.1%
 of the flops. Group k of the four blocks still switches together if the four
-``scan_clk`` branches arrive at the same time, which puts up to 4 x 5,569 =
-22,276 flops, about 1.1 blocks' worth, on one edge. The chip's test power
+``scan_clk`` branches arrive at the same time, which puts up to 4 x 5,573 =
+22,292 flops, about 1.1 blocks' worth, on one edge. The chip's test power
 budget must take that, or the chip must offset the four branches.
 
 The earliest arrival of each group must be at least 200 ps after the latest of
 the one before, at SS and at FF, judged with the SDC's 5% derates and with
-the late minus early arrival at the shared tap credited (CRPR). At the tree
-stage, on placement estimates, the clock report reads 328.6, 336.0 and
-328.4 ps at FF and 755.7, 746.7 and 730.9 ps at SS. Without the credit the
-FF figures are 310.5, 255.2 and 183.0 ps, and without derates 364.3, 350.7
-and 320.7 ps. No routed build has the shared line yet.
+the late minus early arrival at the shared tap credited (CRPR). On extracted
+parasitics the clock report reads 300.1, 309.3 and 308.9 ps at FF and 710.9,
+697.3 and 696.4 ps at SS. Without the credit the FF figures are 286.3, 232.6
+and 168.4 ps, and without derates 337.2, 324.3 and 301.7 ps.
 
-In release 1.0 hold in shift missed at SS by 16.1 ps on one chain link
-between entries of slice 0's skid FIFO, and at FF by up to 49.2 ps on 145
-scan inputs of chain links. At SS the removal check of ``core_rst_n`` at its
-two synchronizer flops also missed, by 10.9 ps, and the test program holds
-that reset high during shift.
+Hold in shift meets at both corners, by at least 24.5 ps at SS and 6.0 ps at
+FF. The removal check of ``core_rst_n`` at its two synchronizer flops meets
+at SS by 34.6 ps, and the test program holds that reset high during shift
+anyway.
 
-With the shared line, at the tree stage, OpenSTA reads hold on the three latch crossings at +1.06,
-+1.27 and +1.53 ns at SS and +1.55, +1.62 and +1.71 ns at FF. The crossing
-from group 3 into the tail has +0.61 ns of setup at SS and +1.18 ns of hold
-at FF. The scan shift simulation (``scripts/scan_shift.sh``) passes through
-every chain with the line's cells at 97 ps rising and 137 ps falling, and at
-44 and 51 ps, with ``scan_en`` changing exactly one period after the last
-fall of ``scan_clk``. The slow fall puts tap 3 at 3,699 ps, a little later
-than the layout, so the bench checks the ``scan_en`` rule with less margin
+The clock report reads hold on the three latch crossings at +1.04, +1.28 and
++1.49 ns at SS and +1.53, +1.62 and +1.68 ns at FF. The crossing from group 3
+into the tail has +0.67 ns of setup at SS and +1.17 ns of hold at FF. The
+scan shift simulation (``scripts/scan_shift.sh``) passes through every chain
+with the line's cells at 97 ps rising and 137 ps falling, and at 44 and
+51 ps, with ``scan_en`` changing exactly one period after the last fall of
+``scan_clk``. The slow fall puts tap 3 at 3,699 ps, 105 ps later than the
+layout, so the bench checks the ``scan_en`` rule with 301 ps of margin, less
 than the block has. The bench gives the rest of the tree no delay.
 
 
@@ -438,7 +440,7 @@ The limit is a static drop of 3% per rail at SS, 0.63 V, which is 18.9 mV. It
 must hold at 1.25 times the peak power and in shift, measured from the bump
 feed points on M9.
 
-.. list-table:: Static IR drop (release 1.0, estimates)
+.. list-table:: Static IR drop (estimates)
    :header-rows: 1
    :widths: 34 30 18 18
 
@@ -446,18 +448,18 @@ feed points on M9.
      - Power analysed
      - VDD
      - VSS
-   * - Peak, 1.25 x the save burst (``make ir-peak``)
+   * - Peak, 1.25 x the save burst (``make ir-peak``, release 1.0)
      - 101.35 mW, of which SRAMs 31.00 mW
      - 28.40 mV (4.51%)
      - 11.02 mV (1.75%)
    * - Shift (``make ir-shift``)
-     - 48.51 mW, of which SRAMs 24.80 mW
-     - 7.91 mV (1.26%)
-     - 7.56 mV (1.20%)
+     - 45.22 mW, of which SRAMs 24.80 mW
+     - 7.85 mV (1.25%)
+     - 6.57 mV (1.04%)
    * - Save burst without the factor (sign-off IR check)
-     - as the command counts it
-     - 25.8 mV (4.10%)
-     - under 3%
+     - 113 mW, as the command counts it
+     - 12.3 mV (1.95%)
+     - 14.3 mV (2.28%)
 
 For the peak case ``scripts/ir_map.tcl`` takes each cell's power from the
 sign-off power check, over the steady save burst of the workload run at SS
@@ -466,18 +468,21 @@ sign-off power check, over the steady save burst of the workload run at SS
 in all). Both are then scaled by 1.25. For shift it takes OpenSTA's power on
 the SS parasitics with every flop and latch output making 0.5 transitions a
 4.0 ns cycle, and adds the stated SRAM power even though the SRAMs are
-disabled in shift. Both VDD misses lie on one row, the one just under the
-lower binning SRAM's keep-out (y = 94.23 um, x = 38 to 59 um), whose rail the
-core straps do not reach between the straps beside the macro. Away from that
-row the peak map reads at most 1.64% on VDD (1.75% on VSS). This is open, and
-the block does not meet its IR limit until it is fixed.
+disabled in shift. The peak map has not been made for release 1.1, so its
+row is release 1.0's. Release 1.0 missed on VDD on one row, the one just under
+the lower binning SRAM's keep-out (y = 94.23 um, x = 38 to 59 um), whose rail
+the core straps did not reach. Release 1.1 stops the core grid 0.81 um from
+the SRAMs instead of 1.08 um, so the straps reach that rail, and its sign-off
+check passes with the figures above. Release 1.0's database with only this
+grid change read 1.64% on VDD and 1.75% on VSS in the peak case. The peak
+limit stays unchecked for release 1.1 until its own map is made.
 
-On average a VDD bump carries 101.35 mW / 0.63 V / 10 = 16.1 mA at the
-analysed peak and 7.7 mA in shift. The drop above the feed points (package, bumps and
-any chip-level metal) belongs to the chip and adds to the block's. The block's
-own limit is 3%, so the chip must give the block that share and keep its
-own drop within the rest of its budget at the cells. The hand-off IR
-maps show where the drop lies.
+On average a VDD bump carries 101.35 mW / 0.63 V / 10 = 16.1 mA at release
+1.0's analysed peak and 7.2 mA in shift. The drop above the feed points
+(package, bumps and any chip-level metal) belongs to the chip and adds to the
+block's. The block's own limit is 3%, so the chip must give the block that
+share and keep its own drop within the rest of its budget at the cells. The
+hand-off IR maps show where the drop lies.
 
 
 Typical-only SRAM models
@@ -508,11 +513,12 @@ Hand-off views
 ``build/finish.odb`` into ``build/views/``, and ``make signoff`` builds them
 from a clean checkout. Each corner and each mode is written in an OpenROAD
 session of its own, because with several corners loaded the fast model would
-take the slow clock-to-output. The ECO stage is not in the chain of release
-1.0, so its views come from the database as detailed routing left it. Of these
-files only the chain file (``doc/handoff/zouerat_pss.scan``) and the IR
-pictures (``doc/images/ir_peak_release.png`` and
-``doc/images/ir_shift_release.png``) are committed.
+take the slow clock-to-output. The ECO stage is in the chain of release 1.1,
+so its views come from the database after the ECO's repairs on extracted
+parasitics and its reroute. Of these files only the chain file
+(``doc/handoff/zouerat_pss.scan``) and the IR pictures are committed. The
+shift picture of release 1.1 is ``doc/images/ir_shift_tenth.png``, and the
+peak picture (``doc/images/ir_peak_release.png``) is still release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -566,11 +572,11 @@ the test modes with the netlist, its SPEF and the shift and capture SDC.
 the clock port included, which would hide hold at the top (about 25 ps in the
 third routing attempt), so the models are written without port drivers. Note
 that they describe a block that misses its own timing. The SS session reads a
-worst setup slack of -78.7 ps and the FF session a worst hold slack of -7.3 ps.
+worst setup slack of -9.4 ps and the FF session a worst hold slack of -1.4 ps.
 
 The SDC views refer the port budgets to registers inside the block (for
-``core_clk`` in func, ``axi_wdata[190]$_DFF_P_``), so they apply only to an
-analysis that reads this netlist.
+``core_clk`` in func, ``sv_bin_data[249]$_SDFF_PN0_``), so they apply only to
+an analysis that reads this netlist.
 
 Chain file
 ----------
@@ -588,7 +594,7 @@ the group it follows, and no chain starts or ends on an APB register. The file b
     # Design zouerat_pss. Flops are listed from scan_in as position, shift group and instance.
 
     group 0 flops 4198 share 21.2% root u_apb_clock_mux u_clk_group0
-    group 1 flops 5569 share 28.1% root u_clk_group1
+    group 1 flops 5573 share 28.1% root u_clk_group1
     group 2 flops 4786 share 24.1% root u_clk_group2
     group 3 flops 5276 share 26.6% root u_clk_group3
 
@@ -603,8 +609,8 @@ the group it follows, and no chain starts or ends on an APB register. The file b
       lockup_latch scan_lockup_0_0 group 0
       lockup_latch scan_lockup_0_1 group 1
       lockup_latch scan_lockup_0_2 group 2
-      flop 0 0 tbuf_wr_data[100]$_DFF_P_
-      flop 1 0 u_tile_stager.fill_data[18]$_DFF_P_
+      flop 0 0 u_drain_monitor.restore_count_q[15]$_SDFFE_PP0P_
+      flop 1 0 u_apb_regs.status_event_seq[2]$_SDFFE_PN0P_
 
 Lines starting with ``#`` are comments. Every field is separated by single
 spaces.
@@ -651,7 +657,7 @@ Views read back
 ===============
 
 A view counts as read back once a tool has read the file as written and used
-it. Where the repository shows that, the table names the reader. In release 1.0
+it. Where the repository shows that, the table names the reader. In release 1.1
 ``make check-views`` (``scripts/check_views.tcl``) ran 52 checks on the views
 and all passed. It also checks that every view is there and not empty.
 
@@ -662,7 +668,7 @@ and all passed. It also checks that every view is there and not empty.
    * - View
      - Read back
    * - ``zouerat_pss.gds``
-     - The sign-off DRC and LVS of release 1.0, both passed, on
+     - The sign-off DRC and LVS of release 1.1, both passed, on
        ``build/zouerat_pss.gds``, of which the view is a copy.
        ``make check-views`` reads the view in KLayout for its top cell, its
        extent and its cells (the three SRAM cells empty).
@@ -673,7 +679,7 @@ and all passed. It also checks that every view is there and not empty.
        Liberty check below
    * - ``zouerat_pss.v``
      - ``make check-views``, linked in OpenROAD with the kit and SRAM
-       libraries (82,959 instances), then timed at SS with the SS SPEF and
+       libraries (85,156 instances), then timed at SS with the SS SPEF and
        the func SDC
    * - ``zouerat_pss.pg.v``
      - not yet (checked for presence only)
@@ -693,10 +699,10 @@ and all passed. It also checks that every view is there and not empty.
      - not yet (checked for presence only)
    * - ``zouerat_pss.scan``
      - ``make check-views``, which found 16 chains of 1,238 to 1,242 flops
-       and as many flops as the netlist has scan flops (19,829)
+       and as many flops as the netlist has scan flops (19,833)
    * - ``build/ir_peak.png``, ``build/ir_shift.png``
      - not yet
 
 ``make scan-shift`` traces the chains again from the database with
 ``scripts/write_scan_netlist.tcl``, not from the chain file, and found the
-same lengths and group order in release 1.0.
+same lengths and group order in release 1.1.
