@@ -358,3 +358,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 29,878
      - Ninth attempt, register copies
+   * - tenth attempt, one shift line (release 1.1)
+     - 5f91fdc
+     - ECO reroute, GDS, views, whole sign-off run
+     - -9.4
+     - -0.05
+     - -1.4 (func and capture, FF)
+     - 145
+     - 0
+     - 29,363
+     - Tenth attempt, one shift line

@@ -9,115 +9,66 @@ the same path, checks every CRC and only then releases the freeze. The block
 is one flat ASAP7 level, `zouerat_pss`, at 1.06 GHz (0.943 ns), with 11 SRAM
 macros and an APB register file on its own 200 MHz clock.
 
-![Placement of zouerat_pss by RTL unit](doc/images/layout_units.png)
+![Placement of zouerat_pss by RTL unit](doc/images/layout_units_tenth.png)
 
-Placement of release 1.0 by RTL unit (commit 5b45cc3, `make unit-image` on
-the release run's database): the staging SRAMs of the tile stager in four
-pairs along the south edge under the tile-buffer pins on the west, the
+Placement of the tenth attempt by RTL unit (commit 5f91fdc, `make
+unit-image` on that run's database): the staging SRAMs of the tile stager in
+four pairs along the south edge under the tile-buffer pins on the west, the
 binning SRAMs at the west end of the north band, the state SRAM at the north
 edge, the stream engine across the middle and its write tracker beside the
-AXI pins on the east. The routed view is in the run record *Release 1.0*.
+AXI pins on the east. The routed view is in the run record *Tenth attempt,
+one shift line*.
 
-**Status: release 1.0, not signed off.** Release 1.0 is commit 5b45cc3,
-built by one `make signoff THREADS=12` from a fresh clone into an empty
-build folder (the run record *Release 1.0*). The chain from synthesis
-through detailed routing, GDS, the hand-off views and the chain file took
-3 h 2 min. Routing is clean (global route 218 overflow in 185 gcells,
-detailed route no violation), and DRC, LVS, equivalence, gate-level
-simulation, mutants and coverage pass. The sign-off run's crossings and IR
-items fail outside `signoff/pending`, so its verdict is `SIGNOFF FAIL`
-whatever the rest gives. Its timing groups (slack, clocks, electrical,
-corners, parasitics, sdc, constrained, exceptions and goals) were still
-running 2 h after it started, when this release was recorded, so
-the run printed no verdict line and the figures below for setup, hold and
-slew come from its own STA reports. Open are setup at SS (-89.1 ps), hold
-(-49.2 ps in shift at FF), slew, the clock tree's insertion (362.7 ps at
-SS), clock-pin slew and shift-group spacing at FF, one rail's static IR
-drop in the sign-off check (4.10%), and the crossings item, which failed on
-a configuration entry that this layout no longer needs (removed since, see
-below). The ECO stage that repairs on extracted parasitics was outside the
-chain at that commit. See the open items below and `signoff/pending`.
-
-Since the release, the seventh routing attempt (commit 8c0becf, built from a
-fresh clone into an empty folder, the run record *Seventh attempt at
-routing*) carries the new chain stitching, a power grid that reaches the
-last rail under each SRAM keep-out, clock-tree cluster nodes at the centre
-of their clock gates, and hold repair that keeps setup slack. The ECO stage
-then ran in full on its routed database, in four sessions (func repair,
-shift hold at FF, shift hold at SS, reroute of every net), and a whole
-sign-off run was made on the result (the run record *ECO on the seventh
-attempt*). That run is the first whose timing groups finished: the func
-SDC's scan-input exceptions had started from the clocks, which made the
-sign-off STA read clock arrivals about ten times slower per register, and
-they now start from the registers (commit d1d3609). On the repaired
-database every hold, removal and recovery check passes except one shift
-chain link at FF (-0.6 ps), slew misses fall from 1,093 pins to 89, and
-DRC, LVS, equivalence, gate-level simulation, IR, power and (with the
-committed SDC) crossings pass; routing fails on one M2 spacing violation
-that the reroute left. Setup at SS is -76.4 ps, worse than before the ECO
-(-70.9 ps), because the shift hold repair put a 110 ps delay cell on a net
-that also feeds functional clock-gate enables. The shift repair now splits
-such nets first and leaves every net that func times alone (commit
-fbf42e3), which keeps func setup where the functional repair left it
-before rerouting. These figures come from that database, which was not
-rebuilt from synthesis, so they are not a release.
-
-The eighth attempt (commit b40917d, chain file script 834df89; the run
-record *Eighth attempt, with the ECO*) is the first build from an empty
-folder whose chain runs through the ECO stage and then the whole sign-off
-run: `SIGNOFF FAIL`, 23 items passed, routing failed only on a stale pending
-row (now removed), slack, clocks and electrical open. Setup at SS is
--44.6 ps on 36 endpoints (one register, `rs_bin_valid`, fanning out to both
-binning lines), hold -3.1 ps on 5 shift chain links at FF and -0.5 ps on
-one func pin at FF, slew 7 pins (0.34 ns), 29 port registers outside the
-window at FF; routing is clean and clock-pin slew passes (53.8 ps), while
-insertion rose to 386.9 ps and global-route overflow to 561. The table
-below still gives the earlier runs; `signoff/pending` carries this run's
-figures.
+**Status: not signed off.** The latest whole build is the tenth attempt,
+commit 5f91fdc, built by one `make signoff THREADS=14` from a fresh clone
+into an empty build folder (the run record *Tenth attempt, one shift line*).
+It took 1 h 39 min to the GDS and 1 h 48 min to the hand-off views, ECO
+included. Its sign-off run ended `SIGNOFF FAIL zouerat_pss (not signed off): 24
+passed; failed: electrical; open: slack, clocks`. Electrical failed only on
+its stale pending row, since no pin is over a limit any more (the row is
+removed). Slack misses by 9.4 ps of setup and 1.4 ps of hold, and clocks on
+18 of 3,004 port registers at FF, 0.5 ps outside the window. The clock tree's
+insertion delay (374.1 ps against 350) and global-route overflow (145) are
+the project's own misses. Every other item and own check passes, the
+shift-group spacing among them, which had missed at FF in every earlier
+run. Every figure in the table below comes from this run
+unless its source says otherwise. The hand-off is release 1.1, the same
+commit (tag `release-1.1`); release 1.0 (tag `release-1.0`, commit 5b45cc3)
+is superseded.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-Figures come from the release 1.0 run (commit 5b45cc3) unless the source
-says otherwise: the sign-off run's items and STA reports, and the project's
-own scripts run by `scripts/signoff.sh` on the same database. Where the
-seventh routing attempt (commit 8c0becf) measured a target, its figure
-follows the release's, and then the figure after the ECO on that attempt's
-routed database (the run record *ECO on the seventh attempt*).
-
-| target | specification | measured | source | status |
+| target | specification | measured (tenth attempt, commit 5f91fdc) | source | status |
 |---|---|---|---|---|
-| save throughput | at most 256 cycles a tile slot | 256.00 | bench `test=workload`, commit f6d56d6 | met |
-| restore throughput | at most 256 cycles a tile slot | 256.00 | bench `test=restore`, commit f6d56d6 | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,129 synthesized cells and macros, 82,959 placed cells and macros after routing | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` | chosen |
-| starting utilization | 54% | 54.08% (58.94% final) | `scripts/utilization.tcl` | met |
+| save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
+| restore throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=restore` | met |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 85,156 placed cells and macros after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` | chosen |
+| starting utilization | 54% | 54.12% (59.16% final) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
-| scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%) | `make check-floorplan`, chain file | met |
+| scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.1, 24.1, 26.6% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 362.7 ps at SS (mean 309.4), 264.2 ps at FF; seventh attempt 361.6 ps (mean 314.7), 265.8 ps; after the ECO 361.1 ps, 265.1 ps | `scripts/clock_report.tcl`, extracted | missed |
-| skew (func) | at most 80 ps | 78.0 ps at SS, 77.0 ps at FF; seventh attempt 70.4 and 77.3 ps; after the ECO 70.8 and 77.3 ps | same | met |
-| port registers | within the sign-off window of the mean arrival | seventh attempt: 8 of 3,002 port registers outside the 47.15 ps window at TT (47.8 ps) and 17 at FF (50.1 ps), SS within; after the ECO 9 at FF (49.1 ps), TT and SS within; not judged in the release | `signoff` clocks | missed at FF |
-| clock-pin slew | at most 60 ps at TT | 176.3 ps at a skid FIFO clock gate of slice 0; seventh attempt 57.1 ps at a flop of the stream engine; after the ECO, which routes the clock nets again, 62.2 ps | `scripts/clock_report.tcl`, extracted | missed |
-| shift group spacing | at least 200 ps, SS and FF | SS 457.8 / 452.2 / 248.9 ps; FF 171.4 / 188.5 / 87.8 ps with 5% derates, 216.7 / 264.8 / 198.4 ps without; seventh attempt FF 179.6 / 170.9 / 103.3 ps with derates; after the ECO 179.1 / 173.9 / 97.4 ps | `scripts/clock_report.tcl`, extracted | missed at FF |
-| SLVT share | at most 28% of cells | 4.2% | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | worst -89.1 ps in func (`axi_bid[1]` into `u_stream_engine.w_grant_q`); seventh attempt -70.9 ps (`u_tracker.resp_id_q[3]` into `entry_beat_q`); after the ECO -76.4 ps on 317 endpoints (`w_unloaded_q[2]` into fifo head clock-gate enables, through a shift hold delay cell) | sign-off STA report, func SS | missed |
-| hold | no violation | worst -49.2 ps in shift at FF (chain links in slice 0's skid FIFO), -7.3 ps in func at FF (binning SRAM write data); seventh attempt -36.6 ps and -10.7 ps at the same places; after the ECO -0.6 ps on one chain link in shift at FF, every other hold, recovery and removal check met | sign-off STA reports | missed |
-| slew, capacitance, fanout | within the library limits | 979 pins over 320 ps at SS in func (249 SI, 223 QN, 64 clock-gate SE, worst 1.29 ns); seventh attempt 1,093 pins, worst 0.65 ns; after the ECO 89 pins, worst 0.50 ns; no capacitance or fanout miss | sign-off STA report, func SS | missed |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 4.51% on the row under the lower binning SRAM's keep-out, VSS 1.75%; seventh attempt VDD 1.85%, VSS 1.82% | `scripts/ir_map.tcl` with the sign-off power table, run by hand once the power item had passed | missed in the release, met since |
-| static IR drop, sign-off | at most 3% per rail | VDD 4.10% on one row under the lower binning SRAM's keep-out; VSS passes; seventh attempt VDD 2.04%, VSS 2.21% | `signoff` ir | missed in the release, met since |
-| static IR drop, shift | at most 3% per rail | estimate: 1.26% VDD, 1.20% VSS (the same in the seventh attempt; 1.27% and 1.19% after the ECO) | `scripts/ir_map.tcl` | met |
-| routing | no overflow, clean detailed route | global route 218 overflow in 185 gcells; detailed route no violation after 7 passes; seventh attempt 271 in 226, then clean after 7 passes; the ECO's reroute ends with one M2 spacing violation at the state SRAM's edge | global and detailed route stages, `signoff` routing | overflow missed; routing clean except after the ECO |
+| insertion delay (func) | at most 350 ps at SS | 374.1 ps at SS (mean 329.6), 272.4 ps at FF | `scripts/clock_report.tcl`, extracted | missed |
+| skew (func) | at most 80 ps | 68.7 ps at SS, 69.9 ps at FF | same | met |
+| port registers | within the sign-off window of the mean arrival | SS and TT within; 18 of 3,004 outside the 47.15 ps window at FF (47.7 ps, `tbuf_wr_data` at the west edge) | `signoff` clocks | missed at FF |
+| clock-pin slew | at most 60 ps at TT | 52.3 ps | `scripts/clock_report.tcl`, extracted | met |
+| shift group spacing | at least 200 ps, SS and FF | SS 710.9 / 697.3 / 696.4 ps, FF 300.1 / 309.3 / 308.9 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 286.3 / 232.6 / 168.4 ps) | `scripts/clock_report.tcl`, extracted | met |
+| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 405.9 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
+| SLVT share | at most 28% of cells | 3.8% | `scripts/vt_share.tcl` | met |
+| setup, SS | no violation | -9.4 ps in func on 16 endpoints (TNS -0.05 ns), `write_beat_q[0]` into `beat_q` | `signoff` slack | missed |
+| hold | no violation | -1.4 ps in func and capture at FF on one binning SRAM address pin; shift meets at both corners | `signoff` slack | missed |
+| slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
+| static IR drop, sign-off | at most 3% per rail | passes on both rails, fed at the 200 bump points of each rail (the item prints no figure) | `signoff` ir | met |
+| static IR drop, shift | at most 3% per rail | estimate: VDD 1.25%, VSS 1.04% | `scripts/ir_map.tcl` | met |
+| routing | no overflow, clean detailed route | global route 145 overflow in 104 gcells (67 on M6, 43 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
-| coverage | 90% of lines and branches | passes, 3 points uncovered (99.5% and 99.5% at commit 3010849) | `signoff` coverage | met |
-| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 20 of 20 | `signoff` mutants | met |
+| coverage | 90% of lines and branches | passes | `signoff` coverage | met |
+| mutants | 85% of all, 70% in control | passes, one survivor (`save_mode` stuck at 1, below) | `signoff` mutants | met |
 
 The SRAM macros have typical-corner views only, so every timing and power
-figure that rests on them is an estimate. The IR maps are
-`doc/images/ir_peak_release.png` and `doc/images/ir_shift_release.png`
-(`make ir-peak`, `make ir-shift`), and for the seventh attempt
-`doc/images/ir_peak_seventh.png` and `doc/images/ir_shift_seventh.png`.
+figure that rests on them is an estimate.
 
 ## Closed and open
 
@@ -125,107 +76,57 @@ Closed:
 
 * RTL of every unit at full size, with all 11 macros behind wrappers, and the
   review's fixes designed in (*Zouerat-PSS design review*).
-* Self-checking testbench of twelve runs, written from *Zouerat-PSS
-  interface*, with both throughput figures at 256, a shift-mode check of the
-  group clocks, and SymbiYosys harnesses (`tb/formal`) for one mutant.
+* Self-checking testbench written from *Zouerat-PSS interface*, with both
+  throughput figures at 256, a shift-mode check of the group clocks, and
+  SymbiYosys harnesses (`tb/formal`) for one mutant.
 * Reference model of the save image and CRC (`model/pss_image.py`), and
   Murphi models of the write tracker's messages and the restore CRC pipeline
   (`make model`).
 * Constraints for the `func`, `shift` and `capture` modes, and the flow to
   a routed GDS in one `make signoff`: synthesis, scan replacement and
   stitching, floorplan on a frozen outline, power grid, placement, a
-  structured clock tree, hold repair in the test modes (shift one corner a
-  session), global and detailed routing, an ECO on extracted parasitics,
-  fill and GDS, hand-off views and their read-back, and the chain file.
-* Release 1.0 from an empty build folder (above). Of its sign-off run's
-  items, lock, size, placement, structure, design, bench, grid, coverage,
-  LVS, gatesim, macros, equivalence, mutants, power, DRC, routing and rtl
-  pass.
-* Routing: detailed routing ends clean, and the routing check passes, since
-  the binning SRAMs stand 1.152 um apart (commit cd6c652).
-* Review row R10 (scan ports budgeted against group 0's clock in shift) and
-  review cases 4 to 6 (rows R25 to R27).
-* Wire estimates set from a comparison with extraction
-  (the run record *Wire estimate against extraction*, `make wire-correlation`).
-* Read-back of the release's hand-off views (`scripts/check_views.tcl`):
-  52 passed, 0 failed, the Liberty models at SS, TT and FF included (the
-  same on the seventh attempt's views).
-* Own checks on the release: floorplan and scan targets, utilization, SLVT
-  share, four-state reset simulation, scan shift simulation through every
-  chain at slow and fast delay-line delays, the shift IR map and the views'
-  read-back pass; the clock report and the peak IR map fail (below).
-* Static IR drop in the sign-off check: release 1.0 read 4.10% on the VDD
-  rail just under the lower binning SRAM's keep-out, where the core M5
-  straps had no room for a via to the last rail and were trimmed back. The
-  core grid now stops 0.81 um from the SRAMs instead of 1.08 (commit
-  36dc2cf), and the seventh attempt's IR item passes at 2.04% on VDD and
-  2.21% on VSS. The project's peak map reads 1.85% and 1.82% there (4.51%
-  and 1.75% in the release).
-* Crossings: the stitching keeps the 232 registers on the APB clock off the
-  chain ends (commit 3158084), and the seventh attempt passes the item
-  (12 of 12) without the entry that release 1.0 failed.
-* Sign-off timing: the whole run's timing groups now finish (about 2 h),
-  since the func SDC's scan-input exceptions start from the registers
-  instead of the clocks (commit d1d3609); exceptions, sdc, constrained and
-  corners pass.
-* Hold and removal in every mode and corner but one 0.6 ps chain link, after
-  the ECO on the seventh attempt, which now repairs shift hold one corner a
-  session on the routed parasitics.
+  structured clock tree, hold repair in the test modes, global and detailed
+  routing, an ECO on extracted parasitics, fill and GDS, hand-off views and
+  their read-back, and the chain file.
+* Scan stagger on one delay line (*Scan stagger on one delay line: design
+  proposal*, built from commit 2e4a509): the four group roots take taps of
+  one line of 27 cells, each chain runs groups 0 to 3 with a lockup latch at
+  each crossing and a group 0 tail, and the spacing passes at both corners.
+* Slew: the tree stage cuts every test net into clusters with a buffer each,
+  and no pin is over the limit (7 pins on the eighth attempt).
+* Register copies for the binning restore strobe and the restore flag, which
+  took the eighth attempt's 36 setup misses away (the run record *Ninth
+  attempt, register copies*).
+* Own checks on the tenth attempt: floorplan and scan targets, utilization,
+  SLVT share, four-state reset simulation, scan shift simulation through every chain at the slow and the fast delay-line delays (4,151 bits exact at `scan_out`, 19,833 flops unloaded as captured, 2,997 edges on every root), the shift IR map
+  and the views' read-back (52 passed, 0 failed) pass; the clock report fails only on insertion.
 
-Open (also in `signoff/pending`), with what has been done about each:
+Open (also in `signoff/pending`):
 
-* Setup at SS: -76.4 ps in func on 317 endpoints after the ECO on the
-  seventh attempt (-70.9 ps on 139 before it). The worst paths run from
-  `u_stream_engine.w_unloaded_q[2]` to the clock-gate enables of the W FIFO
-  heads, through a 110 ps delay cell that the shift hold repair put at that
-  register's output, where the chain link and the functional paths share a
-  net; those enables had +43.4 ps before the ECO. The shift hold repair
-  cannot see func setup, so it has to put its delay on the SI side of a
-  shared net; that is not built yet.
-* Hold: after the ECO one chain link in slice 0's skid FIFO misses by
-  0.6 ps in shift at FF. Every other hold, recovery and removal check in
-  every mode and corner passes (before the ECO: -36.6 ps in shift at FF,
-  -24.8 ps removal in shift at SS, -10.7 ps in func at FF).
-* Slew at SS: 89 pins over 320 ps after the ECO (1,093 before), worst
-  0.50 ns.
-* Routing after the ECO: its reroute of every net ended with one M2 spacing
-  violation, between a net routed on its unchanged guide and the west edge
-  of the state SRAM, which 56 more passes did not clear. Before the ECO the
-  same layout routed clean.
-* Port registers: after the ECO 9 of 3,002 lie outside the sign-off window
-  of the mean arrival at FF, by at most 2 ps (`tbuf_wr_data[30]` at the
-  west edge); TT and SS are within (8 at TT and 17 at FF before the ECO).
-* Clock-pin slew: 62.2 ps at TT after the ECO, which routes the clock nets
-  again. Before it the seventh attempt read 57.1 ps (176.3 ps in the
-  release), since the cluster nets that feed the leaf clock gates are now
-  short (at most four gates within 35 um, the node at their centre).
-* Clock tree: insertion 361.1 ps at SS against 350 after the ECO on the
-  seventh attempt (361.6 ps before it, 362.7 ps in the release). With the
-  tile-buffer pins spread over the west edge, their port registers spread
-  along it, and the latest sink before balancing went from 306.3 to
-  337.6 ps.
-* Shift-group spacing at FF with the SDC's 5% derates (97.4 ps between
-  groups 2 and 3 after the ECO). A rework (one serial delay line, chains in
-  rising group order with a group 0 tail) is proposed in the document *Scan
-  stagger on one delay line: design proposal*. Its revision answers review
-  findings S1 to S8 and S10 in *Zouerat-PSS design review* and reads 279.0,
-  282.5 and 299.5 ps at FF with clock reconvergence pessimism removed at the
-  taps, as the plan reads the spacing. It is not built: S11 (the placement
-  and tree scripts find the delay line by the old instance names) must be
-  fixed first, and S9 (a two-tap check of that removal) is open.
-* One mutant survivor (`save_mode` stuck at 1). The stager's half is now
-  proved by k-induction under a delivery contract on the stream engine; the
+* Setup at SS, -9.4 ps on 16 endpoints. The worst runs from
+  `write_beat_q[0]` through a decode whose buffer tree has one BUFx5 stage
+  taking 170.8 ps to drive 30 loads (28.2 fF) on extracted wire, into
+  `beat_q`, whose gated clock arrives 58 ps before the launch. Sizing that
+  stage on the extracted parasitics is the next fix to try. On the ninth
+  attempt the worst was an input path (`axi_rid[0]` into `w_grant_q`) whose capture register
+  is clocked 48.5 ps before the mean arrival that the port budget assumes.
+  Delaying that register's clock, which has slack on its own outputs, is the
+  next fix to try.
+* Hold at FF, -1.4 ps on one binning SRAM address pin in func and capture.
+* Insertion delay, 374.1 ps at SS against 350. The latest leaves are the
+  tile-buffer port clock gates along the west edge, about 185 um of tree from
+  the roots at the centre. The tree is built on the trunk's wire values and
+  routed without a non-default rule; on the ninth attempt one region net
+  read 118 ps where its estimate gave about 50. A double-width rule on the
+  quadrant and region nets is the next fix to try.
+* Port registers: at FF 18 of 3,004 lie up to 0.5 ps outside the sign-off
+  window of the mean arrival, all `tbuf_wr_data` registers at the far west
+  edge, the same late branch that sets the insertion delay.
+* Global route overflow, 145 in 104 gcells; detailed routing clears it.
+* One mutant survivor (`save_mode` stuck at 1). The stager's half is proved
+  by k-induction under a delivery contract on the stream engine; the
   whole-block proof is undecided (the run record *Mutants and coverage in
   CI*).
-* Global route overflow: 271 in 226 gcells on the seventh attempt, mostly on
-  M4 and M6; detailed routing clears it.
-* The whole sign-off run's timing groups take about 1 h 55 min on this
-  block, nearly all of it in three constraint audits that run one after the
-  other, so a release still needs a session that starts it early.
-* CI takes about 50 minutes against an aim of 20 (50 min 30 s in a dry run
-  of commit d1d3609 beside other runs). The early run needs the placed
-  database and refuses `--only`, so its timing audits (20 minutes in that
-  run) follow global placement (about 30 minutes).
 
 ## Building
 
@@ -248,23 +149,19 @@ simulation run beside the flow, and the floorplan check beside the early run.
 Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
-(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). A run takes
-about 50 minutes on 15 cores (50 min 30 s in a dry run of commit d1d3609
-beside other work), nearly all of it in the flow through global placement
-(31 minutes in that run, a third of it in one single-threaded rebuffering
-pass) and in the early run, whose timing audits took 20 minutes. The
-20-minute aim is not met.
+(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The last
+landing's CI took 23 min 26 s, and a dry run of commit 5f91fdc beside two
+other builds (load 17 on 15 cores) 21 min 40 s with 6 passed, 0 failed,
+against the aim of 20 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
-views and the chain file, through the ECO stage, then runs `signoff run --record` (into
-`runs/signoff.csv`) with the project's own checks beside it
-(`scripts/signoff.sh`). It runs outside CI. At 12 threads the chain to the
-views took 3 h 2 min for release 1.0 (1 h 23 min of it in detailed
-routing). The ECO stage takes about 15 minutes for its three repair
-sessions and routes every net a second time (1 h 22 min at 14 threads and
-23.0 GB on the seventh attempt), and the sign-off run then takes about
-2 h, nearly all of it in three constraint audits. A whole build should take
-about 6 h 30 min (not yet measured in one run).
+views and the chain file, through the ECO stage, then runs `signoff run
+--record` (into `runs/signoff.csv`) with the project's own checks beside it
+(`scripts/signoff.sh`). It runs outside CI. At 14 threads on 15 cores the
+tenth attempt took 1 h 39 min to the GDS (33 min of detailed routing and
+24 min of ECO reroute) and 1 h 48 min to the views, with a peak of about
+23 GB; the sign-off run and the project's checks then take 45 to 75
+minutes, depending on what else runs.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
 `place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
