@@ -448,10 +448,10 @@ feed points on M9.
      - Power analysed
      - VDD
      - VSS
-   * - Peak, 1.25 x the save burst (``make ir-peak``, release 1.0)
-     - 101.35 mW, of which SRAMs 31.00 mW
-     - 28.40 mV (4.51%)
-     - 11.02 mV (1.75%)
+   * - Peak, 1.25 x the save burst (``make ir-peak``)
+     - 99.57 mW, of which SRAMs 31.00 mW
+     - 11.54 mV (1.83%)
+     - 10.39 mV (1.65%)
    * - Shift (``make ir-shift``)
      - 45.22 mW, of which SRAMs 24.80 mW
      - 7.85 mV (1.25%)
@@ -468,17 +468,17 @@ sign-off power check, over the steady save burst of the workload run at SS
 in all). Both are then scaled by 1.25. For shift it takes OpenSTA's power on
 the SS parasitics with every flop and latch output making 0.5 transitions a
 4.0 ns cycle, and adds the stated SRAM power even though the SRAMs are
-disabled in shift. The peak map has not been made for release 1.1, so its
-row is release 1.0's. Release 1.0 missed on VDD on one row, the one just under
+disabled in shift. Release 1.0 missed the peak limit on VDD (28.40 mV,
+4.51%) on one row, the one just under
 the lower binning SRAM's keep-out (y = 94.23 um, x = 38 to 59 um), whose rail
 the core straps did not reach. Release 1.1 stops the core grid 0.81 um from
 the SRAMs instead of 1.08 um, so the straps reach that rail, and its sign-off
 check passes with the figures above. Release 1.0's database with only this
-grid change read 1.64% on VDD and 1.75% on VSS in the peak case. The peak
-limit stays unchecked for release 1.1 until its own map is made.
+grid change read 1.64% on VDD and 1.75% on VSS in the peak case, and release
+1.1's own peak map reads 1.83% and 1.65%, worst at (67.6, 123.9) um on VDD.
 
-On average a VDD bump carries 101.35 mW / 0.63 V / 10 = 16.1 mA at release
-1.0's analysed peak and 7.2 mA in shift. The drop above the feed points
+On average a VDD bump carries 99.57 mW / 0.63 V / 10 = 15.8 mA at the
+analysed peak and 7.2 mA in shift. The drop above the feed points
 (package, bumps and any chip-level metal) belongs to the chip and adds to the
 block's. The block's own limit is 3%, so the chip must give the block that
 share and keep its own drop within the rest of its budget at the cells. The
@@ -517,8 +517,8 @@ take the slow clock-to-output. The ECO stage is in the chain of release 1.1,
 so its views come from the database after the ECO's repairs on extracted
 parasitics and its reroute. Of these files only the chain file
 (``doc/handoff/zouerat_pss.scan``) and the IR pictures are committed. The
-shift picture of release 1.1 is ``doc/images/ir_shift_tenth.png``, and the
-peak picture (``doc/images/ir_peak_release.png``) is still release 1.0's.
+pictures of release 1.1 are ``doc/images/ir_peak_tenth.png`` and
+``doc/images/ir_shift_tenth.png``.
 
 .. list-table::
    :header-rows: 1

@@ -89,6 +89,10 @@ at the start, 59.16% final), SLVT share (3.8%), four-state, scan shift through e
 delay-line delays (4,151 bits exact, 19,833 flops unloaded as captured,
 2,997 edges on every root, groups at least 200 ps apart), the shift IR map
 (VDD 1.25%, VSS 1.04%, estimate) and the views' read-back (52 passed) pass.
+The peak IR map is not in ``scripts/signoff.sh``; run by hand on this
+database after the sign-off run (``scripts/ir_map.tcl`` with ``IR_CASE=peak``,
+the run's power table and SS SPEF), it reads VDD 11.54 mV (1.83%) and VSS
+10.39 mV (1.65%), estimates.
 
 Before and after
 ================

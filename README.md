@@ -61,7 +61,8 @@ a review or a failing test, and the commit message gives it.
 | hold | no violation | -1.4 ps in func and capture at FF on one binning SRAM address pin; shift meets at both corners | `signoff` slack | missed |
 | slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
 | static IR drop, sign-off | at most 3% per rail | passes on both rails, fed at the 200 bump points of each rail (the item prints no figure) | `signoff` ir | met |
-| static IR drop, shift | at most 3% per rail | estimate: VDD 1.25%, VSS 1.04% | `scripts/ir_map.tcl` | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 1.83%, VSS 1.65% (the `make ir-peak` recipe run by hand on the release database after its sign-off run, `doc/images/ir_peak_tenth.png`) | `scripts/ir_map.tcl` | met |
+| static IR drop, shift | at most 3% per rail | estimate: VDD 1.25%, VSS 1.04% (`doc/images/ir_shift_tenth.png`) | `scripts/ir_map.tcl` | met |
 | routing | no overflow, clean detailed route | global route 145 overflow in 104 gcells (67 on M6, 43 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes | `signoff` coverage | met |
@@ -98,7 +99,7 @@ Closed:
   took the eighth attempt's 36 setup misses away (the run record *Ninth
   attempt, register copies*).
 * Own checks on the tenth attempt: floorplan and scan targets, utilization,
-  SLVT share, four-state reset simulation, scan shift simulation through every chain at the slow and the fast delay-line delays (4,151 bits exact at `scan_out`, 19,833 flops unloaded as captured, 2,997 edges on every root), the shift IR map
+  SLVT share, the peak IR map (run by hand after the build), four-state reset simulation, scan shift simulation through every chain at the slow and the fast delay-line delays (4,151 bits exact at `scan_out`, 19,833 flops unloaded as captured, 2,997 edges on every root), the shift IR map
   and the views' read-back (52 passed, 0 failed) pass; the clock report fails only on insertion.
 
 Open (also in `signoff/pending`):
