@@ -151,9 +151,10 @@ Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
 (`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The last
-landing's CI took 23 min 26 s, and a dry run of commit 5f91fdc beside two
-other builds (load 17 on 15 cores) 21 min 40 s with 6 passed, 0 failed,
-against the aim of 20 minutes.
+landing's CI took 23 min 26 s. Dry runs from a fresh clone with an empty
+HOME gave 6 passed, 0 failed: commit 5f91fdc in 21 min 40 s beside two other
+builds (load 17 on 15 cores), and commit af786fc in 18 min 11 s with little
+else running, within the aim of 20 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, through the ECO stage, then runs `signoff run
