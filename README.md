@@ -99,8 +99,12 @@ Closed:
   took the eighth attempt's 36 setup misses away (the run record *Ninth
   attempt, register copies*).
 * Own checks on the tenth attempt: floorplan and scan targets, utilization,
-  SLVT share, the peak IR map (run by hand after the build), four-state reset simulation, scan shift simulation through every chain at the slow and the fast delay-line delays (4,151 bits exact at `scan_out`, 19,833 flops unloaded as captured, 2,997 edges on every root), the shift IR map
-  and the views' read-back (52 passed, 0 failed) pass; the clock report fails only on insertion.
+  SLVT share, the peak IR map (run by hand after the build), four-state
+  reset simulation, scan shift simulation through every chain at the slow
+  and the fast delay-line delays (4,151 bits exact at `scan_out`, 19,833
+  flops unloaded as captured, 2,997 edges on every root), the shift IR map
+  and the views' read-back (52 passed, 0 failed) pass; the clock report
+  fails only on insertion.
 
 Open (also in `signoff/pending`):
 
@@ -109,10 +113,10 @@ Open (also in `signoff/pending`):
   taking 170.8 ps to drive 30 loads (28.2 fF) on extracted wire, into
   `beat_q`, whose gated clock arrives 58 ps before the launch. Sizing that
   stage on the extracted parasitics is the next fix to try. On the ninth
-  attempt the worst was an input path (`axi_rid[0]` into `w_grant_q`) whose capture register
-  is clocked 48.5 ps before the mean arrival that the port budget assumes.
-  Delaying that register's clock, which has slack on its own outputs, is the
-  next fix to try.
+  attempt the worst was an input path (`axi_rid[0]` into `w_grant_q`) whose
+  capture register is clocked 48.5 ps before the mean arrival that the port
+  budget assumes. Delaying that register's clock, which has slack on its own
+  outputs, is the next fix to try.
 * Hold at FF, -1.4 ps on one binning SRAM address pin in func and capture.
 * Insertion delay, 374.1 ps at SS against 350. The latest leaves are the
   tile-buffer port clock gates along the west edge, about 185 um of tree from
