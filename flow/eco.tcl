@@ -131,11 +131,17 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Setup by sizing and threshold swaps. Buffers are not removed, since the
 # hold buffers of the test modes look like slack to the functional repair.
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -max_passes 20
+# The reroute below draws every wire again and moves slack both ways: on the
+# tenth attempt this repair ended at +5.6 ps with a 5 ps margin, and the
+# rerouted database read -9.4 ps on 16 endpoints (write_beat_q into beat_q,
+# 15 ps lower). The margin covers that move.
+repair_timing -setup -setup_margin 20 -skip_buffering -skip_buffer_removal -max_passes 20
 foreach inst $hold_cells { $inst setDoNotTouch 0 }
 # The reroute moves hold slack by several ps: one state SRAM write-data pin
-# repaired with a 5 ps margin read -0.5 ps at FF on the eighth attempt.
-repair_hold -hold_margin 10
+# repaired with a 5 ps margin read -0.5 ps at FF on the eighth attempt, and
+# on the tenth a binning SRAM address pin repaired with 10 ps read -1.4 ps
+# (11.4 ps lower). Hold repair keeps 10 ps of setup slack for the same move.
+repair_hold -hold_margin 15 -setup_margin 10
 
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 legalize_changed $block $places_before
