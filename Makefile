@@ -117,7 +117,7 @@ route: $(BUILD)/route.odb
 
 # Timing ECO on extracted parasitics: func repair, hold in shift, and every
 # net routed again
-ECO_PROCS := flow/eco_cells.tcl flow/extract.tcl
+ECO_PROCS := flow/eco_cells.tcl flow/extract.tcl flow/eco_clock.tcl flow/cts_structure.tcl
 $(BUILD)/hash/eco_func: HASH_INPUTS = $(BUILD)/route.odb flow/eco.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
 $(BUILD)/hash/eco_func: | $(BUILD)/route.odb
 $(BUILD)/eco_func.odb: $(BUILD)/hash/eco_func

@@ -15,6 +15,37 @@ set block [ord::get_db_block]
 read_extracted_parasitics eco_start
 report_timing_summary eco_before
 
+# Clock latency trim, ahead of the repairs, which then time the new clock
+# arrivals. The cap leaves 10 ps of the specification's 350 ps for the
+# reroute below, which draws the clock nets again.
+source flow/cts_structure.tcl
+source flow/eco_clock.tcl
+set clock_roots {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clk_group\d+\.u_mode_mux\.u_mux$} [$inst getName]]} { lappend clock_roots $inst }
+}
+if {[llength $clock_roots] != 4} { error "eco: found [llength $clock_roots] group roots, expected 4" }
+# A removal puts the next cell's larger input on the net above in place of
+# the delay cell's, and passes that net's slew on unbuffered, so a pass
+# lowers less than the delays it takes out: on the tenth attempt's routed
+# database the first pass took the latest sink from 372.1 to 366.9 ps where
+# its bookkeeping foresaw 353.2 ps. The trim therefore works in rounds, timed
+# again on the edited SPEF after each, with the first round's earliest sink
+# as the floor throughout. On that database three rounds took out 164 delay
+# cells and left the sinks at 304.2 to 366.9 ps; the latest ones sit below
+# one region node of the west edge whose path holds no delay cell.
+file copy -force $build_dir/eco_start.spef $build_dir/eco_trim.spef
+set floor ""
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [trim_clock_delays core_clk $clock_roots SS 340.0 $floor] nets dropped renames floor
+  if {![llength $dropped]} { break }
+  spef_trimmed $build_dir/eco_trim.spef $build_dir/eco_trim.next $nets $dropped $renames
+  file rename -force $build_dir/eco_trim.next $build_dir/eco_trim.spef
+  estimate_parasitics -placement
+  foreach corner $corners { read_spef -corner $corner $build_dir/eco_trim.spef }
+}
+report_timing_summary eco_trim
+
 # Cells kept as they are
 # The tree is balanced by hand, and the hold buffers of the test modes are
 # sized for shift and capture, which this session does not time. The hold
@@ -109,10 +140,10 @@ proc split_slow_loads {fraction span} {
 
 # Repair
 # Placement estimates give new nets Steiner trees, and the extracted
-# parasitics are read again on top of them for every net that the repair
-# leaves alone.
+# parasitics are read again on top of them for every net that the trim and
+# the repair leave alone.
 estimate_parasitics -placement
-foreach corner $corners { read_spef -corner $corner $build_dir/eco_start.spef }
+foreach corner $corners { read_spef -corner $corner $build_dir/eco_trim.spef }
 
 # Slew and capacitance
 # The test inputs are repaired with their case analysis lifted, as at
@@ -129,13 +160,16 @@ repair_design -slew_margin 10 -cap_margin 10
 split_slow_loads 0.9 40
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# Setup by sizing and threshold swaps. Buffers are not removed, since the
-# hold buffers of the test modes look like slack to the functional repair.
-# The reroute below draws every wire again and moves slack both ways: on the
-# tenth attempt this repair ended at +5.6 ps with a 5 ps margin, and the
-# rerouted database read -9.4 ps on 16 endpoints (write_beat_q into beat_q,
-# 15 ps lower). The margin covers that move.
-repair_timing -setup -setup_margin 20 -skip_buffering -skip_buffer_removal -max_passes 20
+# Setup by sizing, threshold swaps and buffering. Buffers are not removed,
+# since the hold buffers of the test modes look like slack to the
+# functional repair. Sizing alone could not mend the tenth attempt's worst
+# path: write_beat_q[0] fans out through a BUFx10 on 53 loads, and 170.6 ps
+# pass from its output to that of the next level's BUFx5 (28 fF), most of
+# it wire. The path read +5.6 ps on the routed database, and after the
+# reroute -9.4 ps with a 5 ps margin and -2.8 ps with a 20 ps margin. The
+# reroute below draws every wire again and moves slack by up to 15 ps, so
+# the margin stays at 20 ps.
+repair_timing -setup -setup_margin 20 -skip_buffer_removal -max_passes 20
 foreach inst $hold_cells { $inst setDoNotTouch 0 }
 # The reroute moves hold slack by several ps: one state SRAM write-data pin
 # repaired with a 5 ps margin read -0.5 ps at FF on the eighth attempt, and

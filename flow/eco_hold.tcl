@@ -27,7 +27,7 @@ set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_
 set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_select_inv] -filter "lib_pin_name == A"]
 
 estimate_parasitics -placement
-read_spef $build_dir/eco_start.spef
+read_spef $build_dir/eco_trim.spef
 report_worst_slack -min -digits 1
 
 set tree_cells [clock_tree_cells $block]

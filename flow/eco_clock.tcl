@@ -1,0 +1,267 @@
+# Clock latency trim on extracted parasitics
+# The tree stage balances the latency on placement estimates, with every
+# clock net at 23 ohm/um. Nets that fan out along the die's edges extract
+# much slower: on the tenth attempt the region net clkregion_88_net, which
+# drives four cluster nodes along the west edge's port registers from 40 um
+# away, was estimated at 16.8 fF of wire and 20.4 ps to its far cluster, and
+# extracted at 27.3 fF and 51.0 ps. The tree stage had read its latest sink
+# at 347.1 ps; extracted, the latest sink read 374.1 ps against the 350 ps
+# that the specification allows, and its path carried 42 ps of delay cells
+# that the balance had put there against the estimate (20 ps ahead of its
+# clock gate, 22 ps at group 0's root).
+# Here delay cells come out again where a sink is later than the cap, on the
+# routed database's extracted parasitics, each time the lowest cell on the
+# late sink's path whose removal leaves every sink below it no earlier than
+# the earliest sink of the clock. Skew therefore does not grow, and no sink
+# that is not late moves. Needs the procedures of flow/cts_structure.tcl.
+
+# Tree of one clock from the given roots: parent and children by node name
+proc clock_tree_nodes {roots parents_name children_name} {
+  upvar $parents_name parents $children_name children
+  set parents [dict create]
+  set children [dict create]
+  set order {}
+  set queue $roots
+  while {[llength $queue]} {
+    set node [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend order $node
+    dict set children [$node getName] {}
+    set net [output_net $node]
+    if {$net eq ""} { continue }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} { continue }
+      set inst [$iterm getInst]
+      if {[is_sink $inst]} {
+        dict lappend children [$node getName] $inst
+        continue
+      }
+      dict set parents [$inst getName] $node
+      dict lappend children [$node getName] $inst
+      lappend queue $inst
+    }
+  }
+  return $order
+}
+
+# A buffer taken out of a clock net: its loads move to its input net. The
+# result is {input net, output net, load pins as {instance pin master}}.
+proc remove_clock_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [output_net $inst]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} { continue }
+    lappend loads [list [$load getName] [[$iterm getMTerm] getName] [[$load getMaster] getName]]
+    reconnect $iterm $in_net
+  }
+  set result [list [$in_net getName] [$out_net getName] $loads]
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $result
+}
+
+# SPEF escapes the dot and the brackets in a name.
+proc spef_name {name} {
+  return [string map {. \\. [ \\[ ] \\]} [string map {\\ {}} $name]]
+}
+
+# A copy of the routed SPEF for the trimmed tree
+# Each delay cell sits at the node it drives, so in the extracted network of
+# its input net the cell's input pin stands where its load's pin now is. That
+# pin is renamed to the load's, and the sections of the removed cells' output
+# nets are dropped. Every rename and every dropped net must be found. A
+# coupling capacitor of any net to a dropped net or to a removed cell's pin
+# becomes a capacitor to ground: the timer drops the whole parasitic network
+# of a net that names an unknown node (a region net then read no wire delay).
+proc spef_trimmed {in out changed dropped renames} {
+  if {![llength $dropped]} {
+    file copy -force $in $out
+    return
+  }
+  set changed_names {}
+  foreach net $changed { lappend changed_names [spef_name $net] }
+  set dropped_names {}
+  foreach net $dropped { lappend dropped_names [spef_name $net] }
+  set wanted [dict create]
+  foreach net [concat $changed_names $dropped_names] { dict set wanted $net 1 }
+  dict for {old new} $renames {
+    dict set wanted [spef_name [lindex [split $old /] 0]] 1
+    dict set wanted [spef_name [lindex $new 0]] 1
+  }
+  set refs [dict create]
+  set source [open $in]
+  set copy [open $out w]
+  set section ""
+  set name ""
+  set ready 0
+  set map {}
+  set gone [dict create]
+  set caps 0
+  set grounded 0
+  set done [dict create]
+  while {[gets $source line] >= 0} {
+    if {$section eq "drop"} {
+      if {$line eq "*END"} { set section "" }
+      continue
+    }
+    if {[regexp {^\*D_NET (\S+) } $line -> ref]} {
+      if {!$ready} {
+        # The name map is complete: references of the dropped nets, of the
+        # removed cells and of the renamed pins
+        foreach net $dropped_names {
+          if {![dict exists $refs $net]} { error "spef_trimmed: net $net not in the name map of $in" }
+          dict set gone [dict get $refs $net] 1
+        }
+        dict for {old new} $renames {
+          lassign [split $old /] old_inst old_pin
+          lassign $new new_inst new_pin new_master old_master
+          set found {}
+          foreach inst [list $old_inst $new_inst] {
+            set key [spef_name $inst]
+            if {![dict exists $refs $key]} { error "spef_trimmed: instance $inst not in the name map of $in" }
+            lappend found [dict get $refs $key]
+          }
+          dict set gone [lindex $found 0] 1
+          set old_ref "[lindex $found 0]:$old_pin"
+          set new_ref "[lindex $found 1]:$new_pin"
+          lappend map "$old_ref I *D $old_master" "$new_ref I *D $new_master" $old_ref $new_ref
+        }
+        set ready 1
+      }
+      set name [expr {[dict exists $refs $ref] ? [dict get $refs $ref] : ""}]
+      if {$name in $dropped_names} {
+        set section drop
+        dict set done $name 1
+        continue
+      }
+      set section [expr {$name in $changed_names ? "edit" : ""}]
+      if {$section eq "edit"} { dict set done $name 1 }
+    } elseif {!$ready && [regexp {^(\*\d+) (\S+)$} $line -> ref map_name] && [dict exists $wanted $map_name]} {
+      dict set refs $ref $map_name
+      dict set refs $map_name $ref
+    }
+    if {$section eq "edit"} {
+      set edited [string map $map $line]
+      if {$edited ne $line} { dict set done "pin of $name" 1 }
+      set line $edited
+    }
+    if {$line eq "*CAP"} {
+      set caps 1
+    } elseif {[string index $line 0] eq "*"} {
+      set caps 0
+      if {$line eq "*END"} { set section "" }
+    } elseif {$caps && [llength $line] == 4} {
+      lassign $line index first second value
+      if {[dict exists $gone [lindex [split $second :] 0]]} {
+        set line "$index $first $value"
+        incr grounded
+      } elseif {[dict exists $gone [lindex [split $first :] 0]]} {
+        set line "$index $second $value"
+        incr grounded
+      }
+    }
+    puts $copy $line
+  }
+  close $source
+  close $copy
+  foreach net [concat $changed_names $dropped_names] {
+    if {![dict exists $done $net]} { error "spef_trimmed: net $net not found in $in" }
+  }
+  foreach net $changed_names {
+    if {![dict exists $done "pin of $net"]} { error "spef_trimmed: no removed pin renamed in net $net" }
+  }
+  puts "spef_trimmed: [llength $changed_names] nets edited, [llength $dropped_names] dropped, $grounded coupling capacitors to them grounded"
+}
+
+proc trim_clock_delays {clock roots corner cap floor} {
+  set arrival [sink_arrivals $clock $corner]
+  set order [clock_tree_nodes $roots parents children]
+
+  # Latest and earliest sink of each leaf, the leaves below every node
+  set leaf_high [dict create]
+  set leaf_low [dict create]
+  set below [dict create]
+  foreach node [lreverse $order] {
+    set name [$node getName]
+    set leaves {}
+    foreach child [dict get $children $name] {
+      set child_name [$child getName]
+      if {[is_sink $child]} {
+        set key [string map {\\ {}} $child_name]
+        if {![dict exists $arrival $key]} { continue }
+        set time [dict get $arrival $key]
+        if {![dict exists $leaf_high $name] || $time > [dict get $leaf_high $name]} { dict set leaf_high $name $time }
+        if {![dict exists $leaf_low $name] || $time < [dict get $leaf_low $name]} { dict set leaf_low $name $time }
+      } elseif {[dict exists $below $child_name]} {
+        lappend leaves {*}[dict get $below $child_name]
+      }
+    }
+    if {[dict exists $leaf_high $name]} { lappend leaves $name }
+    dict set below $name $leaves
+  }
+  set top -1e9
+  set bottom 1e9
+  dict for {leaf time} $leaf_high { set top [expr {max($top, $time)}] }
+  dict for {leaf time} $leaf_low { set bottom [expr {min($bottom, $time)}] }
+  if {$floor eq ""} { set floor $bottom }
+  puts [format "clock trim: %s sinks %.1f to %.1f ps at %s, cap %.1f ps, floor %.1f ps" $clock $bottom $top $corner $cap $floor]
+
+  # Late leaves, latest first
+  set late {}
+  dict for {leaf time} $leaf_high { if {$time > $cap} { lappend late [list $leaf $time] } }
+  set late [lsort -real -decreasing -index 1 $late]
+  set lowered [dict create]
+  dict for {leaf time} $leaf_high { dict set lowered $leaf 0.0 }
+  set removed {}
+  set short 0
+  foreach item $late {
+    lassign $item leaf time
+    set node [[ord::get_db_block] findInst $leaf]
+    while {[dict get $leaf_high $leaf] - [dict get $lowered $leaf] > $cap && [dict exists $parents [$node getName]]} {
+      set node [dict get $parents [$node getName]]
+      set name [$node getName]
+      if {![string match clkdelay_* $name] || $name in $removed} { continue }
+      set delay [expr {[pin_arrival $name/Y $clock $corner] - [pin_arrival $name/A $clock $corner]}]
+      set lowest 1e9
+      foreach other [dict get $below $name] {
+        set lowest [expr {min($lowest, [dict get $leaf_low $other] - [dict get $lowered $other])}]
+      }
+      if {$lowest - $delay < $floor} { continue }
+      lappend removed $name
+      foreach other [dict get $below $name] { dict set lowered $other [expr {[dict get $lowered $other] + $delay}] }
+    }
+    if {[dict get $leaf_high $leaf] - [dict get $lowered $leaf] > $cap} { incr short }
+  }
+  set top -1e9
+  dict for {leaf time} $leaf_high { set top [expr {max($top, $time - [dict get $lowered $leaf])}] }
+  # Removal, then the pins that take the removed cells' places
+  set loads [dict create]
+  set masters [dict create]
+  set changed {}
+  set dropped {}
+  foreach name $removed {
+    set inst [[ord::get_db_block] findInst $name]
+    dict set masters $name [[$inst getMaster] getName]
+    lassign [remove_clock_buffer $inst] in_net out_net load_pins
+    if {[llength $load_pins] != 1} { error "clock trim: delay cell $name drove [llength $load_pins] pins" }
+    dict set loads $name [lindex $load_pins 0]
+    lappend changed $in_net
+    lappend dropped $out_net
+  }
+  set nets {}
+  foreach name [lsort -unique $changed] {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} { lappend nets $name }
+  }
+  set renames [dict create]
+  foreach name $removed {
+    set load [dict get $loads $name]
+    while {[dict exists $loads [lindex $load 0]]} { set load [dict get $loads [lindex $load 0]] }
+    dict set renames $name/A [list {*}$load [dict get $masters $name]]
+  }
+  puts [format "clock trim: %d late leaves, %d delay cells removed, latest sink %.1f ps as timed before the removal, %d leaves still over the cap, %d nets changed" \
+    [llength $late] [llength $removed] $top $short [llength $nets]]
+  return [list $nets $dropped $renames $floor]
+}
