@@ -138,6 +138,87 @@ proc split_slow_loads {fraction span} {
   puts "eco: nets with loads over their limit after the split: $left"
 }
 
+# Long wires on paths near the margin
+# Repair sizes and buffers on the Steiner estimate of a net, and passes over
+# routed wires that extract far slower. On the eleventh attempt's database
+# after the repair, a session of the slow corner alone found 33 endpoints
+# within 20 ps of missing (worst -6.6 ps, axi_wdata[89]), and the slowest
+# wire on each of their paths took 50 to 82 ps: high-fanout nets of the
+# write datapath and the bin_in_valid input. On axi_wdata[89]'s path a
+# BUFx10's routed wire took 81.5 ps to its far load and delivered 245 ps of
+# slew there. On each such path the loads of the slowest wire's net within
+# span um of its far load get a buffer of their own, halfway between the
+# driver and them, which halves the wire in front of them. On that database
+# this took the worst slack from -6.6 to +20.5 ps at the estimate of the new
+# nets; a buffer at the far loads instead read -28.4 ps, since the long wire
+# stays in front of it. Repair then sizes the new buffers.
+proc pin_xy {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[string first / [get_full_name $pin]] < 0} {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc split_slow_wires {margin limit span} {
+  set far_pins [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  foreach path $paths {
+    set worst 0.0
+    set far ""
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input" && $arrival - $previous > $worst} {
+        set worst [expr {$arrival - $previous}]
+        set far $pin
+      }
+      set previous $arrival
+    }
+    if {$worst < $limit} { continue }
+    set net [get_nets -of_objects $far]
+    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} { continue }
+    dict set far_pins [get_full_name $net] [get_full_name $far] 1
+  }
+  set added 0
+  dict for {name fars} $far_pins {
+    set net [get_nets $name]
+    set xs {}
+    set ys {}
+    foreach far [dict keys $fars] {
+      lassign [pin_xy [get_pins $far]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set fx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set fy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set near {}
+    set sx 0.0
+    set sy 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_xy $load] x y
+      if {abs($x - $fx) + abs($y - $fy) <= $span || [dict exists $fars [get_full_name $load]]} {
+        lappend near $load
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} { set driver [get_ports -quiet -of_objects $net] }
+    if {![llength $near] || [llength $driver] != 1} { error "eco: slow wire on $name: [llength $near] loads near its far load, [llength $driver] drivers" }
+    lassign [pin_xy $driver] dx dy
+    set cx [expr {($sx / [llength $near] + $dx) / 2.0}]
+    set cy [expr {($sy / [llength $near] + $dy) / 2.0}]
+    incr added
+    insert_buffer -buffer_cell [lindex [get_lib_cells BUFx6f_ASAP7_75t_L] 0] -net $net -load_pins $near \
+      -location [list $cx $cy] -buffer_name eco_wire_$added -net_name eco_wire_${added}_net
+  }
+  puts "eco: [llength $paths] endpoints within $margin ps of missing, $added slow wires over $limit ps split"
+}
+
 # Repair
 # Placement estimates give new nets Steiner trees, and the extracted
 # parasitics are read again on top of them for every net that the trim and
@@ -159,6 +240,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 split_slow_loads 0.9 40
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+split_slow_wires 20 30 20
 
 # Setup by sizing, threshold swaps and buffering. Buffers are not removed,
 # since the hold buffers of the test modes look like slack to the
