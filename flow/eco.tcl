@@ -213,8 +213,20 @@ proc split_slow_wires {margin limit span} {
     set cx [expr {($sx / [llength $near] + $dx) / 2.0}]
     set cy [expr {($sy / [llength $near] + $dy) / 2.0}]
     incr added
+    # Held cells (the test modes' hold buffers) are released for the change
+    # only, as a held cell's pins can't move.
+    set held {}
+    foreach pin [concat $near $driver] {
+      if {[string first / [get_full_name $pin]] < 0} { continue }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
     insert_buffer -buffer_cell [lindex [get_lib_cells BUFx6f_ASAP7_75t_L] 0] -net $net -load_pins $near \
       -location [list $cx $cy] -buffer_name eco_wire_$added -net_name eco_wire_${added}_net
+    foreach inst $held { $inst setDoNotTouch 1 }
   }
   puts "eco: [llength $paths] endpoints within $margin ps of missing, $added slow wires over $limit ps split"
 }

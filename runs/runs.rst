@@ -368,3 +368,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 29,363
      - Tenth attempt, one shift line
+   * - eleventh attempt, ECO margins
+     - 4c3ed30
+     - ECO reroute, GDS, views, whole sign-off run (stages to detailed route reused from the tenth attempt)
+     - -2.8
+     - -0.005
+     - +1.7
+     - 145
+     - 0
+     - 29,393
+     - Eleventh attempt, ECO margins
