@@ -828,6 +828,43 @@ the balancing target, so insertion misses by 11.6 ps while skew keeps 9.6 ps
 at SS and 2.7 ps at FF. The worst clock-pin slew, 57.1 ps at TT, is at a W
 skid register of the stream engine.
 
+Latency trim on extracted parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The balance works on placement estimates, and nets that fan out along the
+die's edges extract much slower than their estimate: on the tenth routing
+attempt the region net ``clkregion_88_net``, which feeds four cluster nodes
+of the west edge's port registers from 40 um away, was estimated at 16.8 fF
+of wire and 20.4 ps to its far cluster, and extracted at 27.3 fF and
+51.0 ps. The sinks then spread from 304.2 to 372.1 ps at SS, against
+balance targets of about 347 ps on the estimate, and the latest paths still
+carried delay cells that the balance had put there against the estimate.
+
+The ECO therefore takes delay cells out again on the routed database's
+extracted parasitics, before its repairs (``flow/eco.tcl`` with
+``flow/eco_clock.tcl``). For every leaf whose latest sink is later than
+340 ps at SS, the lowest delay cell on its path goes, provided that no sink
+below that cell then falls under the earliest sink of the clock; skew
+therefore does not grow, and no sink that is not late moves. A removal puts
+the next cell's larger input on the net above and passes that net's slew
+on, so each removal lowers less than the cell's own delay, and the trim
+works in up to three rounds, timed again after each on an edited copy of
+the SPEF: the removed cell's input pin is renamed to the pin of its load,
+which sits beside it, the removed cells' output nets are dropped, and
+coupling capacitors to them become capacitors to ground (the timer drops
+the whole network of a net that names an unknown node).
+
+On the tenth attempt's routed database the three rounds took out 164 delay
+cells and left the sinks at 304.2 to 366.9 ps as timed there, and the port
+registers' latest arrival from 42.4 to 27.1 ps after their mean. Routed
+again, that database read 349.1 ps of insertion at SS (mean 327.0 ps) and
+50.3 ps of skew, against 373.1 and 68.4 ps without the trim (the run
+record *Twelfth attempt, clock trim*), and every port register came inside
+the sign-off window at FF. The thirteenth attempt, the same flow with the
+ECO's slow-wire buffers, read 350.2 and 52.1 ps. The moved clocks cost
+shift hold at FF on 29 to 38 chain links, which the ECO's shift hold repair,
+run before the reroute, did not foresee.
+
 In shift the spacing between groups is measured from the latest sink of one
 group to the earliest of the next:
 

@@ -378,3 +378,23 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 29,393
      - Eleventh attempt, ECO margins
+   * - twelfth attempt, clock trim
+     - 59342ee
+     - ECO reroute, GDS, views, whole sign-off run (stages to detailed route reused from the tenth attempt)
+     - -12.4
+     - -0.029
+     - -11.4 (shift, FF)
+     - 145
+     - 0
+     - 29,372
+     - Twelfth attempt, clock trim
+   * - thirteenth attempt, slow-wire buffers
+     - b022bec
+     - ECO reroute, GDS, views, whole sign-off run, from an empty folder
+     - -12.0
+     - -0.032
+     - -13.0 (shift, FF)
+     - 145
+     - 0
+     - 29,373
+     - Thirteenth attempt, slow-wire buffers

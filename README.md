@@ -16,53 +16,63 @@ unit-image` on that run's database): the staging SRAMs of the tile stager in
 four pairs along the south edge under the tile-buffer pins on the west, the
 binning SRAMs at the west end of the north band, the state SRAM at the north
 edge, the stream engine across the middle and its write tracker beside the
-AXI pins on the east. The routed view is in the run record *Tenth attempt,
-one shift line*.
+AXI pins on the east. The thirteenth attempt's placement is the same
+database. The routed view is in the run record *Tenth attempt, one shift
+line*.
 
-**Status: not signed off.** The latest whole build is the tenth attempt,
-commit 5f91fdc, built by one `make signoff THREADS=14` from a fresh clone
-into an empty build folder (the run record *Tenth attempt, one shift line*).
-It took 1 h 39 min to the GDS and 1 h 48 min to the hand-off views, ECO
-included. Its sign-off run ended `SIGNOFF FAIL zouerat_pss (not signed off): 24
-passed; failed: electrical; open: slack, clocks`. Electrical failed only on
-its stale pending row, since no pin is over a limit any more (the row is
-removed). Slack misses by 9.4 ps of setup and 1.4 ps of hold, and clocks on
-18 of 3,004 port registers at FF, 0.5 ps outside the window. The clock tree's
-insertion delay (374.1 ps against 350) and global-route overflow (145) are
-the project's own misses. Every other item and own check passes, the
-shift-group spacing among them, which had missed at FF in every earlier
-run. Every figure in the table below comes from this run
-unless its source says otherwise. The hand-off is release 1.1, the same
-commit (tag `release-1.1`); release 1.0 (tag `release-1.0`, commit 5b45cc3)
-is superseded.
+**Status: not signed off.** The latest whole build is the thirteenth
+attempt, commit b022bec, built by one `make signoff THREADS=14` from a fresh
+clone into an empty build folder (the run record *Thirteenth attempt,
+slow-wire buffers*). It took 1 h 42 min to the GDS and 1 h 50 min to the
+hand-off views, ECO included, beside another run. Its sign-off run ended
+`SIGNOFF FAIL zouerat_pss (not signed off): 25 passed; failed: clocks; open:
+slack`. Clocks failed only on its stale pending row, since every port register
+is now inside the window (the row is removed). Slack stays open: setup at SS misses by 12.0 ps on 4
+endpoints, and hold in shift at FF by 13.0 ps on 29 chain links. The ECO's
+new clock trim took the clock tree to 350.2 ps of insertion (0.2 ps over)
+and 52.1 ps of skew, and every port register into the sign-off window, but
+its moved clocks cost those shift links their hold. Global-route overflow
+(145) is the project's other miss. Every figure in the table below comes
+from this run unless its source says otherwise. Stage databases from
+synthesis to detailed route are identical, byte for byte, to those of the
+tenth attempt.
+
+The hand-off stays release 1.1 (tag `release-1.1`, commit 5f91fdc; the run
+record *Tenth attempt, one shift line*), which has no shift hold miss:
+setup -9.4 ps on 16 endpoints, hold -1.4 ps on one binning SRAM address pin
+at FF in func and capture, 18 port registers 0.5 ps outside the window at
+FF, insertion 374.1 ps. The eleventh attempt (commit 4c3ed30, ECO margins only)
+read setup -2.8 ps on 3 endpoints with hold met everywhere, 16 port
+registers outside the window and 373.1 ps of insertion; it was built on the
+tenth attempt's databases and has no release.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-| target | specification | measured (tenth attempt, commit 5f91fdc) | source | status |
+| target | specification | measured (thirteenth attempt, commit b022bec) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
 | restore throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=restore` | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 85,156 placed cells and macros after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` | chosen |
-| starting utilization | 54% | 54.12% (59.16% final) | `scripts/utilization.tcl` | met |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 85,286 placed cells and macros after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` | chosen |
+| starting utilization | 54% | 54.12% (59.18% final) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.1, 24.1, 26.6% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 374.1 ps at SS (mean 329.6), 272.4 ps at FF | `scripts/clock_report.tcl`, extracted | missed |
-| skew (func) | at most 80 ps | 68.7 ps at SS, 69.9 ps at FF | same | met |
-| port registers | within the sign-off window of the mean arrival | SS and TT within; 18 of 3,004 outside the 47.15 ps window at FF (47.7 ps, `tbuf_wr_data` at the west edge) | `signoff` clocks | missed at FF |
-| clock-pin slew | at most 60 ps at TT | 52.3 ps | `scripts/clock_report.tcl`, extracted | met |
-| shift group spacing | at least 200 ps, SS and FF | SS 710.9 / 697.3 / 696.4 ps, FF 300.1 / 309.3 / 308.9 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 286.3 / 232.6 / 168.4 ps) | `scripts/clock_report.tcl`, extracted | met |
-| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 405.9 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
-| SLVT share | at most 28% of cells | 3.8% | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | -9.4 ps in func on 16 endpoints (TNS -0.05 ns), `write_beat_q[0]` into `beat_q` | `signoff` slack | missed |
-| hold | no violation | -1.4 ps in func and capture at FF on one binning SRAM address pin; shift meets at both corners | `signoff` slack | missed |
+| insertion delay (func) | at most 350 ps at SS | 350.2 ps at SS (mean 326.6), 253.8 ps at FF; 349.1 ps on the twelfth attempt | `scripts/clock_report.tcl`, extracted | missed by 0.2 ps |
+| skew (func) | at most 80 ps | 52.1 ps at SS, 51.5 ps at FF | same | met |
+| port registers | within the sign-off window of the mean arrival | every one of the 3,004 within the 47.15 ps window at SS, TT and FF (18 outside at FF on the tenth attempt) | `signoff` clocks | met |
+| clock-pin slew | at most 60 ps at TT | 56.1 ps | `scripts/clock_report.tcl`, extracted | met |
+| shift group spacing | at least 200 ps, SS and FF | SS 718.4 / 717.1 / 713.0 ps, FF 323.7 / 309.8 / 310.1 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 309.9 / 233.4 / 169.9 ps) | `scripts/clock_report.tcl`, extracted | met |
+| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 422.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
+| SLVT share | at most 28% of cells | 3.7% | `scripts/vt_share.tcl` | met |
+| setup, SS | no violation | -12.0 ps in func on 4 endpoints (TNS -0.032 ns), the reset synchronizer's fanout into `axi_wdata` and `beat_q`; -2.8 ps on 3 on the eleventh attempt | `signoff` slack | missed |
+| hold | no violation | func and capture met; shift -13.0 ps at FF on 29 chain links, met at SS and TT | `signoff` slack | missed |
 | slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
 | static IR drop, sign-off | at most 3% per rail | passes on both rails, fed at the 200 bump points of each rail (the item prints no figure) | `signoff` ir | met |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 1.83%, VSS 1.65% (the `make ir-peak` recipe run by hand on the release database after its sign-off run, `doc/images/ir_peak_tenth.png`) | `scripts/ir_map.tcl` | met |
-| static IR drop, shift | at most 3% per rail | estimate: VDD 1.25%, VSS 1.04% (`doc/images/ir_shift_tenth.png`) | `scripts/ir_map.tcl` | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 1.86%, VSS 1.65% (`make ir-peak` after the sign-off run; the picture `doc/images/ir_peak_tenth.png` is the tenth attempt's, 1.83 / 1.65%) | `scripts/ir_map.tcl` | met |
+| static IR drop, shift | at most 3% per rail | estimate: VDD 1.25%, VSS 1.04% (the picture `doc/images/ir_shift_tenth.png` is the tenth attempt's, with the same figures) | `scripts/ir_map.tcl` | met |
 | routing | no overflow, clean detailed route | global route 145 overflow in 104 gcells (67 on M6, 43 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes | `signoff` coverage | met |
@@ -98,35 +108,44 @@ Closed:
 * Register copies for the binning restore strobe and the restore flag, which
   took the eighth attempt's 36 setup misses away (the run record *Ninth
   attempt, register copies*).
-* Own checks on the tenth attempt: floorplan and scan targets, utilization,
-  SLVT share, the peak IR map (run by hand after the build), four-state
-  reset simulation, scan shift simulation through every chain at the slow
-  and the fast delay-line delays (4,151 bits exact at `scan_out`, 19,833
-  flops unloaded as captured, 2,997 edges on every root), the shift IR map
-  and the views' read-back (52 passed, 0 failed) pass; the clock report
-  fails only on insertion.
+* Port registers: every one of the 3,004 lies within the sign-off window at
+  all three corners, and skew is 52 ps, since the ECO takes out again, on
+  extracted parasitics, the delay cells that the tree's balance had put on
+  the late branches against the placement estimate (*Zouerat-PSS
+  specification*, section *Latency trim on extracted parasitics*).
+* Hold in func and capture, with the ECO's hold margin at 15 ps (the run
+  record *Eleventh attempt, ECO margins*).
+* Own checks on the thirteenth attempt: floorplan and scan targets,
+  utilization, SLVT share, four-state reset simulation, scan shift
+  simulation through every chain at the slow and the fast delay-line delays
+  (4,151 bits exact at `scan_out`, 19,833 flops unloaded as captured, 2,997
+  edges on every root), the shift and peak IR maps and the views' read-back
+  (52 passed, 0 failed) pass; the clock report fails only on insertion, by
+  0.2 ps.
 
 Open (also in `signoff/pending`):
 
-* Setup at SS, -9.4 ps on 16 endpoints. The worst runs from
-  `write_beat_q[0]` through a decode whose buffer tree has one BUFx5 stage
-  taking 170.8 ps to drive 30 loads (28.2 fF) on extracted wire, into
-  `beat_q`, whose gated clock arrives 58 ps before the launch. Sizing that
-  stage on the extracted parasitics is the next fix to try. On the ninth
-  attempt the worst was an input path (`axi_rid[0]` into `w_grant_q`) whose
-  capture register is clocked 48.5 ps before the mean arrival that the port
-  budget assumes. Delaying that register's clock, which has slack on its own
-  outputs, is the next fix to try.
-* Hold at FF, -1.4 ps on one binning SRAM address pin in func and capture.
-* Insertion delay, 374.1 ps at SS against 350. The latest leaves are the
-  tile-buffer port clock gates along the west edge, about 185 um of tree from
-  the roots at the centre. The tree is built on the trunk's wire values and
-  routed without a non-default rule; on the ninth attempt one region net
-  read 118 ps where its estimate gave about 50. A double-width rule on the
-  quadrant and region nets is the next fix to try.
-* Port registers: at FF 18 of 3,004 lie up to 0.5 ps outside the sign-off
-  window of the mean arrival, all `tbuf_wr_data` registers at the far west
-  edge, the same late branch that sets the insertion delay.
+* Setup at SS, -12.0 ps on 4 endpoints. The paths run from the reset
+  synchronizer and from `write_beat_q[0]` through wide fanout trees into
+  `axi_wdata` and `beat_q`, and their slowest stages are routed wires of 50
+  to 82 ps, which the ECO's sizing cannot shorten (the run record *Eleventh
+  attempt, ECO margins*). A buffer halfway along those wires, added ahead of
+  the repair, read +20.5 ps at estimate but did not survive the reroute. The
+  eleventh attempt, without the clock trim, came to -2.8 ps on 3. Copies of
+  the fanout registers in the RTL, as for the binning restore strobe, are the
+  next fix to try.
+* Hold in shift at FF, -13.0 ps on 29 chain links, since the clock trim.
+  One such link on the twelfth attempt (-9.2 ps) launches from a clock gate
+  fed straight from its cluster node and captures behind a delay cell,
+  65 ps later. The shift hold repair
+  runs before the reroute with a 15 ps margin; checking its view of these
+  links against the routed one, or a hold round after the reroute, is the
+  next step.
+* Insertion delay, 350.2 ps at SS against 350 (349.1 ps on the twelfth
+  attempt, 373.1 ps on the eleventh without the trim). The latest sinks
+  hang below one region node of the west edge whose routed net extracted at
+  51.0 ps to its far cluster against an estimate of 20.4 ps, and whose path
+  holds no delay cell to take out.
 * Global route overflow, 145 in 104 gcells; detailed routing clears it.
 * One mutant survivor (`save_mode` stuck at 1). The stager's half is proved
   by k-induction under a delivery contract on the stream engine; the
@@ -155,19 +174,19 @@ Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
 (`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The last
-landing's CI took 23 min 26 s. Dry runs from a fresh clone with an empty
-HOME gave 6 passed, 0 failed: commit 5f91fdc in 21 min 40 s beside two other
-builds (load 17 on 15 cores), and commit af786fc in 18 min 11 s with little
-else running, within the aim of 20 minutes.
+landing's CI took 19 min 10 s. A dry run of commit b022bec from a fresh
+clone with an empty HOME gave 6 passed, 0 failed in 18 min 35 s, beside
+another build's sign-off run, within the aim of 20 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, through the ECO stage, then runs `signoff run
 --record` (into `runs/signoff.csv`) with the project's own checks beside it
 (`scripts/signoff.sh`). It runs outside CI. At 14 threads on 15 cores the
-tenth attempt took 1 h 39 min to the GDS (33 min of detailed routing and
-24 min of ECO reroute) and 1 h 48 min to the views, with a peak of about
-23 GB; the sign-off run and the project's checks then take 45 to 75
-minutes, depending on what else runs.
+thirteenth attempt took 1 h 42 min to the GDS (26 min of detailed routing
+and 28 min of ECO reroute) and 1 h 50 min to the views, beside another
+run's ECO and sign-off; the tenth took 1 h 39 min to the GDS, with a peak
+of about 23 GB. The sign-off run and the project's checks then take 36 to
+75 minutes, depending on what else runs.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
 `place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
