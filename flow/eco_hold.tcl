@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 # Sign-off times recovery and removal, which OpenSTA leaves out by default.
 sta::set_recovery_removal_checks_enabled 1
 set block [ord::get_db_block]
+set shift_hold_margin 30
 
 # Clock edges through the clock gates
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
@@ -44,7 +45,7 @@ set places_before [cell_places $block]
 set short_pins [dict create]
 foreach pin [concat [get_pins -of_objects [all_registers] -filter "lib_pin_name == SI"] \
                [get_pins -of_objects [all_registers] -filter "lib_pin_name == RESETN"]] {
-  if {[get_property $pin slack_min] < 15} { dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] $pin }
+  if {[get_property $pin slack_min] < $shift_hold_margin} { dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] $pin }
 }
 set isolated 0
 dict for {name pins} $short_pins {
@@ -77,7 +78,10 @@ puts "nets held for func: [llength $held_nets]"
 # steps late. The tree stays as built. The margin is wider than the tree
 # stage's 8 ps, since the reroute that follows moves hold slack: on the eighth
 # attempt five chain links repaired to 8 ps here read -3.1 ps at FF after it.
-repair_hold -hold_margin 15
+# Since the ECO's clock trim, the reroute moves them further: with 15 ps here
+# the thirteenth attempt read -13.0 ps at FF on 29 links. The margin only
+# costs delay on nets that feed SI and reset pins alone.
+repair_hold -hold_margin $shift_hold_margin
 foreach net $held_nets { $net setDoNotTouch 0 }
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 legalize_changed $block $places_before
