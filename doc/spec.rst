@@ -863,7 +863,8 @@ record *Twelfth attempt, clock trim*), and every port register came inside
 the sign-off window at FF. The thirteenth attempt, the same flow with the
 ECO's slow-wire buffers, read 350.2 and 52.1 ps. The moved clocks cost
 shift hold at FF on 29 to 38 chain links, which the ECO's shift hold repair,
-run before the reroute, did not foresee.
+run before the reroute with a 15 ps margin, did not foresee; with 30 ps the
+fourteenth attempt met hold everywhere and read 348.4 ps of insertion.
 
 In shift the spacing between groups is measured from the latest sink of one
 group to the earliest of the next:

@@ -398,3 +398,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 29,373
      - Thirteenth attempt, slow-wire buffers
+   * - fourteenth attempt, shift hold margin
+     - 8f8f0ac
+     - ECO from the shift hold repair on, GDS, views, whole sign-off run (earlier stages from the thirteenth attempt)
+     - -17.3
+     - -0.059
+     - met
+     - 145
+     - 0
+     - 30,587
+     - Fourteenth attempt, shift hold margin

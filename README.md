@@ -20,25 +20,27 @@ AXI pins on the east. The thirteenth attempt's placement is the same
 database. The routed view is in the run record *Tenth attempt, one shift
 line*.
 
-**Status: not signed off.** The latest whole build is the thirteenth
-attempt, commit b022bec, built by one `make signoff THREADS=14` from a fresh
-clone into an empty build folder (the run record *Thirteenth attempt,
-slow-wire buffers*). It took 1 h 42 min to the GDS and 1 h 50 min to the
-hand-off views, ECO included, beside another run. Its sign-off run ended
-`SIGNOFF FAIL zouerat_pss (not signed off): 25 passed; failed: clocks; open:
-slack`. Clocks failed only on its stale pending row, since every port register
-is now inside the window (the row is removed). Slack stays open: setup at SS misses by 12.0 ps on 4
-endpoints, and hold in shift at FF by 13.0 ps on 29 chain links. The ECO's
-new clock trim took the clock tree to 350.2 ps of insertion (0.2 ps over)
-and 52.1 ps of skew, and every port register into the sign-off window, but
-its moved clocks cost those shift links their hold. Global-route overflow
-(145) is the project's other miss. Every figure in the table below comes
-from this run unless its source says otherwise. Stage databases from
-synthesis to detailed route are identical, byte for byte, to those of the
-tenth attempt.
+**Status: not signed off.** The latest build is the fourteenth attempt,
+commit 8f8f0ac (the run record *Fourteenth attempt, shift hold margin*): `make
+signoff THREADS=14` in a copy of the thirteenth attempt's build folder, so
+make redid the ECO from its shift hold repair on. The thirteenth attempt,
+commit b022bec, was built by one `make signoff THREADS=14` from a fresh clone
+into an empty build folder (the run record *Thirteenth attempt, slow-wire
+buffers*), and its stage databases from synthesis to detailed route are
+identical, byte for byte, to the tenth attempt's, so the flow repeats
+exactly. The fourteenth attempt's sign-off run ended `SIGNOFF OPEN zouerat_pss (not signed off): 26 passed; open: slack`. Setup at
+SS misses by 17.3 ps on 6 endpoints and is the one item open. Hold is met
+in every mode and corner, every port register lies within the sign-off
+window, and the clock tree meets insertion (348.4 ps) and skew (51.2 ps),
+since the ECO now takes out, on extracted parasitics, the delay cells that
+the tree's balance put on late branches against the placement estimate.
+Global-route overflow (145) is the project's other miss. Every figure in the
+table below comes from the fourteenth attempt unless its source says
+otherwise.
 
 The hand-off stays release 1.1 (tag `release-1.1`, commit 5f91fdc; the run
-record *Tenth attempt, one shift line*), which has no shift hold miss:
+record *Tenth attempt, one shift line*); no release has been cut from the
+later attempts yet. Release 1.1 read:
 setup -9.4 ps on 16 endpoints, hold -1.4 ps on one binning SRAM address pin
 at FF in func and capture, 18 port registers 0.5 ps outside the window at
 FF, insertion 374.1 ps. The eleventh attempt (commit 4c3ed30, ECO margins only)
@@ -51,28 +53,28 @@ a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-| target | specification | measured (thirteenth attempt, commit b022bec) | source | status |
+| target | specification | measured (fourteenth attempt, commit 8f8f0ac) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
 | restore throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=restore` | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 85,286 placed cells and macros after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` | chosen |
-| starting utilization | 54% | 54.12% (59.18% final) | `scripts/utilization.tcl` | met |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 100,335 placed cells and macros after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` | chosen |
+| starting utilization | 54% | 54.12% (61.64% final, after the shift hold repair's 18,700 buffers) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.1, 24.1, 26.6% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 350.2 ps at SS (mean 326.6), 253.8 ps at FF; 349.1 ps on the twelfth attempt | `scripts/clock_report.tcl`, extracted | missed by 0.2 ps |
-| skew (func) | at most 80 ps | 52.1 ps at SS, 51.5 ps at FF | same | met |
+| insertion delay (func) | at most 350 ps at SS | 348.4 ps at SS (mean 327.4), 251.7 ps at FF; 350.2 ps on the thirteenth attempt | `scripts/clock_report.tcl`, extracted | met |
+| skew (func) | at most 80 ps | 51.2 ps at SS, 48.3 ps at FF | same | met |
 | port registers | within the sign-off window of the mean arrival | every one of the 3,004 within the 47.15 ps window at SS, TT and FF (18 outside at FF on the tenth attempt) | `signoff` clocks | met |
-| clock-pin slew | at most 60 ps at TT | 56.1 ps | `scripts/clock_report.tcl`, extracted | met |
-| shift group spacing | at least 200 ps, SS and FF | SS 718.4 / 717.1 / 713.0 ps, FF 323.7 / 309.8 / 310.1 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 309.9 / 233.4 / 169.9 ps) | `scripts/clock_report.tcl`, extracted | met |
-| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 422.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
-| SLVT share | at most 28% of cells | 3.7% | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | -12.0 ps in func on 4 endpoints (TNS -0.032 ns), the reset synchronizer's fanout into `axi_wdata` and `beat_q`; -2.8 ps on 3 on the eleventh attempt | `signoff` slack | missed |
-| hold | no violation | func and capture met; shift -13.0 ps at FF on 29 chain links, met at SS and TT | `signoff` slack | missed |
+| clock-pin slew | at most 60 ps at TT | 53.3 ps | `scripts/clock_report.tcl`, extracted | met |
+| shift group spacing | at least 200 ps, SS and FF | SS 712.5 / 724.8 / 719.0 ps, FF 323.1 / 314.5 / 314.0 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 309.4 / 238.3 / 173.7 ps) | `scripts/clock_report.tcl`, extracted | met |
+| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 415.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
+| SLVT share | at most 28% of cells | 3.1% | `scripts/vt_share.tcl` | met |
+| setup, SS | no violation | -17.3 ps in func on 6 endpoints (TNS -0.059 ns), the reset synchronizer's fanout into `axi_wdata` and `beat_q`; -12.0 ps on 4 on the thirteenth attempt, -2.8 ps on 3 on the eleventh | `signoff` slack | missed |
+| hold | no violation | met in every mode and corner (shift -13.0 ps at FF on 29 chain links on the thirteenth attempt) | `signoff` slack | met |
 | slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
 | static IR drop, sign-off | at most 3% per rail | passes on both rails, fed at the 200 bump points of each rail (the item prints no figure) | `signoff` ir | met |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 1.86%, VSS 1.65% (`make ir-peak` after the sign-off run; the picture `doc/images/ir_peak_tenth.png` is the tenth attempt's, 1.83 / 1.65%) | `scripts/ir_map.tcl` | met |
-| static IR drop, shift | at most 3% per rail | estimate: VDD 1.25%, VSS 1.04% (the picture `doc/images/ir_shift_tenth.png` is the tenth attempt's, with the same figures) | `scripts/ir_map.tcl` | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 1.86%, VSS 1.71% (`make ir-peak` after the sign-off run; the picture `doc/images/ir_peak_tenth.png` is the tenth attempt's, 1.83 / 1.65%) | `scripts/ir_map.tcl` | met |
+| static IR drop, shift | at most 3% per rail | estimate: VDD 1.21%, VSS 1.03% (the picture `doc/images/ir_shift_tenth.png` is the tenth attempt's, 1.25 / 1.04%) | `scripts/ir_map.tcl` | met |
 | routing | no overflow, clean detailed route | global route 145 overflow in 104 gcells (67 on M6, 43 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes | `signoff` coverage | met |
@@ -109,43 +111,36 @@ Closed:
   took the eighth attempt's 36 setup misses away (the run record *Ninth
   attempt, register copies*).
 * Port registers: every one of the 3,004 lies within the sign-off window at
-  all three corners, and skew is 52 ps, since the ECO takes out again, on
+  all three corners, and skew is 51.2 ps, since the ECO takes out again, on
   extracted parasitics, the delay cells that the tree's balance had put on
   the late branches against the placement estimate (*Zouerat-PSS
   specification*, section *Latency trim on extracted parasitics*).
-* Hold in func and capture, with the ECO's hold margin at 15 ps (the run
-  record *Eleventh attempt, ECO margins*).
-* Own checks on the thirteenth attempt: floorplan and scan targets,
-  utilization, SLVT share, four-state reset simulation, scan shift
-  simulation through every chain at the slow and the fast delay-line delays
-  (4,151 bits exact at `scan_out`, 19,833 flops unloaded as captured, 2,997
-  edges on every root), the shift and peak IR maps and the views' read-back
-  (52 passed, 0 failed) pass; the clock report fails only on insertion, by
-  0.2 ps.
+* Hold in every mode and corner: the ECO's functional hold margin is 15 ps
+  (the run record *Eleventh attempt, ECO margins*) and its shift hold margin
+  30 ps (the run record *Fourteenth attempt, shift hold margin*).
+* Insertion delay, 348.4 ps at SS, by the same trim (350.2 ps on the
+  thirteenth attempt, 373.1 ps on the eleventh without it).
+* Own checks on the fourteenth attempt: floorplan and scan targets,
+  utilization, SLVT share, clock report, four-state reset simulation, scan
+  shift simulation through every chain at the slow and the fast delay-line
+  delays, the shift IR map and the views' read-back (52 passed, 0 failed)
+  pass, and so does the peak IR map (1.86 / 1.71%, estimate): the sign-off
+  script ends `own checks and sign-off: 10 passed, 0 failed`.
 
 Open (also in `signoff/pending`):
 
-* Setup at SS, -12.0 ps on 4 endpoints. The paths run from the reset
+* Setup at SS, -17.3 ps on 6 endpoints. The paths run from the reset
   synchronizer and from `write_beat_q[0]` through wide fanout trees into
   `axi_wdata` and `beat_q`, and their slowest stages are routed wires of 50
   to 82 ps, which the ECO's sizing cannot shorten (the run record *Eleventh
   attempt, ECO margins*). A buffer halfway along those wires, added ahead of
   the repair, read +20.5 ps at estimate but did not survive the reroute. The
-  eleventh attempt, without the clock trim, came to -2.8 ps on 3. Copies of
-  the fanout registers in the RTL, as for the binning restore strobe, are the
-  next fix to try.
-* Hold in shift at FF, -13.0 ps on 29 chain links, since the clock trim.
-  One such link on the twelfth attempt (-9.2 ps) launches from a clock gate
-  fed straight from its cluster node and captures behind a delay cell,
-  65 ps later. The shift hold repair
-  runs before the reroute with a 15 ps margin; checking its view of these
-  links against the routed one, or a hold round after the reroute, is the
-  next step.
-* Insertion delay, 350.2 ps at SS against 350 (349.1 ps on the twelfth
-  attempt, 373.1 ps on the eleventh without the trim). The latest sinks
-  hang below one region node of the west edge whose routed net extracted at
-  51.0 ps to its far cluster against an estimate of 20.4 ps, and whose path
-  holds no delay cell to take out.
+  eleventh attempt, without the clock trim, came to -2.8 ps on 3, and the
+  attempts with the trim to -12.0 to -17.3 ps on the same paths; how much of
+  that comes from the trim's clock moves and how much from the reroute was
+  not measured. Copies of the fanout
+  registers in the RTL, as for the binning restore strobe, are the next fix
+  to try.
 * Global route overflow, 145 in 104 gcells; detailed routing clears it.
 * One mutant survivor (`save_mode` stuck at 1). The stager's half is proved
   by k-induction under a delivery contract on the stream engine; the
