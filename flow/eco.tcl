@@ -46,6 +46,26 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_timing_summary eco_trim
 
+# Launch clock advance (useful skew)
+# After the trim and the repairs the fourteenth attempt missed setup at SS
+# by up to 17.3 ps on six paths, all from the core reset synchronizer's last
+# flop (u_core_reset_sync.reset_sync_q) through the write datapath's zero
+# select into axi_wdata and beat_q; their routed fanout wires take 50 to
+# 82 ps that sizing cannot shorten. That flop launched at 328.9 ps at SS
+# behind four delay cells that the balance had put on its path, while the
+# paths into it keep over 700 ps of slack. Delay cells come out ahead of the
+# registers that start paths under the repair's 20 ps margin. The floor is
+# the specification's insertion cap less its skew, 350 - 80 ps, plus 10 ps
+# for the reroute: with every sink at or under the cap, skew then stays
+# within 80 ps. Registers on port paths stay within sign-off's port window,
+# 5% of the period, less 5 ps, at SS and at FF.
+lassign [advance_launch_clocks core_clk $clock_roots 20.0 280.0 [expr {0.05 * [get_property [get_clocks core_clk] period]}] 5.0] nets dropped renames
+spef_trimmed $build_dir/eco_trim.spef $build_dir/eco_trim.next $nets $dropped $renames
+file rename -force $build_dir/eco_trim.next $build_dir/eco_trim.spef
+estimate_parasitics -placement
+foreach corner $corners { read_spef -corner $corner $build_dir/eco_trim.spef }
+report_timing_summary eco_advance
+
 # Cells kept as they are
 # The tree is balanced by hand, and the hold buffers of the test modes are
 # sized for shift and capture, which this session does not time. The hold

@@ -176,6 +176,35 @@ proc spef_trimmed {in out changed dropped renames} {
   puts "spef_trimmed: [llength $changed_names] nets edited, [llength $dropped_names] dropped, $grounded coupling capacitors to them grounded"
 }
 
+# Delay cells taken out of the tree, and what spef_trimmed needs to follow:
+# {input nets changed, output nets dropped, removed pin to the pin in its place}
+proc remove_delay_cells {removed} {
+  set loads [dict create]
+  set masters [dict create]
+  set changed {}
+  set dropped {}
+  foreach name $removed {
+    set inst [[ord::get_db_block] findInst $name]
+    dict set masters $name [[$inst getMaster] getName]
+    lassign [remove_clock_buffer $inst] in_net out_net load_pins
+    if {[llength $load_pins] != 1} { error "clock trim: delay cell $name drove [llength $load_pins] pins" }
+    dict set loads $name [lindex $load_pins 0]
+    lappend changed $in_net
+    lappend dropped $out_net
+  }
+  set nets {}
+  foreach name [lsort -unique $changed] {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} { lappend nets $name }
+  }
+  set renames [dict create]
+  foreach name $removed {
+    set load [dict get $loads $name]
+    while {[dict exists $loads [lindex $load 0]]} { set load [dict get $loads [lindex $load 0]] }
+    dict set renames $name/A [list {*}$load [dict get $masters $name]]
+  }
+  return [list $nets $dropped $renames]
+}
+
 proc trim_clock_delays {clock roots corner cap floor} {
   set arrival [sink_arrivals $clock $corner]
   set order [clock_tree_nodes $roots parents children]
@@ -237,31 +266,174 @@ proc trim_clock_delays {clock roots corner cap floor} {
   }
   set top -1e9
   dict for {leaf time} $leaf_high { set top [expr {max($top, $time - [dict get $lowered $leaf])}] }
-  # Removal, then the pins that take the removed cells' places
-  set loads [dict create]
-  set masters [dict create]
-  set changed {}
-  set dropped {}
-  foreach name $removed {
-    set inst [[ord::get_db_block] findInst $name]
-    dict set masters $name [[$inst getMaster] getName]
-    lassign [remove_clock_buffer $inst] in_net out_net load_pins
-    if {[llength $load_pins] != 1} { error "clock trim: delay cell $name drove [llength $load_pins] pins" }
-    dict set loads $name [lindex $load_pins 0]
-    lappend changed $in_net
-    lappend dropped $out_net
-  }
-  set nets {}
-  foreach name [lsort -unique $changed] {
-    if {[[ord::get_db_block] findNet $name] ne "NULL"} { lappend nets $name }
-  }
-  set renames [dict create]
-  foreach name $removed {
-    set load [dict get $loads $name]
-    while {[dict exists $loads [lindex $load 0]]} { set load [dict get $loads [lindex $load 0]] }
-    dict set renames $name/A [list {*}$load [dict get $masters $name]]
-  }
+  lassign [remove_delay_cells $removed] nets dropped renames
   puts [format "clock trim: %d late leaves, %d delay cells removed, latest sink %.1f ps as timed before the removal, %d leaves still over the cap, %d nets changed" \
     [llength $late] [llength $removed] $top $short [llength $nets]]
   return [list $nets $dropped $renames $floor]
+}
+
+# Launch clock advance (useful skew) on extracted parasitics
+# Where a register starts paths that miss the setup margin, delay cells on
+# its clock path come out, so that it launches earlier. The paths into every
+# register and clock gate below a removed cell then have that much less time,
+# so a removal is taken only where all of them keep the margin. No register
+# goes below the floor at SS, and a register on a port path stays within the
+# port window (less a guard) of the mean of the port registers, at SS and at
+# FF. Of the delay cells on the register's path,
+# the set is taken whose advance first reaches what the worst path needs, or
+# else the largest that fits. Hold on the paths out of the moved registers is
+# left to the hold repairs that follow. Needs flow/cts_structure.tcl.
+proc advance_launch_clocks {clock roots margin floor window guard} {
+  set block [ord::get_db_block]
+  set order [clock_tree_nodes $roots parents children]
+  set corners {SS FF}
+  foreach corner $corners { set arrival($corner) [sink_arrivals $clock $corner] }
+
+  # Registers and clock gates below every node, and each register's leaf
+  set below [dict create]
+  set leaf_of [dict create]
+  foreach node [lreverse $order] {
+    set name [$node getName]
+    set items {}
+    foreach child [dict get $children $name] {
+      set child_name [$child getName]
+      if {[is_sink $child]} {
+        lappend items $child_name
+        dict set leaf_of $child_name $name
+      } else {
+        if {[is_clock_gate $child]} { lappend items $child_name }
+        lappend items {*}[dict get $below $child_name]
+      }
+    }
+    dict set below $name $items
+  }
+  set top -1e9
+  dict for {name node} $leaf_of {
+    set key [string map {\\ {}} $name]
+    if {[dict exists $arrival(SS) $key]} { set top [expr {max($top, [dict get $arrival(SS) $key])}] }
+  }
+
+  # Registers on port paths, and the mean of their clock arrivals
+  set port_regs [dict create]
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -only_cells] \
+                       [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
+    dict set port_regs [get_full_name $cell] 1
+  }
+  foreach corner $corners {
+    set sum 0.0
+    set count 0
+    foreach key [dict keys $port_regs] {
+      if {![dict exists $arrival($corner) $key]} { continue }
+      set sum [expr {$sum + [dict get $arrival($corner) $key]}]
+      incr count
+    }
+    if {$count == 0} { error "launch advance: no port register with a $clock arrival at $corner" }
+    set mean($corner) [expr {$sum / $count}]
+  }
+  puts [format "launch advance: %s sinks up to %.1f ps at SS, floor %.1f ps; %d port registers, mean %.1f ps at SS and %.1f ps at FF" \
+    $clock $top $floor [dict size $port_regs] $mean(SS) $mean(FF)]
+
+  # Startpoints of the paths under the margin, with the advance each needs
+  set need [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} { continue }
+    set inst [sta::sta_to_db_inst [$start instance]]
+    set name [$inst getName]
+    if {![dict exists $leaf_of $name]} { continue }
+    set short [expr {$margin - [get_property $path slack]}]
+    if {![dict exists $need $name] || $short > [dict get $need $name]} { dict set need $name $short }
+  }
+
+  set removed {}
+  set lowered [dict create]
+  set delays [dict create]
+  set slacks [dict create]
+  set moved 0
+  foreach {start short} [lsort -real -decreasing -stride 2 -index 1 $need] {
+    set done [expr {[dict exists $lowered $start] ? [dict get $lowered $start] : 0.0}]
+    if {$done >= $short} { continue }
+    # Delay cells on the path that no removal has taken yet
+    set cells {}
+    set node [$block findInst [dict get $leaf_of $start]]
+    while 1 {
+      set name [$node getName]
+      if {[string match clkdelay_* $name] && $name ni $removed && [llength [dict get $below $name]] <= 2000} { lappend cells $name }
+      if {![dict exists $parents $name]} { break }
+      set node [dict get $parents $name]
+    }
+    foreach name $cells {
+      if {[dict exists $delays $name]} { continue }
+      foreach corner $corners {
+        dict set delays $name $corner [expr {[pin_arrival $name/Y $clock $corner] - [pin_arrival $name/A $clock $corner]}]
+      }
+      foreach sink [dict get $below $name] {
+        if {[dict exists $slacks $sink]} { continue }
+        set worst 1e9
+        set cell [get_cells $sink]
+        if {[llength $cell] != 1} { error "launch advance: [llength $cell] cells named $sink" }
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} { continue }
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack] && abs($slack) < 1e6} { set worst [expr {min($worst, $slack)}] }
+        }
+        dict set slacks $sink $worst
+      }
+    }
+    # Every set of them, the advance it gives the start and whether it fits
+    set best ""
+    set count [llength $cells]
+    for {set mask 1} {$mask < (1 << $count)} {incr mask} {
+      set chosen {}
+      for {set bit 0} {$bit < $count} {incr bit} { if {$mask & (1 << $bit)} { lappend chosen [lindex $cells $bit] } }
+      set advance [dict create]
+      foreach name $chosen {
+        foreach sink [dict get $below $name] {
+          foreach corner $corners {
+            dict set advance $sink $corner [expr {([dict exists $advance $sink $corner] ? [dict get $advance $sink $corner] : 0.0) + [dict get $delays $name $corner]}]
+          }
+        }
+      }
+      set fits 1
+      dict for {sink steps} $advance {
+        set key [string map {\\ {}} $sink]
+        set before [expr {[dict exists $lowered $sink] ? [dict get $lowered $sink] : 0.0}]
+        if {[dict get $slacks $sink] - [dict get $steps SS] < $margin} { set fits 0; break }
+        if {![dict exists $leaf_of $sink]} { continue }
+        if {[dict exists $arrival(SS) $key] && [dict get $arrival(SS) $key] - $before - [dict get $steps SS] < $floor} { set fits 0; break }
+        if {[dict exists $port_regs $key]} {
+          foreach corner $corners {
+            set time [expr {[dict get $arrival($corner) $key] - $before - [dict get $steps $corner]}]
+            if {abs($time - $mean($corner)) > $window - $guard} { set fits 0; break }
+          }
+          if {!$fits} { break }
+        }
+      }
+      if {!$fits} { continue }
+      set gain [expr {$done + [dict get $advance $start SS]}]
+      if {$best eq ""} {
+        set best [list $gain $chosen $advance]
+      } else {
+        set old [lindex $best 0]
+        if {($old < $short && $gain > $old) || ($gain >= $short && $gain < $old)} { set best [list $gain $chosen $advance] }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "launch advance: %s needs %.1f ps, no delay cell on its path fits" $start $short]
+      continue
+    }
+    lassign $best gain chosen advance
+    lappend removed {*}$chosen
+    dict for {sink steps} $advance {
+      dict set lowered $sink [expr {([dict exists $lowered $sink] ? [dict get $lowered $sink] : 0.0) + [dict get $steps SS]}]
+    }
+    incr moved [dict size $advance]
+    puts [format "launch advance: %s needs %.1f ps, %.1f ps at SS and %.1f ps at FF from %s" $start $short $gain \
+      [dict get $advance $start FF] [join $chosen {, }]]
+  }
+  lassign [remove_delay_cells $removed] nets dropped renames
+  puts [format "launch advance: %d startpoints under %.1f ps, %d delay cells removed, %d sinks and gates moved, %d nets changed" \
+    [dict size $need] $margin [llength $removed] $moved [llength $nets]]
+  return [list $nets $dropped $renames]
 }
