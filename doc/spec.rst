@@ -900,6 +900,44 @@ endpoints. The shared line and the latch at each crossing (`Shift-group
 roots`_) answer both, and no routed build has them yet.
 
 
+Launch clock advance
+~~~~~~~~~~~~~~~~~~~~
+
+After the trim and the repairs, the fourteenth attempt missed setup at SS
+by up to 17.3 ps on six paths, all from the core reset synchronizer's last
+flop (``u_core_reset_sync.reset_sync_q``) through the write datapath's zero
+select into ``axi_wdata`` and ``beat_q``. Their routed fanout wires take 50
+to 82 ps, which sizing cannot shorten, while the flop's clock ran through
+four delay cells that the balance had put on its branch, and the paths into
+the flop keep over 700 ps of slack. A register that starts late paths and
+ends early ones can launch earlier: that is useful skew, within what the
+insertion cap leaves.
+
+The ECO therefore takes delay cells out, right after the trim and on the
+same edited SPEF, ahead of every register that starts a path under the
+setup repair's 20 ps margin (``advance_launch_clocks`` in
+``flow/eco_clock.tcl``). Of the delay cells on the register's clock path it
+takes the set whose advance first covers what the worst path lacks, or else
+the largest that fits, where a set fits when
+
+* every register and clock gate below a removed cell keeps the 20 ps margin
+  on the paths it ends, which arrive that much later against its clock;
+* no register falls below 280 ps at SS, the insertion cap less the skew
+  allowed (350 - 80 ps) plus 10 ps for the reroute, so that skew stays
+  within 80 ps as long as insertion meets its cap;
+* every register on a port path stays within the sign-off command's port
+  window (5% of the period) of the port registers' mean arrival, less 5 ps,
+  at SS and at FF.
+
+Hold on the paths out of the moved registers is left to the functional and
+shift hold repairs that follow. On the fourteenth attempt's database after
+the trim (a session of its own, timed as the ECO times) the step took out
+9 delay cells ahead of 6 startpoints and moved 632 registers and gates; the
+reset synchronizer's flops went from 327.3 to 299.0 ps at SS and from 212.1
+to 195.1 ps at FF, and its worst path from -41.4 to -13.1 ps before any
+repair.
+
+
 Resets
 ======
 

@@ -49,11 +49,16 @@ proc legalize_changed {block places_before} {
   check_placement
 }
 
-# Guide over a net's pins
+# Guides over a net's pins
 # Incremental global routing from a database read from disk rerouted every
-# net or none. So a changed net gets one guide a layer over its pins' box,
-# widened by two gcells, and its wire is removed.
+# net or none. So a changed net gets guides over its pins' box, widened by
+# two gcells, and its wire is removed. A clock net gets that box only on the
+# clock layers and, below them, a box around each pin, so that its trunk
+# stays on the layers of the first route: on the fifteenth attempt a
+# quadrant net rerouted over the full box ran 82 of its 118 um on M2 and M3
+# and delayed one branch by 45 ps at FF.
 proc guide_over_pins {net} {
+  global clock_layers
   set block [ord::get_db_block]
   set guide_layers {}
   foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend guide_layers [[ord::get_db_tech] findLayer $name] }
@@ -61,16 +66,26 @@ proc guide_over_pins {net} {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   $net clearGuides
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { return 0 }
-  set die [$block getDieArea]
-  set box [$net getTermBBox]
+  set lowest_clock [lindex [split $clock_layers -] 0]
+  set pin_boxes {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] { lappend pin_boxes [$term getBBox] }
+  set pins_only [expr {[$net getSigType] eq "CLOCK"}]
+  foreach layer $guide_layers above [concat [lrange $guide_layers 1 end] [lindex $guide_layers end]] {
+    if {[$layer getName] eq $lowest_clock} { set pins_only 0 }
+    foreach box [expr {$pins_only ? $pin_boxes : [list [$net getTermBBox]]}] {
+      set guide [odb::dbGuide_create $net $layer $above [guide_rect $box $margin] 0]
+      if {[$layer getName] eq "M1"} { $guide setIsConnectedToTerm 1 }
+    }
+  }
+  return 1
+}
+
+proc guide_rect {box margin} {
+  set die [[ord::get_db_block] getDieArea]
   set rect [odb::Rect]
   $rect init [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max([$box yMin] - $margin, [$die yMin])}] \
     [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min([$box yMax] + $margin, [$die yMax])}]
-  foreach layer $guide_layers above [concat [lrange $guide_layers 1 end] [lindex $guide_layers end]] {
-    set guide [odb::dbGuide_create $net $layer $above $rect 0]
-    if {[$layer getName] eq "M1"} { $guide setIsConnectedToTerm 1 }
-  }
-  return 1
+  return $rect
 }
 
 # Detailed route past pins without access
