@@ -930,12 +930,15 @@ the largest that fits, where a set fits when
   at SS and at FF.
 
 Hold on the paths out of the moved registers is left to the functional and
-shift hold repairs that follow. On the fourteenth attempt's database after
-the trim (a session of its own, timed as the ECO times) the step took out
-9 delay cells ahead of 6 startpoints and moved 632 registers and gates; the
-reset synchronizer's flops went from 327.3 to 299.0 ps at SS and from 212.1
-to 195.1 ps at FF, and its worst path from -41.4 to -13.1 ps before any
-repair.
+shift hold repairs that follow. In the fifteenth attempt's ECO the step
+took out 10 delay cells ahead of 6 of the 7 startpoints under the margin
+and moved 632 registers and gates. Timed on the edited SPEF in a session of
+its own, which took the same two cells ahead of the reset synchronizer, its
+flops went from 327.3 to 299.0 ps at SS and from 212.1 to 195.1 ps at FF,
+and its worst path from -41.4 to -13.1 ps before any repair. A removal
+changes the net above it, which the ECO's reroute draws again, and the
+reroute keeps a changed clock net's trunk on the clock layers (the run
+record *Fifteenth attempt, launch clock advance*).
 
 
 Resets

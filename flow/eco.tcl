@@ -288,8 +288,12 @@ foreach inst $hold_cells { $inst setDoNotTouch 0 }
 # The reroute moves hold slack by several ps: one state SRAM write-data pin
 # repaired with a 5 ps margin read -0.5 ps at FF on the eighth attempt, and
 # on the tenth a binning SRAM address pin repaired with 10 ps read -1.4 ps
-# (11.4 ps lower). Hold repair keeps 10 ps of setup slack for the same move.
-repair_hold -hold_margin 15 -setup_margin 10
+# (11.4 ps lower). On the sixteenth attempt a tile-stager SRAM write-data
+# pin repaired to 15.0 ps read -2.1 ps after the reroute, which now keeps
+# the changed clock nets on the clock layers and so drew both of its clock
+# paths faster, the launch by 6.1 ps. Hold repair keeps 10 ps of setup
+# slack for the same move.
+repair_hold -hold_margin 25 -setup_margin 10
 
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 legalize_changed $block $places_before

@@ -408,3 +408,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 30,587
      - Fourteenth attempt, shift hold margin
+   * - fifteenth attempt, launch clock advance
+     - dda112f
+     - ECO from the functional repair on, GDS; stopped in the views, no sign-off run (earlier stages from the thirteenth attempt)
+     - +8.5 (ECO's own report)
+     - 0.0
+     - -19.1 (func, FF, ECO's own report)
+     - 145
+     - 0
+     - not recorded
+     - Fifteenth attempt, launch clock advance
