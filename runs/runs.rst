@@ -418,3 +418,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - not recorded
      - Fifteenth attempt, launch clock advance
+   * - sixteenth attempt, clock nets kept on clock layers
+     - 289abed
+     - ECO, GDS, views, whole sign-off run (stages to detailed route from a fresh clone at dda112f into an empty folder, identical to the fourteenth attempt's)
+     - +1.9
+     - 0.0
+     - -2.1 (func and capture, FF)
+     - 145
+     - 0
+     - 30,579
+     - Sixteenth attempt, clock nets kept on clock layers
