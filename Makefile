@@ -115,8 +115,8 @@ $(BUILD)/route.odb: $(BUILD)/hash/route
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log
 route: $(BUILD)/route.odb
 
-# Timing ECO on extracted parasitics: func repair, hold in shift, and every
-# net routed again
+# Timing ECO on extracted parasitics: func repair, hold in shift, every net
+# routed again, and a last hold repair on the rerouted database
 ECO_PROCS := flow/eco_cells.tcl flow/extract.tcl flow/eco_clock.tcl flow/cts_structure.tcl
 $(BUILD)/hash/eco_func: HASH_INPUTS = $(BUILD)/route.odb flow/eco.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
 $(BUILD)/hash/eco_func: | $(BUILD)/route.odb
@@ -134,11 +134,15 @@ $(BUILD)/hash/eco: HASH_INPUTS = $(BUILD)/eco_hold.odb $(BUILD)/route.odb flow/e
 $(BUILD)/hash/eco: | $(BUILD)/eco_hold.odb
 $(BUILD)/eco.odb: $(BUILD)/hash/eco
 	$(OPENROAD) flow/eco_route.tcl > $(BUILD)/eco_route.log
-eco: $(BUILD)/eco.odb
+$(BUILD)/hash/eco_last: HASH_INPUTS = $(BUILD)/eco.odb flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco_last: | $(BUILD)/eco.odb
+$(BUILD)/eco_last.odb: $(BUILD)/hash/eco_last
+	$(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last.log
+eco: $(BUILD)/eco_last.odb
 
 # Fill and GDS
-$(BUILD)/hash/finish: HASH_INPUTS = $(BUILD)/eco.odb flow/finish.tcl flow/extract.tcl $(SETUP)
-$(BUILD)/hash/finish: | $(BUILD)/eco.odb
+$(BUILD)/hash/finish: HASH_INPUTS = $(BUILD)/eco_last.odb flow/finish.tcl flow/extract.tcl $(SETUP)
+$(BUILD)/hash/finish: | $(BUILD)/eco_last.odb
 $(BUILD)/finish.odb: $(BUILD)/hash/finish
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log
 # The fakeram macros have no layout, so their cells stay empty in the GDS.

@@ -1,0 +1,73 @@
+# Timing ECO, last hold misses on the rerouted database
+# The reroute that ends the ECO moves hold slack by up to 17 ps, so a few
+# endpoints can still miss after it (sixteenth attempt: one SRAM write-data
+# pin at -2.1 ps at FF). This round repairs them on the rerouted database's
+# own parasitics and routes only the nets it changes, around every wire in
+# place, so the rest of the timing stays as extracted. With nothing under
+# the margin it saves the database unchanged.
+source flow/setup.tcl
+source flow/extract.tcl
+source flow/eco_cells.tcl
+read_stage eco
+set_flow_routing_layers
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+set block [ord::get_db_block]
+
+read_extracted_parasitics eco_last_start
+report_timing_summary eco_last_before
+
+# Hold repair
+# The margin only has to cover the small reroute below, which leaves every
+# other wire as it is.
+set tree_cells [clock_tree_cells $block]
+foreach inst $tree_cells { $inst setDoNotTouch 1 }
+set places_before [cell_places $block]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} { dict set pins_before [$net getName] [net_pins $net] }
+}
+estimate_parasitics -placement
+foreach corner $corners { read_spef -corner $corner $build_dir/eco_last_start.spef }
+repair_hold -hold_margin 5 -setup_margin 5
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
+legalize_changed $block $places_before
+
+# Nets to route
+set changed [dict create]
+dict for {name place} [cell_places $block] {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} { continue }
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set changed [[$iterm getNet] getName] 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} { continue }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set changed $name 1 }
+}
+puts "eco last: [dict size $changed] nets changed"
+
+# Detailed route of the changed nets
+# Nets in a violation that the passes leave get guides over their pins and
+# are routed again, twice at most.
+if {[dict size $changed] > 0} {
+  foreach name [dict keys $changed] { guide_over_pins [$block findNet $name] }
+  set nets [dict keys $changed]
+  for {set round 0} {$round <= 2 && [llength $nets] > 0} {incr round} {
+    if {$round > 0} {
+      puts "eco last: violations left on [llength $nets] nets, round $round"
+      foreach name $nets { guide_over_pins [$block findNet $name] }
+    }
+    route_detailed $build_dir/eco_last.drc.rpt
+    set nets [violating_nets $build_dir/eco_last.drc.rpt]
+  }
+  check_antennas -report_file $build_dir/eco_last.antenna.rpt
+}
+save_stage eco_last
+
+read_extracted_parasitics eco_last
+report_timing_summary eco_last
