@@ -11,19 +11,23 @@ the south-east corner. Port names, widths and rules are in *Zouerat-PSS
 interface*, and the floorplan and clock tree are derived in *Zouerat-PSS
 specification*.
 
-The layout handed off is release 1.1 (commit 5f91fdc, the run record *Tenth
-attempt, one shift line*), built by one ``make signoff`` from a fresh clone
-into an empty build folder. It is not signed off. Its sign-off run ended in
-``SIGNOFF FAIL`` with 24 items passed, electrical failed and slack and clocks
-open. Electrical failed only because the pending list still held a row for it
-with nothing left to fail. Setup at SS misses by 9.4 ps on 16 endpoints, and
-hold at FF by 1.4 ps on one address pin of the lower binning SRAM, in func and
-in capture. The clocks item passes 20 of its 21 checks. The one it misses,
-left open under a pending row, is the port-register window at FF, which 18 of
-the 3,004 port registers of ``core_clk`` miss. The clock tree's insertion delay (374.1 ps at SS
-against 350) and the global route's overflow of 145 are also open, although
-detailed routing cleared the overflow and the routing item passes. Every
-measured figure below comes from release 1.1 unless another run is named.
+The layout handed off is release 1.2 (commit 289abed, the run record
+*Release 1.2*), built by one ``make signoff`` from a fresh clone into an empty
+build folder. It is not signed off. Its sign-off run ended in ``SIGNOFF OPEN``
+with 26 items passed and slack open under a pending row. Setup meets in every
+mode and at every corner, and its worst slack is 1.9 ps, at SS in func. Hold
+at FF misses by 2.1 ps (-0.002062 ns) on one endpoint, in func and in
+capture. The endpoint is the write-data pin ``wd_in[8]`` of the SRAM
+``u_tile_stager.g_slice[0].u_slice.u_buffer_b.u_macro``, launched by
+``u_tile_stager.g_slice[0].u_slice.u_buffer_b.wd_q[8]``. The clocks item
+passes all 21 of its checks, the port-register windows included. The global
+route's overflow of 145 is also open. It is the same as in release 1.1
+because the stages before the ECO did not change, and detailed routing
+cleared it, so the routing item passes. Every measured figure below comes
+from release 1.2 unless another release or run is named. The clock report's
+figures of release 1.2 (insertion delay, skew, shift arrivals and spacing)
+are not quoted in these notes, so the ones given are release 1.1's and are
+marked as such.
 
 
 Ports and budgets
@@ -37,7 +41,7 @@ north and south edges and within the two runs of the east edge. The tile-buffer
 pins are spread over the whole west edge instead, three or four tracks apart
 (0.144 or 0.192 um).
 
-.. list-table:: Pins by edge (LEF of release 1.1)
+.. list-table:: Pins by edge (LEF of release 1.2)
    :header-rows: 1
    :widths: 12 32 8 18 14 16
 
@@ -110,12 +114,12 @@ not from the clock pin. Once the tree is built, the SDC refers every budget to
 the register whose arrival is nearest that mean (``at_mean_arrival`` writes it
 as ``-reference_pin``). The means below are on extracted parasitics, each
 register taken midway between its early and late arrival and the macros left
-out. The sign-off run's clocks item prints a mean only where a check fails,
-so they are averaged from the register arrivals that the run's STA session of
-each mode and corner wrote. For ``core_clk`` at FF this gives the 205.1 ps
-that the clocks item printed.
+out. They are the means that the sign-off run's clocks item reports for each
+mode and corner. Averaging the register arrivals that the run's STA session
+of each mode and corner wrote gives the same values, for example 202.4 ps for
+``core_clk`` at FF.
 
-.. list-table:: Mean clock arrival at the registers (release 1.1, sign-off STA sessions)
+.. list-table:: Mean clock arrival at the registers (release 1.2, sign-off clocks item)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -126,33 +130,33 @@ that the clocks item printed.
      - FF
    * - ``core_clk``
      - func
-     - 306 ps
-     - 240 ps
-     - 205 ps
+     - 302 ps
+     - 237 ps
+     - 202 ps
    * - ``pclk``
      - func
-     - 249 ps
-     - 202 ps
-     - 178 ps
+     - 251 ps
+     - 205 ps
+     - 180 ps
    * - ``scan_clk_g0``
      - shift
-     - 460 ps
-     - 350 ps
-     - 290 ps
+     - 452 ps
+     - 343 ps
+     - 283 ps
    * - ``scan_clk``
      - capture
-     - 453 ps
-     - 343 ps
+     - 452 ps
+     - 342 ps
      - 282 ps
 
 The sign-off window for the port registers is 47.15 ps (5% of the period)
-around that mean. The 3,004 port registers of ``core_clk`` lie within 40.9 ps
-of it at SS and 44.6 ps at TT. At FF 18 of them are outside, all
-``tbuf_wr_data`` registers arriving 47.2 to 47.7 ps after the mean, the latest
-(``tbuf_wr_data[67]``) at 252.7 ps. The 149 port registers of ``pclk`` lie
-within 4.7 ps at every corner. For example, ``tbuf_rd_data`` launched by the
+around that mean. The 3,004 port registers of ``core_clk`` lie within 34.5 ps
+of it at SS, 28.5 ps at TT and 25.0 ps at FF. The farthest at every corner
+is ``u_tile_stager.g_slice[1].skid_head[0]``, which arrives early (267.2 ps
+at SS against the mean of 301.7 ps). The 149 port registers of ``pclk`` lie
+within 4.9 ps at every corner. For example, ``tbuf_rd_data`` launched by the
 tile buffer may reach the pins up to 330 ps after the clock edge reaches the
-block's port registers, which at SS is 306 ps after the edge at the
+block's port registers, which at SS is 302 ps after the edge at the
 ``core_clk`` pin. An output such as ``tbuf_wr_data`` leaves the tile buffer
 the same 330 ps for its wire and setup before the next edge at the block's
 port registers. Because the minimum delay is 0, an input must hold its value
@@ -171,13 +175,19 @@ Clocks
 port buffer at the pin drives one wire to the four shift-group roots at the
 middle of the block, and each root has its own tree. The specification asks
 for at most 350 ps of insertion delay at SS to every flop and macro clock pin,
-with at most 80 ps of skew, to match the port flops of the neighbours. On
-extracted parasitics the tree measures 374.1 ps at most at SS (mean 329.6 ps)
-and 272.4 ps at FF, with 68.7 ps and 69.9 ps of skew, so the insertion target
-is missed by 24.1 ps. The chip should balance the ``core_clk`` pin so that the
-neighbours' port flops see the edge when the block's port registers do, which
-is the mean arrival in the table above. The Liberty models carry the block's
-own latency for this.
+with at most 80 ps of skew, to match the port flops of the neighbours. The
+ECO of release 1.2 trims the tree's latency on extracted parasitics and then
+advances the launch clock of 632 registers and gates (useful skew), as
+described in *Zouerat-PSS specification*, sections Latency trim on extracted
+parasitics and Launch clock advance. Its reroute keeps the changed clock nets
+on the clock layers, M4 to M7. The clock report's insertion delay and skew
+are not quoted here for release 1.2. In release 1.1, before both steps, the
+tree measured 374.1 ps at most at SS (mean 329.6 ps) and 272.4 ps at FF on
+extracted parasitics, with 68.7 ps and 69.9 ps of skew, and missed the
+insertion target by 24.1 ps. The chip should balance the ``core_clk`` pin so
+that the neighbours' port flops see the edge when the block's port registers
+do, which is the mean arrival in the table above. The Liberty models carry
+the block's own latency for this.
 
 ``pclk`` runs at 200 MHz and is asynchronous to ``core_clk``. Every crossing
 is inside the block, so the chip needs no timing relation between the two.
@@ -285,8 +295,8 @@ these rules:
   full period (4.0 ns) before and after the change. Each group root switches
   between its tap of the shift line and the undelayed scan clock with
   ``scan_en``, and a change while a tap is still high gives that group an
-  extra edge. Tap 3 falls 3,594 ps after ``scan_clk`` at SS, so the rule
-  leaves 406 ps.
+  extra edge. In release 1.1 the clock report put the fall of tap 3 at
+  3,594 ps after ``scan_clk`` at SS, so the rule left 406 ps.
 * ``core_rst_n`` and ``presetn`` are held high during shift.
 * Both resets are applied as at power-on before the block is used in func
   again.
@@ -299,7 +309,7 @@ There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. They hold
 lengths are balanced to 0.3%. A full load takes 1,242 shift cycles, about
 5.0 us.
 
-.. list-table:: Chain lengths (``zouerat_pss.scan`` of release 1.1)
+.. list-table:: Chain lengths (``zouerat_pss.scan`` of release 1.2)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -336,7 +346,7 @@ output of group 0's root (``constraints/test_ports.sdc``, set up by
 and 0 at least, counted from group 0's mean arrival. The tester therefore
 changes ``scan_in`` between the edge at group 0 and 1.0 ns after it, and
 ``scan_out`` is stable from 1.0 ns before the next such edge until that edge.
-At SS the edge reaches group 0 460 ps after the ``scan_clk`` pin. In capture
+At SS the edge reaches group 0 452 ps after the ``scan_clk`` pin. In capture
 the same 1.0 ns counts from the mean arrival of ``scan_clk``, and in func the
 scan ports have 470 ps against ``core_clk`` like the other core ports.
 
@@ -355,7 +365,7 @@ In shift root k takes tap k of one shared line of 27 ``HB4xp67`` cells, nine
 cells a step, so tap 0 is ``scan_clk`` at the root buffer and tap 3 the end of
 the line. The groups' clock paths share the line up to the earlier tap.
 
-.. list-table:: Shift groups (scan report and clock report of release 1.1, extracted parasitics with derates)
+.. list-table:: Shift groups (chain file of release 1.2, arrivals from the clock report of release 1.1 on extracted parasitics with derates)
    :header-rows: 1
    :widths: 8 26 18 18 30
 
@@ -396,25 +406,28 @@ budget must take that, or the chip must offset the four branches.
 
 The earliest arrival of each group must be at least 200 ps after the latest of
 the one before, at SS and at FF, judged with the SDC's 5% derates and with
-the late minus early arrival at the shared tap credited (CRPR). On extracted
-parasitics the clock report reads 300.1, 309.3 and 308.9 ps at FF and 710.9,
-697.3 and 696.4 ps at SS. Without the credit the FF figures are 286.3, 232.6
-and 168.4 ps, and without derates 337.2, 324.3 and 301.7 ps.
+the late minus early arrival at the shared tap credited (CRPR). In release
+1.1 the clock report read 300.1, 309.3 and 308.9 ps at FF and 710.9, 697.3
+and 696.4 ps at SS on extracted parasitics. Without the credit the FF figures
+were 286.3, 232.6 and 168.4 ps, and without derates 337.2, 324.3 and
+301.7 ps.
 
-Hold in shift meets at both corners, by at least 24.5 ps at SS and 6.0 ps at
-FF. The removal check of ``core_rst_n`` at its two synchronizer flops meets
-at SS by 34.6 ps, and the test program holds that reset high during shift
-anyway.
+In the sign-off run hold in shift meets at both corners, by at least 26.8 ps
+at SS and 3.1 ps at FF. The removal check of ``core_rst_n`` at its two
+synchronizer flops meets at SS by 63.8 ps, and the test program holds that
+reset high during shift anyway.
 
-The clock report reads hold on the three latch crossings at +1.04, +1.28 and
-+1.49 ns at SS and +1.53, +1.62 and +1.68 ns at FF. The crossing from group 3
-into the tail has +0.67 ns of setup at SS and +1.17 ns of hold at FF. The
+The sign-off STA sessions of shift give hold from the three lockup latches
+into the first flop of groups 1, 2 and 3 of +1.06, +1.27 and +1.51 ns at SS
+and +1.53, +1.62 and +1.68 ns at FF. The crossing from group 3 into the tail
+has +0.69 ns of setup at SS and +1.16 ns of hold at FF. The
 scan shift simulation (``scripts/scan_shift.sh``) passes through every chain
 with the line's cells at 97 ps rising and 137 ps falling, and at 44 and
 51 ps, with ``scan_en`` changing exactly one period after the last fall of
 ``scan_clk``. The slow fall puts tap 3 at 3,699 ps, 105 ps later than the
-layout, so the bench checks the ``scan_en`` rule with 301 ps of margin, less
-than the block has. The bench gives the rest of the tree no delay.
+layout of release 1.1, so the bench checks the ``scan_en`` rule with 301 ps
+of margin, less than the block had there. The bench gives the rest of the
+tree no delay.
 
 
 Power and IR drop
@@ -440,7 +453,7 @@ The limit is a static drop of 3% per rail at SS, 0.63 V, which is 18.9 mV. It
 must hold at 1.25 times the peak power and in shift, measured from the bump
 feed points on M9.
 
-.. list-table:: Static IR drop (estimates)
+.. list-table:: Static IR drop (release 1.2, estimates)
    :header-rows: 1
    :widths: 34 30 18 18
 
@@ -449,17 +462,17 @@ feed points on M9.
      - VDD
      - VSS
    * - Peak, 1.25 x the save burst (``make ir-peak``)
-     - 99.57 mW, of which SRAMs 31.00 mW
-     - 11.54 mV (1.83%)
-     - 10.39 mV (1.65%)
+     - 100.11 mW, of which SRAMs 31.00 mW
+     - 11.67 mV (1.85%)
+     - 10.75 mV (1.71%)
    * - Shift (``make ir-shift``)
-     - 45.22 mW, of which SRAMs 24.80 mW
-     - 7.85 mV (1.25%)
-     - 6.57 mV (1.04%)
+     - 46.10 mW, of which SRAMs 24.80 mW
+     - 7.78 mV (1.23%)
+     - 6.56 mV (1.04%)
    * - Save burst without the factor (sign-off IR check)
      - 113 mW, as the command counts it
-     - 12.3 mV (1.95%)
-     - 14.3 mV (2.28%)
+     - 12.4 mV (1.97%)
+     - 14.4 mV (2.28%)
 
 For the peak case ``scripts/ir_map.tcl`` takes each cell's power from the
 sign-off power check, over the steady save burst of the workload run at SS
@@ -471,14 +484,15 @@ the SS parasitics with every flop and latch output making 0.5 transitions a
 disabled in shift. Release 1.0 missed the peak limit on VDD (28.40 mV,
 4.51%) on one row, the one just under
 the lower binning SRAM's keep-out (y = 94.23 um, x = 38 to 59 um), whose rail
-the core straps did not reach. Release 1.1 stops the core grid 0.81 um from
-the SRAMs instead of 1.08 um, so the straps reach that rail, and its sign-off
-check passes with the figures above. Release 1.0's database with only this
-grid change read 1.64% on VDD and 1.75% on VSS in the peak case, and release
-1.1's own peak map reads 1.83% and 1.65%, worst at (67.6, 123.9) um on VDD.
+the core straps did not reach. Since release 1.1 the core grid stops 0.81 um
+from the SRAMs instead of 1.08 um, so the straps reach that rail, and the
+sign-off check passes. Release 1.0's database with only this grid change read
+1.64% on VDD and 1.75% on VSS in the peak case. Release 1.2's own peak map
+reads 1.85% and 1.71%, worst at (67.6, 123.9) um on VDD, the same spot as the
+sign-off check's worst VDD drop.
 
-On average a VDD bump carries 99.57 mW / 0.63 V / 10 = 15.8 mA at the
-analysed peak and 7.2 mA in shift. The drop above the feed points
+On average a VDD bump carries 100.11 mW / 0.63 V / 10 = 15.9 mA at the
+analysed peak and 7.3 mA in shift. The drop above the feed points
 (package, bumps and any chip-level metal) belongs to the chip and adds to the
 block's. The block's own limit is 3%, so the chip must give the block that
 share and keep its own drop within the rest of its budget at the cells. The
@@ -513,12 +527,13 @@ Hand-off views
 ``build/finish.odb`` into ``build/views/``, and ``make signoff`` builds them
 from a clean checkout. Each corner and each mode is written in an OpenROAD
 session of its own, because with several corners loaded the fast model would
-take the slow clock-to-output. The ECO stage is in the chain of release 1.1,
-so its views come from the database after the ECO's repairs on extracted
-parasitics and its reroute. Of these files only the chain file
-(``doc/handoff/zouerat_pss.scan``) and the IR pictures are committed. The
-pictures of release 1.1 are ``doc/images/ir_peak_tenth.png`` and
-``doc/images/ir_shift_tenth.png``.
+take the slow clock-to-output. The ECO stage is in the chain of release 1.2,
+so its views come from the database after the ECO's clock trim, launch clock
+advance, repairs on extracted parasitics and reroute. Of these files only the
+chain file (``doc/handoff/zouerat_pss.scan``) and the IR pictures are
+committed. The pictures of release 1.2 are
+``doc/images/ir_peak_release_1_2.png`` and
+``doc/images/ir_shift_release_1_2.png``.
 
 .. list-table::
    :header-rows: 1
@@ -571,12 +586,13 @@ the test modes with the netlist, its SPEF and the shift and capture SDC.
 ``write_timing_model`` adds the input ports' driving cell to every arc, that of
 the clock port included, which would hide hold at the top (about 25 ps in the
 third routing attempt), so the models are written without port drivers. Note
-that they describe a block that misses its own timing. The SS session reads a
-worst setup slack of -9.4 ps and the FF session a worst hold slack of -1.4 ps.
+that they describe a block that misses its own hold timing at FF. The SS
+session reads a worst setup slack of 1.9 ps and a worst hold slack of 8.6 ps,
+and the FF session a worst hold slack of -2.1 ps.
 
 The SDC views refer the port budgets to registers inside the block (for
-``core_clk`` in func, ``sv_bin_data[249]$_SDFF_PN0_``), so they apply only to
-an analysis that reads this netlist.
+``core_clk`` in func, ``u_stream_engine.g_w_lane[1].skid_data_q[60]$_DFF_P_``),
+so they apply only to an analysis that reads this netlist.
 
 Chain file
 ----------
@@ -657,9 +673,11 @@ Views read back
 ===============
 
 A view counts as read back once a tool has read the file as written and used
-it. Where the repository shows that, the table names the reader. In release 1.1
-``make check-views`` (``scripts/check_views.tcl``) ran 52 checks on the views
-and all passed. It also checks that every view is there and not empty.
+it. Where the repository shows that, the table names the reader.
+``make check-views`` (``scripts/check_views.tcl``) runs in every sign-off run
+and also checks that every view is there and not empty. Its results below
+are those of release 1.1, where it ran 52 checks on the views and all passed,
+because its output for release 1.2 is not quoted in these notes.
 
 .. list-table::
    :header-rows: 1
@@ -668,7 +686,7 @@ and all passed. It also checks that every view is there and not empty.
    * - View
      - Read back
    * - ``zouerat_pss.gds``
-     - The sign-off DRC and LVS of release 1.1, both passed, on
+     - The sign-off DRC and LVS of release 1.2, both passed, on
        ``build/zouerat_pss.gds``, of which the view is a copy.
        ``make check-views`` reads the view in KLayout for its top cell, its
        extent and its cells (the three SRAM cells empty).
@@ -686,8 +704,8 @@ and all passed. It also checks that every view is there and not empty.
    * - ``zouerat_pss_ss.spef``, ``_tt``, ``_ff``
      - ``scripts/clock_report.tcl`` (``CLOCK_SPEF=build/views`` in
        ``scripts/signoff.sh``) at all three corners, ``make ir-shift`` for
-       SS, and ``make check-views`` for SS, which found every loaded net
-       annotated
+       SS (in release 1.2 as well), and ``make check-views`` for SS, which
+       found every loaded net annotated
    * - ``zouerat_pss_ss.lib``, ``_tt``, ``_ff``
      - ``make check-views``, one corner a session, each linked as the only
        instance of a small top. Port names and directions match the
@@ -704,5 +722,6 @@ and all passed. It also checks that every view is there and not empty.
      - not yet
 
 ``make scan-shift`` traces the chains again from the database with
-``scripts/write_scan_netlist.tcl``, not from the chain file, and found the
-same lengths and group order in release 1.1.
+``scripts/write_scan_netlist.tcl``, not from the chain file. In release 1.2
+it found the same 16 chain lengths, 1,238 to 1,242 flops, and the same group
+order, with every one of the 19,833 scan flops in exactly one chain.
