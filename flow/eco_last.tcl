@@ -17,7 +17,13 @@ set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 set block [ord::get_db_block]
 
-read_extracted_parasitics eco_last_start
+# Parasitics from the reroute's own extraction
+# Extraction in this session would order the wires and drop the router's
+# patches before the save: release 1.2's sign-off then found 19 M2 shapes of
+# the database missing from the GDS, and a reroute around such wires ran
+# to 4.3 million violations in its first pass.
+estimate_parasitics -placement
+foreach corner $corners { read_spef -corner $corner $build_dir/eco.spef }
 report_timing_summary eco_last_before
 
 # Hold repair
@@ -30,8 +36,6 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL"} { dict set pins_before [$net getName] [net_pins $net] }
 }
-estimate_parasitics -placement
-foreach corner $corners { read_spef -corner $corner $build_dir/eco_last_start.spef }
 repair_hold -hold_margin 5 -setup_margin 5
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 legalize_changed $block $places_before
