@@ -938,7 +938,28 @@ flops went from 327.3 to 299.0 ps at SS and from 212.1 to 195.1 ps at FF,
 and its worst path from -41.4 to -13.1 ps before any repair. A removal
 changes the net above it, which the ECO's reroute draws again, and the
 reroute keeps a changed clock net's trunk on the clock layers (the run
-record *Fifteenth attempt, launch clock advance*).
+record *Fifteenth attempt, launch clock advance*). With it, release 1.2 met
+setup in every mode and corner.
+
+
+Last hold repair
+~~~~~~~~~~~~~~~~
+
+The ECO's reroute draws every wire again, and that moves hold slack by up
+to 17 ps, more than any margin we want to pay for everywhere. The sixteenth
+attempt repaired functional hold to 20 ps and still read -2.1 ps on one
+SRAM write-data pin after the reroute. A last session on the rerouted
+database (``flow/eco_last.tcl``) therefore repairs every functional endpoint
+under 5 ps on the reroute's own SPEF, and then routes only the nets that
+changed, with every other wire left in place and every other net's guides
+kept. With nothing under the margin it saves the database as it is.
+
+The session must not extract the database itself before saving it.
+Extraction orders each net's wire and drops the small patch shapes that the
+detailed router adds, so a database saved after it loses them (release
+1.2's first sign-off run found 19 shapes missing from the GDS and about
+30,000 DRC faults at via ends). It reads the SPEF that the reroute session
+wrote after its own save.
 
 
 Resets
