@@ -11,23 +11,21 @@ the south-east corner. Port names, widths and rules are in *Zouerat-PSS
 interface*, and the floorplan and clock tree are derived in *Zouerat-PSS
 specification*.
 
-The layout handed off is release 1.2 (commit 289abed, the run record
-*Release 1.2*), built by one ``make signoff`` from a fresh clone into an empty
-build folder. It is not signed off. Its sign-off run ended in ``SIGNOFF OPEN``
-with 26 items passed and slack open under a pending row. Setup meets in every
-mode and at every corner, and its worst slack is 1.9 ps, at SS in func. Hold
-at FF misses by 2.1 ps (-0.002062 ns) on one endpoint, in func and in
-capture. The endpoint is the write-data pin ``wd_in[8]`` of the SRAM
-``u_tile_stager.g_slice[0].u_slice.u_buffer_b.u_macro``, launched by
-``u_tile_stager.g_slice[0].u_slice.u_buffer_b.wd_q[8]``. The clocks item
-passes all 21 of its checks, the port-register windows included. The global
-route's overflow of 145 is also open. It is the same as in release 1.1
-because the stages before the ECO did not change, and detailed routing
-cleared it, so the routing item passes. Every measured figure below comes
-from release 1.2 unless another release or run is named. The clock report's
-figures of release 1.2 (insertion delay, skew, shift arrivals and spacing)
-are not quoted in these notes, so the ones given are release 1.1's and are
-marked as such.
+The layout handed off is release 1.2 (commit aa404a8, the run record
+*Release 1.2*). Its stages up to the ECO's reroute were built by one ``make
+signoff`` from a fresh clone into an empty build folder, and the rest by
+make in the same folder after two commits that change only the ECO's last
+hold repair and the pending list. It is not signed off. Setup meets in every
+mode and at every corner. Hold at FF misses by 0.18 ps on one endpoint in
+capture, from ``cfg_snapshot[18]`` to ``u_drain_monitor.drain_timeout_q[18]``,
+and meets in func and shift. DRC and LVS pass. The global route's overflow
+of 145 is also open, although detailed routing cleared it. The sign-off run
+of release 1.2 had not ended its clocks, routing and IR items when these
+notes were written, so the clock-item figures below (mean arrivals and
+port-register windows) are those of the sixteenth attempt, the run record
+*Sixteenth attempt, clock nets kept on clock layers*, which ran the same
+flow up to the last hold repair. Every other measured figure comes from
+release 1.2 unless another release or run is named.
 
 
 Ports and budgets
@@ -119,7 +117,7 @@ mode and corner. Averaging the register arrivals that the run's STA session
 of each mode and corner wrote gives the same values, for example 202.4 ps for
 ``core_clk`` at FF.
 
-.. list-table:: Mean clock arrival at the registers (release 1.2, sign-off clocks item)
+.. list-table:: Mean clock arrival at the registers (sixteenth attempt, sign-off clocks item)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -180,11 +178,10 @@ ECO of release 1.2 trims the tree's latency on extracted parasitics and then
 advances the launch clock of 632 registers and gates (useful skew), as
 described in *Zouerat-PSS specification*, sections Latency trim on extracted
 parasitics and Launch clock advance. Its reroute keeps the changed clock nets
-on the clock layers, M4 to M7. The clock report's insertion delay and skew
-are not quoted here for release 1.2. In release 1.1, before both steps, the
-tree measured 374.1 ps at most at SS (mean 329.6 ps) and 272.4 ps at FF on
-extracted parasitics, with 68.7 ps and 69.9 ps of skew, and missed the
-insertion target by 24.1 ps. The chip should balance the ``core_clk`` pin so
+on the clock layers, M4 to M7. On extracted parasitics the tree measures
+347.2 ps at most at SS (mean 325.3 ps) and 250.2 ps at FF, with 59.5 ps and
+60.0 ps of skew, so both targets are met. In release 1.1, before both steps,
+it measured 374.1 ps at SS and missed the insertion target by 24.1 ps. The chip should balance the ``core_clk`` pin so
 that the neighbours' port flops see the edge when the block's port registers
 do, which is the mean arrival in the table above. The Liberty models carry
 the block's own latency for this.
@@ -295,8 +292,8 @@ these rules:
   full period (4.0 ns) before and after the change. Each group root switches
   between its tap of the shift line and the undelayed scan clock with
   ``scan_en``, and a change while a tap is still high gives that group an
-  extra edge. In release 1.1 the clock report put the fall of tap 3 at
-  3,594 ps after ``scan_clk`` at SS, so the rule left 406 ps.
+  extra edge. In release 1.2 the clock report puts the fall of tap 3 at
+  3,590 ps after ``scan_clk`` at SS, so the rule leaves 410 ps.
 * ``core_rst_n`` and ``presetn`` are held high during shift.
 * Both resets are applied as at power-on before the block is used in func
   again.
@@ -365,7 +362,7 @@ In shift root k takes tap k of one shared line of 27 ``HB4xp67`` cells, nine
 cells a step, so tap 0 is ``scan_clk`` at the root buffer and tap 3 the end of
 the line. The groups' clock paths share the line up to the earlier tap.
 
-.. list-table:: Shift groups (chain file of release 1.2, arrivals from the clock report of release 1.1 on extracted parasitics with derates)
+.. list-table:: Shift groups (chain file and clock report of release 1.2, arrivals on extracted parasitics with derates)
    :header-rows: 1
    :widths: 8 26 18 18 30
 
@@ -378,22 +375,22 @@ the line. The groups' clock paths share the line up to the earlier tap.
      - ``u_clk_group0``, ``u_apb_clock_mux``
      - 0 (root buffer)
      - 4,198 (21.2%)
-     - 385 to 535 / 249 to 357 ps
+     - 387 to 502 / 247 to 323 ps
    * - 1
      - ``u_clk_group1``
      - 1 (cell 9)
      - 5,573 (28.1%)
-     - 1,222 to 1,490 / 644 to 793 ps
+     - 1,204 to 1,464 / 638 to 788 ps
    * - 2
      - ``u_clk_group2``
      - 2 (cell 18)
      - 4,786 (24.1%)
-     - 2,024 to 2,430 / 1,025 to 1,240 ps
+     - 2,004 to 2,406 / 1,012 to 1,229 ps
    * - 3
      - ``u_clk_group3``
      - 3 (cell 27)
      - 5,276 (26.6%)
-     - 2,821 to 3,350 / 1,409 to 1,681 ps
+     - 2,818 to 3,337 / 1,407 to 1,669 ps
 
 The stagger is there for the peak current of shift. The test program shifts
 all four pipelines at once, half the flops toggle on every shift edge, and the
@@ -407,10 +404,10 @@ budget must take that, or the chip must offset the four branches.
 The earliest arrival of each group must be at least 200 ps after the latest of
 the one before, at SS and at FF, judged with the SDC's 5% derates and with
 the late minus early arrival at the shared tap credited (CRPR). In release
-1.1 the clock report read 300.1, 309.3 and 308.9 ps at FF and 710.9, 697.3
-and 696.4 ps at SS on extracted parasitics. Without the credit the FF figures
-were 286.3, 232.6 and 168.4 ps, and without derates 337.2, 324.3 and
-301.7 ps.
+1.2 the clock report read 329.3, 300.9 and 318.3 ps at FF and 726.2, 703.1
+and 717.2 ps at SS on extracted parasitics. Without the credit the FF figures
+are 315.5, 224.3 and 177.9 ps, and without derates 364.5, 315.0 and
+310.5 ps.
 
 In the sign-off run hold in shift meets at both corners, by at least 26.8 ps
 at SS and 3.1 ps at FF. The removal check of ``core_rst_n`` at its two
@@ -453,7 +450,7 @@ The limit is a static drop of 3% per rail at SS, 0.63 V, which is 18.9 mV. It
 must hold at 1.25 times the peak power and in shift, measured from the bump
 feed points on M9.
 
-.. list-table:: Static IR drop (release 1.2, estimates)
+.. list-table:: Static IR drop (sixteenth attempt, estimates)
    :header-rows: 1
    :widths: 34 30 18 18
 
@@ -531,9 +528,10 @@ take the slow clock-to-output. The ECO stage is in the chain of release 1.2,
 so its views come from the database after the ECO's clock trim, launch clock
 advance, repairs on extracted parasitics and reroute. Of these files only the
 chain file (``doc/handoff/zouerat_pss.scan``) and the IR pictures are
-committed. The pictures of release 1.2 are
-``doc/images/ir_peak_release_1_2.png`` and
-``doc/images/ir_shift_release_1_2.png``.
+committed. The committed pictures are the tenth
+attempt's, ``doc/images/ir_peak_tenth.png`` and
+``doc/images/ir_shift_tenth.png``; release 1.2's maps had not ended when
+these notes were written.
 
 .. list-table::
    :header-rows: 1

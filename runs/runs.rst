@@ -428,3 +428,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 30,579
      - Sixteenth attempt, clock nets kept on clock layers
+   * - release 1.2
+     - aa404a8
+     - whole chain from an empty folder at 60a853d to the ECO reroute, then last hold repair, GDS, views and sign-off run at aa404a8
+     - met (+10.1, ECO's own report)
+     - 0.0
+     - -0.18 (capture, FF)
+     - 145
+     - 0
+     - 30,655
+     - Release 1.2

@@ -20,61 +20,61 @@ AXI pins on the east. The thirteenth attempt's placement is the same
 database. The routed view is in the run record *Tenth attempt, one shift
 line*.
 
-**Status: not signed off.** The latest build is the fourteenth attempt,
-commit 8f8f0ac (the run record *Fourteenth attempt, shift hold margin*): `make
-signoff THREADS=14` in a copy of the thirteenth attempt's build folder, so
-make redid the ECO from its shift hold repair on. The thirteenth attempt,
-commit b022bec, was built by one `make signoff THREADS=14` from a fresh clone
-into an empty build folder (the run record *Thirteenth attempt, slow-wire
-buffers*), and its stage databases from synthesis to detailed route are
-identical, byte for byte, to the tenth attempt's, so the flow repeats
-exactly. The fourteenth attempt's sign-off run ended `SIGNOFF OPEN zouerat_pss (not signed off): 26 passed; open: slack`. Setup at
-SS misses by 17.3 ps on 6 endpoints and is the one item open. Hold is met
-in every mode and corner, every port register lies within the sign-off
-window, and the clock tree meets insertion (348.4 ps) and skew (51.2 ps),
-since the ECO now takes out, on extracted parasitics, the delay cells that
-the tree's balance put on late branches against the placement estimate.
-Global-route overflow (145) is the project's other miss. Every figure in the
-table below comes from the fourteenth attempt unless its source says
-otherwise.
+**Status: not signed off.** The hand-off is release 1.2, commit aa404a8
+(the run record *Release 1.2*). Its build began as one `make signoff
+THREADS=14` from a fresh clone into an empty build folder and ran to the end
+of the ECO's reroute; the clone then moved twice, each time to a commit that
+changes only the ECO's last hold repair and `signoff/pending`, and make
+redid the stages from that repair on. Its sign-off run was still going when this was written. Of
+its items that had ended, 19 passed (DRC, LVS, crossings, electrical,
+equivalence, gate-level simulation and the bench among them), and slack is
+open under its pending row: setup is met in every mode and corner, and hold
+is met everywhere but one capture endpoint at FF, by 0.18 ps. The clocks,
+routing, IR and constraint items had not ended, and neither had the scan
+shift simulation, the IR maps and the views' read-back. The figures of those
+in the table are the sixteenth attempt's, which ran the same flow up to the
+last hold repair, and are marked so.
 
-The hand-off stays release 1.1 (tag `release-1.1`, commit 5f91fdc; the run
-record *Tenth attempt, one shift line*); no release has been cut from the
-later attempts yet. Release 1.1 read:
-setup -9.4 ps on 16 endpoints, hold -1.4 ps on one binning SRAM address pin
-at FF in func and capture, 18 port registers 0.5 ps outside the window at
-FF, insertion 374.1 ps. The eleventh attempt (commit 4c3ed30, ECO margins only)
-read setup -2.8 ps on 3 endpoints with hold met everywhere, 16 port
-registers outside the window and 373.1 ps of insertion; it was built on the
-tenth attempt's databases and has no release.
+Against the fourteenth attempt, the ECO now advances the launch clock of the
+registers that start the worst setup paths (*Zouerat-PSS specification*,
+section *Launch clock advance*), keeps the changed clock nets on M4 to M7
+when it reroutes them, and repairs functional hold with a 25 ps margin. The
+sixteenth attempt, with a 20 ps margin, met setup and missed hold by 2.1 ps
+on one SRAM pin at FF (the run record *Sixteenth attempt, clock nets kept on
+clock layers*). Every figure in the table below comes from release 1.2
+unless its source says otherwise.
+
+Release 1.1 (tag `release-1.1`, commit 5f91fdc) read setup -9.4 ps on 16
+endpoints, hold -1.4 ps on one binning SRAM address pin at FF, 18 port
+registers 0.5 ps outside the window at FF and 374.1 ps of insertion.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-| target | specification | measured (fourteenth attempt, commit 8f8f0ac) | source | status |
+| target | specification | measured (release 1.2, commit aa404a8) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
 | restore throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=restore` | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 100,335 placed cells and macros after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/utilization.tcl` | chosen |
-| starting utilization | 54% | 54.12% (61.64% final, after the shift hold repair's 18,700 buffers) | `scripts/utilization.tcl` | met |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 100,982 placed cells after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/vt_share.tcl` | chosen |
+| starting utilization | 54% | 54.12% (61.78% final, after the hold repairs) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.1, 24.1, 26.6% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 348.4 ps at SS (mean 327.4), 251.7 ps at FF; 350.2 ps on the thirteenth attempt | `scripts/clock_report.tcl`, extracted | met |
-| skew (func) | at most 80 ps | 51.2 ps at SS, 48.3 ps at FF | same | met |
-| port registers | within the sign-off window of the mean arrival | every one of the 3,004 within the 47.15 ps window at SS, TT and FF (18 outside at FF on the tenth attempt) | `signoff` clocks | met |
-| clock-pin slew | at most 60 ps at TT | 53.3 ps | `scripts/clock_report.tcl`, extracted | met |
-| shift group spacing | at least 200 ps, SS and FF | SS 712.5 / 724.8 / 719.0 ps, FF 323.1 / 314.5 / 314.0 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 309.4 / 238.3 / 173.7 ps) | `scripts/clock_report.tcl`, extracted | met |
-| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 415.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
+| insertion delay (func) | at most 350 ps at SS | 347.2 ps at SS (mean 325.3), 250.2 ps at FF | `scripts/clock_report.tcl`, extracted | met |
+| skew (func) | at most 80 ps | 59.5 ps at SS, 60.0 ps at FF | same | met |
+| port registers | within the sign-off window of the mean arrival | every one of the 3,004 within the 47.15 ps window, within 34.5, 28.5 and 25.0 ps at SS, TT and FF (sixteenth attempt; release 1.2 not yet judged) | `signoff` clocks | met on the sixteenth attempt |
+| clock-pin slew | at most 60 ps at TT | 53.9 ps | `scripts/clock_report.tcl`, extracted | met |
+| shift group spacing | at least 200 ps, SS and FF | SS 726.2 / 703.1 / 717.2 ps, FF 329.3 / 300.9 / 318.3 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 315.5 / 224.3 / 177.9 ps) | `scripts/clock_report.tcl`, extracted | met |
+| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 410.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
 | SLVT share | at most 28% of cells | 3.1% | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | -17.3 ps in func on 6 endpoints (TNS -0.059 ns), the reset synchronizer's fanout into `axi_wdata` and `beat_q`; -12.0 ps on 4 on the thirteenth attempt, -2.8 ps on 3 on the eleventh | `signoff` slack | missed |
-| hold | no violation | met in every mode and corner (shift -13.0 ps at FF on 29 chain links on the thirteenth attempt) | `signoff` slack | met |
+| setup, SS | no violation | met in every mode and corner; +10.1 ps at SS in func in the ECO's own report after the reroute (-17.3 ps on the fourteenth attempt) | `signoff` slack | met |
+| hold | no violation | -0.18 ps at FF in capture on one endpoint (`cfg_snapshot[18]` to `u_drain_monitor.drain_timeout_q[18]`); met in func and shift at both corners | `signoff` slack | missed |
 | slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
-| static IR drop, sign-off | at most 3% per rail | passes on both rails, fed at the 200 bump points of each rail (the item prints no figure) | `signoff` ir | met |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 1.86%, VSS 1.71% (`make ir-peak` after the sign-off run; the picture `doc/images/ir_peak_tenth.png` is the tenth attempt's, 1.83 / 1.65%) | `scripts/ir_map.tcl` | met |
-| static IR drop, shift | at most 3% per rail | estimate: VDD 1.21%, VSS 1.03% (the picture `doc/images/ir_shift_tenth.png` is the tenth attempt's, 1.25 / 1.04%) | `scripts/ir_map.tcl` | met |
+| static IR drop, sign-off | at most 3% per rail | passes on both rails on the sixteenth attempt (1.97% on VDD, 2.28% on VSS), fed at the 200 bump points of each rail; release 1.2 not yet judged | `signoff` ir | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate, sixteenth attempt: VDD 1.85%, VSS 1.71% (100.11 mW); the picture `doc/images/ir_peak_tenth.png` is the tenth attempt's | `scripts/ir_map.tcl` | met |
+| static IR drop, shift | at most 3% per rail | estimate, sixteenth attempt: VDD 1.23%, VSS 1.04%; the picture `doc/images/ir_shift_tenth.png` is the tenth attempt's | `scripts/ir_map.tcl` | met |
 | routing | no overflow, clean detailed route | global route 145 overflow in 104 gcells (67 on M6, 43 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes | `signoff` coverage | met |
@@ -110,38 +110,39 @@ Closed:
 * Register copies for the binning restore strobe and the restore flag, which
   took the eighth attempt's 36 setup misses away (the run record *Ninth
   attempt, register copies*).
-* Port registers: every one of the 3,004 lies within the sign-off window at
-  all three corners, and skew is 51.2 ps, since the ECO takes out again, on
-  extracted parasitics, the delay cells that the tree's balance had put on
-  the late branches against the placement estimate (*Zouerat-PSS
-  specification*, section *Latency trim on extracted parasitics*).
-* Hold in every mode and corner: the ECO's functional hold margin is 15 ps
-  (the run record *Eleventh attempt, ECO margins*) and its shift hold margin
-  30 ps (the run record *Fourteenth attempt, shift hold margin*).
-* Insertion delay, 348.4 ps at SS, by the same trim (350.2 ps on the
-  thirteenth attempt, 373.1 ps on the eleventh without it).
-* Own checks on the fourteenth attempt: floorplan and scan targets,
-  utilization, SLVT share, clock report, four-state reset simulation, scan
-  shift simulation through every chain at the slow and the fast delay-line
-  delays, the shift IR map and the views' read-back (52 passed, 0 failed)
-  pass, and so does the peak IR map (1.86 / 1.71%, estimate): the sign-off
-  script ends `own checks and sign-off: 10 passed, 0 failed`.
+* Port registers: every one of the 3,004 lies within the sign-off window at all three corners (sixteenth attempt), since the ECO takes out again, on extracted
+  parasitics, the delay cells that the tree's balance had put on the late
+  branches against the placement estimate (*Zouerat-PSS specification*,
+  section *Latency trim on extracted parasitics*).
+* Insertion delay, 347.2 ps at SS, and skew, 59.5 ps, by the same trim.
+* Setup in every mode and corner. The launch clock advance took the core
+  reset synchronizer's worst path from -41.4 to -13.1 ps before repair, and
+  the reroute keeps the changed clock nets on M4 to M7 (the run records
+  *Fifteenth attempt, launch clock advance* and *Sixteenth attempt, clock
+  nets kept on clock layers*).
+* Hold in func and shift at both corners: the ECO's functional hold margin
+  is 25 ps and its shift hold margin 30 ps, and a last hold repair on the
+  rerouted database takes any functional endpoint under 5 ps (none in
+  release 1.2).
+* Own checks on release 1.2: the floorplan and scan
+  targets, utilization, SLVT share, clock report and four-state reset
+  simulation pass; the scan shift simulation, both IR maps and the views'
+  read-back were still running when this was written (all passed on the
+  sixteenth attempt, views 52 of 52).
 
-Open (also in `signoff/pending`):
+Open:
 
-* Setup at SS, -17.3 ps on 6 endpoints. The paths run from the reset
-  synchronizer and from `write_beat_q[0]` through wide fanout trees into
-  `axi_wdata` and `beat_q`, and their slowest stages are routed wires of 50
-  to 82 ps, which the ECO's sizing cannot shorten (the run record *Eleventh
-  attempt, ECO margins*). A buffer halfway along those wires, added ahead of
-  the repair, read +20.5 ps at estimate but did not survive the reroute. The
-  eleventh attempt, without the clock trim, came to -2.8 ps on 3, and the
-  attempts with the trim to -12.0 to -17.3 ps on the same paths; how much of
-  that comes from the trim's clock moves and how much from the reroute was
-  not measured. Copies of the fanout
-  registers in the RTL, as for the binning restore strobe, are the next fix
-  to try.
-* Global route overflow, 145 in 104 gcells; detailed routing clears it.
+* Hold at FF in capture, -0.18 ps on one endpoint (`cfg_snapshot[18]` to
+  `u_drain_monitor.drain_timeout_q[18]`, in `signoff/pending`). The ECO
+  repairs hold in func and shift on extracted parasitics, but capture only
+  in the test-mode hold stage before routing. A capture session in the last
+  hold repair is the next fix.
+* Global route overflow, 145 in 104 gcells; detailed routing clears it (in
+  `signoff/pending`).
+* The last hold repair's routing of changed nets around the wires in place
+  ran only in a trial on a copy of release 1.2's rerouted database, with the
+  margin raised to 9 ps so that it had one endpoint to repair: one hold buffer, two nets, 3 violations after the first pass and none after the second.
+  In release 1.2 it had nothing to repair.
 * One mutant survivor (`save_mode` stuck at 1). The stager's half is proved
   by k-induction under a delivery contract on the stream engine; the
   whole-block proof is undecided (the run record *Mutants and coverage in
@@ -168,20 +169,22 @@ simulation run beside the flow, and the floorplan check beside the early run.
 Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
-(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The last
-landing's CI took 19 min 10 s. A dry run of commit b022bec from a fresh
-clone with an empty HOME gave 6 passed, 0 failed in 18 min 35 s, beside
-another build's sign-off run, within the aim of 20 minutes.
+(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The last landing's CI took 22 min 10 s. A dry run
+of commit 60a853d from a fresh clone with an empty HOME gave 6 passed, 0
+failed in 53 min 42 s, beside release 1.2's build on a machine that lost
+about 11% of its time to the host; earlier dry runs on a quiet machine took
+18 to 19 minutes, within the aim of 20. Later commits change only the ECO,
+`signoff/pending` and documents, which CI does not run.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, through the ECO stage, then runs `signoff run
 --record` (into `runs/signoff.csv`) with the project's own checks beside it
-(`scripts/signoff.sh`). It runs outside CI. At 14 threads on 15 cores the
-thirteenth attempt took 1 h 42 min to the GDS (26 min of detailed routing
-and 28 min of ECO reroute) and 1 h 50 min to the views, beside another
-run's ECO and sign-off; the tenth took 1 h 39 min to the GDS, with a peak
-of about 23 GB. The sign-off run and the project's checks then take 36 to
-75 minutes, depending on what else runs.
+(`scripts/signoff.sh`). It runs outside CI. At 14 threads on 15 cores release 1.2's build took
+3 h 25 min from the empty folder to the end of the ECO's reroute (54 min of
+detailed routing and 57 min of reroute), about twice the thirteenth
+attempt's times on a quieter machine, with a peak of about 22 GB. The views
+then take about 20 minutes, and the sign-off run with the project's checks
+beside it 40 to 75 minutes.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
 `place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
