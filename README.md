@@ -20,7 +20,7 @@ AXI pins on the east. The thirteenth attempt's placement is the same
 database. The routed view is in the run record *Tenth attempt, one shift
 line*.
 
-**Status: not signed off.** The hand-off is release 1.2, commit aa404a8
+**Status: not signed off.** The hand-off is release 1.2 (tag `release-1.2`), commit aa404a8
 (the run record *Release 1.2*). Its build began as one `make signoff
 THREADS=14` from a fresh clone into an empty build folder and ran to the end
 of the ECO's reroute; the clone then moved twice, each time to a commit that
