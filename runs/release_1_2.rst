@@ -157,8 +157,10 @@ simulation and the clock report pass. The clock report read::
   PASS shift FF spacing group 2 to 3 with derates and CRPR: 318.3 ps (limit 200)
   PASS func TT clock-pin slew 53.9 ps (limit 60)
 
-The scan shift simulation, the shift and peak IR maps and the views'
-read-back had not ended when this record was written.
+The scan shift simulation passed through every chain at the slow and the
+fast delay-line delays (4,151 bits at ``scan_out`` exact, before and after
+capture, groups at least 200 ps apart). The shift and peak IR maps and the
+views' read-back had not ended when this record was written.
 
 Last hold repair trial
 ======================

@@ -30,8 +30,8 @@ its items that had ended, 19 passed (DRC, LVS, crossings, electrical,
 equivalence, gate-level simulation and the bench among them), and slack is
 open under its pending row: setup is met in every mode and corner, and hold
 is met everywhere but one capture endpoint at FF, by 0.18 ps. The clocks,
-routing, IR and constraint items had not ended, and neither had the scan
-shift simulation, the IR maps and the views' read-back. The figures of those
+routing, IR and constraint items had not ended, and neither had the IR
+maps and the views' read-back; the scan shift simulation passed. The figures of those
 in the table are the sixteenth attempt's, which ran the same flow up to the
 last hold repair, and are marked so.
 
@@ -125,9 +125,9 @@ Closed:
   rerouted database takes any functional endpoint under 5 ps (none in
   release 1.2).
 * Own checks on release 1.2: the floorplan and scan
-  targets, utilization, SLVT share, clock report and four-state reset
-  simulation pass; the scan shift simulation, both IR maps and the views'
-  read-back were still running when this was written (all passed on the
+  targets, utilization, SLVT share, clock report four-state reset
+  simulation and scan shift simulation (slow and fast delay line) pass; both
+  IR maps and the views' read-back were still running when this was written (all passed on the
   sixteenth attempt, views 52 of 52).
 
 Open:
