@@ -134,10 +134,15 @@ $(BUILD)/hash/eco: HASH_INPUTS = $(BUILD)/eco_hold.odb $(BUILD)/route.odb flow/e
 $(BUILD)/hash/eco: | $(BUILD)/eco_hold.odb
 $(BUILD)/eco.odb: $(BUILD)/hash/eco
 	$(OPENROAD) flow/eco_route.tcl > $(BUILD)/eco_route.log
-$(BUILD)/hash/eco_last: HASH_INPUTS = $(BUILD)/eco.odb flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
-$(BUILD)/hash/eco_last: | $(BUILD)/eco.odb
+# Last hold repair: capture at FF, then func with the routing of both
+$(BUILD)/hash/eco_last_capture: HASH_INPUTS = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(SDC)
+$(BUILD)/hash/eco_last_capture: | $(BUILD)/eco.odb
+$(BUILD)/eco_last_capture.odb: $(BUILD)/hash/eco_last_capture
+	ECO_LAST_MODE=capture $(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last_capture.log
+$(BUILD)/hash/eco_last: HASH_INPUTS = $(BUILD)/eco_last_capture.odb $(BUILD)/eco_last_capture.nets $(BUILD)/eco.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco_last: | $(BUILD)/eco_last_capture.odb
 $(BUILD)/eco_last.odb: $(BUILD)/hash/eco_last
-	$(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last.log
+	ECO_LAST_MODE=func $(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last.log
 eco: $(BUILD)/eco_last.odb
 
 # Fill and GDS

@@ -954,6 +954,17 @@ under 5 ps on the reroute's own SPEF, and then routes only the nets that
 changed, with every other wire left in place and every other net's guides
 kept. With nothing under the margin it saves the database as it is.
 
+It runs as two sessions, since one session times one mode. The first
+times capture at FF alone and repairs hold there: in capture scan_clk
+clocks both functional domains, so the paths that func bounds only as
+crossings between core_clk and pclk get a hold check in capture and in no
+functional session (release 1.2: one at -0.18 ps, from ``cfg_snapshot[18]``
+into the drain monitor's timeout register). It routes nothing and lists the
+nets it changed. The second times func at both corners, repairs it, routes
+the nets of both sessions, and ends by timing func setup over the capture
+session's cells too. Nets that the capture session split have no entry in
+the reroute's SPEF and keep their placement estimates in the second session.
+
 The session must not extract the database itself before saving it.
 Extraction orders each net's wire and drops the small patch shapes that the
 detailed router adds, so a database saved after it loses them (release

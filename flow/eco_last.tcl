@@ -5,14 +5,25 @@
 # own parasitics and routes only the nets it changes, around every wire in
 # place, so the rest of the timing stays as extracted. With nothing under
 # the margin it saves the database unchanged.
+# It runs in two sessions, since one session times one mode:
+#   capture, FF only: capture runs the functional paths from scan_clk, so
+#     paths that func leaves to the crossing bounds get a hold check there
+#     (release 1.2: one at -0.18 ps, cfg_snapshot[18] into the drain
+#     monitor's timeout register). No routing; the nets it changes are
+#     listed for the func session.
+#   func, both corners: repairs func, routes the nets both sessions changed,
+#     and times func setup last, over the capture session's cells too.
+set mode $::env(ECO_LAST_MODE)
+if {$mode ni {capture func}} { error "eco last: ECO_LAST_MODE is capture or func, not $mode" }
+if {$mode eq "capture"} { set ::env(FLOW_CORNERS) FF }
 source flow/setup.tcl
 source flow/extract.tcl
 source flow/eco_cells.tcl
-read_stage eco
+read_stage [expr {$mode eq "capture" ? "eco" : "eco_last_capture"}]
 set_flow_routing_layers
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_mode_sdc func
+read_mode_sdc $mode
 set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 set block [ord::get_db_block]
@@ -21,10 +32,12 @@ set block [ord::get_db_block]
 # Extraction in this session would order the wires and drop the router's
 # patches before the save: release 1.2's sign-off then found 19 M2 shapes of
 # the database missing from the GDS, and a reroute around such wires ran
-# to 4.3 million violations in its first pass.
+# to 4.3 million violations in its first pass. Nets that the capture session
+# split keep their estimates.
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $build_dir/eco.spef }
-report_timing_summary eco_last_before
+if {$mode eq "func"} { report_timing_summary eco_last_before }
+report_worst_slack -min -digits 1
 
 # Hold repair
 # The margin only has to cover the small reroute below, which leaves every
@@ -53,7 +66,24 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set changed $name 1 }
 }
-puts "eco last: [dict size $changed] nets changed"
+puts "eco last $mode: [dict size $changed] nets changed"
+set net_list $build_dir/eco_last_capture.nets
+if {$mode eq "capture"} {
+  set channel [open $net_list w]
+  foreach name [dict keys $changed] { puts $channel $name }
+  close $channel
+  save_stage eco_last_capture
+  report_worst_slack -min -digits 1
+  exit
+}
+set channel [open $net_list]
+foreach name [split [string trim [read $channel]] "\n"] {
+  if {$name eq ""} { continue }
+  if {[$block findNet $name] eq "NULL"} { error "eco last: net $name of the capture session is gone" }
+  dict set changed $name 1
+}
+close $channel
+puts "eco last: [dict size $changed] nets to route"
 
 # Detailed route of the changed nets
 # Nets in a violation that the passes leave get guides over their pins and
