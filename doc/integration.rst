@@ -11,21 +11,20 @@ the south-east corner. Port names, widths and rules are in *Zouerat-PSS
 interface*, and the floorplan and clock tree are derived in *Zouerat-PSS
 specification*.
 
-The layout handed off is release 1.2 (commit aa404a8, the run record
-*Release 1.2*). Its stages up to the ECO's reroute were built by one ``make
-signoff`` from a fresh clone into an empty build folder, and the rest by
-make in the same folder after two commits that change only the ECO's last
-hold repair and the pending list. It is not signed off. Setup meets in every
-mode and at every corner. Hold at FF misses by 0.18 ps on one endpoint in
-capture, from ``cfg_snapshot[18]`` to ``u_drain_monitor.drain_timeout_q[18]``,
-and meets in func and shift. DRC and LVS pass. The global route's overflow
-of 145 is also open, although detailed routing cleared it. The sign-off run
-of release 1.2 had not ended its clocks, routing and IR items when these
-notes were written, so the clock-item figures below (mean arrivals and
-port-register windows) are those of the sixteenth attempt, the run record
-*Sixteenth attempt, clock nets kept on clock layers*, which ran the same
-flow up to the last hold repair. Every other measured figure comes from
-release 1.2 unless another release or run is named.
+The layout handed off is release 1.3 (commit a9da4c6, the run record
+*Release 1.3*), built by one ``make signoff`` from a fresh clone into an
+empty build folder; the clone moved twice during the early stages, to
+commits that change only the ECO's last hold repair, the pending list and
+documents. Its sign-off run had not ended when these notes were written, with no item failed. Setup and hold meet in every mode and at
+every corner, and DRC and LVS pass. The global route's overflow of 145 is
+open, although detailed routing cleared it.
+
+Release 1.3 is release 1.2's layout with three hold buffers and six nets
+more: every stage database up to the ECO's reroute is identical to release
+1.2's, and the last hold repair added the buffers in capture, on the inputs
+of the drain monitor's timeout register. Where a figure below is named for
+release 1.2, it was read on release 1.2's build and not again; the chain
+file that release 1.3's build wrote is the committed one, unchanged.
 
 
 Ports and budgets
@@ -117,7 +116,7 @@ mode and corner. Averaging the register arrivals that the run's STA session
 of each mode and corner wrote gives the same values, for example 202.4 ps for
 ``core_clk`` at FF.
 
-.. list-table:: Mean clock arrival at the registers (sixteenth attempt, sign-off clocks item)
+.. list-table:: Mean clock arrival at the registers (release 1.3, sign-off clocks item)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -134,25 +133,25 @@ of each mode and corner wrote gives the same values, for example 202.4 ps for
    * - ``pclk``
      - func
      - 251 ps
-     - 205 ps
-     - 180 ps
+     - 204 ps
+     - 179 ps
    * - ``scan_clk_g0``
      - shift
-     - 452 ps
-     - 343 ps
-     - 283 ps
+     - 449 ps
+     - 341 ps
+     - 282 ps
    * - ``scan_clk``
      - capture
-     - 452 ps
-     - 342 ps
-     - 282 ps
+     - 449 ps
+     - 340 ps
+     - 280 ps
 
 The sign-off window for the port registers is 47.15 ps (5% of the period)
 around that mean. The 3,004 port registers of ``core_clk`` lie within 34.5 ps
-of it at SS, 28.5 ps at TT and 25.0 ps at FF. The farthest at every corner
+of it at SS, 28.5 ps at TT and 25.1 ps at FF. The farthest at every corner
 is ``u_tile_stager.g_slice[1].skid_head[0]``, which arrives early (267.2 ps
 at SS against the mean of 301.7 ps). The 149 port registers of ``pclk`` lie
-within 4.9 ps at every corner. For example, ``tbuf_rd_data`` launched by the
+within 4.7 ps at every corner. For example, ``tbuf_rd_data`` launched by the
 tile buffer may reach the pins up to 330 ps after the clock edge reaches the
 block's port registers, which at SS is 302 ps after the edge at the
 ``core_clk`` pin. An output such as ``tbuf_wr_data`` leaves the tile buffer

@@ -162,6 +162,14 @@ fast delay-line delays (4,151 bits at ``scan_out`` exact, before and after
 capture, groups at least 200 ps apart). The shift and peak IR maps and the
 views' read-back had not ended when this record was written.
 
+Read from the build folder in the next session: the shift IR map passed
+(estimate; VDD 7.66 mV, 1.22%, and VSS 6.48 mV, 1.03%, at 200 feed points
+a rail) and the views' read-back passed 52 of 52 checks (SS setup +10.1 ps,
+SS hold +36.3 ps, chain file 16 chains, 19,833 flops). The session's stop
+ended the sign-off run after the power item, so clocks, routing, IR, sdc,
+exceptions, constrained, levels, goals, faults and the record never ran,
+and the peak IR map was not reached. Release 1.2 has no verdict line.
+
 Last hold repair trial
 ======================
 

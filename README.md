@@ -20,29 +20,36 @@ AXI pins on the east. The thirteenth attempt's placement is the same
 database. The routed view is in the run record *Tenth attempt, one shift
 line*.
 
-**Status: not signed off.** The hand-off is release 1.2 (tag `release-1.2`), commit aa404a8
-(the run record *Release 1.2*). Its build began as one `make signoff
-THREADS=14` from a fresh clone into an empty build folder and ran to the end
-of the ECO's reroute; the clone then moved twice, each time to a commit that
-changes only the ECO's last hold repair and `signoff/pending`, and make
-redid the stages from that repair on. Its sign-off run was still going when this was written. Of
-its items that had ended, 19 passed (DRC, LVS, crossings, electrical,
-equivalence, gate-level simulation and the bench among them), and slack is
-open under its pending row: setup is met in every mode and corner, and hold
-is met everywhere but one capture endpoint at FF, by 0.18 ps. The clocks,
-routing, IR and constraint items had not ended, and neither had the IR
-maps and the views' read-back; the scan shift simulation passed. The figures of those
-in the table are the sixteenth attempt's, which ran the same flow up to the
-last hold repair, and are marked so.
+**Status: not signed off when this was written.** The hand-off is release 1.3 (tag `release-1.3`),
+commit a9da4c6 (the run record *Release 1.3*). Against release 1.2 it adds
+a capture session to the ECO's last hold repair (*Zouerat-PSS
+specification*, section *Last hold repair*): release 1.2 missed hold in
+capture at FF by 0.18 ps on one endpoint (`cfg_snapshot[18]` to
+`u_drain_monitor.drain_timeout_q[18]`), a path that func bounds only as a
+crossing between its two clocks, so no functional hold repair saw it. The
+new session puts three hold buffers on that register's inputs and routes
+their six nets around the wires in place.
 
-Against the fourteenth attempt, the ECO now advances the launch clock of the
-registers that start the worst setup paths (*Zouerat-PSS specification*,
-section *Launch clock advance*), keeps the changed clock nets on M4 to M7
-when it reroutes them, and repairs functional hold with a 25 ps margin. The
-sixteenth attempt, with a 20 ps margin, met setup and missed hold by 2.1 ps
-on one SRAM pin at FF (the run record *Sixteenth attempt, clock nets kept on
-clock layers*). Every figure in the table below comes from release 1.2
-unless its source says otherwise.
+Release 1.3 was built by one `make -j3 signoff THREADS=11` from a fresh
+clone into an empty build folder. The clone moved from eac41c2 to 61d1679
+during global placement (make then redid global placement) and to a9da4c6
+during the clock tree; none of the stage inputs before the last hold repair
+differs between the three commits, and every stage database from synthesis
+to the ECO's reroute is identical, byte for byte, to release 1.2's.
+Its sign-off run was still going when this was written: 21 items had
+passed (slack 69 of 69, DRC, LVS, IR, electrical, crossings, equivalence,
+gate-level simulation and the bench among them), none had failed, and
+clocks, routing and the constraint audits had not ended. Those items passed
+on a copy of release 1.2's build folder run through the same last hold
+repair, whose databases from the last hold repair on are identical, byte
+for byte, to release 1.3's (the run record *Release 1.3*, section *Trial on
+release 1.2's database*); the port-register figures in the table come from
+that run.
+
+Release 1.2 (tag `release-1.2`, commit aa404a8) met setup everywhere and
+missed hold in capture at FF by 0.18 ps; its sign-off run was ended by the
+session's stop before its verdict. Every figure in the table below comes
+from release 1.3 unless its source says otherwise.
 
 Release 1.1 (tag `release-1.1`, commit 5f91fdc) read setup -9.4 ps on 16
 endpoints, hold -1.4 ps on one binning SRAM address pin at FF, 18 port
@@ -53,26 +60,26 @@ a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-| target | specification | measured (release 1.2, commit aa404a8) | source | status |
+| target | specification | measured (release 1.3, commit a9da4c6) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
 | restore throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=restore` | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 100,982 placed cells after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/vt_share.tcl` | chosen |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 100,985 placed cells after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/vt_share.tcl` | chosen |
 | starting utilization | 54% | 54.12% (61.78% final, after the hold repairs) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.1, 24.1, 26.6% | `make check-floorplan` | met |
 | insertion delay (func) | at most 350 ps at SS | 347.2 ps at SS (mean 325.3), 250.2 ps at FF | `scripts/clock_report.tcl`, extracted | met |
 | skew (func) | at most 80 ps | 59.5 ps at SS, 60.0 ps at FF | same | met |
-| port registers | within the sign-off window of the mean arrival | every one of the 3,004 within the 47.15 ps window, within 34.5, 28.5 and 25.0 ps at SS, TT and FF (sixteenth attempt; release 1.2 not yet judged) | `signoff` clocks | met on the sixteenth attempt |
+| port registers | within the sign-off window of the mean arrival | every one of the 3,004 within the 47.15 ps window, within 34.6, 28.5 and 25.1 ps at SS, TT and FF | `signoff` clocks | met |
 | clock-pin slew | at most 60 ps at TT | 53.9 ps | `scripts/clock_report.tcl`, extracted | met |
 | shift group spacing | at least 200 ps, SS and FF | SS 726.2 / 703.1 / 717.2 ps, FF 329.3 / 300.9 / 318.3 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 315.5 / 224.3 / 177.9 ps) | `scripts/clock_report.tcl`, extracted | met |
 | `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 410.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
 | SLVT share | at most 28% of cells | 3.1% | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | met in every mode and corner; +10.1 ps at SS in func in the ECO's own report after the reroute (-17.3 ps on the fourteenth attempt) | `signoff` slack | met |
-| hold | no violation | -0.18 ps at FF in capture on one endpoint (`cfg_snapshot[18]` to `u_drain_monitor.drain_timeout_q[18]`); met in func and shift at both corners | `signoff` slack | missed |
+| setup, SS | no violation | met in every mode and corner, +10.1 ps at SS in func (-17.3 ps on the fourteenth attempt) | `signoff` slack | met |
+| hold | no violation | met in every mode and corner; worst +3.9 ps (shift, FF), capture +5.4 ps and func +7.3 ps at FF (release 1.2: -0.18 ps in capture at FF) | `signoff` slack | met |
 | slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
-| static IR drop, sign-off | at most 3% per rail | passes on both rails on the sixteenth attempt (1.97% on VDD, 2.28% on VSS), fed at the 200 bump points of each rail; release 1.2 not yet judged | `signoff` ir | met |
+| static IR drop, sign-off | at most 3% per rail | passes on both rails, 1.97% on VDD and 2.28% on VSS, fed at the 200 bump points of each rail | `signoff` ir | met |
 | static IR drop, peak x 1.25 | at most 3% per rail | estimate, sixteenth attempt: VDD 1.85%, VSS 1.71% (100.11 mW); the picture `doc/images/ir_peak_tenth.png` is the tenth attempt's | `scripts/ir_map.tcl` | met |
 | static IR drop, shift | at most 3% per rail | estimate, sixteenth attempt: VDD 1.23%, VSS 1.04%; the picture `doc/images/ir_shift_tenth.png` is the tenth attempt's | `scripts/ir_map.tcl` | met |
 | routing | no overflow, clean detailed route | global route 145 overflow in 104 gcells (67 on M6, 43 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
@@ -120,29 +127,29 @@ Closed:
   the reroute keeps the changed clock nets on M4 to M7 (the run records
   *Fifteenth attempt, launch clock advance* and *Sixteenth attempt, clock
   nets kept on clock layers*).
-* Hold in func and shift at both corners: the ECO's functional hold margin
-  is 25 ps and its shift hold margin 30 ps, and a last hold repair on the
-  rerouted database takes any functional endpoint under 5 ps (none in
-  release 1.2).
-* Own checks on release 1.2: the floorplan and scan
-  targets, utilization, SLVT share, clock report four-state reset
-  simulation and scan shift simulation (slow and fast delay line) pass; both
-  IR maps and the views' read-back were still running when this was written (all passed on the
-  sixteenth attempt, views 52 of 52).
+* Hold in every mode at both corners: the ECO's functional hold margin is
+  25 ps and its shift hold margin 30 ps, and a last hold repair on the
+  rerouted database takes any capture endpoint at FF, and then any
+  functional endpoint, under 5 ps, and routes only the nets it changed
+  around the wires in place (release 1.3: three buffers and six nets for
+  capture, none for func).
+* Own checks on release 1.3: floorplan and scan targets, utilization
+  (54.12% at the start, 61.78% at the end), SLVT share (3.1%), the clock
+  report, the four-state reset simulation pass; the scan shift simulation,
+  both IR maps and the views' read-back were still running when this was
+  written (on release 1.2 the scan shift simulation, the shift IR map and
+  the views' read-back, 52 of 52, passed).
 
 Open:
 
-* Hold at FF in capture, -0.18 ps on one endpoint (`cfg_snapshot[18]` to
-  `u_drain_monitor.drain_timeout_q[18]`, in `signoff/pending`). The ECO
-  repairs hold in func and shift on extracted parasitics, but capture only
-  in the test-mode hold stage before routing. A capture session in the last
-  hold repair is the next fix.
-* Global route overflow, 145 in 104 gcells; detailed routing clears it (in
+* Global route overflow, 145 in 104 gcells (best 98 on the ninth attempt);
+  detailed routing and the ECO's reroute end with no violation (in
   `signoff/pending`).
-* The last hold repair's routing of changed nets around the wires in place
-  ran only in a trial on a copy of release 1.2's rerouted database, with the
-  margin raised to 9 ps so that it had one endpoint to repair: one hold buffer, two nets, 3 violations after the first pass and none after the second.
-  In release 1.2 it had nothing to repair.
+* CI takes longer than its aim of 20 minutes on this machine: the last
+  landing's CI took 2,562 s (42 min 42 s). In the dry run of 60a853d,
+  beside a build, the flow to global placement took 31 min and the early
+  sign-off run's constraint audits 22 min; both already run beside the
+  function run, and each other where their inputs allow.
 * One mutant survivor (`save_mode` stuck at 1). The stager's half is proved
   by k-induction under a delivery contract on the stream engine; the
   whole-block proof is undecided (the run record *Mutants and coverage in
@@ -169,22 +176,23 @@ simulation run beside the flow, and the floorplan check beside the early run.
 Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
-(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The last landing's CI took 22 min 10 s. A dry run
-of commit 60a853d from a fresh clone with an empty HOME gave 6 passed, 0
-failed in 53 min 42 s, beside release 1.2's build on a machine that lost
-about 11% of its time to the host; earlier dry runs on a quiet machine took
-18 to 19 minutes, within the aim of 20. Later commits change only the ECO,
-`signoff/pending` and documents, which CI does not run.
+(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The last
+landing's CI took 42 min 42 s on this machine, over the aim of 20 minutes
+(see Open); earlier dry runs on a quicker machine took 18 to 19 minutes.
+Commits since the last CI-checked one change the ECO's last hold repair,
+its Makefile rules, `signoff/pending` and documents; CI runs none of the
+ECO, and `make -n ci` parses.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, through the ECO stage, then runs `signoff run
 --record` (into `runs/signoff.csv`) with the project's own checks beside it
-(`scripts/signoff.sh`). It runs outside CI. At 14 threads on 15 cores release 1.2's build took
-3 h 25 min from the empty folder to the end of the ECO's reroute (54 min of
-detailed routing and 57 min of reroute), about twice the thirteenth
-attempt's times on a quieter machine, with a peak of about 22 GB. The views
-then take about 20 minutes, and the sign-off run with the project's checks
-beside it 40 to 75 minutes.
+(`scripts/signoff.sh`). It runs outside CI. At 11 threads on 15 cores
+release 1.3's build took 3 h 51 min from the restart of global placement to
+the end of the ECO's reroute (73 min of detailed routing and 76 min of
+reroute), with a peak of 23.4 GB in the reroute; the last hold repair, fill, GDS and
+the views then took 40 minutes. Release 1.2's, at 14 threads, took 3 h 25
+min to the same point. The sign-off run with the project's checks beside it
+takes over an hour: its clocks and routing items run longest.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
 `place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
