@@ -173,7 +173,7 @@ port buffer at the pin drives one wire to the four shift-group roots at the
 middle of the block, and each root has its own tree. The specification asks
 for at most 350 ps of insertion delay at SS to every flop and macro clock pin,
 with at most 80 ps of skew, to match the port flops of the neighbours. The
-ECO of release 1.2 trims the tree's latency on extracted parasitics and then
+ECO of release 1.3 trims the tree's latency on extracted parasitics and then
 advances the launch clock of 632 registers and gates (useful skew), as
 described in *Zouerat-PSS specification*, sections Latency trim on extracted
 parasitics and Launch clock advance. Its reroute keeps the changed clock nets
@@ -523,13 +523,13 @@ Hand-off views
 ``build/finish.odb`` into ``build/views/``, and ``make signoff`` builds them
 from a clean checkout. Each corner and each mode is written in an OpenROAD
 session of its own, because with several corners loaded the fast model would
-take the slow clock-to-output. The ECO stage is in the chain of release 1.2,
+take the slow clock-to-output. The ECO stage is in the chain of release 1.3,
 so its views come from the database after the ECO's clock trim, launch clock
-advance, repairs on extracted parasitics and reroute. Of these files only the
+advance, repairs on extracted parasitics, reroute and last hold repair. Of these files only the
 chain file (``doc/handoff/zouerat_pss.scan``) and the IR pictures are
 committed. The committed pictures are the tenth
 attempt's, ``doc/images/ir_peak_tenth.png`` and
-``doc/images/ir_shift_tenth.png``; release 1.2's maps had not ended when
+``doc/images/ir_shift_tenth.png``; release 1.3's maps had not ended when
 these notes were written.
 
 .. list-table::
@@ -683,7 +683,7 @@ because its output for release 1.2 is not quoted in these notes.
    * - View
      - Read back
    * - ``zouerat_pss.gds``
-     - The sign-off DRC and LVS of release 1.2, both passed, on
+     - The sign-off DRC and LVS of release 1.3, both passed, on
        ``build/zouerat_pss.gds``, of which the view is a copy.
        ``make check-views`` reads the view in KLayout for its top cell, its
        extent and its cells (the three SRAM cells empty).
