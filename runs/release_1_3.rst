@@ -153,6 +153,9 @@ into folders of their own), beside this build: lvs 7 of 7, drc 3 of 3,
 slack 69 of 69 (setup +10.1 ps, hold +3.9 ps), routing 5 of 5 and clocks
 21 of 21 passed, and size, design, structure, placement, grid, coverage,
 bench, macros, crossings, power, ir, parasitics, electrical, corners, equiv,
-gatesim, rtl and mutants passed as well. Its sdc, constrained, exceptions,
-levels, goals and faults items, run at three jobs beside the build, had not
-ended when this record was written.
+gatesim, rtl and mutants passed as well, and so did sdc (31 of 31),
+constrained (26 of 26), exceptions (3 of 3) and goals (3 of 3), with levels
+and faults not applicable. The second part ran at three jobs beside the
+build and its constraint audits ended after 10,327 s. Between them the two
+parts ran every item of the configuration but lock (compared in the working
+repository: passed) and the record, and nothing failed.
