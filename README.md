@@ -39,7 +39,7 @@ to the ECO's reroute is identical, byte for byte, to release 1.2's.
 Its sign-off run was still going when this was written: 21 items had
 passed (slack 69 of 69, DRC, LVS, IR, electrical, crossings, equivalence,
 gate-level simulation and the bench among them), none had failed, and
-clocks, routing and the constraint audits had not ended. Every item
+clocks, routing and the constraint audits had not ended. Every applicable item
 passed, in two `--only` runs, on a copy of release 1.2's build folder run
 through the same last hold repair, whose databases from the last hold
 repair on are identical, byte for byte, to release 1.3's (the run record *Release 1.3*, section *Trial on
