@@ -449,7 +449,7 @@ The limit is a static drop of 3% per rail at SS, 0.63 V, which is 18.9 mV. It
 must hold at 1.25 times the peak power and in shift, measured from the bump
 feed points on M9.
 
-.. list-table:: Static IR drop (sixteenth attempt, estimates)
+.. list-table:: Static IR drop (estimates; the peak row is the sixteenth attempt's)
    :header-rows: 1
    :widths: 34 30 18 18
 
@@ -461,10 +461,10 @@ feed points on M9.
      - 100.11 mW, of which SRAMs 31.00 mW
      - 11.67 mV (1.85%)
      - 10.75 mV (1.71%)
-   * - Shift (``make ir-shift``)
-     - 46.10 mW, of which SRAMs 24.80 mW
-     - 7.78 mV (1.23%)
-     - 6.56 mV (1.04%)
+   * - Shift (``make ir-shift``), release 1.3
+     - 46.12 mW, of which SRAMs 24.80 mW
+     - 7.66 mV (1.22%)
+     - 6.48 mV (1.03%)
    * - Save burst without the factor (sign-off IR check)
      - 113 mW, as the command counts it
      - 12.4 mV (1.97%)

@@ -130,8 +130,15 @@ clock report's figures are release 1.2's to the tenth of a picosecond:
 insertion 347.2 ps at SS (mean 325.3 ps) and 250.2 ps at FF, skew 59.5 and
 60.0 ps, spacing with derates and CRPR 726.2 / 703.1 / 717.2 ps at SS and
 329.3 / 300.9 / 318.3 ps at FF, ``scan_en`` margin 410.3 ps, clock-pin slew
-53.9 ps at TT. The scan shift simulation, both IR maps and the views'
-read-back were still running when this record was written.
+53.9 ps at TT. The scan shift simulation passed through every chain at the
+slow and the fast delay-line delays (4,151 bits at ``scan_out`` exact,
+before and after capture; groups at least 200 ps apart), in 1,573 s. The
+shift IR map passed (estimate: 46.12 mW, VDD 7.66 mV or 1.22%, VSS 6.48 mV
+or 1.03%, at 200 feed points a rail; ``doc/images/ir_shift_release_1_3.png``,
+written by ``make ir-shift``). The views' read-back passed 52 of 52 checks
+(SS setup +10.1 ps and hold +36.3 ps on the views; chain file 16 chains,
+19,833 flops). The peak IR map runs after the sign-off run and had not run
+when this record was written.
 
 Trial on release 1.2's database
 ===============================

@@ -81,7 +81,7 @@ a review or a failing test, and the commit message gives it.
 | slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
 | static IR drop, sign-off | at most 3% per rail | passes on both rails, 1.97% on VDD and 2.28% on VSS, fed at the 200 bump points of each rail | `signoff` ir | met |
 | static IR drop, peak x 1.25 | at most 3% per rail | estimate, sixteenth attempt: VDD 1.85%, VSS 1.71% (100.11 mW); the picture `doc/images/ir_peak_tenth.png` is the tenth attempt's | `scripts/ir_map.tcl` | met |
-| static IR drop, shift | at most 3% per rail | estimate, sixteenth attempt: VDD 1.23%, VSS 1.04%; the picture `doc/images/ir_shift_tenth.png` is the tenth attempt's | `scripts/ir_map.tcl` | met |
+| static IR drop, shift | at most 3% per rail | estimate: VDD 7.66 mV (1.22%), VSS 6.48 mV (1.03%), 46.12 mW; picture `doc/images/ir_shift_release_1_3.png` (written by `make ir-shift`, `scripts/ir_image.py`) | `scripts/ir_map.tcl` | met |
 | routing | no overflow, clean detailed route | global route 145 overflow in 104 gcells (67 on M6, 43 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes | `signoff` coverage | met |
@@ -135,10 +135,10 @@ Closed:
   capture, none for func).
 * Own checks on release 1.3: floorplan and scan targets, utilization
   (54.12% at the start, 61.78% at the end), SLVT share (3.1%), the clock
-  report, the four-state reset simulation pass; the scan shift simulation,
-  both IR maps and the views' read-back were still running when this was
-  written (on release 1.2 the scan shift simulation, the shift IR map and
-  the views' read-back, 52 of 52, passed).
+  report, the four-state reset simulation, the scan shift simulation
+  through every chain at the slow and the fast delay-line delays, the
+  shift IR map and the views' read-back (52 of 52) pass; the peak IR map
+  waits for the sign-off run and had not run when this was written.
 
 Open:
 
