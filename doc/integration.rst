@@ -527,10 +527,10 @@ take the slow clock-to-output. The ECO stage is in the chain of release 1.3,
 so its views come from the database after the ECO's clock trim, launch clock
 advance, repairs on extracted parasitics, reroute and last hold repair. Of these files only the
 chain file (``doc/handoff/zouerat_pss.scan``) and the IR pictures are
-committed. The committed pictures are the tenth
-attempt's, ``doc/images/ir_peak_tenth.png`` and
-``doc/images/ir_shift_tenth.png``; release 1.3's maps had not ended when
-these notes were written.
+committed. The shift picture is release 1.3's,
+``doc/images/ir_shift_release_1_3.png``; the peak picture is the tenth
+attempt's, ``doc/images/ir_peak_tenth.png``, since release 1.3's peak map
+had not run when these notes were written.
 
 .. list-table::
    :header-rows: 1
