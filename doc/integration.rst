@@ -673,8 +673,9 @@ A view counts as read back once a tool has read the file as written and used
 it. Where the repository shows that, the table names the reader.
 ``make check-views`` (``scripts/check_views.tcl``) runs in every sign-off run
 and also checks that every view is there and not empty. Its results below
-are those of release 1.1, where it ran 52 checks on the views and all passed,
-because its output for release 1.2 is not quoted in these notes.
+are those of release 1.1, where it ran 52 checks on the views and all passed.
+On release 1.3 it ran the same 52 checks and all passed (the run record
+*Release 1.3*); the instance count below is release 1.1's.
 
 .. list-table::
    :header-rows: 1
