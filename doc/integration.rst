@@ -15,7 +15,7 @@ The layout handed off is release 1.3 (commit a9da4c6, the run record
 *Release 1.3*), built by one ``make signoff`` from a fresh clone into an
 empty build folder; the clone moved twice during the early stages, to
 commits that change only the ECO's last hold repair, the pending list and
-documents. Its sign-off run had not ended when these notes were written, with no item failed. Setup and hold meet in every mode and at
+documents. Its sign-off run ended SIGNOFF PASS (27 passed). Setup and hold meet in every mode and at
 every corner, and DRC and LVS pass. The global route's overflow of 145 is
 open, although detailed routing cleared it.
 
@@ -449,7 +449,7 @@ The limit is a static drop of 3% per rail at SS, 0.63 V, which is 18.9 mV. It
 must hold at 1.25 times the peak power and in shift, measured from the bump
 feed points on M9.
 
-.. list-table:: Static IR drop (estimates; the peak row is the sixteenth attempt's)
+.. list-table:: Static IR drop (estimates)
    :header-rows: 1
    :widths: 34 30 18 18
 
@@ -457,10 +457,10 @@ feed points on M9.
      - Power analysed
      - VDD
      - VSS
-   * - Peak, 1.25 x the save burst (``make ir-peak``)
-     - 100.11 mW, of which SRAMs 31.00 mW
+   * - Peak, 1.25 x the save burst (``make ir-peak``), release 1.3
+     - 100.21 mW, of which SRAMs 31.00 mW
      - 11.67 mV (1.85%)
-     - 10.75 mV (1.71%)
+     - 10.76 mV (1.71%)
    * - Shift (``make ir-shift``), release 1.3
      - 46.12 mW, of which SRAMs 24.80 mW
      - 7.66 mV (1.22%)
@@ -527,10 +527,9 @@ take the slow clock-to-output. The ECO stage is in the chain of release 1.3,
 so its views come from the database after the ECO's clock trim, launch clock
 advance, repairs on extracted parasitics, reroute and last hold repair. Of these files only the
 chain file (``doc/handoff/zouerat_pss.scan``) and the IR pictures are
-committed. The shift picture is release 1.3's,
-``doc/images/ir_shift_release_1_3.png``; the peak picture is the tenth
-attempt's, ``doc/images/ir_peak_tenth.png``, since release 1.3's peak map
-had not run when these notes were written.
+committed. Both are release 1.3's,
+``doc/images/ir_peak_release_1_3.png`` and
+``doc/images/ir_shift_release_1_3.png``.
 
 .. list-table::
    :header-rows: 1

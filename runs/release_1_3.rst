@@ -90,8 +90,7 @@ headers (1 and 176 records), which carry the dates of writing.
 Sign-off run
 ============
 
-``signoff run --record -j 11`` started at 20:30. When this record was
-written, these items had ended::
+``signoff run --record -j 11`` started at 20:30 and ended at about 22:00::
 
   PASS  size         2 of 2 items passed, 82 s
   PASS  design       14 of 14 items passed, 93 s
@@ -114,11 +113,20 @@ written, these items had ended::
   PASS  electrical   19 of 19 items passed, 1936 s
   PASS  slack        69 of 69 items passed, 1945 s
   PASS  corners      14 of 14 items passed, 1945 s
+  PASS  exceptions   3 of 3 items passed, 4646 s
+  PASS  clocks       21 of 21 items passed, 4649 s
+  PASS  sdc          31 of 31 items passed, 4662 s
+  PASS  constrained  26 of 26 items passed, 4667 s
+  PASS  routing      5 of 5 items passed, 4792 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS zouerat_pss: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-and lock, rebuilt, frozen and antenna were not applicable (the clone has no
-lock to compare; ``signoff run --only lock`` in the working repository
-passed). Clocks, routing, sdc, exceptions, constrained, levels, goals,
-faults and the record had not ended, so there is no verdict line here.
+Lock was not applicable because the clone has no locked limits beside it;
+``signoff run --only lock`` in the working repository passed. Setup slack
+is +10.1 ps (func, SS) and hold slack +3.9 ps (shift, FF); capture hold at
+FF is +5.4 ps and func hold at FF +7.3 ps. The port registers of
+``core_clk`` lie within 34.6, 28.5 and 25.1 ps of their mean at SS, TT and
+FF (window 47.15 ps). The run's figures are in ``runs/signoff.csv``.
 
 Own checks
 ==========
@@ -137,8 +145,11 @@ shift IR map passed (estimate: 46.12 mW, VDD 7.66 mV or 1.22%, VSS 6.48 mV
 or 1.03%, at 200 feed points a rail; ``doc/images/ir_shift_release_1_3.png``,
 written by ``make ir-shift``). The views' read-back passed 52 of 52 checks
 (SS setup +10.1 ps and hold +36.3 ps on the views; chain file 16 chains,
-19,833 flops). The peak IR map runs after the sign-off run and had not run
-when this record was written.
+19,833 flops). The peak IR map passed after the sign-off run (estimate:
+100.21 mW, VDD 11.67 mV or 1.85%, VSS 10.76 mV or 1.71%;
+``doc/images/ir_peak_release_1_3.png``, written by ``make ir-peak``). The
+whole command ended ``own checks and sign-off: 10 passed, 0 failed`` after
+5 h 57 min from the restart (real 356 min 52 s).
 
 Trial on release 1.2's database
 ===============================

@@ -440,7 +440,7 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - Release 1.2
    * - release 1.3
      - a9da4c6
-     - whole chain from an empty folder (clone moved from eac41c2 to 61d1679 during global placement and to a9da4c6 during the clock tree), GDS, views and sign-off run
+     - whole chain from an empty folder (clone moved from eac41c2 to 61d1679 during global placement and to a9da4c6 during the clock tree), GDS, views and sign-off run: SIGNOFF PASS
      - +10.1
      - 0.0
      - +3.9 (shift, FF)

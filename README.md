@@ -20,7 +20,7 @@ AXI pins on the east. The thirteenth attempt's placement is the same
 database. The routed view is in the run record *Tenth attempt, one shift
 line*.
 
-**Status: not signed off when this was written.** The hand-off is release 1.3 (tag `release-1.3`),
+**Status: signed off: SIGNOFF PASS.** The hand-off is release 1.3 (tag `release-1.3`),
 commit a9da4c6 (the run record *Release 1.3*). Against release 1.2 it adds
 a capture session to the ECO's last hold repair (*Zouerat-PSS
 specification*, section *Last hold repair*): release 1.2 missed hold in
@@ -36,15 +36,13 @@ during global placement (make then redid global placement) and to a9da4c6
 during the clock tree; none of the stage inputs before the last hold repair
 differs between the three commits, and every stage database from synthesis
 to the ECO's reroute is identical, byte for byte, to release 1.2's.
-Its sign-off run was still going when this was written: 21 items had
-passed (slack 69 of 69, DRC, LVS, IR, electrical, crossings, equivalence,
-gate-level simulation and the bench among them), none had failed, and
-clocks, routing and the constraint audits had not ended. Every applicable item
-passed, in two `--only` runs, on a copy of release 1.2's build folder run
-through the same last hold repair, whose databases from the last hold
-repair on are identical, byte for byte, to release 1.3's (the run record *Release 1.3*, section *Trial on
-release 1.2's database*); the port-register figures in the table come from
-that run.
+The build ran through the sign-off run and every project check in 5 h 57 min
+from the restart and ended `SIGNOFF PASS zouerat_pss: 27 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults, record` (lock
+has nothing to compare in a clone without the locked limits, and
+`signoff run --only lock` in the working repository passes), with `own
+checks and sign-off: 10 passed, 0 failed`. It is not a build of one commit
+from start to end: the two moves above are in the run record.
 
 Release 1.2 (tag `release-1.2`, commit aa404a8) met setup everywhere and
 missed hold in capture at FF by 0.18 ps; its sign-off run was ended by the
@@ -80,7 +78,7 @@ a review or a failing test, and the commit message gives it.
 | hold | no violation | met in every mode and corner; worst +3.9 ps (shift, FF), capture +5.4 ps and func +7.3 ps at FF (release 1.2: -0.18 ps in capture at FF) | `signoff` slack | met |
 | slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
 | static IR drop, sign-off | at most 3% per rail | passes on both rails, 1.97% on VDD and 2.28% on VSS, fed at the 200 bump points of each rail | `signoff` ir | met |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate, sixteenth attempt: VDD 1.85%, VSS 1.71% (100.11 mW); the picture `doc/images/ir_peak_tenth.png` is the tenth attempt's | `scripts/ir_map.tcl` | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 11.67 mV (1.85%), VSS 10.76 mV (1.71%), 100.21 mW; picture `doc/images/ir_peak_release_1_3.png` (written by `make ir-peak`, `scripts/ir_image.py`) | `scripts/ir_map.tcl` | met |
 | static IR drop, shift | at most 3% per rail | estimate: VDD 7.66 mV (1.22%), VSS 6.48 mV (1.03%), 46.12 mW; picture `doc/images/ir_shift_release_1_3.png` (written by `make ir-shift`, `scripts/ir_image.py`) | `scripts/ir_map.tcl` | met |
 | routing | no overflow, clean detailed route | global route 145 overflow in 104 gcells (67 on M6, 43 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
@@ -117,7 +115,7 @@ Closed:
 * Register copies for the binning restore strobe and the restore flag, which
   took the eighth attempt's 36 setup misses away (the run record *Ninth
   attempt, register copies*).
-* Port registers: every one of the 3,004 lies within the sign-off window at all three corners (sixteenth attempt), since the ECO takes out again, on extracted
+* Port registers: every one of the 3,004 lies within the sign-off window at all three corners (release 1.3), since the ECO takes out again, on extracted
   parasitics, the delay cells that the tree's balance had put on the late
   branches against the placement estimate (*Zouerat-PSS specification*,
   section *Latency trim on extracted parasitics*).
@@ -137,8 +135,7 @@ Closed:
   (54.12% at the start, 61.78% at the end), SLVT share (3.1%), the clock
   report, the four-state reset simulation, the scan shift simulation
   through every chain at the slow and the fast delay-line delays, the
-  shift IR map and the views' read-back (52 of 52) pass; the peak IR map
-  waits for the sign-off run and had not run when this was written.
+  shift and peak IR maps and the views' read-back (52 of 52) pass.
 
 Open:
 
