@@ -228,6 +228,11 @@ APB reset alone
   It returns the register file to its defaults. A running operation finishes
   with the configuration it loaded at its start.
 
+Spacing
+  Keep at least three ``core_clk`` cycles between the release of either reset
+  and the assertion of the other. Two resets closer than that act as a
+  power-on, so the freeze, ``stage_error`` and the AXI port are reset.
+
 In the test modes the synchronizers pass both resets straight through, and the
 tester drives them with a budget of 1.0 ns against ``scan_clk``.
 
@@ -287,6 +292,8 @@ open and the SRAMs are disabled during shift. The test program must follow
 these rules:
 
 * ``test_mode`` is static within a mode.
+* ``scan_en`` is 0 in func, because it disables the SRAMs and selects the scan
+  input of every scan flop.
 * ``scan_en`` changes only while ``scan_clk`` is held low for at least one
   full period (4.0 ns) before and after the change. Each group root switches
   between its tap of the shift line and the undelayed scan clock with
@@ -399,6 +406,13 @@ of the flops. Group k of the four blocks still switches together if the four
 ``scan_clk`` branches arrive at the same time, which puts up to 4 x 5,573 =
 22,292 flops, about 1.1 blocks' worth, on one edge. The chip's test power
 budget must take that, or the chip must offset the four branches.
+
+Falling edges also switch the clock tree. In release 1.3 at SS with the
+derates, group 2's fall lands on group 0's next rise (4,358 to 4,779 ps
+against 4,399 to 4,534 ps after the ``scan_clk`` edge), and group 3's fall on
+group 1's next rise (5,325 to 5,878 against 5,181 to 5,450 ps). At FF every
+fall is at least 412 ps from every rise. The 200 ps target applies to the
+rising arrivals of adjacent groups, and the falls are reported but not judged.
 
 The earliest arrival of each group must be at least 200 ps after the latest of
 the one before, at SS and at FF, judged with the SDC's 5% derates and with

@@ -87,7 +87,7 @@ Clock, reset and test ports
      - 1
      - static
      -
-     - 1 in shift (see `Test modes`_)
+     - 1 in shift, 0 in capture and in functional use (see `Test modes`_)
    * - ``scan_in``
      - in
      - 16
@@ -496,6 +496,8 @@ Save
   the configuration has been loaded, so a drain point at the pins in cycle t
   gives ``stage_freeze`` high from cycle max(t + 2, r + L + 1). A drain point
   that was already present at the request therefore freezes in cycle r + L + 1.
+  A drain point counts only if it is at the pins in cycle r + L - 1 or later,
+  so one that has gone again by then is not remembered.
 
   From the request cycle on, the block records which tokens it has seen. A
   ``stage_token[k]`` (k from 1 to 15) that is seen before ``stage_token[k-1]``
@@ -548,7 +550,12 @@ which ``stage_freeze`` is high, d the cycle of ``stage_done``, and T the value o
 register file and back (three ``pclk`` edges, two ``core_clk`` edges and five
 cycles of logic). With ``pclk`` at 5.0 ns it is 17 to 22 cycles, about 20 on
 average, depending on the phase of the two clocks, and a few cycles more when a
-synchronizer input changes right at its clock edge.
+synchronizer input changes right at its clock edge. A request can also find the
+previous configuration handshake still in flight. That happens within about 35
+cycles of the end of an operation that ended at its configuration load (a
+refusal at r + L, or a save whose ``DRAIN_TIMEOUT`` is below L), and for the
+first request after a core reset that cut a load off. The request then waits
+for that handshake, and L is from 5 to about 35 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -655,9 +662,10 @@ Save
 Restore
   ``state_out`` sends words 0 to count-1 of the image and then the closing
   transfer, once the whole state section has been read. ``bin_out`` does the
-  same with the binning entries once the binning section has been read. Both
-  are sent even when a CRC later fails to match, and neither is sent when the
-  header fails.
+  same with the binning entries once the binning section has been read. With
+  no binning entries (BB = 0) the ``bin_out`` closing transfer may come at any
+  time after the header check. Both are sent even when a CRC later fails to
+  match, and neither is sent when the header fails.
 
 
 Tile buffer
@@ -720,8 +728,15 @@ These fields are not ports. A save only writes and a restore only reads.
   stages or the tile buffer. EXOKAY counts as OKAY.
 * A response for an ID that has no burst outstanding, or whose address has not
   been accepted yet, is a protocol error. So are a B during a restore and an R
-  beat during a save. The response is accepted and dropped, and a running
-  operation ends with AXI_ERROR. Outside an operation it is dropped silently.
+  beat during a save. The response is accepted and dropped. One that reaches
+  the pins from cycle F - 1 to cycle d - 5 ends the operation with AXI_ERROR,
+  one before F - 1 is dropped silently, and one in the last four cycles before
+  ``stage_done`` may be. Outside an operation it is dropped silently. A
+  protocol error before the header has been checked ends a restore as an
+  error on the header does.
+* An error response on the cleared header does not stop a save. A save that
+  is cut off later can therefore leave the older valid header in front of new
+  data, and a restore of that image fails its CRC check.
 
 The AXI port keeps to the protocol through a core reset. See `Resets`_.
 
@@ -822,7 +837,8 @@ Configuration
   to the core at the start of every operation and are not looked at again until
   the next one. A restore uses ``IMAGE_BASE`` and ignores ``SLOT_COUNT`` (the
   header gives it). ``SLOT_COUNT`` takes any 5-bit value, and a save with 0 or
-  more than 16 ends with BAD_SLOT_COUNT.
+  more than 16 ends with BAD_SLOT_COUNT. ENABLE is checked first, so a save
+  with ENABLE = 0 and a bad ``SLOT_COUNT`` ends with NO_CONFIG.
 
 Status
   ``STATUS``, ``ERROR_ADDR_*``, ``SAVE_COUNT`` and ``RESTORE_COUNT`` are copies
@@ -833,7 +849,9 @@ Status
   DONE before they compare the counts. BUSY is 1 from the acceptance of a
   request to its ``stage_done``. FROZEN and ERROR show ``stage_freeze`` and
   ``stage_error``. LAST_OP is 0 before any operation, 1 for a save, 2 for a
-  restore and 3 when a save and a restore were requested in one cycle.
+  restore and 3 when a save and a restore were requested in one cycle. It
+  changes when a request is accepted, so a running or cut-off operation is
+  shown next to the previous RESULT.
   COMMAND_PENDING is not a copy. It is 1 from a RELEASE write until the
   crossing to the core has completed.
 
@@ -909,7 +927,8 @@ Results
      - AXI_ERROR
      - both
      - An error response or a protocol error
-     - Freeze high. Save: no valid header.
+     - Freeze high. Save: no valid header, unless the fault came after the
+       full header was sent, when the image is complete and valid.
    * - 8
      - BAD_HEADER
      - restore
@@ -974,7 +993,10 @@ Configuration write while an operation runs
   Takes effect at the next operation. A write that completes before the cycle
   of the stage request is used by that operation. A write that completes within
   four ``pclk`` cycles after the request may or may not be used by it (the order
-  is free), and any later write is used from the next operation on.
+  is free), and any later write is used from the next operation on. When the
+  request waits for an earlier configuration handshake (see `Latencies and
+  limits`_), that window grows to about 7 ``pclk`` cycles. The configuration
+  used is never older than the request.
 
 Register write and status copy in the same cycle
   A write-1-to-clear of an ``IRQ_STATUS`` bit in the cycle that bit is set
@@ -1035,13 +1057,16 @@ APB reset alone
   ``apb_irq`` is 0 from the first ``pclk`` edge of the reset. Every register
   returns to its reset value, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared.
   The status registers read their reset values until the first status copy
-  after the reset. That copy raises no interrupt, so an operation that ends, or
-  a request that is ignored, between the last copy before the reset and the
-  first one after it sets no ``IRQ_STATUS`` bit. A running operation finishes
+  after the reset. That copy can be one that the core took before the reset,
+  so STATUS can show the state from before the reset (for example BUSY = 1 for
+  an operation that ended during it) until the next copy, which comes within
+  16 ``pclk`` cycles after ``presetn`` rises. An operation that ends during the
+  reset sets DONE and ERROR with that next copy. A running operation finishes
   with the configuration it loaded at its start. An operation that is loading
-  its configuration during the reset ends with NO_CONFIG or gets the
-  configuration from before the reset. A pending RELEASE is either carried out
-  once or lost.
+  its configuration during the reset gets the configuration from before the
+  reset, or ends with NO_CONFIG at any time up to r + 259 (by the time-out, or
+  at once from the reset values when the register file leaves reset first). A
+  pending RELEASE is either carried out once or lost.
 
 Both resets (power-on)
   With ``core_rst_n`` and ``presetn`` both low, everything is reset, the AXI
@@ -1050,6 +1075,12 @@ Both resets (power-on)
   be reset at the same time. Hold both resets low together for at least four
   cycles of each clock. After a power-on reset the first request accepted is
   one sampled by the third ``core_clk`` rising edge after ``core_rst_n`` rises.
+  A request accepted while ``presetn`` is still low ends with NO_CONFIG.
+
+Spacing of single-domain resets
+  Keep at least three ``core_clk`` cycles between the release of either reset
+  and the assertion of the other. Two resets closer than that act as a
+  power-on, so the freeze, ``stage_error`` and the AXI port are reset.
 
 
 Test modes
@@ -1065,6 +1096,9 @@ shift. In the test modes the reset synchronizers pass ``core_rst_n`` and
 ``presetn`` straight through, so both must be held high during shift. The
 functional ports carry no data in the test modes and are not timed there.
 After the test modes, both resets must be applied before functional use.
+
+``scan_en`` must be 0 in functional use, because it disables the SRAMs and
+selects the scan input of every scan flop.
 
 ``scan_en`` may change only while ``scan_clk`` is held low for at least one
 full period (4.0 ns) before and after the change. For example, after the last

@@ -48,8 +48,11 @@ answered. The freeze stays high after a save. Software releases it, or a later
 restore releases it when that restore passes.
 
 The cleared header is there for one reason. A save to an address that already
-holds a valid image must never leave that old valid header in front of new,
+holds a valid image should not leave that old valid header in front of new,
 partial data, so the old header is overwritten before any data burst is sent.
+An error response on the cleared header does not stop the save, though. A save
+that is then cut off can leave the old valid header in front of new data, and
+a restore of that image fails its CRC check.
 
 Restore
 -------
@@ -217,6 +220,9 @@ Everything is little-endian and byte 0 of a beat is bits 7 to 0.
      - 16 KB (64 bursts)
      - Tile slot s, for s = 0 to SLOTS-1. Line l of the slot (64 bytes, line l
        of that slot in the tile buffer) at 64l from the slot's start.
+
+The image must end at or below address 2^40, because a burst address above
+that wraps to 0.
 
 The header is 64 words of 32 bits, word w at byte 4w.
 
