@@ -169,9 +169,10 @@ module pss_stream_engine
   logic [IDW-1:0] tracker_alloc_id;
   logic tracker_empty;
 
-  // The last write response is registered twice before it can set axi_error_q, so the full header
-  // waits until the tracker has been empty for three cycles. Otherwise an error on the last burst
-  // would still let the valid header go.
+  // The last write response is registered twice before it can set axi_error_q, so a save decides
+  // on the full header, and on its result after the full header, only once the tracker has been
+  // empty for three cycles. Otherwise an error on the last data burst would still let the valid
+  // header go, and an error on the full header would still end the save with OK.
   logic [1:0] empty_age_q;
   logic empty_settled;
 
@@ -1217,7 +1218,7 @@ module pss_stream_engine
           end
         end
         ADDR_HEADER_FULL_WAIT: begin
-          if (tracker_empty) begin
+          if (tracker_empty & empty_settled) begin
             addr_phase_q <= ADDR_END;
           end
         end
