@@ -565,11 +565,11 @@ module pss_stream_engine
     endcase
   end
 
-  // AXI port: address channels, W stage and outstanding counts. These registers are reset only
+  // AXI port: address channels, W stage and outstanding flags. These registers are reset only
   // at power-on, so a burst presented before a core reset is still accepted and completed.
 
-  logic [6:0] b_outstanding_q;
-  logic [6:0] r_outstanding_q;
+  logic [WRITE_TRACKER_ENTRIES-1:0] b_outstanding_q;
+  logic [WRITE_TRACKER_ENTRIES-1:0] r_outstanding_q;
   logic [1:0] w_in_beat_q;
   logic w_zero;
   logic w_in_valid;
@@ -582,6 +582,10 @@ module pss_stream_engine
   logic ar_handshake_q;
   logic b_handshake_q;
   logic r_close_q;
+  logic [IDW-1:0] aw_id_q;
+  logic [IDW-1:0] ar_id_q;
+  logic [IDW-1:0] b_id_q;
+  logic [IDW-1:0] r_id_q;
   logic [9:0] w_owed_less;
 
   // After a core reset the beats still owed for accepted or pending AW are sent as zero beats.
@@ -628,25 +632,38 @@ module pss_stream_engine
       // owed beats
       w_unloaded_q <= w_in_valid ? w_owed_less : w_owed;
 
-      // Outstanding responses are counted a cycle after the handshakes, from registered copies,
-      // so the address handshakes still in flight keep the port from reading as quiet.
+      // Every ID has its own outstanding flag, set a cycle after its address handshake and cleared
+      // a cycle after its B or last R beat, from registered copies, so the address handshakes still
+      // in flight keep the port from reading as quiet. The tracker's ID check is held in reset while
+      // the port drains, so a stray response must not clear the flag of another burst. Setting wins,
+      // as a response in the cycle of its own address handshake is a stray one.
       aw_handshake_q <= aw_handshake;
       ar_handshake_q <= ar_handshake;
       b_handshake_q <= b_handshake;
       r_close_q <= r_handshake & axi_rlast;
-      if (aw_handshake_q & ~(b_handshake_q & (b_outstanding_q != '0))) begin
-        b_outstanding_q <= b_outstanding_q + 1'b1;
-      end else if (~aw_handshake_q & b_handshake_q & (b_outstanding_q != '0)) begin
-        b_outstanding_q <= b_outstanding_q - 1'b1;
-      end
-      if (ar_handshake_q & ~(r_close_q & (r_outstanding_q != '0))) begin
-        r_outstanding_q <= r_outstanding_q + 1'b1;
-      end else if (~ar_handshake_q & r_close_q & (r_outstanding_q != '0)) begin
-        r_outstanding_q <= r_outstanding_q - 1'b1;
+      for (int id = 0; id < WRITE_TRACKER_ENTRIES; id++) begin
+        if (aw_handshake_q & (aw_id_q == IDW'(id))) begin
+          b_outstanding_q[id] <= 1'b1;
+        end else if (b_handshake_q & (b_id_q == IDW'(id))) begin
+          b_outstanding_q[id] <= 1'b0;
+        end
+        if (ar_handshake_q & (ar_id_q == IDW'(id))) begin
+          r_outstanding_q[id] <= 1'b1;
+        end else if (r_close_q & (r_id_q == IDW'(id))) begin
+          r_outstanding_q[id] <= 1'b0;
+        end
       end
 
       drain_q <= core_rst | (drain_q & ~quiet);
     end
+  end
+
+  // handshake IDs, used only with their registered strobes
+  always_ff @(posedge clk) begin
+    aw_id_q <= axi_awid;
+    ar_id_q <= axi_arid;
+    b_id_q <= axi_bid;
+    r_id_q <= axi_rid;
   end
 
   // A grant is never made in reset, so the power-on reset only has to clear the held valid.
