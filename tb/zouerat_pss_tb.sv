@@ -1586,6 +1586,35 @@ module zouerat_pss_tb;
     release_freeze();
   endtask
 
+  // an error response on the B of the full header, the last AW of a one-slot save
+  task automatic save_with_full_header_error(logic [39:0] base, logic [1:0] response);
+    int last;
+    longint header_response;
+    string what;
+    what = $sformatf("save with %0s on the full header", (response == 2'd3) ? "DECERR" : "SLVERR");
+    configure(base, 1);
+    save_prepare(CASE_SINGLE, base);
+    u_memory.error_write_index = expected_writes.size() - 1;
+    u_memory.error_resp = response;
+    save_request();
+    wait_done(op_done_before, 20000, what);
+    wait_quiet(what);
+    allow_freeze_rise = 0;
+    last = u_memory.aw_log.size() - 1;
+    check(last == expected_writes.size() - 1 && u_memory.aw_log[last] == base,
+          $sformatf("%s: %0d write bursts, expected %0d ending with the full header", what, last + 1, expected_writes.size()));
+    if (last >= 0) begin
+      header_response = u_memory.b_cycle_log[last];
+      check(header_response >= 0 && done_cycle > header_response && done_cycle <= header_response + 8,
+            $sformatf("%s: stage_done in cycle %0d, full header B in cycle %0d", what, done_cycle, header_response));
+    end
+    check(stage_error && stage_freeze[0], $sformatf("%s: stage_error %0d, freeze %0d", what, stage_error, stage_freeze[0]));
+    expect_status(RESULT_AXI_ERROR, OP_SAVE, what);
+    expect_error_address(base, what);
+    u_memory.error_write_index = -1;
+    release_freeze();
+  endtask
+
   task automatic run_errors();
     int index;
     power_on_reset();
@@ -1751,6 +1780,10 @@ module zouerat_pss_tb;
     u_memory.error_write_index = -1;
     u_memory.error_read_index = -1;
     do_restore(CASE_SMALL, BASE_D, 0, RESULT_OK, "restore after failed restores");
+
+    // error on the full header's B, with ERROR_ADDR at 0 from the stray read beat
+    save_with_full_header_error(BASE_E, 2'd2);
+    save_with_full_header_error(BASE_C, 2'd3);
   endtask
 
   task automatic run_control();
