@@ -320,6 +320,7 @@ module zouerat_pss_tb;
   int expected_restores = 0;
   bit stop_requests = 0;
   bit skip_irq_error = 0;
+  bit reset_at_previous_edge = 0;
 
   logic [31:0] expected_header [64];
   logic [31:0] case_header [64];
@@ -362,6 +363,7 @@ module zouerat_pss_tb;
     cycle <= cycle + 1;
     previous_done <= stage_done;
     previous_freeze <= stage_freeze[0];
+    reset_at_previous_edge <= !core_rst_n;
     if (started && !power_on) begin
       if (stage_freeze != {16{stage_freeze[0]}}) fail($sformatf("stage_freeze bits differ (%h)", stage_freeze));
       if (stage_done) begin
@@ -376,7 +378,8 @@ module zouerat_pss_tb;
         if (state_in_ready || bin_in_ready || state_out_valid || bin_out_valid || tbuf_wr_valid || tbuf_rd_req) begin
           fail("a stage or tile-buffer valid or ready output is high during core reset");
         end
-        if (!axi_bready || !axi_rready) fail("bready or rready low during core reset");
+        // the AXI port may take the reset at the first edge after core_rst_n falls
+        if (reset_at_previous_edge && (!axi_bready || !axi_rready)) fail("bready or rready low during core reset");
       end
 
       // stage and tile-buffer traffic only while frozen
@@ -399,6 +402,21 @@ module zouerat_pss_tb;
                               restore_active, u_tile_buffer.writes, 256 * u_tile_buffer.write_slots,
                               u_state_sink.closed, u_bin_sink.closed));
         end
+      end
+    end
+  end
+
+  // AXI outputs change only at core_clk rising edges, through a core reset too
+  realtime last_core_edge = 0;
+  always @(posedge core_clk) last_core_edge = $realtime;
+
+  always @(axi_awvalid or axi_awid or axi_awaddr or axi_wvalid or axi_wdata or axi_wlast or axi_bready
+           or axi_arvalid or axi_arid or axi_araddr or axi_rready) begin
+    if (started && !power_on && !test_mode) begin
+      checks++;
+      if ($realtime != last_core_edge) begin
+        fail($sformatf("AXI output changed %0.3f ns after the core_clk edge (awvalid %0d wvalid %0d wlast %0d arvalid %0d bready %0d rready %0d)",
+                       $realtime - last_core_edge, axi_awvalid, axi_wvalid, axi_wlast, axi_arvalid, axi_bready, axi_rready));
       end
     end
   end
@@ -1232,6 +1250,112 @@ module zouerat_pss_tb;
     do_restore(CASE_BINS_FULL, BASE_D, 1, RESULT_OK, "restore of 256 binning entries under back-pressure");
   endtask
 
+  // points inside a cycle, as offsets in ns from a rising clock edge
+  localparam int RESET_POINTS = 6;
+  real reset_offsets [RESET_POINTS] = '{-0.020, -0.002, 0.002, 0.020, 0.250, 0.600};
+
+  function automatic string point_name(real offset);
+    if (offset < 0.0) return $sformatf("%0.3f ns before", -offset);
+    return $sformatf("%0.3f ns after", offset);
+  endfunction
+
+  // the next point at this offset from a core_clk rising edge
+  task automatic cycle_point(real offset);
+    @(posedge core_clk);
+    #((offset < 0.0) ? period_ns + offset : offset);
+  endtask
+
+  task automatic cut_off_streams();
+    restore_active = 0;
+    u_state_source.stop();
+    u_bin_source.stop();
+    u_state_sink.disarm();
+    u_bin_sink.disarm();
+    u_tile_buffer.write_slots = 0;
+  endtask
+
+  localparam int POINT_SAVE_W = 0;
+  localparam int POINT_RESTORE_STATE = 1;
+
+  // a save owing W beats with this many beats of the oldest burst sent, or a restore whose slave
+  // holds the last beat of a state burst while axi_rready is low
+  function automatic bit reset_point_reached(int kind, int beat);
+    if (kind == POINT_SAVE_W) begin
+      return u_memory.aw_log.size() > 1 && u_memory.w_queue.size() > 0 && u_memory.w_queue[0].beats == beat
+             && u_memory.write_outstanding >= 2;
+    end
+    return axi_rvalid && axi_rlast && !axi_rready && u_memory.ar_log.size() >= 2 && u_memory.ar_log.size() <= 5;
+  endfunction
+
+  // core_rst_n falls and rises at points inside a cycle, and the operation it cuts off is checked
+  task automatic core_reset_inside_cycle(int kind, int beat, real offset, real release_offset, int operation,
+                                         string what);
+    int tries;
+    int done_before;
+    tries = 0;
+    forever begin
+      cycle_point(offset);
+      if (reset_point_reached(kind, beat) || tries >= 5000) break;
+      tries++;
+    end
+    check(tries < 5000, {what, ": reset point not reached"});
+    check(stage_freeze[0] && !stage_error, $sformatf("%s: freeze %0d, stage_error %0d before the reset",
+                                                     what, stage_freeze[0], stage_error));
+    done_before = done_count;
+    core_rst_n = 0;
+    cut_off_streams();
+
+    // the reset may reach stage_error one edge late when it is registered once more
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    check(stage_error, {what, ": stage_error low after the second edge of the reset"});
+    cycle_point(release_offset);
+    core_rst_n = 1;
+
+    wait_quiet(what);
+    cycles(8);
+    check(done_count == done_before, {what, ": stage_done for an operation cut off by a core reset"});
+    check(stage_freeze[0] && stage_error, $sformatf("%s: freeze %0d, stage_error %0d after the reset",
+                                                    what, stage_freeze[0], stage_error));
+    expect_status(RESULT_RESET_ABORT, operation, what);
+  endtask
+
+  // core resets during the W bursts of a save, each checked and followed by a passing save
+  task automatic save_resets_inside_cycle(logic [39:0] base);
+    int beats_before;
+    string what;
+    configure(base, 2);
+    u_memory.wready_low_pct = 20;
+    for (int k = 0; k < RESET_POINTS; k++) begin
+      what = $sformatf("save cut off by a core reset %s an edge, %0d beats into a burst", point_name(reset_offsets[k]), k % 4);
+      release_freeze();
+      save_prepare(CASE_SMALL, base);
+      beats_before = u_memory.w_beats_total;
+      save_request();
+      core_reset_inside_cycle(POINT_SAVE_W, k % 4, reset_offsets[k], reset_offsets[RESET_POINTS - 1 - k], OP_SAVE, what);
+      check(u_memory.w_beats_total - beats_before == 4 * u_memory.aw_log.size(),
+            $sformatf("%s: %0d W beats for %0d bursts", what, u_memory.w_beats_total - beats_before, u_memory.aw_log.size()));
+      check_no_valid_header(base, what);
+      do_save(CASE_SMALL, base, RESULT_OK, {what, ", next save"});
+      check(u_memory.aw_id_log.size() > 0 && u_memory.aw_id_log[0] == 0, {what, ": next save does not start from ID 0"});
+    end
+    u_memory.wready_low_pct = 0;
+  endtask
+
+  // core resets in the state section of a restore, each checked and followed by a passing restore
+  task automatic restore_resets_inside_cycle(logic [39:0] base);
+    string what;
+    configure(base, 1);
+    for (int k = 0; k < RESET_POINTS; k++) begin
+      what = $sformatf("restore cut off by a core reset %s an edge, rready low on a last state beat", point_name(reset_offsets[k]));
+      restore_prepare(CASE_SMALL, base, k == 0, RESULT_OK);
+      pulse(0, 1);
+      core_reset_inside_cycle(POINT_RESTORE_STATE, 0, reset_offsets[k], reset_offsets[RESET_POINTS - 1 - k], OP_RESTORE, what);
+      do_restore(CASE_SMALL, base, 0, RESULT_OK, {what, ", next restore"});
+      check(u_memory.ar_id_log.size() > 0 && u_memory.ar_id_log[0] == 0, {what, ": next restore does not start from ID 0"});
+    end
+  endtask
+
   task automatic run_core_reset_save();
     int i;
     power_on_reset();
@@ -1280,6 +1404,8 @@ module zouerat_pss_tb;
     save_finish(RESULT_OK, "save right after a core reset during tile streaming");
 
     do_restore(CASE_BINS_SIXTEEN, BASE_F, 0, RESULT_OK, "restore of the image saved after the core reset");
+
+    save_resets_inside_cycle(BASE_E);
   endtask
 
   task automatic run_core_reset_restore();
@@ -1329,12 +1455,18 @@ module zouerat_pss_tb;
     check(i < 5000, "no read burst in progress with three quarters of the entries outstanding");
     core_reset_and_restart(4, 1, 1, CASE_BINS_SIXTEEN, BASE_A);
     restore_finish(RESULT_OK, "restore right after a core reset during tile streaming");
+
+    restore_resets_inside_cycle(BASE_E);
   endtask
+
+  real apb_reset_offsets [5] = '{-0.050, -0.005, 0.005, 0.050, 2.000};
 
   task automatic run_apb_reset();
     logic [31:0] data;
     logic error;
     longint start;
+    int edge_outcomes [11];
+    int edge_result;
     power_on_reset();
     stages_running();
     configure(BASE_A, 2);
@@ -1434,6 +1566,18 @@ module zouerat_pss_tb;
       check(outcomes[RESULT_NO_CONFIG] > 0 && outcomes[(pass == 1) ? RESULT_DRAIN_TIMEOUT : RESULT_OK] > 0,
             "APB reset offsets did not span the configuration load");
     end
+
+    // APB reset at points around each pclk edge of the load
+    for (int k = 0; k < 11; k++) edge_outcomes[k] = 0;
+    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+      foreach (apb_reset_offsets[k]) begin
+        apb_reset_during_load(edge_index, 0, edge_result, 1, apb_reset_offsets[k]);
+        if (edge_result >= 0 && edge_result < 11) edge_outcomes[edge_result]++;
+      end
+    end
+    $display("APB reset around the pclk edges of the load: %0d saves with the old configuration, %0d NO_CONFIG",
+             edge_outcomes[RESULT_OK], edge_outcomes[RESULT_NO_CONFIG]);
+    check(edge_outcomes[RESULT_NO_CONFIG] > 0 && edge_outcomes[RESULT_OK] > 0, "APB reset points did not span the configuration load");
     configure(BASE_F, 2);
     do_save(CASE_SMALL, BASE_F, RESULT_OK, "save after the APB resets during configuration loads");
   endtask
@@ -1541,12 +1685,16 @@ module zouerat_pss_tb;
   endtask
 
   // APB reset at each cycle of the configuration load of a save
-  task automatic apb_reset_during_load(int offset, bit short_timeout, output int result);
+  // With pclk_edges set, offset counts pclk rising edges after the first one that follows the
+  // request, and the reset comes edge_offset ns from that edge.
+  task automatic apb_reset_during_load(int offset, bit short_timeout, output int result, input bit pclk_edges = 0,
+                                       input real edge_offset = 0.0);
     logic [31:0] data;
     longint request;
     string what;
     what = $sformatf("save with %0s and an APB reset %0d cycles after the request",
                      short_timeout ? "a late drain point" : "a prompt drain point", offset);
+    if (pclk_edges) what = $sformatf("save with an APB reset %s pclk edge %0d of the configuration load", point_name(edge_offset), offset);
     configure(BASE_F, 2, short_timeout ? 100 : 32'h10000);
     save_prepare(CASE_SMALL, BASE_F);
     if (short_timeout) allow_freeze_rise = 0;
@@ -1555,7 +1703,13 @@ module zouerat_pss_tb;
     fork
       drain(short_timeout ? 150 : 4, 0);
     join_none
-    cycles(offset);
+    if (pclk_edges) begin
+      @(posedge pclk);
+      repeat (offset - ((edge_offset < 0.0) ? 1 : 0)) @(posedge pclk);
+      #((edge_offset < 0.0) ? 5.0 + edge_offset : edge_offset);
+    end else begin
+      cycles(offset);
+    end
     presetn = 0;
     repeat (3) @(negedge pclk);
     presetn = 1;
