@@ -65,6 +65,9 @@ module pss_tb_axi_memory #(
   bit spurious_r_request = 0;
   logic [IDW-1:0] spurious_r_id = '0;
   bit check_id_order = 1;
+  int slow_write_index = -1;
+  int slow_read_index = -1;
+  int slow_round_trip = 700;
 
   // results
   int errors = 0;
@@ -233,6 +236,12 @@ module pss_tb_axi_memory #(
         if (burst.due < cycle + 1) burst.due = cycle + 1;
         burst.due = burst.due + longint'($urandom_range(jitter, 0));
         if (burst.err) burst.due = burst.due + longint'(error_delay);
+
+        // one-shot, so the next operation's burst with this index keeps the normal round trip
+        if (burst.log_index == slow_write_index) begin
+          burst.due = burst.start_cycle + longint'(slow_round_trip);
+          slow_write_index = -1;
+        end
         b_queue.push_back(burst);
         void'(w_queue.pop_front());
       end else begin
@@ -271,6 +280,10 @@ module pss_tb_axi_memory #(
       burst.log_index = ar_log.size();
       burst.err = (burst.log_index == error_read_index);
       burst.due = cycle + longint'(read_round_trip) + longint'($urandom_range(jitter, 0));
+      if (burst.log_index == slow_read_index) begin
+        burst.due = cycle + longint'(slow_round_trip);
+        slow_read_index = -1;
+      end
       if (hold_tile_id0 && id == 0 && tile_slot_index(addr) >= 0) begin
         burst.held = 1;
         hold_tile_id0 = 0;

@@ -1356,6 +1356,83 @@ module zouerat_pss_tb;
     end
   endtask
 
+  // A stray response (rlast for ID 0, or a B for ID 0) comes while the port waits for the slow
+  // burst of ID 3 after a core reset. The core must stay in reset until ID 3 has been answered.
+  task automatic stray_response_in_reset(bit restore, logic [39:0] base);
+    int tries;
+    string what;
+    what = restore ? "restore after a stray R beat during a core reset" : "save after a stray B during a core reset";
+
+    // a core reset while idle, so the operation numbers its bursts from ID 0
+    core_rst_n = 0;
+    cycles(2);
+    core_rst_n = 1;
+    cycles(8);
+
+    u_memory.read_round_trip = 20;
+    u_memory.write_round_trip = 20;
+    u_memory.slow_round_trip = 700;
+    configure(base, 2);
+    if (restore) begin
+      restore_prepare(CASE_SMALL, base, 1, RESULT_OK);
+      u_memory.slow_read_index = 3;
+      pulse(0, 1);
+    end else begin
+      release_freeze();
+      save_prepare(CASE_SMALL, base);
+      u_memory.slow_write_index = 3;
+      save_request();
+    end
+    tries = 0;
+    while ((restore ? u_memory.ar_log.size() : u_memory.aw_log.size()) < 5 && tries < 5000) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    check(tries < 5000, {what, ": fifth address not sent"});
+    cycles(40);
+    check((restore ? u_memory.ar_id_log[3] : u_memory.aw_id_log[3]) == 3 && u_memory.id_busy[3],
+          {what, ": the slow burst is not ID 3 or was answered before the reset"});
+
+    core_rst_n = 0;
+    cut_off_streams();
+    cycles(2);
+    core_rst_n = 1;
+    u_memory.clear_logs();
+    u_tile_buffer.clear();
+    cycles(10);
+    if (restore) begin
+      u_memory.spurious_r_id = '0;
+      u_memory.spurious_r_request = 1;
+      restore_prepare(CASE_SMALL, base, 0, RESULT_OK, 0);
+    end else begin
+      u_memory.spurious_b_id = '0;
+      u_memory.spurious_b_request = 1;
+      save_prepare(CASE_SMALL, base, -1, -1, 0);
+    end
+    skip_irq_error = 1;
+    cycles(20);
+
+    // requests in every cycle until the new operation presents its first address
+    tries = 0;
+    while (!axi_awvalid && !axi_arvalid && tries < 3000) begin
+      stage_restore_req = restore;
+      stage_save_req = !restore;
+      @(negedge core_clk);
+      tries++;
+    end
+    stage_restore_req = 0;
+    stage_save_req = 0;
+    check(tries < 3000, {what, ": no operation started after the core reset"});
+    check(restore ? u_memory.spurious_r_sent : u_memory.spurious_b_sent, {what, ": stray response not taken"});
+    check(u_memory.read_outstanding == 0 && u_memory.write_outstanding == 0,
+          $sformatf("%s: first address of the new operation with %0d reads and %0d writes of the old one outstanding",
+                    what, u_memory.read_outstanding, u_memory.write_outstanding));
+    if (restore) restore_finish(RESULT_OK, what);
+    else save_finish(RESULT_OK, what);
+    u_memory.read_round_trip = ROUND_TRIP;
+    u_memory.write_round_trip = ROUND_TRIP;
+  endtask
+
   task automatic run_core_reset_save();
     int i;
     power_on_reset();
@@ -1406,6 +1483,7 @@ module zouerat_pss_tb;
     do_restore(CASE_BINS_SIXTEEN, BASE_F, 0, RESULT_OK, "restore of the image saved after the core reset");
 
     save_resets_inside_cycle(BASE_E);
+    stray_response_in_reset(0, BASE_B);
   endtask
 
   task automatic run_core_reset_restore();
@@ -1457,6 +1535,7 @@ module zouerat_pss_tb;
     restore_finish(RESULT_OK, "restore right after a core reset during tile streaming");
 
     restore_resets_inside_cycle(BASE_E);
+    stray_response_in_reset(1, BASE_B);
   endtask
 
   real apb_reset_offsets [5] = '{-0.050, -0.005, 0.005, 0.050, 2.000};
