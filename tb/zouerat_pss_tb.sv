@@ -1320,45 +1320,44 @@ module zouerat_pss_tb;
     expect_status(RESULT_RESET_ABORT, operation, what);
   endtask
 
-  // core resets during the W bursts of a save, each checked and followed by a passing save
-  task automatic save_resets_inside_cycle(logic [39:0] base);
+  // Core resets during the W bursts of a save (with wready low at times) or during the state
+  // section of a restore, each checked and followed by a passing operation.
+  task automatic resets_inside_cycle_body(bit restore, logic [39:0] base);
     int beats_before;
     string what;
-    configure(base, 2);
-    u_memory.wready_low_pct = 20;
+    configure(base, restore ? 1 : 2);
+    u_memory.wready_low_pct = restore ? 0 : 20;
     for (int k = 0; k < RESET_POINTS; k++) begin
-      what = $sformatf("save cut off by a core reset %s an edge, %0d beats into a burst", point_name(reset_offsets[k]), k % 4);
-      release_freeze();
-      save_prepare(CASE_SMALL, base);
-      beats_before = u_memory.w_beats_total;
-      save_request();
-      core_reset_inside_cycle(POINT_SAVE_W, k % 4, reset_offsets[k], reset_offsets[RESET_POINTS - 1 - k], OP_SAVE, what);
-      check(u_memory.w_beats_total - beats_before == 4 * u_memory.aw_log.size(),
-            $sformatf("%s: %0d W beats for %0d bursts", what, u_memory.w_beats_total - beats_before, u_memory.aw_log.size()));
-      check_no_valid_header(base, what);
-      do_save(CASE_SMALL, base, RESULT_OK, {what, ", next save"});
-      check(u_memory.aw_id_log.size() > 0 && u_memory.aw_id_log[0] == 0, {what, ": next save does not start from ID 0"});
+      if (restore) begin
+        what = $sformatf("restore cut off by a core reset %s an edge, rready low on a last state beat", point_name(reset_offsets[k]));
+        restore_prepare(CASE_SMALL, base, k == 0, RESULT_OK);
+        pulse(0, 1);
+      end else begin
+        what = $sformatf("save cut off by a core reset %s an edge, %0d beats into a burst", point_name(reset_offsets[k]), k % 4);
+        release_freeze();
+        save_prepare(CASE_SMALL, base);
+        beats_before = u_memory.w_beats_total;
+        save_request();
+      end
+      core_reset_inside_cycle(restore ? POINT_RESTORE_STATE : POINT_SAVE_W, k % 4, reset_offsets[k],
+                              reset_offsets[RESET_POINTS - 1 - k], restore ? OP_RESTORE : OP_SAVE, what);
+      if (restore) begin
+        do_restore(CASE_SMALL, base, 0, RESULT_OK, {what, ", next restore"});
+        check(u_memory.ar_id_log.size() > 0 && u_memory.ar_id_log[0] == 0, {what, ": next restore does not start from ID 0"});
+      end else begin
+        check(u_memory.w_beats_total - beats_before == 4 * u_memory.aw_log.size(),
+              $sformatf("%s: %0d W beats for %0d bursts", what, u_memory.w_beats_total - beats_before, u_memory.aw_log.size()));
+        check_no_valid_header(base, what);
+        do_save(CASE_SMALL, base, RESULT_OK, {what, ", next save"});
+        check(u_memory.aw_id_log.size() > 0 && u_memory.aw_id_log[0] == 0, {what, ": next save does not start from ID 0"});
+      end
     end
     u_memory.wready_low_pct = 0;
   endtask
 
-  // core resets in the state section of a restore, each checked and followed by a passing restore
-  task automatic restore_resets_inside_cycle(logic [39:0] base);
-    string what;
-    configure(base, 1);
-    for (int k = 0; k < RESET_POINTS; k++) begin
-      what = $sformatf("restore cut off by a core reset %s an edge, rready low on a last state beat", point_name(reset_offsets[k]));
-      restore_prepare(CASE_SMALL, base, k == 0, RESULT_OK);
-      pulse(0, 1);
-      core_reset_inside_cycle(POINT_RESTORE_STATE, 0, reset_offsets[k], reset_offsets[RESET_POINTS - 1 - k], OP_RESTORE, what);
-      do_restore(CASE_SMALL, base, 0, RESULT_OK, {what, ", next restore"});
-      check(u_memory.ar_id_log.size() > 0 && u_memory.ar_id_log[0] == 0, {what, ": next restore does not start from ID 0"});
-    end
-  endtask
-
   // A stray response (rlast for ID 0, or a B for ID 0) comes while the port waits for the slow
   // burst of ID 3 after a core reset. The core must stay in reset until ID 3 has been answered.
-  task automatic stray_response_in_reset(bit restore, logic [39:0] base);
+  task automatic stray_response_in_reset_body(bit restore, logic [39:0] base);
     int tries;
     string what;
     what = restore ? "restore after a stray R beat during a core reset" : "save after a stray B during a core reset";
@@ -1433,6 +1432,36 @@ module zouerat_pss_tb;
     u_memory.write_round_trip = ROUND_TRIP;
   endtask
 
+  // These tests run in a process of their own, so each body is compiled once and can still call
+  // the steps of the service process.
+  localparam int STEP_RESETS_INSIDE_CYCLE = 1;
+  localparam int STEP_STRAY_RESPONSE = 2;
+  localparam int STEP_FULL_HEADER_ERROR = 3;
+  int step_request = 0;
+  int step_ack = 0;
+  int step_code = 0;
+  bit step_flag = 0;
+  logic [39:0] step_base = '0;
+
+  initial forever begin
+    wait (step_request != step_ack);
+    case (step_code)
+      STEP_RESETS_INSIDE_CYCLE: resets_inside_cycle_body(step_flag, step_base);
+      STEP_STRAY_RESPONSE: stray_response_in_reset_body(step_flag, step_base);
+      STEP_FULL_HEADER_ERROR: save_with_full_header_error(step_base, step_flag);
+      default: fail("unknown step");
+    endcase
+    step_ack = step_request;
+  end
+
+  task automatic own_step(int code, bit flag, logic [39:0] base);
+    step_code = code;
+    step_flag = flag;
+    step_base = base;
+    step_request++;
+    wait (step_ack == step_request);
+  endtask
+
   task automatic run_core_reset_save();
     int i;
     power_on_reset();
@@ -1482,8 +1511,8 @@ module zouerat_pss_tb;
 
     do_restore(CASE_BINS_SIXTEEN, BASE_F, 0, RESULT_OK, "restore of the image saved after the core reset");
 
-    save_resets_inside_cycle(BASE_E);
-    stray_response_in_reset(0, BASE_B);
+    own_step(STEP_RESETS_INSIDE_CYCLE, 0, BASE_E);
+    own_step(STEP_STRAY_RESPONSE, 0, BASE_B);
   endtask
 
   task automatic run_core_reset_restore();
@@ -1534,8 +1563,8 @@ module zouerat_pss_tb;
     core_reset_and_restart(4, 1, 1, CASE_BINS_SIXTEEN, BASE_A);
     restore_finish(RESULT_OK, "restore right after a core reset during tile streaming");
 
-    restore_resets_inside_cycle(BASE_E);
-    stray_response_in_reset(1, BASE_B);
+    own_step(STEP_RESETS_INSIDE_CYCLE, 1, BASE_E);
+    own_step(STEP_STRAY_RESPONSE, 1, BASE_B);
   endtask
 
   real apb_reset_offsets [5] = '{-0.050, -0.005, 0.005, 0.050, 2.000};
@@ -1544,8 +1573,6 @@ module zouerat_pss_tb;
     logic [31:0] data;
     logic error;
     longint start;
-    int edge_outcomes [11];
-    int edge_result;
     power_on_reset();
     stages_running();
     configure(BASE_A, 2);
@@ -1632,31 +1659,21 @@ module zouerat_pss_tb;
 
     // APB reset while a save loads its configuration: the configuration from before the reset or NO_CONFIG
     release_freeze();
-    for (int pass = 0; pass < 2; pass++) begin
+    // The third pass asserts presetn at five points around each of six pclk edges.
+    for (int pass = 0; pass < 3; pass++) begin
       int outcomes [11];
       int result;
       for (int k = 0; k < 11; k++) outcomes[k] = 0;
       for (int offset = 0; offset < 30; offset++) begin
-        apb_reset_during_load(offset, pass == 1, result);
+        apb_reset_during_load((pass == 2) ? 1 + offset / 5 : offset, pass == 1, result, pass == 2, apb_reset_offsets[offset % 5]);
         if (result >= 0 && result < 11) outcomes[result]++;
       end
-      $display("APB reset during the load, %0s drain point: %0d saves with the old configuration, %0d drain time-outs, %0d NO_CONFIG",
-               (pass == 1) ? "late" : "prompt", outcomes[RESULT_OK], outcomes[RESULT_DRAIN_TIMEOUT], outcomes[RESULT_NO_CONFIG]);
+      $display("APB reset during the load, %0s drain point%0s: %0d saves with the old configuration, %0d drain time-outs, %0d NO_CONFIG",
+               (pass == 1) ? "late" : "prompt", (pass == 2) ? " and pclk edge points" : "",
+               outcomes[RESULT_OK], outcomes[RESULT_DRAIN_TIMEOUT], outcomes[RESULT_NO_CONFIG]);
       check(outcomes[RESULT_NO_CONFIG] > 0 && outcomes[(pass == 1) ? RESULT_DRAIN_TIMEOUT : RESULT_OK] > 0,
             "APB reset offsets did not span the configuration load");
     end
-
-    // APB reset at points around each pclk edge of the load
-    for (int k = 0; k < 11; k++) edge_outcomes[k] = 0;
-    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
-      foreach (apb_reset_offsets[k]) begin
-        apb_reset_during_load(edge_index, 0, edge_result, 1, apb_reset_offsets[k]);
-        if (edge_result >= 0 && edge_result < 11) edge_outcomes[edge_result]++;
-      end
-    end
-    $display("APB reset around the pclk edges of the load: %0d saves with the old configuration, %0d NO_CONFIG",
-             edge_outcomes[RESULT_OK], edge_outcomes[RESULT_NO_CONFIG]);
-    check(edge_outcomes[RESULT_NO_CONFIG] > 0 && edge_outcomes[RESULT_OK] > 0, "APB reset points did not span the configuration load");
     configure(BASE_F, 2);
     do_save(CASE_SMALL, BASE_F, RESULT_OK, "save after the APB resets during configuration loads");
   endtask
@@ -1820,15 +1837,15 @@ module zouerat_pss_tb;
   endtask
 
   // an error response on the B of the full header, the last AW of a one-slot save
-  task automatic save_with_full_header_error(logic [39:0] base, logic [1:0] response);
+  task automatic save_with_full_header_error(logic [39:0] base, bit decode_error);
     int last;
     longint header_response;
     string what;
-    what = $sformatf("save with %0s on the full header", (response == 2'd3) ? "DECERR" : "SLVERR");
+    what = $sformatf("save with %0s on the full header", decode_error ? "DECERR" : "SLVERR");
     configure(base, 1);
     save_prepare(CASE_SINGLE, base);
     u_memory.error_write_index = expected_writes.size() - 1;
-    u_memory.error_resp = response;
+    u_memory.error_resp = decode_error ? 2'd3 : 2'd2;
     save_request();
     wait_done(op_done_before, 20000, what);
     wait_quiet(what);
@@ -2015,8 +2032,8 @@ module zouerat_pss_tb;
     do_restore(CASE_SMALL, BASE_D, 0, RESULT_OK, "restore after failed restores");
 
     // error on the full header's B, with ERROR_ADDR at 0 from the stray read beat
-    save_with_full_header_error(BASE_E, 2'd2);
-    save_with_full_header_error(BASE_C, 2'd3);
+    own_step(STEP_FULL_HEADER_ERROR, 0, BASE_E);
+    own_step(STEP_FULL_HEADER_ERROR, 1, BASE_C);
   endtask
 
   task automatic run_control();
