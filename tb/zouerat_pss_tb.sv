@@ -1432,8 +1432,8 @@ module zouerat_pss_tb;
     u_memory.write_round_trip = ROUND_TRIP;
   endtask
 
-  // These tests run in a process of their own, so each body is compiled once and can still call
-  // the steps of the service process.
+  // These tests run in a second process, so each body is compiled once and can still call the
+  // steps of the service process.
   localparam int STEP_RESETS_INSIDE_CYCLE = 1;
   localparam int STEP_STRAY_RESPONSE = 2;
   localparam int STEP_FULL_HEADER_ERROR = 3;
@@ -1454,7 +1454,7 @@ module zouerat_pss_tb;
     step_ack = step_request;
   end
 
-  task automatic own_step(int code, bit flag, logic [39:0] base);
+  task automatic run_step(int code, bit flag, logic [39:0] base);
     step_code = code;
     step_flag = flag;
     step_base = base;
@@ -1511,8 +1511,8 @@ module zouerat_pss_tb;
 
     do_restore(CASE_BINS_SIXTEEN, BASE_F, 0, RESULT_OK, "restore of the image saved after the core reset");
 
-    own_step(STEP_RESETS_INSIDE_CYCLE, 0, BASE_E);
-    own_step(STEP_STRAY_RESPONSE, 0, BASE_B);
+    run_step(STEP_RESETS_INSIDE_CYCLE, 0, BASE_E);
+    run_step(STEP_STRAY_RESPONSE, 0, BASE_B);
   endtask
 
   task automatic run_core_reset_restore();
@@ -1563,8 +1563,8 @@ module zouerat_pss_tb;
     core_reset_and_restart(4, 1, 1, CASE_BINS_SIXTEEN, BASE_A);
     restore_finish(RESULT_OK, "restore right after a core reset during tile streaming");
 
-    own_step(STEP_RESETS_INSIDE_CYCLE, 1, BASE_E);
-    own_step(STEP_STRAY_RESPONSE, 1, BASE_B);
+    run_step(STEP_RESETS_INSIDE_CYCLE, 1, BASE_E);
+    run_step(STEP_STRAY_RESPONSE, 1, BASE_B);
   endtask
 
   real apb_reset_offsets [5] = '{-0.050, -0.005, 0.005, 0.050, 2.000};
@@ -1668,8 +1668,8 @@ module zouerat_pss_tb;
         apb_reset_during_load((pass == 2) ? 1 + offset / 5 : offset, pass == 1, result, pass == 2, apb_reset_offsets[offset % 5]);
         if (result >= 0 && result < 11) outcomes[result]++;
       end
-      $display("APB reset during the load, %0s drain point%0s: %0d saves with the old configuration, %0d drain time-outs, %0d NO_CONFIG",
-               (pass == 1) ? "late" : "prompt", (pass == 2) ? " and pclk edge points" : "",
+      $display("APB reset during the load, %0s: %0d saves with the old configuration, %0d drain time-outs, %0d NO_CONFIG",
+               (pass == 0) ? "prompt drain point" : (pass == 1) ? "late drain point" : "prompt drain point and pclk edge points",
                outcomes[RESULT_OK], outcomes[RESULT_DRAIN_TIMEOUT], outcomes[RESULT_NO_CONFIG]);
       check(outcomes[RESULT_NO_CONFIG] > 0 && outcomes[(pass == 1) ? RESULT_DRAIN_TIMEOUT : RESULT_OK] > 0,
             "APB reset offsets did not span the configuration load");
@@ -1780,9 +1780,9 @@ module zouerat_pss_tb;
     apb_write(REG_IRQ_STATUS, 32'h7);
   endtask
 
-  // APB reset at each cycle of the configuration load of a save
-  // With pclk_edges set, offset counts pclk rising edges after the first one that follows the
-  // request, and the reset comes edge_offset ns from that edge.
+  // APB reset at each cycle of the configuration load of a save. With pclk_edges set, offset counts
+  // pclk rising edges after the first one that follows the request, and the reset comes
+  // edge_offset ns from that edge.
   task automatic apb_reset_during_load(int offset, bit short_timeout, output int result, input bit pclk_edges = 0,
                                        input real edge_offset = 0.0);
     logic [31:0] data;
@@ -2032,8 +2032,8 @@ module zouerat_pss_tb;
     do_restore(CASE_SMALL, BASE_D, 0, RESULT_OK, "restore after failed restores");
 
     // error on the full header's B, with ERROR_ADDR at 0 from the stray read beat
-    own_step(STEP_FULL_HEADER_ERROR, 0, BASE_E);
-    own_step(STEP_FULL_HEADER_ERROR, 1, BASE_C);
+    run_step(STEP_FULL_HEADER_ERROR, 0, BASE_E);
+    run_step(STEP_FULL_HEADER_ERROR, 1, BASE_C);
   endtask
 
   task automatic run_control();
