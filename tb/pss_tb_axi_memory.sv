@@ -68,6 +68,7 @@ module pss_tb_axi_memory #(
   int slow_write_index = -1;
   int slow_read_index = -1;
   int slow_round_trip = 700;
+  bit error_last_beat_only = 0;
 
   // results
   int errors = 0;
@@ -482,6 +483,7 @@ module pss_tb_axi_memory #(
           rid <= IDW'(r_list[pick].id);
           rdata <= read_line(r_list[pick].addr + 40'(64 * r_list[pick].beats));
           rresp <= r_list[pick].err ? error_resp : 2'd0;
+          if (error_last_beat_only && r_list[pick].beats != 3) rresp <= 2'd0;
           rlast <= (r_list[pick].beats == 3);
           r_previous_id = r_list[pick].id;
           r_previous_beat = (r_list[pick].beats + 1) % 4;

@@ -1437,6 +1437,7 @@ module zouerat_pss_tb;
   localparam int STEP_RESETS_INSIDE_CYCLE = 1;
   localparam int STEP_STRAY_RESPONSE = 2;
   localparam int STEP_FULL_HEADER_ERROR = 3;
+  localparam int STEP_LAST_BEAT_ERROR = 4;
   int step_request = 0;
   int step_ack = 0;
   int step_code = 0;
@@ -1449,6 +1450,7 @@ module zouerat_pss_tb;
       STEP_RESETS_INSIDE_CYCLE: resets_inside_cycle_body(step_flag, step_base);
       STEP_STRAY_RESPONSE: stray_response_in_reset_body(step_flag, step_base);
       STEP_FULL_HEADER_ERROR: save_with_full_header_error(step_base, step_flag);
+      STEP_LAST_BEAT_ERROR: restore_with_last_beat_error(step_base, step_flag);
       default: fail("unknown step");
     endcase
     step_ack = step_request;
@@ -1865,6 +1867,25 @@ module zouerat_pss_tb;
     release_freeze();
   endtask
 
+  // an error response on the last R beat alone, of the header or of the last tile burst
+  task automatic restore_with_last_beat_error(logic [39:0] base, bit header);
+    int index;
+    string what;
+    what = header ? "restore with SLVERR on the last beat of the header" : "restore with SLVERR on the last beat of the last tile burst";
+    configure(base, 1);
+    restore_prepare(CASE_SMALL, base, 1, header ? RESULT_BAD_HEADER : RESULT_AXI_ERROR);
+    index = header ? 0 : expected_reads.size() - 1;
+    u_memory.error_read_index = index;
+    u_memory.error_resp = 2'd2;
+    u_memory.error_last_beat_only = 1;
+    pulse(0, 1);
+    restore_finish(RESULT_AXI_ERROR, what);
+    expect_error_address(expected_reads[index], what);
+    if (header) check(u_tile_buffer.writes == 0, {what, ": tile lines written"});
+    u_memory.error_read_index = -1;
+    u_memory.error_last_beat_only = 0;
+  endtask
+
   task automatic run_errors();
     int index;
     power_on_reset();
@@ -2031,7 +2052,9 @@ module zouerat_pss_tb;
     u_memory.error_read_index = -1;
     do_restore(CASE_SMALL, BASE_D, 0, RESULT_OK, "restore after failed restores");
 
-    // error on the full header's B, with ERROR_ADDR at 0 from the stray read beat
+    // errors that arrive with the last response a decision waits for
+    run_step(STEP_LAST_BEAT_ERROR, 1, BASE_F);
+    run_step(STEP_LAST_BEAT_ERROR, 0, BASE_G);
     run_step(STEP_FULL_HEADER_ERROR, 0, BASE_E);
     run_step(STEP_FULL_HEADER_ERROR, 1, BASE_C);
   endtask
