@@ -320,6 +320,7 @@ module zouerat_pss_tb;
   int expected_restores = 0;
   bit stop_requests = 0;
   bit skip_irq_error = 0;
+  bit reset_at_previous_edge = 0;
 
   logic [31:0] expected_header [64];
   logic [31:0] case_header [64];
@@ -362,6 +363,7 @@ module zouerat_pss_tb;
     cycle <= cycle + 1;
     previous_done <= stage_done;
     previous_freeze <= stage_freeze[0];
+    reset_at_previous_edge <= !core_rst_n;
     if (started && !power_on) begin
       if (stage_freeze != {16{stage_freeze[0]}}) fail($sformatf("stage_freeze bits differ (%h)", stage_freeze));
       if (stage_done) begin
@@ -376,7 +378,8 @@ module zouerat_pss_tb;
         if (state_in_ready || bin_in_ready || state_out_valid || bin_out_valid || tbuf_wr_valid || tbuf_rd_req) begin
           fail("a stage or tile-buffer valid or ready output is high during core reset");
         end
-        if (!axi_bready || !axi_rready) fail("bready or rready low during core reset");
+        // the AXI port may take the reset at the first edge after core_rst_n falls
+        if (reset_at_previous_edge && (!axi_bready || !axi_rready)) fail("bready or rready low during core reset");
       end
 
       // stage and tile-buffer traffic only while frozen
@@ -399,6 +402,21 @@ module zouerat_pss_tb;
                               restore_active, u_tile_buffer.writes, 256 * u_tile_buffer.write_slots,
                               u_state_sink.closed, u_bin_sink.closed));
         end
+      end
+    end
+  end
+
+  // AXI outputs change only at core_clk rising edges, through a core reset too
+  realtime last_core_edge = 0;
+  always @(posedge core_clk) last_core_edge = $realtime;
+
+  always @(axi_awvalid or axi_awid or axi_awaddr or axi_wvalid or axi_wdata or axi_wlast or axi_bready
+           or axi_arvalid or axi_arid or axi_araddr or axi_rready) begin
+    if (started && !power_on && !test_mode) begin
+      checks++;
+      if ($realtime != last_core_edge) begin
+        fail($sformatf("AXI output changed %0.3f ns after the core_clk edge (awvalid %0d wvalid %0d wlast %0d arvalid %0d bready %0d rready %0d)",
+                       $realtime - last_core_edge, axi_awvalid, axi_wvalid, axi_wlast, axi_arvalid, axi_bready, axi_rready));
       end
     end
   end
@@ -1232,6 +1250,220 @@ module zouerat_pss_tb;
     do_restore(CASE_BINS_FULL, BASE_D, 1, RESULT_OK, "restore of 256 binning entries under back-pressure");
   endtask
 
+  // points inside a cycle, as offsets in ns from a rising clock edge
+  localparam int RESET_POINTS = 6;
+  real reset_offsets [RESET_POINTS] = '{-0.020, -0.002, 0.002, 0.020, 0.250, 0.600};
+
+  function automatic string point_name(real offset);
+    if (offset < 0.0) return $sformatf("%0.3f ns before", -offset);
+    return $sformatf("%0.3f ns after", offset);
+  endfunction
+
+  // the next point at this offset from a core_clk rising edge
+  task automatic cycle_point(real offset);
+    @(posedge core_clk);
+    #((offset < 0.0) ? period_ns + offset : offset);
+  endtask
+
+  task automatic cut_off_streams();
+    restore_active = 0;
+    u_state_source.stop();
+    u_bin_source.stop();
+    u_state_sink.disarm();
+    u_bin_sink.disarm();
+    u_tile_buffer.write_slots = 0;
+  endtask
+
+  localparam int POINT_SAVE_W = 0;
+  localparam int POINT_RESTORE_STATE = 1;
+
+  // a save owing W beats with this many beats of the oldest burst sent, or a restore whose slave
+  // holds the last beat of a state burst while axi_rready is low
+  function automatic bit reset_point_reached(int kind, int beat);
+    if (kind == POINT_SAVE_W) begin
+      return u_memory.aw_log.size() > 1 && u_memory.w_queue.size() > 0 && u_memory.w_queue[0].beats == beat
+             && u_memory.write_outstanding >= 2;
+    end
+    return axi_rvalid && axi_rlast && !axi_rready && u_memory.ar_log.size() >= 2 && u_memory.ar_log.size() <= 5;
+  endfunction
+
+  // core_rst_n falls and rises at points inside a cycle, and the operation it cuts off is checked
+  task automatic core_reset_inside_cycle(int kind, int beat, real offset, real release_offset, int operation,
+                                         string what);
+    int tries;
+    int done_before;
+    tries = 0;
+    forever begin
+      cycle_point(offset);
+      if (reset_point_reached(kind, beat) || tries >= 5000) break;
+      tries++;
+    end
+    check(tries < 5000, {what, ": reset point not reached"});
+    check(stage_freeze[0] && !stage_error, $sformatf("%s: freeze %0d, stage_error %0d before the reset",
+                                                     what, stage_freeze[0], stage_error));
+    done_before = done_count;
+    core_rst_n = 0;
+    cut_off_streams();
+
+    // the reset may reach stage_error one edge late when it is registered once more
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    check(stage_error, {what, ": stage_error low after the second edge of the reset"});
+    cycle_point(release_offset);
+    core_rst_n = 1;
+
+    wait_quiet(what);
+    cycles(8);
+    check(done_count == done_before, {what, ": stage_done for an operation cut off by a core reset"});
+    check(stage_freeze[0] && stage_error, $sformatf("%s: freeze %0d, stage_error %0d after the reset",
+                                                    what, stage_freeze[0], stage_error));
+    expect_status(RESULT_RESET_ABORT, operation, what);
+  endtask
+
+  // Core resets during the W bursts of a save (with wready low at times) or during the state
+  // section of a restore, each checked and followed by a passing operation.
+  task automatic resets_inside_cycle_body(bit restore, logic [39:0] base);
+    int beats_before;
+    string what;
+    configure(base, restore ? 1 : 2);
+    u_memory.wready_low_pct = restore ? 0 : 20;
+    for (int k = 0; k < RESET_POINTS; k++) begin
+      if (restore) begin
+        what = $sformatf("restore cut off by a core reset %s an edge, rready low on a last state beat", point_name(reset_offsets[k]));
+        restore_prepare(CASE_SMALL, base, k == 0, RESULT_OK);
+        pulse(0, 1);
+      end else begin
+        what = $sformatf("save cut off by a core reset %s an edge, %0d beats into a burst", point_name(reset_offsets[k]), k % 4);
+        release_freeze();
+        save_prepare(CASE_SMALL, base);
+        beats_before = u_memory.w_beats_total;
+        save_request();
+      end
+      core_reset_inside_cycle(restore ? POINT_RESTORE_STATE : POINT_SAVE_W, k % 4, reset_offsets[k],
+                              reset_offsets[RESET_POINTS - 1 - k], restore ? OP_RESTORE : OP_SAVE, what);
+      if (restore) begin
+        do_restore(CASE_SMALL, base, 0, RESULT_OK, {what, ", next restore"});
+        check(u_memory.ar_id_log.size() > 0 && u_memory.ar_id_log[0] == 0, {what, ": next restore does not start from ID 0"});
+      end else begin
+        check(u_memory.w_beats_total - beats_before == 4 * u_memory.aw_log.size(),
+              $sformatf("%s: %0d W beats for %0d bursts", what, u_memory.w_beats_total - beats_before, u_memory.aw_log.size()));
+        check_no_valid_header(base, what);
+        do_save(CASE_SMALL, base, RESULT_OK, {what, ", next save"});
+        check(u_memory.aw_id_log.size() > 0 && u_memory.aw_id_log[0] == 0, {what, ": next save does not start from ID 0"});
+      end
+    end
+    u_memory.wready_low_pct = 0;
+  endtask
+
+  // A stray response (rlast for ID 0, or a B for ID 0) comes while the port waits for the slow
+  // burst of ID 3 after a core reset. The core must stay in reset until ID 3 has been answered.
+  task automatic stray_response_in_reset_body(bit restore, logic [39:0] base);
+    int tries;
+    string what;
+    what = restore ? "restore after a stray R beat during a core reset" : "save after a stray B during a core reset";
+
+    // a core reset while idle, so the operation numbers its bursts from ID 0
+    core_rst_n = 0;
+    cycles(2);
+    core_rst_n = 1;
+    cycles(8);
+
+    u_memory.read_round_trip = 20;
+    u_memory.write_round_trip = 20;
+    u_memory.slow_round_trip = 700;
+    configure(base, 2);
+    if (restore) begin
+      restore_prepare(CASE_SMALL, base, 1, RESULT_OK);
+      u_memory.slow_read_index = 3;
+      pulse(0, 1);
+    end else begin
+      release_freeze();
+      save_prepare(CASE_SMALL, base);
+      u_memory.slow_write_index = 3;
+      save_request();
+    end
+    tries = 0;
+    while ((restore ? u_memory.ar_log.size() : u_memory.aw_log.size()) < 5 && tries < 5000) begin
+      @(negedge core_clk);
+      tries++;
+    end
+    check(tries < 5000, {what, ": fifth address not sent"});
+    cycles(40);
+    check((restore ? u_memory.ar_id_log[3] : u_memory.aw_id_log[3]) == 3 && u_memory.id_busy[3],
+          {what, ": the slow burst is not ID 3 or was answered before the reset"});
+
+    core_rst_n = 0;
+    cut_off_streams();
+    cycles(2);
+    core_rst_n = 1;
+    u_memory.clear_logs();
+    u_tile_buffer.clear();
+    cycles(10);
+    if (restore) begin
+      u_memory.spurious_r_id = '0;
+      u_memory.spurious_r_request = 1;
+      restore_prepare(CASE_SMALL, base, 0, RESULT_OK, 0);
+    end else begin
+      u_memory.spurious_b_id = '0;
+      u_memory.spurious_b_request = 1;
+      save_prepare(CASE_SMALL, base, -1, -1, 0);
+    end
+    skip_irq_error = 1;
+    cycles(20);
+
+    // requests in every cycle until the new operation presents its first address
+    tries = 0;
+    while (!axi_awvalid && !axi_arvalid && tries < 3000) begin
+      stage_restore_req = restore;
+      stage_save_req = !restore;
+      @(negedge core_clk);
+      tries++;
+    end
+    stage_restore_req = 0;
+    stage_save_req = 0;
+    check(tries < 3000, {what, ": no operation started after the core reset"});
+    check(restore ? u_memory.spurious_r_sent : u_memory.spurious_b_sent, {what, ": stray response not taken"});
+    check(u_memory.read_outstanding == 0 && u_memory.write_outstanding == 0,
+          $sformatf("%s: first address of the new operation with %0d reads and %0d writes of the old one outstanding",
+                    what, u_memory.read_outstanding, u_memory.write_outstanding));
+    if (restore) restore_finish(RESULT_OK, what);
+    else save_finish(RESULT_OK, what);
+    u_memory.read_round_trip = ROUND_TRIP;
+    u_memory.write_round_trip = ROUND_TRIP;
+  endtask
+
+  // These tests run in a second process, so each body is compiled once and can still call the
+  // steps of the service process.
+  localparam int STEP_RESETS_INSIDE_CYCLE = 1;
+  localparam int STEP_STRAY_RESPONSE = 2;
+  localparam int STEP_FULL_HEADER_ERROR = 3;
+  localparam int STEP_LAST_BEAT_ERROR = 4;
+  int step_request = 0;
+  int step_ack = 0;
+  int step_code = 0;
+  bit step_flag = 0;
+  logic [39:0] step_base = '0;
+
+  initial forever begin
+    wait (step_request != step_ack);
+    case (step_code)
+      STEP_RESETS_INSIDE_CYCLE: resets_inside_cycle_body(step_flag, step_base);
+      STEP_STRAY_RESPONSE: stray_response_in_reset_body(step_flag, step_base);
+      STEP_FULL_HEADER_ERROR: save_with_full_header_error(step_base, step_flag);
+      STEP_LAST_BEAT_ERROR: restore_with_last_beat_error(step_base, step_flag);
+      default: fail("unknown step");
+    endcase
+    step_ack = step_request;
+  end
+
+  task automatic run_step(int code, bit flag, logic [39:0] base);
+    step_code = code;
+    step_flag = flag;
+    step_base = base;
+    step_request++;
+    wait (step_ack == step_request);
+  endtask
+
   task automatic run_core_reset_save();
     int i;
     power_on_reset();
@@ -1280,6 +1512,9 @@ module zouerat_pss_tb;
     save_finish(RESULT_OK, "save right after a core reset during tile streaming");
 
     do_restore(CASE_BINS_SIXTEEN, BASE_F, 0, RESULT_OK, "restore of the image saved after the core reset");
+
+    run_step(STEP_RESETS_INSIDE_CYCLE, 0, BASE_E);
+    run_step(STEP_STRAY_RESPONSE, 0, BASE_B);
   endtask
 
   task automatic run_core_reset_restore();
@@ -1329,7 +1564,12 @@ module zouerat_pss_tb;
     check(i < 5000, "no read burst in progress with three quarters of the entries outstanding");
     core_reset_and_restart(4, 1, 1, CASE_BINS_SIXTEEN, BASE_A);
     restore_finish(RESULT_OK, "restore right after a core reset during tile streaming");
+
+    run_step(STEP_RESETS_INSIDE_CYCLE, 1, BASE_E);
+    run_step(STEP_STRAY_RESPONSE, 1, BASE_B);
   endtask
+
+  real apb_reset_offsets [5] = '{-0.050, -0.005, 0.005, 0.050, 2.000};
 
   task automatic run_apb_reset();
     logic [31:0] data;
@@ -1421,16 +1661,18 @@ module zouerat_pss_tb;
 
     // APB reset while a save loads its configuration: the configuration from before the reset or NO_CONFIG
     release_freeze();
-    for (int pass = 0; pass < 2; pass++) begin
+    // The third pass asserts presetn at five points around each of six pclk edges.
+    for (int pass = 0; pass < 3; pass++) begin
       int outcomes [11];
       int result;
       for (int k = 0; k < 11; k++) outcomes[k] = 0;
       for (int offset = 0; offset < 30; offset++) begin
-        apb_reset_during_load(offset, pass == 1, result);
+        apb_reset_during_load((pass == 2) ? 1 + offset / 5 : offset, pass == 1, result, pass == 2, apb_reset_offsets[offset % 5]);
         if (result >= 0 && result < 11) outcomes[result]++;
       end
-      $display("APB reset during the load, %0s drain point: %0d saves with the old configuration, %0d drain time-outs, %0d NO_CONFIG",
-               (pass == 1) ? "late" : "prompt", outcomes[RESULT_OK], outcomes[RESULT_DRAIN_TIMEOUT], outcomes[RESULT_NO_CONFIG]);
+      $display("APB reset during the load, %0s: %0d saves with the old configuration, %0d drain time-outs, %0d NO_CONFIG",
+               (pass == 0) ? "prompt drain point" : (pass == 1) ? "late drain point" : "prompt drain point and pclk edge points",
+               outcomes[RESULT_OK], outcomes[RESULT_DRAIN_TIMEOUT], outcomes[RESULT_NO_CONFIG]);
       check(outcomes[RESULT_NO_CONFIG] > 0 && outcomes[(pass == 1) ? RESULT_DRAIN_TIMEOUT : RESULT_OK] > 0,
             "APB reset offsets did not span the configuration load");
     end
@@ -1540,13 +1782,17 @@ module zouerat_pss_tb;
     apb_write(REG_IRQ_STATUS, 32'h7);
   endtask
 
-  // APB reset at each cycle of the configuration load of a save
-  task automatic apb_reset_during_load(int offset, bit short_timeout, output int result);
+  // APB reset at each cycle of the configuration load of a save. With pclk_edges set, offset counts
+  // pclk rising edges after the first one that follows the request, and the reset comes
+  // edge_offset ns from that edge.
+  task automatic apb_reset_during_load(int offset, bit short_timeout, output int result, input bit pclk_edges = 0,
+                                       input real edge_offset = 0.0);
     logic [31:0] data;
     longint request;
     string what;
     what = $sformatf("save with %0s and an APB reset %0d cycles after the request",
                      short_timeout ? "a late drain point" : "a prompt drain point", offset);
+    if (pclk_edges) what = $sformatf("save with an APB reset %s pclk edge %0d of the configuration load", point_name(edge_offset), offset);
     configure(BASE_F, 2, short_timeout ? 100 : 32'h10000);
     save_prepare(CASE_SMALL, BASE_F);
     if (short_timeout) allow_freeze_rise = 0;
@@ -1555,7 +1801,13 @@ module zouerat_pss_tb;
     fork
       drain(short_timeout ? 150 : 4, 0);
     join_none
-    cycles(offset);
+    if (pclk_edges) begin
+      @(posedge pclk);
+      repeat (offset - ((edge_offset < 0.0) ? 1 : 0)) @(posedge pclk);
+      #((edge_offset < 0.0) ? 5.0 + edge_offset : edge_offset);
+    end else begin
+      cycles(offset);
+    end
     presetn = 0;
     repeat (3) @(negedge pclk);
     presetn = 1;
@@ -1584,6 +1836,54 @@ module zouerat_pss_tb;
       check(result == RESULT_OK, $sformatf("%s: result %0d after a complete save", what, result));
     end
     release_freeze();
+  endtask
+
+  // an error response on the B of the full header, the last AW of a one-slot save
+  task automatic save_with_full_header_error(logic [39:0] base, bit decode_error);
+    int last;
+    longint header_response;
+    string what;
+    what = $sformatf("save with %0s on the full header", decode_error ? "DECERR" : "SLVERR");
+    configure(base, 1);
+    save_prepare(CASE_SINGLE, base);
+    u_memory.error_write_index = expected_writes.size() - 1;
+    u_memory.error_resp = decode_error ? 2'd3 : 2'd2;
+    save_request();
+    wait_done(op_done_before, 20000, what);
+    wait_quiet(what);
+    allow_freeze_rise = 0;
+    last = u_memory.aw_log.size() - 1;
+    check(last == expected_writes.size() - 1 && u_memory.aw_log[last] == base,
+          $sformatf("%s: %0d write bursts, expected %0d ending with the full header", what, last + 1, expected_writes.size()));
+    if (last >= 0) begin
+      header_response = u_memory.b_cycle_log[last];
+      check(header_response >= 0 && done_cycle > header_response && done_cycle <= header_response + 8,
+            $sformatf("%s: stage_done in cycle %0d, full header B in cycle %0d", what, done_cycle, header_response));
+    end
+    check(stage_error && stage_freeze[0], $sformatf("%s: stage_error %0d, freeze %0d", what, stage_error, stage_freeze[0]));
+    expect_status(RESULT_AXI_ERROR, OP_SAVE, what);
+    expect_error_address(base, what);
+    u_memory.error_write_index = -1;
+    release_freeze();
+  endtask
+
+  // an error response on the last R beat alone, of the header or of the last tile burst
+  task automatic restore_with_last_beat_error(logic [39:0] base, bit header);
+    int index;
+    string what;
+    what = header ? "restore with SLVERR on the last beat of the header" : "restore with SLVERR on the last beat of the last tile burst";
+    configure(base, 1);
+    restore_prepare(CASE_SMALL, base, 1, header ? RESULT_BAD_HEADER : RESULT_AXI_ERROR);
+    index = header ? 0 : expected_reads.size() - 1;
+    u_memory.error_read_index = index;
+    u_memory.error_resp = 2'd2;
+    u_memory.error_last_beat_only = 1;
+    pulse(0, 1);
+    restore_finish(RESULT_AXI_ERROR, what);
+    expect_error_address(expected_reads[index], what);
+    if (header) check(u_tile_buffer.writes == 0, {what, ": tile lines written"});
+    u_memory.error_read_index = -1;
+    u_memory.error_last_beat_only = 0;
   endtask
 
   task automatic run_errors();
@@ -1751,6 +2051,12 @@ module zouerat_pss_tb;
     u_memory.error_write_index = -1;
     u_memory.error_read_index = -1;
     do_restore(CASE_SMALL, BASE_D, 0, RESULT_OK, "restore after failed restores");
+
+    // errors that arrive with the last response a decision waits for
+    run_step(STEP_LAST_BEAT_ERROR, 1, BASE_F);
+    run_step(STEP_LAST_BEAT_ERROR, 0, BASE_G);
+    run_step(STEP_FULL_HEADER_ERROR, 0, BASE_E);
+    run_step(STEP_FULL_HEADER_ERROR, 1, BASE_C);
   endtask
 
   task automatic run_control();
