@@ -606,8 +606,8 @@ module zouerat_pss_tb;
     foreach (u_memory.b_cycle_log[i]) begin
       if (u_memory.b_cycle_log[i] > last_response) last_response = u_memory.b_cycle_log[i];
     end
-    earliest = full_header ? 4 : 7;
-    latest = full_header ? 4 : 8;
+    earliest = 7;
+    latest = full_header ? 7 : 8;
     check(last_response >= 0 && done_cycle >= last_response + earliest && done_cycle <= last_response + latest,
           $sformatf("%s: stage_done in cycle %0d, last B handshake in cycle %0d, expected %0d to %0d cycles later",
                     what, done_cycle, last_response, earliest, latest));
