@@ -312,14 +312,19 @@ the run sets up the failing case and checks its outcome.
        between the full header and the end. The error flag is registered twice
        behind the response and is set only at the end of b+2, so the engine
        writes the valid header over data that failed. The same holds for an
-       error B one cycle before the last one. Found by reading the RTL.
+       error B one cycle before the last one, and for an error B on the full
+       header itself, after which the save ended with OK. Found by reading the
+       RTL.
      - serious
-     - The engine decides only after the tracker has been empty for three
-       cycles, so the last response's error flag has landed. ``stage_done`` of
-       a save without a full header comes 7 or 8 cycles after the last B.
+     - The engine decides on the full header, and on the result after the full
+       header, only after the tracker has been empty for three cycles, so the
+       last response's error flag has landed. ``stage_done`` comes 7 cycles
+       after the last burst retires, with or without a full header.
      - ``test=errors``: SLVERR on the last data burst, DECERR on the one before,
        a late SLVERR on the one before answered last, and SLVERR on the cleared
-       header, each over a valid image; no valid header may follow.
+       header, each over a valid image, where no valid header may follow; and
+       SLVERR and DECERR on the full header's B, which must end with AXI_ERROR
+       and ``ERROR_ADDR`` at the image base.
    * - R25
      - A stage request must use the current registers (case 4)
      - ENABLE is written just before a save request that comes in the cycle

@@ -591,12 +591,14 @@ for that handshake, and L is from 5 to about 35 cycles.
      - F + 2
    * - First W beat of a burst, after its AW is first presented in cycle a
      - a + 1 at the earliest
-   * - ``stage_done`` of a save after the full header's B handshake
-     - 4 cycles
-   * - ``stage_done`` of a save that writes no full header, after the last B
-       handshake (the engine waits for the last response's error flag before it
-       decides)
-     - 7 or 8 cycles (8 when the last two bursts retire in consecutive cycles)
+   * - ``stage_done`` of a save after the full header's B handshake (the engine
+       waits for that response's error flag before it decides)
+     - 7 cycles
+   * - ``stage_done`` of a save that writes no full header, after the last
+       burst retires (bursts retire in allocation order, at most one a cycle,
+       so with responses in order this is the last B handshake, and with
+       responses out of order it can be later)
+     - 7 cycles
    * - ``stage_done`` of a restore ended by its header (BAD_HEADER, or an error
        response on the header) after the header's last R beat
      - 9 cycles
@@ -607,7 +609,7 @@ for that handshake, and L is from 5 to about 35 cycles.
        closing transfer, when that is the last of the three
      - 5 cycles
    * - ``axi_rready`` low after each accepted R beat of the state section
-     - the next 9 cycles
+     - the next 9 cycles (after the 16th beat it may rise earlier)
    * - First request accepted after the previous operation
      - at the pins in d - 1
    * - ``stage_freeze`` and ``stage_error`` falling after a ``COMMAND.RELEASE``
@@ -709,7 +711,7 @@ These fields are not ports. A save only writes and a restore only reads.
   accepted before the AW handshake.
 * ``axi_bready`` is always 1. ``axi_rready`` is 1 except while the state section
   is read on a restore. The block then takes one state beat at a time and holds
-  ``axi_rready`` low for the next 9 cycles after each one.
+  ``axi_rready`` low after each one (see `Latencies and limits`_).
 * Responses may come in any order across IDs, and R beats of different IDs may
   interleave. Beats of one burst come in order, with ``axi_rlast`` on the
   fourth. The block does not count beats. It closes a read burst on the beat
@@ -1018,15 +1020,16 @@ Core reset alone
   While ``core_rst_n`` is low, and afterwards until the AXI port has finished,
   the core is held in reset:
 
-  * ``stage_freeze`` and ``stage_error`` keep their values, and ``stage_done``
-    is 0.
+  * ``stage_freeze`` and ``stage_error`` keep their values unless a RELEASE
+    reaches the core, and ``stage_done`` is 0.
   * ``state_in_ready``, ``bin_in_ready``, ``state_out_valid``,
     ``bin_out_valid``, ``tbuf_rd_req`` and ``tbuf_wr_valid`` are 0, and
     ``tbuf_rd_valid`` and its data are ignored.
   * Stage requests are ignored (see `Requests that meet`_).
   * The AXI port keeps an AW or AR that it presented but that was not accepted,
-    with its payload, until it is accepted. It sends a zero W beat for every
-    beat it owes (``axi_wlast`` on each burst's fourth), keeps ``axi_bready``
+    with its payload, until it is accepted. It sends the W beats already in
+    its two-entry output stage with their data and a zero W beat for every
+    other beat it owes (``axi_wlast`` on each burst's fourth), keeps ``axi_bready``
     and ``axi_rready`` at 1, and drops every B and R.
 
   The core leaves reset at the later of the third ``core_clk`` rising edge after
@@ -1040,10 +1043,13 @@ Core reset alone
   reset, the freeze is held, and RESULT becomes RESET_ABORT with the DONE and
   ERROR interrupts. There is no ``stage_done`` for it. ``SAVE_COUNT``,
   ``RESTORE_COUNT``, LAST_OP and ``ERROR_ADDR`` keep their values, and BUSY is 0.
-  The register file is not affected. A save cut off after its freeze, before all
-  four beats of its full header have been sent, leaves no valid header at the
-  image base, because the cleared header went first and owed beats are sent as
-  zeros. A save cut off before its freeze has written nothing.
+  The register file is not affected. A save cut off after its freeze leaves no
+  valid header at the image base, because the cleared header went first and
+  owed beats are sent as zeros. The exception is a save whose last full-header
+  beats had reached the output stage, which leaves the complete image with its
+  valid header. A save cut off before its freeze has written nothing. A core
+  reset in the cycle of ``stage_done`` does not cut the operation off. Its
+  result stands, and the pulse may not be seen.
 
   The AXI port is exempt from the reset gating because AXI does not allow a
   valid to be withdrawn before its handshake, and the interconnect will deliver
