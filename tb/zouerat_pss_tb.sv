@@ -1,11 +1,12 @@
 // Top-level testbench of zouerat_pss
 `timescale 1ns/1ps
-module zouerat_pss_tb;
+module zouerat_pss_tb #(
+  // WRITE_TRACKER_ENTRIES of the design, left at 16 by every signoff run
+  parameter int ENTRIES = 16
+);
 
   import pss_tb_pkg::*;
 
-  // must follow the design's default WRITE_TRACKER_ENTRIES, since the bench sets no parameter
-  localparam int ENTRIES = 16;
   localparam int IDW = $clog2(ENTRIES);
   localparam int ROUND_TRIP = 4 * ENTRIES - 1;
 
@@ -136,7 +137,7 @@ module zouerat_pss_tb;
   wire apb_irq;
   wire [15:0] scan_out;
 
-  zouerat_pss dut (
+  zouerat_pss #(.WRITE_TRACKER_ENTRIES(ENTRIES)) dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .pclk(pclk),
