@@ -66,6 +66,15 @@ module pss_tb_axi_memory #(
   logic [IDW-1:0] spurious_r_id = '0;
   bit check_id_order = 1;
 
+  // A read burst's last beat is due read_round_trip cycles after its AR (slow_read_round_trip for the
+  // burst logged at slow_read_index). With exact_read_round_trip the first three beats go as early as
+  // they can and the last one exactly when due. With newest_first every beat goes as early as it can,
+  // the newest burst first, unless a deadline forces an older one.
+  bit exact_read_round_trip = 0;
+  bit newest_first = 0;
+  int slow_read_index = -1;
+  int slow_read_round_trip = 0;
+
   // results
   int errors = 0;
   int checks = 0;
@@ -77,6 +86,8 @@ module pss_tb_axi_memory #(
   bit aw_zero_log[$];
   logic [39:0] ar_log[$];
   int ar_id_log[$];
+  longint ar_cycle_log[$];
+  longint r_last_cycle_log[$];
   int write_outstanding = 0;
   int read_outstanding = 0;
   int max_read_outstanding = 0;
@@ -103,6 +114,7 @@ module pss_tb_axi_memory #(
   bit early_last[$];
   longint early_cycle[$];
   bit id_busy[ENTRIES];
+  int read_log_index[ENTRIES];
   int last_id = -1;
   int stall_left = 0;
   longint last_ar_cycle = 0;
@@ -178,6 +190,8 @@ module pss_tb_axi_memory #(
     aw_zero_log.delete();
     ar_log.delete();
     ar_id_log.delete();
+    ar_cycle_log.delete();
+    r_last_cycle_log.delete();
     last_id = -1;
     max_read_outstanding = 0;
     max_write_outstanding = 0;
@@ -271,6 +285,7 @@ module pss_tb_axi_memory #(
       burst.log_index = ar_log.size();
       burst.err = (burst.log_index == error_read_index);
       burst.due = cycle + longint'(read_round_trip) + longint'($urandom_range(jitter, 0));
+      if (burst.log_index == slow_read_index) burst.due = cycle + longint'(slow_read_round_trip);
       if (hold_tile_id0 && id == 0 && tile_slot_index(addr) >= 0) begin
         burst.held = 1;
         hold_tile_id0 = 0;
@@ -279,6 +294,9 @@ module pss_tb_axi_memory #(
       end
       ar_log.push_back(addr);
       ar_id_log.push_back(id);
+      ar_cycle_log.push_back(cycle);
+      r_last_cycle_log.push_back(-1);
+      read_log_index[id] = burst.log_index;
       r_list.push_back(burst);
       read_outstanding++;
       last_ar_cycle = cycle;
@@ -295,6 +313,48 @@ module pss_tb_axi_memory #(
       write_outstanding++;
       if (write_outstanding > max_write_outstanding) max_write_outstanding = write_outstanding;
     end
+  endfunction
+
+  // burst whose beat goes in handshake cycle now, or -1
+  function automatic int scheduled_read(longint now);
+    int order[$];
+    int newest;
+    int pending;
+    longint slack;
+    newest = -1;
+
+    // earliest deadline first, and the least slack over every prefix of that order
+    for (int i = 0; i < r_list.size(); i++) begin
+      if (!r_list[i].held) order.push_back(i);
+    end
+    order.sort(i) with (r_list[i].due);
+    pending = 0;
+    slack = 1;
+    foreach (order[k]) begin
+      pending += 4 - r_list[order[k]].beats;
+      if (r_list[order[k]].due - now - longint'(pending) + 1 < slack) slack = r_list[order[k]].due - now - longint'(pending) + 1;
+    end
+
+    if (exact_read_round_trip) begin
+      foreach (order[k]) begin
+        if (r_list[order[k]].beats == 3 && r_list[order[k]].due <= now) return order[k];
+      end
+      foreach (order[k]) begin
+        if (r_list[order[k]].beats < 3) return order[k];
+      end
+      return -1;
+    end
+
+    // the slow burst exactly on time
+    foreach (order[k]) begin
+      if (r_list[order[k]].log_index == slow_read_index && r_list[order[k]].due - 3 + longint'(r_list[order[k]].beats) <= now) return order[k];
+    end
+    if (order.size() > 0 && slack <= 0) return order[0];
+    foreach (order[k]) begin
+      if (r_list[order[k]].log_index != slow_read_index
+          && (newest < 0 || r_list[order[k]].start_cycle > r_list[newest].start_cycle)) newest = order[k];
+    end
+    return newest;
   endfunction
 
   // channel checks, bookkeeping and the next outputs
@@ -430,6 +490,7 @@ module pss_tb_axi_memory #(
         if (rlast) begin
           read_outstanding--;
           id_busy[rid] = 0;
+          if (read_log_index[rid] < r_last_cycle_log.size()) r_last_cycle_log[read_log_index[rid]] = cycle;
           foreach (r_list[k]) begin
             if (r_list[k].held) completed_while_held++;
           end
@@ -448,6 +509,11 @@ module pss_tb_axi_memory #(
           end else if (r_list[i].due - 3 + longint'(r_list[i].beats) <= cycle + 1) begin
             eligible.push_back(i);
           end
+        end
+        if (exact_read_round_trip || newest_first) begin
+          eligible.delete();
+          pick = scheduled_read(cycle + 1);
+          if (pick >= 0) eligible.push_back(pick);
         end
         if (spurious_r_request) begin
           spurious_r_request = 0;
