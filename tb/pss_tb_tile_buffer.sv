@@ -38,6 +38,10 @@ module pss_tb_tile_buffer (
   logic [11:0] hold_line[$];
   int hold_offers[$];
 
+  // tbuf_wr_ready low for offer_stall_cycles cycles from offer_stall_delay cycles after the first line offered
+  int offer_stall_delay = -1;
+  int offer_stall_cycles = 0;
+
   // results
   int errors = 0;
   int checks = 0;
@@ -52,6 +56,9 @@ module pss_tb_tile_buffer (
   int line_holds_done = 0;
   int line_hold_cycles = 0;
   logic [11:0] stalled_offers[$];
+  longint first_offer_cycle = -1;
+  int stalled_cycles = 0;
+  int slot_first_stalls[16];
 
   logic stage1_valid = 0;
   logic [11:0] stage1_addr = '0;
@@ -63,11 +70,19 @@ module pss_tb_tile_buffer (
   logic ready_q = 0;
   logic [11:0] held_line = '0;
   int held_left = 0;
+  logic offer_stalled;
+
+  always_comb begin
+    longint since;
+    since = (first_offer_cycle >= 0) ? cycle - first_offer_cycle : 0;
+    offer_stalled = offer_stall_delay >= 0 && (first_offer_cycle >= 0 || wr_valid)
+                    && since >= longint'(offer_stall_delay) && since < longint'(offer_stall_delay + offer_stall_cycles);
+  end
 
   // the only ready that follows the offer, so a hold meets exactly the chosen lines
   always_comb begin
     if (fixed_ready >= 0) wr_ready = (fixed_ready != 0);
-    else wr_ready = ready_q && !(held_left > 0 && wr_valid && wr_addr == held_line);
+    else wr_ready = ready_q && !(held_left > 0 && wr_valid && wr_addr == held_line) && !offer_stalled;
   end
 
   initial begin
@@ -88,8 +103,11 @@ module pss_tb_tile_buffer (
     line_holds_done = 0;
     line_hold_cycles = 0;
     stalled_offers.delete();
+    first_offer_cycle = -1;
+    stalled_cycles = 0;
     for (int s = 0; s < 16; s++) begin
       slot_first_write[s] = -1;
+      slot_first_stalls[s] = -1;
       for (int l = 0; l < 256; l++) read_count[s][l] = 0;
     end
   endfunction
@@ -144,8 +162,10 @@ module pss_tb_tile_buffer (
       prev_ready <= wr_ready;
       prev_addr <= wr_addr;
       prev_data <= wr_data;
+      if (wr_valid && first_offer_cycle < 0) first_offer_cycle <= cycle;
       if (wr_valid && !wr_ready) begin
         ready_low_with_valid++;
+        stalled_cycles++;
         if (record_stalls && (stalled_offers.size() == 0 || stalled_offers[$] != wr_addr)) stalled_offers.push_back(wr_addr);
       end
 
@@ -170,6 +190,7 @@ module pss_tb_tile_buffer (
           fail($sformatf("tbuf_wr data of slot %0d line %0d differs from the image", slot, line));
         end
         if (line == 0 && slot < 16) slot_first_write[slot] = cycle;
+        if (line == 0 && slot < 16) slot_first_stalls[slot] = stalled_cycles;
         last_write_cycle = cycle;
         if (writes == hold_at_line) hold_left = hold_cycles;
         writes++;
