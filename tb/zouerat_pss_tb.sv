@@ -1231,6 +1231,200 @@ module zouerat_pss_tb #(
     u_bin_sink.ready_low_pct = 70;
     configure(BASE_D, 1);
     do_restore(CASE_BINS_FULL, BASE_D, 1, RESULT_OK, "restore of 256 binning entries under back-pressure");
+    restore_rate_after_stalls();
+  endtask
+
+  // restore rate
+  localparam logic [39:0] BASE_H = 40'h05_6780_0000;
+  localparam int RATE_CONTEXT = 7;
+
+  // no case file holds this size, so the header comes from the testbench alone
+  task automatic restore_full_prepare(logic [39:0] base);
+    op_case = -1;
+    op_context = RATE_CONTEXT;
+    op_slots = 16;
+    op_words = 128;
+    op_entries = 256;
+    op_base = base;
+    build_header(-1, op_context, op_slots, op_words, op_entries);
+    expected_traffic(base, op_slots, op_entries);
+    preload_image(base, op_context, op_slots, op_words, op_entries);
+    u_memory.clear_logs();
+    u_tile_buffer.clear();
+    u_memory.tile_base = base + slot_offset(op_entries, 0);
+    u_memory.tile_slots = op_slots;
+    u_tile_buffer.read_slots = 0;
+    u_tile_buffer.write_context = op_context;
+    u_tile_buffer.write_slots = op_slots;
+    u_state_sink.expect_section(op_context, op_words, 1);
+    u_bin_sink.expect_section(op_context, op_entries, 1);
+    op_done_before = done_count;
+    restore_active = 1;
+    restore_expect_ok = 1;
+    allow_freeze_rise = 1;
+  endtask
+
+  // Slot 0 counts from its first line offered, so that a stall before the first handshake is included.
+  function automatic longint slot_cycles(int slot);
+    if (slot == 0) return u_tile_buffer.slot_first_write[1] - u_tile_buffer.first_offer_cycle;
+    if (slot == op_slots - 1) return u_tile_buffer.last_write_cycle + 1 - u_tile_buffer.slot_first_write[slot];
+    return u_tile_buffer.slot_first_write[slot + 1] - u_tile_buffer.slot_first_write[slot];
+  endfunction
+
+  // tbuf_wr_ready low with a line offered, up to the end of a slot
+  function automatic int stalls_through(int slot);
+    if (slot == op_slots - 1) return u_tile_buffer.stalled_cycles;
+    return u_tile_buffer.slot_first_stalls[slot + 1];
+  endfunction
+
+  // A stall cycle at the port may cost one cycle, and the restart after the stalls one more. From slot 2
+  // on, a slot takes 256 cycles plus its own stall cycles, and one more after a slot with stalls.
+  task automatic check_restore_rate(string what);
+    string text;
+    longint elapsed;
+    int stalls;
+    int earlier_stalls;
+    text = "";
+    for (int s = 0; s < op_slots; s++) text = {text, $sformatf(" %0d", slot_cycles(s))};
+    $display("%s: slot cycles%s", what, text);
+    $display("%s: %0d stall cycles, slots 2 to 14 average %0.2f cycles, tile lines end %0d cycles after the first offer",
+             what, u_tile_buffer.stalled_cycles, real'(u_tile_buffer.slot_first_write[15] - u_tile_buffer.slot_first_write[2]) / 13.0,
+             u_tile_buffer.last_write_cycle + 1 - u_tile_buffer.first_offer_cycle);
+    check(u_tile_buffer.first_offer_cycle >= 0 && u_tile_buffer.slot_first_write[op_slots - 1] > 0, {what, ": slot write cycles not seen"});
+
+    elapsed = 0;
+    for (int s = 0; s < op_slots; s++) begin
+      elapsed += slot_cycles(s);
+      check(elapsed <= 256 * (s + 1) + stalls_through(s) + 1,
+            $sformatf("%s: the tile lines up to the end of slot %0d take %0d cycles with %0d stall cycles, more than %0d", what, s, elapsed,
+                      stalls_through(s), 256 * (s + 1) + stalls_through(s) + 1));
+    end
+
+    for (int s = 2; s < op_slots; s++) begin
+      stalls = stalls_through(s) - stalls_through(s - 1);
+      earlier_stalls = stalls_through(s - 1) - stalls_through(s - 2);
+      check(slot_cycles(s) <= 256 + stalls + ((earlier_stalls > 0) ? 1 : 0),
+            $sformatf("%s: slot %0d takes %0d cycles with %0d stall cycles", what, s, slot_cycles(s), stalls));
+    end
+  endtask
+
+  // AR handshake to last R beat of every tile burst
+  task automatic check_read_round_trips(int bound, bit exact, string what);
+    longint trip;
+    longint shortest;
+    longint longest;
+    int bursts;
+    int late;
+    int limit;
+    shortest = -1;
+    longest = -1;
+    bursts = 0;
+    late = 0;
+    foreach (u_memory.ar_log[i]) begin
+      if (u_memory.tile_slot_index(u_memory.ar_log[i]) >= 0) begin
+        trip = u_memory.r_last_cycle_log[i] - u_memory.ar_cycle_log[i];
+        limit = (i == u_memory.slow_read_index) ? u_memory.slow_read_round_trip : bound;
+        if (trip < 1 || trip > limit || ((exact || i == u_memory.slow_read_index) && trip != limit)) late++;
+        if (shortest < 0 || trip < shortest) shortest = trip;
+        if (trip > longest) longest = trip;
+        bursts++;
+      end
+    end
+    $display("%s: %0d tile bursts, round trips %0d to %0d cycles", what, bursts, shortest, longest);
+    check(bursts == 64 * op_slots && late == 0,
+          $sformatf("%s: %0d of %0d tile bursts missed a round trip of %s%0d cycles", what, late, bursts, exact ? "exactly " : "at most ", bound));
+  endtask
+
+  task automatic restore_rate_body(int bound, bit exact, string what);
+    restore_full_prepare(BASE_H);
+    pulse(0, 1);
+    restore_finish(RESULT_OK, what);
+    check_read_round_trips(bound, exact, what);
+    check_restore_rate(what);
+  endtask
+
+  // one process runs every rate case, so that its body is compiled once
+  int rate_request = 0;
+  int rate_ack = 0;
+  int rate_bound = 0;
+  bit rate_exact = 0;
+  string rate_what = "";
+
+  initial forever begin
+    wait (rate_request != rate_ack);
+    restore_rate_body(rate_bound, rate_exact, rate_what);
+    rate_ack = rate_request;
+  end
+
+  task automatic restore_rate_case(int bound, bit exact, string what);
+    rate_bound = bound;
+    rate_exact = exact;
+    rate_what = what;
+    rate_request++;
+    wait (rate_ack == rate_request);
+  endtask
+
+  // tile-buffer stalls at the full-rate round trip, each costing about its own length
+  task automatic restore_rate_after_stalls();
+    u_memory.random_order = 0;
+    u_memory.jitter = 0;
+    u_memory.read_round_trip = ROUND_TRIP;
+    u_memory.arready_low_pct = 0;
+    u_memory.exact_read_round_trip = 1;
+    u_tile_buffer.ready_low_pct = 0;
+    u_state_sink.ready_low_pct = 0;
+    u_bin_sink.ready_low_pct = 0;
+    configure(BASE_H, 16);
+
+    u_tile_buffer.offer_stall_delay = 100;
+    u_tile_buffer.offer_stall_cycles = 1;
+    restore_rate_case(ROUND_TRIP, 1, "restore with tbuf_wr_ready low for one cycle in slot 0");
+    check(u_tile_buffer.stalled_cycles == 1, $sformatf("%0d stall cycles, expected 1", u_tile_buffer.stalled_cycles));
+
+    u_tile_buffer.offer_stall_delay = 0;
+    u_tile_buffer.offer_stall_cycles = 300;
+    restore_rate_case(ROUND_TRIP, 1, "restore with tbuf_wr_ready low for the first 300 cycles");
+    check(u_tile_buffer.stalled_cycles == 300, $sformatf("%0d stall cycles, expected 300", u_tile_buffer.stalled_cycles));
+    u_tile_buffer.offer_stall_delay = -1;
+
+    u_tile_buffer.ready_low_pct = 2;
+    restore_rate_case(ROUND_TRIP, 1, "restore with tbuf_wr_ready low in 2% of cycles");
+    check(u_tile_buffer.stalled_cycles > 0, "no tbuf_wr stall cycles at 2%");
+    u_tile_buffer.ready_low_pct = 0;
+    u_memory.exact_read_round_trip = 0;
+  endtask
+
+  // later slots answered ahead of slot 0, every round trip within the full-rate bound
+  task automatic run_restore_order();
+    power_on_reset();
+    stages_running();
+    configure(BASE_H, 16);
+    u_memory.newest_first = 1;
+    u_memory.read_round_trip = ROUND_TRIP - 8;
+    restore_rate_case(ROUND_TRIP - 8, 0, $sformatf("restore answered newest first within %0d cycles", ROUND_TRIP - 8));
+    check_slot_order("restore answered newest first");
+
+    // the first tile burst of slot 0 at the bound itself
+    u_memory.slow_read_index = 1 + 4 + bin_bursts(256);
+    u_memory.slow_read_round_trip = ROUND_TRIP;
+    restore_rate_case(ROUND_TRIP - 8, 0, $sformatf("restore answered newest first, the first tile burst in %0d cycles", ROUND_TRIP));
+    check_slot_order("restore with the first tile burst late");
+    u_memory.slow_read_index = -1;
+    u_memory.newest_first = 0;
+  endtask
+
+  // some burst of a later slot completes before the last one of slot 0
+  task automatic check_slot_order(string what);
+    longint slot0_last;
+    longint later_first;
+    slot0_last = -1;
+    later_first = -1;
+    foreach (u_memory.ar_log[i]) begin
+      if (u_memory.tile_slot_index(u_memory.ar_log[i]) == 0 && u_memory.r_last_cycle_log[i] > slot0_last) slot0_last = u_memory.r_last_cycle_log[i];
+      if (u_memory.tile_slot_index(u_memory.ar_log[i]) > 0 && (later_first < 0 || u_memory.r_last_cycle_log[i] < later_first)) later_first = u_memory.r_last_cycle_log[i];
+    end
+    $display("%s: last slot 0 burst answered in cycle %0d, first later burst in cycle %0d", what, slot0_last, later_first);
+    check(later_first >= 0 && later_first < slot0_last, $sformatf("%s: no later slot answered ahead of slot 0", what));
   endtask
 
   task automatic run_core_reset_save();
@@ -2125,6 +2319,7 @@ module zouerat_pss_tb #(
       "sizes": run_sizes();
       "capture": run_capture();
       "short_round_trip": run_short_round_trip();
+      "restore_order": run_restore_order();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
