@@ -1,9 +1,10 @@
-// Reset synchronizer: asynchronous assertion, two-flop synchronous release
+// Reset synchronizer: asynchronous assertion, two-flop synchronous release and a clocked copy
 module pss_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_gate
 );
 
   // These flops are not scanned and are the only ones with an asynchronous clear.
@@ -23,6 +24,24 @@ module pss_reset_sync (
   end
 
   // test bypass
-  assign rst_n_out = test_mode ? rst_n_in : reset_sync_q;
+  logic rst_n_async;
+
+  assign rst_n_async = test_mode ? rst_n_in : reset_sync_q;
+
+  // The logic takes its reset from this single flop, so every register sees the assertion at
+  // the same edge. It has no clear and is scanned like any other flop. It must not be
+  // duplicated, because copies that sample the asynchronous level can resolve differently.
+  (* keep = "true" *)
+  logic reset_clocked_q;
+
+  always_ff @(posedge clk) begin
+    reset_clocked_q <= rst_n_async;
+  end
+
+  assign rst_n_out = reset_clocked_q;
+
+  // The output gate falls with the asynchronous level and rises with the clocked copy, so a
+  // gated port stays low until the logic behind it has left reset.
+  assign rst_n_gate = rst_n_async & reset_clocked_q;
 
 endmodule

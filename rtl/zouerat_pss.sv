@@ -165,31 +165,37 @@ module zouerat_pss #(
 
   // reset synchronizers
   logic core_rst_n_sync;
+  logic core_rst_n_gate;
   logic apb_rst_n_sync;
+  logic apb_rst_n_gate;
   logic apb_rst_n_core;
 
   pss_reset_sync u_core_reset_sync (
     .clk(group_clk[0]),
     .rst_n_in(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_n_sync)
+    .rst_n_out(core_rst_n_sync),
+    .rst_n_gate(core_rst_n_gate)
   );
 
   pss_reset_sync u_apb_reset_sync (
     .clk(apb_clk),
     .rst_n_in(presetn),
     .test_mode(test_mode),
-    .rst_n_out(apb_rst_n_sync)
+    .rst_n_out(apb_rst_n_sync),
+    .rst_n_gate(apb_rst_n_gate)
   );
 
   pss_reset_sync u_apb_reset_core_sync (
     .clk(group_clk[0]),
     .rst_n_in(presetn),
     .test_mode(test_mode),
-    .rst_n_out(apb_rst_n_core)
+    .rst_n_out(apb_rst_n_core),
+    .rst_n_gate()
   );
 
   // internal resets
+  // Each one comes from a clocked copy, so the logic never sees a reset change between edges.
   logic core_rst;
   logic power_on_rst;
   logic rst;
@@ -263,7 +269,6 @@ module zouerat_pss #(
   );
 
   // drain monitor
-  logic stage_done_raw;
   logic op_start;
   logic op_restore;
   logic [39:12] op_image_base;
@@ -283,7 +288,7 @@ module zouerat_pss #(
     .stage_save_req(stage_save_req),
     .stage_restore_req(stage_restore_req),
     .stage_freeze(stage_freeze),
-    .stage_done(stage_done_raw),
+    .stage_done(stage_done),
     .stage_error(stage_error),
     .cfg_req(cfg_req),
     .cfg_ack_sync(cfg_ack_sync),
@@ -520,16 +525,17 @@ module zouerat_pss #(
     .rs_tiles_done(rs_tiles_done)
   );
 
-  // Ready and valid outputs drop as soon as a reset is asserted, before the synchronous reset
-  // reaches the flops behind them, so no transfer completes on the edge where it arrives.
-  assign state_in_ready = state_in_ready_raw & core_rst_n_sync;
-  assign state_out_valid = state_out_valid_raw & core_rst_n_sync;
-  assign bin_in_ready = bin_in_ready_raw & core_rst_n_sync;
-  assign bin_out_valid = bin_out_valid_raw & core_rst_n_sync;
-  assign tbuf_rd_req = tbuf_rd_req_raw & core_rst_n_sync;
-  assign tbuf_wr_valid = tbuf_wr_valid_raw & core_rst_n_sync;
-  assign stage_done = stage_done_raw & core_rst_n_sync;
-  assign apb_pready = apb_pready_raw & apb_rst_n_sync;
+  // Ready and valid outputs drop as soon as a reset is asserted, a cycle before the logic
+  // behind them takes it, so no transfer completes on the edge where it arrives. stage_done
+  // is not gated. It comes from a flop that the clocked reset clears, and a gate would hide
+  // the stage_done of an operation that ends on the edge that takes the reset.
+  assign state_in_ready = state_in_ready_raw & core_rst_n_gate;
+  assign state_out_valid = state_out_valid_raw & core_rst_n_gate;
+  assign bin_in_ready = bin_in_ready_raw & core_rst_n_gate;
+  assign bin_out_valid = bin_out_valid_raw & core_rst_n_gate;
+  assign tbuf_rd_req = tbuf_rd_req_raw & core_rst_n_gate;
+  assign tbuf_wr_valid = tbuf_wr_valid_raw & core_rst_n_gate;
+  assign apb_pready = apb_pready_raw & apb_rst_n_gate;
 
   // Chains are stitched after synthesis.
   assign scan_out = '0;
