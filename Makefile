@@ -15,7 +15,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/func.sdc constraints/common.sdc
 SETUP := flow/setup.tcl
 
-.PHONY: all ci layout-image unit-image wire-correlation clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route eco gds signoff model four-state scan-shift clean FORCE
+.PHONY: all ci layout-image unit-image wire-correlation clock-report check-vt synth scan floorplan pdn place-global place image ci-flow check-floorplan early cts test-hold groute route eco gds signoff model four-state reset-paths scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -198,6 +198,10 @@ ci-flow: place-global check-floorplan early
 # Unknown values after reset, in Icarus
 four-state:
 	scripts/four_state.sh
+
+# Paths from the asynchronously asserted resets, in yosys on the RTL
+reset-paths:
+	scripts/check_reset_paths.py
 
 # Shift and capture through the stitched chains, in Icarus
 # It takes the database as it is, so run `make place` first after a flow change.
