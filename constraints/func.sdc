@@ -50,8 +50,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 # Resets
 # Both resets are asserted asynchronously and reach only the asynchronous clears
 # of their synchronizers (u_core_reset_sync for core_rst_n, u_apb_reset_sync and
-# u_apb_reset_core_sync for presetn). Through those clears the last flop of each
-# synchronizer (reset_sync_q) reaches only these pins, as make reset-paths lists:
+# u_apb_reset_core_sync for presetn). Through those clears the first flop of each
+# synchronizer (reset_meta_q) reaches only the second (reset_sync_q), and the
+# second reaches only these pins, as make reset-paths lists:
 #   the D pin of the same synchronizer's clocked copy (reset_clocked_q), which
 #   samples the assertion so that every register takes it at one edge
 #   the output gates of state_in_ready, state_out_valid, bin_in_ready,
