@@ -103,12 +103,13 @@ def matches(name, patterns):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--rtl", default=None)
     parser.add_argument("--work", default=None)
     arguments = parser.parse_args()
-    rtl_dir = os.path.abspath(arguments.rtl)
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    rtl_dir = os.path.abspath(arguments.rtl or os.path.join(root, "rtl"))
     work_dir = os.path.abspath(arguments.work) if arguments.work else None
-    os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    os.chdir(root)
     if shutil.which("yosys") is None:
         fail("yosys not found")
 
