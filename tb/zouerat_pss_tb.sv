@@ -422,15 +422,15 @@ module zouerat_pss_tb #(
     end
   end
 
-  // the APB logic stays in reset for two pclk edges after presetn rises
+  // the APB logic stays in reset for three pclk edges after presetn rises
   int apb_release_edges = 0;
   always @(posedge pclk) begin
     if (!presetn) begin
       apb_release_edges <= 0;
-    end else if (apb_release_edges < 3) begin
+    end else if (apb_release_edges < 4) begin
       apb_release_edges <= apb_release_edges + 1;
     end
-    if (started && (!presetn || (apb_release_edges < 2 && !test_mode)) && apb_pready) begin
+    if (started && (!presetn || (apb_release_edges < 3 && !test_mode)) && apb_pready) begin
       fail($sformatf("apb_pready high during APB reset or %0d pclk edges after its release", apb_release_edges));
     end
   end
