@@ -619,9 +619,9 @@ for that handshake, and L is from 5 to about 35 cycles.
    * - Status registers behind the core
      - at most 16 ``pclk`` cycles
    * - First APB transfer to complete after ``presetn`` rises
-     - on the third ``pclk`` rising edge
+     - on the fourth ``pclk`` rising edge
    * - End of a core reset alone, quiet AXI port
-     - at the third ``core_clk`` rising edge after ``core_rst_n`` rises
+     - at the fourth ``core_clk`` rising edge after ``core_rst_n`` rises
    * - Write tracker entries N, ID width
      - 16, 4 bits
    * - Full-rate round trip (AW handshake to B, AR handshake to the last R
@@ -1009,11 +1009,13 @@ Register write and status copy in the same cycle
 Resets
 ======
 
-Each clock domain has its own reset, asserted asynchronously and released two
-clock edges after the reset input rises. Every valid and ready output except
-the AXI ones is forced low as soon as the reset is asserted, so no transfer
-completes on the edge where a reset arrives, and no port accepts a transfer
-while the logic behind it is in reset. Any low pulse is stretched to at least
+Each clock domain has its own reset, asserted asynchronously and released
+three clock edges after the reset input rises. The logic of a domain takes an
+assertion at the second rising edge of its clock after the reset input falls,
+all of it at the same edge. Every valid and ready output except the AXI ones
+is forced low as soon as the reset is asserted, so no transfer completes on
+the edge where a reset arrives, and no port accepts a transfer while the logic
+behind it is in reset. Any low pulse is stretched to at least
 two clock edges, and the clock must run during a reset.
 
 Core reset alone
@@ -1021,35 +1023,36 @@ Core reset alone
   the core is held in reset:
 
   * ``stage_freeze`` and ``stage_error`` keep their values unless a RELEASE
-    reaches the core, and ``stage_done`` is 0.
+    reaches the core, and ``stage_done`` is 0 from the second edge.
   * ``state_in_ready``, ``bin_in_ready``, ``state_out_valid``,
     ``bin_out_valid``, ``tbuf_rd_req`` and ``tbuf_wr_valid`` are 0, and
     ``tbuf_rd_valid`` and its data are ignored.
   * Stage requests are ignored (see `Requests that meet`_).
-  * The AXI port keeps an AW or AR that it presented but that was not accepted,
-    with its payload, until it is accepted. It sends the W beats already in
-    its two-entry output stage with their data and a zero W beat for every
-    other beat it owes (``axi_wlast`` on each burst's fourth), keeps ``axi_bready``
-    and ``axi_rready`` at 1, and drops every B and R.
+  * The AXI port takes the reset at the first ``core_clk`` rising edge after
+    ``core_rst_n`` falls. It keeps an AW or AR that it presented but that was
+    not accepted, with its payload, until it is accepted. It sends the W beats
+    that have reached its two-entry output stage by the second edge with their
+    data and a zero W beat for every other beat it owes (``axi_wlast`` on each
+    burst's fourth), holds ``axi_bready`` and ``axi_rready`` at 1 from the
+    first edge, and drops every B and R.
 
-  The core leaves reset at the later of the third ``core_clk`` rising edge after
-  ``core_rst_n`` rises and the edge after the cycle in which the AXI port has
-  no owed beat, no unaccepted address and no outstanding response left. A
-  request sampled by that edge is the first one accepted, and one sampled
-  earlier is ignored. ``state_in_ready`` and the other stream signals follow the
+  The first request accepted is one sampled by the fourth ``core_clk`` rising
+  edge after ``core_rst_n`` rises or, when the AXI port is still finishing, by
+  the second edge after the handshake of the last response it is owed,
+  whichever is later. One sampled earlier is ignored. ``state_in_ready`` and the other stream signals follow the
   normal rules from then on, and the first burst uses ID 0.
 
-  If an operation was running, ``stage_error`` is set in the first cycle of the
-  reset, the freeze is held, and RESULT becomes RESET_ABORT with the DONE and
+  If an operation was running, ``stage_error`` is set at the second
+  ``core_clk`` rising edge after ``core_rst_n`` falls, the freeze is held, and RESULT becomes RESET_ABORT with the DONE and
   ERROR interrupts. There is no ``stage_done`` for it. ``SAVE_COUNT``,
   ``RESTORE_COUNT``, LAST_OP and ``ERROR_ADDR`` keep their values, and BUSY is 0.
   The register file is not affected. A save cut off after its freeze leaves no
   valid header at the image base, because the cleared header went first and
   owed beats are sent as zeros. The exception is a save whose last full-header
   beats had reached the output stage, which leaves the complete image with its
-  valid header. A save cut off before its freeze has written nothing. A core
-  reset in the cycle of ``stage_done`` does not cut the operation off. Its
-  result stands, and the pulse may not be seen.
+  valid header. A save cut off before its freeze has written nothing. An
+  operation whose ``stage_done`` rises at the first ``core_clk`` rising edge
+  after ``core_rst_n`` falls is not cut off, and its result stands.
 
   The AXI port is exempt from the reset gating because AXI does not allow a
   valid to be withdrawn before its handshake, and the interconnect will deliver
@@ -1060,7 +1063,7 @@ Core reset alone
 APB reset alone
   While the register file is in reset, ``apb_pready`` is 0, so no APB transfer
   completes, and ``apb_prdata`` and ``apb_pslverr`` carry no meaning.
-  ``apb_irq`` is 0 from the first ``pclk`` edge of the reset. Every register
+  ``apb_irq`` is 0 from the second ``pclk`` edge of the reset. Every register
   returns to its reset value, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared.
   The status registers read their reset values until the first status copy
   after the reset. That copy can be one that the core took before the reset,
@@ -1080,7 +1083,7 @@ Both resets (power-on)
   are 0 and the AXI port drops any burst in progress, so the interconnect must
   be reset at the same time. Hold both resets low together for at least four
   cycles of each clock. After a power-on reset the first request accepted is
-  one sampled by the third ``core_clk`` rising edge after ``core_rst_n`` rises.
+  one sampled by the fourth ``core_clk`` rising edge after ``core_rst_n`` rises.
   A request accepted while ``presetn`` is still low ends with NO_CONFIG.
 
 Spacing of single-domain resets

@@ -983,32 +983,44 @@ Resets
 ======
 
 Each clock domain has its own reset, asserted asynchronously and released
-through ``pss_reset_sync`` (two flops). In the test modes the synchronizer
-passes the raw reset input. Flops use synchronous reset from the synchronized
-reset, since the ASAP7 scan flops have no reset pin. Every valid and ready
-output except the AXI ones is also ANDed with the synchronized, asynchronously
-asserted reset, so no transfer completes on the edge where a reset arrives.
+through ``pss_reset_sync``: two flops with an asynchronous clear and a clocked
+copy (``reset_clocked_q``), a flop without one. In the test modes the
+synchronizer passes the raw reset input to the copy. Flops use synchronous
+reset from the copy, since the ASAP7 scan flops have no reset pin, and every
+use of a reset as data (the abort of a running operation, the AXI port's zero
+beats and ``axi_rready``, the configuration acknowledge) takes it from there
+too. So every register sees an assertion at the same edge, and no AXI output
+changes between edges. The copy must not be duplicated, because copies that
+sample the asynchronous level could resolve differently. Every valid and ready
+output except the AXI ones is also ANDed with the asynchronously asserted
+level, held low until the copy rises, so no transfer completes on the edge
+where a reset arrives. ``make reset-paths`` lists every path from the
+asynchronously asserted resets and fails on one into a register that the
+reset does not clear or into an AXI output.
 
 A core reset alone aborts any operation. The freeze register, the
 running-operation flag, ``stage_error`` and the status snapshot are reset only at
 power-on (core reset and APB reset both asserted, with ``presetn`` synchronized
 into the core domain for this), so an operation cut off by a core reset keeps
 the freeze as it was, sets ``stage_error`` and reports RESET_ABORT. The AXI port
-is exempt from the reset gating. Its counts of owed W beats, outstanding B
-responses, outstanding R bursts and any address presented but not yet accepted
-are also reset only at power-on. Through a core reset it keeps a pending AW or
-AR valid with its payload until it is accepted, sends a zero beat for every
-owed W beat, holds both response readies high and drops every response. The
-rest of the core stays in reset until all those counts are zero, so a new
-operation never shares an ID or a W burst with an old one.
+is exempt from the reset gating. Its count of owed W beats, its outstanding
+flag of each ID for B and for R, and any address presented but not yet
+accepted are also reset only at power-on. Through a core reset it keeps a
+pending AW or AR valid with its payload until it is accepted, sends a zero beat
+for every owed W beat, holds both response readies high and drops every
+response. A response clears only the flag of its own ID, so a stray one is
+dropped. The rest of the core stays in reset until no beat is owed and no flag
+is set, so a new operation never shares an ID or a W burst with an old one.
 
 An APB reset alone returns the registers to their defaults. A running
 operation finishes with the configuration it loaded at its start. The held
 configuration snapshot in the APB domain has no reset. The core samples it
 without a synchronizer while the acknowledge is high, so a reset of the snapshot
-could change it under the sampling flops. An APB reset during a configuration
-load therefore either drops the acknowledge before the core sees it (NO_CONFIG
-by time-out) or lets the core capture the complete configuration that was
+could change it under the sampling flops. The snapshot load enable and the
+acknowledge take the APB reset from its clocked copy, so both see it at the
+same edge. An operation whose load meets an APB reset therefore ends with
+NO_CONFIG, by the time-out or at once from the reset values when the register
+file leaves reset first, or captures the complete configuration that was
 programmed before the reset.
 
 The core's internal reset is the synchronized core reset or a port that is
