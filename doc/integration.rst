@@ -202,13 +202,14 @@ Resets
 ======
 
 ``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and
-synchronized inside by two flops. Each clock must run while its own reset is
-low.
+synchronized inside by two flops and a clocked copy, so the logic takes an
+assertion at the second clock edge and a release at the third. Each clock must
+run while its own reset is low.
 
 Power-on
   Assert both resets together, with the memory interconnect's reset, for at
   least four cycles of each clock. Only this resets the AXI port, the freeze
-  and ``stage_error``. The first request accepted is one sampled by the third
+  and ``stage_error``. The first request accepted is one sampled by the fourth
   ``core_clk`` rising edge after ``core_rst_n`` rises.
 
 Core reset alone
