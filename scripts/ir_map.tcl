@@ -1,6 +1,7 @@
 # Static IR drop over the bump array: openroad -exit -no_init scripts/ir_map.tcl (IR_CASE peak or shift)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set case [expr {[info exists ::env(IR_CASE)] ? $::env(IR_CASE) : ""}]
+set clock_pins ""
 set database [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "$build_dir/finish.odb"}]
 set out_dir [expr {[info exists ::env(IR_DIR)] ? $::env(IR_DIR) : "$build_dir/ir/$case"}]
 set supply 0.63
@@ -33,6 +34,36 @@ if {[info exists ::env(IR_STEP)]} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
   }
+  # OpenSTA passes no rising clock edge through a clock gate whose SE is held
+  # at 1, which leaves the gated leaf clusters and most flops without clock
+  # power. The constant moves from the scan_en port to the shift mux selects
+  # of the roots, as in the clock report.
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_mux] -filter "lib_pin_name == A2"]
+  set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_select_inv] -filter "lib_pin_name == A"]
+
+  # Register clock pins with a rising scan clock arrival
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+  set clock_pins [all_registers -clock_pins]
+  set clocked 0
+  foreach pin $clock_pins {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      if {[string match "* ^ (clock *" [[$paths next] tag]]} {
+        incr clocked
+        break
+      }
+    }
+    $paths finish
+  }
+  if {$clocked == 0} {
+    puts "shift clock pins: none of [llength $clock_pins] register clock pins is clocked"
+    exit 1
+  }
+  puts "shift clock pins: $clocked of [llength $clock_pins] register clock pins clocked"
+
   set period [get_property [get_clocks scan_clk] period]
   set_power_activity -input -density 0 -duty 0
   set_power_activity -input_ports [get_ports scan_in*] -density [expr {0.5 / $period}] -duty 0.5
@@ -75,9 +106,13 @@ if {$case eq "peak"} {
     fail "the shift power session failed"
   }
   set activity ""
+  set clock_pins ""
   foreach line [split $output "\n"] {
     if {[string match "shift activity:*" $line]} { set activity [string range $line 16 end] }
+    if {[string match "shift clock pins:*" $line]} { set clock_pins [string range $line 18 end] }
   }
+  if {$clock_pins eq ""} { fail "the shift power session printed no clock pin count" }
+  puts "shift clock pins: $clock_pins"
   set source "OpenSTA shift power, [expr {$spef eq "" ? "placement estimate" : [file tail $spef]}]"
 }
 if {![file exists $table]} { fail "no instance power table $table" }
@@ -244,6 +279,7 @@ set lines [list \
   "database $database" \
   "corner SS, $supply V, 100 C" \
   "activity $activity" \
+  {*}[expr {$case eq "shift" ? [list "clock pins $clock_pins"] : {}}] \
   [format "power %.2f mW: cells %.2f mW (%s), SRAMs %.2f mW (estimate)" \
     [expr {($logic_w + $sram_w) * 1e3}] [expr {$logic_w * 1e3}] $source [expr {$sram_w * 1e3}]] \
   "sources [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points on M9" \
