@@ -77,6 +77,7 @@ module pss_stream_engine
   output logic [511:0] rs_tile_data,
   input  logic [4:0] rs_drained_slots,
   input  logic [8:0] rs_drain_line,
+  input  logic rs_tile_pause,
 
   // AXI write address
   output logic axi_awvalid,
@@ -678,7 +679,10 @@ module pss_stream_engine
   logic r_beat_q;
 
   assign state_read = restore_q & ((addr_phase_q == ADDR_STATE) | (addr_phase_q == ADDR_STATE_WAIT));
-  assign axi_rready = drain_mode | ~state_read | (rs_state_ready & ~r_beat_q & ~route_state_valid);
+  logic tile_read;
+
+  assign tile_read = restore_q & ((addr_phase_q == ADDR_TILE) | (addr_phase_q == ADDR_DATA_WAIT));
+  assign axi_rready = drain_mode | ((~state_read | (rs_state_ready & ~r_beat_q & ~route_state_valid)) & ~(tile_read & rs_tile_pause));
 
   // W data registers
   for (genvar lane = 0; lane < 4; lane++) begin : g_w_lane

@@ -47,7 +47,8 @@ module pss_tile_stager
   input  logic [511:0] rs_tile_data,
   output logic [4:0]   rs_drained_slots,
   output logic [8:0]   rs_drain_line,
-  output logic         rs_tiles_done
+  output logic         rs_tiles_done,
+  output logic         rs_tile_pause
 );
 
   // A tile-buffer read decided in cycle t is written into a staging wrapper in cycle t+5 (port
@@ -219,6 +220,41 @@ module pss_tile_stager
       fill_valid <= 1'b0;
     end else begin
       fill_valid <= tbuf_rd_valid & save_mode;
+    end
+  end
+
+  // R pause
+  // Once slot d+1 has landed, every further tile beat is for slot d+2 and would take the port of
+  // the buffer still being drained, so R is held off until three lines of slot d are left. A
+  // beat let through in cycle c is at the pins in c+1 and written in c+4, just behind the last
+  // drain read, which leaves the macro in c+3. If the drain is slower than that, the first slot
+  // d+2 write raises the pause again, so a late drain is never starved by a stream of beats.
+  localparam int PAUSE_LEAD = 3;
+
+  // A drain held by tbuf_wr_ready for 16 cycles drops the pause, so R and the tile AR stream
+  // run up to the gate during a long stall. Those beats only refill lines already read.
+  logic       drain_pending;
+  logic       drain_hit;
+  logic [4:0] drain_held;
+
+  assign drain_pending = restore_mode & (drain_slot < slots) & bank_full[drain_bank] & bank_full[~drain_bank];
+  assign drain_hit = write_valid & (write_bank == drain_bank);
+
+  always_ff @(posedge clk_ctrl) begin
+    if (rst || op_start || drain_room) begin
+      drain_held <= '0;
+    end else if (~drain_held[4]) begin
+      drain_held <= drain_held + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (rst || op_start) begin
+      rs_tile_pause <= 1'b0;
+    end else begin
+      rs_tile_pause <= drain_pending
+                     & ~drain_held[4]
+                     & ((drain_line < 8'(LINES_PER_SLOT - PAUSE_LEAD)) | drain_hit);
     end
   end
 

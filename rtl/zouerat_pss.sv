@@ -343,6 +343,7 @@ module zouerat_pss #(
   logic [511:0] rs_tile_data;
   logic [4:0] rs_drained_slots;
   logic [8:0] rs_drain_line;
+  logic rs_tile_pause;
 
   // stream engine, control and W lane 0 on group 1, lane 1 on group 2, lanes 2 and 3 on group 3
   pss_stream_engine #(
@@ -400,6 +401,7 @@ module zouerat_pss #(
     .rs_tile_data(rs_tile_data),
     .rs_drained_slots(rs_drained_slots),
     .rs_drain_line(rs_drain_line),
+    .rs_tile_pause(rs_tile_pause),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awid(axi_awid),
@@ -517,6 +519,7 @@ module zouerat_pss #(
     .rs_tile_data(rs_tile_data),
     .rs_drained_slots(rs_drained_slots),
     .rs_drain_line(rs_drain_line),
+    .rs_tile_pause(rs_tile_pause),
     .rs_tiles_done(rs_tiles_done)
   );
 
