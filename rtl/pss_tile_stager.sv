@@ -231,13 +231,21 @@ module pss_tile_stager
   // d+2 write raises the pause again, so a late drain is never starved by a stream of beats.
   localparam int PAUSE_LEAD = 3;
 
+  // A slot counts as landed three lines early, because three beats behind the one that brings
+  // the count there are accepted before the pause reaches the pins. In order, those are the
+  // last lines of slot d+1 and no slot d+2 beat slips in.
+  localparam int BEATS_BEHIND_PAUSE = 3;
+
   // A drain held by tbuf_wr_ready for 16 cycles drops the pause, so R and the tile AR stream
   // run up to the gate during a long stall. Those beats only refill lines already read.
   logic       drain_pending;
   logic       drain_hit;
   logic [4:0] drain_held;
 
-  assign drain_pending = restore_mode & (drain_slot < slots) & bank_full[drain_bank] & bank_full[~drain_bank];
+  assign drain_pending = restore_mode
+                       & (drain_slot < slots)
+                       & bank_full[drain_bank]
+                       & (lines_landed[~drain_bank] >= 9'(LINES_PER_SLOT - BEATS_BEHIND_PAUSE));
   assign drain_hit = write_valid & (write_bank == drain_bank);
 
   always_ff @(posedge clk_ctrl) begin
