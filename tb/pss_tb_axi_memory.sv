@@ -92,6 +92,12 @@ module pss_tb_axi_memory #(
   int ar_id_log[$];
   longint ar_cycle_log[$];
   longint r_last_cycle_log[$];
+
+  // Cycles with an R beat offered and axi_rready low, so that a round-trip check can tell a
+  // late memory from a block that held R back.
+  longint r_held_cycles = 0;
+  longint ar_held_log[$];
+  longint r_last_held_log[$];
   int write_outstanding = 0;
   int read_outstanding = 0;
   int max_read_outstanding = 0;
@@ -196,6 +202,8 @@ module pss_tb_axi_memory #(
     ar_id_log.delete();
     ar_cycle_log.delete();
     r_last_cycle_log.delete();
+    ar_held_log.delete();
+    r_last_held_log.delete();
     last_id = -1;
     max_read_outstanding = 0;
     max_write_outstanding = 0;
@@ -309,6 +317,8 @@ module pss_tb_axi_memory #(
       ar_log.push_back(addr);
       ar_id_log.push_back(id);
       ar_cycle_log.push_back(cycle);
+      ar_held_log.push_back(r_held_cycles);
+      r_last_held_log.push_back(r_held_cycles);
       r_last_cycle_log.push_back(-1);
       read_log_index[id] = burst.log_index;
       r_list.push_back(burst);
@@ -493,6 +503,7 @@ module pss_tb_axi_memory #(
       end
 
       // read data
+      if (rvalid && !rready) r_held_cycles++;
       r_free = !rvalid;
       if (rvalid && rready && r_is_spurious) begin
         r_free = 1;
@@ -504,7 +515,10 @@ module pss_tb_axi_memory #(
         if (rlast) begin
           read_outstanding--;
           id_busy[rid] = 0;
-          if (read_log_index[rid] < r_last_cycle_log.size()) r_last_cycle_log[read_log_index[rid]] = cycle;
+          if (read_log_index[rid] < r_last_cycle_log.size()) begin
+            r_last_cycle_log[read_log_index[rid]] = cycle;
+            r_last_held_log[read_log_index[rid]] = r_held_cycles;
+          end
           foreach (r_list[k]) begin
             if (r_list[k].held) completed_while_held++;
           end

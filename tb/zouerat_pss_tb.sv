@@ -1329,6 +1329,7 @@ module zouerat_pss_tb #(
   // AR handshake to last R beat of every tile burst
   task automatic check_read_round_trips(int bound, bit exact, string what);
     longint trip;
+    longint held;
     longint shortest;
     longint longest;
     int bursts;
@@ -1338,11 +1339,14 @@ module zouerat_pss_tb #(
     longest = -1;
     bursts = 0;
     late = 0;
+    // The block may hold axi_rready low in the tile section, and every such cycle can delay the
+    // last beat by one, so a trip may exceed its limit by the held cycles but never fall short.
     foreach (u_memory.ar_log[i]) begin
       if (u_memory.tile_slot_index(u_memory.ar_log[i]) >= 0) begin
         trip = u_memory.r_last_cycle_log[i] - u_memory.ar_cycle_log[i];
+        held = u_memory.r_last_held_log[i] - u_memory.ar_held_log[i];
         limit = (i == u_memory.slow_read_index) ? u_memory.slow_read_round_trip : bound;
-        if (trip < 1 || trip > limit || ((exact || i == u_memory.slow_read_index) && trip != limit)) late++;
+        if (trip < 1 || trip - held > limit || ((exact || i == u_memory.slow_read_index) && trip < limit)) late++;
         if (shortest < 0 || trip < shortest) shortest = trip;
         if (trip > longest) longest = trip;
         bursts++;
