@@ -28,6 +28,8 @@ step utilization openroad -threads "$threads" -exit -no_init scripts/utilization
 step slvt env VT_DB="$build/finish.odb" openroad -exit -no_init scripts/vt_share.tcl
 step clock env CLOCK_DB="$build/finish.odb" CLOCK_SPEF="$build/views" openroad -threads "$threads" -exit -no_init scripts/clock_report.tcl
 step four-state scripts/four_state.sh
+step reset-paths make reset-paths
+step restore-rate make restore-rate
 step scan-shift scripts/scan_shift.sh "$build/finish.odb"
 step ir-shift make ir-shift
 step views make check-views
