@@ -367,12 +367,25 @@ the run sets up the failing case and checks its outcome.
      - At an 8-cycle round trip the AR gate lets slot s + 2 land in buffer
        s % 2 while ``tbuf_wr_ready`` holds the drain of slot s there. A drain
        read in the cycle of a write, or a write to a line not yet read out,
-       sends a wrong line to the tile buffer.
+       sends a wrong line to the tile buffer. The same state also costs rate.
+       At a 63-cycle round trip one cycle of ``tbuf_wr_ready`` low in slot 0
+       of a 16-slot restore delays the drain of slot s, the first beats of
+       slot s + 2 land in its buffer, and the drain then gets only the cycles
+       between beats while the gate paces slot s + 2 by that drain. Slot 0
+       took 509 cycles and every later slot about 443 (476 at a 20-cycle
+       round trip, 447 with 2% random stalls), with no line lost.
      - serious
-     - Already handled. Writes win the macro port and the drain waits for that
-       cycle, the AR for burst b of slot s + 2 waits until lines 4b to 4b + 3
-       of slot s have been read (R3), and the landed count of a buffer runs
-       past 256 until the old slot's last line is read.
+     - Lines: writes win the macro port and the drain waits for that cycle,
+       the AR for burst b of slot s + 2 waits until lines 4b to 4b + 3 of slot
+       s have been read (R3), and the landed count of a buffer runs past 256
+       until the old slot's last line is read. Rate: the stager pauses R with
+       a registered signal while slot s + 1 has landed (counted from 253
+       lines, for the three beats still accepted before the pause reaches the
+       pins) and the drain of slot s has more than 3 lines left, so the next
+       slot lands just behind the last read. A stall of k cycles costs k
+       cycles (257 then 256 for one cycle, 556 then 256 for 300). At 64
+       tracker entries, reads answered newest first still give 320 cycles
+       for slot 0, falling to 256 by slot 12 (listed in ``signoff/pending``).
      - ``test=short_round_trip``: a restore at an 8-cycle round trip with
        ``tbuf_wr_ready`` low around slot boundaries and for 400 offers of slot
        0 line 40 and slot 1 line 100, every ``tbuf_wr`` line checked. A monitor
@@ -380,8 +393,11 @@ the run sets up the failing case and checks its outcome.
        write into a buffer still draining, 52 of them during a stall, and 3,453
        drain reads that waited for a write. With the write priority taken out
        of the drain decision the run fails at slot 2 line 250.
-       ``test=restore`` and ``test=restore_stress`` never reach this state at
-       their 63-cycle round trip.
+       ``test=restore_stress``: 16-slot restores at an exact 63-cycle round
+       trip with ``tbuf_wr_ready`` low for one cycle, for the first 300 cycles
+       and in 2% of cycles, each slot timed at the ``tbuf_wr`` port (failed
+       at 494 cycles for slot 0 before the pause). ``make restore-rate``: the
+       same bench at 64 entries with reads answered newest first.
 
 Scan stagger proposal
 =====================

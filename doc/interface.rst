@@ -626,7 +626,8 @@ for that handshake, and L is from 5 to about 35 cycles.
      - 16, 4 bits
    * - Full-rate round trip (AW handshake to B, AR handshake to the last R
        beat)
-     - at most 4N - 1 = 63 cycles
+     - at most 4N - 1 = 63 cycles, and on a restore at most 249 cycles for
+       any N (the two staging buffers), which binds only at N = 63 and 64
    * - Tile slot time at full rate, each direction
      - 256 cycles
    * - State words, binning entries, slots
@@ -637,9 +638,11 @@ for that handshake, and L is from 5 to about 35 cycles.
 Full rate means ``axi_awready``, ``axi_wready``, ``axi_arready`` and
 ``tbuf_wr_ready`` held high and every round trip at most 4N - 1 cycles. The
 testbench then measures 256 cycles a slot from slot 2 to slot 15 at the AXI
-port on a save and at the ``tbuf_wr`` port on a restore. The restore figures
-above hold when the header has passed, every CRC has been checked and the
-other two conditions were met earlier.
+port on a save and at the ``tbuf_wr`` port on a restore. A ``tbuf_wr_ready``
+stall of k cycles costs a restore k cycles, and after a stall or a late round
+trip the rate is back at 256 cycles a slot as soon as the conditions hold
+again. The restore figures for ``stage_done`` above hold when the header has
+passed and every CRC has been checked.
 
 
 State and binning buses
@@ -709,9 +712,17 @@ These fields are not ports. A save only writes and a restore only reads.
   beat of each burst. W bursts follow the AW order. The first W beat of a burst
   is at the pins one cycle after its AW at the earliest, and W beats can be
   accepted before the AW handshake.
-* ``axi_bready`` is always 1. ``axi_rready`` is 1 except while the state section
-  is read on a restore. The block then takes one state beat at a time and holds
-  ``axi_rready`` low after each one (see `Latencies and limits`_).
+* ``axi_bready`` is always 1. ``axi_rready`` is 1 except in two cases on a
+  restore. While the state section is read, the block takes one state beat at
+  a time and holds ``axi_rready`` low after each one (see `Latencies and
+  limits`_). In the tile section it holds ``axi_rready`` low while both
+  staging buffers are taken, that is, while the slot being written to the tile
+  buffer has more than 3 lines left and at least 253 lines of the next slot
+  have arrived. Any further beat would belong to the slot after, whose buffer
+  is still being read out. With ``tbuf_wr_ready`` high and responses in order
+  this never happens. After a ``tbuf_wr_ready`` stall of k cycles it lasts
+  about k cycles, and it ends once a stall has lasted 16 cycles, so that
+  reads can go on during a long stall.
 * Responses may come in any order across IDs, and R beats of different IDs may
   interleave. Beats of one burst come in order, with ``axi_rlast`` on the
   fourth. The block does not count beats. It closes a read burst on the beat

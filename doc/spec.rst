@@ -162,7 +162,7 @@ An R beat at the pins in cycle r is held in the R port register (end of r).
 The tracker looks up its destination in r+1 and the beat moves into a routed
 register with it (end of r+1). It loads the wrapper register at the end of r+2
 and is written into the macro in cycle r+3. R beats always win the macro port,
-so no R beat ever waits.
+so no R beat that has been accepted ever waits.
 
 A drain read toward the tile buffer decided in cycle i passes the wrapper
 register (end of i, called cycle 0 of this path), the macro (1), the bank mux
@@ -345,7 +345,10 @@ therefore holds when
 
     R + 1 <= 4N, that is R <= 4N - 1.
 
-At N = 16 that is 63 cycles, at N = 32 it is 127 and at N = 64 it is 255. Any
+At N = 16 that is 63 cycles, at N = 32 it is 127 and at N = 64 it is 255. On a
+restore the two staging buffers bound the round trip to 249 cycles whatever N
+is, so at N = 64 full rate holds up to 249 cycles there (256.00 cycles a slot
+at 249 and 258.5 at 255 with an in-order memory). Any
 register added between the response pins and the retire logic adds a cycle to
 every round trip of the loop and costs throughput directly (two extra registers
 at R = 63 give about 258 cycles a slot). The pins therefore reach only the
@@ -435,6 +438,23 @@ The exported gate is: the AR for slot s, burst b, may be sent if s < D + 2, or
 s = D + 2 and at least 4b + 4 lines of slot D have been read, where D is the
 number of slots fully drained. A drain read that meets an R beat on a macro
 port waits until the port is free.
+
+The gate acts on the AR, about a round trip ahead of the data it admits, so it
+cannot keep slot s+2 out of its buffer once the drain of slot s has fallen
+behind, for example after a ``tbuf_wr_ready`` stall, or when the memory is
+quick or answers later slots first. The beats of slot s+2 would then take the
+buffer's port in every cycle, the drain would get only the cycles between
+them, and the two buffers would never fall back into their 256-cycle
+alternation (about 450 cycles a slot for the rest of a restore after a single
+stall cycle). So the stager also pauses R. Its registered pause drops
+``axi_rready`` while slot s+1 has landed and the drain of slot s has more than
+3 lines left, since every further tile beat would be one of slot s+2. Three
+beats accepted before the pause reaches the pins can still arrive, so slot s+1
+counts as landed from 253 lines. The pause ends when the drain decides line
+253 of slot s, so the first beat of slot s+2 is written in the cycle after the
+last drain read of slot s. A stall of k cycles then costs k cycles. The pause
+also ends once ``tbuf_wr_ready`` has held the drain for 16 cycles, so that R and
+the gate's AR stream run during a long stall, as they did before.
 
 Save turnaround
 ---------------
@@ -1125,7 +1145,8 @@ the run record *First synthesis and the size of the write tracker*) ran with 32 
 above the 50,000 placed instances aimed at. The tracker is not the largest
 part of the design, but it is the one size left open, so N went to 16, the
 bottom of its range. At N = 16 full rate holds for memory round trips up
-to 63 cycles. The design is neither padded nor cut further toward the earlier
+to 63 cycles (at N = 64 it would hold up to 255 on a save and 249 on a
+restore). The design is neither padded nor cut further toward the earlier
 estimate, and about 80,000 placed instances is the planned size from here on.
 
 .. list-table:: Synthesis counts (cells as Yosys counts them, macros included)
