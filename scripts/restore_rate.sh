@@ -28,9 +28,18 @@ for file in "${rtl[@]}" "${bench[@]}" "${models[@]}"; do
 done
 
 mkdir -p "$work" || fail "cannot create $work"
-rm -rf "$work/obj" "$work"/*.log
+rm -rf "$work/obj" "$work"/*.log "$work"/*.sv
 
-# build, the bench top taking the design's tracker size as its ENTRIES parameter
+# The bench never sets a parameter of the design, so the top is built from a copy whose tracker
+# size defaults to the entries under test.
+top=rtl/zouerat_pss.sv
+grep -q "parameter int WRITE_TRACKER_ENTRIES = 16" "$top" || fail "no tracker size default of 16 in $top"
+sed "s/parameter int WRITE_TRACKER_ENTRIES = 16/parameter int WRITE_TRACKER_ENTRIES = $entries/" "$top" > "$work/zouerat_pss.sv"
+for index in "${!rtl[@]}"; do
+  [ "${rtl[$index]}" = "$top" ] && rtl[$index]=$work/zouerat_pss.sv
+done
+
+# build, the bench top taking the tracker size as its ENTRIES parameter
 timeout "$timeout_seconds" verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
   --cc --main --exe --build -j 4 --Mdir "$work/obj" --prefix Vbench -o bench \

@@ -1,7 +1,8 @@
 // Top-level testbench of zouerat_pss
 `timescale 1ns/1ps
 module zouerat_pss_tb #(
-  // WRITE_TRACKER_ENTRIES of the design, left at 16 by every signoff run
+  // The design's WRITE_TRACKER_ENTRIES. The bench never overrides it, so ENTRIES must match the
+  // design's default (scripts/restore_rate.sh builds a copy of the top with another default).
   parameter int ENTRIES = 16
 );
 
@@ -137,7 +138,7 @@ module zouerat_pss_tb #(
   wire apb_irq;
   wire [15:0] scan_out;
 
-  zouerat_pss #(.WRITE_TRACKER_ENTRIES(ENTRIES)) dut (
+  zouerat_pss dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .pclk(pclk),
