@@ -1366,27 +1366,6 @@ module zouerat_pss_tb #(
     check_restore_rate(what);
   endtask
 
-  // one process runs every rate case, so that its body is compiled once
-  int rate_request = 0;
-  int rate_ack = 0;
-  int rate_bound = 0;
-  bit rate_exact = 0;
-  string rate_what = "";
-
-  initial forever begin
-    wait (rate_request != rate_ack);
-    restore_rate_body(rate_bound, rate_exact, rate_what);
-    rate_ack = rate_request;
-  end
-
-  task automatic restore_rate_case(int bound, bit exact, string what);
-    rate_bound = bound;
-    rate_exact = exact;
-    rate_what = what;
-    rate_request++;
-    wait (rate_ack == rate_request);
-  endtask
-
   // tile-buffer stalls at the full-rate round trip, each costing about its own length
   task automatic restore_rate_after_stalls();
     u_memory.random_order = 0;
@@ -1638,11 +1617,14 @@ module zouerat_pss_tb #(
   localparam int STEP_STRAY_RESPONSE = 2;
   localparam int STEP_FULL_HEADER_ERROR = 3;
   localparam int STEP_LAST_BEAT_ERROR = 4;
+  localparam int STEP_RESTORE_RATE = 5;
   int step_request = 0;
   int step_ack = 0;
   int step_code = 0;
   bit step_flag = 0;
   logic [39:0] step_base = '0;
+  int step_bound = 0;
+  string step_what = "";
 
   initial forever begin
     wait (step_request != step_ack);
@@ -1651,6 +1633,7 @@ module zouerat_pss_tb #(
       STEP_STRAY_RESPONSE: stray_response_in_reset_body(step_flag, step_base);
       STEP_FULL_HEADER_ERROR: save_with_full_header_error(step_base, step_flag);
       STEP_LAST_BEAT_ERROR: restore_with_last_beat_error(step_base, step_flag);
+      STEP_RESTORE_RATE: restore_rate_body(step_bound, step_flag, step_what);
       default: fail("unknown step");
     endcase
     step_ack = step_request;
@@ -1662,6 +1645,12 @@ module zouerat_pss_tb #(
     step_base = base;
     step_request++;
     wait (step_ack == step_request);
+  endtask
+
+  task automatic restore_rate_case(int bound, bit exact, string what);
+    step_bound = bound;
+    step_what = what;
+    run_step(STEP_RESTORE_RATE, exact, '0);
   endtask
 
   task automatic run_core_reset_save();
