@@ -617,7 +617,8 @@ for that handshake, and L is from 5 to about 35 cycles.
      - at the third ``core_clk`` rising edge after the ``pclk`` edge that
        completes the write
    * - Status registers behind the core
-     - at most 16 ``pclk`` cycles
+     - at most 16 ``pclk`` cycles (after an APB reset the first copy can be
+       one taken before the reset, see `Resets`_)
    * - First APB transfer to complete after ``presetn`` rises
      - on the fourth ``pclk`` rising edge
    * - End of a core reset alone, quiet AXI port

@@ -1536,10 +1536,13 @@ module zouerat_pss_tb #(
 
   // A stray response (rlast for ID 0, or a B for ID 0) comes while the port waits for the slow
   // burst of ID 3 after a core reset. The core must stay in reset until ID 3 has been answered.
-  task automatic stray_response_in_reset_body(bit restore, logic [39:0] base);
+  // The burst of ID slow is answered 700 cycles after its address, across a core reset, and a
+  // stray response for another ID comes during the reset.
+  task automatic stray_response_in_reset_body(bit restore, logic [39:0] base, int slow);
     int tries;
     string what;
-    what = restore ? "restore after a stray R beat during a core reset" : "save after a stray B during a core reset";
+    what = $sformatf("%s, ID %0d late", restore ? "restore after a stray R beat during a core reset"
+                                                 : "save after a stray B during a core reset", slow);
 
     // a core reset while idle, so the operation numbers its bursts from ID 0
     core_rst_n = 0;
@@ -1553,23 +1556,23 @@ module zouerat_pss_tb #(
     configure(base, 2);
     if (restore) begin
       restore_prepare(CASE_SMALL, base, 1, RESULT_OK);
-      u_memory.late_read_index = 3;
+      u_memory.late_read_index = slow;
       pulse(0, 1);
     end else begin
       release_freeze();
       save_prepare(CASE_SMALL, base);
-      u_memory.slow_write_index = 3;
+      u_memory.slow_write_index = slow;
       save_request();
     end
     tries = 0;
-    while ((restore ? u_memory.ar_log.size() : u_memory.aw_log.size()) < 5 && tries < 5000) begin
+    while ((restore ? u_memory.ar_log.size() : u_memory.aw_log.size()) <= slow && tries < 5000) begin
       @(negedge core_clk);
       tries++;
     end
-    check(tries < 5000, {what, ": fifth address not sent"});
+    check(tries < 5000, {what, ": the slow burst's address not sent"});
     cycles(40);
-    check((restore ? u_memory.ar_id_log[3] : u_memory.aw_id_log[3]) == 3 && u_memory.id_busy[3],
-          {what, ": the slow burst is not ID 3 or was answered before the reset"});
+    check((restore ? u_memory.ar_id_log[slow] : u_memory.aw_id_log[slow]) == slow && u_memory.id_busy[slow],
+          {what, ": the slow burst has another ID or was answered before the reset"});
 
     core_rst_n = 0;
     cut_off_streams();
@@ -1579,11 +1582,11 @@ module zouerat_pss_tb #(
     u_tile_buffer.clear();
     cycles(10);
     if (restore) begin
-      u_memory.spurious_r_id = '0;
+      u_memory.spurious_r_id = IDW'(slow == 0);
       u_memory.spurious_r_request = 1;
       restore_prepare(CASE_SMALL, base, 0, RESULT_OK, 0);
     end else begin
-      u_memory.spurious_b_id = '0;
+      u_memory.spurious_b_id = IDW'(slow == 0);
       u_memory.spurious_b_request = 1;
       save_prepare(CASE_SMALL, base, -1, -1, 0);
     end
@@ -1630,7 +1633,7 @@ module zouerat_pss_tb #(
     wait (step_request != step_ack);
     case (step_code)
       STEP_RESETS_INSIDE_CYCLE: resets_inside_cycle_body(step_flag, step_base);
-      STEP_STRAY_RESPONSE: stray_response_in_reset_body(step_flag, step_base);
+      STEP_STRAY_RESPONSE: for (int slow = 0; slow < ENTRIES; slow++) stray_response_in_reset_body(step_flag, step_base, slow);
       STEP_FULL_HEADER_ERROR: save_with_full_header_error(step_base, step_flag);
       STEP_LAST_BEAT_ERROR: restore_with_last_beat_error(step_base, step_flag);
       STEP_RESTORE_RATE: restore_rate_body(step_bound, step_flag, step_what);

@@ -71,7 +71,7 @@ a review or a failing test, and the commit message gives it.
 | skew (func) | at most 80 ps | 59.5 ps at SS, 60.0 ps at FF | same | met |
 | port registers | within the sign-off window of the mean arrival | every one of the 3,004 within the 47.15 ps window, within 34.6, 28.5 and 25.1 ps at SS, TT and FF | `signoff` clocks | met |
 | clock-pin slew | at most 60 ps at TT | 53.9 ps | `scripts/clock_report.tcl`, extracted | met |
-| shift group spacing | at least 200 ps, SS and FF | SS 726.2 / 703.1 / 717.2 ps, FF 329.3 / 300.9 / 318.3 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 315.5 / 224.3 / 177.9 ps) | `scripts/clock_report.tcl`, extracted | met |
+| shift group spacing | at least 200 ps, SS and FF | SS 726.2 / 703.1 / 717.2 ps, FF 329.3 / 300.9 / 318.3 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 315.5 / 224.3 / 177.9 ps); rising arrivals judged, falls reported only: at SS group 2's fall lands on group 0's next rise and group 3's on group 1's (*Zouerat-PSS integration notes*, Shift groups) | `scripts/clock_report.tcl`, extracted | met |
 | `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 410.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
 | SLVT share | at most 28% of cells | 3.1% | `scripts/vt_share.tcl` | met |
 | setup, SS | no violation | met in every mode and corner, +10.1 ps at SS in func (-17.3 ps on the fourteenth attempt) | `signoff` slack | met |
