@@ -280,7 +280,9 @@ above.
 Every address is 256-byte aligned, and the image base is 4 KB aligned, so no
 burst crosses a 4 KB boundary. The save image must be in normal memory. The
 block copes with responses in any order across IDs and with interleaved read
-data, and it never needs either.
+data, and it never needs either. The interconnect must accept ``axi_rready``
+low on a restore, in the state section and, after a tile-buffer stall, in the
+tile section (*Zouerat-PSS interface*, section AXI).
 
 
 Scan and test
