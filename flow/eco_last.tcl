@@ -49,6 +49,17 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL"} { dict set pins_before [$net getName] [net_pins $net] }
 }
+
+# Setup by sizing, func only
+# The ECO's functional hold repair can leave a slow delay cell on a wide
+# fanout of a port path. In the release 2.0 build an HB4xp67 on 10 loads of
+# the AR address load enable took axi_arready into axi_arid[0] to -11.0 ps at
+# SS after the reroute. Sizing mends such a path. Buffers are neither added
+# nor removed, since the test modes' hold buffers look like slack here, and
+# the hold repair below keeps 5 ps of setup.
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning -max_passes 10
+}
 repair_hold -hold_margin 5 -setup_margin 5
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 legalize_changed $block $places_before
