@@ -448,3 +448,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 30,655
      - Release 1.3
+   * - release 2.0 build
+     - e38e159
+     - whole chain from an empty folder (the clone moved to a6d1432 during the floorplan, bench and scripts only), GDS, views and sign-off run: SIGNOFF FAIL on gatesim, slack and clocks
+     - -0.2
+     - 0.0
+     - +5.1 (capture, FF)
+     - 171
+     - 0
+     - 30,676
+     - Release 2.0

@@ -20,67 +20,60 @@ AXI pins on the east. The thirteenth attempt's placement is the same
 database. The routed view is in the run record *Tenth attempt, one shift
 line*.
 
-**Status: signed off: SIGNOFF PASS.** The hand-off is release 1.3 (tag `release-1.3`),
-commit a9da4c6 (the run record *Release 1.3*). Against release 1.2 it adds
-a capture session to the ECO's last hold repair (*Zouerat-PSS
-specification*, section *Last hold repair*): release 1.2 missed hold in
-capture at FF by 0.18 ps on one endpoint (`cfg_snapshot[18]` to
-`u_drain_monitor.drain_timeout_q[18]`), a path that func bounds only as a
-crossing between its two clocks, so no functional hold repair saw it. The
-new session puts three hold buffers on that register's inputs and routes
-their six nets around the wires in place.
+**Status: not signed off at the head of main.** The RTL carries four
+repairs made after release 1.3: an error response on the full header's B
+now ends a save with AXI_ERROR, a `tbuf_wr_ready` stall of k cycles now
+costs a restore k cycles instead of slowing it to about 450 cycles a slot,
+every reset assertion reaches the logic through a clocked copy so that no
+asynchronous reset is used as data, and a stray response during a core
+reset is dropped instead of being counted as an owed one (the run record
+*Release 2.0*). Their first layout, the release 2.0 build of commit
+e38e159 (one `make -j3 signoff THREADS=12` from an empty build folder, 2 h
+55 min to the end of the sign-off run), ended `SIGNOFF FAIL zouerat_pss
+(not signed off): 24 passed; failed: gatesim, slack, clocks`, with `own
+checks and sign-off: 10 passed, 2 failed` (the sign-off run and `make
+restore-rate`). The three sign-off misses are small and stand in
+`signoff/pending`: setup -0.19 ps on one endpoint at SS, 18 port registers
+up to 2.4 ps outside the window at FF, and a gate-level restore with 2%
+random stalls up to 6 cycles over the bench's bound from other seeds. The
+ECO's last hold repair now sizes setup misses first (commit after the
+build), which is not yet judged by sign-off.
 
-Release 1.3 was built by one `make -j3 signoff THREADS=11` from a fresh
-clone into an empty build folder. The clone moved from eac41c2 to 61d1679
-during global placement (make then redid global placement) and to a9da4c6
-during the clock tree; none of the stage inputs before the last hold repair
-differs between the three commits, and every stage database from synthesis
-to the ECO's reroute is identical, byte for byte, to release 1.2's.
-The build ran through the sign-off run and every project check in 5 h 57 min
-from the restart and ended `SIGNOFF PASS zouerat_pss: 27 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults, record` (lock
-has nothing to compare in a clone without the locked limits, and
-`signoff run --only lock` in the working repository passes), with `own
-checks and sign-off: 10 passed, 0 failed`. It is not a build of one commit
-from start to end: the two moves above are in the run record.
-
-Release 1.2 (tag `release-1.2`, commit aa404a8) met setup everywhere and
-missed hold in capture at FF by 0.18 ps; its sign-off run was ended by the
-session's stop before its verdict. Every figure in the table below comes
-from release 1.3 unless its source says otherwise.
-
-Release 1.1 (tag `release-1.1`, commit 5f91fdc) read setup -9.4 ps on 16
-endpoints, hold -1.4 ps on one binning SRAM address pin at FF, 18 port
-registers 0.5 ps outside the window at FF and 374.1 ps of insertion.
+Release 1.3 (tag `release-1.3`, commit a9da4c6) is the last signed-off
+layout (`SIGNOFF PASS zouerat_pss: 27 passed`) and remains the hand-off in
+`doc/handoff`, but it has the four faults above. Release 1.2 (tag
+`release-1.2`, commit aa404a8) missed hold in capture at FF by 0.18 ps.
+Figures in the table below come from the release 2.0 build where its
+column says so, and from release 1.3 otherwise.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-| target | specification | measured (release 1.3, commit a9da4c6) | source | status |
+| target | specification | measured (release 2.0 build, commit e38e159) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
-| restore throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=restore` | met |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,493 synthesized cells and macros, 100,985 placed cells after the ECO | the run record *First synthesis and the size of the write tracker*, `scripts/vt_share.tcl` | chosen |
-| starting utilization | 54% | 54.12% (61.78% final, after the hold repairs) | `scripts/utilization.tcl` | met |
+| restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot (gate level from other seeds up to 6 cycles over the bench's bound, in `signoff/pending`); at 64 tracker entries with reads answered newest first 320 falling to 256 by slot 12 (`make restore-rate`, in `signoff/pending`) | `signoff` bench, `test=restore`, `test=restore_stress` | met at 16 entries; stalls pending |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,550 synthesized cells and macros, 101,316 placed cells after the ECO | `signoff` size, `scripts/vt_share.tcl` | chosen |
+| starting utilization | 54% | 54.16% (61.82% final, after the hold repairs) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
-| scan chains | 16, balanced within 5% | 16 chains of 1,238 to 1,242 flops (0.3%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
-| shift groups | at most 30% of flops each | 21.2, 28.1, 24.1, 26.6% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 347.2 ps at SS (mean 325.3), 250.2 ps at FF | `scripts/clock_report.tcl`, extracted | met |
-| skew (func) | at most 80 ps | 59.5 ps at SS, 60.0 ps at FF | same | met |
-| port registers | within the sign-off window of the mean arrival | every one of the 3,004 within the 47.15 ps window, within 34.6, 28.5 and 25.1 ps at SS, TT and FF | `signoff` clocks | met |
-| clock-pin slew | at most 60 ps at TT | 53.9 ps | `scripts/clock_report.tcl`, extracted | met |
-| shift group spacing | at least 200 ps, SS and FF | SS 726.2 / 703.1 / 717.2 ps, FF 329.3 / 300.9 / 318.3 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps (FF without that removal 315.5 / 224.3 / 177.9 ps); rising arrivals judged, falls reported only: at SS group 2's fall lands on group 0's next rise and group 3's on group 1's (*Zouerat-PSS integration notes*, Shift groups) | `scripts/clock_report.tcl`, extracted | met |
-| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 410.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
-| SLVT share | at most 28% of cells | 3.1% | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | met in every mode and corner, +10.1 ps at SS in func (-17.3 ps on the fourteenth attempt) | `signoff` slack | met |
-| hold | no violation | met in every mode and corner; worst +3.9 ps (shift, FF), capture +5.4 ps and func +7.3 ps at FF (release 1.2: -0.18 ps in capture at FF) | `signoff` slack | met |
+| scan chains | 16, balanced within 5% | 16 chains of 1,240 to 1,244 flops (0.3%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
+| shift groups | at most 30% of flops each | 21.2, 28.2, 24.1, 26.5% | `make check-floorplan` | met |
+| insertion delay (func) | at most 350 ps at SS | 343.5 ps at SS (mean 306.2), 261.1 ps at FF | `scripts/clock_report.tcl`, extracted | met |
+| skew (func) | at most 80 ps | 60.8 ps at SS, 76.0 ps at FF | same | met |
+| port registers | within the sign-off window of the mean arrival | 18 of 3,014 outside the 47.15 ps window at FF, worst 49.5 ps (`tbuf_wr_data[304]`); release 1.3: all within 25.1 ps | `signoff` clocks | missed, in `signoff/pending` |
+| clock-pin slew | at most 60 ps at TT | 48.4 ps | `scripts/clock_report.tcl`, extracted | met |
+| shift group spacing | at least 200 ps, SS and FF | SS 685.8 / 676.6 / 668.2 ps, FF 291.6 / 290.7 / 275.0 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps; rising arrivals judged, falls reported only (release 1.3: at SS group 2's fall lands on group 0's next rise and group 3's on group 1's, *Zouerat-PSS integration notes*, Shift groups) | `scripts/clock_report.tcl`, extracted | met |
+| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 498.8 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
+| SLVT share | at most 28% of cells | 3.0% of 101,316 | `scripts/vt_share.tcl` | met |
+| setup, SS | no violation | -0.19 ps in func at SS on one endpoint (`reset_clocked_q` into `beat_q[120]`), met in shift and capture; release 1.3: +10.1 ps | `signoff` slack | missed, in `signoff/pending` |
+| hold | no violation | met in every mode and corner; worst +5.1 ps (capture, FF), shift +7.3 ps and func +17.7 ps at FF | `signoff` slack | met |
 | slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
-| static IR drop, sign-off | at most 3% per rail | passes on both rails, 1.97% on VDD and 2.28% on VSS, fed at the 200 bump points of each rail | `signoff` ir | met |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 11.67 mV (1.85%), VSS 10.76 mV (1.71%), 100.21 mW; picture `doc/images/ir_peak_release_1_3.png` (written by `make ir-peak`, `scripts/ir_image.py`) | `scripts/ir_map.tcl` | met |
-| static IR drop, shift | at most 3% per rail | estimate: VDD 7.66 mV (1.22%), VSS 6.48 mV (1.03%), 46.12 mW; picture `doc/images/ir_shift_release_1_3.png` (written by `make ir-shift`, `scripts/ir_image.py`) | `scripts/ir_map.tcl` | met |
-| routing | no overflow, clean detailed route | global route 145 overflow in 104 gcells (67 on M6, 43 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
+| static IR drop, sign-off | at most 3% per rail | passes, worst 2.28%, fed at the 200 bump points of each rail | `signoff` ir | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 11.80 mV (1.87%), VSS 9.75 mV (1.55%) | `scripts/ir_map.tcl` | met |
+| static IR drop, shift | at most 3% per rail | estimate: VDD 7.44 mV (1.18%), VSS 6.92 mV (1.10%), 45.90 mW, with all 19,947 register clock pins clocked | `scripts/ir_map.tcl` | met |
+| routing | no overflow, clean detailed route | global route 171 overflow (81 on M4, 65 on M6); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes | `signoff` coverage | met |
 | mutants | 85% of all, 70% in control | passes, one survivor (`save_mode` stuck at 1, below) | `signoff` mutants | met |
@@ -115,11 +108,12 @@ Closed:
 * Register copies for the binning restore strobe and the restore flag, which
   took the eighth attempt's 36 setup misses away (the run record *Ninth
   attempt, register copies*).
-* Port registers: every one of the 3,004 lies within the sign-off window at all three corners (release 1.3), since the ECO takes out again, on extracted
+* Port registers in release 1.3: every one of the 3,004 lies within the sign-off window at all three corners, since the ECO takes out again, on extracted
   parasitics, the delay cells that the tree's balance had put on the late
   branches against the placement estimate (*Zouerat-PSS specification*,
   section *Latency trim on extracted parasitics*).
-* Insertion delay, 347.2 ps at SS, and skew, 59.5 ps, by the same trim.
+* Insertion delay and skew by the same trim (release 2.0 build: 343.5 ps and
+  60.8 ps at SS).
 * Setup in every mode and corner. The launch clock advance took the core
   reset synchronizer's worst path from -41.4 to -13.1 ps before repair, and
   the reroute keeps the changed clock nets on M4 to M7 (the run records
@@ -131,6 +125,22 @@ Closed:
   functional endpoint, under 5 ps, and routes only the nets it changed
   around the wires in place (release 1.3: three buffers and six nets for
   capture, none for func).
+* Repairs after release 1.3, each with a bench test that failed on its RTL:
+  the full header's error response, the restore rate after a tile-buffer
+  stall (an R pause in the stager), resets taken through a clocked copy
+  (`make reset-paths` lists the 29 paths from the asynchronous resets, 634
+  of which failed on release 1.3's RTL), and per-ID outstanding flags at
+  the AXI port.
+* Shift IR map: the shift power session clocks every register clock pin
+  (19,947 of 19,947 on the release 2.0 build). With the `scan_en` constant
+  at the port it clocked 4,662, yet the shift power was the same (45.64 mW
+  on that build's global-route database either way), so release 1.3's map
+  did not leave clock power out.
+* Own checks on the release 2.0 build: floorplan and scan targets,
+  utilization, SLVT share, the clock report, the four-state reset
+  simulation, the reset paths check, the scan shift simulation, the shift
+  and peak IR maps and the views' read-back (52 of 52) pass;
+  `make restore-rate` fails (below).
 * Own checks on release 1.3: floorplan and scan targets, utilization
   (54.12% at the start, 61.78% at the end), SLVT share (3.1%), the clock
   report, the four-state reset simulation, the scan shift simulation
@@ -139,11 +149,34 @@ Closed:
 
 Open:
 
+* Sign-off of the repaired RTL. The release 2.0 build misses setup by
+  0.19 ps on one endpoint, the port window at FF on 18 registers (by up to
+  2.4 ps), and gate-level `test=restore_stress` with 2% random stalls from
+  other seeds (up to 6 cycles over the bench's bound); all three are in
+  `signoff/pending`. The last hold repair's setup sizing (after the build)
+  took a copy of the build's worst func path to +2.7 ps at the estimate,
+  and has not been through sign-off. The port window and the stall bound
+  are not yet diagnosed.
+* Restore at 64 tracker entries with reads answered newest first: 320
+  cycles for slot 0, falling to 256 by slot 12 (`make restore-rate`, in
+  `signoff/pending`). A three-entry hold FIFO in the stager gave 256 from
+  slot 2 but slowed slots 0 and 1 and a random-order memory, for 1,584
+  more flops, and was not taken. The built block has 16 entries.
+* The clocked reset copy samples the asynchronous assertion in one flop,
+  which can go metastable for an edge; a second stage would cost a cycle on
+  every reset figure and was not added.
+* The SymbiYosys task `restore_start` fails at its first step on release
+  1.3 and now (it needs an assumption on the reset in the first step); it
+  is not in CI. `scripts/four_state.sh` and `scripts/scan_shift.sh` compile
+  the kit's `fakeram_256x128` model, which ORs writes; neither checks data
+  through that macro, and this was not verified further.
+* `doc/handoff` holds release 1.3's views; the release 2.0 build's chain
+  file differs (the repairs added flops).
 * Global route overflow, 145 in 104 gcells (best 98 on the ninth attempt);
   detailed routing and the ECO's reroute end with no violation (in
   `signoff/pending`).
 * CI takes longer than its aim of 20 minutes on this machine: the last
-  landing's CI took 2,562 s (42 min 42 s). In the dry run of 60a853d,
+  landing's CI took 2,355 s (39 min 15 s). In the dry run of 60a853d,
   beside a build, the flow to global placement took 31 min and the early
   sign-off run's constraint audits 22 min; both already run beside the
   function run, and each other where their inputs allow.
@@ -166,25 +199,26 @@ The test command, run by CI on every landing:
 
 It runs the reference model's self-test, `signoff run
 signoff/zouerat_pss.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset simulation, the flow through global placement, the floorplan
+four-state reset simulation, the reset paths check, the flow through global placement, the floorplan
 and scan check, and `signoff run --early` on the placed database, and ends
-with an `N passed, N failed` line. The function run and the four-state
-simulation run beside the flow, and the floorplan check beside the early run.
+with an `N passed, N failed` line. The function run, the four-state
+simulation and the reset paths check run beside the flow, and the floorplan check beside the early run.
 Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
-(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The last
-landing's CI took 42 min 42 s on this machine, over the aim of 20 minutes
+(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The
+landing before this one took 2,355 s in CI (39 min 15 s), over the aim of 20 minutes
 (see Open); earlier dry runs on a quicker machine took 18 to 19 minutes.
-Commits since the last CI-checked one change the ECO's last hold repair,
-its Makefile rules, `signoff/pending` and documents; CI runs none of the
-ECO, and `make -n ci` parses.
+A dry run of CI on this commit's code, from a clean clone with an empty
+HOME, is in the run record *Release 2.0*.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, through the ECO stage, then runs `signoff run
 --record` (into `runs/signoff.csv`) with the project's own checks beside it
-(`scripts/signoff.sh`). It runs outside CI. At 11 threads on 15 cores
-release 1.3's build took 3 h 51 min from the restart of global placement to
+(`scripts/signoff.sh`). It runs outside CI. The release 2.0 build took 2 h
+55 min at 12 threads on 15 cores from an empty folder to the end of the
+sign-off run (24 min of detailed routing, 25 min of reroute, 45 min for the
+sign-off run). At 11 threads on 15 cores release 1.3's build took 3 h 51 min from the restart of global placement to
 the end of the ECO's reroute (73 min of detailed routing and 76 min of
 reroute), with a peak of 23.4 GB in the reroute; the last hold repair, fill, GDS and
 the views then took 40 minutes. Release 1.2's, at 14 threads, took 3 h 25
@@ -195,7 +229,7 @@ Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
 `place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
 `chains`, `check-views`, `ir-peak`, `ir-shift`, `image`, `layout-image`,
 `unit-image`, `wire-correlation`, `check-floorplan`, `check-vt`, `early`,
-`four-state`, `scan-shift`, `clock-report` and `model`. Each stage saves its
+`four-state`, `reset-paths`, `restore-rate`, `scan-shift`, `clock-report` and `model`. Each stage saves its
 database under `build/` and reruns only when the content of its inputs
 changes. `build/` may be a link to a cache folder. `THREADS` (default 8) sets
 the thread count of every OpenROAD stage.
