@@ -185,5 +185,16 @@ Setup sizing in the last hold repair
 On a copy of this build's folder, the last hold repair with its new setup
 sizing found 13 func endpoints under 5 ps, swapped the threshold of 6 cells,
 and ended at +7.7 ps before routing and +2.7 ps on the extracted database
-after it (own report, func SS). It has not been through sign-off, so the
-pending row for setup stays.
+after it (own report, func SS). ``signoff run --only slack`` on that copy
+passed 69 of 69 items: setup +2.7 ps (func, SS), hold +5.1 ps (capture,
+FF), every other mode and corner unchanged. Port skew and gate-level
+simulation were not rerun on it, and no full build has used this stage,
+so the pending row for setup stays.
+
+CI dry run
+==========
+
+``.ci/run`` at 949ca51 from a clean clone with an empty HOME, beside the
+slack run above, took 21 min 16 s: model 1 s, flow to global placement
+678 s, function run 178 s, four-state 2 s, reset paths 3 s, floorplan
+check 4 s, early sign-off run 593 s, ``7 passed, 0 failed``.

@@ -37,7 +37,9 @@ restore-rate`). The three sign-off misses are small and stand in
 up to 2.4 ps outside the window at FF, and a gate-level restore with 2%
 random stalls up to 6 cycles over the bench's bound from other seeds. The
 ECO's last hold repair now sizes setup misses first (commit after the
-build), which is not yet judged by sign-off.
+build). On a copy of the build's folder it swapped 6 cells to faster
+thresholds, and `signoff run --only slack` on the result passed 69 of 69
+(setup +2.7 ps, hold +5.1 ps); a full build of that flow has not run.
 
 Release 1.3 (tag `release-1.3`, commit a9da4c6) is the last signed-off
 layout (`SIGNOFF PASS zouerat_pss: 27 passed`) and remains the hand-off in
@@ -154,8 +156,8 @@ Open:
   2.4 ps), and gate-level `test=restore_stress` with 2% random stalls from
   other seeds (up to 6 cycles over the bench's bound); all three are in
   `signoff/pending`. The last hold repair's setup sizing (after the build)
-  took a copy of the build's worst func path to +2.7 ps at the estimate,
-  and has not been through sign-off. The port window and the stall bound
+  passed `signoff run --only slack` on a copy of the build (+2.7 ps), but
+  no full build has used it. The port window and the stall bound
   are not yet diagnosed.
 * Restore at 64 tracker entries with reads answered newest first: 320
   cycles for slot 0, falling to 256 by slot 12 (`make restore-rate`, in
@@ -209,8 +211,9 @@ repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
 (`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The
 landing before this one took 2,355 s in CI (39 min 15 s), over the aim of 20 minutes
 (see Open); earlier dry runs on a quicker machine took 18 to 19 minutes.
-A dry run of CI on this commit's code, from a clean clone with an empty
-HOME, is in the run record *Release 2.0*.
+A dry run of `.ci/run` at commit 949ca51 (later commits change documents, `signoff/pending` and run records only),
+from a clean clone with an empty HOME beside a `signoff run --only slack`, took 21 min
+16 s and ended `7 passed, 0 failed` (the run record *Release 2.0*).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, through the ECO stage, then runs `signoff run
