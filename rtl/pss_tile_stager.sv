@@ -58,9 +58,10 @@ module pss_tile_stager
 
   // A drain read decided in cycle t is at the write port in cycle t+5 and can be accepted at the
   // end of that cycle. The drain decision sees acceptances up to the previous cycle, so six lines
-  // keep the port busy every cycle, and the skid FIFO takes the five that are not in the port
-  // register.
-  localparam int DRAIN_LIMIT = 6;
+  // keep the port busy every cycle. A seventh lets the R pause end at full rate with the last
+  // three reads of a slot sure to issue whatever tbuf_wr_ready does. The skid FIFO takes the
+  // lines that are not in the port register.
+  localparam int DRAIN_LIMIT = 7;
   localparam int SKID_DEPTH = DRAIN_LIMIT - 1;
 
   localparam int CREDIT_WIDTH = $clog2(TILE_CREDITS + 1);
@@ -121,6 +122,10 @@ module pss_tile_stager
   logic [1:0]              bank_full;
   logic [2:0]              in_flight;
   logic                    accept_q;
+  logic [2:0]              drain_queued;
+  logic                    port_accept;
+
+  assign drain_queued = in_flight - 3'(accept_q);
 
   // staging write, one source per mode
   logic         fill_valid;
@@ -140,7 +145,7 @@ module pss_tile_stager
   logic drain_go;
 
   assign bank_full = {lines_landed[1][8], lines_landed[0][8]};
-  assign drain_room = save_mode ? (credits != '0) : (3'(in_flight - 3'(accept_q)) < 3'(DRAIN_LIMIT));
+  assign drain_room = save_mode ? (credits != '0) : (drain_queued < 3'(DRAIN_LIMIT));
   assign drain_go = (save_mode | restore_mode)
                   & (drain_slot < slots)
                   & bank_full[drain_bank]
@@ -225,10 +230,12 @@ module pss_tile_stager
 
   // R pause
   // Once slot d+1 has landed, every further tile beat is for slot d+2 and would take the port of
-  // the buffer still being drained, so R is held off until three lines of slot d are left. A
-  // beat let through in cycle c is at the pins in c+1 and written in c+4, just behind the last
-  // drain read, which leaves the macro in c+3. If the drain is slower than that, the first slot
-  // d+2 write raises the pause again, so a late drain is never starved by a stream of beats.
+  // the buffer still being drained, so R is held off until the last three reads of slot d are
+  // sure to issue in consecutive cycles. A beat let through by the decision in cycle c is written
+  // in c+3, just behind the last of those reads. A read issued now always has room in the next
+  // cycle if this cycle's acceptance is counted, and with the seventh drain entry also in the
+  // cycle after, so a tbuf_wr_ready stall only moves the release and never lets a beat take the
+  // drain's port. A stall of k cycles therefore costs the slot k cycles.
   localparam int PAUSE_LEAD = 3;
 
   // A slot counts as landed three lines early, because three beats behind the one that brings
@@ -239,14 +246,18 @@ module pss_tile_stager
   // A drain held by tbuf_wr_ready for 16 cycles drops the pause, so R and the tile AR stream
   // run up to the gate during a long stall. Those beats only refill lines already read.
   logic       drain_pending;
-  logic       drain_hit;
+  logic [3:0] drain_after;
+  logic       drain_sure;
   logic [4:0] drain_held;
 
   assign drain_pending = restore_mode
                        & (drain_slot < slots)
                        & bank_full[drain_bank]
                        & (lines_landed[~drain_bank] >= 9'(LINES_PER_SLOT - BEATS_BEHIND_PAUSE));
-  assign drain_hit = write_valid & (write_bank == drain_bank);
+  assign drain_after = {1'b0, drain_queued} + {1'b0, ~drain_line[2:0]} - {3'd0, port_accept};
+  assign drain_sure = drain_go
+                    & (drain_line >= 8'(LINES_PER_SLOT - PAUSE_LEAD))
+                    & (drain_after < 4'(DRAIN_LIMIT));
 
   always_ff @(posedge clk_ctrl) begin
     if (rst || op_start || drain_room) begin
@@ -260,9 +271,7 @@ module pss_tile_stager
     if (rst || op_start) begin
       rs_tile_pause <= 1'b0;
     end else begin
-      rs_tile_pause <= drain_pending
-                     & ~drain_held[4]
-                     & ((drain_line < 8'(LINES_PER_SLOT - PAUSE_LEAD)) | drain_hit);
+      rs_tile_pause <= drain_pending & ~drain_held[4] & ~drain_sure;
     end
   end
 
@@ -356,7 +365,6 @@ module pss_tile_stager
 
   logic                        transport_valid;
   logic                        port_free;
-  logic                        port_accept;
   logic                        port_load;
   logic                        skid_filled;
   logic [SKID_COUNT_WIDTH-1:0] skid_count;
