@@ -381,9 +381,12 @@ the run sets up the failing case and checks its outcome.
        until the old slot's last line is read. Rate: the stager pauses R with
        a registered signal while slot s + 1 has landed (counted from 253
        lines, for the three beats still accepted before the pause reaches the
-       pins) and the drain of slot s has more than 3 lines left, so the next
-       slot lands just behind the last read. A stall of k cycles costs k
-       cycles (257 then 256 for one cycle, 556 then 256 for 300). At 64
+       pins) and the drain of slot s has more than 3 lines left or its last
+       reads are not yet sure to issue, so the next slot lands just behind the
+       last read. A seventh drain place (a sixth west skid FIFO entry) makes
+       the last three reads sure at full rate. A stall of k cycles costs k
+       cycles (257 then 256 for one cycle, 556 then 256 for 300, 4,096 plus
+       the stall cycles with 2% random stalls from seeds 1 to 12). At 64
        tracker entries, reads answered newest first still give 320 cycles
        for slot 0, falling to 256 by slot 12 (listed in ``signoff/pending``).
      - ``test=short_round_trip``: a restore at an 8-cycle round trip with
@@ -396,7 +399,9 @@ the run sets up the failing case and checks its outcome.
        ``test=restore_stress``: 16-slot restores at an exact 63-cycle round
        trip with ``tbuf_wr_ready`` low for one cycle, for the first 300 cycles
        and in 2% of cycles, each slot timed at the ``tbuf_wr`` port (failed
-       at 494 cycles for slot 0 before the pause). ``make restore-rate``: the
+       at 494 cycles for slot 0 before the pause, and by 2 to 6 cycles at 2%
+       from seeds 2, 3, 4 and 8 while the pause ended on the line count
+       alone). ``make restore-rate``: the
        same bench at 64 entries with reads answered newest first.
 
 Scan stagger proposal

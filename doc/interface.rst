@@ -717,9 +717,10 @@ These fields are not ports. A save only writes and a restore only reads.
   restore. While the state section is read, the block takes one state beat at
   a time and holds ``axi_rready`` low after each one (see `Latencies and
   limits`_). In the tile section it holds ``axi_rready`` low while both
-  staging buffers are taken, that is, while the slot being written to the tile
-  buffer has more than 3 lines left and at least 253 lines of the next slot
-  have arrived. Any further beat would belong to the slot after, whose buffer
+  staging buffers are taken, that is, while at least 253 lines of the next
+  slot have arrived and the slot being written to the tile buffer has more
+  than 3 lines left to read, or up to 3 that a ``tbuf_wr_ready`` stall can
+  still hold back. Any further beat would belong to the slot after, whose buffer
   is still being read out. With ``tbuf_wr_ready`` high and responses in order
   this never happens. After a ``tbuf_wr_ready`` stall of k cycles it lasts
   about k cycles, and it ends once a stall has lasted 16 cycles, so that

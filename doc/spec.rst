@@ -450,9 +450,14 @@ stall cycle). So the stager also pauses R. Its registered pause drops
 ``axi_rready`` while slot s+1 has landed and the drain of slot s has more than
 3 lines left, since every further tile beat would be one of slot s+2. Three
 beats accepted before the pause reaches the pins can still arrive, so slot s+1
-counts as landed from 253 lines. The pause ends when the drain decides line
-253 of slot s, so the first beat of slot s+2 is written in the cycle after the
-last drain read of slot s. A stall of k cycles then costs k cycles. The pause
+counts as landed from 253 lines. The pause ends in the cycle in which the
+drain reads one of the last three lines of slot s and the rest of them are
+sure to follow in the next cycles, whatever ``tbuf_wr_ready`` does. The first
+beat of slot s+2 is then written in the cycle after the last drain read of
+slot s, and a stall of k cycles costs k cycles. A pause that ended on the
+line count alone let a stall inside those three cycles delay the last read,
+and the three beats already on their way then took the buffer's port from it
+(2 to 6 cycles lost in a 16-slot restore with 2% random stalls). The pause
 also ends once ``tbuf_wr_ready`` has held the drain for 16 cycles, so that R and
 the gate's AR stream run during a long stall, as they did before.
 
@@ -500,9 +505,12 @@ The ``tbuf_wr`` port register is fed from a skid FIFO at the west edge. The
 restore drain counts the lines it has read and not yet seen accepted, and sees
 an acceptance in the cycle after the handshake at the pins. A line whose read is
 decided in cycle i is at the pins in cycle i+5 and is counted off in cycle i+6,
-so six lines are in flight at full rate:
+so six lines are in flight at full rate. The R pause needs one line more (see
+`Restore timeline`_): once the drain reads line 253 of a slot, lines 254
+and 255 must be sure to follow in the next two cycles even if the port
+stalls, and only a seventh place makes that true at full rate:
 
-    in flight = 6 lines = port register + 5 FIFO entries (5 x 512 + 525 flops).
+    in flight = 7 lines = port register + 6 FIFO entries (6 x 512 + 525 flops).
 
 The FIFO holds only data. The port address is the line count at the transport
 register less the lines waiting in the FIFO, which keeps ``tbuf_wr_ready`` out
@@ -1084,8 +1092,8 @@ netlist has 53 flops more, 19,841 in all):
      - 512
    * - Transport register
      - 512
-   * - West skid FIFO, 5 x 512
-     - 2,560
+   * - West skid FIFO, 6 x 512
+     - 3,072
    * - ``tbuf_wr`` port register
      - 525
    * - W FIFO, 10 x 512, and its head register
@@ -1111,18 +1119,18 @@ netlist has 53 flops more, 19,841 in all):
    * - AXI address ports and other top-level registers
      - 121
    * - Total
-     - 19,788
+     - 20,300
 
 Why the plan's estimate was low
 -------------------------------
 
 *Zouerat-PSS requirements* put the block at about 50,000 placed instances,
 and *Zouerat-PSS architecture*, section Floorplan, at about 11,000 flops and
-38,000 synthesized cells. The block has about 8,800 flops more. Three parts
+38,000 synthesized cells. The block has about 9,300 flops more. Three parts
 that the estimate did not count at their built size account for that: the W
-FIFO with its head register (5,632 flops), the west skid FIFO (2,560) and the
+FIFO with its head register (5,632 flops), the west skid FIFO (3,072) and the
 staging pipeline of wrappers, tile-buffer read data, bank mux and transport
-registers (2,636). Together they hold 10,828 flops, 55% of the block. Their
+registers (2,636). Together they hold 11,340 flops, 56% of the block. Their
 sizes are not a choice. The two FIFO depths follow from the credit loop and
 the drain count derived in `W FIFO depth`_ and `West skid FIFO depth`_, and
 each staging register is a stage of the five-cycle restore bound or of the
