@@ -98,9 +98,11 @@ proc route_detailed {drc_report} {
   set retries 0
   while {[catch {tee -variable route_log $route_command} message]} {
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] || [incr retries] > 20} { error $message }
-    set pin [string map {\\ {}} $pin]
+    # The database keeps the escaped brackets of bus-bit names, as the log does.
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
     if {$inst eq "NULL"} { error "eco: no instance for $pin" }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
