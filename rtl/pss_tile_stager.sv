@@ -59,10 +59,10 @@ module pss_tile_stager
   // A drain read decided in cycle t is at the write port in cycle t+5 and can be accepted at the
   // end of that cycle. The drain decision sees acceptances up to the previous cycle, so six lines
   // keep the port busy every cycle. A seventh lets the R pause end at full rate with the last
-  // three reads of a slot sure to issue whatever tbuf_wr_ready does. The skid FIFO takes the
-  // lines that are not in the port register.
+  // three reads of a slot sure to issue whatever tbuf_wr_ready does. The port register, the skid
+  // FIFO and, when the FIFO is full, the transport register hold the lines in flight.
   localparam int DRAIN_LIMIT = 7;
-  localparam int SKID_DEPTH = DRAIN_LIMIT - 1;
+  localparam int SKID_DEPTH = DRAIN_LIMIT - 2;
 
   localparam int CREDIT_WIDTH = $clog2(TILE_CREDITS + 1);
 
@@ -360,10 +360,16 @@ module pss_tile_stager
   // line itself when the FIFO is empty, so tbuf_wr_ready only enables the port register and pops
   // the FIFO. The port address is the line count at the transport register less the lines waiting
   // in the FIFO, which keeps the ready pin out of any counter.
+  // A line that reaches a full FIFO stays in the transport register and is written in the cycle
+  // after the FIFO has room. No drain read can bring another line there first, since the seven
+  // places are taken until an acceptance is counted.
   localparam int SKID_COUNT_WIDTH = $clog2(SKID_DEPTH + 1);
   localparam int SKID_INDEX_WIDTH = $clog2(SKID_DEPTH);
 
   logic                        transport_valid;
+  logic                        transport_held;
+  logic                        transport_pending;
+  logic                        skid_push;
   logic                        port_free;
   logic                        port_load;
   logic                        skid_filled;
@@ -374,15 +380,17 @@ module pss_tile_stager
   logic [11:0]                 port_line;
 
   assign transport_valid = read_stage[3] & restore_mode;
+  assign transport_pending = transport_valid | transport_held;
+  assign skid_push = transport_pending & (skid_count != SKID_COUNT_WIDTH'(SKID_DEPTH));
   assign skid_filled = (skid_count != '0);
   assign port_accept = tbuf_wr_valid & tbuf_wr_ready;
   assign port_free = ~tbuf_wr_valid | tbuf_wr_ready;
   assign port_load = port_free & (skid_filled | transport_valid);
-  assign port_line = transport_line - 12'(skid_count);
+  assign port_line = transport_line - 12'(skid_count) - 12'(transport_held);
 
   always_comb begin
     for (int entry = 0; entry < SKID_DEPTH; entry++) begin
-      skid_write[entry] = transport_valid & (skid_tail == SKID_INDEX_WIDTH'(entry));
+      skid_write[entry] = skid_push & (skid_tail == SKID_INDEX_WIDTH'(entry));
     end
   end
 
@@ -390,15 +398,21 @@ module pss_tile_stager
     if (rst || op_start) begin
       skid_count <= '0;
       skid_tail <= '0;
+      transport_held <= 1'b0;
       transport_line <= '0;
     end else begin
-      skid_count <= skid_count + SKID_COUNT_WIDTH'(transport_valid) - SKID_COUNT_WIDTH'(port_load);
-      if (transport_valid) begin
+      skid_count <= skid_count + SKID_COUNT_WIDTH'(skid_push) - SKID_COUNT_WIDTH'(port_load);
+      transport_held <= transport_pending & ~skid_push;
+      if (skid_push) begin
         skid_tail <= (skid_tail == SKID_INDEX_WIDTH'(SKID_DEPTH - 1)) ? '0 : skid_tail + 1'b1;
+      end
+      if (transport_valid) begin
         transport_line <= transport_line + 12'd1;
       end
     end
   end
+
+  transport_kept: assert property (@(posedge clk_ctrl) rst | ~(transport_held & read_stage[3]));
 
   always_ff @(posedge clk_ctrl) begin
     if (rst || op_start) begin
@@ -534,7 +548,7 @@ module pss_tile_stager
         head_count <= '0;
         skid_head <= '0;
       end else begin
-        head_count <= head_count + SKID_COUNT_WIDTH'(transport_valid) - SKID_COUNT_WIDTH'(port_load);
+        head_count <= head_count + SKID_COUNT_WIDTH'(skid_push) - SKID_COUNT_WIDTH'(port_load);
         if (port_load) begin
           skid_head <= (skid_head == SKID_INDEX_WIDTH'(SKID_DEPTH - 1)) ? '0 : skid_head + 1'b1;
         end
