@@ -383,8 +383,9 @@ the run sets up the failing case and checks its outcome.
        lines, for the three beats still accepted before the pause reaches the
        pins) and the drain of slot s has more than 3 lines left or its last
        reads are not yet sure to issue, so the next slot lands just behind the
-       last read. A seventh drain place (a sixth west skid FIFO entry) makes
-       the last three reads sure at full rate. A stall of k cycles costs k
+       last read. A seventh drain place (the transport register, which keeps
+       a line that meets a full west skid FIFO) makes the last three reads
+       sure at full rate. A stall of k cycles costs k
        cycles (257 then 256 for one cycle, 556 then 256 for 300, 4,096 plus
        the stall cycles with 2% random stalls from seeds 1 to 12). At 64
        tracker entries, reads answered newest first still give 320 cycles

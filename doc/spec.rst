@@ -508,9 +508,14 @@ decided in cycle i is at the pins in cycle i+5 and is counted off in cycle i+6,
 so six lines are in flight at full rate. The R pause needs one line more (see
 `Restore timeline`_): once the drain reads line 253 of a slot, lines 254
 and 255 must be sure to follow in the next two cycles even if the port
-stalls, and only a seventh place makes that true at full rate:
+stalls, and only a seventh place makes that true at full rate. The seventh
+place is the transport register. A line that reaches a full FIFO stays
+there and is written into the FIFO in the cycle after it has room, which no
+further line can overtake, since all seven places are taken until an
+acceptance is counted:
 
-    in flight = 7 lines = port register + 6 FIFO entries (6 x 512 + 525 flops).
+    in flight = 7 lines = port register + 5 FIFO entries + transport register
+    (5 x 512 + 525 flops, and one flag).
 
 The FIFO holds only data. The port address is the line count at the transport
 register less the lines waiting in the FIFO, which keeps ``tbuf_wr_ready`` out
@@ -1092,8 +1097,8 @@ netlist has 53 flops more, 19,841 in all):
      - 512
    * - Transport register
      - 512
-   * - West skid FIFO, 6 x 512
-     - 3,072
+   * - West skid FIFO, 5 x 512
+     - 2,560
    * - ``tbuf_wr`` port register
      - 525
    * - W FIFO, 10 x 512, and its head register
@@ -1115,22 +1120,22 @@ netlist has 53 flops more, 19,841 in all):
    * - Register file, crossings and synchronizers
      - 415
    * - Stager control
-     - 111
+     - 112
    * - AXI address ports and other top-level registers
      - 121
    * - Total
-     - 20,300
+     - 19,789
 
 Why the plan's estimate was low
 -------------------------------
 
 *Zouerat-PSS requirements* put the block at about 50,000 placed instances,
 and *Zouerat-PSS architecture*, section Floorplan, at about 11,000 flops and
-38,000 synthesized cells. The block has about 9,300 flops more. Three parts
+38,000 synthesized cells. The block has about 8,800 flops more. Three parts
 that the estimate did not count at their built size account for that: the W
-FIFO with its head register (5,632 flops), the west skid FIFO (3,072) and the
+FIFO with its head register (5,632 flops), the west skid FIFO (2,560) and the
 staging pipeline of wrappers, tile-buffer read data, bank mux and transport
-registers (2,636). Together they hold 11,340 flops, 56% of the block. Their
+registers (2,636). Together they hold 10,828 flops, 55% of the block. Their
 sizes are not a choice. The two FIFO depths follow from the credit loop and
 the drain count derived in `W FIFO depth`_ and `West skid FIFO depth`_, and
 each staging register is a stage of the five-cycle restore bound or of the
