@@ -458,3 +458,23 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 30,676
      - Release 2.0
+   * - release 2.1 build, sixth skid FIFO entry
+     - 78beda5
+     - whole chain from an empty folder to the last hold repair, where the route's access-point handler stopped; starting utilization 54.83%, replaced
+     - \-
+     - \-
+     - \-
+     - 105
+     - 0
+     - \-
+     - Release 2.1
+   * - release 2.1 build
+     - d24249f
+     - whole chain from an empty folder (the clone moved to 170bfda, documents and pending only), GDS, views; sign-off run unfinished at the record: slack fails on shift hold at FF, gatesim passes
+     - 0.0
+     - 0.0
+     - -9.6 (shift, FF)
+     - 174
+     - 0
+     - \-
+     - Release 2.1

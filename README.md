@@ -21,64 +21,61 @@ database. The routed view is in the run record *Tenth attempt, one shift
 line*.
 
 **Status: not signed off at the head of main.** The RTL carries four
-repairs made after release 1.3: an error response on the full header's B
-now ends a save with AXI_ERROR, a `tbuf_wr_ready` stall of k cycles now
-costs a restore k cycles instead of slowing it to about 450 cycles a slot,
-every reset assertion reaches the logic through a clocked copy so that no
-asynchronous reset is used as data, and a stray response during a core
-reset is dropped instead of being counted as an owed one (the run record
-*Release 2.0*). Their first layout, the release 2.0 build of commit
-e38e159 (one `make -j3 signoff THREADS=12` from an empty build folder, 2 h
-55 min to the end of the sign-off run), ended `SIGNOFF FAIL zouerat_pss
-(not signed off): 24 passed; failed: gatesim, slack, clocks`, with `own
-checks and sign-off: 10 passed, 2 failed` (the sign-off run and `make
-restore-rate`). The three sign-off misses are small and stand in
-`signoff/pending`: setup -0.19 ps on one endpoint at SS, 18 port registers
-up to 2.4 ps outside the window at FF, and a gate-level restore with 2%
-random stalls up to 6 cycles over the bench's bound from other seeds. The
-ECO's last hold repair now sizes setup misses first (commit after the
-build). On a copy of the build's folder it swapped 6 cells to faster
-thresholds, and `signoff run --only slack` on the result passed 69 of 69
-(setup +2.7 ps, hold +5.1 ps); a full build of that flow has not run.
+repairs made after release 1.3 (an error response on the full header's B
+ends a save with AXI_ERROR, a `tbuf_wr_ready` stall of k cycles costs a
+restore k cycles, every reset assertion reaches the logic through a clocked
+copy, and a stray response during a core reset is dropped), and one more
+after the release 2.0 build: the restore's R pause ends only when the slot's
+last three drain reads are sure to issue, which the release 2.0 build's
+gate-level stall case showed (the run records *Release 2.0* and *Release
+2.1*). The release 2.1 build (one `make -j3 signoff THREADS=12` from an
+empty build folder at commit d24249f, clone moved to 170bfda for documents
+and `signoff/pending` only) passed gate-level simulation (24 of 24), setup
+in every mode and corner, and every other check that had finished when this
+was written, but missed hold in shift at FF by 9.6 ps on 18 scan
+endpoints (`slack`, 68 of 69 items), so it is not signed off; the `clocks`
+check had not finished. Its own clock report also misses the 80 ps skew
+target at SS (87.0 ps). Both are in `signoff/pending`.
 
 Release 1.3 (tag `release-1.3`, commit a9da4c6) is the last signed-off
 layout (`SIGNOFF PASS zouerat_pss: 27 passed`) and remains the hand-off in
 `doc/handoff`, but it has the four faults above. Release 1.2 (tag
 `release-1.2`, commit aa404a8) missed hold in capture at FF by 0.18 ps.
-Figures in the table below come from the release 2.0 build where its
-column says so, and from release 1.3 otherwise.
+Figures in the table below come from the release 2.1 build where its
+column says so, from the release 2.0 build where the row says so, and from
+release 1.3 otherwise.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-| target | specification | measured (release 2.0 build, commit e38e159) | source | status |
+| target | specification | measured (release 2.1 build, commit d24249f) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
-| restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot (gate level from other seeds up to 6 cycles over the bench's bound, in `signoff/pending`); at 64 tracker entries with reads answered newest first 320 falling to 256 by slot 12 (`make restore-rate`, in `signoff/pending`) | `signoff` bench, `test=restore`, `test=restore_stress` | met at 16 entries; stalls pending |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,550 synthesized cells and macros, 101,316 placed cells after the ECO | `signoff` size, `scripts/vt_share.tcl` | chosen |
-| starting utilization | 54% | 54.16% (61.82% final, after the hold repairs) | `scripts/utilization.tcl` | met |
+| restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot, and with 2% stalls the tile lines end exactly 4,096 cycles plus the stall cycles after the first offer (RTL, seeds 1 to 12; gate level, both netlists, seeds 1 to 3 and all ones); at 64 tracker entries with reads answered newest first 320 falling to 256 by slot 12 (`make restore-rate`, in `signoff/pending`) | `signoff` bench and gatesim, `test=restore`, `test=restore_stress` | met at 16 entries |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,670 synthesized cells and macros, 101,680 placed cells after the ECO | `signoff` size, `scripts/vt_share.tcl` | chosen |
+| starting utilization | 54% | 54.17% (61.85% final, after the hold repairs) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
-| scan chains | 16, balanced within 5% | 16 chains of 1,240 to 1,244 flops (0.3%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
+| scan chains | 16, balanced within 5% | 16 chains of 1,241 to 1,244 flops (0.2%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.2, 24.1, 26.5% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 343.5 ps at SS (mean 306.2), 261.1 ps at FF | `scripts/clock_report.tcl`, extracted | met |
-| skew (func) | at most 80 ps | 60.8 ps at SS, 76.0 ps at FF | same | met |
-| port registers | within the sign-off window of the mean arrival | 18 of 3,014 outside the 47.15 ps window at FF, worst 49.5 ps (`tbuf_wr_data[304]`); release 1.3: all within 25.1 ps | `signoff` clocks | missed, in `signoff/pending` |
-| clock-pin slew | at most 60 ps at TT | 48.4 ps | `scripts/clock_report.tcl`, extracted | met |
-| shift group spacing | at least 200 ps, SS and FF | SS 685.8 / 676.6 / 668.2 ps, FF 291.6 / 290.7 / 275.0 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps; rising arrivals judged, falls reported only (release 1.3: at SS group 2's fall lands on group 0's next rise and group 3's on group 1's, *Zouerat-PSS integration notes*, Shift groups) | `scripts/clock_report.tcl`, extracted | met |
-| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 498.8 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
-| SLVT share | at most 28% of cells | 3.0% of 101,316 | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | -0.19 ps in func at SS on one endpoint (`reset_clocked_q` into `beat_q[120]`), met in shift and capture; release 1.3: +10.1 ps | `signoff` slack | missed, in `signoff/pending` |
-| hold | no violation | met in every mode and corner; worst +5.1 ps (capture, FF), shift +7.3 ps and func +17.7 ps at FF | `signoff` slack | met |
+| insertion delay (func) | at most 350 ps at SS | 346.2 ps at SS (mean 318.5), 252.5 ps at FF | `scripts/clock_report.tcl`, extracted | met |
+| skew (func) | at most 80 ps | 87.0 ps at SS (earliest sink 259.2 ps, a staging write enable in slice 0), 66.4 ps at FF; release 2.0 build 60.8 and 76.0 ps | same | missed at SS, in `signoff/pending` |
+| port registers | within the sign-off window of the mean arrival | not judged yet on this build (its `clocks` check had not finished); release 2.0 build: 18 of 3,014 outside the 47.15 ps window at FF, worst 49.5 ps (`tbuf_wr_data[304]`); release 1.3: all within 25.1 ps | `signoff` clocks | open |
+| clock-pin slew | at most 60 ps at TT | 51.2 ps | `scripts/clock_report.tcl`, extracted | met |
+| shift group spacing | at least 200 ps, SS and FF | SS 695.0 / 661.3 / 697.0 ps, FF 307.1 / 280.5 / 299.9 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps; rising arrivals judged, falls reported only (release 1.3: at SS group 2's fall lands on group 0's next rise and group 3's on group 1's, *Zouerat-PSS integration notes*, Shift groups) | `scripts/clock_report.tcl`, extracted | met |
+| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 498.1 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
+| SLVT share | at most 28% of cells | 3.1% of 101,680 | `scripts/vt_share.tcl` | met |
+| setup, SS | no violation | met in every mode and corner (release 2.0 build: -0.19 ps on one endpoint) | `signoff` slack | met |
+| hold | no violation | shift at FF: -9.6 ps on 18 of 19,934 endpoints (one `fifo_data` flop into the next one's scan input), met elsewhere; release 2.0 build: worst +5.1 ps | `signoff` slack | missed, in `signoff/pending` |
 | slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
-| static IR drop, sign-off | at most 3% per rail | passes, worst 2.28%, fed at the 200 bump points of each rail | `signoff` ir | met |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 11.80 mV (1.87%), VSS 9.75 mV (1.55%) | `scripts/ir_map.tcl` | met |
-| static IR drop, shift | at most 3% per rail | estimate: VDD 7.44 mV (1.18%), VSS 6.92 mV (1.10%), 45.90 mW, with all 19,947 register clock pins clocked | `scripts/ir_map.tcl` | met |
-| routing | no overflow, clean detailed route | global route 171 overflow (81 on M4, 65 on M6); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
-| DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
+| static IR drop, sign-off | at most 3% per rail | release 2.0 build: passes, worst 2.28%, fed at the 200 bump points of each rail (not yet judged on this build) | `signoff` ir | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | release 2.0 build, estimate: VDD 11.80 mV (1.87%), VSS 9.75 mV (1.55%) | `scripts/ir_map.tcl` | met |
+| static IR drop, shift | at most 3% per rail | release 2.0 build, estimate: VDD 7.44 mV (1.18%), VSS 6.92 mV (1.10%), 45.90 mW, with all 19,947 register clock pins clocked | `scripts/ir_map.tcl` | met |
+| routing | no overflow, clean detailed route | global route 174 overflow (93 on M6, 45 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
+| DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes (release 2.1 build) | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes | `signoff` coverage | met |
-| mutants | 85% of all, 70% in control | passes, one survivor (`save_mode` stuck at 1, below) | `signoff` mutants | met |
+| mutants | 85% of all, 70% in control | passes, no survivor in this RTL's draw (release 2.0's draw left `save_mode` stuck at 1) | `signoff` mutants | met |
 
 The SRAM macros have typical-corner views only, so every timing and power
 figure that rests on them is an estimate.
@@ -151,14 +148,14 @@ Closed:
 
 Open:
 
-* Sign-off of the repaired RTL. The release 2.0 build misses setup by
-  0.19 ps on one endpoint, the port window at FF on 18 registers (by up to
-  2.4 ps), and gate-level `test=restore_stress` with 2% random stalls from
-  other seeds (up to 6 cycles over the bench's bound); all three are in
-  `signoff/pending`. The last hold repair's setup sizing (after the build)
-  passed `signoff run --only slack` on a copy of the build (+2.7 ps), but
-  no full build has used it. The port window and the stall bound
-  are not yet diagnosed.
+* Sign-off of the repaired RTL. The release 2.1 build misses hold in shift
+  at FF by 9.6 ps on 18 scan endpoints between W FIFO flops, after the
+  ECO's shift hold repair at a 30 ps margin (not yet diagnosed), and its
+  clock skew at SS is 87.0 ps against 80 (the earliest sinks are staging
+  and transport registers of slice 0 at 259 to 266 ps, the latest a
+  wire-bound branch on the west edge that the clock trim could not lower:
+  17 leaves over its cap). Both are in `signoff/pending`. Its `clocks`,
+  `ir` and remaining checks had not finished when this was written.
 * Restore at 64 tracker entries with reads answered newest first: 320
   cycles for slot 0, falling to 256 by slot 12 (`make restore-rate`, in
   `signoff/pending`). A three-entry hold FIFO in the stager gave 256 from
@@ -172,9 +169,9 @@ Open:
   is not in CI. `scripts/four_state.sh` and `scripts/scan_shift.sh` compile
   the kit's `fakeram_256x128` model, which ORs writes; neither checks data
   through that macro, and this was not verified further.
-* `doc/handoff` holds release 1.3's views; the release 2.0 build's chain
-  file differs (the repairs added flops).
-* Global route overflow, 145 in 104 gcells (best 98 on the ninth attempt);
+* `doc/handoff` holds release 1.3's views; the chain file of the later
+  builds differs (the repairs added flops).
+* Global route overflow, 174 in the release 2.1 build (best 98 on the ninth attempt);
   detailed routing and the ECO's reroute end with no violation (in
   `signoff/pending`).
 * CI takes longer than its aim of 20 minutes on this machine: the last
