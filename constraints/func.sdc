@@ -52,13 +52,11 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 # of their synchronizers (u_core_reset_sync for core_rst_n, u_apb_reset_sync and
 # u_apb_reset_core_sync for presetn). Through those clears the first flop of each
 # synchronizer (reset_meta_q) reaches only the second (reset_sync_q), and the
-# second reaches only these pins, as make reset-paths lists:
-#   the D pin of the same synchronizer's clocked copy (reset_clocked_q), which
-#   samples the assertion so that every register takes it at one edge
-#   the output gates of state_in_ready, state_out_valid, bin_in_ready,
-#   bin_out_valid, tbuf_rd_req and tbuf_wr_valid (core) and apb_pready (APB)
-# No other register and no AXI output is reached, so the resets are bounded to
-# one core period and have no hold check.
+# second reaches only the D pin of the same synchronizer's clocked copy
+# (reset_clocked_q), which samples the assertion so that every register and
+# every gated output takes it at one edge, as make reset-paths lists. No other
+# register and no output is reached, so the resets are bounded to one core
+# period and have no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # No hold check on the asynchronous resets, see above.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]

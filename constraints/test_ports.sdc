@@ -6,8 +6,7 @@ source constraints/common.sdc
 # The chains start and end in group 0 registers, whose clock is
 # $scan_port_clock. The resets are driven by the tester here, because the
 # reset synchronizers are bypassed. Each one then reaches the D pins of its
-# clocked reset copies (reset_clocked_q), which are scan flops of group 0, and
-# the output gates of the stream ports and apb_pready.
+# clocked reset copies (reset_clocked_q), which are scan flops of group 0.
 port_budget $scan_port_clock 1000 {scan_in* scan_out*}
 port_budget scan_clk 1000 {core_rst_n presetn}
 

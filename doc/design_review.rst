@@ -8,7 +8,8 @@ R1 to R14 came from the review of the first design, and rows R15 to R20 from
 working that design out in detail for *Zouerat-PSS specification*. Rows R21 to
 R23 came from the first bench runs and the first synthesis, and R24 from
 checking the RTL against *Zouerat-PSS interface*. Rows R25, R26 and R27 are
-cases 4, 5 and 6 of the second review of the plan.
+cases 4, 5 and 6 of the second review of the plan, and R28 came from a bench
+case of an APB reset in the access phase of a write.
 
 The last column names what covers each fault. Bench runs are named by their
 plusarg (for example ``test=restore_stress``), Murphi checks by their target in
@@ -184,8 +185,10 @@ the run sets up the failing case and checks its outcome.
      - Reset falls just before an edge with valid and ready both high. The
        sender counts the word while the capture register clears.
      - minor
-     - Ready and valid outputs are gated by the asynchronously asserted reset
-       (the AXI port excepted, see R18).
+     - Ready and valid outputs were gated by the asynchronously asserted reset
+       (the AXI port excepted, see R18). Since R28 they are gated by the
+       clocked reset copy, and the capture register takes a word that
+       completes at the first edge.
      - ``test=core_reset_save`` and ``test=core_reset_restore`` (resets in
        the cycle of an accepted state word and of an accepted tile line); the
        bench checks every gated valid and ready output low while
@@ -404,6 +407,31 @@ the run sets up the failing case and checks its outcome.
        from seeds 2, 3, 4 and 8 while the pause ended on the line count
        alone). ``make restore-rate``: the
        same bench at 64 entries with reads answered newest first.
+   * - R28
+     - A write refused at the APB port by an APB reset takes effect
+     - ``presetn`` falls in the access phase of a write of 1 to ``COMMAND``
+       while the freeze and ``stage_error`` are held. ``apb_pready`` falls at
+       once with the asynchronously asserted level, so the transfer does not
+       complete at the next edge and the master drops it, but the register
+       file takes the reset from the clocked copy one edge later and carries
+       the RELEASE out at that edge. The freeze and ``stage_error`` fell three
+       ``core_clk`` edges later in every case. The stream outputs had the
+       same one-edge gap between port and core logic after ``core_rst_n``
+       falls.
+     - minor
+     - Fixed. Every gated valid and ready output (``apb_pready``,
+       ``state_in_ready``, ``state_out_valid``, ``bin_in_ready``,
+       ``bin_out_valid``, ``tbuf_rd_req``, ``tbuf_wr_valid``) is ANDed with
+       the clocked reset copy instead, so port and logic agree at every edge,
+       and no asynchronously asserted level reaches a port or a register's
+       D pin (``make reset-paths``). A transfer that completes at the first
+       edge after the reset input falls is carried out.
+     - ``test=apb_reset``: a RELEASE with ``presetn`` falling at six points of
+       the access phase and low for 2 to 6 ``pclk`` cycles, and five kept
+       transfers through a two-cycle reset. The outcome accepted follows what
+       the master saw at the edge: a refused write must leave the freeze and
+       ``stage_error`` high, a completed one must release them at the third
+       ``core_clk`` edge. Before the fix 33 of the 35 cases failed.
 
 Scan stagger proposal
 =====================

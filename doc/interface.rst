@@ -1026,10 +1026,12 @@ Each clock domain has its own reset, asserted asynchronously and released
 three clock edges after the reset input rises. The logic of a domain takes an
 assertion at the second rising edge of its clock after the reset input falls,
 all of it at the same edge. Every valid and ready output except the AXI ones
-is forced low as soon as the reset is asserted, so no transfer completes on
-the edge where a reset arrives, and no port accepts a transfer while the logic
-behind it is in reset. Any low pulse is stretched to at least
-two clock edges, and the clock must run during a reset.
+is forced low from the first rising edge after the reset input falls, in the
+cycle in which the logic behind it sees the reset, and stays low until the
+logic leaves reset. A transfer that completes at that first edge is carried
+out like any other, and no port accepts a transfer while the logic behind it
+is in reset. Any low pulse is stretched to at least two clock edges, and the
+clock must run during a reset.
 
 Core reset alone
   While ``core_rst_n`` is low, and afterwards until the AXI port has finished,
@@ -1038,8 +1040,8 @@ Core reset alone
   * ``stage_freeze`` and ``stage_error`` keep their values unless a RELEASE
     reaches the core, and ``stage_done`` is 0 from the second edge.
   * ``state_in_ready``, ``bin_in_ready``, ``state_out_valid``,
-    ``bin_out_valid``, ``tbuf_rd_req`` and ``tbuf_wr_valid`` are 0, and
-    ``tbuf_rd_valid`` and its data are ignored.
+    ``bin_out_valid``, ``tbuf_rd_req`` and ``tbuf_wr_valid`` are 0 from the
+    first edge, and ``tbuf_rd_valid`` and its data are ignored.
   * Stage requests are ignored (see `Requests that meet`_).
   * The AXI port takes the reset at the first ``core_clk`` rising edge after
     ``core_rst_n`` falls. It keeps an AW or AR that it presented but that was
@@ -1075,7 +1077,11 @@ Core reset alone
 
 APB reset alone
   While the register file is in reset, ``apb_pready`` is 0, so no APB transfer
-  completes, and ``apb_prdata`` and ``apb_pslverr`` carry no meaning.
+  completes, and ``apb_prdata`` and ``apb_pslverr`` carry no meaning. An access
+  whose access phase ends at the first ``pclk`` rising edge after ``presetn``
+  falls still completes there, and a write then takes effect (a RELEASE
+  reaches the core). A transfer that the master keeps through the reset
+  completes after it.
   ``apb_irq`` is 0 from the second ``pclk`` edge of the reset. Every register
   returns to its reset value, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared.
   The status registers read their reset values until the first status copy

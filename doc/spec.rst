@@ -1025,9 +1025,10 @@ beats and ``axi_rready``, the configuration acknowledge) takes it from there
 too. So every register sees an assertion at the same edge, and no AXI output
 changes between edges. The copy must not be duplicated, because copies that
 sample the asynchronous level could resolve differently. Every valid and ready
-output except the AXI ones is also ANDed with the asynchronously asserted
-level, held low until the copy rises, so no transfer completes on the edge
-where a reset arrives. ``make reset-paths`` lists every path from the
+output except the AXI ones is also ANDed with the copy. It falls in the cycle
+in which the logic sees the reset, so a transfer completes at a port exactly
+when the logic behind it takes it, including at the first edge after the
+reset input falls. ``make reset-paths`` lists every path from the
 asynchronously asserted resets and fails on one into a register that the
 reset does not clear or into an AXI output.
 

@@ -3,8 +3,7 @@ module pss_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out,
-  output logic rst_n_gate
+  output logic rst_n_out
 );
 
   // These flops are not scanned and are the only ones with an asynchronous clear.
@@ -39,9 +38,5 @@ module pss_reset_sync (
   end
 
   assign rst_n_out = reset_clocked_q;
-
-  // The output gate falls with the asynchronous level and rises with the clocked copy, so a
-  // gated port stays low until the logic behind it has left reset.
-  assign rst_n_gate = rst_n_async & reset_clocked_q;
 
 endmodule

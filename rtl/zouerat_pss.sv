@@ -165,33 +165,28 @@ module zouerat_pss #(
 
   // reset synchronizers
   logic core_rst_n_sync;
-  logic core_rst_n_gate;
   logic apb_rst_n_sync;
-  logic apb_rst_n_gate;
   logic apb_rst_n_core;
 
   pss_reset_sync u_core_reset_sync (
     .clk(group_clk[0]),
     .rst_n_in(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_n_sync),
-    .rst_n_gate(core_rst_n_gate)
+    .rst_n_out(core_rst_n_sync)
   );
 
   pss_reset_sync u_apb_reset_sync (
     .clk(apb_clk),
     .rst_n_in(presetn),
     .test_mode(test_mode),
-    .rst_n_out(apb_rst_n_sync),
-    .rst_n_gate(apb_rst_n_gate)
+    .rst_n_out(apb_rst_n_sync)
   );
 
   pss_reset_sync u_apb_reset_core_sync (
     .clk(group_clk[0]),
     .rst_n_in(presetn),
     .test_mode(test_mode),
-    .rst_n_out(apb_rst_n_core),
-    .rst_n_gate()
+    .rst_n_out(apb_rst_n_core)
   );
 
   // internal resets
@@ -528,17 +523,19 @@ module zouerat_pss #(
     .rs_tiles_done(rs_tiles_done)
   );
 
-  // Ready and valid outputs drop as soon as a reset is asserted, a cycle before the logic
-  // behind them takes it, so no transfer completes on the edge where it arrives. stage_done
-  // is not gated. It comes from a flop that the clocked reset clears, and a gate would hide
-  // the stage_done of an operation that ends on the edge that takes the reset.
-  assign state_in_ready = state_in_ready_raw & core_rst_n_gate;
-  assign state_out_valid = state_out_valid_raw & core_rst_n_gate;
-  assign bin_in_ready = bin_in_ready_raw & core_rst_n_gate;
-  assign bin_out_valid = bin_out_valid_raw & core_rst_n_gate;
-  assign tbuf_rd_req = tbuf_rd_req_raw & core_rst_n_gate;
-  assign tbuf_wr_valid = tbuf_wr_valid_raw & core_rst_n_gate;
-  assign apb_pready = apb_pready_raw & apb_rst_n_gate;
+  // Ready and valid outputs drop with the clocked reset copy, in the cycle the logic behind
+  // them sees the reset, so a transfer that completes at a port is the one the logic takes.
+  // Gating them with the asynchronous level would refuse a transfer at the first edge that
+  // the logic still carries out. stage_done is not gated. It comes from a flop that the
+  // clocked reset clears, and a gate would hide the stage_done of an operation that ends on
+  // the edge that takes the reset.
+  assign state_in_ready = state_in_ready_raw & core_rst_n_sync;
+  assign state_out_valid = state_out_valid_raw & core_rst_n_sync;
+  assign bin_in_ready = bin_in_ready_raw & core_rst_n_sync;
+  assign bin_out_valid = bin_out_valid_raw & core_rst_n_sync;
+  assign tbuf_rd_req = tbuf_rd_req_raw & core_rst_n_sync;
+  assign tbuf_wr_valid = tbuf_wr_valid_raw & core_rst_n_sync;
+  assign apb_pready = apb_pready_raw & apb_rst_n_sync;
 
   // Chains are stitched after synthesis.
   assign scan_out = '0;

@@ -92,13 +92,13 @@ sources.VSS = [
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through pss_reset_sync, and reach only the asynchronous clears of the synchronizers (u_core_reset_sync, u_apb_reset_sync, u_apb_reset_core_sync). Through them each first flop (reset_meta_q) reaches only the second (reset_sync_q), and the second reaches only the D pin of the synchronizer's clocked copy (reset_clocked_q), from which the logic takes its reset, and the output gates of state_in_ready, state_out_valid, bin_in_ready, bin_out_valid, tbuf_rd_req, tbuf_wr_valid and apb_pready. No other register and no AXI output is reached (make reset-paths)"
+reason = "both resets are asserted asynchronously and released through pss_reset_sync, and reach only the asynchronous clears of the synchronizers (u_core_reset_sync, u_apb_reset_sync, u_apb_reset_core_sync). Through them each first flop (reset_meta_q) reaches only the second (reset_sync_q), and the second reaches only the D pin of the synchronizer's clocked copy (reset_clocked_q), from which the logic and the gated valid and ready outputs take their reset. No other register and no output is reached (make reset-paths)"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "presetn"]
 modes = ["shift", "capture"]
-reason = "the reset synchronizers are bypassed in the test modes and the tester drives both resets into the clocked reset copies (reset_clocked_q, scan flops) and the output gates"
+reason = "the reset synchronizers are bypassed in the test modes and the tester drives both resets into the clocked reset copies (reset_clocked_q, scan flops)"
 
 [[crossing]]
 scheme = "static"

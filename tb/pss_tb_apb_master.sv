@@ -16,6 +16,7 @@ module pss_tb_apb_master (
   logic [31:0] sampled_data = '0;
   logic sampled_error = 0;
   int wait_states = 0;
+  realtime completed_at = 0;
 
   initial begin
     psel = 0;
@@ -31,6 +32,7 @@ module pss_tb_apb_master (
       sampled_data <= prdata;
       sampled_error <= pslverr;
       transfers <= transfers + 1;
+      completed_at = $realtime;
     end else if (psel && penable) begin
       wait_states <= wait_states + 1;
     end
@@ -53,6 +55,26 @@ module pss_tb_apb_master (
     penable = 0;
     rdata = sampled_data;
     error = sampled_error;
+  endtask
+
+  // A requester that is reset with the completer gives up a transfer that pready did not end at
+  // its first access edge. The completer has no wait states, so that only happens in reset.
+  task automatic access_once(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             output bit completed);
+    int count_before;
+    @(negedge pclk);
+    count_before = transfers;
+    psel = 1;
+    penable = 0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = wdata;
+    @(negedge pclk);
+    penable = 1;
+    @(negedge pclk);
+    psel = 0;
+    penable = 0;
+    completed = transfers != count_before;
   endtask
 
   task automatic write(input logic [11:0] addr, input logic [31:0] wdata);

@@ -360,6 +360,35 @@ module zouerat_pss_tb #(
     finish_run();
   end
 
+  // Reset gating of the ready and valid outputs. A port may still complete a transfer at the first
+  // edge after its reset input falls, and must be low at every later edge up to the third after
+  // the input rises. An edge counts a reset seen when the input was low at any time since the
+  // previous edge, so a pulse between two edges is covered too. In the test modes the
+  // synchronizer is bypassed, and only the level at the previous edge counts.
+  bit core_reset_low = 0;
+  bit [1:0] core_reset_seen = '0;
+  bit core_reset_level = 0;
+  bit apb_reset_low = 0;
+  bit [1:0] apb_reset_seen = '0;
+  bit apb_reset_level = 0;
+  wire core_gate_low = test_mode ? core_reset_level : |core_reset_seen;
+  wire apb_gate_low = test_mode ? apb_reset_level : |apb_reset_seen;
+
+  always @(negedge core_rst_n) core_reset_low = 1;
+  always @(negedge presetn) apb_reset_low = 1;
+
+  always @(posedge core_clk) begin
+    core_reset_seen <= {core_reset_seen[0], core_reset_low || !core_rst_n};
+    core_reset_level <= !core_rst_n;
+    core_reset_low = !core_rst_n;
+  end
+
+  always @(posedge pclk) begin
+    apb_reset_seen <= {apb_reset_seen[0], apb_reset_low || !presetn};
+    apb_reset_level <= !presetn;
+    apb_reset_low = !presetn;
+  end
+
   // port monitors
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -374,15 +403,16 @@ module zouerat_pss_tb #(
         if (previous_done) fail("stage_done high for more than one cycle");
       end
 
-      // outputs gated by the asynchronously asserted core reset
-      if (!core_rst_n) begin
+      // outputs gated by the clocked core reset
+      if (core_gate_low) begin
         checks++;
         if (state_in_ready || bin_in_ready || state_out_valid || bin_out_valid || tbuf_wr_valid || tbuf_rd_req) begin
-          fail("a stage or tile-buffer valid or ready output is high during core reset");
+          fail("a stage or tile-buffer valid or ready output is high from the second core_clk edge of a core reset to the third after its release");
         end
-        // the AXI port may take the reset at the first edge after core_rst_n falls
-        if (reset_at_previous_edge && (!axi_bready || !axi_rready)) fail("bready or rready low during core reset");
       end
+
+      // the AXI port may take the reset at the first edge after core_rst_n falls
+      if (!core_rst_n && reset_at_previous_edge && (!axi_bready || !axi_rready)) fail("bready or rready low during core reset");
 
       // stage and tile-buffer traffic only while frozen
       if (!stage_freeze[0]) begin
@@ -423,16 +453,11 @@ module zouerat_pss_tb #(
     end
   end
 
-  // the APB logic stays in reset for three pclk edges after presetn rises
-  int apb_release_edges = 0;
+  // apb_pready under the APB reset
   always @(posedge pclk) begin
-    if (!presetn) begin
-      apb_release_edges <= 0;
-    end else if (apb_release_edges < 4) begin
-      apb_release_edges <= apb_release_edges + 1;
-    end
-    if (started && (!presetn || (apb_release_edges < 3 && !test_mode)) && apb_pready) begin
-      fail($sformatf("apb_pready high during APB reset or %0d pclk edges after its release", apb_release_edges));
+    if (started && apb_gate_low) begin
+      checks++;
+      if (apb_pready) fail("apb_pready high from the second pclk edge of an APB reset to the third after its release");
     end
   end
 
@@ -953,14 +978,9 @@ module zouerat_pss_tb #(
                                         int expected_next = RESULT_OK);
     bit saw_traffic;
     core_rst_n = 0;
-    restore_active = 0;
-    u_state_source.stop();
-    u_bin_source.stop();
-    u_state_sink.disarm();
-    u_bin_sink.disarm();
-    u_tile_buffer.write_slots = 0;
     skip_irq_error = 1;
-    cycles(hold);
+    cut_off_streams();
+    cycles(hold - 1);
     check(stage_freeze[0], "freeze fell during a core reset");
     if (restart) begin
       if (restore_next) restore_prepare_body(case_index, base, 0, expected_next, 0);
@@ -1444,10 +1464,15 @@ module zouerat_pss_tb #(
     #((offset < 0.0) ? period_ns + offset : offset);
   endtask
 
+  // A stage output or tile-buffer write can still complete at the first core_clk edge of a core
+  // reset, so the sinks expect it until that edge has passed. This returns after the falling edge
+  // that follows it.
   task automatic cut_off_streams();
     restore_active = 0;
     u_state_source.stop();
     u_bin_source.stop();
+    @(posedge core_clk);
+    @(negedge core_clk);
     u_state_sink.disarm();
     u_bin_sink.disarm();
     u_tile_buffer.write_slots = 0;
@@ -1485,7 +1510,7 @@ module zouerat_pss_tb #(
     cut_off_streams();
 
     // the reset may reach stage_error one edge late when it is registered once more
-    repeat (2) @(posedge core_clk);
+    @(posedge core_clk);
     @(negedge core_clk);
     check(stage_error, {what, ": stage_error low after the second edge of the reset"});
     cycle_point(release_offset);
@@ -1576,7 +1601,7 @@ module zouerat_pss_tb #(
 
     core_rst_n = 0;
     cut_off_streams();
-    cycles(2);
+    cycles(1);
     core_rst_n = 1;
     u_memory.clear_logs();
     u_tile_buffer.clear();
@@ -1761,12 +1786,133 @@ module zouerat_pss_tb #(
     run_step(STEP_STRAY_RESPONSE, 1, BASE_B);
   endtask
 
+  // RELEASE written across an APB reset
+  bit log_core_edges = 0;
+  realtime core_edge_log[$];
+  realtime freeze_fell_at = -1.0;
+  realtime error_fell_at = -1.0;
+
+  always @(posedge core_clk) if (log_core_edges) core_edge_log.push_back($realtime);
+  always @(negedge stage_freeze[0]) freeze_fell_at = $realtime;
+  always @(negedge stage_error) error_fell_at = $realtime;
+
+  function automatic int core_edges_between(realtime from, realtime to);
+    int count;
+    count = 0;
+    foreach (core_edge_log[i]) if (core_edge_log[i] > from && core_edge_log[i] <= to) count++;
+    return count;
+  endfunction
+
+  function automatic string fall_name(realtime fell_at, realtime edge_time);
+    if (fell_at < 0.0) return "stayed high";
+    if (fell_at <= edge_time) return $sformatf("fell %0.3f ns before it", edge_time - fell_at);
+    return $sformatf("fell at the core_clk edge %0d after it", core_edges_between(edge_time, fell_at));
+  endfunction
+
+  int release_trials = 0;
+  int release_completed = 0;
+
+  // COMMAND.RELEASE while idle, frozen and with stage_error set, and presetn falling start_offset ns
+  // from the pclk edge that starts the access phase. A write that no pclk edge completes must leave
+  // the freeze and stage_error high, and a completed one drops both at the third core_clk edge after
+  // its completing edge.
+  task automatic release_across_apb_reset(real start_offset, int length, bit keep);
+    string what;
+    bit completed;
+    logic [31:0] unused_data;
+    logic unused_error;
+    realtime access_start;
+    realtime complete_time;
+    what = $sformatf("RELEASE with presetn low for %0d pclk cycles from %s the edge that starts the access phase",
+                     length, point_name(start_offset));
+    if (keep) what = {what, ", transfer kept"};
+
+    // frozen by a passing save, then stage_error from a save refused for its configuration
+    if (!(stage_freeze[0] && stage_error)) begin
+      if (!stage_freeze[0]) begin
+        stages_running();
+        configure(BASE_F, 1);
+        save_prepare(CASE_SINGLE, BASE_F);
+        save_request();
+        save_finish(RESULT_OK, {what, ": save before the write"});
+      end
+      apb_write(REG_CONTROL, 32'd0);
+      op_done_before = done_count;
+      u_memory.clear_logs();
+      pulse(1, 0);
+      expect_refused(RESULT_NO_CONFIG, OP_SAVE, {what, ": save with ENABLE at 0"});
+    end
+
+    // write and reset
+    allow_release = 1;
+    freeze_fell_at = -1.0;
+    error_fell_at = -1.0;
+    core_edge_log.delete();
+    log_core_edges = 1;
+    fork
+      begin
+        if (keep) begin
+          u_apb.access(1, REG_COMMAND, 32'h1, unused_data, unused_error);
+          completed = 1;
+        end else begin
+          u_apb.access_once(1, REG_COMMAND, 32'h1, completed);
+        end
+      end
+      begin
+        // psel rises at a falling pclk edge, half a period before the starting edge
+        @(posedge apb_psel);
+        access_start = $realtime + 2.5;
+        #(2.5 + start_offset);
+        presetn = 0;
+        #(5.0 * length);
+        presetn = 1;
+      end
+    join
+    complete_time = u_apb.completed_at;
+
+    // well past the reset
+    cycles(40);
+    log_core_edges = 0;
+    release_trials++;
+    if (completed) begin
+      release_completed++;
+      check(!stage_freeze[0] && !stage_error && core_edges_between(complete_time, freeze_fell_at) == 3
+            && core_edges_between(complete_time, error_fell_at) == 3,
+            $sformatf("%s: completed at the pclk edge %0.3f ns after the starting edge, the freeze %s and stage_error %s, expected both at the third",
+                      what, complete_time - access_start, fall_name(freeze_fell_at, complete_time), fall_name(error_fell_at, complete_time)));
+    end else begin
+      check(stage_freeze[0] && stage_error && freeze_fell_at < 0.0 && error_fell_at < 0.0,
+            $sformatf("%s: apb_pready low at the edge that would complete it, yet the freeze %s and stage_error %s",
+                      what, fall_name(freeze_fell_at, access_start + 5.0), fall_name(error_fell_at, access_start + 5.0)));
+    end
+    allow_release = 0;
+  endtask
+
+  // Six points of the access phase with resets of 2 to 6 cycles, where the requester drops what
+  // the port refused, then a requester that keeps the transfer through a short reset.
+  real release_reset_points [6] = '{0.005, 0.050, 2.000, 3.000, 4.950, 4.995};
+  real release_keep_points [5] = '{-2.000, -0.005, 0.005, 3.000, 4.995};
+
+  task automatic release_across_apb_resets();
+    release_trials = 0;
+    release_completed = 0;
+    for (int trial = 0; trial < 35; trial++) begin
+      if (trial < 30) release_across_apb_reset(release_reset_points[trial % 6], 2 + trial / 6, 0);
+      else release_across_apb_reset(release_keep_points[trial - 30], 2, 1);
+    end
+    $display("RELEASE across an APB reset: %0d writes, %0d completed at the port, %0d refused",
+             release_trials, release_completed, release_trials - release_completed);
+    if (stage_freeze[0]) release_freeze();
+  endtask
+
   real apb_reset_offsets [5] = '{-0.050, -0.005, 0.005, 0.050, 2.000};
 
   task automatic run_apb_reset();
     logic [31:0] data;
     logic error;
     longint start;
+    realtime first_reset_edge;
+    realtime reset_rose;
     power_on_reset();
     stages_running();
     configure(BASE_A, 2);
@@ -1781,11 +1927,26 @@ module zouerat_pss_tb #(
         @(negedge pclk);
         @(negedge pclk);
         presetn = 0;
+        @(posedge pclk);
+        first_reset_edge = $realtime;
         repeat (4) @(negedge pclk);
         presetn = 1;
+        reset_rose = $realtime;
       end
     join
-    check(data == 32'd0 && !error, $sformatf("CONTROL read %h across the APB reset, expected the default 0", data));
+
+    // The read returns ENABLE from the configuration when it completes at the first pclk edge of
+    // the reset, and the default once the register file is out of reset.
+    if (u_apb.completed_at == first_reset_edge) begin
+      $display("CONTROL read across the APB reset completed at the first pclk edge of the reset");
+      check(data == 32'd1 && !error, $sformatf("CONTROL read %h (pslverr %0d) at the first pclk edge of the APB reset, expected 1 from before it",
+                                                data, error));
+    end else begin
+      $display("CONTROL read across the APB reset completed %0.3f ns after its release", u_apb.completed_at - reset_rose);
+      check(u_apb.completed_at > reset_rose, $sformatf("CONTROL read across the APB reset completed %0.3f ns after the first pclk edge of the reset, before its release",
+                                                       u_apb.completed_at - first_reset_edge));
+      check(data == 32'd0 && !error, $sformatf("CONTROL read %h (pslverr %0d) after the APB reset, expected the default 0", data, error));
+    end
     apb_expect(REG_SLOT_COUNT, 32'd1, "SLOT_COUNT after APB reset");
     apb_expect(REG_DRAIN_TIMEOUT, 32'h10000, "DRAIN_TIMEOUT after APB reset");
     apb_expect(REG_BASE_LO, 32'd0, "IMAGE_BASE_LO after APB reset");
@@ -1870,6 +2031,8 @@ module zouerat_pss_tb #(
     end
     configure(BASE_F, 2);
     do_save(CASE_SMALL, BASE_F, RESULT_OK, "save after the APB resets during configuration loads");
+
+    release_across_apb_resets();
   endtask
 
   // A stalled drain leaves the port register and the five skid entries full, so six lines of slot D
