@@ -981,28 +981,43 @@ record *Fifteenth attempt, launch clock advance*). With it, release 1.2 met
 setup in every mode and corner.
 
 
-Last hold repair
-~~~~~~~~~~~~~~~~
+Last repairs
+~~~~~~~~~~~~
 
 The ECO's reroute draws every wire again, and that moves hold slack by up
 to 17 ps, more than any margin we want to pay for everywhere. The sixteenth
 attempt repaired functional hold to 20 ps and still read -2.1 ps on one
-SRAM write-data pin after the reroute. A last session on the rerouted
-database (``flow/eco_last.tcl``) therefore repairs every functional endpoint
-under 5 ps on the reroute's own SPEF, and then routes only the nets that
-changed, with every other wire left in place and every other net's guides
-kept. With nothing under the margin it saves the database as it is.
+SRAM write-data pin after the reroute. The reroute also draws the clock nets
+again, so the ECO's trim and launch advance, judged on the first route's
+wires, can be off on a branch. A last round of sessions on the rerouted
+database (``flow/eco_last.tcl``) therefore works on the reroute's own SPEF
+and then routes only the nets that changed, with every other wire left in
+place and every other net's guides kept. With nothing to do it saves the
+database as it is.
 
-It runs as two sessions, since one session times one mode. The first
-times capture at FF alone and repairs hold there: in capture scan_clk
-clocks both functional domains, so the paths that func bounds only as
-crossings between core_clk and pclk get a hold check in capture and in no
-functional session (release 1.2: one at -0.18 ps, from ``cfg_snapshot[18]``
-into the drain monitor's timeout register). It routes nothing and lists the
-nets it changed. The second times func at both corners, repairs it, routes
-the nets of both sessions, and ends by timing func setup over the capture
-session's cells too. Nets that the capture session split have no entry in
-the reroute's SPEF and keep their placement estimates in the second session.
+It runs as four sessions, since one session times one mode:
+
+* clock, at SS. In the release 2.1 build the reroute brought one slice 0
+  branch 44.9 ps earlier than the ECO had timed it (259.2 ps), for a skew of
+  87.0 ps. A tree node whose sinks all sit more than the skew target less an
+  8 ps guard under the latest sink gets BUFx4f delay cells at its clock input,
+  unless that would take a sink past the latest less the guard, cost a path
+  out of a sink its 20 ps setup margin, or move a port register.
+* capture, at FF. In capture scan_clk clocks both functional domains, so the
+  paths that func bounds only as crossings between core_clk and pclk get a
+  hold check there and in no functional session (release 1.2: one at
+  -0.18 ps, from ``cfg_snapshot[18]`` into the drain monitor's timeout
+  register). Endpoints under 5 ps are repaired.
+* shift, at FF. Chain links and reset inputs under 5 ps, as in the shift
+  hold repair before the reroute, which leaves them 30 ps: in the release 2.1
+  build the reroute still took 18 W FIFO and staging links to -9.6 ps.
+* func, at both corners. Functional endpoints under 5 ps are repaired, the
+  nets of all four sessions are routed, and func setup is timed last over
+  every session's cells.
+
+The first three route nothing and list the nets they changed. Nets that a
+session created or split have no entry in the reroute's SPEF and keep their
+placement estimates in the sessions after it.
 
 The session must not extract the database itself before saving it.
 Extraction orders each net's wire and drops the small patch shapes that the

@@ -20,11 +20,7 @@ report_timing_summary eco_before
 # reroute below, which draws the clock nets again.
 source flow/cts_structure.tcl
 source flow/eco_clock.tcl
-set clock_roots {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clk_group\d+\.u_mode_mux\.u_mux$} [$inst getName]]} { lappend clock_roots $inst }
-}
-if {[llength $clock_roots] != 4} { error "eco: found [llength $clock_roots] group roots, expected 4" }
+set clock_roots [group_clock_roots $block]
 # A removal puts the next cell's larger input on the net above in place of
 # the delay cell's, and passes that net's slew on unbuffered, so a pass
 # lowers less than the delays it takes out: on the tenth attempt's routed

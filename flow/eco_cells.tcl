@@ -49,6 +49,56 @@ proc legalize_changed {block places_before} {
   check_placement
 }
 
+# Shift hold repair on chain links and reset inputs
+# A hold delay at the driver of a net that also feeds functional logic costs
+# func setup, which a shift session does not time. On the seventh attempt one
+# such 110 ps cell took the W FIFO head clock-gate enables from +43.4 to
+# -76.4 ps. The SI and asynchronous reset pins below the margin on such a net
+# therefore get a buffer of their own first, and every net that func times is
+# held, so the repair delays only nets that feed SI or RESETN pins alone.
+proc split_short_scan_nets {margin prefix} {
+  set short_pins [dict create]
+  foreach pin [concat [get_pins -of_objects [all_registers] -filter "lib_pin_name == SI"] \
+                 [get_pins -of_objects [all_registers] -filter "lib_pin_name == RESETN"]] {
+    if {[get_property $pin slack_min] < $margin} { dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] $pin }
+  }
+  set isolated 0
+  dict for {name pins} $short_pins {
+    set net [get_nets $name]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == [llength $pins]} { continue }
+    incr isolated
+    insert_buffer -buffer_cell [get_lib_cells BUFx2_ASAP7_75t_R] -net $net -load_pins $pins \
+      -buffer_name ${prefix}_$isolated -net_name ${prefix}_${isolated}_net
+  }
+  puts "nets split for the hold repair: $isolated"
+}
+
+proc hold_func_nets {block} {
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI RESETN}} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+        break
+      }
+    }
+  }
+  puts "nets held for func: [llength $held_nets]"
+  return $held_nets
+}
+
+# Clock edges through the clock gates in shift
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+# the constant moves from the scan_en port to the shift mux selects of the
+# roots, as in the tree stage's hold repair.
+proc shift_through_clock_gates {} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_mux] -filter "lib_pin_name == A2"]
+  set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_select_inv] -filter "lib_pin_name == A"]
+}
+
 # Guides over a net's pins
 # Incremental global routing from a database read from disk rerouted every
 # net or none. So a changed net gets guides over its pins' box, widened by

@@ -437,3 +437,100 @@ proc advance_launch_clocks {clock roots margin floor window guard} {
     [dict size $need] $margin [llength $removed] $moved [llength $nets]]
   return [list $nets $dropped $renames]
 }
+
+# Roots of the four clock groups
+proc group_clock_roots {block} {
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_clk_group\d+\.u_mode_mux\.u_mux$} [$inst getName]]} { lappend roots $inst }
+  }
+  if {[llength $roots] != 4} { error "clock roots: found [llength $roots] group roots, expected 4" }
+  return $roots
+}
+
+# Early branches on the rerouted database
+# A tree node whose sinks all sit under the floor, the latest sink less the
+# skew target plus a guard, gets delay cells at its clock input, as many of
+# the shortest step as the earliest of them needs. A node is left as it is
+# where the raise would take one of its sinks past the latest less the guard,
+# cost a path out of a sink its setup margin at this corner, or move a
+# register on a port path, and its children are tried instead. Hold on the
+# paths into the raised sinks is left to the hold repairs that follow.
+# Needs flow/cts_structure.tcl.
+proc raise_early_clocks {clock roots corner skew guard margin steps} {
+  set order [clock_tree_nodes $roots parents children]
+  set arrival [sink_arrivals $clock $corner]
+  set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+  set floor [expr {$latest - $skew + $guard}]
+  set step [lindex $steps 0 1]
+
+  # Sinks below every node
+  set below [dict create]
+  foreach node [lreverse $order] {
+    set items {}
+    foreach child [dict get $children [$node getName]] {
+      if {[is_sink $child]} {
+        if {[dict exists $arrival [string map {\\ {}} [$child getName]]]} { lappend items [$child getName] }
+      } else {
+        lappend items {*}[dict get $below [$child getName]]
+      }
+    }
+    dict set below [$node getName] $items
+  }
+
+  set port_regs [dict create]
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -only_cells] \
+                       [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
+    dict set port_regs [get_full_name $cell] 1
+  }
+
+  # Highest nodes whose sinks are all early and can take the raise
+  set raised [dict create]
+  set cells 0
+  set left {}
+  foreach node $order {
+    set name [$node getName]
+    if {![dict exists $parents $name]} { continue }
+    set ancestor [dict get $parents $name]
+    set covered 0
+    while 1 {
+      if {[dict exists $raised [$ancestor getName]]} { set covered 1; break }
+      if {![dict exists $parents [$ancestor getName]]} { break }
+      set ancestor [dict get $parents [$ancestor getName]]
+    }
+    if {$covered} { continue }
+    set sinks [dict get $below $name]
+    if {![llength $sinks]} { continue }
+    set times {}
+    set port 0
+    foreach sink $sinks {
+      set key [string map {\\ {}} $sink]
+      lappend times [dict get $arrival $key]
+      if {[dict exists $port_regs $key]} { set port 1 }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    if {$high >= $floor} { continue }
+    set count [expr {int(ceil(($floor - $low) / $step))}]
+    set delay [expr {$count * $step}]
+    set worst 1e9
+    foreach sink $sinks {
+      foreach pin [get_pins -of_objects [get_cells $sink] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} { set worst [expr {min($worst, $slack)}] }
+      }
+    }
+    if {$port || $high + $delay > $latest - $guard || $delay > $worst - $margin} {
+      lappend left [format "%s, %d sinks %.1f to %.1f ps, setup %.1f ps%s" $name [llength $sinks] $low $high $worst \
+        [expr {$port ? ", port registers" : ""}]]
+      continue
+    }
+    insert_delay [clock_input $node] $delay $steps 0
+    dict set raised $name 1
+    incr cells $count
+    puts [format "clock raise: %s, %d sinks %.1f to %.1f ps, %d cells" $name [llength $sinks] $low $high $count]
+  }
+  puts [format "clock raise: %s sinks %.1f to %.1f ps at %s, floor %.1f ps; %d nodes raised with %d cells, %d left" \
+    $clock [tcl::mathfunc::min {*}[dict values $arrival]] $latest $corner $floor [dict size $raised] $cells [llength $left]]
+  foreach line [lrange $left 0 19] { puts "clock raise: left $line" }
+}

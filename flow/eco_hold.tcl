@@ -19,13 +19,7 @@ sta::set_recovery_removal_checks_enabled 1
 set block [ord::get_db_block]
 set shift_hold_margin 30
 
-# Clock edges through the clock gates
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-# the constant moves from the scan_en port to the shift mux selects of the
-# roots, as in the tree stage's hold repair.
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_mux] -filter "lib_pin_name == A2"]
-set_case_analysis 1 [get_pins -of_objects [get_cells u_clk_group*.u_shift_mux.u_select_inv] -filter "lib_pin_name == A"]
+shift_through_clock_gates
 
 estimate_parasitics -placement
 read_spef $build_dir/eco_trim.spef
@@ -35,42 +29,8 @@ set tree_cells [clock_tree_cells $block]
 foreach inst $tree_cells { $inst setDoNotTouch 1 }
 set places_before [cell_places $block]
 
-# Chain links and reset inputs on shared nets
-# A hold delay at the driver of a net that also feeds functional logic costs
-# func setup, which this session does not time. On the seventh attempt one
-# such 110 ps cell took the W FIFO head clock-gate enables from +43.4 to
-# -76.4 ps. The SI and asynchronous reset pins below the margin on such a net
-# therefore get a buffer of their own first, so that the repair below can
-# delay a net that feeds them alone.
-set short_pins [dict create]
-foreach pin [concat [get_pins -of_objects [all_registers] -filter "lib_pin_name == SI"] \
-               [get_pins -of_objects [all_registers] -filter "lib_pin_name == RESETN"]] {
-  if {[get_property $pin slack_min] < $shift_hold_margin} { dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] $pin }
-}
-set isolated 0
-dict for {name pins} $short_pins {
-  set net [get_nets $name]
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == [llength $pins]} { continue }
-  incr isolated
-  insert_buffer -buffer_cell [get_lib_cells BUFx2_ASAP7_75t_R] -net $net -load_pins $pins \
-    -buffer_name hold_split_${corner}_$isolated -net_name hold_split_${corner}_${isolated}_net
-}
-puts "nets split for the hold repair: $isolated"
-
-# Nets that func times are held, so the delay goes on nets that feed only
-# SI pins or the reset synchronizers' asynchronous inputs.
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} { continue }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI RESETN}} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-      break
-    }
-  }
-}
-puts "nets held for func: [llength $held_nets]"
+split_short_scan_nets $shift_hold_margin hold_split_$corner
+set held_nets [hold_func_nets $block]
 
 # Hold repair
 # Beyond func, shift times the chain links, the scan ports and the removal
