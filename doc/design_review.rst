@@ -391,8 +391,10 @@ the run sets up the failing case and checks its outcome.
        sure at full rate. A stall of k cycles costs k
        cycles (257 then 256 for one cycle, 556 then 256 for 300, 4,096 plus
        the stall cycles with 2% random stalls from seeds 1 to 12). At 64
-       tracker entries, reads answered newest first still give 320 cycles
-       for slot 0, falling to 256 by slot 12 (listed in ``signoff/pending``).
+       tracker entries, reads answered newest first gave 320 cycles for
+       slot 0, falling to 256 by slot 12, until the engine's slot rule held
+       the AR of slot s+2 back behind the last beats of slot s+1 once the
+       memory had answered out of order (256 for every slot).
      - ``test=short_round_trip``: a restore at an 8-cycle round trip with
        ``tbuf_wr_ready`` low around slot boundaries and for 400 offers of slot
        0 line 40 and slot 1 line 100, every ``tbuf_wr`` line checked. A monitor

@@ -461,6 +461,23 @@ and the three beats already on their way then took the buffer's port from it
 also ends once ``tbuf_wr_ready`` has held the drain for 16 cycles, so that R and
 the gate's AR stream run during a long stall, as they did before.
 
+The pause cannot help where slot s+1 is still landing, because holding R
+would hold its beats too. Only a tracker of 64 entries carries a whole slot of
+reads, so only there can a memory answer slot s+2 ahead of the last bursts of
+slot s+1. A memory that answers the newest burst first does this at the start
+of a restore, while it still has slack: slot 0 then drained at half rate,
+every second cycle lost to a slot 2 beat, until slot 1 had landed (320, 286
+and 284 cycles for slots 0 to 2, falling by 3 a slot). With 64 entries the
+engine therefore adds a slot rule. Once a tile beat has arrived while the
+slot before it was still incomplete, the AR of a slot from 2 on waits until
+the slot before has 252 of its 256 beats in, and the gate above is held one
+burst further back, so the last bursts of slot s+2 go out after the pause has
+ended and the memory can still answer them within their round trip. Beats are
+counted per slot parity as they are routed. The rule stays off for a memory
+that answers in order, where holding the AR back would cost a round trip
+every slot, and smaller trackers build none of it. A newest-first memory
+within 247 cycles then gives 256 cycles for every slot (``make restore-rate``).
+
 Save turnaround
 ---------------
 

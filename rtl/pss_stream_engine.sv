@@ -316,14 +316,76 @@ module pss_stream_engine
 
   assign desc_addr = header_phase ? {base_q, 4'h0} : data_addr;
 
+  // Only a tracker of 64 entries holds a whole slot of tile reads, so only there can the memory
+  // answer bursts of slot s+2 ahead of the last ones of slot s+1. The slot rule below is built for
+  // that size alone.
+  localparam bit TRACKER_HOLDS_SLOT = (4 * WRITE_TRACKER_ENTRIES >= LINES_PER_SLOT);
+
+  logic slot_rule_on;
+
   // Tile bursts may refill a staging buffer only over lines the stager has already drained:
-  // slot s burst b is allowed below 64 * (drained + 2) + drain_line / 4 bursts. The bound only grows
-  // during a restore, so registering it delays a request by a cycle at most.
+  // slot s burst b is allowed below 64 * (drained + 2) + drain_line / 4 bursts. Registering the
+  // bound delays a request by a cycle at most.
+  // Under the slot rule the bound is kept one burst further back, so the last bursts of slot s+2
+  // go after the R pause has ended. The memory can then answer them within its round trip behind
+  // the bursts it was held on.
   always_ff @(posedge clk) begin
-    tile_limit_q <= {rs_drained_slots + 5'd2, 6'd0} + {4'd0, rs_drain_line[8:2]};
+    tile_limit_q <= {rs_drained_slots + 5'd2, 6'd0} + {4'd0, rs_drain_line[8:2]} - 11'(slot_rule_on);
   end
 
-  assign tile_allowed = ({1'b0, slot, burst} < tile_limit_q);
+  // slot rule
+  // A memory that answers the newest burst first sends beats of slot s+2 ahead of the last ones of
+  // slot s+1, and each of them takes the buffer port from the drain of slot s. Once a beat has come
+  // in ahead of the end of the slot before it, slots from 2 on are requested only when the slot
+  // before has all but one burst in. The rule stays off for an in-order memory, where holding the
+  // requests back would cost a round trip every slot.
+  // Beats are counted per slot parity at the routed beat. A count is cleared at the grant of the
+  // first burst of its next slot, before any beat of that slot can come back.
+  logic tile_slot_open;
+
+  if (TRACKER_HOLDS_SLOT) begin : g_slot_rule
+    logic [1:0][8:0] slot_beats_q;
+    logic [1:0][3:0] beats_slot_q;
+    logic            route_parity;
+    logic            overtaken;
+    logic            rule_q;
+
+    assign route_parity = route_slot[0];
+    assign overtaken = route_tile_valid
+                     & (route_slot != '0)
+                     & (beats_slot_q[~route_parity] == route_slot - 4'd1)
+                     & (slot_beats_q[~route_parity] < 9'(LINES_PER_SLOT));
+
+    always_ff @(posedge clk) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (rst) begin
+          slot_beats_q[parity] <= '0;
+          beats_slot_q[parity] <= '0;
+        end else if (grant_q & (addr_phase_q == ADDR_TILE) & (burst_q == '0) & (slot_q[0] == 1'(parity))) begin
+          slot_beats_q[parity] <= '0;
+          beats_slot_q[parity] <= slot_q;
+        end else if (route_tile_valid & (route_parity == 1'(parity))) begin
+          slot_beats_q[parity] <= slot_beats_q[parity] + 9'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst | (op_start & ~op_active)) begin
+        rule_q <= 1'b0;
+      end else if (overtaken) begin
+        rule_q <= 1'b1;
+      end
+    end
+
+    assign slot_rule_on = rule_q;
+    assign tile_slot_open = ~rule_q | (slot < 4'd2) | (slot_beats_q[~slot[0]] >= 9'(LINES_PER_SLOT - 4));
+  end else begin : g_no_slot_rule
+    assign slot_rule_on = 1'b0;
+    assign tile_slot_open = 1'b1;
+  end
+
+  assign tile_allowed = ({1'b0, slot, burst} < tile_limit_q) & tile_slot_open;
 
   always_comb begin
     alloc_request = 1'b0;

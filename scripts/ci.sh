@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: reference model, function, four-state reset simulation, reset paths,
-# flow through global placement, floorplan and scan targets, early sign-off.
+# restore rate at 64 tracker entries, flow through global placement, floorplan and scan targets,
+# early sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,6 +23,7 @@ step_start function signoff run signoff/zouerat_pss.toml --only lock,design,benc
   --out "$build/ci/function" -j "$function_jobs"
 step_start four-state scripts/four_state.sh
 step_start reset-paths make reset-paths
+step_start restore-rate make restore-rate
 
 step model python3 model/pss_image.py --self-test
 
@@ -31,6 +33,7 @@ flow_status=$?
 step_wait function
 step_wait four-state
 step_wait reset-paths
+step_wait restore-rate
 
 # Placed database
 if [ "$flow_status" -eq 0 ]; then
