@@ -38,9 +38,9 @@ module pss_tb_apb_master (
     end
   end
 
-  task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output logic error);
-    int count_before;
+  // setup phase, then the access phase
+  task automatic begin_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output int count_before);
     @(negedge pclk);
     count_before = transfers;
     psel = 1;
@@ -50,6 +50,12 @@ module pss_tb_apb_master (
     pwdata = wdata;
     @(negedge pclk);
     penable = 1;
+  endtask
+
+  task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output logic error);
+    int count_before;
+    begin_access(write, addr, wdata, count_before);
     while (transfers == count_before) @(negedge pclk);
     psel = 0;
     penable = 0;
@@ -62,15 +68,7 @@ module pss_tb_apb_master (
   task automatic access_once(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                              output bit completed);
     int count_before;
-    @(negedge pclk);
-    count_before = transfers;
-    psel = 1;
-    penable = 0;
-    pwrite = write;
-    paddr = addr;
-    pwdata = wdata;
-    @(negedge pclk);
-    penable = 1;
+    begin_access(write, addr, wdata, count_before);
     @(negedge pclk);
     psel = 0;
     penable = 0;
