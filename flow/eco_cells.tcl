@@ -170,8 +170,10 @@ proc violating_nets {drc_report} {
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^violation type:} $line]} { continue }
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # Split on blanks, not as a Tcl list, which would drop the backslashes
+      # of escaped bus-bit names that the database keeps.
       set named 0
-      foreach source $sources {
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1; incr named }
       }
       if {$named == 0} { puts "eco: violation with no net left as it is: $line" }
