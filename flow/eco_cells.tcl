@@ -174,7 +174,12 @@ proc violating_nets {drc_report} {
       # of escaped bus-bit names that the database keeps.
       set named 0
       foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1; incr named }
+        if {![regexp {^net:(.+)$} $source -> name]} { continue }
+        incr named
+        # The power grid's own shapes are not rerouted.
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { error "eco: no net $name in $drc_report" }
+        if {[$net getSigType] in {SIGNAL CLOCK}} { dict set nets $name 1 }
       }
       if {$named == 0} { puts "eco: violation with no net left as it is: $line" }
       continue
