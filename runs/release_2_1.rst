@@ -189,7 +189,8 @@ port window), ``routing``, ``ir`` and the rest had not finished, so the run
 has no verdict here. The gate-level stall case passes from every seed of
 both netlists, and setup is met in every mode and corner, so the release
 2.0 build's setup and stall misses are closed. The shift hold miss at FF is
-new and not yet diagnosed.
+new. The run stopped with the session before it ended, and the shift hold
+miss and the skew below are traced in the run record *Release 2.2*.
 
 Own checks at that time: floorplan and scan targets, utilization (54.17%
 at the start, 61.85% at the end with 101,691 cells and macros), SLVT share

@@ -478,3 +478,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - \-
      - Release 2.1
+   * - release 2.2 build
+     - cb3bcee
+     - whole chain from an empty folder to the last repairs' route (clone moved to a000df5, the ECO's report parser and the bench); no sign-off run at the record
+     - +10.2 (ECO reroute, extracted)
+     - 0.0
+     - -10.4 (func, before the last repairs)
+     - 411
+     - 0
+     - \-
+     - Release 2.2

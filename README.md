@@ -24,18 +24,21 @@ line*.
 repairs made after release 1.3 (an error response on the full header's B
 ends a save with AXI_ERROR, a `tbuf_wr_ready` stall of k cycles costs a
 restore k cycles, every reset assertion reaches the logic through a clocked
-copy, and a stray response during a core reset is dropped), and one more
-after the release 2.0 build: the restore's R pause ends only when the slot's
-last three drain reads are sure to issue, which the release 2.0 build's
-gate-level stall case showed (the run records *Release 2.0* and *Release
-2.1*). The release 2.1 build (one `make -j3 signoff THREADS=12` from an
-empty build folder at commit d24249f, clone moved to 170bfda for documents
-and `signoff/pending` only) passed gate-level simulation (24 of 24), setup
-in every mode and corner, and every other check that had finished when this
-was written, but missed hold in shift at FF by 9.6 ps on 18 scan
-endpoints (`slack`, 68 of 69 items), so it is not signed off; the `clocks`
-check had not finished. Its own clock report also misses the 80 ps skew
-target at SS (87.0 ps). Both are in `signoff/pending`.
+copy, and a stray response during a core reset is dropped), the restore's R
+pause that ends only when the slot's last three drain reads are sure to
+issue, and two repairs made after the release 2.1 build: the valid and
+ready outputs are gated by the clocked reset copy, so a write that the APB
+port refuses during a reset has no effect, and at 64 tracker entries a slot
+rule keeps the restore at 256 cycles a slot when the memory answers out of
+order (the run records *Release 2.0*, *Release 2.1* and *Release 2.2*).
+The flow gained two last-repair sessions on the rerouted database, for the
+release 2.1 build's skew and shift hold misses. The release 2.2 build of
+this RTL (one `make -j3 signoff THREADS=10` from an empty build folder at
+commit cb3bcee, clone moved to a000df5 for the ECO's report parser and the
+bench's APB requester) had not reached its sign-off run at landing: the
+last repairs' func session was in its third route round, with 63
+violations left after the second in the west tile-buffer pin strip, so
+there is no verdict.
 
 Release 1.3 (tag `release-1.3`, commit a9da4c6) is the last signed-off
 layout (`SIGNOFF PASS zouerat_pss: 27 passed`) and remains the hand-off in
@@ -53,7 +56,7 @@ a review or a failing test, and the commit message gives it.
 | target | specification | measured (release 2.1 build, commit d24249f) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
-| restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot, and with 2% stalls the tile lines end exactly 4,096 cycles plus the stall cycles after the first offer (RTL, seeds 1 to 12; gate level, both netlists, seeds 1 to 3 and all ones); at 64 tracker entries with reads answered newest first 320 falling to 256 by slot 12 (`make restore-rate`, in `signoff/pending`) | `signoff` bench and gatesim, `test=restore`, `test=restore_stress` | met at 16 entries |
+| restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot, and with 2% stalls the tile lines end exactly 4,096 cycles plus the stall cycles after the first offer (RTL, seeds 1 to 12; gate level, both netlists, seeds 1 to 3 and all ones); at 64 tracker entries with reads answered newest first 256 for every slot (`make restore-rate` at cb3bcee; other tests at 64 entries in `signoff/pending`) | `signoff` bench and gatesim, `test=restore`, `test=restore_stress`, `make restore-rate` | met at 16 entries and in the newest-first case at 64 |
 | write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,670 synthesized cells and macros, 101,680 placed cells after the ECO | `signoff` size, `scripts/vt_share.tcl` | chosen |
 | starting utilization | 54% | 54.17% (61.85% final, after the hold repairs) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
@@ -127,9 +130,21 @@ Closed:
 * Repairs after release 1.3, each with a bench test that failed on its RTL:
   the full header's error response, the restore rate after a tile-buffer
   stall (an R pause in the stager), resets taken through a clocked copy
-  (`make reset-paths` lists the 29 paths from the asynchronous resets, 634
-  of which failed on release 1.3's RTL), and per-ID outstanding flags at
-  the AXI port.
+  (634 paths from the asynchronous resets failed `make reset-paths` on
+  release 1.3's RTL), and per-ID outstanding flags at the AXI port.
+* Repairs after the release 2.1 build, each with a test that failed on its
+  RTL: the valid and ready outputs are gated by the clocked reset copy, so
+  a write refused at the APB port no longer takes effect (design review
+  R28; `make reset-paths` now lists 15 paths, none into a data pin or an
+  output), and at 64 tracker entries a slot rule holds the AR of slot s+2
+  behind the last beats of slot s+1 once the memory answers out of order,
+  so `make restore-rate` gives 256 cycles for every slot (4,096 for 16
+  slots, was 4,335). `make restore-rate` now runs in CI.
+* Last repairs on the rerouted database (*Zouerat-PSS specification*,
+  section Last repairs): a clock session that raises early branches at SS
+  and a shift hold session at FF, ahead of the capture and func sessions.
+  On the release 2.1 database they took the skew at SS from 87.0 to
+  73.5 ps and shift hold at FF from -9.6 to +4.7 ps.
 * Shift IR map: the shift power session clocks every register clock pin
   (19,947 of 19,947 on the release 2.0 build). With the `scan_en` constant
   at the port it clocked 4,662, yet the shift power was the same (45.64 mW
@@ -148,19 +163,23 @@ Closed:
 
 Open:
 
-* Sign-off of the repaired RTL. The release 2.1 build misses hold in shift
-  at FF by 9.6 ps on 18 scan endpoints between W FIFO flops, after the
-  ECO's shift hold repair at a 30 ps margin (not yet diagnosed), and its
-  clock skew at SS is 87.0 ps against 80 (the earliest sinks are staging
-  and transport registers of slice 0 at 259 to 266 ps, the latest a
-  wire-bound branch on the west edge that the clock trim could not lower:
-  17 leaves over its cap). Both are in `signoff/pending`. Its `clocks`,
-  `ir` and remaining checks had not finished when this was written.
-* Restore at 64 tracker entries with reads answered newest first: 320
-  cycles for slot 0, falling to 256 by slot 12 (`make restore-rate`, in
-  `signoff/pending`). A three-entry hold FIFO in the stager gave 256 from
-  slot 2 but slowed slots 0 and 1 and a random-order memory, for 1,584
-  more flops, and was not taken. The built block has 16 entries.
+* Sign-off of the repaired RTL. The release 2.2 build had not reached its
+  sign-off run at landing (its last repairs' route had 63 violations left
+  in the west pin strip after two rounds). Its own flow figures so far:
+  starting utilization 54.14%, global route overflow 411, detailed route
+  and ECO reroute clean, setup +10.2 ps after the reroute, and a latest
+  clock sink of 355.3 ps at SS after the reroute, over the 350 ps
+  insertion target, on a wire-bound slice 1 skid FIFO branch (in
+  `signoff/pending`). The release 2.1 build's two misses (hold in shift at
+  FF, -9.6 ps, and skew at SS, 87.0 ps) are mended in the flow and were
+  mended on that build's own database (+4.7 ps and 73.5 ps, flow timing),
+  but no sign-off run has judged them yet; their rows stay in
+  `signoff/pending`.
+* At 64 tracker entries, the other bench tests were run once for
+  information and not analysed: `test=restore` gives 258.38 cycles a slot
+  and `test=restore_stress`, whose exact 255-cycle round trip is above the
+  interface's 249-cycle bound for a restore, 265 to 318 (in
+  `signoff/pending`). The built block has 16 entries.
 * The clocked reset copy samples the asynchronous assertion in one flop,
   which can go metastable for an edge; a second stage would cost a cycle on
   every reset figure and was not added.
@@ -198,19 +217,22 @@ The test command, run by CI on every landing:
 
 It runs the reference model's self-test, `signoff run
 signoff/zouerat_pss.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset simulation, the reset paths check, the flow through global placement, the floorplan
+four-state reset simulation, the reset paths check, the restore rate at 64
+tracker entries, the flow through global placement, the floorplan
 and scan check, and `signoff run --early` on the placed database, and ends
 with an `N passed, N failed` line. The function run, the four-state
-simulation and the reset paths check run beside the flow, and the floorplan check beside the early run.
+simulation, the reset paths check and the restore rate run beside the flow, and the floorplan check beside the early run.
 Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
 (`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The
 landing before this one took 2,355 s in CI (39 min 15 s), over the aim of 20 minutes
 (see Open); earlier dry runs on a quicker machine took 18 to 19 minutes.
-A dry run of `.ci/run` at commit 949ca51 (later commits change documents, `signoff/pending` and run records only),
-from a clean clone with an empty HOME beside a `signoff run --only slack`, took 21 min
-16 s and ended `7 passed, 0 failed` (the run record *Release 2.0*).
+A dry run of `.ci/run` at commit cb3bcee, from a clean clone with an empty
+HOME beside the release 2.2 build, took 23 min 52 s and ended `8 passed,
+0 failed`. Later commits change the bench's APB requester (one task for
+its two phases, four tests rerun), documents, run records and
+`signoff/pending`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, through the ECO stage, then runs `signoff run
