@@ -102,17 +102,17 @@ proc shift_through_clock_gates {} {
 # Guides over a net's pins
 # Incremental global routing from a database read from disk rerouted every
 # net or none. So a changed net gets guides over its pins' box, widened by
-# two gcells, and its wire is removed. A clock net gets that box only on the
+# two gcells unless the caller asks for more, and its wire is removed. A clock net gets that box only on the
 # clock layers and, below them, a box around each pin, so that its trunk
 # stays on the layers of the first route: on the fifteenth attempt a
 # quadrant net rerouted over the full box ran 82 of its 118 um on M2 and M3
 # and delayed one branch by 45 ps at FF.
-proc guide_over_pins {net} {
+proc guide_over_pins {net {gcells 2}} {
   global clock_layers
   set block [ord::get_db_block]
   set guide_layers {}
   foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend guide_layers [[ord::get_db_tech] findLayer $name] }
-  set margin [expr {round(2 * 15 * 0.036 * [$block getDbUnitsPerMicron])}]
+  set margin [expr {round($gcells * 15 * 0.036 * [$block getDbUnitsPerMicron])}]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   $net clearGuides
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { return 0 }

@@ -146,14 +146,19 @@ puts "eco last: [dict size $changed] nets to route"
 
 # Detailed route of the changed nets
 # Nets in a violation that the passes leave get guides over their pins and
-# are routed again, twice at most.
+# are routed again, twice at most, in wider guides each time. In the release
+# 2.2 build two rounds in guides two gcells wide ended on the same 63
+# violations. 18 of them were one net from a west port register across slice
+# 0's A macro, drawn through the macro's M2 to M4 blockage, and most of the
+# rest sat in the west pin strip, where such narrow boxes leave few tracks.
 if {[dict size $changed] > 0} {
   foreach name [dict keys $changed] { guide_over_pins [$block findNet $name] }
   set nets [dict keys $changed]
   for {set round 0} {$round <= 2 && [llength $nets] > 0} {incr round} {
     if {$round > 0} {
-      puts "eco last: violations left on [llength $nets] nets, round $round"
-      foreach name $nets { guide_over_pins [$block findNet $name] }
+      set gcells [lindex {2 8 20} $round]
+      puts "eco last: violations left on [llength $nets] nets, round $round, guides $gcells gcells beyond the pins"
+      foreach name $nets { guide_over_pins [$block findNet $name] $gcells }
     }
     route_detailed $build_dir/eco_last.drc.rpt
     set nets [violating_nets $build_dir/eco_last.drc.rpt]
