@@ -231,8 +231,8 @@ APB reset alone
 
 Spacing
   Keep at least three ``core_clk`` cycles between the release of either reset
-  and the assertion of the other. Two resets closer than that act as a
-  power-on, so the freeze, ``stage_error`` and the AXI port are reset.
+  and the assertion of the other. Two resets closer than that can act as a
+  power-on, so the freeze, ``stage_error`` and the AXI port can be reset.
 
 In the test modes the synchronizers pass both resets straight through, and the
 tester drives them with a budget of 1.0 ns against ``scan_clk``.

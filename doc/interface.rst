@@ -723,8 +723,11 @@ These fields are not ports. A save only writes and a restore only reads.
   still hold back. Any further beat would belong to the slot after, whose buffer
   is still being read out. With ``tbuf_wr_ready`` high and responses in order
   this never happens. After a ``tbuf_wr_ready`` stall of k cycles it lasts
-  about k cycles, and it ends once a stall has lasted 16 cycles, so that
-  reads can go on during a long stall.
+  about k cycles. During a long stall it ends 16 cycles after the stall has
+  filled the seven lines that the block holds in flight toward the tile
+  buffer, so that reads can go on. Beats of the slot after next can take the
+  staging buffer's port from the reads that fill those lines, so the pause can
+  go on for more than 16 cycles after ``tbuf_wr_ready`` falls.
 * Responses may come in any order across IDs, and R beats of different IDs may
   interleave. Beats of one burst come in order, with ``axi_rlast`` on the
   fourth. The block does not count beats. It closes a read burst on the beat
@@ -1107,8 +1110,8 @@ Both resets (power-on)
 
 Spacing of single-domain resets
   Keep at least three ``core_clk`` cycles between the release of either reset
-  and the assertion of the other. Two resets closer than that act as a
-  power-on, so the freeze, ``stage_error`` and the AXI port are reset.
+  and the assertion of the other. Two resets closer than that can act as a
+  power-on, so the freeze, ``stage_error`` and the AXI port can be reset.
 
 
 Test modes

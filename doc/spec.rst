@@ -457,9 +457,12 @@ beat of slot s+2 is then written in the cycle after the last drain read of
 slot s, and a stall of k cycles costs k cycles. A pause that ended on the
 line count alone let a stall inside those three cycles delay the last read,
 and the three beats already on their way then took the buffer's port from it
-(2 to 6 cycles lost in a 16-slot restore with 2% random stalls). The pause
-also ends once ``tbuf_wr_ready`` has held the drain for 16 cycles, so that R and
-the gate's AR stream run during a long stall, as they did before.
+(2 to 6 cycles lost in a 16-slot restore with 2% random stalls). During a
+long stall the pause also ends, so that R and the gate's AR stream keep
+running. It ends 16 cycles after the stall has filled the drain's seven lines
+in flight, counted from the first cycle in which none of them can move. Beats
+of slot s+2 that win the buffer's port hold back the drain reads that fill
+those lines, so the count can start well after ``tbuf_wr_ready`` falls.
 
 The pause cannot help where slot s+1 is still landing, because holding R
 would hold its beats too. Only a tracker of 64 entries carries a whole slot of

@@ -243,8 +243,9 @@ module pss_tile_stager
   // last lines of slot d+1 and no slot d+2 beat slips in.
   localparam int BEATS_BEHIND_PAUSE = 3;
 
-  // A drain held by tbuf_wr_ready for 16 cycles drops the pause, so R and the tile AR stream
-  // run up to the gate during a long stall. Those beats only refill lines already read.
+  // 16 cycles with the drain's seven lines in flight all held by tbuf_wr_ready drop the pause, so
+  // R and the tile AR stream run up to the gate during a long stall. Those beats only refill lines
+  // already read.
   logic       drain_pending;
   logic [3:0] drain_after;
   logic       drain_sure;
