@@ -191,3 +191,56 @@ proc violating_nets {drc_report} {
   close $channel
   return [dict keys $nets]
 }
+
+# Signal nets beside a router violation
+# A violation that comes back the same after its own nets are drawn afresh is
+# held by wires of other nets beside it, and those are drawn again with it:
+# nets of at most max_pins pins with a shape on the violation's layer within
+# margin microns of it.
+proc nets_near_violations {drc_report margin max_pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($margin * $dbu)}]
+  set boxes [dict create]
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*bbox = } $line]} { continue }
+    if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer]} {
+      close $channel
+      error "eco: bbox line of $drc_report not read: $line"
+    }
+    dict lappend boxes $layer [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+  }
+  close $channel
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $max_pins} { continue }
+    set near 0
+    $paths begin [$net getWire]
+    while {!$near && [$paths getNextPath $path]} {
+      while {!$near && [$paths getNextShape $path_shape]} {
+        set layer [[$path_shape cget -layer] getName]
+        if {![dict exists $boxes $layer]} { continue }
+        set shape [[$path_shape cget -shape] getBox]
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        foreach box [dict get $boxes $layer] {
+          lassign $box bx0 by0 bx1 by1
+          if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} { lappend nets [$net getName] }
+  }
+  return $nets
+}
