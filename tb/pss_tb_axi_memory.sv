@@ -1,7 +1,10 @@
 // AXI4 slave memory with programmable round trip, reordering and error injection
 `timescale 1ns/1ps
 module pss_tb_axi_memory #(
-  parameter int IDW = 5
+  parameter int IDW = 5,
+  // The design's tracker is a circular buffer of this many entries, entry i being ID i, so ID 0
+  // follows ID TRACKER_ENTRIES - 1 even where that is not a power of two.
+  parameter int TRACKER_ENTRIES = 1 << IDW
 ) (
   input  logic clk,
   input  logic power_on,
@@ -287,7 +290,7 @@ module pss_tb_axi_memory #(
     end
     if (check_id_order && last_id >= 0) begin
       checks++;
-      if (id != (last_id + 1) % ENTRIES) begin
+      if (id != (last_id + 1) % TRACKER_ENTRIES) begin
         errors++;
         if (errors <= 20) $display("BENCH FAIL: %0t axi memory: ID %0d after %0d, entries not allocated in order", $time, id, last_id);
       end

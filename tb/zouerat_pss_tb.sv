@@ -213,7 +213,7 @@ module zouerat_pss_tb #(
   );
 
   // models
-  pss_tb_axi_memory #(.IDW(IDW)) u_memory (
+  pss_tb_axi_memory #(.IDW(IDW), .TRACKER_ENTRIES(ENTRIES)) u_memory (
     .clk(core_clk),
     .power_on(power_on),
     .awvalid(axi_awvalid),
@@ -1432,6 +1432,7 @@ module zouerat_pss_tb #(
     restore_rate_case(ROUND_TRIP - 8, 0, $sformatf("restore answered newest first, the first tile burst in %0d cycles", ROUND_TRIP));
     check_slot_order("restore with the first tile burst late");
     u_memory.slow_read_index = -1;
+
     u_memory.newest_first = 0;
   endtask
 
@@ -2315,7 +2316,7 @@ module zouerat_pss_tb #(
     save_prepare(CASE_SMALL, BASE_B);
     save_request();
     while (u_memory.aw_log.size() < 1) @(negedge core_clk);
-    u_memory.spurious_b_id = IDW'(u_memory.aw_id_log[0] + ENTRIES / 2);
+    u_memory.spurious_b_id = IDW'((u_memory.aw_id_log[0] + ENTRIES / 2) % ENTRIES);
     u_memory.spurious_b_request = 1;
     save_finish(RESULT_AXI_ERROR, "save with a stray write response");
     check(u_memory.spurious_b_sent, "stray write response not taken");
@@ -2366,7 +2367,7 @@ module zouerat_pss_tb #(
     restore_prepare(CASE_SMALL, BASE_D, 0, RESULT_AXI_ERROR);
     pulse(0, 1);
     while (u_memory.ar_log.size() < 1) @(negedge core_clk);
-    u_memory.spurious_r_id = IDW'(u_memory.ar_id_log[0] + ENTRIES / 2);
+    u_memory.spurious_r_id = IDW'((u_memory.ar_id_log[0] + ENTRIES / 2) % ENTRIES);
     u_memory.spurious_r_request = 1;
     restore_finish(RESULT_AXI_ERROR, "restore with a stray read beat");
     check(u_memory.spurious_r_sent, "stray read beat not taken");
