@@ -1416,8 +1416,11 @@ module zouerat_pss_tb #(
     u_memory.exact_read_round_trip = 0;
   endtask
 
+  localparam int RESTORE_ROUND_TRIP_MAX = 249;
+
   // later slots answered ahead of slot 0, every round trip within the full-rate bound
   task automatic run_restore_order();
+    int bound;
     power_on_reset();
     stages_running();
     configure(BASE_H, 16);
@@ -1433,6 +1436,13 @@ module zouerat_pss_tb #(
     check_slot_order("restore with the first tile burst late");
     u_memory.slow_read_index = -1;
 
+    // every burst within 4N - 3 cycles
+    // At N = 64 that is 253, past the 249 cycles that the staging buffers allow any restore, so the
+    // bound is held at 249 there.
+    bound = (ROUND_TRIP - 2 < RESTORE_ROUND_TRIP_MAX) ? ROUND_TRIP - 2 : RESTORE_ROUND_TRIP_MAX;
+    u_memory.read_round_trip = bound;
+    restore_rate_case(bound, 0, $sformatf("restore answered newest first within %0d cycles", bound));
+    check_slot_order($sformatf("restore answered newest first within %0d cycles", bound));
     u_memory.newest_first = 0;
   endtask
 
