@@ -1378,12 +1378,18 @@ module zouerat_pss_tb #(
           $sformatf("%s: %0d of %0d tile bursts missed a round trip of %s%0d cycles", what, late, bursts, exact ? "exactly " : "at most ", bound));
   endtask
 
+  // The count of each case is printed because only the first 30 failures of a run are.
   task automatic restore_rate_body(int bound, bit exact, string what);
+    int errors_before;
+    int checks_before;
+    errors_before = errors;
+    checks_before = checks;
     restore_full_prepare(BASE_H);
     pulse(0, 1);
     restore_finish(RESULT_OK, what);
     check_read_round_trips(bound, exact, what);
     check_restore_rate(what);
+    $display("%s: %0d of %0d checks failed", what, errors - errors_before, checks - checks_before);
   endtask
 
   // tile-buffer stalls at the full-rate round trip, each costing about its own length
