@@ -207,9 +207,10 @@ ci-flow: place-global check-floorplan early
 four-state:
 	scripts/four_state.sh
 
-# Restore rate with 64 write tracker entries, a size the signoff bench cannot set
+# Restore rate at write tracker sizes the signoff bench cannot set, 57 to 64
+# unless RESTORE_RATE_SIZES lists others
 restore-rate:
-	scripts/restore_rate.sh $(BUILD)/restore_rate
+	scripts/restore_rate.sh $(BUILD)/restore_rate $(RESTORE_RATE_SIZES)
 
 # Paths from the asynchronously asserted resets, in yosys on the RTL
 reset-paths:

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: reference model, function, four-state reset simulation, reset paths,
-# restore rate at 64 tracker entries, flow through global placement, floorplan and scan targets,
-# early sign-off.
+# restore rate at 57 to 64 tracker entries, flow through global placement, floorplan and scan
+# targets, early sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

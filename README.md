@@ -217,8 +217,8 @@ The test command, run by CI on every landing:
 
 It runs the reference model's self-test, `signoff run
 signoff/zouerat_pss.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset simulation, the reset paths check, the restore rate at 64
-tracker entries, the flow through global placement, the floorplan
+four-state reset simulation, the reset paths check, the restore rate at 57 to
+64 tracker entries, the flow through global placement, the floorplan
 and scan check, and `signoff run --early` on the placed database, and ends
 with an `N passed, N failed` line. The function run, the four-state
 simulation, the reset paths check and the restore rate run beside the flow, and the floorplan check beside the early run.
