@@ -1351,6 +1351,7 @@ module zouerat_pss_tb #(
   task automatic check_read_round_trips(int bound, bit exact, string what);
     longint trip;
     longint held;
+    longint held_from;
     longint shortest;
     longint longest;
     int bursts;
@@ -1362,10 +1363,20 @@ module zouerat_pss_tb #(
     late = 0;
     // The block may hold axi_rready low in the tile section, and every such cycle can delay the
     // last beat by one, so a trip may exceed its limit by the held cycles but never fall short.
+    // A memory that is not exact leaves older bursts until their deadlines, so a hold delays every
+    // burst queued behind them too. Its trips are credited with the held cycles from the AR of the
+    // oldest burst still outstanding at their own AR.
     foreach (u_memory.ar_log[i]) begin
       if (u_memory.tile_slot_index(u_memory.ar_log[i]) >= 0) begin
         trip = u_memory.r_last_cycle_log[i] - u_memory.ar_cycle_log[i];
-        held = u_memory.r_last_held_log[i] - u_memory.ar_held_log[i];
+        held_from = u_memory.ar_held_log[i];
+        for (int j = 0; j < i && !exact; j++) begin
+          if (u_memory.r_last_cycle_log[j] >= u_memory.ar_cycle_log[i]) begin
+            held_from = u_memory.ar_held_log[j];
+            break;
+          end
+        end
+        held = u_memory.r_last_held_log[i] - held_from;
         limit = (i == u_memory.slow_read_index) ? u_memory.slow_read_round_trip : bound;
         if (trip < 1 || trip - held > limit || ((exact || i == u_memory.slow_read_index) && trip < limit)) late++;
         if (shortest < 0 || trip < shortest) shortest = trip;
