@@ -213,7 +213,7 @@ module zouerat_pss_tb #(
   );
 
   // models
-  pss_tb_axi_memory #(.IDW(IDW)) u_memory (
+  pss_tb_axi_memory #(.IDW(IDW), .TRACKER_ENTRIES(ENTRIES)) u_memory (
     .clk(core_clk),
     .power_on(power_on),
     .awvalid(axi_awvalid),
@@ -1351,6 +1351,7 @@ module zouerat_pss_tb #(
   task automatic check_read_round_trips(int bound, bit exact, string what);
     longint trip;
     longint held;
+    longint held_from;
     longint shortest;
     longint longest;
     int bursts;
@@ -1362,10 +1363,20 @@ module zouerat_pss_tb #(
     late = 0;
     // The block may hold axi_rready low in the tile section, and every such cycle can delay the
     // last beat by one, so a trip may exceed its limit by the held cycles but never fall short.
+    // A memory that is not exact leaves older bursts until their deadlines, so a hold delays every
+    // burst queued behind them too. Its trips are credited with the held cycles from the AR of the
+    // oldest burst still outstanding at their own AR.
     foreach (u_memory.ar_log[i]) begin
       if (u_memory.tile_slot_index(u_memory.ar_log[i]) >= 0) begin
         trip = u_memory.r_last_cycle_log[i] - u_memory.ar_cycle_log[i];
-        held = u_memory.r_last_held_log[i] - u_memory.ar_held_log[i];
+        held_from = u_memory.ar_held_log[i];
+        for (int j = 0; j < i && !exact; j++) begin
+          if (u_memory.r_last_cycle_log[j] >= u_memory.ar_cycle_log[i]) begin
+            held_from = u_memory.ar_held_log[j];
+            break;
+          end
+        end
+        held = u_memory.r_last_held_log[i] - held_from;
         limit = (i == u_memory.slow_read_index) ? u_memory.slow_read_round_trip : bound;
         if (trip < 1 || trip - held > limit || ((exact || i == u_memory.slow_read_index) && trip < limit)) late++;
         if (shortest < 0 || trip < shortest) shortest = trip;
@@ -1378,12 +1389,18 @@ module zouerat_pss_tb #(
           $sformatf("%s: %0d of %0d tile bursts missed a round trip of %s%0d cycles", what, late, bursts, exact ? "exactly " : "at most ", bound));
   endtask
 
+  // The count of each case is printed because only the first 30 failures of a run are.
   task automatic restore_rate_body(int bound, bit exact, string what);
+    int errors_before;
+    int checks_before;
+    errors_before = errors;
+    checks_before = checks;
     restore_full_prepare(BASE_H);
     pulse(0, 1);
     restore_finish(RESULT_OK, what);
     check_read_round_trips(bound, exact, what);
     check_restore_rate(what);
+    $display("%s: %0d of %0d checks failed", what, errors - errors_before, checks - checks_before);
   endtask
 
   // tile-buffer stalls at the full-rate round trip, each costing about its own length
@@ -1416,8 +1433,11 @@ module zouerat_pss_tb #(
     u_memory.exact_read_round_trip = 0;
   endtask
 
+  localparam int RESTORE_ROUND_TRIP_MAX = 249;
+
   // later slots answered ahead of slot 0, every round trip within the full-rate bound
   task automatic run_restore_order();
+    int bound;
     power_on_reset();
     stages_running();
     configure(BASE_H, 16);
@@ -1432,6 +1452,14 @@ module zouerat_pss_tb #(
     restore_rate_case(ROUND_TRIP - 8, 0, $sformatf("restore answered newest first, the first tile burst in %0d cycles", ROUND_TRIP));
     check_slot_order("restore with the first tile burst late");
     u_memory.slow_read_index = -1;
+
+    // every burst within 4N - 3 cycles
+    // At N = 64 that is 253, past the 249 cycles that the staging buffers allow any restore, so the
+    // bound is held at 249 there.
+    bound = (ROUND_TRIP - 2 < RESTORE_ROUND_TRIP_MAX) ? ROUND_TRIP - 2 : RESTORE_ROUND_TRIP_MAX;
+    u_memory.read_round_trip = bound;
+    restore_rate_case(bound, 0, $sformatf("restore answered newest first within %0d cycles", bound));
+    check_slot_order($sformatf("restore answered newest first within %0d cycles", bound));
     u_memory.newest_first = 0;
   endtask
 
@@ -2315,7 +2343,7 @@ module zouerat_pss_tb #(
     save_prepare(CASE_SMALL, BASE_B);
     save_request();
     while (u_memory.aw_log.size() < 1) @(negedge core_clk);
-    u_memory.spurious_b_id = IDW'(u_memory.aw_id_log[0] + ENTRIES / 2);
+    u_memory.spurious_b_id = IDW'((u_memory.aw_id_log[0] + ENTRIES / 2) % ENTRIES);
     u_memory.spurious_b_request = 1;
     save_finish(RESULT_AXI_ERROR, "save with a stray write response");
     check(u_memory.spurious_b_sent, "stray write response not taken");
@@ -2366,7 +2394,7 @@ module zouerat_pss_tb #(
     restore_prepare(CASE_SMALL, BASE_D, 0, RESULT_AXI_ERROR);
     pulse(0, 1);
     while (u_memory.ar_log.size() < 1) @(negedge core_clk);
-    u_memory.spurious_r_id = IDW'(u_memory.ar_id_log[0] + ENTRIES / 2);
+    u_memory.spurious_r_id = IDW'((u_memory.ar_id_log[0] + ENTRIES / 2) % ENTRIES);
     u_memory.spurious_r_request = 1;
     restore_finish(RESULT_AXI_ERROR, "restore with a stray read beat");
     check(u_memory.spurious_r_sent, "stray read beat not taken");
