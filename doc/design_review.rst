@@ -390,11 +390,13 @@ the run sets up the failing case and checks its outcome.
        a line that meets a full west skid FIFO) makes the last three reads
        sure at full rate. A stall of k cycles costs k
        cycles (257 then 256 for one cycle, 556 then 256 for 300, 4,096 plus
-       the stall cycles with 2% random stalls from seeds 1 to 12). At 64
-       tracker entries, reads answered newest first gave 320 cycles for
-       slot 0, falling to 256 by slot 12, until the engine's slot rule held
-       the AR of slot s+2 back behind the last beats of slot s+1 once the
-       memory had answered out of order (256 for every slot).
+       the stall cycles with 2% random stalls from seeds 1 to 12). From
+       about 40 tracker entries, reads answered newest first let slot s + 2
+       take the port from the drain of slot s while slot s + 1 was still
+       landing (320 cycles for slot 0 at 64 entries, 262.64 a slot from slot
+       2 on at 60). From 32 entries the engine's slot rule holds the AR of
+       slot s + 2 back behind the last beats of slot s + 1 once the memory
+       has answered out of order (256 a slot from slot 2 on at 40 to 64).
      - ``test=short_round_trip``: a restore at an 8-cycle round trip with
        ``tbuf_wr_ready`` low around slot boundaries and for 400 offers of slot
        0 line 40 and slot 1 line 100, every ``tbuf_wr`` line checked. A monitor
@@ -408,7 +410,7 @@ the run sets up the failing case and checks its outcome.
        at 494 cycles for slot 0 before the pause, and by 2 to 6 cycles at 2%
        from seeds 2, 3, 4 and 8 while the pause ended on the line count
        alone). ``make restore-rate``: the
-       same bench at 64 entries with reads answered newest first.
+       same bench at 57 to 64 entries with reads answered newest first.
    * - R28
      - A write refused at the APB port by an APB reset takes effect
      - ``presetn`` falls in the access phase of a write of 1 to ``COMMAND``

@@ -465,21 +465,26 @@ of slot s+2 that win the buffer's port hold back the drain reads that fill
 those lines, so the count can start well after ``tbuf_wr_ready`` falls.
 
 The pause cannot help where slot s+1 is still landing, because holding R
-would hold its beats too. Only a tracker of 64 entries carries a whole slot of
-reads, so only there can a memory answer slot s+2 ahead of the last bursts of
-slot s+1. A memory that answers the newest burst first does this at the start
-of a restore, while it still has slack: slot 0 then drained at half rate,
-every second cycle lost to a slot 2 beat, until slot 1 had landed (320, 286
-and 284 cycles for slots 0 to 2, falling by 3 a slot). With 64 entries the
-engine therefore adds a slot rule. Once a tile beat has arrived while the
-slot before it was still incomplete, the AR of a slot from 2 on waits until
-the slot before has 252 of its 256 beats in, and the gate above is held one
-burst further back, so the last bursts of slot s+2 go out after the pause has
-ended and the memory can still answer them within their round trip. Beats are
-counted per slot parity as they are routed. The rule stays off for a memory
-that answers in order, where holding the AR back would cost a round trip
-every slot, and smaller trackers build none of it. A newest-first memory
-within 247 cycles then gives 256 cycles for every slot (``make restore-rate``).
+would hold its beats too. A memory that answers the newest burst first can
+send beats of slot s+2 while the last bursts of slot s+1 are still out, and
+once round trips reach about 160 cycles (40 tracker entries) those beats
+come in while slot s is still being drained. Slot 0 then drains at up to
+half rate, every second cycle lost to a slot 2 beat, until slot 1 has
+landed, and the slots after it come back to 256 cycles only slowly.
+
+From 32 entries, where a round trip can last half a slot, the engine
+therefore adds a slot rule. Once a tile beat has arrived while the slot
+before it was still incomplete, the AR of a slot from 2 on waits until the
+slot before has 252 of its 256 beats in, and the gate above is held one
+burst further back, so the last bursts of slot s+2 go out after the pause
+has ended and the memory can still answer them within their round trip.
+Beats are counted per slot parity as they are routed. The rule stays off
+for a memory that answers in order, where holding the AR back would cost a
+round trip every slot. Smaller trackers build none of it. They keep 256
+cycles a slot from slot 2 on without it, and at 20 entries it would add 4
+cycles to slot 0. ``make restore-rate`` runs the newest-first cases at 57 to
+64 entries and gives 256 cycles a slot from slot 2 on at every size. At 40
+entries slot 0 takes 276 cycles and every later slot 256.
 
 Save turnaround
 ---------------

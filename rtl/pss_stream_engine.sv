@@ -316,10 +316,12 @@ module pss_stream_engine
 
   assign desc_addr = header_phase ? {base_q, 4'h0} : data_addr;
 
-  // Only a tracker of 64 entries holds a whole slot of tile reads, so only there can the memory
-  // answer bursts of slot s+2 ahead of the last ones of slot s+1. The slot rule below is built for
-  // that size alone.
-  localparam bit TRACKER_HOLDS_SLOT = (4 * WRITE_TRACKER_ENTRIES >= LINES_PER_SLOT);
+  // A memory that answers the newest burst first can send slot s+2 while the last bursts of slot
+  // s+1 are still out, and with round trips of 160 cycles and more (40 entries up) those beats take
+  // the buffer port from the drain of slot s. The slot rule below is built from 32 entries, where
+  // the round trip can reach half a slot. Smaller trackers keep up without it, and there it would
+  // only lengthen slot 0.
+  localparam bit LONG_ROUND_TRIP = (8 * WRITE_TRACKER_ENTRIES >= LINES_PER_SLOT);
 
   logic slot_rule_on;
 
@@ -343,7 +345,7 @@ module pss_stream_engine
   // first burst of its next slot, before any beat of that slot can come back.
   logic tile_slot_open;
 
-  if (TRACKER_HOLDS_SLOT) begin : g_slot_rule
+  if (LONG_ROUND_TRIP) begin : g_slot_rule
     logic [1:0][8:0] slot_beats_q;
     logic [1:0][3:0] beats_slot_q;
     logic            route_parity;
