@@ -56,7 +56,7 @@ a review or a failing test, and the commit message gives it.
 | target | specification | measured (release 2.1 build, commit d24249f) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
-| restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot, and with 2% stalls the tile lines end exactly 4,096 cycles plus the stall cycles after the first offer (RTL, seeds 1 to 12; gate level, both netlists, seeds 1 to 3 and all ones); at 64 tracker entries with reads answered newest first 256 for every slot (`make restore-rate` at cb3bcee; other tests at 64 entries in `signoff/pending`) | `signoff` bench and gatesim, `test=restore`, `test=restore_stress`, `make restore-rate` | met at 16 entries and in the newest-first case at 64 |
+| restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot, and with 2% stalls the tile lines end exactly 4,096 cycles plus the stall cycles after the first offer (RTL, seeds 1 to 12; gate level, both netlists, seeds 1 to 3 and all ones); at 57 to 64 tracker entries with reads answered newest first, 256.00 a slot from slot 2 on in each of the three cases (`make restore-rate` at dbfb15e; other tests at 63 and 64 entries in `signoff/pending`) | `signoff` bench and gatesim, `test=restore`, `test=restore_stress`, `make restore-rate` | met at 16 entries and in the newest-first cases at 57 to 64 |
 | write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,670 synthesized cells and macros, 101,680 placed cells after the ECO | `signoff` size, `scripts/vt_share.tcl` | chosen |
 | starting utilization | 54% | 54.17% (61.85% final, after the hold repairs) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
@@ -136,10 +136,13 @@ Closed:
   RTL: the valid and ready outputs are gated by the clocked reset copy, so
   a write refused at the APB port no longer takes effect (design review
   R28; `make reset-paths` now lists 15 paths, none into a data pin or an
-  output), and at 64 tracker entries a slot rule holds the AR of slot s+2
-  behind the last beats of slot s+1 once the memory answers out of order,
-  so `make restore-rate` gives 256 cycles for every slot (4,096 for 16
-  slots, was 4,335). `make restore-rate` now runs in CI.
+  output), and from 32 tracker entries a slot rule holds the AR of slot
+  s+2 behind the last beats of slot s+1 once the memory answers out of
+  order. `make restore-rate` runs three newest-first cases at each size from
+  57 to 64 in CI and gives 256.00 cycles a slot from slot 2 on in all of
+  them. Without the rule the same cases lost rate from 40 entries (262.64 a
+  slot at 60, 283.71 at 63, in the newest-first case within 4N - 3 cycles).
+  The 16-entry logic is unchanged.
 * Last repairs on the rerouted database (*Zouerat-PSS specification*,
   section Last repairs): a clock session that raises early branches at SS
   and a shift hold session at FF, ahead of the capture and func sessions.
@@ -175,11 +178,21 @@ Open:
   mended on that build's own database (+4.7 ps and 73.5 ps, flow timing),
   but no sign-off run has judged them yet; their rows stay in
   `signoff/pending`.
-* At 64 tracker entries, the other bench tests were run once for
-  information and not analysed: `test=restore` gives 258.38 cycles a slot
-  and `test=restore_stress`, whose exact 255-cycle round trip is above the
-  interface's 249-cycle bound for a restore, 265 to 318 (in
-  `signoff/pending`). The built block has 16 entries.
+* At 63 and 64 tracker entries `test=restore` answers every read at 4N - 1
+  cycles (251 and 255), above the interface's 249-cycle bound for a
+  restore, and gives 256.69 and 258.38 cycles a slot. `test=restore_stress`
+  at 64 entries, with its exact 255-cycle round trip, gave 265 to 318 and
+  was not analysed further (in `signoff/pending`). The built block has 16
+  entries.
+* Weaknesses of the bench's newest-first case (`test=restore_order`), found
+  while sweeping the tracker sizes: its check that every burst ends within
+  the memory's bound cannot pass below about 34 entries, where a design that
+  keeps all N reads out with the read channel full takes about 4N cycles a
+  read; it counts slot 0 from the first offer, more strictly than the
+  interface (at 40 entries slot 0 takes 276 cycles, so that size fails
+  there); its average line says slots 2 to 14 (13 intervals); and its ID
+  order check skips the first read or write of each operation. `make
+  restore-rate` therefore runs it at 57 to 64 entries only.
 * The clocked reset copy samples the asynchronous assertion in one flop,
   which can go metastable for an edge; a second stage would cost a cycle on
   every reset figure and was not added.
