@@ -151,11 +151,19 @@ $(BUILD)/hash/eco_last: HASH_INPUTS = $(BUILD)/eco_last_shift.odb $(BUILD)/eco_l
 $(BUILD)/hash/eco_last: | $(BUILD)/eco_last_shift.odb
 $(BUILD)/eco_last.odb: $(BUILD)/hash/eco_last
 	ECO_LAST_MODE=func $(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last.log
-eco: $(BUILD)/eco_last.odb
+$(BUILD)/hash/eco_last_route1: HASH_INPUTS = $(BUILD)/eco_last.odb $(BUILD)/eco_last.drc.rpt flow/eco_last_route.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco_last_route1: | $(BUILD)/eco_last.odb
+$(BUILD)/eco_last_route1.odb: $(BUILD)/hash/eco_last_route1
+	ECO_ROUTE_ROUND=1 $(OPENROAD) flow/eco_last_route.tcl > $(BUILD)/eco_last_route1.log
+$(BUILD)/hash/eco_last_route2: HASH_INPUTS = $(BUILD)/eco_last_route1.odb $(BUILD)/eco_last_route1.drc.rpt flow/eco_last_route.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco_last_route2: | $(BUILD)/eco_last_route1.odb
+$(BUILD)/eco_last_route2.odb: $(BUILD)/hash/eco_last_route2
+	ECO_ROUTE_ROUND=2 $(OPENROAD) flow/eco_last_route.tcl > $(BUILD)/eco_last_route2.log
+eco: $(BUILD)/eco_last_route2.odb
 
 # Fill and GDS
-$(BUILD)/hash/finish: HASH_INPUTS = $(BUILD)/eco_last.odb flow/finish.tcl flow/extract.tcl $(SETUP)
-$(BUILD)/hash/finish: | $(BUILD)/eco_last.odb
+$(BUILD)/hash/finish: HASH_INPUTS = $(BUILD)/eco_last_route2.odb flow/finish.tcl flow/extract.tcl $(SETUP)
+$(BUILD)/hash/finish: | $(BUILD)/eco_last_route2.odb
 $(BUILD)/finish.odb: $(BUILD)/hash/finish
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log
 # The fakeram macros have no layout, so their cells stay empty in the GDS.

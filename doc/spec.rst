@@ -1044,6 +1044,15 @@ The first three route nothing and list the nets they changed. Nets that a
 session created or split have no entry in the reroute's SPEF and keep their
 placement estimates in the sessions after it.
 
+Router violations that the func session's route leaves are mended in up to
+two more sessions (``flow/eco_last_route.tcl``). Each reads the database
+afresh, draws the nets named in the violations again on guides over their
+pins, and saves. A second route in the same session would work on the wires
+that the router read at its start. In the release 2.2 build three rounds in
+one session ended on the same 63 violations, most of them beside new hold
+buffers and delay cells in the west pin strip, and the saved database no
+longer held the shapes of several of them.
+
 The session must not extract the database itself before saving it.
 Extraction orders each net's wire and drops the small patch shapes that the
 detailed router adds, so a database saved after it loses them (release

@@ -102,17 +102,17 @@ proc shift_through_clock_gates {} {
 # Guides over a net's pins
 # Incremental global routing from a database read from disk rerouted every
 # net or none. So a changed net gets guides over its pins' box, widened by
-# two gcells unless the caller asks for more, and its wire is removed. A clock net gets that box only on the
+# two gcells, and its wire is removed. A clock net gets that box only on the
 # clock layers and, below them, a box around each pin, so that its trunk
 # stays on the layers of the first route: on the fifteenth attempt a
 # quadrant net rerouted over the full box ran 82 of its 118 um on M2 and M3
 # and delayed one branch by 45 ps at FF.
-proc guide_over_pins {net {gcells 2}} {
+proc guide_over_pins {net} {
   global clock_layers
   set block [ord::get_db_block]
   set guide_layers {}
   foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend guide_layers [[ord::get_db_tech] findLayer $name] }
-  set margin [expr {round($gcells * 15 * 0.036 * [$block getDbUnitsPerMicron])}]
+  set margin [expr {round(2 * 15 * 0.036 * [$block getDbUnitsPerMicron])}]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   $net clearGuides
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { return 0 }
@@ -190,57 +190,4 @@ proc violating_nets {drc_report} {
   }
   close $channel
   return [dict keys $nets]
-}
-
-# Signal nets beside a router violation
-# A violation that comes back the same after its own nets are drawn afresh is
-# held by wires of other nets beside it, and those are drawn again with it:
-# nets of at most max_pins pins with a shape on the violation's layer within
-# margin microns of it.
-proc nets_near_violations {drc_report margin max_pins} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($margin * $dbu)}]
-  set boxes [dict create]
-  set channel [open $drc_report]
-  foreach line [split [read $channel] "\n"] {
-    if {![regexp {^\s*bbox = } $line]} { continue }
-    if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer]} {
-      close $channel
-      error "eco: bbox line of $drc_report not read: $line"
-    }
-    dict lappend boxes $layer [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
-      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
-  }
-  close $channel
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} { continue }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $max_pins} { continue }
-    set near 0
-    $paths begin [$net getWire]
-    while {!$near && [$paths getNextPath $path]} {
-      while {!$near && [$paths getNextShape $path_shape]} {
-        set layer [[$path_shape cget -layer] getName]
-        if {![dict exists $boxes $layer]} { continue }
-        set shape [[$path_shape cget -shape] getBox]
-        set x0 [$shape xMin]
-        set y0 [$shape yMin]
-        set x1 [$shape xMax]
-        set y1 [$shape yMax]
-        foreach box [dict get $boxes $layer] {
-          lassign $box bx0 by0 bx1 by1
-          if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} {
-            set near 1
-            break
-          }
-        }
-      }
-    }
-    if {$near} { lappend nets [$net getName] }
-  }
-  return $nets
 }

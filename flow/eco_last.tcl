@@ -145,29 +145,14 @@ foreach session {clock capture shift} {
 puts "eco last: [dict size $changed] nets to route"
 
 # Detailed route of the changed nets
-# Nets in a violation that the passes leave are routed again, twice at most,
-# together with the nets of up to 16 pins that have a wire on the
-# violation's layer within 0.3 um of it, and within 1 um in the second round.
-# In the release 2.2 build the named nets alone, drawn afresh in guides 2, 8
-# and 20 gcells beyond their pins, ended each of three rounds on the same 63
-# violations. 18 of them were one net from a west port register across slice
-# 0's A macro, drawn through the macro's M2 to M4 blockage, and most of the
-# rest lay within 4 um of new hold buffers and delay cells in the west pin
-# strip.
+# Nets that the passes leave in a violation are routed again in sessions of
+# their own (flow/eco_last_route.tcl).
 if {[dict size $changed] > 0} {
   foreach name [dict keys $changed] { guide_over_pins [$block findNet $name] }
-  set nets [dict keys $changed]
-  for {set round 0} {$round <= 2 && [llength $nets] > 0} {incr round} {
-    if {$round > 0} {
-      set margin [lindex {0 0.3 1.0} $round]
-      set beside [nets_near_violations $build_dir/eco_last.drc.rpt $margin 16]
-      puts "eco last: violations left on [llength $nets] nets, round $round, [llength $beside] nets within $margin um beside them"
-      foreach name [lsort -unique [concat $nets $beside]] { guide_over_pins [$block findNet $name] }
-    }
-    route_detailed $build_dir/eco_last.drc.rpt
-    set nets [violating_nets $build_dir/eco_last.drc.rpt]
-  }
+  route_detailed $build_dir/eco_last.drc.rpt
   check_antennas -report_file $build_dir/eco_last.antenna.rpt
+} else {
+  close [open $build_dir/eco_last.drc.rpt w]
 }
 save_stage eco_last
 

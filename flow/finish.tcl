@@ -1,7 +1,7 @@
 # Fill, parasitics, final timing and the DEF for streaming
 source flow/setup.tcl
 source flow/extract.tcl
-read_stage eco_last
+read_stage eco_last_route2
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
