@@ -27,8 +27,8 @@ route_detailed $build_dir/eco_last_route$round.drc.rpt
 check_antennas -report_file $build_dir/eco_last_route$round.antenna.rpt
 save_stage eco_last_route$round
 
-read_mode_sdc func
 set ::clock_tree_built 1
+read_mode_sdc func
 set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 read_extracted_parasitics eco_last_route$round
