@@ -147,8 +147,17 @@ threads on 15 cores, with a CI dry run beside the build until 22:31.
      - 00:50
      - clock: sinks 268.1 to 355.3 ps at SS, 4 nodes raised with one cell each (floor 283.3 ps), 2 port-register gates left; capture: 22 nets; shift: 13 splits and 26 hold buffers, -26.2 to +5.3 ps at FF
    * - last repairs: func and route
-     - running at landing
-     - first route of its 103 nets: 63 violations on 40 nets; after the two stops below, the second round again left 63 on 39 nets (31 shorts, 21 end-of-line keep-outs, 7 spacing and 4 end-of-line spacing, all at x 8 to 12 um, y 47 to 83 um, in the west tile-buffer pin strip); third round running at landing
+     - stopped at 02:45
+     - first route of its 103 nets: 63 violations on 40 nets; after the two stops below, the second round again left 63 on 39 nets (31 shorts, 21 end-of-line keep-outs, 7 spacing and 4 end-of-line spacing, most within 4 um of new cells in the west tile-buffer pin strip); third round stopped by the end of the session
+   * - last repairs: func, rerun at a7dae19 (next day)
+     - 06:18
+     - one route of the 103 nets: the same 63 violations on 39 nets; setup +10.2 ps, hold +2.4 ps, func, extracted
+   * - last repairs: first route session
+     - 06:35
+     - the 39 nets drawn again in a session of their own: 632, 33, 11, then no violation
+   * - last repairs: second route session
+     - 06:35
+     - nothing to route, database saved as it was
 
 The func session's first route of its 103 nets left 63 violations on 40
 nets. Its second round then stopped twice on the ECO's own code, and each
@@ -169,14 +178,135 @@ In the release 2.1 build and in the trials of the new sessions the last
 repairs ended inside their first round, and this build's ECO reroute needed
 no second one, so neither path had run there.
 
-At landing
-==========
+Route of the last repairs
+=========================
 
-The func session was in its third and last route round at landing, at
-about 02:45 UTC, with 63 violations left after the second. The rerouted
-nets run into wires that stay in place in the congested west pin strip.
-If the violations stay, the session saves the database with them, and
-sign-off's routing and DRC checks will judge it. No sign-off run has
-judged this build, and the own checks that read the finished database
-(clock report, IR maps, views read-back) had not run. The build folder is
-kept for the next session.
+The next session read the second round's report. 18 of the 63 violations
+were shorts of one net (``_008949_``, from a west port register to a gate at
+x = 35 um) against slice 0's A macro at four points on M2 to M4, and most
+of the rest lay within 4 um of the new hold buffers and delay cells in the
+west pin strip. Two more tries from the same database kept the later rounds
+in the one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - later rounds
+     - violations after each round
+   * - acb9571
+     - the named nets on guides 8, then 20 gcells beyond their pins
+     - 63, 63 (stopped in the third)
+   * - 495476b
+     - the named nets and the nets of up to 16 pins with a wire on the
+       violation's layer within 0.3 um (150 nets), then 1 um (559)
+     - 63, 63, 63
+
+The reports of the later rounds were the same line for line, and the
+database saved after the last of them did not hold the shapes of several
+violations. ``_008949_`` crossed the macro on M6 with no shape on M2 to M4
+over it, and ``net24874``, named in a short with ``clkcluster_94_net`` on an
+M3 wire at x = 10.116 um, had been drawn elsewhere. A second route in one
+session works on the wires that the router read at its start. The 709
+neighbouring nets drawn again also cost hold: func hold at FF read
+-1.1 ps on that database's extraction (``tbuf_rd_data[303]`` into
+``u_tile_stager.fill_data[303]``, the flow's own summary -3.5 ps), against
++2.4 ps after the first route alone. A fresh session that read the same
+database and drew the named nets and 116 neighbours again went 1,345, 85
+and 6 violations in its first three passes and was stopped.
+
+The func session now routes once, and the nets named in any violation it
+leaves are drawn again in up to two sessions of their own (stages
+``eco_last_route1`` and ``eco_last_route2``, a7dae19). The neighbour search
+is gone. On this build the func session's route left the same 63
+violations, and the first route session cleared them in four passes.
+
+The clone was moved to a7dae19 and then bb40499 for this. Its synthesis
+ran again, since the stream engine's slot rule and a stager comment
+changed, and wrote the same netlist at 16 entries, so the stages after it
+were kept. The hash files of the stages from the ECO to the shift session
+were refreshed by hand for ``flow/eco_cells.tcl`` and
+``flow/eco_last.tcl``, whose changes touch only the func session's route,
+and those of the two route sessions for ``flow/eco_last_route.tcl``, whose
+last change (bb40499) orders the constraints of the timing summary after
+the save. With the constraints read before the tree was marked built, the
+first route session's own summary read -259.8 ps setup and -229.6 ps hold.
+
+Sign-off
+========
+
+Fill, GDS, views and the chain file followed the second route session,
+and ``scripts/signoff.sh`` ran the sign-off from 06:57 to 07:36 UTC (2,314
+s) with the project's checks beside it. Finish read setup +10.2 ps and
+hold +2.4 ps on its own extraction, as the func session had::
+
+  SIGNOFF FAIL zouerat_pss (not signed off): 24 passed; failed: slack, clocks, electrical
+  fail pending/hold/shift/FF: nothing fails under the pending row zouerat_pss:slack:hold/shift/FF: remove the row
+  fail port_skew/func/FF/core_clk: 0.049414 ns (at most 0.04715), u_tile_stager.fill_data[101]$_DFF_P_/CLK at 0.2461, mean 0.1967; 49 of 3013 port registers over
+  fail slew/func/SS: 1 pins over; worst _076850_/A 0.3258 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1 build
+     - release 2.2 build
+   * - hold, shift, FF
+     - -9.6 ps, 18 endpoints
+     - +4.9 ps
+   * - hold, func, FF
+     - met
+     - +2.4 ps (``sv_tile_data[10]`` to ``tbuf_wr_data[10]``)
+   * - setup, func, SS
+     - met
+     - +10.2 ps
+   * - skew at SS (own clock report)
+     - 87.0 ps
+     - 76.4 ps (79.1 ps at FF)
+   * - insertion at SS (own clock report)
+     - 346.2 ps
+     - 355.5 ps
+   * - port registers, FF window
+     - not judged
+     - 49 of 3,013 over 47.15 ps, worst 49.4 ps (``fill_data[101]``)
+   * - slew
+     - met
+     - one pin at 325.8 ps at SS, limit 320 ps
+   * - DRC, LVS, routing, IR
+     - pass
+     - pass
+
+The flow's repairs of the release 2.1 build's two misses hold. The shift session took
+shift hold at FF to +4.9 ps, and the clock session took the skew at SS to
+76.4 ps. Every slack item passes, and the stale pending rows for both are
+removed.
+
+The slew miss is on net ``_012069_``, from slice 1's staging read register
+``u_tile_stager.g_slice[1].u_slice.rd_data[120]`` (an SDFHx1 at x = 88 um)
+to an INVx1 at x = 47 um and one scan input beside the driver, with 17.7 fF
+of wire: 307.6 ps at the driver, 325.8 ps at the inverter. None of the last
+repairs' sessions changed that net, and none repairs slew after the ECO's
+reroute. The port registers over the FF window are the west port
+registers, whose clocks come from the same late branch as the insertion
+miss (``fill_data[101]`` at 246.1 ps against a mean of 196.7 ps).
+
+A trial points at the cause of the insertion miss. The latest sinks after the reroute (355.3 ps, slice 0 skid FIFO entries below
+``clkcluster_127``) hang from region node ``clkregion_135``. The tree's
+straightening step left that node 0.4 of the way from ``clkquadrant_171``
+(x = 106 um) towards its leaves, at x = 67 um, 52 to 63 um east of its five
+cluster nodes, and the wire to ``clkcluster_127`` takes about 70 ps of that
+stage's 91.9 ps. A trial on the second route session's database moved the
+node to x = 27.3 um, drew its input and output nets again (110 violations in
+the first pass, none at the end), and read the sinks at SS on its own
+extraction: 279.2 to 346.2 ps, a skew of 67.0 ps, with the latest sink now
+in W FIFO lane 0. That is flow timing and has not been signed off. The
+cluster stage of the port registers' branch shortens with it, so the FF
+window may be mended by the same move.
+
+The own checks passed except the clock report (insertion): floorplan and
+scan targets, utilization 54.14%, SLVT 3.1% of 101,128 cells, the
+four-state reset simulation (38,115 checks), reset paths (15), restore rate
+at 57 to 64 entries, the scan shift simulation through every chain at both
+delay-line corners, the shift IR map (VDD 1.12%, VSS 1.23%, 45.72 mW), the
+peak IR map (VDD 1.91%, VSS 1.92%, estimates) and the views' read-back. The figures of the run are in
+``runs/signoff.csv``, written by its ``--record``.

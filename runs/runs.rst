@@ -480,11 +480,11 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - Release 2.1
    * - release 2.2 build
      - cb3bcee
-     - whole chain from an empty folder to the last repairs' route (clone moved to a000df5, the ECO's report parser and the bench); no sign-off run at the record
-     - +10.2 (ECO reroute, extracted)
+     - whole chain from an empty folder, the clone moved to a000df5 and then bb40499 for the last repairs' route sessions; GDS, views, sign-off: SIGNOFF FAIL (slack on a stale pending row, FF port window 49.4 ps on 49 registers, one pin at 325.8 ps of slew), insertion 355.5 ps at SS
+     - +10.2
      - 0.0
-     - -10.4 (func, before the last repairs)
+     - +2.4 (func, FF)
      - 411
      - 0
-     - \-
+     - 15,751
      - Release 2.2

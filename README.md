@@ -9,16 +9,14 @@ the same path, checks every CRC and only then releases the freeze. The block
 is one flat ASAP7 level, `zouerat_pss`, at 1.06 GHz (0.943 ns), with 11 SRAM
 macros and an APB register file on its own 200 MHz clock.
 
-![Placement of zouerat_pss by RTL unit](doc/images/layout_units_tenth.png)
+![Placement of zouerat_pss by RTL unit](doc/images/layout_units_release_2_2.png)
 
-Placement of the tenth attempt by RTL unit (commit 5f91fdc, `make
-unit-image` on that run's database): the staging SRAMs of the tile stager in
-four pairs along the south edge under the tile-buffer pins on the west, the
-binning SRAMs at the west end of the north band, the state SRAM at the north
-edge, the stream engine across the middle and its write tracker beside the
-AXI pins on the east. The thirteenth attempt's placement is the same
-database. The routed view is in the run record *Tenth attempt, one shift
-line*.
+Placement of the release 2.2 build by RTL unit (commit bb40499, `make
+unit-image` on its finished database): the staging SRAMs of the tile stager
+in four pairs along the south edge under the tile-buffer pins on the west,
+the binning SRAMs at the west end of the north band, the state SRAM at the
+north edge, the stream engine across the middle and its write tracker beside
+the AXI pins on the east.
 
 **Status: not signed off at the head of main.** The RTL carries four
 repairs made after release 1.3 (an error response on the full header's B
@@ -26,59 +24,65 @@ ends a save with AXI_ERROR, a `tbuf_wr_ready` stall of k cycles costs a
 restore k cycles, every reset assertion reaches the logic through a clocked
 copy, and a stray response during a core reset is dropped), the restore's R
 pause that ends only when the slot's last three drain reads are sure to
-issue, and two repairs made after the release 2.1 build: the valid and
+issue, and the repairs made after the release 2.1 build: the valid and
 ready outputs are gated by the clocked reset copy, so a write that the APB
-port refuses during a reset has no effect, and at 64 tracker entries a slot
-rule keeps the restore at 256 cycles a slot when the memory answers out of
-order (the run records *Release 2.0*, *Release 2.1* and *Release 2.2*).
-The flow gained two last-repair sessions on the rerouted database, for the
-release 2.1 build's skew and shift hold misses. The release 2.2 build of
-this RTL (one `make -j3 signoff THREADS=10` from an empty build folder at
-commit cb3bcee, clone moved to a000df5 for the ECO's report parser and the
-bench's APB requester) had not reached its sign-off run at landing: the
-last repairs' func session was in its third route round, with 63
-violations left after the second in the west tile-buffer pin strip, so
-there is no verdict.
+port refuses during a reset has no effect, and from 32 tracker entries a
+slot rule keeps the restore at 256 cycles a slot when the memory answers
+out of order (the run records *Release 2.0*, *Release 2.1* and *Release
+2.2*). The slot rule is not built at 16 entries, so the laid-out netlist is
+the same with or without it.
+
+The release 2.2 build of this RTL (one `make -j3 signoff THREADS=10` from
+an empty build folder at commit cb3bcee, with the clone moved to bb40499
+for the last repairs' route sessions, run record *Release 2.2*) ended
+`SIGNOFF FAIL zouerat_pss (not signed off): 24 passed; failed: slack,
+clocks, electrical`. Slack failed only on a pending row that no longer
+applies (shift hold at FF now passes at +4.9 ps), and the row is removed.
+Clocks failed on the FF window of the port registers (49 of 3,013 over
+47.15 ps, worst 49.4 ps), and electrical on one pin at 325.8 ps of slew at
+SS against 320 ps. The own clock report measured 355.5 ps of insertion at
+SS against 350 ps (in `signoff/pending`) and met the skew (76.4 ps at SS,
+79.1 ps at FF). Setup, hold, DRC, LVS, routing, IR, the bench, gate-level
+simulation, equivalence, coverage and mutants all pass.
 
 Release 1.3 (tag `release-1.3`, commit a9da4c6) is the last signed-off
 layout (`SIGNOFF PASS zouerat_pss: 27 passed`) and remains the hand-off in
 `doc/handoff`, but it has the four faults above. Release 1.2 (tag
 `release-1.2`, commit aa404a8) missed hold in capture at FF by 0.18 ps.
-Figures in the table below come from the release 2.1 build where its
-column says so, from the release 2.0 build where the row says so, and from
-release 1.3 otherwise.
+Figures in the table below come from the release 2.2 build (its sign-off
+run and own checks at bb40499) unless a row says otherwise.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-| target | specification | measured (release 2.1 build, commit d24249f) | source | status |
+| target | specification | measured (release 2.2 build, commit bb40499) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
 | restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot, and with 2% stalls the tile lines end exactly 4,096 cycles plus the stall cycles after the first offer (RTL, seeds 1 to 12; gate level, both netlists, seeds 1 to 3 and all ones); at 57 to 64 tracker entries with reads answered newest first, 256.00 a slot from slot 2 on in each of the three cases (`make restore-rate` at dbfb15e; other tests at 63 and 64 entries in `signoff/pending`) | `signoff` bench and gatesim, `test=restore`, `test=restore_stress`, `make restore-rate` | met at 16 entries and in the newest-first cases at 57 to 64 |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,670 synthesized cells and macros, 101,680 placed cells after the ECO | `signoff` size, `scripts/vt_share.tcl` | chosen |
-| starting utilization | 54% | 54.17% (61.85% final, after the hold repairs) | `scripts/utilization.tcl` | met |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,354 synthesized cells and macros, 101,139 placed cells and macros after the last repairs | `signoff` size, `scripts/utilization.tcl` | chosen |
+| starting utilization | 54% | 54.14% (61.81% final, after the hold repairs) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,241 to 1,244 flops (0.2%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.2, 24.1, 26.5% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 346.2 ps at SS (mean 318.5), 252.5 ps at FF | `scripts/clock_report.tcl`, extracted | met |
-| skew (func) | at most 80 ps | 87.0 ps at SS (earliest sink 259.2 ps, a staging write enable in slice 0), 66.4 ps at FF; release 2.0 build 60.8 and 76.0 ps | same | missed at SS, in `signoff/pending` |
-| port registers | within the sign-off window of the mean arrival | not judged yet on this build (its `clocks` check had not finished); release 2.0 build: 18 of 3,014 outside the 47.15 ps window at FF, worst 49.5 ps (`tbuf_wr_data[304]`); release 1.3: all within 25.1 ps | `signoff` clocks | open |
-| clock-pin slew | at most 60 ps at TT | 51.2 ps | `scripts/clock_report.tcl`, extracted | met |
-| shift group spacing | at least 200 ps, SS and FF | SS 695.0 / 661.3 / 697.0 ps, FF 307.1 / 280.5 / 299.9 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps; rising arrivals judged, falls reported only (release 1.3: at SS group 2's fall lands on group 0's next rise and group 3's on group 1's, *Zouerat-PSS integration notes*, Shift groups) | `scripts/clock_report.tcl`, extracted | met |
-| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 498.1 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
-| SLVT share | at most 28% of cells | 3.1% of 101,680 | `scripts/vt_share.tcl` | met |
-| setup, SS | no violation | met in every mode and corner (release 2.0 build: -0.19 ps on one endpoint) | `signoff` slack | met |
-| hold | no violation | shift at FF: -9.6 ps on 18 of 19,934 endpoints (one `fifo_data` flop into the next one's scan input), met elsewhere; release 2.0 build: worst +5.1 ps | `signoff` slack | missed, in `signoff/pending` |
-| slew, capacitance, fanout | within the library limits | no pin over any limit in any mode or corner | `signoff` electrical | met |
-| static IR drop, sign-off | at most 3% per rail | release 2.0 build: passes, worst 2.28%, fed at the 200 bump points of each rail (not yet judged on this build) | `signoff` ir | met |
-| static IR drop, peak x 1.25 | at most 3% per rail | release 2.0 build, estimate: VDD 11.80 mV (1.87%), VSS 9.75 mV (1.55%) | `scripts/ir_map.tcl` | met |
-| static IR drop, shift | at most 3% per rail | release 2.0 build, estimate: VDD 7.44 mV (1.18%), VSS 6.92 mV (1.10%), 45.90 mW, with all 19,947 register clock pins clocked | `scripts/ir_map.tcl` | met |
-| routing | no overflow, clean detailed route | global route 174 overflow (93 on M6, 45 on M4); detailed route and the ECO's reroute end with no violation | global route and ECO stages, `signoff` routing | overflow missed; routing clean |
-| DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes (release 2.1 build) | `signoff` drc and lvs | met |
+| insertion delay (func) | at most 350 ps at SS | 355.5 ps at SS (mean 310.4), 265.9 ps at FF; release 2.1 build 346.2 ps; a trial moving one region node gave 346.2 ps (flow timing, run record *Release 2.2*) | `scripts/clock_report.tcl`, extracted | missed at SS, in `signoff/pending` |
+| skew (func) | at most 80 ps | 76.4 ps at SS (earliest sink 279.2 ps), 79.1 ps at FF; release 2.1 build 87.0 ps at SS | same | met |
+| port registers | within the sign-off window of the mean arrival | SS and TT: all 3,013 within 47.15 ps (worst 40.1 and 45.2 ps); FF: 49 over, worst 49.4 ps (`fill_data[101]`, on the late west branch); release 1.3: all within 25.1 ps | `signoff` clocks | missed at FF |
+| clock-pin slew | at most 60 ps at TT | 56.8 ps | `scripts/clock_report.tcl`, extracted | met |
+| shift group spacing | at least 200 ps, SS and FF | SS 684.3 / 693.6 / 697.8 ps, FF 281.2 / 294.8 / 292.6 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps; rising arrivals judged, falls reported only (release 1.3: at SS group 2's fall lands on group 0's next rise and group 3's on group 1's, *Zouerat-PSS integration notes*, Shift groups) | `scripts/clock_report.tcl`, extracted | met |
+| `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 444.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
+| SLVT share | at most 28% of cells | 3.1% of 101,128 | `scripts/vt_share.tcl` | met |
+| setup, SS | no violation | met in every mode and corner (func +10.2 ps) | `signoff` slack | met |
+| hold | no violation | met in every mode and corner (worst +2.4 ps, func and capture at FF; shift at FF +4.9 ps, -9.6 ps in the release 2.1 build) | `signoff` slack | met |
+| slew, capacitance, fanout | within the library limits | one pin over the slew limit at SS in every mode (`_076850_/A`, 325.8 ps against 320 ps, a 41 um net from a slice 1 staging read register); capacitance and fanout met | `signoff` electrical | missed |
+| static IR drop, sign-off | at most 3% per rail | passes, fed at the 200 bump points of each rail | `signoff` ir | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 12.05 mV (1.91%), VSS 12.07 mV (1.92%), 100.79 mW | `scripts/ir_map.tcl` | met |
+| static IR drop, shift | at most 3% per rail | estimate: VDD 7.08 mV (1.12%), VSS 7.73 mV (1.23%), 45.72 mW | `scripts/ir_map.tcl` | met |
+| routing | no overflow, clean detailed route | global route 411 overflow (178 on M6, 143 on M4, 55 on M2); detailed route, the ECO's reroute and the last repairs' route end with no violation | global route and ECO stages, `signoff` routing | overflow missed (in `signoff/pending`); routing clean |
+| DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
 | coverage | 90% of lines and branches | passes | `signoff` coverage | met |
-| mutants | 85% of all, 70% in control | passes, no survivor in this RTL's draw (release 2.0's draw left `save_mode` stuck at 1) | `signoff` mutants | met |
+| mutants | 85% of all, 70% in control | passes | `signoff` mutants | met |
 
 The SRAM macros have typical-corner views only, so every timing and power
 figure that rests on them is an estimate.
@@ -146,8 +150,12 @@ Closed:
 * Last repairs on the rerouted database (*Zouerat-PSS specification*,
   section Last repairs): a clock session that raises early branches at SS
   and a shift hold session at FF, ahead of the capture and func sessions.
-  On the release 2.1 database they took the skew at SS from 87.0 to
-  73.5 ps and shift hold at FF from -9.6 to +4.7 ps.
+  In the release 2.2 build's sign-off the skew at SS read 76.4 ps (87.0 ps
+  in the release 2.1 build) and shift hold at FF +4.9 ps (-9.6 ps). Router
+  violations that their route leaves are drawn again in sessions of their
+  own, since a second route in one session worked on wires that the
+  database no longer held (63 violations left through three rounds, none
+  after one fresh session).
 * Shift IR map: the shift power session clocks every register clock pin
   (19,947 of 19,947 on the release 2.0 build). With the `scan_en` constant
   at the port it clocked 4,662, yet the shift power was the same (45.64 mW
@@ -166,18 +174,20 @@ Closed:
 
 Open:
 
-* Sign-off of the repaired RTL. The release 2.2 build had not reached its
-  sign-off run at landing (its last repairs' route had 63 violations left
-  in the west pin strip after two rounds). Its own flow figures so far:
-  starting utilization 54.14%, global route overflow 411, detailed route
-  and ECO reroute clean, setup +10.2 ps after the reroute, and a latest
-  clock sink of 355.3 ps at SS after the reroute, over the 350 ps
-  insertion target, on a wire-bound slice 1 skid FIFO branch (in
-  `signoff/pending`). The release 2.1 build's two misses (hold in shift at
-  FF, -9.6 ps, and skew at SS, 87.0 ps) are mended in the flow and were
-  mended on that build's own database (+4.7 ps and 73.5 ps, flow timing),
-  but no sign-off run has judged them yet; their rows stay in
-  `signoff/pending`.
+* Sign-off of the repaired RTL. The release 2.2 build ended SIGNOFF FAIL on
+  three items (run record *Release 2.2*):
+  * the FF window of the port registers: 49 of 3,013 over 47.15 ps, worst
+    49.4 ps at `u_tile_stager.fill_data[101]`, on the west branch that is
+    also the latest at SS;
+  * one pin over the slew limit at SS: `_076850_/A` at 325.8 ps against
+    320 ps, on a 41 um net from `u_tile_stager.g_slice[1].u_slice.rd_data[120]`
+    with 17.7 fF of wire, which no session after the ECO's reroute repairs;
+  * a pending row for shift hold at FF that no longer applied (removed).
+* Insertion delay at SS, 355.5 ps against 350 ps (in `signoff/pending`).
+  The latest sinks hang from region node `clkregion_135`, which the tree's
+  straightening step left 52 to 63 um east of its cluster nodes. A trial
+  that moved it to x = 27.3 um and drew its two nets again read 346.2 ps
+  and 67.0 ps of skew at SS (flow timing); it is not in the flow yet.
 * At 63 and 64 tracker entries `test=restore` answers every read at 4N - 1
   cycles (251 and 255), above the interface's 249-cycle bound for a
   restore, and gives 256.69 and 258.38 cycles a slot. `test=restore_stress`
@@ -201,16 +211,18 @@ Open:
   is not in CI. `scripts/four_state.sh` and `scripts/scan_shift.sh` compile
   the kit's `fakeram_256x128` model, which ORs writes; neither checks data
   through that macro, and this was not verified further.
-* `doc/handoff` holds release 1.3's views; the chain file of the later
-  builds differs (the repairs added flops).
-* Global route overflow, 174 in the release 2.1 build (best 98 on the ninth attempt);
-  detailed routing and the ECO's reroute end with no violation (in
+* `doc/handoff` holds release 1.3's chain file; the chain file of the
+  later builds differs (the repairs added flops).
+* Global route overflow, 411 in the release 2.2 build (174 in the release
+  2.1 build, best 98 on the ninth attempt); detailed routing, the ECO's
+  reroute and the last repairs' route end with no violation (in
   `signoff/pending`).
-* CI takes longer than its aim of 20 minutes on this machine: the last
-  landing's CI took 2,355 s (39 min 15 s). In the dry run of 60a853d,
-  beside a build, the flow to global placement took 31 min and the early
-  sign-off run's constraint audits 22 min; both already run beside the
-  function run, and each other where their inputs allow.
+* CI has run over its aim of 20 minutes on this machine: the last landing's
+  CI took 1,284 s (21 min 24 s). The dry run of bb40499 took 17 min 45 s.
+* The ECO's reroute (`flow/eco_route.tcl`) still routes its later rounds in
+  the same session as its first, which the last repairs showed to work on
+  stale wires. In the release 2.2 build its first round ended clean, so
+  they did not run.
 * One mutant survivor (`save_mode` stuck at 1). The stager's half is proved
   by k-induction under a delivery contract on the stream engine; the
   whole-block proof is undecided (the run record *Mutants and coverage in
@@ -238,14 +250,13 @@ simulation, the reset paths check and the restore rate run beside the flow, and 
 Each of them writes its own log to `build/ci/`, which is printed in full with
 its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
-(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`). The
-landing before this one took 2,355 s in CI (39 min 15 s), over the aim of 20 minutes
-(see Open); earlier dry runs on a quicker machine took 18 to 19 minutes.
-A dry run of `.ci/run` at commit cb3bcee, from a clean clone with an empty
-HOME beside the release 2.2 build, took 23 min 52 s and ended `8 passed,
-0 failed`. Later commits change the bench's APB requester (one task for
-its two phases, four tests rerun), documents, run records and
-`signoff/pending`.
+(`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`); the
+restore rate builds four sizes at a time with two compile jobs each. The
+landing before this one took 1,284 s in CI (21 min 24 s), over the aim of
+20 minutes (see Open). A dry run of `.ci/run` at commit bb40499, from a
+clean clone with an empty HOME beside the release 2.2 build's finish
+stage, took 17 min 45 s and ended `8 passed, 0 failed`. Later commits
+change documents, run records, `signoff/pending` and `runs/signoff.csv`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, through the ECO stage, then runs `signoff run
@@ -257,8 +268,10 @@ sign-off run). At 11 threads on 15 cores release 1.3's build took 3 h 51 min fro
 the end of the ECO's reroute (73 min of detailed routing and 76 min of
 reroute), with a peak of 23.4 GB in the reroute; the last hold repair, fill, GDS and
 the views then took 40 minutes. Release 1.2's, at 14 threads, took 3 h 25
-min to the same point. The sign-off run with the project's checks beside it
-takes over an hour: its clocks and routing items run longest.
+min to the same point. The release 2.2 build, at 10 threads, spent 52 min
+in detailed routing and 59 min in the reroute, and its sign-off run took
+39 min. The sign-off run with the project's checks beside it takes up to
+an hour: its clocks and routing items run longest.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
 `place`, `cts`, `test-hold`, `groute`, `route`, `eco`, `gds`, `views`,
