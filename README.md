@@ -161,6 +161,12 @@ Closed:
   at the port it clocked 4,662, yet the shift power was the same (45.64 mW
   on that build's global-route database either way), so release 1.3's map
   did not leave clock power out.
+* Own checks on the release 2.2 build: floorplan and scan targets,
+  utilization, SLVT share, the four-state reset simulation, the reset paths
+  check, the restore rate at 57 to 64 entries, the scan shift simulation,
+  the shift and peak IR maps and the views' read-back pass; the clock
+  report fails on insertion at SS (355.5 ps) and passes its skew, slew and
+  spacing items.
 * Own checks on the release 2.0 build: floorplan and scan targets,
   utilization, SLVT share, the clock report, the four-state reset
   simulation, the reset paths check, the scan shift simulation, the shift
