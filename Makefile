@@ -134,20 +134,24 @@ $(BUILD)/hash/eco: HASH_INPUTS = $(BUILD)/eco_hold.odb $(BUILD)/route.odb flow/e
 $(BUILD)/hash/eco: | $(BUILD)/eco_hold.odb
 $(BUILD)/eco.odb: $(BUILD)/hash/eco
 	$(OPENROAD) flow/eco_route.tcl > $(BUILD)/eco_route.log
-# Last repairs: early clock branches at SS, capture and shift hold at FF, then func with the routing of all four
-$(BUILD)/hash/eco_last_clock: HASH_INPUTS = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
-$(BUILD)/hash/eco_last_clock: | $(BUILD)/eco.odb
+# Last repairs: late region nodes and early clock branches at SS, capture and shift hold at FF, then func with the routing of the last four
+$(BUILD)/hash/eco_last_tree: HASH_INPUTS = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco_last_tree: | $(BUILD)/eco.odb
+$(BUILD)/eco_last_tree.odb: $(BUILD)/hash/eco_last_tree
+	ECO_LAST_MODE=tree $(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last_tree.log
+$(BUILD)/hash/eco_last_clock: HASH_INPUTS = $(BUILD)/eco_last_tree.odb $(BUILD)/eco_last_tree.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco_last_clock: | $(BUILD)/eco_last_tree.odb
 $(BUILD)/eco_last_clock.odb: $(BUILD)/hash/eco_last_clock
 	ECO_LAST_MODE=clock $(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last_clock.log
-$(BUILD)/hash/eco_last_capture: HASH_INPUTS = $(BUILD)/eco_last_clock.odb $(BUILD)/eco.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(SDC)
+$(BUILD)/hash/eco_last_capture: HASH_INPUTS = $(BUILD)/eco_last_clock.odb $(BUILD)/eco_last_tree.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(SDC)
 $(BUILD)/hash/eco_last_capture: | $(BUILD)/eco_last_clock.odb
 $(BUILD)/eco_last_capture.odb: $(BUILD)/hash/eco_last_capture
 	ECO_LAST_MODE=capture $(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last_capture.log
-$(BUILD)/hash/eco_last_shift: HASH_INPUTS = $(BUILD)/eco_last_capture.odb $(BUILD)/eco.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(SDC)
+$(BUILD)/hash/eco_last_shift: HASH_INPUTS = $(BUILD)/eco_last_capture.odb $(BUILD)/eco_last_tree.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(SDC)
 $(BUILD)/hash/eco_last_shift: | $(BUILD)/eco_last_capture.odb
 $(BUILD)/eco_last_shift.odb: $(BUILD)/hash/eco_last_shift
 	ECO_LAST_MODE=shift $(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last_shift.log
-$(BUILD)/hash/eco_last: HASH_INPUTS = $(BUILD)/eco_last_shift.odb $(BUILD)/eco_last_clock.nets $(BUILD)/eco_last_capture.nets $(BUILD)/eco_last_shift.nets $(BUILD)/eco.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
+$(BUILD)/hash/eco_last: HASH_INPUTS = $(BUILD)/eco_last_shift.odb $(BUILD)/eco_last_clock.nets $(BUILD)/eco_last_capture.nets $(BUILD)/eco_last_shift.nets $(BUILD)/eco_last_tree.drc.rpt $(BUILD)/eco_last_tree.spef flow/eco_last.tcl $(ECO_PROCS) $(SETUP) $(FUNC_SDC)
 $(BUILD)/hash/eco_last: | $(BUILD)/eco_last_shift.odb
 $(BUILD)/eco_last.odb: $(BUILD)/hash/eco_last
 	ECO_LAST_MODE=func $(OPENROAD) flow/eco_last.tcl > $(BUILD)/eco_last.log
