@@ -11,6 +11,11 @@ module zouerat_pss_tb #(
   localparam int IDW = $clog2(ENTRIES);
   localparam int ROUND_TRIP = 4 * ENTRIES - 1;
 
+  // Restore reads at full rate are answered within the smaller of 4N - 1 and 249 cycles, because the
+  // two staging buffers limit a restore to 249 cycles whatever the tracker size.
+  localparam int RESTORE_ROUND_TRIP_MAX = 249;
+  localparam int RESTORE_ROUND_TRIP = (ROUND_TRIP < RESTORE_ROUND_TRIP_MAX) ? ROUND_TRIP : RESTORE_ROUND_TRIP_MAX;
+
   // clocks and resets
   real period_ns = 0.943;
   real core_high_ns = 0.471;
@@ -1246,7 +1251,7 @@ module zouerat_pss_tb #(
     // ID 0 completes last with every tracker entry outstanding
     u_memory.random_order = 0;
     u_memory.jitter = 0;
-    u_memory.read_round_trip = ROUND_TRIP;
+    u_memory.read_round_trip = RESTORE_ROUND_TRIP;
     u_memory.arready_low_pct = 0;
     u_tile_buffer.ready_low_pct = 0;
     u_state_sink.ready_low_pct = 0;
@@ -1407,7 +1412,7 @@ module zouerat_pss_tb #(
   task automatic restore_rate_after_stalls();
     u_memory.random_order = 0;
     u_memory.jitter = 0;
-    u_memory.read_round_trip = ROUND_TRIP;
+    u_memory.read_round_trip = RESTORE_ROUND_TRIP;
     u_memory.arready_low_pct = 0;
     u_memory.exact_read_round_trip = 1;
     u_tile_buffer.ready_low_pct = 0;
@@ -1417,23 +1422,21 @@ module zouerat_pss_tb #(
 
     u_tile_buffer.offer_stall_delay = 100;
     u_tile_buffer.offer_stall_cycles = 1;
-    restore_rate_case(ROUND_TRIP, 1, "restore with tbuf_wr_ready low for one cycle in slot 0");
+    restore_rate_case(RESTORE_ROUND_TRIP, 1, "restore with tbuf_wr_ready low for one cycle in slot 0");
     check(u_tile_buffer.stalled_cycles == 1, $sformatf("%0d stall cycles, expected 1", u_tile_buffer.stalled_cycles));
 
     u_tile_buffer.offer_stall_delay = 0;
     u_tile_buffer.offer_stall_cycles = 300;
-    restore_rate_case(ROUND_TRIP, 1, "restore with tbuf_wr_ready low for the first 300 cycles");
+    restore_rate_case(RESTORE_ROUND_TRIP, 1, "restore with tbuf_wr_ready low for the first 300 cycles");
     check(u_tile_buffer.stalled_cycles == 300, $sformatf("%0d stall cycles, expected 300", u_tile_buffer.stalled_cycles));
     u_tile_buffer.offer_stall_delay = -1;
 
     u_tile_buffer.ready_low_pct = 2;
-    restore_rate_case(ROUND_TRIP, 1, "restore with tbuf_wr_ready low in 2% of cycles");
+    restore_rate_case(RESTORE_ROUND_TRIP, 1, "restore with tbuf_wr_ready low in 2% of cycles");
     check(u_tile_buffer.stalled_cycles > 0, "no tbuf_wr stall cycles at 2%");
     u_tile_buffer.ready_low_pct = 0;
     u_memory.exact_read_round_trip = 0;
   endtask
-
-  localparam int RESTORE_ROUND_TRIP_MAX = 249;
 
   // later slots answered ahead of slot 0, every round trip within the full-rate bound
   task automatic run_restore_order();
@@ -1448,8 +1451,8 @@ module zouerat_pss_tb #(
 
     // the first tile burst of slot 0 at the bound itself
     u_memory.slow_read_index = 1 + 4 + bin_bursts(256);
-    u_memory.slow_read_round_trip = ROUND_TRIP;
-    restore_rate_case(ROUND_TRIP - 8, 0, $sformatf("restore answered newest first, the first tile burst in %0d cycles", ROUND_TRIP));
+    u_memory.slow_read_round_trip = RESTORE_ROUND_TRIP;
+    restore_rate_case(ROUND_TRIP - 8, 0, $sformatf("restore answered newest first, the first tile burst in %0d cycles", RESTORE_ROUND_TRIP));
     check_slot_order("restore with the first tile burst late");
     u_memory.slow_read_index = -1;
 
@@ -1663,7 +1666,7 @@ module zouerat_pss_tb #(
                     what, u_memory.read_outstanding, u_memory.write_outstanding));
     if (restore) restore_finish(RESULT_OK, what);
     else save_finish(RESULT_OK, what);
-    u_memory.read_round_trip = ROUND_TRIP;
+    u_memory.read_round_trip = RESTORE_ROUND_TRIP;
     u_memory.write_round_trip = ROUND_TRIP;
   endtask
 
@@ -2797,7 +2800,7 @@ module zouerat_pss_tb #(
   initial begin
     int seed;
     u_memory.write_round_trip = ROUND_TRIP;
-    u_memory.read_round_trip = ROUND_TRIP;
+    u_memory.read_round_trip = RESTORE_ROUND_TRIP;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
