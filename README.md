@@ -194,12 +194,20 @@ Open:
   straightening step left 52 to 63 um east of its cluster nodes. A trial
   that moved it to x = 27.3 um and drew its two nets again read 346.2 ps
   and 67.0 ps of skew at SS (flow timing); it is not in the flow yet.
-* At 63 and 64 tracker entries `test=restore` answers every read at 4N - 1
-  cycles (251 and 255), above the interface's 249-cycle bound for a
-  restore, and gives 256.69 and 258.38 cycles a slot. `test=restore_stress`
-  at 64 entries, with its exact 255-cycle round trip, gave 265 to 318 and
-  was not analysed further (in `signoff/pending`). The built block has 16
-  entries.
+* Restore tests answer reads within the smaller of 4N - 1 and 249 cycles,
+  the restore bound of the interface. At 57, 60, 63 and 64 tracker entries
+  `test=restore` then gives 256.00 cycles a slot, but `test=restore_stress`
+  fails its three tile-buffer stall cases. Their memory sends the first
+  three beats of every burst as early as it can and the last one exactly on
+  time, which the interface allows. A beat of slot 1 then comes in while
+  slot 0 still waits for the last beats of its newest bursts (233 of 256
+  beats in at 57 entries), the slot rule turns on, and every slot from 2 on
+  waits for the slot before it: 461 cycles a slot at 57 entries, 313 to 420
+  at 60, 315 to 383 at 63 and 312 at 64. A scratch run of the same memory
+  without any stall gave the same figures at 57 and 64 entries. At 63 and
+  64 entries the memory also misses its own 249-cycle deadline on one or two
+  bursts of slot 1 whose addresses came in consecutive cycles (in
+  `signoff/pending`). The built block has 16 entries.
 * Weaknesses of the bench's newest-first case (`test=restore_order`), found
   while sweeping the tracker sizes: its check that every burst ends within
   the memory's bound cannot pass below about 34 entries, where a design that
