@@ -395,8 +395,12 @@ the run sets up the failing case and checks its outcome.
        take the port from the drain of slot s while slot s + 1 was still
        landing (320 cycles for slot 0 at 64 entries, 262.64 a slot from slot
        2 on at 60). From 32 entries the engine's slot rule holds the AR of
-       slot s + 2 back behind the last beats of slot s + 1 once the memory
-       has answered out of order (256 a slot from slot 2 on at 40 to 64).
+       slot s + 2 back behind the last beats of slot s + 1 once a burst has
+       completed ahead of the slot before it (256 a slot from slot 2 on at
+       40 to 64). A memory that sends the first beats of every burst at once
+       and the last one exactly at the round trip still loses rate in the
+       first slots from 32 entries (57 entries: 337 cycles for slot 0, 256
+       from slot 5; 64 entries: 256 from slot 11).
      - ``test=short_round_trip``: a restore at an 8-cycle round trip with
        ``tbuf_wr_ready`` low around slot boundaries and for 400 offers of slot
        0 line 40 and slot 1 line 100, every ``tbuf_wr`` line checked. A monitor

@@ -337,10 +337,11 @@ module pss_stream_engine
 
   // slot rule
   // A memory that answers the newest burst first sends beats of slot s+2 ahead of the last ones of
-  // slot s+1, and each of them takes the buffer port from the drain of slot s. Once a beat has come
-  // in ahead of the end of the slot before it, slots from 2 on are requested only when the slot
-  // before has all but one burst in. The rule stays off for an in-order memory, where holding the
-  // requests back would cost a round trip every slot.
+  // slot s+1, and each of them takes the buffer port from the drain of slot s. Once a burst has
+  // completed ahead of the end of the slot before it, slots from 2 on are requested only when the
+  // slot before has all but one burst in. Only a burst's last beat counts, since a memory that
+  // interleaves the beats of bursts it completes in order also sends beats of a slot early, and
+  // there holding the requests back would cost a round trip every slot.
   // Beats are counted per slot parity at the routed beat. A count is cleared at the grant of the
   // first burst of its next slot, before any beat of that slot can come back.
   logic tile_slot_open;
@@ -354,6 +355,7 @@ module pss_stream_engine
 
     assign route_parity = route_slot[0];
     assign overtaken = route_tile_valid
+                     & (route_line[1:0] == 2'd3)
                      & (route_slot != '0)
                      & (beats_slot_q[~route_parity] == route_slot - 4'd1)
                      & (slot_beats_q[~route_parity] < 9'(LINES_PER_SLOT));
