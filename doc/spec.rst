@@ -473,14 +473,20 @@ half rate, every second cycle lost to a slot 2 beat, until slot 1 has
 landed, and the slots after it come back to 256 cycles only slowly.
 
 From 32 entries, where a round trip can last half a slot, the engine
-therefore adds a slot rule. Once a tile beat has arrived while the slot
+therefore adds a slot rule. Once a tile burst has completed while the slot
 before it was still incomplete, the AR of a slot from 2 on waits until the
 slot before has 252 of its 256 beats in, and the gate above is held one
 burst further back, so the last bursts of slot s+2 go out after the pause
 has ended and the memory can still answer them within their round trip.
 Beats are counted per slot parity as they are routed. The rule stays off
-for a memory that answers in order, where holding the AR back would cost a
-round trip every slot. Smaller trackers build none of it. They keep 256
+for a memory that completes its bursts in order, where holding the AR back
+would cost a round trip every slot, and only a burst's last beat can turn
+it on, because such a memory may still interleave the beats of several
+bursts and send a slot's first beats early. A memory that sends the first
+three beats of every burst at once still lets the early beats of slot 2 take
+cycles from the drain of slot 0, and from 32 entries the rate then comes
+back to 256 cycles a slot only over several slots (at 57 entries 337, 317,
+297, 277 and 257 cycles for slots 0 to 4). Smaller trackers build none of it. They keep 256
 cycles a slot from slot 2 on without it, and at 20 entries it would add 4
 cycles to slot 0. ``make restore-rate`` runs the newest-first cases at 57 to
 64 entries and gives 256 cycles a slot from slot 2 on at every size. At 40
@@ -1020,8 +1026,19 @@ and then routes only the nets that changed, with every other wire left in
 place and every other net's guides kept. With nothing to do it saves the
 database as it is.
 
-It runs as four sessions, since one session times one mode:
+It runs as five sessions, since one session times one mode:
 
+* tree, at SS. The tree stage leaves a region node 0.4 of the way from its
+  quadrant node towards its leaves, which can be far from the cluster nodes
+  it drives. In the release 2.2 build the latest sinks after the reroute,
+  355.3 ps against the 350 ps insertion target, hung from one region node
+  59 um east of its five cluster nodes' centre, and the FF port window's
+  worst register (``fill_data[101]``) hung from the same node. A region
+  node with a sink over 350 ps moves 0.7 of the way to the centre of the
+  nodes it drives. Its two nets are routed at once and the database is
+  extracted after its save, so that every later session times the new
+  arrivals. Tried on the finished database, the move gave a latest sink of
+  346.2 ps and 67.0 ps of skew at SS.
 * clock, at SS. In the release 2.1 build the reroute brought one slice 0
   branch 44.9 ps earlier than the ECO had timed it (259.2 ps), for a skew of
   87.0 ps. A tree node whose sinks all sit more than the skew target less an
@@ -1036,11 +1053,15 @@ It runs as four sessions, since one session times one mode:
 * shift, at FF. Chain links and reset inputs under 5 ps, as in the shift
   hold repair before the reroute, which leaves them 30 ps: in the release 2.1
   build the reroute still took 18 W FIFO and staging links to -9.6 ps.
-* func, at both corners. Functional endpoints under 5 ps are repaired, the
-  nets of all four sessions are routed, and func setup is timed last over
-  every session's cells.
+* func, at both corners. Functional endpoints under 5 ps are repaired, and
+  the driver of a signal net with a load within 10 ps of the kit's 320 ps
+  slew limit at SS gets the next drive strength of the same cell. The ECO's
+  own slew split buffers a net's slow loads at their centre, which leaves
+  the long wire in front of a lone far load (release 2.2: 325.8 ps on a
+  41 um net from an SDFHx1). The nets of every session are routed, and func
+  setup is timed last over every session's cells.
 
-The first three route nothing and list the nets they changed. Nets that a
+The clock, capture and shift sessions route nothing and list the nets they changed. Nets that a
 session created or split have no entry in the reroute's SPEF and keep their
 placement estimates in the sessions after it.
 
