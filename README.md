@@ -141,8 +141,8 @@ Closed:
   a write refused at the APB port no longer takes effect (design review
   R28; `make reset-paths` now lists 15 paths, none into a data pin or an
   output), and from 32 tracker entries a slot rule holds the AR of slot
-  s+2 behind the last beats of slot s+1 once the memory answers out of
-  order. `make restore-rate` runs three newest-first cases at each size from
+  s+2 behind the last beats of slot s+1 once a burst has completed ahead of
+  the slot before it. `make restore-rate` runs three newest-first cases at each size from
   57 to 64 in CI and gives 256.00 cycles a slot from slot 2 on in all of
   them. Without the rule the same cases lost rate from 40 entries (262.64 a
   slot at 60, 283.71 at 63, in the newest-first case within 4N - 3 cycles).
@@ -194,20 +194,27 @@ Open:
   straightening step left 52 to 63 um east of its cluster nodes. A trial
   that moved it to x = 27.3 um and drew its two nets again read 346.2 ps
   and 67.0 ps of skew at SS (flow timing); it is not in the flow yet.
-* Restore tests answer reads within the smaller of 4N - 1 and 249 cycles,
-  the restore bound of the interface. At 57, 60, 63 and 64 tracker entries
-  `test=restore` then gives 256.00 cycles a slot, but `test=restore_stress`
-  fails its three tile-buffer stall cases. Their memory sends the first
-  three beats of every burst as early as it can and the last one exactly on
-  time, which the interface allows. A beat of slot 1 then comes in while
-  slot 0 still waits for the last beats of its newest bursts (233 of 256
-  beats in at 57 entries), the slot rule turns on, and every slot from 2 on
-  waits for the slot before it: 461 cycles a slot at 57 entries, 313 to 420
-  at 60, 315 to 383 at 63 and 312 at 64. A scratch run of the same memory
-  without any stall gave the same figures at 57 and 64 entries. At 63 and
-  64 entries the memory also misses its own 249-cycle deadline on one or two
-  bursts of slot 1 whose addresses came in consecutive cycles (in
-  `signoff/pending`). The built block has 16 entries.
+* Restore rate from 32 tracker entries with a memory that sends the first
+  three beats of every burst at once and the last one exactly at the round
+  trip, which the interface allows (`test=restore_stress`, in
+  `signoff/pending`). The early beats of slot 2 take cycles from the drain
+  of slot 0, and the rate comes back to 256 cycles a slot only over several
+  slots. In the one-cycle stall case, slots 0 to 4 take 337, 317, 297, 277
+  and 257 cycles at 57 entries, and slot 11 is the first at 256 at 64
+  entries. Every stall case fails 15 to 30 checks at 32 to 64 entries,
+  except the 300-cycle case at 32 to 60. The slot rule used to turn on at
+  any early beat in this case and then cost every slot a round trip
+  (461 cycles a slot at 57 entries, 312 at 64). Only a completed burst
+  turns it on now. Four other mends were tried in scratch builds and gave
+  worse figures: the rule forced off, a rule that watches for slot s+2
+  beats during the drain of slot s, R held for 100 to 240 cycles at the
+  first tile read, and reads paced one in 3 or 4 cycles. Restore reads in
+  the bench are answered within the smaller of 4N - 1 and 249 cycles, and
+  `test=restore` and the newest-first cases give 256.00 cycles a slot at
+  57 to 64 entries. At 63 and 64 entries the bench's exact memory misses
+  its own 249-cycle deadline on one or two bursts of slot 1 whose reads
+  came in consecutive cycles. The built block has 16 entries, where none of
+  this logic is built.
 * Weaknesses of the bench's newest-first case (`test=restore_order`), found
   while sweeping the tracker sizes: its check that every burst ends within
   the memory's bound cannot pass below about 34 entries, where a design that
