@@ -310,3 +310,76 @@ at 57 to 64 entries, the scan shift simulation through every chain at both
 delay-line corners, the shift IR map (VDD 1.12%, VSS 1.23%, 45.72 mW), the
 peak IR map (VDD 1.91%, VSS 1.92%, estimates) and the views' read-back. The figures of the run are in
 ``runs/signoff.csv``, written by its ``--record``.
+
+Last repairs again
+==================
+
+The build's three misses all sat in the last repairs, so they were run
+again from the ECO's rerouted database with two additions to
+``flow/eco_last.tcl`` (clone at 509e26f, 08:58 to 10:01 UTC, 10 threads).
+Every stage up to the ECO's reroute kept its hash.
+
+A tree session now comes first. It moves a region node with a sink over
+350 ps at SS 0.7 of the way towards the nodes it drives, routes its two
+nets, saves, and extracts. Only ``clkregion_135`` qualified::
+
+  eco last tree: clkregion_135, latest sink 355.3 ps, from 67.9 114.6 towards its 5 nodes' centre 9.2 115.2 um
+  eco last tree: 22 nets in violations, routed again by the func session
+  latest sink: 344.4 ps u_stream_engine.g_fifo_lane[0].fifo_data[66]$_DFF_P_
+
+The route stopped at 53 violations on 22 nets (39 of them on
+``clkquadrant_171_net``) after a DRT-1231 restart had added a scan-enable
+net to it. The func session drew those nets again with its own and ended
+clean (723, 52, 7, 0 violations), as did both route sessions after it.
+
+The clock session raised four nodes with one cell each (floor 272.4 ps),
+and the capture and shift sessions repaired FF hold from -10.4 and
+-27.7 ps, which the moved branch had brought, to +6.6 and +7.1 ps. The
+func session then gave the slow pin's driver the next drive strength::
+
+  eco last: u_tile_stager.g_slice\[1\].u_slice.rd_data\[120\]$_DFF_P_ from SDFHx1_ASAP7_75t_R to SDFHx2_ASAP7_75t_R, for _076850_/A 325.8 ps
+
+Before the sign-off the clone moved to 7b5191f. Between the two commits
+the RTL changed only in the slot rule, which 16 entries do not build, and
+synthesis of the new RTL wrote ``synth.v`` byte for byte as laid out, so
+the synthesis hash was refreshed by hand. ``scripts/signoff.sh`` ran from
+10:14 to 11:09 UTC (sign-off 2,956 s)::
+
+  SIGNOFF PASS zouerat_pss: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  own checks and sign-off: 12 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first sign-off
+     - last repairs again
+   * - insertion at SS (own clock report)
+     - 355.5 ps
+     - 344.4 ps
+   * - skew (own clock report)
+     - 76.4 ps SS, 79.1 ps FF
+     - 71.7 ps SS, 68.1 ps FF
+   * - port registers, FF window
+     - 49 of 3,013 over 47.15 ps, worst 49.4 ps
+     - all within, worst 36.7 ps (``tbuf_wr_data[230]``)
+   * - slew at SS
+     - 325.8 ps (``_076850_/A``)
+     - worst 304.1 ps (``_064154_/A``)
+   * - setup, func SS
+     - +10.2 ps
+     - +10.2 ps
+   * - hold, worst
+     - +2.4 ps (func and capture, FF)
+     - +5.6 ps (shift, FF)
+   * - clock-pin slew at TT
+     - 56.8 ps
+     - 56.8 ps
+
+The remaining own checks passed as before: utilization 54.14% at the
+start and 61.81% at the end, SLVT 3.1% of 101,111 cells, shift spacing
+693.3 / 695.4 / 697.9 ps at SS and 292.4 / 296.4 / 293.2 ps at FF, the
+``scan_en`` margin 444.3 ps, the shift IR map (VDD 1.12%, VSS 1.23%,
+45.72 mW) and the peak IR map (VDD 1.91%, VSS 1.92%, 100.74 mW), both
+estimates. Global route overflow is unchanged at 411, since that stage did
+not run again.

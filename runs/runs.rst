@@ -488,3 +488,13 @@ One row for each run that reached a stage. Slack is at the SS corner in the
      - 0
      - 15,751
      - Release 2.2
+   * - release 2.2 build, last repairs again
+     - 7b5191f
+     - the same build's last repairs rerun from the ECO's rerouted database with the tree session and the sizing of slow loads' drivers (clone at 509e26f, moved to 7b5191f before sign-off, RTL changed only where 16 entries build nothing); finish, GDS, views, sign-off: SIGNOFF PASS, 27 passed; own checks 12 passed
+     - +10.2
+     - 0.0
+     - +5.6 (shift, FF)
+     - 411
+     - 0
+     - 15,750
+     - Release 2.2

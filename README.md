@@ -11,73 +11,70 @@ macros and an APB register file on its own 200 MHz clock.
 
 ![Placement of zouerat_pss by RTL unit](doc/images/layout_units_release_2_2.png)
 
-Placement of the release 2.2 build by RTL unit (commit bb40499, `make
-unit-image` on its finished database): the staging SRAMs of the tile stager
+Placement of release 2.2 by RTL unit (`make unit-image` on the finished
+database of its sign-off run at commit 7b5191f): the staging SRAMs of the tile stager
 in four pairs along the south edge under the tile-buffer pins on the west,
 the binning SRAMs at the west end of the north band, the state SRAM at the
 north edge, the stream engine across the middle and its write tracker beside
 the AXI pins on the east.
 
-**Status: not signed off at the head of main.** The RTL carries four
-repairs made after release 1.3 (an error response on the full header's B
-ends a save with AXI_ERROR, a `tbuf_wr_ready` stall of k cycles costs a
-restore k cycles, every reset assertion reaches the logic through a clocked
-copy, and a stray response during a core reset is dropped), the restore's R
-pause that ends only when the slot's last three drain reads are sure to
-issue, and the repairs made after the release 2.1 build: the valid and
-ready outputs are gated by the clocked reset copy, so a write that the APB
-port refuses during a reset has no effect, and from 32 tracker entries a
-slot rule keeps the restore at 256 cycles a slot when the memory answers
-out of order (the run records *Release 2.0*, *Release 2.1* and *Release
-2.2*). The slot rule is not built at 16 entries, so the laid-out netlist is
-the same with or without it.
+**Status: release 2.2 is signed off** (tag `release-2.2`): `SIGNOFF PASS
+zouerat_pss: 27 passed` on the release 2.2 build, with the project's own
+checks 12 of 12 passed (run record *Release 2.2*, section Last repairs
+again). Its RTL carries four repairs made after release 1.3 (an error
+response on the full header's B ends a save with AXI_ERROR, a
+`tbuf_wr_ready` stall of k cycles costs a restore k cycles, every reset
+assertion reaches the logic through a clocked copy, and a stray response
+during a core reset is dropped), the restore's R pause, and the repairs
+made after the release 2.1 build: the valid and ready outputs are gated by
+the clocked reset copy, so a write that the APB port refuses during a reset
+has no effect, and from 32 tracker entries a slot rule keeps the restore at
+256 cycles a slot when the memory answers out of order (the run records
+*Release 2.0*, *Release 2.1* and *Release 2.2*).
 
-The release 2.2 build of this RTL (one `make -j3 signoff THREADS=10` from
-an empty build folder at commit cb3bcee, with the clone moved to bb40499
-for the last repairs' route sessions, run record *Release 2.2*) ended
-`SIGNOFF FAIL zouerat_pss (not signed off): 24 passed; failed: slack,
-clocks, electrical`. Slack failed only on a pending row that no longer
-applies (shift hold at FF now passes at +4.9 ps), and the row is removed.
-Clocks failed on the FF window of the port registers (49 of 3,013 over
-47.15 ps, worst 49.4 ps), and electrical on one pin at 325.8 ps of slew at
-SS against 320 ps. The own clock report measured 355.5 ps of insertion at
-SS against 350 ps (in `signoff/pending`) and met the skew (76.4 ps at SS,
-79.1 ps at FF). Setup, hold, DRC, LVS, routing, IR, the bench, gate-level
-simulation, equivalence, coverage and mutants all pass.
+The build ran the whole chain from an empty folder at commit cb3bcee. The
+clone moved to bb40499 for the last repairs' route sessions, and to
+509e26f to run the last repairs again with a tree session and the sizing
+of slow loads' drivers, which mended its first sign-off's three misses
+(insertion 355.5 ps at SS, the FF port window and one pin's slew). It
+moved to 7b5191f before the sign-off. The slot rule changed in between,
+but it is not built at 16 entries, and synthesis of 7b5191f writes the
+laid-out netlist byte for byte. Figures in the table below come from that
+sign-off run and its own checks unless a row says otherwise. Two targets
+stay open (in `signoff/pending`): global route overflow (411), and the
+restore rate from 32 tracker entries with a memory that sends the first
+beats of every burst at once. The built block has 16 entries.
 
-Release 1.3 (tag `release-1.3`, commit a9da4c6) is the last signed-off
-layout (`SIGNOFF PASS zouerat_pss: 27 passed`) and remains the hand-off in
-`doc/handoff`, but it has the four faults above. Release 1.2 (tag
-`release-1.2`, commit aa404a8) missed hold in capture at FF by 0.18 ps.
-Figures in the table below come from the release 2.2 build (its sign-off
-run and own checks at bb40499) unless a row says otherwise.
+Release 1.3 (tag `release-1.3`, commit a9da4c6) is the previous signed-off
+layout, with the four faults above. Release 1.2 (tag `release-1.2`, commit
+aa404a8) missed hold in capture at FF by 0.18 ps.
 
 RTL freeze: commit bfb1cfa. Later RTL changes need a reason from a report,
 a review or a failing test, and the commit message gives it.
 
 ## Targets and results
 
-| target | specification | measured (release 2.2 build, commit bb40499) | source | status |
+| target | specification | measured (release 2.2, sign-off at commit 7b5191f) | source | status |
 |---|---|---|---|---|
 | save throughput | at most 256 cycles a tile slot | 256 | `signoff` bench, `test=workload` | met |
-| restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot, and with 2% stalls the tile lines end exactly 4,096 cycles plus the stall cycles after the first offer (RTL, seeds 1 to 12; gate level, both netlists, seeds 1 to 3 and all ones); at 57 to 64 tracker entries with reads answered newest first, 256.00 a slot from slot 2 on in each of the three cases (`make restore-rate` at dbfb15e; other tests at 63 and 64 entries in `signoff/pending`) | `signoff` bench and gatesim, `test=restore`, `test=restore_stress`, `make restore-rate` | met at 16 entries and in the newest-first cases at 57 to 64 |
-| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,354 synthesized cells and macros, 101,139 placed cells and macros after the last repairs | `signoff` size, `scripts/utilization.tcl` | chosen |
+| restore throughput | at most 256 cycles a tile slot | 256; a `tbuf_wr_ready` stall of one cycle gives 257 then 256 a slot, of 300 cycles 556 then 256, 2% random stalls 262.08 a slot, and with 2% stalls the tile lines end exactly 4,096 cycles plus the stall cycles after the first offer (RTL, seeds 1 to 12; gate level, both netlists, seeds 1 to 3 and all ones); at 57 to 64 tracker entries, `test=restore` and the three newest-first cases give 256.00 a slot from slot 2 on (`make restore-rate`); from 32 entries `test=restore_stress`'s stall cases, whose memory sends every burst's first beats at once, reach 256 only after several slots (57 entries: 337 cycles for slot 0, 256 from slot 5) | `signoff` bench and gatesim, `test=restore`, `test=restore_stress`, `make restore-rate` | met at 16 entries; missed from 32 entries with that memory (in `signoff/pending`) |
+| write tracker | 16 to 64 entries, nearest 50,000 instances | 16 entries; 66,354 synthesized cells and macros, 101,122 placed cells and macros after the last repairs | `signoff` size, `scripts/utilization.tcl` | chosen |
 | starting utilization | 54% | 54.14% (61.81% final, after the hold repairs) | `scripts/utilization.tcl` | met |
 | outline | 1.4:1, wider east to west | core 1.395:1, die 266.5 x 192.2 um (51,240 um2) | `make check-floorplan` | met |
 | scan chains | 16, balanced within 5% | 16 chains of 1,241 to 1,244 flops (0.2%), each group 0, 1, 2, 3 with a lockup latch at each crossing and a group 0 tail | `make check-floorplan`, chain file | met |
 | shift groups | at most 30% of flops each | 21.2, 28.2, 24.1, 26.5% | `make check-floorplan` | met |
-| insertion delay (func) | at most 350 ps at SS | 355.5 ps at SS (mean 310.4), 265.9 ps at FF; release 2.1 build 346.2 ps; a trial moving one region node gave 346.2 ps (flow timing, run record *Release 2.2*) | `scripts/clock_report.tcl`, extracted | missed at SS, in `signoff/pending` |
-| skew (func) | at most 80 ps | 76.4 ps at SS (earliest sink 279.2 ps), 79.1 ps at FF; release 2.1 build 87.0 ps at SS | same | met |
-| port registers | within the sign-off window of the mean arrival | SS and TT: all 3,013 within 47.15 ps (worst 40.1 and 45.2 ps); FF: 49 over, worst 49.4 ps (`fill_data[101]`, on the late west branch); release 1.3: all within 25.1 ps | `signoff` clocks | missed at FF |
+| insertion delay (func) | at most 350 ps at SS | 344.4 ps at SS (mean 310.2), 254.8 ps at FF; 355.5 ps at the build's first sign-off | `scripts/clock_report.tcl`, extracted | met |
+| skew (func) | at most 80 ps | 71.7 ps at SS (earliest sink 272.6 ps), 68.1 ps at FF; release 2.1 build 87.0 ps at SS | same | met |
+| port registers | within the sign-off window of the mean arrival | all 3,013 within 47.15 ps at every corner (worst 28.0 ps at SS, 31.5 at TT, 36.7 at FF); 49 over at FF, worst 49.4 ps, at the build's first sign-off | `signoff` clocks | met |
 | clock-pin slew | at most 60 ps at TT | 56.8 ps | `scripts/clock_report.tcl`, extracted | met |
-| shift group spacing | at least 200 ps, SS and FF | SS 684.3 / 693.6 / 697.8 ps, FF 281.2 / 294.8 / 292.6 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps; rising arrivals judged, falls reported only (release 1.3: at SS group 2's fall lands on group 0's next rise and group 3's on group 1's, *Zouerat-PSS integration notes*, Shift groups) | `scripts/clock_report.tcl`, extracted | met |
+| shift group spacing | at least 200 ps, SS and FF | SS 693.3 / 695.4 / 697.9 ps, FF 292.4 / 296.4 / 293.2 ps, with the 5% derates and clock reconvergence pessimism removed at the shared taps; rising arrivals judged, falls reported only (release 1.3: at SS group 2's fall lands on group 0's next rise and group 3's on group 1's, *Zouerat-PSS integration notes*, Shift groups) | `scripts/clock_report.tcl`, extracted | met |
 | `scan_en` rule | group 3's last fall at least a full period ahead of a `scan_en` change | 444.3 ps of margin at SS | `scripts/clock_report.tcl`, extracted | met |
-| SLVT share | at most 28% of cells | 3.1% of 101,128 | `scripts/vt_share.tcl` | met |
+| SLVT share | at most 28% of cells | 3.1% of 101,111 | `scripts/vt_share.tcl` | met |
 | setup, SS | no violation | met in every mode and corner (func +10.2 ps) | `signoff` slack | met |
-| hold | no violation | met in every mode and corner (worst +2.4 ps, func and capture at FF; shift at FF +4.9 ps, -9.6 ps in the release 2.1 build) | `signoff` slack | met |
-| slew, capacitance, fanout | within the library limits | one pin over the slew limit at SS in every mode (`_076850_/A`, 325.8 ps against 320 ps, a 41 um net from a slice 1 staging read register); capacitance and fanout met | `signoff` electrical | missed |
-| static IR drop, sign-off | at most 3% per rail | passes, fed at the 200 bump points of each rail | `signoff` ir | met |
-| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 12.05 mV (1.91%), VSS 12.07 mV (1.92%), 100.79 mW | `scripts/ir_map.tcl` | met |
+| hold | no violation | met in every mode and corner (worst +5.6 ps, shift at FF; func and capture at FF +5.9 ps; shift at FF -9.6 ps in the release 2.1 build) | `signoff` slack | met |
+| slew, capacitance, fanout | within the library limits | met; worst slew 304.1 ps at SS against 320 ps (325.8 ps on one pin at the build's first sign-off) | `signoff` electrical | met |
+| static IR drop, sign-off | at most 3% per rail | 2.22% (13.98 mV), fed at the 200 bump points of each rail | `signoff` ir | met |
+| static IR drop, peak x 1.25 | at most 3% per rail | estimate: VDD 12.04 mV (1.91%), VSS 12.07 mV (1.92%), 100.74 mW | `scripts/ir_map.tcl` | met |
 | static IR drop, shift | at most 3% per rail | estimate: VDD 7.08 mV (1.12%), VSS 7.73 mV (1.23%), 45.72 mW | `scripts/ir_map.tcl` | met |
 | routing | no overflow, clean detailed route | global route 411 overflow (178 on M6, 143 on M4, 55 on M2); detailed route, the ECO's reroute and the last repairs' route end with no violation | global route and ECO stages, `signoff` routing | overflow missed (in `signoff/pending`); routing clean |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | `signoff` drc and lvs | met |
@@ -148,10 +145,14 @@ Closed:
   slot at 60, 283.71 at 63, in the newest-first case within 4N - 3 cycles).
   The 16-entry logic is unchanged.
 * Last repairs on the rerouted database (*Zouerat-PSS specification*,
-  section Last repairs): a clock session that raises early branches at SS
-  and a shift hold session at FF, ahead of the capture and func sessions.
-  In the release 2.2 build's sign-off the skew at SS read 76.4 ps (87.0 ps
-  in the release 2.1 build) and shift hold at FF +4.9 ps (-9.6 ps). Router
+  section Last repairs): a tree session that moves a late region node
+  towards the nodes it drives, a clock session that raises early branches
+  at SS, capture and shift hold sessions at FF, and a func session that
+  also gives a slow load's driver the next drive strength. In release 2.2
+  the tree session took the latest sink at SS from 355.3 to 344.4 ps, and
+  with it the FF port window's worst register from 49.4 to under 36.7 ps.
+  Skew at SS read 71.7 ps (87.0 ps in the release 2.1 build) and shift hold
+  at FF +5.6 ps (-9.6 ps). Router
   violations that their route leaves are drawn again in sessions of their
   own, since a second route in one session worked on wires that the
   database no longer held (63 violations left through three rounds, none
@@ -161,12 +162,12 @@ Closed:
   at the port it clocked 4,662, yet the shift power was the same (45.64 mW
   on that build's global-route database either way), so release 1.3's map
   did not leave clock power out.
-* Own checks on the release 2.2 build: floorplan and scan targets,
-  utilization, SLVT share, the four-state reset simulation, the reset paths
-  check, the restore rate at 57 to 64 entries, the scan shift simulation,
-  the shift and peak IR maps and the views' read-back pass; the clock
-  report fails on insertion at SS (355.5 ps) and passes its skew, slew and
-  spacing items.
+* Own checks on release 2.2, 12 of 12: floorplan and scan targets,
+  utilization, SLVT share, the clock report, the four-state reset
+  simulation, the reset paths check, the restore rate at 57 to 64 entries,
+  the scan shift simulation through every chain at both delay-line
+  corners, the shift and peak IR maps and the views' read-back (52 of 52).
+* `doc/handoff` holds release 2.2's chain file.
 * Own checks on the release 2.0 build: floorplan and scan targets,
   utilization, SLVT share, the clock report, the four-state reset
   simulation, the reset paths check, the scan shift simulation, the shift
@@ -180,20 +181,6 @@ Closed:
 
 Open:
 
-* Sign-off of the repaired RTL. The release 2.2 build ended SIGNOFF FAIL on
-  three items (run record *Release 2.2*):
-  * the FF window of the port registers: 49 of 3,013 over 47.15 ps, worst
-    49.4 ps at `u_tile_stager.fill_data[101]`, on the west branch that is
-    also the latest at SS;
-  * one pin over the slew limit at SS: `_076850_/A` at 325.8 ps against
-    320 ps, on a 41 um net from `u_tile_stager.g_slice[1].u_slice.rd_data[120]`
-    with 17.7 fF of wire, which no session after the ECO's reroute repairs;
-  * a pending row for shift hold at FF that no longer applied (removed).
-* Insertion delay at SS, 355.5 ps against 350 ps (in `signoff/pending`).
-  The latest sinks hang from region node `clkregion_135`, which the tree's
-  straightening step left 52 to 63 um east of its cluster nodes. A trial
-  that moved it to x = 27.3 um and drew its two nets again read 346.2 ps
-  and 67.0 ps of skew at SS (flow timing); it is not in the flow yet.
 * Restore rate from 32 tracker entries with a memory that sends the first
   three beats of every burst at once and the last one exactly at the round
   trip, which the interface allows (`test=restore_stress`, in
@@ -232,8 +219,6 @@ Open:
   is not in CI. `scripts/four_state.sh` and `scripts/scan_shift.sh` compile
   the kit's `fakeram_256x128` model, which ORs writes; neither checks data
   through that macro, and this was not verified further.
-* `doc/handoff` holds release 1.3's chain file; the chain file of the
-  later builds differs (the repairs added flops).
 * Global route overflow, 411 in the release 2.2 build (174 in the release
   2.1 build, best 98 on the ninth attempt); detailed routing, the ECO's
   reroute and the last repairs' route end with no violation (in
@@ -291,7 +276,9 @@ reroute), with a peak of 23.4 GB in the reroute; the last hold repair, fill, GDS
 the views then took 40 minutes. Release 1.2's, at 14 threads, took 3 h 25
 min to the same point. The release 2.2 build, at 10 threads, spent 52 min
 in detailed routing and 59 min in the reroute, and its sign-off run took
-39 min. The sign-off run with the project's checks beside it takes up to
+39 min. Its last repairs, run again from the ECO's database, took 63 min
+to the finished database (28 min of it in the tree session's route), and
+the sign-off run 49 min. The sign-off run with the project's checks beside it takes up to
 an hour: its clocks and routing items run longest.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place-global`,
