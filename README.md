@@ -35,9 +35,10 @@ has no effect, and from 32 tracker entries a slot rule keeps the restore at
 The build ran the whole chain from an empty folder at commit cb3bcee. The
 clone moved to bb40499 for the last repairs' route sessions, and to
 509e26f to run the last repairs again with a tree session and the sizing
-of slow loads' drivers, which mended its first sign-off's three misses
-(insertion 355.5 ps at SS, the FF port window and one pin's slew). It
-moved to 7b5191f before the sign-off. The slot rule changed in between,
+of slow loads' drivers. These mended the two misses of its first
+sign-off (the FF port window and one pin's slew) and the insertion that
+its own clock report had measured (355.5 ps at SS). It moved to 7b5191f
+before the sign-off. The slot rule changed in between,
 but it is not built at 16 entries, and synthesis of 7b5191f writes the
 laid-out netlist byte for byte. Figures in the table below come from that
 sign-off run and its own checks unless a row says otherwise. Two targets
