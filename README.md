@@ -196,7 +196,15 @@ Open:
   turns it on now. Four other mends were tried in scratch builds and gave
   worse figures: the rule forced off, a rule that watches for slot s+2
   beats during the drain of slot s, R held for 100 to 240 cycles at the
-  first tile read, and reads paced one in 3 or 4 cycles. Restore reads in
+  first tile read, and reads paced one in 3 or 4 cycles. A scratch study
+  then gave the drain priority over R writes with a queue in front of the
+  macros, which failed at every depth tried (4 to 64 lines), since about
+  80 to 100 early beats of slot 2 arrive during slot 0's drain at 57
+  entries. A third staging buffer for restores (slot s in buffer s mod 3,
+  four more 256x128 macros, 15 in all against the 11 of the requirements)
+  with tile reads paced one in four cycles passed every restore test at 16
+  to 64 entries with seed 1. It was neither synthesized nor timed, and it
+  is not adopted, because of the macro count. Restore reads in
   the bench are answered within the smaller of 4N - 1 and 249 cycles, and
   `test=restore` and the newest-first cases give 256.00 cycles a slot at
   57 to 64 entries. At 63 and 64 entries the bench's exact memory misses
