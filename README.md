@@ -220,6 +220,12 @@ Open:
   there); its average line says slots 2 to 14 (13 intervals); and its ID
   order check skips the first read or write of each operation. `make
   restore-rate` therefore runs it at 57 to 64 entries only.
+* Further bench weaknesses found at 57 to 64 entries: the in-order memory
+  that `test=restore` uses let round trips reach 395 cycles at 57 entries
+  and 438 at 64 in a scratch run, and that test checks no round trip; the
+  exact mode cannot meet its own deadline for reads that arrive in
+  consecutive cycles; only the first 30 failures of a run are printed; and
+  in `test=restore_stress` only the three stall cases check the rate.
 * The clocked reset copy samples the asynchronous assertion in one flop,
   which can go metastable for an edge; a second stage would cost a cycle on
   every reset figure and was not added.
