@@ -349,6 +349,7 @@ module zouerat_pss_tb #(
     repeat (20) @(negedge core_clk);
     total = errors + u_memory.errors + u_tile_buffer.errors + u_state_sink.errors + u_bin_sink.errors;
     checks = checks + u_memory.checks + u_tile_buffer.checks + u_state_sink.checks + u_bin_sink.checks;
+    $display("%s: axi_rready checked in %0d cycles after %0d state beats", test_name, state_gap_checks, state_windows_total);
     $display("%s: %0d checks, %0d errors, %0d cycles", test_name, checks, total, cycle);
     if (total == 0 && checks > 0) begin
       $display("BENCH PASS");
@@ -439,6 +440,63 @@ module zouerat_pss_tb #(
                               restore_active, u_tile_buffer.writes, 256 * u_tile_buffer.write_slots,
                               u_state_sink.closed, u_bin_sink.closed));
         end
+      end
+    end
+  end
+
+  // axi_rready after the state beats of a passing restore
+  // After each of the first 15 state beats axi_rready must be low for 9 cycles and high in the 10th.
+  // The 16th beat opens no window, because axi_rready may rise earlier after it. A core reset drops
+  // the window and forgets the state bursts, since the AXI port then holds axi_rready high and
+  // drops the late beats of the cut-off restore.
+  localparam int STATE_BEATS = 16;
+  localparam int STATE_BEAT_GAP = 10;
+  bit state_burst [1 << IDW];
+  int state_beats = 0;
+  int state_gap = 0;
+  int state_windows = 0;
+  int state_windows_total = 0;
+  int state_gap_checks = 0;
+  wire [39:0] read_offset = axi_araddr - op_base;
+  wire state_armed = started && !scan_en && restore_active && restore_expect_ok;
+
+  always @(posedge core_clk) begin
+    if (power_on || !core_rst_n || core_gate_low) begin
+      foreach (state_burst[i]) state_burst[i] = 0;
+      state_beats = 0;
+      state_gap = 0;
+    end else begin
+      // window in progress
+      if (state_gap > 0 && !state_armed) begin
+        state_gap = 0;
+      end else if (state_gap > 0) begin
+        state_gap_checks++;
+        if (state_gap < STATE_BEAT_GAP) begin
+          check(!axi_rready, $sformatf("axi_rready high in cycle %0d after state beat %0d of the restore", state_gap, state_beats));
+          state_gap++;
+        end else begin
+          check(axi_rready, $sformatf("axi_rready low in cycle %0d after state beat %0d of the restore", state_gap, state_beats));
+          state_gap = 0;
+          state_windows++;
+          state_windows_total++;
+        end
+      end
+
+      // state bursts of this restore, counted from its header read
+      if (axi_arvalid && axi_arready) begin
+        if (state_armed && read_offset == '0) begin
+          state_beats = 0;
+          state_windows = 0;
+        end
+        state_burst[axi_arid] = state_armed && read_offset >= 40'h100 && read_offset < 40'h500;
+      end
+
+      if (axi_rvalid && axi_rready && state_burst[axi_rid]) begin
+        if (state_armed) begin
+          state_beats++;
+          if (state_beats < STATE_BEATS) state_gap = 1;
+        end
+        if (axi_rlast) state_burst[axi_rid] = 0;
       end
     end
   end
@@ -944,6 +1002,8 @@ module zouerat_pss_tb #(
       check(u_tile_buffer.writes == 256 * op_slots, $sformatf("%s: %0d tile lines written, expected %0d", what, u_tile_buffer.writes, 256 * op_slots));
       check(u_state_sink.closed && u_bin_sink.closed, $sformatf("%s: state or binning section not closed", what));
       check(n == expected_reads.size(), $sformatf("%s: %0d read bursts, expected %0d", what, n, expected_reads.size()));
+      check(state_windows == STATE_BEATS - 1, $sformatf("%s: axi_rready checked after %0d state beats, expected %0d",
+                                                        what, state_windows, STATE_BEATS - 1));
     end else begin
       check(stage_freeze[0] && stage_error, $sformatf("%s: freeze %0d, stage_error %0d after a failed restore", what, stage_freeze[0], stage_error));
     end
