@@ -94,6 +94,16 @@ Closed:
 * Self-checking testbench written from *Zouerat-PSS interface*, with both
   throughput figures at 256, a shift-mode check of the group clocks, and
   SymbiYosys harnesses (`tb/formal`) for one mutant.
+* A port monitor in the bench checks `axi_rready` after each of the first
+  15 state beats of every restore expected to pass: low in the next 9
+  cycles and high in the 10th (*Zouerat-PSS interface*, Latencies and
+  limits). Each such restore must complete all 15 windows. At commit
+  0cae1f9 with seed 1 it checked 150 cycles in `test=restore` and 5,917 in
+  `test=core_reset_restore`, and every bench test passed at seeds 1 to 3.
+  The scatter register offered one cycle late (`scatter_word > 3'd6` in
+  `pss_state_capture.sv`) fails ten of the twelve bench tests with it, and
+  one cycle early (`>= 3'd5`) fails the same ten; `test=workload` and
+  `test=save_stress` run no restore.
 * Reference model of the save image and CRC (`model/pss_image.py`), and
   Murphi models of the write tracker's messages and the restore CRC pipeline
   (`make model`).
@@ -226,6 +236,11 @@ Open:
   exact mode cannot meet its own deadline for reads that arrive in
   consecutive cycles; only the first 30 failures of a run are printed; and
   in `test=restore_stress` only the three stall cases check the rate.
+* The `axi_rready` monitor of the state section checks only restores
+  expected to pass (the rule holds in failing ones too), nothing after the
+  16th state beat, and only the cycles before a core reset of a window that
+  the reset cuts off. It finds state bursts by their address above the
+  image base.
 * The clocked reset copy samples the asynchronous assertion in one flop,
   which can go metastable for an edge; a second stage would cost a cycle on
   every reset figure and was not added.
@@ -241,7 +256,7 @@ Open:
 * CI has run over its aim of 20 minutes on this machine: the dry runs of
   8991000 and 4a11a3f took 1,601 and 1,414 s, with the flow step 42% to 63%
   slower than in the dry run before the last landing on the same flow
-  files. The cause was not found. The last landing's CI took 1,079 s.
+  files. The cause was not found. The last landing's CI took 1,388 s.
 * The ECO's reroute (`flow/eco_route.tcl`) still routes its later rounds in
   the same session as its first, which the last repairs showed to work on
   stale wires. In the release 2.2 build its first round ended clean, so
@@ -275,7 +290,7 @@ its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
 (`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`); the
 restore rate builds four sizes at a time with two compile jobs each. The
-landing before this one took 1,079 s in CI (18 min). Two dry runs of
+landing before this one took 1,388 s in CI (23 min). Two dry runs of
 `.ci/run`, from clean clones with an empty HOME on an otherwise idle
 machine, ended `8 passed, 0 failed` in 1,601 s at commit 8991000 and in
 1,414 s at 4a11a3f, over the aim of 20 minutes (see Open). Their flow
