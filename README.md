@@ -254,9 +254,10 @@ Open:
   reroute and the last repairs' route end with no violation (in
   `signoff/pending`).
 * CI has run over its aim of 20 minutes on this machine: the dry runs of
-  8991000 and 4a11a3f took 1,601 and 1,414 s, with the flow step 42% to 63%
-  slower than in the dry run before the last landing on the same flow
-  files. The cause was not found. The last landing's CI took 1,388 s.
+  8991000, 4a11a3f and 4a46867 took 1,601, 1,414 and 1,581 s, with the
+  flow step at 904, 788 and 940 s against 554 s in an earlier dry run on
+  the same flow files. The cause was not found. The last landing's CI
+  took 1,388 s.
 * The ECO's reroute (`flow/eco_route.tcl`) still routes its later rounds in
   the same session as its first, which the last repairs showed to work on
   stale wires. In the release 2.2 build its first round ended clean, so
@@ -290,12 +291,11 @@ its verdict when it ends. The thread and job counts are fixed so that runs
 repeat: 10 flow threads (`CI_THREADS`), 4 jobs for the function run
 (`CI_FUNCTION_JOBS`) and 12 for the early run (`CI_EARLY_JOBS`); the
 restore rate builds four sizes at a time with two compile jobs each. The
-landing before this one took 1,388 s in CI (23 min). Two dry runs of
-`.ci/run`, from clean clones with an empty HOME on an otherwise idle
-machine, ended `8 passed, 0 failed` in 1,601 s at commit 8991000 and in
-1,414 s at 4a11a3f, over the aim of 20 minutes (see Open). Their flow
-steps took 904 and 788 s, against 554 s in the dry run before the last
-landing, with the same flow files. Later commits change documents only.
+landing before this one took 1,388 s in CI (23 min). A dry run of
+`.ci/run` at commit 4a46867, from a clean clone with an empty HOME on an
+otherwise idle machine, ended `8 passed, 0 failed` in 1,581 s, over the
+aim of 20 minutes (see Open). Its flow step took 940 s, the function run
+264 s and the early run 634 s. Later commits change documents only.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the hand-off
 views and the chain file, through the ECO stage, then runs `signoff run
